@@ -1,0 +1,192 @@
+===========================
+Spearmint-TSA design review
+===========================
+
+The plan was reviewed against the requirements by readers who had no part in it. Each finding below is
+a case that fails under the plan as it stood, with the fix now in the specification and the run that
+covers it. Bench runs are named after their testbench run, layout runs after their stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Three lanes at full rate and chip 3 sending markers only. A sorter that releases only when full
+       lets a marker out 8 markers later (285 us), and the busy lanes overflow their 512 entries after
+       164 us.
+     - serious
+     - Markers pass the sorter, which also releases by age against ``disorder_bound``.
+     - quiet
+   * - R2
+     - A chip whose words arrive 50 us late returns marker k after pulse k+1, and pairing with the last
+       pulse gives a residual of one period.
+     - serious
+     - Eight launch times kept, pairing with the nearest launch after lock.
+     - lag, acquire
+   * - R3
+     - A chip that reads 5 s at the first pulse puts its hits 5 s ahead, and its first residual steps the
+       offset by seconds.
+     - serious
+     - Acquisition in two markers with the lane out of the merge, a residual limit, and a negative
+       step taken as a bounded rate change.
+     - acquire
+   * - R4
+     - A readout reset after an odd number of pulses leaves one toggle side at 1, so the core sees a false
+       echo, and an SPI write of the core reset bit repeats after release.
+     - serious
+     - Every crossing reset on both sides together. Register file on ``rst_n`` only, self-clearing
+       requests.
+     - resets
+   * - R5
+     - A synchronizer on ``spi_sclk`` releases the SPI reset on the second edge of the next frame and
+       loses two bits.
+     - serious
+     - Frame logic reset by ``rst_n`` low or ``spi_cs_n`` high, released by ``spi_cs_n`` falling.
+       Toggles out of the chip-select reset.
+     - spi
+   * - R6
+     - A lane that went stale rejoins with hits 5 ms old, and after 13.4 s its old horizon reads as the
+       future.
+     - serious
+     - A lane leaving the merge drops and counts what it holds and rejoins only when locked and later
+       than the last hit sent.
+     - quiet
+   * - R7
+     - Two lane buffers and a channel take 1,729 um with halos, which leaves 35 um in a 1.8 mm core.
+     - serious
+     - Outer macros abut the west and east core edges, logic between them and in the channels.
+     - first placement run
+   * - R8
+     - Hold on the output port is checked against the ``out_clk`` edge that rises with the launch and
+       fails by about 1.05 ns on all 17 ports.
+     - serious
+     - Hold multicycle of one core cycle with its reason, and an assertion on the launch phase.
+     - sign-off run, assertion in every bench run
+   * - R9
+     - A falling-edge MISO launch leaves 4.75 ns, and the pads and flop need about 4.7 ns before any
+       clock buffer.
+     - serious
+     - MISO launched on the rising edge.
+     - sign-off run
+   * - R10
+     - Two halves of a cluster leave the correction lane on consecutive cycles, and the second read misses
+       the first write.
+     - moderate
+     - A pending write is passed to a read at the same position.
+     - edges
+   * - R11
+     - A full sorter and a merge read of the same lane buffer in one cycle stall the shared correction
+       lane.
+     - moderate
+     - One-entry holding register in front of each lane buffer.
+     - workload (6-cycle assertion)
+   * - R12
+     - BIST started in traffic overwrites buffered hits, and the macro forbids access around a change of
+       ``A_BIST_EN``.
+     - moderate
+     - BIST start takes the lanes out, resets the data path before and after, and the wrappers block
+       access around the change.
+     - bist
+   * - R13
+     - A 1 shifted into the core reset bit clears chains in mid-shift.
+     - moderate
+     - In test mode every internal reset is ``rst_n``.
+     - sign-off run (scan shift simulation)
+   * - R14
+     - A stale limit of 4 holds the merge for up to 178 us, past the 164 us the lane buffers hold.
+     - moderate
+     - Limit at most 3.
+     - quiet (largest setting)
+   * - R15
+     - A word with a flipped time bit lands 13.4 s away and holds a sorter entry or leaves out of order.
+     - moderate
+     - Hits outside ``time_window`` around ``core_time`` dropped and counted.
+     - errors
+   * - R16
+     - Edge buffers keep old times or BIST data after a reset.
+     - minor
+     - Valid bit, cleared by a sweep after every reset and BIST.
+     - resets
+   * - R17
+     - A core reset cuts an output hit and gives ``out_clk`` a short pulse.
+     - moderate
+     - The reset waits for a hit boundary.
+     - resets
+   * - R18
+     - With ``out_valid`` on all four words, a receiver restarting in a burst cannot find a hit's first
+       word.
+     - minor
+     - ``out_valid`` on the first word only.
+     - drain
+   * - R19
+     - Full ports carry 12.5 Mword/s and the markers take 0.11 of it, so 12.5 Mhit/s cannot be offered.
+     - minor
+     - Both figures printed, the gap stated in the specification.
+     - workload
+   * - R20
+     - ``out_clk`` in test modes runs at 80 ns, slower than the 40 ns catch-all test clock.
+     - minor
+     - Own clock entry for ``clk_out`` in shift and capture.
+     - sign-off run
+   * - R21
+     - The BIST figure came from RTL, but the exit criterion asks for the final netlist.
+     - minor
+     - The BIST run fails unless all ten pass, and it runs on the final netlist.
+     - bist (final netlist, sign-off run)
+   * - N1
+     - The 64,000-cell ceiling reads as three times the requirement.
+     - minor
+     - Not taken. It is a ceiling on synthesis, whose settings alone move the count by half. The plan
+       holds the placed count near 32,000 by ``SORT_DEPTH``.
+     - first placement run
+   * - N2
+     - Goals on the sign-off clock latency and skew were asked for.
+     - minor
+     - Not taken. Those figures leave out the SRAM clock pins, so the project's own script measures
+       insertion delay and skew to every sink.
+     - first placement run, sign-off run
+   * - S1
+     - A lane that locks 50 us behind the others is not in the merge, so every word it releases is older
+       than the last hit sent. It is dropped for good and never joins.
+     - serious
+     - ``JOINING`` lanes take part in the horizon rule, so the merge waits. Words not later than the last
+       hit sent are dropped, and the first later one joins.
+     - lag
+   * - S2
+     - Lane 1 holds a hit at t = 100 in its SRAM FIFO with the head register empty, and its horizon is
+       500. The merge sends lane 0's hit at 300 first.
+     - serious
+     - A horizon counts only when the lane is empty (holding register, FIFO, read in flight and head).
+     - quiet, lag
+   * - S3
+     - A readout chip resets and restarts with a new offset. Its lane stays locked, every residual is
+       rejected, and its hits are dropped or misplaced for good.
+     - serious
+     - Stale timed from the last horizon advance, and a stale lane restarts acquisition.
+     - quiet
+   * - S4
+     - Leaving out eight pulses for one acquiring lane starves the locked lanes of markers, so a
+       marker-only lane goes stale and asks for its own acquisition, and so on.
+     - serious
+     - Every pulse is kept. One launch in eight periods is marked by a 16-cycle delay.
+     - acquire
+   * - S5
+     - A plain compare fails when ``core_time`` wraps after 26.8 s, and a ``last_sent`` older than 13.4 s
+       reads as the future, so a rejoining lane drops everything.
+     - serious
+     - Modular compare everywhere, ``last_sent`` expires after 2^17 periods, and TIMEBASE starts a test
+       just before the wrap.
+     - wrap
+   * - S6
+     - A core reset written over SPI that waits for an ``spi_sclk`` edge never completes once the host
+       stops the clock, and it repeats at the next frame.
+     - serious
+     - SPI handshake and register file on ``rst_n`` only, so the request needs no ``spi_sclk`` edge.
+     - resets, spi
+
+Each of S1 to S6 changed the plan, and the specification carries the fix.

@@ -1,0 +1,612 @@
+==============================
+Spearmint-TSA interface
+==============================
+
+Spearmint-TSA aligns the hits of four readout chips onto one time scale and sends them out in time
+order. This is what it shows at its pads and in its registers. The reasons behind the rules are given
+in Spearmint-TSA specification.
+
+Ports
+=====
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. Budgets hold at the slow corner
+(1.08 V, 125 C), hold checks also at the fast corner, and every output drives 5 pF. Positions count
+from the first corner of each side, as listed in the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 14 16 46
+
+   * - port
+     - dir
+     - pad
+     - clock
+     - budget
+   * - ``hit0_data[3:0]``, ``hit0_valid``
+     - in
+     - west 3 to 7
+     - ``clk_rd``
+     - input delay 2.0 ns min, 9.0 ns max to the ``clk_rd`` pin
+   * - ``hit1_data[3:0]``, ``hit1_valid``
+     - in
+     - west 8 to 12
+     - ``clk_rd``
+     - as ``hit0``
+   * - ``clk_rd``
+     - in
+     - west 13
+     - own
+     - 50 MHz, asynchronous to the other clocks
+   * - ``hit2_data[3:0]``, ``hit2_valid``
+     - in
+     - north 1 to 5
+     - ``clk_rd``
+     - as ``hit0``
+   * - ``hit3_data[3:0]``, ``hit3_valid``
+     - in
+     - north 8 to 12
+     - ``clk_rd``
+     - as ``hit0``
+   * - ``out_data[15:8]``
+     - out
+     - east 3 to 10
+     - ``out_clk``
+     - output delay 7.5 ns, hold 1.0 ns to the ``out_clk`` pin
+   * - ``out_clk``
+     - out
+     - east 11
+     - ``clk_core`` / 2
+     - forwarded clock, 57.5 MHz
+   * - ``out_valid``
+     - out
+     - east 12
+     - ``out_clk``
+     - as ``out_data``
+   * - ``out_data[7:0]``
+     - out
+     - east 13 to 20
+     - ``out_clk``
+     - as ``out_data``
+   * - ``out_pause``
+     - in
+     - east 23
+     - none
+     - asynchronous, two-flop synchronizer
+   * - ``clk_core``
+     - in
+     - south 1
+     - own
+     - 115 MHz in func and bist, 25 MHz in test modes
+   * - ``rst_n``
+     - in
+     - south 2
+     - none
+     - asynchronous assertion, synchronized release per domain
+   * - ``test_mode``
+     - in
+     - south 3
+     - none
+     - static, held for the whole mode
+   * - ``scan_en``
+     - in
+     - south 4
+     - ``clk_core``
+     - input delay 16 ns (40 % of 40 ns) in shift and capture
+   * - ``scan_in[2:0]``
+     - in
+     - south 5 to 7
+     - ``clk_core``
+     - input delay 16 ns in shift
+   * - ``spi_sclk``
+     - in
+     - south 10
+     - own
+     - up to 10 MHz, runs only during frames
+   * - ``spi_cs_n``, ``spi_mosi``
+     - in
+     - south 11, 12
+     - ``spi_sclk``
+     - input delay 45 % of the SPI period
+   * - ``spi_miso``
+     - out
+     - south 13
+     - ``spi_sclk``
+     - output delay 45 % of the SPI period
+   * - ``sync_out``
+     - out
+     - south 16
+     - ``clk_rd``
+     - output delay 8.0 ns to the ``clk_rd`` pin. Scan out 0 in test mode (16 ns to ``clk_core``)
+   * - ``flag_lock``
+     - out
+     - south 17
+     - ``clk_rd``
+     - as ``sync_out``. Scan out 1 in test mode
+   * - ``flag_alarm``
+     - out
+     - south 18
+     - ``clk_rd``
+     - as ``sync_out``. Scan out 2 in test mode
+
+``sync_out`` is high for one ``clk_rd`` cycle per sync pulse, every 4,096 core cycles (35.62 us). A
+pulse that acquisition marks comes 16 ``clk_rd`` cycles (320 ns) later than it would otherwise.
+``flag_lock`` is high while every enabled lane is locked and at least one lane is enabled.
+``flag_alarm`` is high while any ALARM bit is set. Both flags pass a two-flop synchronizer into
+``clk_rd``.
+
+Words
+=====
+
+Hit port
+--------
+
+A readout chip sends a 64-bit word as 16 nibbles on ``hitN_data[3:0]``, most significant nibble first,
+one nibble per ``clk_rd`` cycle, with ``hitN_valid`` high on the first nibble only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - bits
+     - hit
+     - marker
+   * - 63:62
+     - type 01
+     - type 10
+   * - 61:54
+     - column
+     - 0
+   * - 53:46
+     - row
+     - 0
+   * - 45:10
+     - time: coarse [45:16], fine [15:10]
+     - the chip's stamp of the sync pulse
+   * - 9:0
+     - time over threshold
+     - 0
+
+Types 00 and 11 are dropped and counted in DROP_BAD. Framing follows these rules:
+
+* A nibble with ``hitN_valid`` high starts a word. Sixteen nibbles complete it.
+* Nibbles with ``hitN_valid`` low outside a word are ignored, so the port may idle between words.
+* A nibble with ``hitN_valid`` high before the current word is complete discards that word, counts it
+  in DROP_RX and starts a new one.
+* A word whose first nibble arrives while the lane receiver or its FIFO is in reset is dropped and
+  counted in DROP_RX. Its remaining nibbles are ignored.
+* A completed word that finds its hit FIFO full is dropped and counted in DROP_RX.
+* A word in assembly when a reset asserts, and the words inside the hit FIFO then, are lost uncounted.
+
+Output port
+-----------
+
+The output hit word carries the lane number and the corrected time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 63:62
+     - lane number
+   * - 61:54
+     - column
+   * - 53:46
+     - row
+   * - 45:10
+     - corrected time in fine ticks
+   * - 9:0
+     - time over threshold
+
+It leaves as four 16-bit words, one per ``out_clk`` period, most significant first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 60
+
+   * - word
+     - ``out_valid``
+     - hit bits
+     - content
+   * - 0
+     - 1
+     - 63:48
+     - lane, column, row[7:2]
+   * - 1
+     - 0
+     - 47:32
+     - row[1:0], time[35:22]
+   * - 2
+     - 0
+     - 31:16
+     - time[21:6]
+   * - 3
+     - 0
+     - 15:0
+     - time[5:0], time over threshold
+
+``out_data`` and ``out_valid`` change only after a falling edge of ``out_clk``, and the receiver samples
+them on the rising edge. A receiver that starts in the middle of a burst finds the next hit at the next
+word with ``out_valid`` high. Hits leave in corrected time order (not earlier than the hit before). When
+``out_pause`` rises, at most two more hits start, and the port stops only between hits. ``out_clk``
+toggles whenever the core data path is out of reset, whether or not hits are sent, and stays low in
+reset.
+
+SPI
+===
+
+The SPI target is a mode 0 target (clock idle low). ``spi_mosi`` is sampled on each rising edge of
+``spi_sclk``. ``spi_miso`` changes just after the rising edge on which the host samples the previous bit,
+and the first bit is driven when ``spi_cs_n`` falls. Bytes go most significant bit first. ``spi_cs_n``
+must stay high for at least 50 ns between frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - rising edges
+     - MOSI
+     - MISO
+   * - 1 to 8
+     - R/W (1 = read), address[6:0]
+     - 0
+   * - 9 to 40, write
+     - data[31:0]
+     - 0
+   * - 9 to 16, read
+     - dummy byte, ignored
+     - 0. Data bit 31 is driven after edge 16
+   * - 17 to 48, read
+     - ignored
+     - data[31:0], one bit per edge. After edge 48, 0
+   * - later
+     - ignored
+     - 0
+
+A write takes effect in the core a few core cycles after the 40th rising edge. A write frame cut short
+before that edge does nothing. A read is performed, and a read-clear register cleared, after the 8th
+rising edge, so a read frame cut short after its address byte has still read and cleared the register.
+The core clock must run for SPI access.
+
+Registers
+=========
+
+Registers are 32 bits at 7-bit word addresses. Bits not listed read 0 and ignore writes. Unused
+addresses read 0 and ignore writes. Writes to read-only registers are ignored. Access types are RO (read
+only), RW, RW1C (write 1 to clear), RC (cleared by a read) and SC (self-clearing request, reads 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 9 20 12 29
+
+   * - addr
+     - register
+     - access
+     - bits
+     - field
+     - reset
+     - meaning
+   * - 0x00
+     - ID
+     - RO
+     - 31:0
+     - id
+     - 0x53544101
+     - chip identifier
+   * - 0x01
+     - CTRL
+     - RW
+     - 3:0
+     - lane_enable
+     - 0xF
+     - one bit per lane
+   * -
+     -
+     - SC
+     - 8
+     - core_reset
+     - 0
+     - reset the core data path and the crossings
+   * -
+     -
+     - SC
+     - 9
+     - readout_reset
+     - 0
+     - reset the lane receivers and the crossings
+   * -
+     -
+     - SC
+     - 16
+     - bist_start
+     - 0
+     - run memory BIST
+   * - 0x02
+     - STATUS
+     - RO
+     - 3:0
+     - locked
+     - 0
+     - lane in ``LOCKED``
+   * -
+     -
+     -
+     - 7:4
+     - joined
+     - 0
+     - lane ``JOINED``
+   * -
+     -
+     -
+     - 11:8
+     - joining
+     - 0
+     - lane ``JOINING``
+   * -
+     -
+     -
+     - 15:12
+     - acquiring
+     - 0xF
+     - enabled lane in ``ACQ0`` or ``ACQ1``
+   * -
+     -
+     -
+     - 16
+     - alarm
+     - 0
+     - any ALARM bit set
+   * -
+     -
+     -
+     - 17
+     - bist_busy
+     - 0
+     - BIST running
+   * -
+     -
+     -
+     - 18
+     - bist_done
+     - 0
+     - a BIST run has finished
+   * -
+     -
+     -
+     - 19
+     - bist_pass
+     - 0
+     - the last run passed on all ten SRAMs
+   * -
+     -
+     -
+     - 20
+     - reset_busy
+     - 1 then 0
+     - a reset sequence is running
+   * - 0x03
+     - ALARM
+     - RW1C
+     - 3:0
+     - stale
+     - 0
+     - lane went stale (sticky)
+   * - 0x04
+     - LOOP
+     - RW
+     - 3:0
+     - kp_shift
+     - 2
+     - proportional gain 2^-kp_shift
+   * -
+     -
+     -
+     - 12:8
+     - ki_shift
+     - 13
+     - integral gain, stable up to 17 at kp_shift 2
+   * -
+     -
+     -
+     - 19:16
+     - edge_shift
+     - 6
+     - weight 2^-edge_shift of the edge accumulator
+   * - 0x05
+     - LIMITS
+     - RW
+     - 15:0
+     - residual_limit
+     - 2048
+     - largest residual used, in ticks
+   * -
+     -
+     -
+     - 17:16
+     - stale_limit
+     - 3
+     - sync periods, 0 acts as 1
+   * - 0x06
+     - DISORDER
+     - RW
+     - 19:0
+     - disorder_bound
+     - 4096
+     - sorter age bound in ticks
+   * - 0x07
+     - WINDOW
+     - RW
+     - 23:0
+     - time_window
+     - 0x200000
+     - largest distance of a hit from ``core_time``, in ticks
+   * - 0x08
+     - EDGE_WINDOW
+     - RW
+     - 11:0
+     - edge_window
+     - 256
+     - coincidence window in ticks
+   * - 0x09
+     - BIST
+     - RO
+     - 9:0
+     - fail_mask
+     - 0
+     - bits 3:0 lane buffers, 7:4 edge buffers, 9:8 output banks
+   * -
+     -
+     -
+     - 16
+     - done
+     - 0
+     - as STATUS.bist_done
+   * -
+     -
+     -
+     - 17
+     - pass
+     - 0
+     - as STATUS.bist_pass
+   * - 0x0A
+     - TIMEBASE
+     - RW
+     - 31:0
+     - time
+     - 0
+     - read ``core_time[35:4]``. A write loads ``core_time[35:4]`` with bits 3:0 and the fraction at 0
+   * - 0x10 + l
+     - OFFSET_l
+     - RO
+     - 31:0
+     - offset
+     - 0
+     - low 32 bits of lane l's offset ``O``
+   * - 0x14 + l
+     - RATE_l
+     - RO
+     - 31:0
+     - rate
+     - 0
+     - ``R``, sign-extended, 2^-32 per tick
+   * - 0x18 + l
+     - RESIDUAL_l
+     - RO
+     - 31:0
+     - residual
+     - 0
+     - last residual, saturated to 16 bits and sign-extended
+   * - 0x20 + l
+     - DROP_RX_l
+     - RO
+     - 7:0
+     - count
+     - 0
+     - words dropped at the port, wraps at 256, not cleared
+   * - 0x24 + l
+     - DROP_BAD_l
+     - RC
+     - 31:0
+     - count
+     - 0
+     - words of type 00 or 11
+   * - 0x28 + l
+     - DROP_WINDOW_l
+     - RC
+     - 31:0
+     - count
+     - 0
+     - hits out of the time window, and hits of an unlocked lane
+   * - 0x2C + l
+     - DROP_ORDER_l
+     - RC
+     - 31:0
+     - count
+     - 0
+     - late in the sorter, dropped while joining, and flushed
+   * - 0x30 + l
+     - MARKERS_l
+     - RC
+     - 15:0
+     - unmatched
+     - 0
+     - markers with no launch within half a period
+   * -
+     -
+     -
+     - 31:16
+     - rejected
+     - 0
+     - markers whose residual exceeded ``residual_limit``
+   * - 0x34
+     - SENT
+     - RC
+     - 31:0
+     - count
+     - 0
+     - hits sent
+   * - 0x35
+     - EDGE_DROP
+     - RC
+     - 31:0
+     - count
+     - 0
+     - edge hits not looked up
+
+Lane ``l`` is 0 to 3. RC counters saturate at all ones (each half of MARKERS_l on its own). A write of 1
+to ``core_reset``, ``readout_reset`` or ``bist_start`` while the same operation is running has no effect.
+One write may set both reset bits, and the two resets then run as one. ``lane_enable`` takes effect in
+the write that carries it, also when that write requests a reset. Gain settings act at the next update,
+and the limits at the next word or period.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests in one cycle
+     - outcome
+   * - merge read and sorter write on a lane buffer
+     - The read goes first. The word waits in the holding register, and the sorter holds its output while
+       the holding register is full. Word order is kept.
+   * - output port read and merge write on one output bank
+     - The port's read goes first, and the merge's write waits one cycle. Hit k is always in bank k mod 2,
+       so the order of hits is kept.
+   * - edge lookup read of a position with a write still pending for it
+     - The read returns the pending entry, which is the newest for that position, and the write still
+       goes to the SRAM.
+   * - edge lookup read and a pending write to another position
+     - The read goes first, and the write waits for a cycle without a read. Each edge unit holds two
+       pending writes. An edge hit that would need a third is not looked up or written and is counted
+       in EDGE_DROP.
+   * - edge hits during the sweep after a reset or BIST
+     - Not looked up, and counted in EDGE_DROP.
+   * - two edge residuals for one lane (from its two edges)
+     - Both are added to the accumulator, then it saturates once to 16 bits. The order is free.
+   * - an edge residual and the marker update that uses the accumulator
+     - The update uses the accumulator before the residual, clears it, and the residual is then added,
+       so it counts at the next update.
+   * - two heads with the same time
+     - The lower lane number is sent first.
+   * - a word into a full sorter and an age release
+     - Only the full release happens. The age release follows in the next cycle.
+   * - several hit FIFOs holding words
+     - The correction lane serves them round robin. The order between lanes is free, because each lane is
+       sorted on its own.
+   * - several lanes asking for a marked launch
+     - One marked launch serves them all.
+   * - SPI write to ALARM and a stale event on the same bit
+     - The set wins. Clears of other bits in the same write take effect.
+   * - SPI write to TIMEBASE and the core time step
+     - The write wins. ``core_time`` counts on from the loaded value in the next cycle.
+   * - SPI write of a request bit in CTRL while that operation runs
+     - Ignored. STATUS shows when a new request is accepted.
+   * - SPI read of an RC counter and an event of that counter
+     - The read returns the value before the cycle, and the counter then holds that cycle's events (1).
+   * - SPI read of OFFSET, RATE or RESIDUAL during a loop update
+     - The read returns one value, from before or after the update. It is never a mix.
+   * - a corner pixel
+     - It goes to both of its edge units.

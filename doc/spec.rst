@@ -1,0 +1,801 @@
+=============================
+Spearmint-TSA specification
+=============================
+
+Spearmint-TSA sits on a quad pixel-detector module behind four readout chips. Each chip stamps its hits
+with its own free-running oscillator, so the four time scales drift apart. The chip measures the offset
+and rate of every readout chip against its own core clock, corrects each hit onto that one time scale,
+and sends all hits out in global time order on one 16-bit port. It is built flat as one level on IHP
+SG13G2, with a 115 MHz core, ten single-port SRAMs and 68 pads inside a seal ring.
+
+The ports, word formats and registers are specified in Spearmint-TSA interface, and the board view is
+given in Spearmint-TSA integration notes. Figures that only a layout or simulation run can give are
+marked "to be measured".
+
+Data path
+=========
+
+A hit passes these units in order. Clock domains are ``rd`` (readout clock), ``core`` and ``spi``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 8 50
+
+   * - unit
+     - module
+     - domain
+     - count
+     - job
+   * - lane receiver
+     - ``lane_rx``
+     - rd
+     - 4
+     - frames 16 nibbles into a 64-bit word
+   * - hit FIFO
+     - ``hit_fifo``
+     - rd to core
+     - 4
+     - four words of flops, Gray pointers through two-flop synchronizers
+   * - sync generator
+     - ``sync_gen``
+     - core and rd
+     - 1
+     - core time base, sync request every 4,096 cycles, launch on ``clk_rd``, echo, last eight launch times
+   * - correction lane
+     - ``corr_lane``
+     - core
+     - 1
+     - round robin over the four FIFOs, one word per cycle, applies offset and rate
+   * - tracking loop
+     - ``track_loop``
+     - core
+     - 1 engine, 4 states
+     - acquisition and second-order loop per lane
+   * - edge unit
+     - ``edge_unit``
+     - core
+     - 4
+     - coincidence of facing edge pixels in an edge buffer, residuals to the loops
+   * - sorter
+     - ``hit_sorter``
+     - core
+     - 4
+     - ``SORT_DEPTH`` entries kept in time order, release by fill and by age
+   * - lane buffer
+     - ``lane_buf``
+     - core
+     - 4
+     - holding register, 512-entry SRAM FIFO, head register, horizon
+   * - merge
+     - ``hit_merge``
+     - core
+     - 1
+     - earliest head of the joined lanes, at most one hit every 8 cycles
+   * - output FIFO
+     - ``out_fifo``
+     - core
+     - 1
+     - two 256-entry SRAM banks, hit k in bank k mod 2
+   * - output port
+     - ``out_port``
+     - core
+     - 1
+     - four 16-bit words per hit, forwarded clock, pause
+   * - SPI target and registers
+     - ``spi_target``, ``reg_file``
+     - spi and core
+     - 1
+     - mode 0 frames, register map, counters
+   * - memory BIST
+     - ``mbist``
+     - core
+     - 1
+     - March C- on all ten SRAMs
+   * - reset controller
+     - ``reset_ctrl``
+     - core and rd
+     - 1
+     - domain resets, crossing reset handshake
+
+A readout chip sends one 64-bit word every 16 ``clk_rd`` cycles at most, with ``hitN_valid`` high on
+the first nibble. The lane receiver frames the word and writes it into its hit FIFO. The correction
+lane reads the four FIFOs in turn, one word per core cycle, and needs exactly 6 cycles from the FIFO
+read to sorter entry when nothing stalls it (an assertion checks this, because the loop's update timing
+depends on it). It drops and counts words of a bad type, hits of a lane that is not locked, and hits
+whose corrected time lies more than ``time_window`` from ``core_time``. Markers of every lane go to the
+tracking loop. Markers of a locked lane also enter the sorter with their corrected time, so that a lane
+with few hits still moves its horizon. Hits on an internal chip edge also go to that edge's unit.
+
+The sorter puts each lane back into time order. Its output goes to the lane buffer, which stores hits
+in an SRAM FIFO and turns markers into horizon updates. The merge sends the earliest head among the
+lanes that take part, once every other such lane either holds a later head or has promised, by its
+horizon, that nothing earlier will follow. The output FIFO absorbs pauses and bursts, and the output
+port sends each hit as four 16-bit words.
+
+Words
+=====
+
+Every time is 36 bits in fine ticks of 25 ns / 64 (0.390625 ns): 30 coarse bits and 6 fine bits. The
+range wraps after 2\ :sup:`36` ticks, which is 26.8 s. Word layouts are given in Spearmint-TSA
+interface, section Words. Inside the core a corrected word keeps the input layout with the corrected time in bits
+45:10. The lane buffer stores the output hit word, in which bits 63:62 carry the lane number. Markers
+never leave the chip. An edge buffer entry is 48 bits: valid, side, corrected time and time over
+threshold.
+
+Time arithmetic
+===============
+
+Every comparison of two times is modular. ``a`` is earlier than ``b`` when bit 35 of ``a - b`` (taken
+modulo 2\ :sup:`36`) is 1, and "not earlier" means later or equal. The function ``time_before`` in
+``spearmint_pkg`` is the only way the RTL, the model and the testbench compare times. No plain ``<`` on
+times is allowed anywhere. Differences are read as signed 36-bit numbers.
+
+This is correct as long as the two times are less than 2\ :sup:`35` ticks (13.4 s) apart. Two rules
+keep every stored time inside that range:
+
+* ``last_sent`` expires after 2\ :sup:`17` sync periods (4.67 s) without a sent hit.
+* A lane that leaves the merge forgets its horizon and drops what it holds.
+
+The core time base ``core_time`` is the integer part of a 36.16 fixed-point counter that adds
+``CORE_STEP`` = 1,458,888 (22.2609 ticks) every core cycle. It is reset to 0 and can be loaded through
+the TIMEBASE register, so that a test can start a few seconds before the wrap.
+
+Correction
+----------
+
+A lane's estimates are an offset ``O`` and an anchor ``A`` (36 bits each) and a rate ``R`` (24 bits
+signed, in units of 2\ :sup:`-32` per tick, so the range is about +-1,950 ppm). A raw time ``raw``
+becomes
+
+.. math::
+
+   c = raw + O + \left( \mathrm{sat}_{24}(raw - A) \cdot R \right) \gg 32
+
+where ``raw - A`` is the signed 36-bit difference, saturated to 24 bits signed (+-3.3 ms), the product
+is exact (48 bits) and ``>>`` is an arithmetic shift. The sum is taken modulo 2\ :sup:`36`. The rate
+term is at most 2\ :sup:`14` ticks. A perfect chip has ``O = 0`` and ``R = 0`` and needs no correction.
+
+Tracking loop
+=============
+
+One update engine serves the four lanes. Each lane has the state ``ACQ0``, ``ACQ1`` or ``LOCKED``. It
+returns to ``ACQ0`` when the lane is disabled, when the merge reports it stale, and on a core data path
+reset.
+
+Sync pulses and launches
+------------------------
+
+Every 4,096 core cycles (35.62 us, 91,180 ticks nominal, ``NOMINAL_PERIOD_TICKS``) the sync generator
+requests a pulse. The request crosses to ``clk_rd`` by a toggle, ``sync_out`` goes high for one
+``clk_rd`` cycle, and an echo toggle returns to the core. The recorded launch time is ``core_time`` when
+the echo is detected, less ``ECHO_LATENCY_TICKS`` (a package constant derived from the crossing
+latency). The core therefore knows each launch to one core cycle (22 ticks), and the loop has to
+average that noise. The last eight launch times are kept with a valid and a marked bit each. Eight
+periods cover 285 us, more than the 164 us of lag that the lane buffers can absorb.
+
+Each readout chip stamps the pulse and returns a marker holding its stamp ``s``. The marker is corrected
+like a hit (``c``), before the loop updates.
+
+Acquisition
+-----------
+
+A marker cannot be paired by time before the offset is known, because the chip's counter can read
+anything (5 s, for example). Acquisition therefore marks one launch in time rather than leaving pulses
+out. While any enabled lane is in ``ACQ0``, the sync generator marks a launch by delaying it by 16
+``clk_rd`` cycles (320 ns, 819 ticks). At most one launch in eight periods is marked, and every pulse is
+still sent.
+
+* In ``ACQ0`` the lane remembers the previous marker stamp and forms ``d = s - s_prev - 91180``. When
+  410 < d < 1229, the interval before this marker was stretched by the marked launch, so this marker
+  belongs to the most recent marked launch ``Lm``. The lane sets ``O = Lm - s``, ``A = s``, ``R = 0``
+  and goes to ``ACQ1``. The window is 819 +- 409 ticks, which tolerates 4,500 ppm of rate error.
+* In ``ACQ1`` the next marker ``s2`` belongs to the launch after ``Lm`` (``L1``). The lane sets
+  ``R = sat24(((L1 - Lm) - (s2 - A)) * 47104)``, ``O = L1 - s2``, ``A = s2`` and goes to ``LOCKED``.
+  47,104 is 2\ :sup:`32` / 91,180, the rate that adds one tick over one period.
+
+A lane locks within ten periods (356 us) after it enters ``ACQ0``, plus its own lag. Its hits are dropped
+and counted until then. The rate from ``ACQ1`` is quantized to one tick per period (11 ppm) and carries
+the launch quantization, and the loop removes both.
+
+Locked update
+-------------
+
+A marker of a locked lane with stamp ``s`` and corrected time ``c`` is paired with the valid launch
+``L`` nearest to ``c`` (a serial search over the eight entries, one per cycle, with a tie going to the
+newer entry). When no launch lies within half a period (45,590 ticks), the marker is counted as
+unmatched and dropped. Otherwise the residual is
+
+.. math::
+
+   e = (c - L) + (acc \gg edge\_shift)
+
+where ``acc`` is the lane's edge accumulator, which is cleared here. ``e`` is saturated to 16 bits into
+``last_residual``. When ``|e|`` exceeds ``residual_limit`` the marker is counted as rejected and nothing
+else changes. Otherwise, with every product and sum exact and one saturation at the end:
+
+* ``dO = -(e >>> kp_shift)`` and ``R' = R - (e << ki_shift)``.
+* ``A' = s``.
+* When ``dO >= 0``, ``O' = (c - s) + dO``.
+* When ``dO < 0``, ``O' = c - s`` and ``R'`` decreases further by ``min(-dO, 255) * 47104``.
+* ``R'`` is saturated to 24 bits.
+
+``c - s`` is the offset that the old estimates give at the new anchor, so the new line starts where the
+old one ended plus the step ``dO``. A negative step is never applied to the offset. It becomes a rate
+change that takes the step over the next period, up to 255 ticks, so the corrected time of one chip
+never runs backward. Hits of a chip stamped just before and just after a marker therefore keep their
+order across an update.
+
+Edge residuals
+--------------
+
+On each internal edge the facing pixels of two chips see the same clusters. The edge unit keeps the
+last hit at each of the 256 positions along its edge (valid, side, corrected time, time over
+threshold). A new edge hit reads its position. When the entry is valid, from the other side and within
+``edge_window`` of the new hit, the unit reports ``dt = t_new - t_old`` with the new hit's lane. Then
+the new hit overwrites the entry. The new hit's lane adds ``+dt`` to its accumulator and the other lane
+of the pair adds ``-dt``. The accumulators are 16-bit and saturating. A lane that is part of two edges
+can get two additions in one cycle, and both are added before the one saturation. A lane that is not
+locked holds its accumulator at zero.
+
+Stability
+---------
+
+We take the state after each update as the offset error ``x`` at the anchor and the rate error ``u`` in
+ticks per period. With ``Kp = 2^-kp_shift`` and ``Ki = 2^ki_shift * 91180 / 2^32``, an update with
+``dO >= 0`` gives
+
+.. math::
+
+   e_{k+1} = x_k + u_k, \quad x_{k+1} = (1 - K_p)\,e_{k+1}, \quad u_{k+1} = u_k - K_i\,e_{k+1}
+
+and the characteristic equation is
+
+.. math::
+
+   z^2 - (2 - K_p - K_i)\,z + (1 - K_p) = 0
+
+At the default gains (``kp_shift`` 2, ``ki_shift`` 13) ``Kp`` is 0.25 and ``Ki`` is 0.1739, so
+
+.. math::
+
+   z^2 - 1.5761\,z + 0.75 = 0, \qquad z = 0.788 \pm 0.359j, \qquad |z| = 0.866
+
+The loop is stable and underdamped. It turns by 24.5 degrees per period (a ringing period of 14.7
+periods, 523 us), and the envelope falls by 1/e in 7 periods. The Jury conditions are ``Ki > 0``,
+``Kp < 2`` and ``Ki < 4 - 2 Kp``. At ``kp_shift`` 2 that allows ``Ki`` up to 3.5, so ``ki_shift`` 17
+is the largest stable setting and 18 and above are unstable.
+
+An update with ``dO < 0`` keeps the whole residual in the offset and moves ``Kp e`` into the rate. Its
+state matrix is ``[[1, 1], [-(Kp + Ki), 1 - (Kp + Ki)]]``, whose determinant is 1, so that branch alone
+does not damp. The residual cannot keep one sign, because the rate term turns it, and every update with
+a negative residual damps by ``1 - Kp``. In the reference model the combined loop follows a chip
+counter that falls back by 300 ticks to within 8 ticks in 37 periods, one that jumps ahead by 300 ticks
+in 43 periods, and a jump of 2,000 ticks either way in 51 periods. With the launch known to one core
+cycle, a hit halfway between markers lies within about 30 ticks (12 ns) of its true time, with a
+standard deviation of 9 ticks. Lower ``ki_shift`` values reduce that noise at the cost of a slower
+loop.
+
+Sorter
+======
+
+Each lane's sorter keeps ``SORT_DEPTH`` entries (8) in time order by insertion, with one comparison level
+per cycle. It releases at most one word per cycle:
+
+* When it is full and a word arrives, the earliest of the stored entries and the new word is released.
+* Otherwise it releases its earliest entry when that entry is earlier than the newest corrected time
+  it has seen less ``disorder_bound``.
+
+A word earlier than the lane's last released time is dropped and counted as late. A flush drops and
+counts the contents. The lane's output is therefore in time order. A word displaced by less than
+``disorder_bound`` and by fewer than ``SORT_DEPTH`` words is never late. The age rule is what lets a
+quiet lane move. A lone marker leaves as soon as a word more than ``disorder_bound`` (4,096 ticks,
+1.6 us) later has arrived, which for a lane with markers only is the next marker.
+
+Lane buffers and merge
+======================
+
+The lane buffer has a one-entry holding register, a 512 x 64 SRAM FIFO and a head register for the
+merge. The merge's read takes priority over the sorter's write, and the holding register keeps the
+correction lane from stalling in that cycle. Markers are not stored. The horizon is the corrected time
+of the last word that the sorter released to the lane buffer, stored or not. ``lane_empty`` is true
+when the holding register, the SRAM FIFO, any read in flight and the head register are all empty. A
+horizon counts only while its lane is empty.
+
+Lane states
+-----------
+
+Each lane is ``OUT``, ``JOINING`` or ``JOINED``. An enabled lane that is locked and not stale goes from
+``OUT`` to ``JOINING``. While ``JOINING``, hits that are not later than ``last_sent`` are dropped and
+counted, and the first later one is stored and makes the lane ``JOINED``. With ``last_sent`` expired
+the first hit joins at once. A lane that is disabled, loses lock or goes stale returns to ``OUT``,
+drops and counts what it holds and forgets its horizon, and an ``OUT`` lane drops and counts whatever
+reaches it. ``JOINING`` and ``JOINED`` lanes are both active.
+
+Merge rule
+----------
+
+The head ``h`` of active lane ``i`` may be sent when, for every other active lane ``j``, either
+
+* lane ``j`` holds a head and ``h`` is not later than it (a tie goes to the lower lane number), or
+* lane ``j`` is empty and its horizon is valid and not earlier than ``h``.
+
+A ``JOINING`` lane therefore holds the merge back until its own words have caught up, so a lane that
+lags the others joins without losing its hits. The merge forms the winner's next buffer address in the
+same cycle (each lane buffer keeps its next address ready) and sends at most one hit every 8 core
+cycles. The sent hit's time becomes ``last_sent``.
+
+Stale rule
+----------
+
+Each active lane counts the sync periods since its horizon last advanced. When the count reaches
+``stale_limit`` (1 to 3, and register values of 0 act as 1 and values above 3 act as 3), the lane goes
+``OUT`` and is flushed, its bit in the ALARM register is set, and the tracking loop restarts
+acquisition. A lane whose chip sends markers only advances its horizon once per period and never goes
+stale. Since the count steps at period boundaries, a lane goes stale between ``stale_limit - 1`` and
+``stale_limit`` periods after its last advance.
+
+Rates and buffer depth
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - derivation
+     - value
+   * - words per port
+     - 50 MHz / 16 nibbles
+     - 3.125 Mword/s
+   * - words offered on four ports
+     - 4 x 3.125
+     - 12.5 Mword/s
+   * - markers on four ports
+     - 4 x 115 MHz / 4,096
+     - 0.112 Mword/s
+   * - hits offered on four full ports
+     - 12.5 - 0.112
+     - 12.39 Mhit/s
+   * - merge and output rate
+     - 115 MHz / 8 cycles
+     - 14.375 Mhit/s
+   * - headroom
+     - 14.375 / 12.39
+     - 16 %
+   * - correction lane load
+     - 12.5 / 115
+     - 11 %
+   * - lag held by one lane buffer at full rate
+     - 512 / 3.125 Mword/s
+     - 164 us
+   * - longest wait behind a lane that stops
+     - (1 + 3) x 35.62 us
+     - 142 us
+   * - launch history
+     - 8 x 35.62 us
+     - 285 us
+
+Each output hit takes four 16-bit words at one word per ``out_clk`` period of two core cycles, which
+is 8 core cycles per hit. A full port carries 12.5 million words a second, and the markers are among
+them, so the ports can offer at most 12.39 Mhit/s. The requirement's 12.5 Mhit/s can therefore not be
+offered on these ports, and the workload run reports both ``offered_mwords`` (12.5) and
+``offered_mhits`` (12.39).
+
+When one lane lags the others by a time ``T``, the merge can send the other lanes' hits only up to the
+lagging lane's horizon, so each of them stores ``T`` times its own rate. At 3.125 Mword/s the 512
+entries hold 164 us (the holding and head registers add two entries). A lane whose chip sends markers
+only has a horizon one period behind, because each marker leaves its sorter only when the next one
+arrives. When such a chip stops, the other lanes wait for that period plus at most ``stale_limit``
+periods, which is 4 x 35.62 = 142 us at a limit of 3 and inside the 164 us. A limit of 4 would allow
+178 us, which is why 3 is the largest setting.
+
+The output FIFO holds 512 hits. After ``out_pause`` rises, at most two more hits are sent, because the
+pause passes a two-flop synchronizer and the port stops only at hit boundaries.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 25 45
+
+   * - clock
+     - source
+     - frequency
+     - drives
+   * - ``clk_core``
+     - ``clk_core`` pad
+     - 115 MHz (8.695 ns)
+     - core domain and the SRAMs, and every domain in test modes
+   * - ``clk_rd``
+     - ``clk_rd`` pad
+     - 50 MHz (20 ns)
+     - lane receivers, FIFO write sides, sync launch, flag outputs
+   * - ``clk_spi``
+     - ``spi_sclk`` pad
+     - up to 10 MHz
+     - SPI frame logic
+   * - ``clk_out``
+     - ``clk_core`` / 2
+     - 57.5 MHz (17.39 ns)
+     - generated by a toggle register and forwarded on ``out_clk``
+
+The three input clocks are mutually asynchronous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 30 36
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+     - timed
+   * - func
+     - 0
+     - 0
+     - all four
+     - functional paths, BIST select off
+   * - bist
+     - 0
+     - 0
+     - all four
+     - as func, with the BIST select on
+   * - capture
+     - 1
+     - 0
+     - ``clk_core`` at 25 MHz into every domain, ``clk_out`` at 12.5 MHz
+     - functional paths in one clock, hold across domains
+   * - shift
+     - 1
+     - 1
+     - as capture
+     - scan chains
+
+In test mode two clock muxes behind the ``clock_mux`` wrapper feed the rd and spi trees from
+``clk_core``. Clock gates are the kit's ``sg13g2_slgcp_1`` behind ``clock_gate``, and ``scan_en`` on its
+SCE input opens every gate. The three scan chains start at ``scan_in[2:0]`` and end at ``sync_out``,
+``flag_lock`` and ``flag_alarm``, which a ``scan_out_mux`` switches over in test mode. The chains are
+stitched in layout.
+
+Forwarded clock
+---------------
+
+``out_clk`` is a ``clk_core`` register that toggles every cycle and drives its pad like the data. The
+data and ``out_valid`` registers load only in the core cycle in which ``out_clk`` falls, so the
+receiver's rising edge comes half a word period (8.7 ns) after the data changes. The timer cannot see
+that these registers load only on that phase, and by default it checks hold against the ``out_clk``
+edge that rises at the same instant as a ``clk_core`` edge, which fails by about 1 ns on all 17
+outputs. The constraints therefore carry a hold multicycle of one core cycle on the paths from
+``clk_core`` to ``out_data`` and ``out_valid``, with that reason, and an assertion in ``out_port``
+checks that these registers change only on the falling phase. Setup is checked at the next rising
+``out_clk`` edge, half a word period after launch.
+
+SPI timing
+----------
+
+The SPI target runs mode 0. It samples ``spi_mosi`` on the rising edge of ``spi_sclk`` and changes
+``spi_miso`` just after the rising edge on which the host samples the previous bit. The first bit is
+driven when ``spi_cs_n`` falls. At 10 MHz and an output budget of 45 % (45 ns), a falling-edge launch
+would leave 5 ns less 0.25 ns of uncertainty for the clock pad, a flop and a 16 mA pad into 5 pF, which
+takes about 4.7 ns before any clock buffer. The rising-edge launch gives the full period less the budget
+(54.75 ns), and the host's hold is met by the pad and flop delays.
+
+Resets
+======
+
+``rst_n`` asserts every domain at once. Each domain releases through its own two-flop reset
+synchronizer. Domain resets are self-clearing request bits in CTRL. The register file, the core side of
+the SPI handshake, the reset controller and every counter are on ``rst_n`` alone, so a core reset
+written over SPI needs no ``spi_sclk`` edge and cannot repeat itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - reset group
+     - asserted by
+     - released
+   * - control
+     - ``rst_n``
+     - per-domain synchronizer
+   * - core data path
+     - ``rst_n``, core reset, BIST, and the core side of the crossings on a readout reset
+     - synchronous, after the request is done
+   * - rd data path (framing)
+     - ``rst_n``, readout reset
+     - synchronous in rd
+   * - crossings (hit FIFOs and sync toggles, both sides)
+     - ``rst_n``, core reset, readout reset
+     - both sides together
+   * - SPI frame logic
+     - ``rst_n`` low or ``spi_cs_n`` high, asynchronously
+     - ``spi_cs_n`` falling
+   * - SPI handshake toggles and holding registers
+     - ``rst_n`` only
+     - with ``rst_n``
+
+A crossing is reset on both sides together, because a reset of one side leaves a false fill level in a
+FIFO or a false event in a toggle, which would send an extra sync pulse or repeat an SPI write. The
+core asserts the crossing reset on both sides, waits until the rd side's reset level has come back
+through a two-flop synchronizer, holds four more core cycles and releases both. After ``rst_n`` the
+reset controller runs the same sequence before it releases the data paths.
+
+What each reset does
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - what it clears
+     - what it keeps
+   * - ``rst_n``
+     - everything, registers to their reset values, ``core_time`` to 0
+     - nothing
+   * - core reset (CTRL bit 8)
+     - correction, loops (all lanes to ``ACQ0``), sorters, lane buffers, merge, output FIFO and port,
+       sync generator and its launch history, both sides of the crossings. Held hits are lost
+     - registers, counters, ALARM, ``core_time``, the rd framing, SPI
+   * - readout reset (CTRL bit 9)
+     - lane receivers, both sides of the hit FIFOs and sync toggles. Up to four words per FIFO and a
+       word in assembly are lost
+     - loop states and estimates, launch history, sorters, lane buffers, merge, output
+   * - BIST start (CTRL bit 16)
+     - as a core reset, before and again after the run
+     - as a core reset, and the crossings are not reset (full FIFOs drop and count at the ports)
+   * - ``spi_cs_n`` high
+     - the SPI frame logic (a frame cut short does nothing)
+     - the handshake, so no request is sent or repeated
+
+A core reset and the BIST start wait for the output port's hit boundary (``at_boundary``) before the
+data path reset asserts, so an output hit is never cut and ``out_clk`` never gives a short pulse.
+``out_clk`` stops low while the core data path is in reset. After any reset that touches the sync
+generator, echoes and markers are ignored until the first new sync request has been echoed. After every
+core reset and after BIST a sweep clears the 256 valid bits of each edge buffer, and edge hits are not
+looked up while it runs.
+
+In test mode every internal reset is ``rst_n`` alone. The domain reset bits, the reset synchronizers and
+the chip-select reset are bypassed, so that a scan pattern cannot reset a chain in mid-shift.
+
+No port accepts a transfer while the logic behind it is in reset. A word whose first nibble arrives while
+the rd data path or the crossing is in reset is dropped and counted in DROP_RX (the count is on
+``rst_n`` alone). The output port sends nothing in reset, and ``out_pause`` is ignored there. The SPI
+port keeps working through core and readout resets, because the register file is not reset by them.
+
+When each reset ends at its port
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - port
+     - first transfer accepted
+   * - ``hitN``
+     - a word whose first nibble is sampled on the first ``clk_rd`` edge at which both the rd data path
+       and the crossing's rd side are out of reset
+   * - ``out_*``
+     - ``out_clk`` toggles from the first core cycle after the release, and the first hit follows once a
+       lane has locked and joined (at least ten sync periods after a core reset)
+   * - ``spi_*``
+     - a frame whose ``spi_cs_n`` falls after ``rst_n`` has risen. The core's control synchronizer
+       releases two core cycles after ``rst_n``, long before the 40th ``spi_sclk`` edge completes a write
+   * - ``sync_out``
+     - the first sync request after the release of the crossing reset
+
+Memories and BIST
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 8 18 20
+
+   * - role
+     - macro
+     - count
+     - size (um)
+     - access
+   * - lane buffer
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - 784 x 191
+     - merge read before sorter write
+   * - edge buffer
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 4
+     - 596 x 119
+     - lookup read before pending write
+   * - output bank
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 2
+     - 784 x 119
+     - port read before merge write
+
+The ten macros take 1.07 mm\ :sup:`2`. Each sits behind ``sram_wrap``, which ties ``A_DLY`` to 1 and the
+bit masks to all ones, brings the BIST port to ``mbist`` and refuses functional access in the cycle
+before, during and after a change of ``bist_en`` (it delays ``bist_en`` by one cycle to the macro, as
+the datasheet asks). Read data are valid in the cycle after the request.
+
+``mbist`` runs March C- (``w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0``) at speed on all ten
+macros at once from one address counter, with the data bit replicated across the word and each macro
+stopping at its own depth. That is 10 x 512 operations, about 5,200 core cycles or 45 us (to be measured).
+The run passes only when all ten pass, and the fail mask names the failing macros. Starting BIST takes
+every lane out of the merge, holds the core data path in reset and keeps ``out_valid`` low, and the data
+path is reset again when BIST ends, so no functional content survives it.
+
+Floorplan
+=========
+
+Die and core
+------------
+
+The standard cells take about 0.65 mm\ :sup:`2` with scan flops and the macros 1.07 mm\ :sup:`2`. At 53 %
+utilization, counted as cells and macros over the core area, the core needs 1.72 / 0.53 = 3.25
+mm\ :sup:`2`, which is a square core of 1.80 mm. The pads are 80 x 180 um and the corners 180 x 180 um.
+With 60 um on each side for the core ring and its clearance, the pad ring's outer edge is
+1,800 + 2 x 60 + 2 x 180 = 2,280 um. The longest side (east) holds 23 pads, 1,840 um, between corners
+that leave 1,920 um, so 80 um remain for I/O fillers where supply pads would abut. The die is therefore
+set by the core, at about 2.3 mm square with the seal ring. The floorplan script computes the exact
+figures from the pad cells.
+
+Macro rows
+----------
+
+Two lane buffers with an 80 um channel between them take 1,649 um, and 1,729 um with halos at both ends,
+so a 1.80 mm core holds such a row only when its outer macros abut the west and east core edges. Over a
+macro only Metal5 carries signals, and Metal5 runs east to west. A north or south pad therefore needs a
+path to its logic that crosses no macro, while a west or east pad can reach over a macro on Metal5.
+
+::
+
+                    north pads: hit2, hit3, VDD, VSS
+       +-----------------------------------------------------------+
+       | rx2 rx3 and rx0 rx1, FIFO write sides, no macro           |
+       | EB01 (R0)      |                      |      EB13 (R0)     |
+       |   edge units   |  correction lane,    |   edge units       |
+       | EB02 (MX)      |  tracking loops      |      EB23 (MX)     |
+   W   | LB0 (R0)                 trunk                 LB1 (R0)    |  E
+       |======== sorters, lane buffer control, merge ===============|
+       | LB2 (MX)                                       LB3 (MX)    |
+       | OB0 (R0)        output FIFO control, output port  OB1 (R0) |
+       | SPI target, MBIST, sync, reset and test logic, no macro    |
+       +-----------------------------------------------------------+
+        clk_core        south pads: reset, test, SPI, sync, flags
+
+Macro pairs face one channel each, an R0 macro above with its pins down and an MX macro below with its
+pins up. No macro is rotated. The lane buffers face the channel that holds the four buffer controllers
+and the merge, so that the four head paths have about the same length. The edge buffers face their
+edge units, and the output banks face the output logic. Macros keep a 40 um halo and either abut the core
+edge or leave a channel of at least 80 um. The rows that touch the north and south core edges hold no
+macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - row
+     - width used
+     - free between the columns
+   * - edge buffers (596 um)
+     - 2 x 596 = 1,193 um
+     - 607 um for the correction lane and loops
+   * - lane buffers (784 um)
+     - 2 x 784 = 1,569 um
+     - 231 um, 151 um inside the halos, for the trunk
+   * - output banks (784 um)
+     - 2 x 784 = 1,569 um
+     - 231 um
+
+Stacked from north to south, about 200 um of receiver rows, the edge buffer pair with its 80 um channel
+(318 um), an 80 um gap, the lane buffer pair with the merge channel (about 540 um), an 80 um gap, the
+output banks (119 um) and about 200 um of control rows come to about 1,540 um, so the rest of the
+1,800 um height goes to the channels. The receivers, the output registers and the SPI target sit within
+200 um of their pads. The floorplan script finds macros and pads by query and places them from these
+rules. The first placement run confirms the rows.
+
+Clock trunk
+-----------
+
+``clk_core`` enters at the south-west corner and has to reach the merge and the output port in the east.
+Its trunk runs east along the south control rows and north through the gap between the macro columns
+and the channels, never over a macro, because the macros block Metal1 to Metal4 and no buffer can sit on
+them. The budget is 3.5 ns of insertion delay from the pad and 0.6 ns of skew to every sink, the SRAM
+clock pins included. Both figures are to be measured at every placement run.
+
+Power grid
+----------
+
+The grid has Metal1 rails, Metal5 straps over the SRAMs to meet their Metal4 supply pins, and TopMetal1
+and TopMetal2 straps fed from a core ring. There are ten core supply pads: five VDD and five VSS, two
+pairs on the north side, two on the south and one on the east. The west side has none and is furthest
+from a pad, so the strap pitch is set from a first IR run over the west half.
+
+Static IR drop must stay within 2 % at 1.25 times the peak workload's power. Static drop is linear in
+the current, so that is 2 / 1.25 = 1.6 % at the workload's own power, which is the limit the sign-off
+check applies. The chip is one level, so it takes the whole budget. The drop figure is to be measured.
+
+Spare cells, fill
+-----------------
+
+Spare-cell groups take 2 % of the standard-cell area, with tied inputs, and every flop lies within 200 um
+of one. Decap fills every row gap that can take one before detailed routing, and filler cells the rest.
+Metal fill goes into the database before the final extraction, so timing is closed with fill.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - cells at ``SORT_DEPTH`` 8
+   * - receivers and hit FIFOs
+     - 3,000
+   * - correction lane and loops
+     - 8,000
+   * - edge units
+     - 2,400
+   * - sorters
+     - 6,400
+   * - lane buffer control and merge
+     - 2,700
+   * - output FIFO and port
+     - 800
+   * - SPI target, registers, sync
+     - 2,000
+   * - memory BIST and wrappers
+     - 2,000
+   * - total before scan, clock tree and repair
+     - about 27,000
+
+About 6,600 of these cells are flops. Scan, the clock tree and repair bring the placed count to about
+32,000 (to be measured). The sorters move the count most, about 200 cells per entry and lane, so one
+step of ``SORT_DEPTH`` moves the total by about 800 cells. ``SORT_DEPTH`` is set after the first
+synthesis to the value within 4 to 16 whose placed count is nearest 32,000. It sets the disorder that a
+lane tolerates, not the throughput. Synthesis is held to a ceiling of 64,000 cells, because its settings
+alone move the count by half.
+
+Known hazards
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - hazard
+     - plan
+   * - The merge compares four 36-bit heads and forms the winner's next read address in one cycle.
+     - Each lane buffer keeps its next address ready, so the cycle holds the compare, the select and the
+       address mux only.
+   * - Correction must take 6 cycles, which the loop's update timing assumes.
+     - An assertion in the correction lane, estimates that change only between words, and a holding
+       register in front of each lane buffer.
+   * - The clock runs from the south-west corner past the SRAM rows.
+     - Trunk in channels and the column gap, measured at every placement.
+   * - The west side is far from the supply pads.
+     - Strap pitch set from a first IR run.
+   * - The east macros abut the east core edge, in front of the output pads.
+     - Output registers sit where a channel reaches the east edge, and the first placement run checks the
+       200 um rule.
+   * - One quiet chip stops the merge.
+     - Markers through the sorter, release by age, horizons of empty lanes, stale limit of at most 3.
+   * - A marker paired with the wrong pulse.
+     - Eight launches kept, a marked launch for acquisition, pairing by nearest launch after lock.
+   * - A marker lost between ``ACQ0`` and ``ACQ1`` lets ``s2`` belong to the launch after ``L1``. The
+       rate then saturates and the offset is one period off, which pairing by nearest launch cannot see.
+     - Not yet covered. Proposed: ``ACQ1`` accepts ``s2`` only when ``(s2 - A) - (L1 - Lm)`` lies within
+       the acquisition window (+-409 ticks) and returns to ``ACQ0`` otherwise.
+   * - The backward-step branch of the loop does not damp on its own.
+     - Damping comes from the updates with negative residuals. The reference model checks settling for
+       steps of both signs, and the acquire and edges runs check it in the RTL.
+   * - ``ki_shift`` above 17 makes the loop unstable.
+     - Documented with the register. The reset value is 13.
+   * - A reset of one side of a crossing.
+     - Both sides reset together, for FIFOs and toggles.
+   * - Output hold checked on the wrong edge.
+     - Hold multicycle with its reason, and an assertion.
+   * - Times that wrap after 26.8 s.
+     - Modular comparison everywhere, ``last_sent`` expiry, and the wrap run starting just before the wrap.

@@ -1,0 +1,16 @@
+// Latch-based clock gate on a kit cell, opened by scan_en
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .CLK (clk),
+    .GATE(enable),
+    .SCE (scan_en),
+    .GCLK(gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,556 @@
+// Tracking loops of the four lanes with one shared update engine.
+// Each lane acquires in two markers (offset from the marker of a marked launch, rate from the next one) and then
+// follows its chip with a proportional and integral loop on the residual between a marker's corrected time and the
+// nearest launch. Markers wait in one slot per lane; the engine takes them one at a time, searches the launch history
+// serially (one entry per cycle, newest first) and writes offset, anchor and rate together in one cycle.
+module track_loop
+  import spearmint_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // markers from the correction lane
+  input  logic             mk_valid,
+  input  logic [1:0]       mk_lane,
+  input  logic [35:0]      mk_stamp,
+  input  logic [35:0]      mk_corr,
+
+  // launch history
+  input  logic [7:0][35:0] hist_time,
+  input  logic [7:0]       hist_valid,
+  input  logic [7:0]       hist_marked,
+  input  logic [2:0]       hist_newest,
+
+  // edge residuals
+  input  logic [3:0]       res_valid,
+  input  logic [3:0][1:0]  res_new_lane,
+  input  logic [3:0][15:0] res_dt,
+
+  // control
+  input  logic [3:0]       lane_enable,
+  input  logic [3:0]       lane_restart,
+  input  logic [3:0]       kp_shift,
+  input  logic [4:0]       ki_shift,
+  input  logic [3:0]       edge_shift,
+  input  logic [15:0]      residual_limit,
+
+  // estimates and status
+  output logic [3:0][35:0] est_offset,
+  output logic [3:0][35:0] est_anchor,
+  output logic [3:0][23:0] est_rate,
+  output logic [3:0]       lane_locked,
+  output logic             mark_req,
+  output logic [3:0][15:0] last_residual,
+  output logic [3:0]       evt_unmatched,
+  output logic [3:0]       evt_rejected
+);
+
+  localparam logic [35:0] PERIOD = 36'(NOMINAL_PERIOD_TICKS);
+  localparam logic [35:0] HALF_PERIOD = 36'(NOMINAL_PERIOD_TICKS / 2);
+
+  // marked spacing window, exclusive bounds
+  localparam logic signed [35:0] MARK_GAP_LOW = 36'sd410;
+  localparam logic signed [35:0] MARK_GAP_HIGH = 36'sd1229;
+
+  // edge unit pairs: 0|1, 2|3, 0/2, 1/3
+  localparam logic [3:0][1:0] PAIR_LOW = {2'd1, 2'd0, 2'd2, 2'd0};
+  localparam logic [3:0][1:0] PAIR_HIGH = {2'd3, 2'd2, 2'd3, 2'd1};
+
+  typedef enum logic [1:0] {
+    ACQ0 = 2'd0,
+    ACQ1 = 2'd1,
+    LOCKED = 2'd2
+  } lane_state_t;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    START,
+    SEARCH,
+    FINISH,
+    RATE,
+    LOOP_STEP,
+    LOOP_WRITE
+  } phase_t;
+
+  typedef enum logic [1:0] {
+    FIND_NEAREST,
+    FIND_MARKED,
+    FIND_NEXT
+  } search_mode_t;
+
+  function automatic logic [23:0] saturate_rate(input logic signed [50:0] value);
+    if (value > 51'sd8388607) begin
+      return 24'h7FFFFF;
+    end
+    if (value < -51'sd8388608) begin
+      return 24'h800000;
+    end
+    return value[23:0];
+  endfunction
+
+  function automatic logic [15:0] saturate_residual(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      return 16'h7FFF;
+    end
+    if (value < -19'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // x * 47104 = x * (2^15 + 2^13 + 2^12 + 2^11)
+  function automatic logic signed [26:0] times_rate_per_tick(input logic signed [8:0] ticks);
+    logic signed [26:0] wide;
+    wide = 27'(ticks);
+    return (wide <<< 15) + (wide <<< 13) + (wide <<< 12) + (wide <<< 11);
+  endfunction
+
+  lane_state_t [3:0] lane_state;
+  logic [3:0]        kill;
+
+  logic [3:0]        previous_valid;
+  logic [3:0][35:0]  previous_stamp;
+  logic [3:0][35:0]  marked_launch;
+  logic [3:0][15:0]  edge_sum;
+
+  assign kill = ~lane_enable | lane_restart;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_locked[lane] = (lane_state[lane] == LOCKED);
+    end
+  end
+
+  assign mark_req = |(lane_enable & ~lane_restart & {
+    lane_state[3] == ACQ0, lane_state[2] == ACQ0, lane_state[1] == ACQ0, lane_state[0] == ACQ0});
+
+  // engine registers
+  phase_t       phase;
+  search_mode_t search_mode;
+  logic [1:0]   engine_lane;
+  logic [35:0]  engine_stamp;
+  logic [35:0]  engine_corr;
+  logic         engine_abort;
+  logic         engine_live;
+
+  assign engine_live = !engine_abort && !kill[engine_lane];
+
+  // marker slots
+  logic [3:0]       pending_valid;
+  logic [3:0][35:0] pending_stamp;
+  logic [3:0][35:0] pending_corr;
+  logic             take_pending;
+  logic [1:0]       take_lane;
+
+  always_comb begin
+    take_pending = (phase == IDLE) && (|(pending_valid & ~kill));
+    take_lane = 2'd0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (pending_valid[lane] && !kill[lane]) begin
+        take_lane = 2'(lane);
+      end
+    end
+  end
+
+  logic [3:0] slot_overrun;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (kill[lane]) begin
+          pending_valid[lane] <= 1'b0;
+        end else if (mk_valid && (mk_lane == 2'(lane))) begin
+          if (!pending_valid[lane] || (take_pending && (take_lane == 2'(lane)))) begin
+            pending_valid[lane] <= 1'b1;
+          end
+        end else if (take_pending && (take_lane == 2'(lane))) begin
+          pending_valid[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    slot_overrun = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (mk_valid && (mk_lane == 2'(lane)) && !kill[lane] && pending_valid[lane]
+          && !(take_pending && (take_lane == 2'(lane)))) begin
+        slot_overrun[lane] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (mk_valid && (mk_lane == 2'(lane))) begin
+        pending_stamp[lane] <= mk_stamp;
+        pending_corr[lane] <= mk_corr;
+      end
+    end
+  end
+
+  // search pipeline: probe one entry, then compare it
+  logic [3:0]  search_step;
+  logic [2:0]  search_newest;
+  logic [2:0]  probe_index;
+  logic [35:0] probe_launch;
+  logic [35:0] probe_key_next;
+  logic        probe_ok_next;
+
+  assign probe_index = search_newest - search_step[2:0];
+  assign probe_launch = hist_time[probe_index];
+  assign probe_ok_next = hist_valid[probe_index] && ((search_mode != FIND_MARKED) || hist_marked[probe_index]);
+  assign probe_key_next = (search_mode == FIND_NEXT) ? (probe_launch - marked_launch[engine_lane])
+                                                     : (engine_corr - probe_launch);
+
+  logic        probe_valid;
+  logic        probe_ok;
+  logic [35:0] probe_key;
+  logic [35:0] probe_time;
+
+  logic [35:0] probe_magnitude;
+  logic        probe_eligible;
+  logic        probe_take;
+
+  logic        found;
+  logic [35:0] best_magnitude;
+  logic [35:0] best_key;
+  logic [35:0] best_time;
+
+  assign probe_magnitude = probe_key[35] ? (36'd0 - probe_key) : probe_key;
+
+  always_comb begin
+    case (search_mode)
+      FIND_NEAREST: probe_eligible = probe_ok && (probe_magnitude < HALF_PERIOD);
+      FIND_NEXT: probe_eligible = probe_ok && !probe_key[35] && (probe_key != 36'd0);
+      default: probe_eligible = probe_ok;
+    endcase
+    probe_take = probe_valid && probe_eligible
+                 && (!found || ((search_mode != FIND_MARKED) && (probe_magnitude < best_magnitude)));
+  end
+
+  // acquisition spacing
+  logic [35:0] mark_gap;
+  logic        mark_gap_ok;
+
+  assign mark_gap = engine_stamp - previous_stamp[engine_lane] - PERIOD;
+  assign mark_gap_ok = previous_valid[engine_lane] && ($signed(mark_gap) > MARK_GAP_LOW)
+                       && ($signed(mark_gap) < MARK_GAP_HIGH);
+
+  // locked residual with the edge term
+  logic signed [15:0] edge_term;
+  logic signed [18:0] residual_total;
+  logic [18:0]        residual_magnitude;
+  logic               residual_rejected;
+
+  assign edge_term = $signed(edge_sum[engine_lane]) >>> edge_shift;
+  assign residual_total = 19'($signed(best_key[16:0])) + 19'(edge_term);
+  assign residual_magnitude = residual_total[18] ? (19'd0 - residual_total) : residual_total;
+  assign residual_rejected = residual_magnitude > {3'd0, residual_limit};
+
+  // loop arithmetic registers
+  logic signed [18:0] loop_error;
+  logic signed [18:0] offset_step;
+  logic [23:0]        rate_integral;
+  logic [35:0]        offset_base;
+  logic [35:0]        rate_spacing;
+
+  logic signed [18:0] offset_step_next;
+  logic signed [50:0] rate_integral_wide;
+  logic [7:0]         backward_ticks;
+  logic signed [50:0] rate_backward_wide;
+  logic signed [8:0]  spacing_clamped;
+  logic [23:0]        rate_acquired;
+
+  assign offset_step_next = 19'sd0 - (loop_error >>> kp_shift);
+  assign rate_integral_wide = 51'($signed(est_rate[engine_lane])) - (51'(loop_error) <<< ki_shift);
+  assign backward_ticks = ((19'sd0 - offset_step) > 19'sd255) ? 8'd255 : 8'(19'sd0 - offset_step);
+  assign rate_backward_wide = 51'($signed(rate_integral)) - 51'(times_rate_per_tick($signed({1'b0, backward_ticks})));
+
+  always_comb begin
+    if (!rate_spacing[35] && (rate_spacing[34:0] > 35'd255)) begin
+      spacing_clamped = 9'sd255;
+    end else if (rate_spacing[35] && (rate_spacing[34:0] < 35'h7FFFFFF00)) begin
+      spacing_clamped = -9'sd256;
+    end else begin
+      spacing_clamped = rate_spacing[8:0];
+    end
+  end
+
+  assign rate_acquired = saturate_rate(51'(times_rate_per_tick(spacing_clamped)));
+
+  // engine writes
+  logic        write_estimates;
+  logic [35:0] new_offset;
+  logic [35:0] new_anchor;
+  logic [23:0] new_rate;
+  logic        write_state;
+  lane_state_t new_state;
+  logic        write_previous;
+  logic        write_marked;
+  logic        write_residual;
+  logic        clear_edge;
+
+  always_comb begin
+    write_estimates = 1'b0;
+    new_offset = engine_corr - engine_stamp;
+    new_anchor = engine_stamp;
+    new_rate = rate_integral;
+    write_state = 1'b0;
+    new_state = ACQ0;
+    write_previous = 1'b0;
+    write_marked = 1'b0;
+    write_residual = 1'b0;
+    clear_edge = 1'b0;
+
+    case (phase)
+      START: begin
+        write_previous = (lane_state[engine_lane] == ACQ0);
+      end
+
+      FINISH: begin
+        case (search_mode)
+          FIND_MARKED: begin
+            write_estimates = found;
+            new_offset = best_time - engine_stamp;
+            new_rate = '0;
+            write_marked = found;
+            write_state = found;
+            new_state = ACQ1;
+          end
+          FIND_NEXT: begin
+            write_state = !found;
+            new_state = ACQ0;
+            write_previous = !found;
+          end
+          default: begin
+            write_residual = found;
+            clear_edge = found && !residual_rejected;
+          end
+        endcase
+      end
+
+      RATE: begin
+        write_estimates = 1'b1;
+        new_offset = offset_base;
+        new_rate = rate_acquired;
+        write_state = 1'b1;
+        new_state = LOCKED;
+      end
+
+      LOOP_WRITE: begin
+        write_estimates = 1'b1;
+        if (!offset_step[18]) begin
+          new_offset = offset_base + 36'(offset_step);
+          new_rate = rate_integral;
+        end else begin
+          new_offset = offset_base;
+          new_rate = saturate_rate(rate_backward_wide);
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // engine sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      search_mode <= FIND_NEAREST;
+      engine_lane <= '0;
+      engine_abort <= 1'b0;
+      search_step <= '0;
+      probe_valid <= 1'b0;
+      found <= 1'b0;
+      evt_unmatched <= '0;
+      evt_rejected <= '0;
+    end else begin
+      evt_unmatched <= slot_overrun;
+      evt_rejected <= '0;
+      if (phase != IDLE && kill[engine_lane]) begin
+        engine_abort <= 1'b1;
+      end
+
+      case (phase)
+        IDLE: begin
+          if (take_pending) begin
+            engine_lane <= take_lane;
+            engine_abort <= 1'b0;
+            phase <= START;
+          end
+        end
+
+        START: begin
+          search_step <= '0;
+          probe_valid <= 1'b0;
+          found <= 1'b0;
+          phase <= SEARCH;
+          case (lane_state[engine_lane])
+            ACQ0: begin
+              search_mode <= FIND_MARKED;
+              if (!mark_gap_ok || !engine_live) begin
+                phase <= IDLE;
+              end
+            end
+            ACQ1: search_mode <= FIND_NEXT;
+            default: search_mode <= FIND_NEAREST;
+          endcase
+        end
+
+        SEARCH: begin
+          probe_valid <= !search_step[3];
+          if (probe_take) begin
+            found <= 1'b1;
+          end
+          if (search_step[3]) begin
+            phase <= FINISH;
+          end else begin
+            search_step <= search_step + 4'd1;
+          end
+        end
+
+        FINISH: begin
+          phase <= IDLE;
+          if (engine_live && (search_mode == FIND_NEAREST)) begin
+            if (!found) begin
+              evt_unmatched[engine_lane] <= 1'b1;
+            end else if (residual_rejected) begin
+              evt_rejected[engine_lane] <= 1'b1;
+            end else begin
+              phase <= LOOP_STEP;
+            end
+          end
+          if (engine_live && (search_mode == FIND_NEXT) && found) begin
+            phase <= RATE;
+          end
+        end
+
+        RATE: begin
+          phase <= IDLE;
+        end
+
+        LOOP_STEP: begin
+          phase <= LOOP_WRITE;
+        end
+
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_pending) begin
+      engine_stamp <= pending_stamp[take_lane];
+      engine_corr <= pending_corr[take_lane];
+    end
+
+    if (phase == START) begin
+      search_newest <= hist_newest;
+    end
+
+    probe_ok <= probe_ok_next;
+    probe_key <= probe_key_next;
+    probe_time <= probe_launch;
+
+    if (probe_take) begin
+      best_magnitude <= probe_magnitude;
+      best_key <= probe_key;
+      best_time <= probe_time;
+    end
+
+    if (phase == FINISH) begin
+      loop_error <= residual_total;
+      rate_spacing <= best_key - (engine_stamp - est_anchor[engine_lane]);
+      offset_base <= best_time - engine_stamp;
+    end
+
+    if (phase == LOOP_STEP) begin
+      offset_step <= offset_step_next;
+      rate_integral <= saturate_rate(rate_integral_wide);
+      offset_base <= engine_corr - engine_stamp;
+    end
+  end
+
+  // lane state and estimates
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_state <= {4{ACQ0}};
+      previous_valid <= '0;
+      est_offset <= '0;
+      est_anchor <= '0;
+      est_rate <= '0;
+      last_residual <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (kill[lane]) begin
+          lane_state[lane] <= ACQ0;
+          previous_valid[lane] <= 1'b0;
+        end else if (engine_live && (engine_lane == 2'(lane))) begin
+          if (write_state) begin
+            lane_state[lane] <= new_state;
+          end
+          if (write_previous) begin
+            previous_valid[lane] <= 1'b1;
+          end
+          if (write_estimates) begin
+            est_offset[lane] <= new_offset;
+            est_anchor[lane] <= new_anchor;
+            est_rate[lane] <= new_rate;
+          end
+          if (write_residual) begin
+            last_residual[lane] <= saturate_residual(residual_total);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_live && write_previous) begin
+      previous_stamp[engine_lane] <= engine_stamp;
+    end
+    if (engine_live && write_marked) begin
+      marked_launch[engine_lane] <= best_time;
+    end
+  end
+
+  // edge residual accumulators
+  logic [3:0][15:0] edge_sum_next;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic signed [18:0] sum;
+      sum = 19'($signed(edge_sum[lane]));
+      if (clear_edge && engine_live && (engine_lane == 2'(lane))) begin
+        sum = '0;
+      end
+      for (int unit = 0; unit < 4; unit++) begin
+        if (res_valid[unit] && ((PAIR_LOW[unit] == 2'(lane)) || (PAIR_HIGH[unit] == 2'(lane)))) begin
+          if (res_new_lane[unit] == 2'(lane)) begin
+            sum = sum + 19'($signed(res_dt[unit]));
+          end else if ((res_new_lane[unit] == PAIR_LOW[unit]) || (res_new_lane[unit] == PAIR_HIGH[unit])) begin
+            sum = sum - 19'($signed(res_dt[unit]));
+          end
+        end
+      end
+      edge_sum_next[lane] = saturate_residual(sum);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_sum <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        edge_sum[lane] <= (lane_state[lane] == LOCKED && !kill[lane]) ? edge_sum_next[lane] : 16'd0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1 @@
+tb/spearmint_tb.sv

@@ -1,0 +1,2030 @@
+// Self-checking top-level testbench of spearmint_chip
+`timescale 1ns/1ps
+
+module spearmint_tb;
+
+  // time scales
+  localparam real CHIP_TICKS_PER_NS = 2.56;
+  localparam real TIME_RANGE = 68719476736.0;
+  localparam real HALF_RANGE = 34359738368.0;
+  localparam real CORE_STEP = 1458888.0;
+  localparam real RD_PERIOD_NS = 20.0;
+  localparam real WORD_NS = 320.0;
+  localparam real SPI_HALF_NS = 50.0;
+  localparam real MARK_DELAY_NS = 320.0;
+
+  // Corrected time is compared with the hit's true time on the core's scale plus one constant
+  // fitted per time base (the echo latency the design assumes is its own choice). The core knows
+  // each launch only to one core cycle (22.3 ticks), the offset comes from one marker and the rate
+  // from two, and the loop then averages that noise. A model of the specified loop with this noise
+  // stays within 48 ticks after lock for rate errors up to 400 ppm. We allow twice that, for the
+  // fit of the constant and for an echo latency that varies by more than one core cycle.
+  localparam real TIME_TOLERANCE = 96.0;
+  localparam int FIT_SAMPLES = 16;
+
+  // A backlog of a full output FIFO and four lane buffers (2,600 hits) drains in 180 us at one hit
+  // every 8 core cycles, and the last hits wait up to two sync periods for the lanes' horizons.
+  localparam real DRAIN_LIMIT_NS = 300000.0;
+
+  // registers
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_CTRL = 7'h01;
+  localparam logic [6:0] REG_STATUS = 7'h02;
+  localparam logic [6:0] REG_ALARM = 7'h03;
+  localparam logic [6:0] REG_LOOP = 7'h04;
+  localparam logic [6:0] REG_LIMITS = 7'h05;
+  localparam logic [6:0] REG_DISORDER = 7'h06;
+  localparam logic [6:0] REG_WINDOW = 7'h07;
+  localparam logic [6:0] REG_EDGE_WINDOW = 7'h08;
+  localparam logic [6:0] REG_BIST = 7'h09;
+  localparam logic [6:0] REG_TIMEBASE = 7'h0A;
+  localparam logic [6:0] REG_OFFSET = 7'h10;
+  localparam logic [6:0] REG_RATE = 7'h14;
+  localparam logic [6:0] REG_RESIDUAL = 7'h18;
+  localparam logic [6:0] REG_DROP_RX = 7'h20;
+  localparam logic [6:0] REG_DROP_BAD = 7'h24;
+  localparam logic [6:0] REG_DROP_WINDOW = 7'h28;
+  localparam logic [6:0] REG_DROP_ORDER = 7'h2C;
+  localparam logic [6:0] REG_MARKERS = 7'h30;
+  localparam logic [6:0] REG_SENT = 7'h34;
+  localparam logic [6:0] REG_EDGE_DROP = 7'h35;
+  localparam logic [31:0] CHIP_ID = 32'h53544101;
+  localparam logic [31:0] CTRL_LANES = 32'h0000000F;
+
+  // run settings
+  string test_name = "workload";
+  real period_ns = 8.695;
+  real core_ticks_per_ns;
+  real sync_period_ns;
+  real watchdog_ns = 3000000.0;
+  int errors = 0;
+  bit verbose = 1'b0;
+
+  // pads
+  logic clk_core = 1'b0;
+  logic clk_rd = 1'b0;
+  logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [2:0] scan_in = 3'b000;
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic out_pause = 1'b0;
+  logic [3:0] hit_data [4];
+  logic hit_valid [4];
+  wire [15:0] out_data;
+  wire out_clk;
+  wire out_valid;
+  wire spi_miso;
+  wire sync_out;
+  wire flag_lock;
+  wire flag_alarm;
+
+  spearmint_chip dut (
+    .hit0_data(hit_data[0]),
+    .hit0_valid(hit_valid[0]),
+    .hit1_data(hit_data[1]),
+    .hit1_valid(hit_valid[1]),
+    .clk_rd(clk_rd),
+    .hit2_data(hit_data[2]),
+    .hit2_valid(hit_valid[2]),
+    .hit3_data(hit_data[3]),
+    .hit3_valid(hit_valid[3]),
+    .out_data(out_data),
+    .out_clk(out_clk),
+    .out_valid(out_valid),
+    .out_pause(out_pause),
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .sync_out(sync_out),
+    .flag_lock(flag_lock),
+    .flag_alarm(flag_alarm)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // helpers
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("%0.1f ns ERROR %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.1f ns %s", $realtime, message);
+  endfunction
+
+  longint unsigned random_state = 64'h9E3779B97F4A7C15;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0];
+  endfunction
+
+  function automatic real random_unit();
+    return real'(random_word()) / 4294967296.0;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic real wrap_signed(real value);
+    real reduced;
+    reduced = value - TIME_RANGE * $floor(value / TIME_RANGE);
+    if (reduced >= HALF_RANGE)
+      reduced = reduced - TIME_RANGE;
+    return reduced;
+  endfunction
+
+  function automatic real magnitude(real value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
+  // a is earlier than b when bit 35 of (a - b) is set
+  function automatic bit time_before(logic [35:0] a, logic [35:0] b);
+    logic [35:0] difference;
+    difference = a - b;
+    return difference[35];
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // clocks
+
+  task automatic run_core_clock();
+    real half_low;
+    real half_high;
+    half_low = $floor(period_ns * 500.0) / 1000.0;
+    half_high = period_ns - half_low;
+    forever begin
+      #(half_low) clk_core = 1'b1;
+      #(half_high) clk_core = 1'b0;
+    end
+  endtask
+
+  int rd_cycle = 0;
+
+  task automatic run_rd_clock();
+    #(3.3);
+    forever begin
+      clk_rd = 1'b1;
+      rd_cycle++;
+      #(RD_PERIOD_NS / 2.0);
+      clk_rd = 1'b0;
+      #(RD_PERIOD_NS / 2.0);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // readout chip models
+  //
+  // Each chip stamps with its own oscillator: its counter is piecewise linear in real time, with
+  // a new segment for a step or a restart. A word goes out MS nibble first over 16 readout cycles.
+
+  real chip_ppm [4];
+  real chip_lag_ns [4];
+  real chip_hit_rate [4];
+  real chip_bad_rate [4];
+  bit chip_on [4];
+  bit chip_markers_on [4];
+  bit chip_premarker_hit [4];
+  real chip_marker_extra_ns [4];
+  int chip_phase [4];
+  int chip_seq [4];
+  real segment_start [4][8];
+  real segment_value [4][8];
+  int segment_count [4];
+  int words_sent [4];
+  int hits_sent [4];
+  int markers_sent [4];
+  int bad_sent [4];
+  real disorder_ns = 300.0;
+
+  // offered-rate window
+  real measure_start = 1.0e30;
+  real measure_end = 1.0e30;
+  int measure_words = 0;
+  int measure_hits = 0;
+
+  // words waiting for their slot (markers, cluster halves, forced words)
+  int pending_chip [$];
+  real pending_due [$];
+  int pending_kind [$];
+  real pending_time [$];
+  logic [7:0] pending_column [$];
+  logic [7:0] pending_row [$];
+  logic [63:0] pending_word [$];
+
+  localparam int KIND_HIT = 0;
+  localparam int KIND_MARKER = 1;
+  localparam int KIND_BAD = 2;
+  localparam int KIND_BROKEN = 3;
+
+  function automatic real chip_value(int chip, real t);
+    int s;
+    s = 0;
+    for (int k = 1; k < segment_count[chip]; k++)
+      if (t >= segment_start[chip][k])
+        s = k;
+    return segment_value[chip][s] + (t - segment_start[chip][s]) * CHIP_TICKS_PER_NS * (1.0 + chip_ppm[chip] * 1.0e-6);
+  endfunction
+
+  function automatic logic [35:0] chip_stamp(int chip, real t);
+    real value;
+    value = chip_value(chip, t);
+    value = value - TIME_RANGE * $floor(value / TIME_RANGE);
+    return 36'(longint'($floor(value)));
+  endfunction
+
+  function automatic void chip_setup(int chip, real offset_ticks, real ppm, real lag_ns);
+    segment_count[chip] = 1;
+    segment_start[chip][0] = 0.0;
+    segment_value[chip][0] = offset_ticks;
+    chip_ppm[chip] = ppm;
+    chip_lag_ns[chip] = lag_ns;
+  endfunction
+
+  function automatic void chip_set_counter(int chip, real t, real value);
+    int k;
+    k = segment_count[chip];
+    segment_start[chip][k] = t;
+    segment_value[chip][k] = value;
+    segment_count[chip] = k + 1;
+  endfunction
+
+  function automatic void pending_add(int chip, real due, int kind, real t, logic [7:0] column, logic [7:0] row,
+                                      logic [63:0] word);
+    pending_chip.push_back(chip);
+    pending_due.push_back(due);
+    pending_kind.push_back(kind);
+    pending_time.push_back(t);
+    pending_column.push_back(column);
+    pending_row.push_back(row);
+    pending_word.push_back(word);
+  endfunction
+
+  function automatic void pending_remove(int index);
+    pending_chip.delete(index);
+    pending_due.delete(index);
+    pending_kind.delete(index);
+    pending_time.delete(index);
+    pending_column.delete(index);
+    pending_row.delete(index);
+    pending_word.delete(index);
+  endfunction
+
+  function automatic void pending_clear(int chip);
+    for (int index = pending_chip.size() - 1; index >= 0; index--)
+      if (pending_chip[index] == chip)
+        pending_remove(index);
+  endfunction
+
+  function automatic int pending_backlog(int chip, real due);
+    int count;
+    count = 0;
+    foreach (pending_chip[index])
+      if (pending_chip[index] == chip && pending_due[index] <= due)
+        count++;
+    return count;
+  endfunction
+
+  // scoreboard records, one per word that could come out
+  int rec_lane [$];
+  real rec_true [$];
+  real rec_sent [$];
+  int rec_epoch [$];
+  bit rec_required [$];
+  bit rec_checked [$];
+  bit rec_done [$];
+  bit rec_forbidden [$];
+  bit rec_window [$];
+  int rec_next [$];
+  int key_head [int];
+
+  // per-lane scoreboard control
+  //
+  // A lane's hits are required from the first STATUS poll that shows it joined. A poll takes 4.8 us
+  // and they follow each other 2 us apart, so this settling margin is at most 7 us after joining;
+  // every run gives each lane a deadline to join by, so a lane that never joins fails the run.
+  int req_state [4];        // 0 not required, 1 armed (required once seen joined), 2 required
+  bit need_leave [4];
+  bit expect_stay [4];
+  real join_deadline [4];
+  real join_time [4];
+  bit tolerance_on [4];
+  int epoch = 0;
+
+  function automatic int record_key(int lane, logic [7:0] column, logic [7:0] row, logic [9:0] tot);
+    logic [1:0] lane_bits;
+    lane_bits = lane[1:0];
+    return int'({4'h0, lane_bits, column, row, tot});
+  endfunction
+
+  function automatic void record_offer(int lane, logic [7:0] column, logic [7:0] row, logic [9:0] tot,
+                                       real true_time, real sent_time, bit forbidden);
+    int key;
+    int index;
+    key = record_key(lane, column, row, tot);
+    index = rec_lane.size();
+    rec_lane.push_back(lane);
+    rec_true.push_back(true_time);
+    rec_sent.push_back(sent_time);
+    rec_epoch.push_back(epoch);
+    rec_required.push_back(!forbidden && req_state[lane] == 2);
+    rec_checked.push_back(!forbidden && tolerance_on[lane]);
+    rec_done.push_back(1'b0);
+    rec_forbidden.push_back(forbidden);
+    rec_window.push_back(1'b0);
+    rec_next.push_back(key_head.exists(key) ? key_head[key] : -1);
+    key_head[key] = index;
+  endfunction
+
+  // hits sent lately by a lane may still sit in the chip, so they are not required
+  function automatic void exempt_recent(int lane, real since);
+    for (int index = rec_lane.size() - 1; index >= 0 && rec_sent[index] >= since; index--)
+      if (rec_lane[index] == lane)
+        rec_required[index] = 1'b0;
+  endfunction
+
+  function automatic logic [63:0] make_hit(int chip, real t, logic [7:0] column, logic [7:0] row, real now_ns);
+    logic [9:0] tot;
+    logic [35:0] stamp;
+    tot = chip_seq[chip][9:0];
+    chip_seq[chip]++;
+    stamp = chip_stamp(chip, t);
+    record_offer(chip, column, row, tot, t, now_ns, 1'b0);
+    hits_sent[chip]++;
+    return {2'b01, column, row, stamp, tot};
+  endfunction
+
+  function automatic bit next_word(int chip, real now_ns, output logic [63:0] word);
+    int best;
+    logic [7:0] column;
+    logic [7:0] row;
+    logic [1:0] bad_type;
+    bit is_hit;
+    best = -1;
+    is_hit = 1'b0;
+    foreach (pending_chip[index])
+      if (pending_chip[index] == chip && pending_due[index] <= now_ns)
+        if (best < 0 || pending_due[index] < pending_due[best])
+          best = index;
+    if (best >= 0) begin
+      case (pending_kind[best])
+        KIND_HIT: begin
+          word = make_hit(chip, pending_time[best], pending_column[best], pending_row[best], now_ns);
+          is_hit = 1'b1;
+        end
+        KIND_MARKER: begin
+          word = pending_word[best];
+          markers_sent[chip]++;
+        end
+        default: begin
+          word = pending_word[best];
+          record_offer(chip, word[61:54], word[53:46], word[9:0], pending_time[best], now_ns, 1'b1);
+        end
+      endcase
+      pending_remove(best);
+    end else if (chip_bad_rate[chip] > 0.0 && random_unit() < chip_bad_rate[chip]) begin
+      bad_type = bad_sent[chip][0] ? 2'b11 : 2'b00;
+      word = {random_word(), random_word()};
+      word[63:62] = bad_type;
+      record_offer(chip, word[61:54], word[53:46], word[9:0], now_ns, now_ns, 1'b1);
+      bad_sent[chip]++;
+    end else if (chip_hit_rate[chip] > 0.0 && random_unit() < chip_hit_rate[chip]) begin
+      column = 8'(1 + random_below(254));
+      row = 8'(1 + (chip_seq[chip] / 1024) % 254);
+      word = make_hit(chip, now_ns - chip_lag_ns[chip] - random_unit() * disorder_ns, column, row, now_ns);
+      is_hit = 1'b1;
+    end else begin
+      return 1'b0;
+    end
+    words_sent[chip]++;
+    if (now_ns >= measure_start && now_ns < measure_end) begin
+      measure_words++;
+      if (is_hit)
+        measure_hits++;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic chip_process(int chip);
+    logic [63:0] word;
+    int nibble;
+    nibble = 16;
+    forever begin
+      @(posedge clk_rd);
+      #(4.0);
+      if (nibble >= 16 && ((rd_cycle + 16 - chip_phase[chip]) % 16) == 0)
+        if (chip_on[chip] && next_word(chip, $realtime - 4.0, word))
+          nibble = 0;
+      if (nibble < 16) begin
+        hit_data[chip] = word[63 - 4 * nibble -: 4];
+        hit_valid[chip] = (nibble == 0);
+        nibble++;
+      end else begin
+        hit_data[chip] = 4'h0;
+        hit_valid[chip] = 1'b0;
+      end
+    end
+  endtask
+
+  // forced words for the error cases
+  function automatic void send_bad(int chip, logic [1:0] bad_type);
+    logic [63:0] word;
+    word = {random_word(), random_word()};
+    word[63:62] = bad_type;
+    pending_add(chip, $realtime, KIND_BAD, $realtime, 8'h0, 8'h0, word);
+  endfunction
+
+  function automatic void send_broken(int chip, int time_bit);
+    logic [63:0] word;
+    logic [9:0] tot;
+    real t;
+    t = $realtime - chip_lag_ns[chip];
+    tot = chip_seq[chip][9:0];
+    chip_seq[chip]++;
+    word = {2'b01, 8'(1 + random_below(254)), 8'(1 + random_below(254)), chip_stamp(chip, t), tot};
+    word[10 + time_bit] = !word[10 + time_bit];
+    pending_add(chip, $realtime, KIND_BROKEN, t, 8'h0, 8'h0, word);
+  endfunction
+
+  // edge clusters
+  //
+  // Facing edge pixels are hit at the same true time. Edges 0|1 and 2|3 are served on even word
+  // slots, 0/2 and 1/3 on odd ones, so every chip gets at most one cluster half per slot.
+  real cluster_rate [4];
+  real corner_rate = 0.0;
+  bit cluster_dense = 1'b0;
+  int cluster_count = 0;
+
+  function automatic void post_half(int chip, real t, logic [7:0] column, logic [7:0] row);
+    if (chip_on[chip] && chip_hit_rate[chip] > 0.0)
+      pending_add(chip, t + chip_lag_ns[chip], KIND_HIT, t, column, row, 64'h0);
+  endfunction
+
+  function automatic void post_cluster(int edge_index, real t);
+    int first;
+    int second;
+    logic [7:0] position;
+    case (edge_index)
+      0: begin first = 0; second = 1; end
+      1: begin first = 2; second = 3; end
+      2: begin first = 0; second = 2; end
+      default: begin first = 1; second = 3; end
+    endcase
+    if (pending_backlog(first, t + chip_lag_ns[first]) >= 2 || pending_backlog(second, t + chip_lag_ns[second]) >= 2)
+      return;
+    if (cluster_dense)
+      position = 8'((cluster_count % 8) * 29 + 3);
+    else
+      position = 8'(random_below(256));
+    cluster_count++;
+    if (edge_index < 2) begin
+      post_half(first, t, 8'd255, position);
+      post_half(second, t, 8'd0, position);
+    end else begin
+      post_half(first, t, position, 8'd0);
+      post_half(second, t, position, 8'd255);
+    end
+  endfunction
+
+  function automatic void post_corner(real t);
+    for (int chip = 0; chip < 4; chip++)
+      if (pending_backlog(chip, t + chip_lag_ns[chip]) >= 2)
+        return;
+    post_half(0, t, 8'd255, 8'd0);
+    post_half(1, t, 8'd0, 8'd0);
+    post_half(2, t, 8'd255, 8'd255);
+    post_half(3, t, 8'd0, 8'd255);
+  endfunction
+
+  task automatic cluster_process();
+    int slot;
+    forever begin
+      @(posedge clk_rd);
+      if ((rd_cycle % 16) == 8) begin
+        slot = rd_cycle / 16;
+        if (corner_rate > 0.0 && random_unit() < corner_rate) begin
+          post_corner($realtime);
+        end else begin
+          for (int edge_index = 0; edge_index < 4; edge_index++)
+            if (((edge_index < 2) == (slot % 2 == 0)) && cluster_rate[edge_index] > 0.0
+                && random_unit() < cluster_rate[edge_index])
+              post_cluster(edge_index, $realtime);
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // sync pulses: markers and the schedule check
+  //
+  // Pulses come every 4096 core cycles; a marked one is 16 readout cycles late. The launch crosses
+  // from the core into the readout domain, so a pulse may move by one readout cycle (25 ns allowed).
+
+  real sync_base;
+  int sync_index;
+  bit sync_fresh = 1'b1;
+  bit sync_resync = 1'b0;
+  int sync_last_marked;
+  real sync_last_time = -1.0;
+  real sync_rise_time = -1.0;
+  int sync_pulses = 0;
+  int sync_marked = 0;
+
+  function automatic void sync_check(real t);
+    int k;
+    real residual;
+    bit shape_ok;
+    bit marked;
+    sync_pulses++;
+    if (sync_fresh) begin
+      sync_base = t;
+      sync_index = 0;
+      sync_fresh = 1'b0;
+      sync_last_marked = -100;
+      return;
+    end
+    k = int'($floor((t - sync_base) / sync_period_ns + 0.5));
+    residual = t - sync_base - real'(k) * sync_period_ns;
+    if (k == 1 && sync_index == 0 && magnitude(residual + MARK_DELAY_NS) <= 25.0) begin
+      // the first pulse of the schedule was a marked one
+      sync_base = sync_base - MARK_DELAY_NS;
+      residual = residual + MARK_DELAY_NS;
+      sync_last_marked = 0;
+    end
+    marked = magnitude(residual - MARK_DELAY_NS) <= 25.0;
+    shape_ok = magnitude(residual) <= 25.0 || marked;
+    if (shape_ok && k == sync_index + 1) begin
+      if (marked) begin
+        sync_marked++;
+        note($sformatf("marked sync pulse, period %0d of this schedule", k));
+        if (k - sync_last_marked < 8)
+          fail($sformatf("marked sync pulses only %0d periods apart", k - sync_last_marked));
+        sync_last_marked = k;
+      end
+      sync_index = k;
+    end else if (sync_resync) begin
+      note("sync schedule restarted after reset");
+      sync_base = t;
+      sync_index = 0;
+      sync_resync = 1'b0;
+      sync_last_marked = -100;
+    end else begin
+      fail($sformatf("sync pulse out of schedule: %0.1f ns after the previous, period %0.1f ns, slot %0d after %0d",
+                     t - sync_last_time, sync_period_ns, k, sync_index));
+      sync_base = t;
+      sync_index = 0;
+    end
+  endfunction
+
+  always @(posedge sync_out) begin
+    real t;
+    logic [35:0] stamp;
+    real due;
+    t = $realtime;
+    sync_rise_time = t;
+    if (t < 1.0) begin
+      // power-up value of the output register, before reset has acted
+    end else if (rst_n !== 1'b1)
+      fail("sync pulse while rst_n is low");
+    else begin
+      sync_check(t);
+      sync_last_time = t;
+      for (int chip = 0; chip < 4; chip++)
+        if (chip_on[chip] && chip_markers_on[chip]) begin
+          // the chip samples the pulse on its next readout edge
+          stamp = chip_stamp(chip, t + RD_PERIOD_NS);
+          due = t + RD_PERIOD_NS + chip_lag_ns[chip] + chip_marker_extra_ns[chip];
+          if (chip_premarker_hit[chip])
+            pending_add(chip, due - 0.001, KIND_HIT, t + RD_PERIOD_NS - 40.0,
+                        8'(1 + random_below(254)), 8'(1 + random_below(254)), 64'h0);
+          pending_add(chip, due, KIND_MARKER, t + RD_PERIOD_NS, 8'h0, 8'h0, {2'b10, 16'h0, stamp, 10'h0});
+          chip_marker_extra_ns[chip] = 0.0;
+        end
+    end
+  end
+
+  always @(negedge sync_out) begin
+    if (rst_n === 1'b1 && sync_rise_time >= 0.0 && magnitude($realtime - sync_rise_time - RD_PERIOD_NS) > 0.5)
+      fail($sformatf("sync pulse %0.1f ns wide", $realtime - sync_rise_time));
+  end
+
+  always @(negedge rst_n) begin
+    sync_fresh = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // output port: forwarded clock, phase of the data, hit assembly
+
+  real out_clk_last_edge = -1.0;
+  real out_clk_last_rise = -1.0e9;
+  real out_clk_last_fall = -1.0e9;
+  real rst_low_time = -1.0e9;
+
+  always @(negedge rst_n) rst_low_time = $realtime;
+
+  always @(out_clk) begin
+    real t;
+    t = $realtime;
+    if (rst_n === 1'b1 && out_clk_last_edge >= 0.0 && rst_low_time < out_clk_last_edge
+        && t - out_clk_last_edge < period_ns - 0.01)
+      fail($sformatf("out_clk phase of %0.3f ns", t - out_clk_last_edge));
+    out_clk_last_edge = t;
+    if (out_clk === 1'b1)
+      out_clk_last_rise = t;
+    else
+      out_clk_last_fall = t;
+  end
+
+  // Output words change with the falling out_clk only; while out_clk is stopped (reset) a change is harmless.
+  always @(out_data or out_valid) begin
+    real t;
+    t = $realtime;
+    #(0.001);
+    if (rst_n === 1'b1 && t > 1000.0 && out_clk_last_fall != t
+        && (t - out_clk_last_rise < 1.5 * period_ns || t - out_clk_last_fall < 1.5 * period_ns))
+      fail("out_data or out_valid changed off the falling out_clk phase");
+  end
+
+  int out_words = 0;
+  logic [63:0] out_assembly;
+  real out_hit_start;
+  real pause_rise_time = -1.0;
+  int hits_after_pause = 0;
+  bit output_quiet = 1'b0;
+  int received_total = 0;
+  int received_lane [4];
+  real hit_start_times [$];
+
+  always @(posedge out_pause) begin
+    pause_rise_time = $realtime;
+    hits_after_pause = 0;
+  end
+
+  always @(negedge rst_n) out_words = 0;
+
+  always @(posedge out_clk) begin
+    if (rst_n === 1'b1) begin
+      if (out_valid === 1'b1) begin
+        if (out_words != 0)
+          fail($sformatf("output hit cut after %0d words", out_words));
+        if (output_quiet)
+          fail("output hit while the data path must be quiet");
+        if (out_pause === 1'b1 && out_clk_last_fall > pause_rise_time) begin
+          hits_after_pause++;
+          if (hits_after_pause > 2)
+            fail("more than 2 hits sent after out_pause rose");
+        end
+        out_assembly = {48'h0, out_data};
+        out_words = 1;
+        out_hit_start = $realtime;
+      end else if (out_valid !== 1'b0) begin
+        fail("out_valid unknown");
+      end else if (out_words > 0) begin
+        out_assembly = {out_assembly[47:0], out_data};
+        out_words++;
+        if (out_words == 4) begin
+          out_words = 0;
+          receive_hit(out_assembly, out_hit_start);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // scoreboard
+
+  real epoch_offset [64];
+  bit epoch_fitted [64];
+  real fit_value [$];
+  int fit_index [$];
+  bit have_last = 1'b0;
+  logic [35:0] last_corrected;
+  int last_epoch;
+  int hits_misordered = 0;
+  int unknown_hits = 0;
+  int time_errors = 0;
+  bit wrap_seen = 1'b0;
+  real worst_deviation [4];
+  real worst_latency [4];
+  int step_lane = -1;
+  real step_time = 1.0e30;
+  real step_last = 0.0;
+  real step_worst = 0.0;
+  real record_hit_time = -1.0;
+
+  function automatic void check_deviation(int index, real difference);
+    real deviation;
+    int lane;
+    lane = rec_lane[index];
+    deviation = wrap_signed(difference - epoch_offset[rec_epoch[index]]);
+    if (magnitude(deviation) > worst_deviation[lane])
+      worst_deviation[lane] = magnitude(deviation);
+    if (magnitude(deviation) > TIME_TOLERANCE) begin
+      time_errors++;
+      if (time_errors <= 10)
+        fail($sformatf("lane %0d hit sent at %0.1f ns: corrected time %0.1f ticks from its true time",
+                       lane, rec_sent[index], deviation));
+    end
+  endfunction
+
+  function automatic void fit_epoch(int which);
+    real sorted [$];
+    real value;
+    int position;
+    foreach (fit_value[k]) begin
+      value = fit_value[k];
+      position = sorted.size();
+      for (int j = 0; j < sorted.size(); j++)
+        if (value < sorted[j]) begin
+          position = j;
+          break;
+        end
+      sorted.insert(position, value);
+    end
+    epoch_offset[which] = sorted[sorted.size() / 2];
+    epoch_fitted[which] = 1'b1;
+    note($sformatf("time base %0d: corrected time = true core time plus %0.1f ticks", which, epoch_offset[which]));
+    foreach (fit_index[k])
+      check_deviation(fit_index[k], fit_value[k]);
+    fit_value.delete();
+    fit_index.delete();
+  endfunction
+
+  function automatic void receive_hit(logic [63:0] word, real start_time);
+    int lane;
+    int key;
+    int index;
+    int best;
+    real score;
+    real best_score;
+    real difference;
+    logic [35:0] corrected;
+    int which;
+    lane = int'(word[63:62]);
+    corrected = word[45:10];
+    received_total++;
+    received_lane[lane]++;
+    hit_start_times.push_back(start_time);
+    key = record_key(lane, word[61:54], word[53:46], word[9:0]);
+    best = -1;
+    best_score = 1.0e30;
+    index = key_head.exists(key) ? key_head[key] : -1;
+    while (index >= 0) begin
+      if (!rec_done[index]) begin
+        if (epoch_fitted[rec_epoch[index]])
+          score = magnitude(wrap_signed(real'(corrected) - rec_true[index] * core_ticks_per_ns - epoch_offset[rec_epoch[index]]));
+        else
+          score = rec_true[index];
+        // a word that must be dropped matches only when nothing else does
+        if (rec_forbidden[index])
+          score = score + 1.0e20;
+        if (score < best_score) begin
+          best_score = score;
+          best = index;
+        end
+      end
+      index = rec_next[index];
+    end
+
+    // order against the previous hit of the same time base
+    which = (best >= 0) ? rec_epoch[best] : epoch;
+    if (have_last && which == last_epoch) begin
+      if (time_before(corrected, last_corrected)) begin
+        hits_misordered++;
+        if (hits_misordered <= 10)
+          fail($sformatf("lane %0d hit at %09h sent after a hit at %09h", lane, corrected, last_corrected));
+      end else if (corrected < last_corrected) begin
+        wrap_seen = 1'b1;
+      end
+    end
+    have_last = 1'b1;
+    last_corrected = corrected;
+    last_epoch = which;
+
+    if (best < 0) begin
+      unknown_hits++;
+      if (unknown_hits <= 10)
+        fail($sformatf("output hit %016h was never offered or came out twice", word));
+      return;
+    end
+    rec_done[best] = 1'b1;
+    if (start_time - rec_sent[best] > worst_latency[lane])
+      worst_latency[lane] = start_time - rec_sent[best];
+    if (verbose && (received_total % 100) == 0)
+      note($sformatf("output %0d: lane %0d, %0.1f us after its word was sent", received_total, lane,
+                     (start_time - rec_sent[best]) / 1000.0));
+    if (rec_forbidden[best]) begin
+      fail($sformatf("lane %0d word that must be dropped came out: %016h", lane, word));
+      return;
+    end
+    difference = wrap_signed(real'(corrected) - rec_true[best] * core_ticks_per_ns);
+    if (lane == step_lane && !rec_checked[best] && epoch_fitted[which] && rec_true[best] > step_time) begin
+      step_last = wrap_signed(difference - epoch_offset[which]);
+      if (magnitude(step_last) > step_worst)
+        step_worst = magnitude(step_last);
+    end
+    if (!rec_checked[best])
+      return;
+    if (epoch_fitted[which]) begin
+      check_deviation(best, difference);
+    end else begin
+      fit_value.push_back(difference);
+      fit_index.push_back(best);
+      if (fit_value.size() >= FIT_SAMPLES)
+        fit_epoch(which);
+    end
+  endfunction
+
+  // time base changes (resets, TIMEBASE writes)
+  function automatic void new_epoch();
+    if (fit_value.size() > 0)
+      fit_epoch(epoch);
+    epoch++;
+  endfunction
+
+  int lost_total = 0;
+  int lost_lane [4];
+
+  function automatic void count_lost(real cutoff);
+    lost_total = 0;
+    for (int lane = 0; lane < 4; lane++)
+      lost_lane[lane] = 0;
+    foreach (rec_lane[index])
+      if (rec_required[index] && !rec_done[index] && rec_sent[index] <= cutoff) begin
+        lost_total++;
+        lost_lane[rec_lane[index]]++;
+        if (lost_total <= 8 || verbose)
+          fail($sformatf("lane %0d hit sent at %0.1f ns (true %0.1f ns) never came out", rec_lane[index],
+                         rec_sent[index], rec_true[index]));
+      end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // SPI host, mode 0
+
+  bit spi_busy = 1'b0;
+
+  task automatic spi_lock();
+    while (spi_busy)
+      #(50.0);
+    spi_busy = 1'b1;
+  endtask
+
+  task automatic spi_unlock();
+    spi_busy = 1'b0;
+  endtask
+
+  // MISO is sampled just before the rising edge on which the target launches the next bit.
+  task automatic spi_frame(input logic [63:0] transmit, input int bits, input int stop_after, output logic [63:0] receive);
+    receive = 64'h0;
+    spi_cs_n = 1'b0;
+    spi_mosi = transmit[bits - 1];
+    #(SPI_HALF_NS);
+    for (int b = 0; b < bits; b++) begin
+      if (b == stop_after)
+        break;
+      receive = {receive[62:0], spi_miso};
+      spi_sclk = 1'b1;
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b0;
+      if (b + 1 < bits)
+        spi_mosi = transmit[bits - 2 - b];
+      else
+        spi_mosi = 1'b0;
+      #(SPI_HALF_NS);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+  endtask
+
+  task automatic spi_write_frame(logic [6:0] address, logic [31:0] data, int extra_bits, int stop_after);
+    logic [63:0] receive;
+    spi_frame({24'h0, 1'b0, address, data} << extra_bits, 40 + extra_bits, stop_after, receive);
+    if (receive !== 64'h0)
+      fail($sformatf("MISO not 0 during a write frame: %h", receive));
+  endtask
+
+  task automatic spi_write(logic [6:0] address, logic [31:0] data);
+    spi_lock();
+    spi_write_frame(address, data, 0, -1);
+    #(100.0);
+    spi_unlock();
+  endtask
+
+  task automatic spi_read_frame(logic [6:0] address, int extra_bits, int stop_after, output logic [31:0] data);
+    logic [63:0] receive;
+    spi_frame({16'h0, 1'b1, address, 40'h0} << extra_bits, 48 + extra_bits, stop_after, receive);
+    if (extra_bits > 0 && (receive << (64 - extra_bits)) !== 64'h0)
+      fail("MISO not 0 after read data");
+    receive = receive >> extra_bits;
+    if (receive[63:32] !== 32'h0)
+      fail($sformatf("MISO not 0 outside read data: %h", receive));
+    data = receive[31:0];
+    if ($isunknown(data))
+      fail($sformatf("read of register %02h gave unknown bits", address));
+  endtask
+
+  task automatic spi_read(logic [6:0] address, output logic [31:0] data);
+    spi_lock();
+    spi_read_frame(address, 0, -1, data);
+    #(100.0);
+    spi_unlock();
+  endtask
+
+  task automatic expect_register(logic [6:0] address, logic [31:0] mask, logic [31:0] expected);
+    logic [31:0] data;
+    spi_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", address, data, expected, mask));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // status polling decides from when a lane's hits are required
+
+  bit poll_on = 1'b0;
+  logic [31:0] last_status = 32'h0;
+  real last_status_time = 0.0;
+
+  function automatic void apply_status(logic [31:0] status);
+    bit joined;
+    last_status = status;
+    last_status_time = $realtime;
+    for (int lane = 0; lane < 4; lane++) begin
+      joined = status[4 + lane];
+      if (req_state[lane] == 1) begin
+        if (need_leave[lane]) begin
+          if (!joined)
+            need_leave[lane] = 1'b0;
+        end else if (joined) begin
+          req_state[lane] = 2;
+          join_time[lane] = $realtime;
+          note($sformatf("lane %0d joined", lane));
+        end
+        if (req_state[lane] == 1 && $realtime > join_deadline[lane]) begin
+          fail($sformatf("lane %0d did not join in time (status %08h)", lane, status));
+          join_deadline[lane] = 1.0e30;
+        end
+      end else if (req_state[lane] == 2 && !joined) begin
+        if (expect_stay[lane])
+          fail($sformatf("lane %0d left the merge (status %08h)", lane, status));
+        req_state[lane] = 0;
+      end
+    end
+  endfunction
+
+  task automatic poll_process();
+    logic [31:0] status;
+    forever begin
+      if (poll_on) begin
+        spi_read(REG_STATUS, status);
+        if (poll_on)
+          apply_status(status);
+        #(2000.0);
+      end else begin
+        #(1000.0);
+      end
+    end
+  endtask
+
+  function automatic void arm_lane(int lane, bit leave_first, real timeout_ns);
+    req_state[lane] = 1;
+    need_leave[lane] = leave_first;
+    join_deadline[lane] = $realtime + timeout_ns;
+  endfunction
+
+  function automatic void disarm_lane(int lane, real exempt_ns);
+    req_state[lane] = 0;
+    expect_stay[lane] = 1'b0;
+    exempt_recent(lane, $realtime - exempt_ns);
+  endfunction
+
+  task automatic wait_joined(logic [3:0] mask, real timeout_ns);
+    real deadline;
+    bit all;
+    deadline = $realtime + timeout_ns;
+    forever begin
+      all = 1'b1;
+      for (int lane = 0; lane < 4; lane++)
+        if (mask[lane] && req_state[lane] != 2)
+          all = 1'b0;
+      if (all)
+        return;
+      if ($realtime > deadline) begin
+        fail($sformatf("lanes %b not all joined after %0.1f us", mask, timeout_ns / 1000.0));
+        return;
+      end
+      #(1000.0);
+    end
+  endtask
+
+  task automatic wait_status(int bit_index, bit value, real timeout_ns, output bit reached);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    reached = 1'b0;
+    while ($realtime < deadline) begin
+      spi_read(REG_STATUS, status);
+      apply_status(status);
+      if (status[bit_index] == value) begin
+        reached = 1'b1;
+        return;
+      end
+      #(1000.0);
+    end
+  endtask
+
+  function automatic void stay_all(logic [3:0] mask);
+    for (int lane = 0; lane < 4; lane++)
+      expect_stay[lane] = mask[lane];
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // run frame
+
+  function automatic void default_chips();
+    for (int chip = 0; chip < 4; chip++) begin
+      chip_setup(chip, real'(random_word()) * 16.0 + real'(random_below(16)), 0.0, 5000.0);
+      chip_hit_rate[chip] = 1.0;
+      chip_bad_rate[chip] = 0.0;
+      chip_on[chip] = 1'b1;
+      chip_markers_on[chip] = 1'b1;
+      chip_premarker_hit[chip] = 1'b0;
+      chip_marker_extra_ns[chip] = 0.0;
+      chip_phase[chip] = 0;
+      chip_seq[chip] = random_below(1024);
+      cluster_rate[chip] = 0.0;
+      req_state[chip] = 0;
+      tolerance_on[chip] = 1'b1;
+      worst_deviation[chip] = 0.0;
+      need_leave[chip] = 1'b0;
+      expect_stay[chip] = 1'b0;
+      join_deadline[chip] = 1.0e30;
+      words_sent[chip] = 0;
+      hits_sent[chip] = 0;
+      markers_sent[chip] = 0;
+      bad_sent[chip] = 0;
+      worst_latency[chip] = 0.0;
+      received_lane[chip] = 0;
+      hit_data[chip] = 4'h0;
+      hit_valid[chip] = 1'b0;
+    end
+  endfunction
+
+  task automatic start_bench();
+    fork
+      run_core_clock();
+      run_rd_clock();
+      chip_process(0);
+      chip_process(1);
+      chip_process(2);
+      chip_process(3);
+      cluster_process();
+      poll_process();
+    join_none
+    rst_n = 1'b0;
+    #(300.0);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic void arm_all(logic [3:0] mask, real timeout_ns);
+    for (int lane = 0; lane < 4; lane++)
+      if (mask[lane])
+        arm_lane(lane, 1'b0, timeout_ns);
+  endfunction
+
+  real cutoff_time = 1.0e30;
+
+  function automatic int open_records(real cutoff);
+    int count;
+    count = 0;
+    foreach (rec_lane[index])
+      if (rec_required[index] && !rec_done[index] && rec_sent[index] <= cutoff)
+        count++;
+    return count;
+  endfunction
+
+  // Hits sent up to now must come out. The chips then send markers only, so the lanes' horizons
+  // move once a period and any backlog drains at the full output rate; the wait ends when nothing
+  // required is outstanding, or after the time limit given.
+  task automatic drain_and_check(real limit_ns);
+    real deadline;
+    cutoff_time = $realtime;
+    for (int chip = 0; chip < 4; chip++) begin
+      chip_hit_rate[chip] = 0.0;
+      cluster_rate[chip] = 0.0;
+    end
+    corner_rate = 0.0;
+    deadline = $realtime + limit_ns;
+    while (open_records(cutoff_time) > 0 && $realtime < deadline)
+      #(5000.0);
+    #(5000.0);
+    poll_on = 1'b0;
+    spi_lock();
+    spi_unlock();
+    count_lost(cutoff_time);
+    if (fit_value.size() > 0)
+      fit_epoch(epoch);
+    for (int lane = 0; lane < 4; lane++)
+      note($sformatf("lane %0d: %0d hits sent, %0d received, %0d lost, worst time error %0.1f ticks, latency %0.1f us",
+                     lane, hits_sent[lane], received_lane[lane], lost_lane[lane], worst_deviation[lane],
+                     worst_latency[lane] / 1000.0));
+    if ($realtime - sync_last_time > sync_period_ns + 400.0)
+      fail("sync pulses stopped");
+  endtask
+
+  task automatic end_run();
+    note($sformatf("%0d sync pulses (%0d marked), %0d hits received, %0d errors", sync_pulses, sync_marked,
+                   received_total, errors));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic read_counter(logic [6:0] address, output logic [31:0] value);
+    spi_read(address, value);
+  endtask
+
+  function automatic real rd_slot_boundary(real t);
+    return 3.3 + $ceil((t - 3.3) / WORD_NS) * WORD_NS;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // runs
+
+  // all four ports at full rate with markers and edge clusters, output unpaused
+  task automatic test_workload();
+    logic [31:0] value;
+    longint sent_sum;
+    real window;
+    chip_setup(0, 21474836480.0 + 123.0, 60.0, 5000.0);
+    chip_setup(1, 3.0e9, -90.0, 5600.0);
+    chip_setup(2, 5.5e10, 140.0, 4400.0);
+    chip_setup(3, 777777.0, -40.0, 6100.0);
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      cluster_rate[edge_index] = 0.5;
+    watchdog_ns = 3000000.0;
+    start_bench();
+    sent_sum = 0;
+    poll_on = 1'b1;
+    arm_all(4'hF, 16.0 * sync_period_ns);
+    measure_start = rd_slot_boundary($realtime);
+    wait_joined(4'hF, 16.0 * sync_period_ns);
+    stay_all(4'hF);
+    for (int k = 0; k < 20; k++) begin
+      #(8000.0);
+      read_counter(REG_SENT, value);
+      sent_sum += value;
+    end
+    measure_end = rd_slot_boundary($realtime) - WORD_NS;
+    window = measure_end - measure_start;
+    drain_and_check(DRAIN_LIMIT_NS);
+    stay_all(4'h0);
+
+    // lanes out, output drained, then the sent count is complete
+    spi_write(REG_CTRL, 32'h0);
+    #(20000.0);
+    read_counter(REG_SENT, value);
+    sent_sum += value;
+    if (sent_sum != longint'(received_total))
+      fail($sformatf("SENT reads add up to %0d, %0d hits received", sent_sum, received_total));
+    read_counter(REG_EDGE_DROP, value);
+    note($sformatf("EDGE_DROP %0d", value));
+    $display("FIGURE hits_lost %0d", lost_total);
+    $display("FIGURE hits_misordered %0d", hits_misordered);
+    $display("FIGURE offered_mwords %0.3f", real'(measure_words) / window * 1000.0);
+    $display("FIGURE offered_mhits %0.3f", real'(measure_hits) / window * 1000.0);
+    if (lost_total != 0 || hits_misordered != 0)
+      fail("workload lost or misordered hits");
+    end_run();
+  endtask
+
+  // pause, backlog, release; a long pause overflows the hit FIFOs
+  task automatic test_drain();
+    logic [31:0] value;
+    logic [31:0] rx_before [4];
+    logic [31:0] rx_after [4];
+    int rx_drops;
+    int missing;
+    int window_markers;
+    real pause_start;
+    real release_time;
+    int first;
+    real cycles_per_hit;
+    for (int chip = 0; chip < 4; chip++)
+      chip_setup(chip, real'(random_word()) * 8.0, real'(random_below(200)) - 100.0, 5000.0 + 300.0 * chip);
+    cluster_rate[0] = 0.3;
+    cluster_rate[2] = 0.3;
+    watchdog_ns = 3000000.0;
+    start_bench();
+    poll_on = 1'b1;
+    arm_all(4'hF, 16.0 * sync_period_ns);
+    wait_joined(4'hF, 16.0 * sync_period_ns);
+    stay_all(4'hF);
+    #(10000.0);
+
+    // short pause: stops at a hit boundary, at most 2 hits after it
+    out_pause = 1'b1;
+    #(3000.0);
+    if (hits_after_pause > 2)
+      fail("short pause let more than 2 hits out");
+    out_pause = 1'b0;
+    #(5000.0);
+
+    // long pause until the hit FIFOs overflow
+    for (int lane = 0; lane < 4; lane++)
+      read_counter(REG_DROP_RX + lane, rx_before[lane]);
+    window_markers = markers_sent[0] + markers_sent[1] + markers_sent[2] + markers_sent[3];
+    pause_start = $realtime;
+    out_pause = 1'b1;
+    #(225000.0);
+    out_pause = 1'b0;
+    release_time = $realtime;
+    for (int index = rec_lane.size() - 1; index >= 0 && rec_sent[index] >= pause_start + 170000.0; index--)
+      if (rec_required[index]) begin
+        rec_required[index] = 1'b0;
+        rec_window[index] = 1'b1;
+      end
+
+    // merge rate with the output FIFO backlogged
+    first = hit_start_times.size();
+    #(25000.0);
+    if (hit_start_times.size() - first < 257) begin
+      fail($sformatf("only %0d hits in 25 us after release", hit_start_times.size() - first));
+      cycles_per_hit = 99.0;
+    end else begin
+      cycles_per_hit = (hit_start_times[first + 256] - hit_start_times[first]) / (256.0 * period_ns);
+    end
+    for (int index = rec_lane.size() - 1; index >= 0 && rec_sent[index] >= release_time - 1000.0; index--)
+      if (rec_required[index] && rec_sent[index] <= release_time + 10000.0) begin
+        rec_required[index] = 1'b0;
+        rec_window[index] = 1'b1;
+      end
+    window_markers = markers_sent[0] + markers_sent[1] + markers_sent[2] + markers_sent[3] - window_markers;
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counter(REG_DROP_RX + lane, rx_after[lane]);
+      if (((rx_after[lane] - rx_before[lane]) & 32'hFF) == 0)
+        fail($sformatf("lane %0d: no hit FIFO overflow counted after a 225 us pause", lane));
+    end
+
+    // markers only, so the backlog drains
+    for (int chip = 0; chip < 4; chip++)
+      chip_hit_rate[chip] = 0.0;
+    cluster_rate[0] = 0.0;
+    cluster_rate[2] = 0.0;
+    drain_and_check(DRAIN_LIMIT_NS);
+    missing = 0;
+    foreach (rec_lane[index])
+      if (rec_window[index] && !rec_done[index])
+        missing++;
+    rx_drops = 0;
+    for (int lane = 0; lane < 4; lane++)
+      rx_drops += int'((rx_after[lane] - rx_before[lane]) & 32'hFF);
+    note($sformatf("overflow: %0d words dropped at the ports, %0d hits missing, %0d markers sent meanwhile",
+                   rx_drops, missing, window_markers));
+    if (missing > rx_drops || rx_drops > missing + window_markers)
+      fail("hits missing after the overflow do not match the drop counters");
+    $display("FIGURE merge_cycles_per_hit %0.3f", cycles_per_hit);
+    if (cycles_per_hit > 8.0)
+      fail($sformatf("%0.3f core cycles per hit while backlogged", cycles_per_hit));
+    if (lost_total != 0 || hits_misordered != 0)
+      fail("drain lost or misordered hits");
+    end_run();
+  endtask
+
+  // BIST started in mid-traffic, then traffic again
+  task automatic test_bist();
+    logic [31:0] value;
+    bit reached;
+    int passed;
+    for (int chip = 0; chip < 4; chip++)
+      chip_setup(chip, real'(random_word()) * 4.0, real'(random_below(200)) - 100.0, 5000.0);
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      cluster_rate[edge_index] = 0.4;
+    watchdog_ns = 3000000.0;
+    start_bench();
+    poll_on = 1'b1;
+    arm_all(4'hF, 16.0 * sync_period_ns);
+    wait_joined(4'hF, 16.0 * sync_period_ns);
+    stay_all(4'hF);
+    #(15000.0);
+
+    poll_on = 1'b0;
+    spi_lock();
+    spi_unlock();
+    for (int lane = 0; lane < 4; lane++)
+      disarm_lane(lane, 20000.0);
+    spi_write(REG_CTRL, CTRL_LANES | 32'h00010000);
+    #(2000.0);
+    output_quiet = 1'b1;
+    wait_status(18, 1'b1, 700000.0, reached);
+    output_quiet = 1'b0;
+    if (!reached)
+      fail("BIST did not finish");
+    read_counter(REG_BIST, value);
+    note($sformatf("BIST register %08h", value));
+    passed = 0;
+    if (value[16])
+      for (int memory = 0; memory < 10; memory++)
+        if (!value[memory])
+          passed++;
+    if (!value[16] || !value[17] || value[9:0] != 10'h0)
+      fail($sformatf("BIST failed: register %08h", value));
+    expect_register(REG_STATUS, 32'h000E0000, 32'h000C0000);
+    $display("FIGURE bist_memories_passed %0d", passed);
+
+    // traffic again
+    poll_on = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      arm_lane(lane, 1'b1, 14.0 * sync_period_ns);
+    wait_joined(4'hF, 14.0 * sync_period_ns);
+    stay_all(4'hF);
+    #(30000.0);
+    drain_and_check(DRAIN_LIMIT_NS);
+    if (lost_total != 0 || hits_misordered != 0)
+      fail("lost or misordered hits around BIST");
+    end_run();
+  endtask
+
+  // each reset alone in mid-traffic, and an access right after each
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] first_time;
+    bit reached;
+    real start;
+    real timebase_read_time;
+    real request_time;
+    for (int chip = 0; chip < 4; chip++) begin
+      chip_setup(chip, real'(random_word()) * 4.0, real'(random_below(200)) - 100.0, 5000.0);
+      chip_phase[chip] = 4 * chip;
+    end
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      cluster_rate[edge_index] = 0.3;
+    watchdog_ns = 3000000.0;
+    start_bench();
+    poll_on = 1'b1;
+    arm_all(4'hF, 16.0 * sync_period_ns);
+    wait_joined(4'hF, 16.0 * sync_period_ns);
+    stay_all(4'hF);
+    #(10000.0);
+
+    // core reset over SPI, then the SPI clock stays stopped until out_clk runs again
+    spi_write(REG_DISORDER, 32'h00001100);
+    poll_on = 1'b0;
+    spi_lock();
+    for (int lane = 0; lane < 4; lane++)
+      disarm_lane(lane, 20000.0);
+    sync_resync = 1'b1;
+    spi_write_frame(REG_CTRL, CTRL_LANES | 32'h00000100, 0, -1);
+    new_epoch();
+    request_time = $realtime;
+    start = $realtime;
+    while ($realtime - out_clk_last_edge < 3.0 * period_ns && $realtime - start < 5000.0)
+      #(period_ns);
+    if ($realtime - out_clk_last_edge < 3.0 * period_ns)
+      fail("out_clk did not stop for the core reset");
+    if (out_clk !== 1'b0)
+      fail("out_clk not low during core reset");
+    start = $realtime;
+    while ($realtime - out_clk_last_edge >= 2.0 * period_ns && $realtime - start < 30000.0)
+      #(period_ns);
+    if ($realtime - out_clk_last_edge >= 2.0 * period_ns)
+      fail("core reset did not complete with the SPI clock stopped");
+    note($sformatf("core reset done %0.1f ns after its frame", $realtime - request_time));
+    spi_read_frame(REG_CTRL, 0, -1, value);
+    if (value[9:0] !== 10'h00F)
+      fail($sformatf("CTRL reads %08h after the core reset", value));
+    #(100.0);
+    spi_read_frame(REG_TIMEBASE, 0, -1, first_time);
+    timebase_read_time = $realtime;
+    #(100.0);
+    spi_unlock();
+    if (real'(first_time) * 16.0 > ($realtime - request_time) * core_ticks_per_ns + 2000.0)
+      fail($sformatf("core time %0d x16 ticks after the core reset, not restarted", first_time));
+    expect_register(REG_DISORDER, 32'hFFFFFFFF, 32'h00001100);
+    expect_register(REG_STATUS, 32'h00100000, 32'h0);
+    #(20000.0);
+    read_counter(REG_TIMEBASE, value);
+    // both reads end the same time after the sampling point, so the elapsed time runs read end to read end
+    start = timebase_read_time;
+    // a repeated reset would start core time again
+    if (magnitude(real'(value - first_time) * 16.0 - ($realtime - start) * core_ticks_per_ns) > 4000.0)
+      fail($sformatf("TIMEBASE moved by %0d x16 ticks in %0.1f ns after the core reset", value - first_time,
+                     $realtime - start));
+    poll_on = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      arm_lane(lane, 1'b1, 14.0 * sync_period_ns);
+    wait_joined(4'hF, 14.0 * sync_period_ns);
+    stay_all(4'hF);
+    sync_resync = 1'b0;
+    #(10000.0);
+
+    // readout reset over SPI, with an access in the frame right after it and right after it ends
+    poll_on = 1'b0;
+    spi_lock();
+    for (int lane = 0; lane < 4; lane++)
+      disarm_lane(lane, 20000.0);
+    sync_resync = 1'b1;
+    spi_write_frame(REG_CTRL, CTRL_LANES | 32'h00000200, 0, -1);
+    new_epoch();
+    #(100.0);
+    spi_write_frame(REG_EDGE_WINDOW, 32'h000000C0, 0, -1);
+    #(100.0);
+    spi_unlock();
+    reached = 1'b0;
+    start = $realtime;
+    while (!reached && $realtime - start < 30000.0) begin
+      spi_read(REG_STATUS, value);
+      reached = !value[20];
+    end
+    if (!reached)
+      fail("readout reset did not finish");
+    expect_register(REG_EDGE_WINDOW, 32'hFFF, 32'h0C0);
+    expect_register(REG_CTRL, 32'h0001030F, 32'h0000000F);
+    spi_write(REG_EDGE_WINDOW, 32'h00000100);
+    expect_register(REG_EDGE_WINDOW, 32'hFFF, 32'h100);
+    poll_on = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      arm_lane(lane, 1'b1, 14.0 * sync_period_ns);
+    wait_joined(4'hF, 14.0 * sync_period_ns);
+    stay_all(4'hF);
+    sync_resync = 1'b0;
+    #(10000.0);
+
+    // SPI frame reset by spi_cs_n in mid-traffic: cut frames do nothing, the next full one works
+    spi_lock();
+    spi_write_frame(REG_EDGE_WINDOW, 32'h000000AA, 0, 20);
+    #(50.0);
+    spi_write_frame(REG_EDGE_WINDOW, 32'h000000BB, 0, -1);
+    #(100.0);
+    spi_write_frame(REG_EDGE_WINDOW, 32'h000000CC, 0, 39);
+    #(50.0);
+    spi_read_frame(REG_EDGE_WINDOW, 0, -1, value);
+    if (value[11:0] !== 12'h0BB)
+      fail($sformatf("EDGE_WINDOW %03h after cut frames, expected 0BB", value[11:0]));
+    #(100.0);
+    spi_read_frame(REG_ID, 0, 30, value);
+    #(50.0);
+    spi_read_frame(REG_ID, 0, -1, value);
+    if (value !== CHIP_ID)
+      fail($sformatf("ID %08h after a cut read frame", value));
+    #(100.0);
+    spi_write_frame(REG_EDGE_WINDOW, 32'h00000100, 0, -1);
+    #(100.0);
+    spi_unlock();
+    #(10000.0);
+
+    // rst_n in mid-traffic, with a write as the first frame after it
+    spi_write(REG_DISORDER, 32'h00001200);
+    poll_on = 1'b0;
+    spi_lock();
+    for (int lane = 0; lane < 4; lane++)
+      disarm_lane(lane, 20000.0);
+    new_epoch();
+    #(real'(random_below(300)) + 0.37);
+    rst_n = 1'b0;
+    #(400.0);
+    rst_n = 1'b1;
+    spi_write_frame(REG_EDGE_WINDOW, 32'h000000DD, 0, -1);
+    #(100.0);
+    spi_read_frame(REG_EDGE_WINDOW, 0, -1, value);
+    if (value[11:0] !== 12'h0DD)
+      fail($sformatf("first write after rst_n lost: EDGE_WINDOW %03h", value[11:0]));
+    #(100.0);
+    spi_unlock();
+    expect_register(REG_DISORDER, 32'hFFFFFFFF, 32'h00001000);
+    expect_register(REG_CTRL, 32'h0001030F, 32'h0000000F);
+    spi_write(REG_EDGE_WINDOW, 32'h00000100);
+    poll_on = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      arm_lane(lane, 1'b1, 16.0 * sync_period_ns);
+    wait_joined(4'hF, 16.0 * sync_period_ns);
+    stay_all(4'hF);
+    #(30000.0);
+    drain_and_check(DRAIN_LIMIT_NS);
+    if (lost_total != 0 || hits_misordered != 0)
+      fail("lost or misordered hits around resets");
+    end_run();
+  endtask
+
+  // bad types, broken words, a late marker, counters read back
+  task automatic test_errors();
+    logic [31:0] value;
+    logic [31:0] rx_before [4];
+    for (int chip = 0; chip < 4; chip++)
+      chip_setup(chip, real'(random_word()) * 4.0, real'(random_below(200)) - 100.0, 5000.0 + 200.0 * chip);
+    // lane 1 is sparse and sends a hit just before each marker
+    chip_hit_rate[1] = 0.1;
+    chip_premarker_hit[1] = 1'b1;
+    watchdog_ns = 3000000.0;
+    start_bench();
+    poll_on = 1'b1;
+    arm_all(4'hF, 16.0 * sync_period_ns);
+    wait_joined(4'hF, 16.0 * sync_period_ns);
+    stay_all(4'hF);
+    #(5000.0);
+
+    // clear the read-clear counters
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counter(REG_DROP_BAD + lane, value);
+      read_counter(REG_DROP_WINDOW + lane, value);
+      read_counter(REG_DROP_ORDER + lane, value);
+      read_counter(REG_MARKERS + lane, value);
+      read_counter(REG_DROP_RX + lane, rx_before[lane]);
+    end
+
+    send_bad(0, 2'b00);
+    send_bad(0, 2'b11);
+    send_bad(0, 2'b00);
+    send_bad(1, 2'b11);
+    send_bad(1, 2'b00);
+    send_broken(2, 35);
+    #(1000.0);
+    send_broken(2, 31);
+    chip_marker_extra_ns[3] = 12000.0;
+    #(2.0 * sync_period_ns);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register(REG_DROP_BAD + lane, 32'hFFFFFFFF, (lane == 0) ? 32'd3 : (lane == 1) ? 32'd2 : 32'd0);
+      expect_register(REG_DROP_WINDOW + lane, 32'hFFFFFFFF, (lane == 2) ? 32'd2 : 32'd0);
+      expect_register(REG_DROP_ORDER + lane, 32'hFFFFFFFF, (lane == 3) ? 32'd1 : 32'd0);
+      expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, 32'd0);
+      read_counter(REG_DROP_RX + lane, value);
+      if (value != rx_before[lane])
+        fail($sformatf("lane %0d: DROP_RX moved from %0d to %0d", lane, rx_before[lane], value));
+      expect_register(REG_DROP_BAD + lane, 32'hFFFFFFFF, 32'd0);
+      read_counter(REG_RESIDUAL + lane, value);
+      note($sformatf("lane %0d residual %0d ticks", lane, $signed(value)));
+    end
+    read_counter(REG_OFFSET, value);
+    read_counter(REG_RATE, value);
+    expect_register(REG_ALARM, 32'hF, 32'h0);
+    drain_and_check(DRAIN_LIMIT_NS);
+    if (lost_total != 0 || hits_misordered != 0)
+      fail("lost or misordered hits in the error run");
+    end_run();
+  endtask
+
+  // one lane with markers only; then a chip stopped past the stale limit and restarted
+  task automatic test_quiet();
+    logic [31:0] value;
+    bit reached;
+    real stop_time;
+    real stale_time;
+    for (int chip = 0; chip < 4; chip++)
+      chip_setup(chip, real'(random_word()) * 4.0, real'(random_below(200)) - 100.0, 5000.0);
+    chip_hit_rate[3] = 0.0;
+    watchdog_ns = 3000000.0;
+    start_bench();
+    poll_on = 1'b1;
+    arm_all(4'h7, 16.0 * sync_period_ns);
+    wait_joined(4'h7, 16.0 * sync_period_ns);
+    stay_all(4'h7);
+    spi_read(REG_STATUS, value);
+    if (!value[3] || !(value[7] || value[11]))
+      fail($sformatf("markers-only lane 3 not locked and in the merge: status %08h", value));
+    #(100000.0);
+
+    // chip 2 stops past the stale limit of 3 periods
+    disarm_lane(2, 6000.0);
+    chip_on[2] = 1'b0;
+    pending_clear(2);
+    stop_time = $realtime;
+    reached = 1'b0;
+    while (!reached && $realtime - stop_time < 5.0 * sync_period_ns) begin
+      #(2000.0);
+      spi_read(REG_ALARM, value);
+      reached = value[2];
+    end
+    stale_time = $realtime;
+    note($sformatf("lane 2 stale alarm seen %0.1f us after chip 2 stopped", (stale_time - stop_time) / 1000.0));
+    if (!reached)
+      fail("no stale alarm for the stopped chip 2");
+    else if (stale_time - stop_time < 2.0 * sync_period_ns - 10000.0)
+      fail($sformatf("lane 2 stale after only %0.1f us", (stale_time - stop_time) / 1000.0));
+    if (value[3:0] != 4'h4)
+      fail($sformatf("ALARM %h, only lane 2 should be stale", value[3:0]));
+    expect_register(REG_STATUS, 32'h00010040, 32'h00010000);
+    spi_write(REG_ALARM, 32'h4);
+    expect_register(REG_ALARM, 32'hF, 32'h0);
+    chip_on[2] = 1'b1;
+    arm_lane(2, 1'b0, 14.0 * sync_period_ns);
+    wait_joined(4'h4, 14.0 * sync_period_ns);
+    stay_all(4'h7);
+    #(40000.0);
+    expect_register(REG_ALARM, 32'hF, 32'h0);
+    // a markers-only lane moves its horizon once a period
+    drain_and_check(DRAIN_LIMIT_NS);
+    if (lost_total != 0 || hits_misordered != 0)
+      fail("lost or misordered hits in the quiet run");
+    end_run();
+  endtask
+
+  // one chip's stream more than a sync period late, one 100 us behind the others
+  task automatic test_lag();
+    logic [31:0] value;
+    chip_setup(0, real'(random_word()) * 4.0, 80.0, 5000.0);
+    chip_setup(1, real'(random_word()) * 4.0, -60.0, 5500.0);
+    chip_setup(2, real'(random_word()) * 4.0, 30.0, 50000.0);
+    chip_setup(3, real'(random_word()) * 4.0, -110.0, 100000.0);
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      cluster_rate[edge_index] = 0.3;
+    watchdog_ns = 3000000.0;
+    start_bench();
+    poll_on = 1'b1;
+    arm_all(4'hF, 16.0 * sync_period_ns + 100000.0);
+    wait_joined(4'hF, 16.0 * sync_period_ns + 100000.0);
+    stay_all(4'hF);
+    read_counter(REG_DROP_ORDER + 3, value);
+    note($sformatf("lane 3 dropped %0d words while joining", value));
+    if (value == 0)
+      fail("lane 3 joined 95 us behind the others without dropping a word");
+    #(60000.0);
+    drain_and_check(DRAIN_LIMIT_NS);
+    if (lost_total != 0 || hits_misordered != 0)
+      fail("lost or misordered hits in the lag run");
+    end_run();
+  endtask
+
+  // large initial offsets and rate errors, a step after lock, a counter restart
+  task automatic test_acquire();
+    logic [31:0] value;
+    bit reached;
+    real restart_time;
+    chip_setup(0, 8589934592.0 + 4321.0, 300.0, 5000.0);
+    chip_setup(1, 1.28e10, -250.0, 5200.0);
+    chip_setup(2, 6.8e10, 150.0, 4800.0);
+    chip_setup(3, 1000.0, -300.0, 5400.0);
+    watchdog_ns = 3000000.0;
+    start_bench();
+    poll_on = 1'b1;
+    arm_all(4'hF, 16.0 * sync_period_ns);
+    wait_joined(4'hF, 16.0 * sync_period_ns);
+    stay_all(4'hF);
+    #(20000.0);
+
+    // chip 1 steps forward within the residual limit: order and loss are checked, its time error not
+    tolerance_on[1] = 1'b0;
+    step_lane = 1;
+    step_time = $realtime;
+    chip_set_counter(1, $realtime, chip_value(1, $realtime) + 1500.0);
+    #(2.0 * sync_period_ns);
+
+    // chip 0 restarts its counter while sending
+    restart_time = $realtime;
+    disarm_lane(0, 6000.0);
+    chip_set_counter(0, $realtime, 0.0);
+    reached = 1'b0;
+    while (!reached && $realtime - restart_time < 6.0 * sync_period_ns) begin
+      #(2000.0);
+      spi_read(REG_ALARM, value);
+      reached = value[0];
+    end
+    if (!reached)
+      fail("chip 0 restarted its counter and raised no alarm");
+    expect_register(REG_STATUS, 32'h00000011, 32'h0);
+    spi_write(REG_ALARM, 32'h1);
+    arm_lane(0, 1'b0, 14.0 * sync_period_ns);
+    wait_joined(4'h1, 14.0 * sync_period_ns);
+    stay_all(4'hF);
+    #(20000.0);
+    drain_and_check(DRAIN_LIMIT_NS);
+    if (lost_total != 0 || hits_misordered != 0)
+      fail("lost or misordered hits in the acquire run");
+    // The loop takes a positive step out a quarter at a time and spreads each correction over a
+    // period, so the error stays below the step and has shrunk after several periods.
+    note($sformatf("lane 1 after its 1500-tick step: worst error %0.1f, last %0.1f ticks", step_worst, step_last));
+    if (step_worst > 1500.0 + TIME_TOLERANCE)
+      fail("lane 1 overshot its step");
+    if (step_last < -TIME_TOLERANCE || step_last > 1200.0)
+      fail("lane 1 did not work its step off");
+    end_run();
+  endtask
+
+  // clusters on all four edges on consecutive cycles, and right after a reset
+  //
+  // Before the core reset, lane 0 leaves single-sided hits on edge 0|1. After the reset the time
+  // base restarts, and once the lanes lock again the new corrected times pass through the old ones.
+  // Lane 1 then sends the facing pixels 220 ticks after each old entry (lanes 2 and 3 likewise on
+  // edge 2|3): an edge buffer that kept its entries over the reset would see 240 coincidences of
+  // +220 ticks per edge, pull the lanes apart by more than the tolerance, and the time check fails.
+  task automatic test_edges();
+    logic [31:0] value;
+    logic [7:0] stale_position [$];
+    real stale_true [$];
+    logic [7:0] position;
+    real base;
+    real t;
+    real shift;
+    real last;
+    int placed;
+    for (int chip = 0; chip < 4; chip++)
+      chip_setup(chip, real'(random_word()) * 4.0, real'(random_below(200)) - 100.0, 5000.0);
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      cluster_rate[edge_index] = 0.6;
+    corner_rate = 0.05;
+    cluster_dense = 1'b1;
+    watchdog_ns = 3000000.0;
+    start_bench();
+    poll_on = 1'b1;
+    arm_all(4'hF, 16.0 * sync_period_ns);
+    wait_joined(4'hF, 16.0 * sync_period_ns);
+    stay_all(4'hF);
+    read_counter(REG_EDGE_DROP, value);
+    #(60000.0);
+    read_counter(REG_EDGE_DROP, value);
+    if (value != 0)
+      fail($sformatf("EDGE_DROP %0d in steady traffic", value));
+
+    // single-sided entries away from the dense cluster positions and the corners
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      cluster_rate[edge_index] = 0.0;
+    corner_rate = 0.0;
+    base = $realtime;
+    position = 8'd1;
+    for (int k = 0; k < 240; k++) begin
+      while ((position % 29) == 3 || position == 8'd0 || position == 8'd255)
+        position++;
+      t = base + WORD_NS * k;
+      pending_add(0, t + chip_lag_ns[0], KIND_HIT, t, 8'd255, position, 64'h0);
+      pending_add(2, t + chip_lag_ns[2], KIND_HIT, t, 8'd255, position, 64'h0);
+      stale_position.push_back(position);
+      stale_true.push_back(t);
+      position++;
+    end
+    #(240.0 * WORD_NS + chip_lag_ns[0] + 10000.0);
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      cluster_rate[edge_index] = 0.6;
+    corner_rate = 0.05;
+
+    poll_on = 1'b0;
+    spi_lock();
+    spi_unlock();
+    for (int lane = 0; lane < 4; lane++)
+      disarm_lane(lane, 20000.0);
+    sync_resync = 1'b1;
+    spi_lock();
+    spi_write_frame(REG_CTRL, CTRL_LANES | 32'h00000100, 0, -1);
+    new_epoch();
+    #(100.0);
+    spi_unlock();
+    poll_on = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      arm_lane(lane, 1'b1, 14.0 * sync_period_ns);
+    wait_joined(4'hF, 14.0 * sync_period_ns);
+    stay_all(4'hF);
+    sync_resync = 1'b0;
+
+    // facing pixels 200 ticks after each old entry, in the new time base
+    while (!epoch_fitted[epoch] && $realtime < join_time[1] + 100000.0)
+      #(1000.0);
+    placed = 0;
+    last = $realtime;
+    if (epoch_fitted[epoch]) begin
+      for (int edge_index = 0; edge_index < 4; edge_index++)
+        cluster_rate[edge_index] = 0.0;
+      corner_rate = 0.0;
+      shift = (epoch_offset[epoch - 1] - epoch_offset[epoch] + 220.0) / core_ticks_per_ns;
+      foreach (stale_true[k]) begin
+        t = stale_true[k] + shift;
+        if (t > $realtime + 1000.0) begin
+          pending_add(1, t + chip_lag_ns[1], KIND_HIT, t, 8'd0, stale_position[k], 64'h0);
+          pending_add(3, t + chip_lag_ns[3], KIND_HIT, t, 8'd0, stale_position[k], 64'h0);
+          placed++;
+          last = t + chip_lag_ns[1];
+        end
+      end
+    end
+    note($sformatf("%0d facing hits placed against old edge entries", placed));
+    if (placed < 120)
+      fail("too few facing hits placed for the edge buffer clearing check");
+    #(last - $realtime + 2.5 * sync_period_ns);
+    drain_and_check(DRAIN_LIMIT_NS);
+    if (lost_total != 0 || hits_misordered != 0)
+      fail("lost or misordered hits in the edge run");
+    end_run();
+  endtask
+
+  // core time and chip counters across the 2^36 wrap
+  task automatic test_wrap();
+    logic [31:0] value;
+    logic [31:0] loaded;
+    real load_time;
+    real expected;
+    // lock takes up to about 11 sync periods (a marked launch is allowed every 8), so the wrap comes after it
+    loaded = 32'((68719476736.0 - 13.5 * 91180.0) / 16.0);
+    chip_setup(0, TIME_RANGE - 2.56 * 250000.0, 90.0, 5000.0);
+    chip_setup(1, TIME_RANGE - 2.56 * 160000.0, -70.0, 5000.0);
+    chip_setup(2, TIME_RANGE - 2.56 * 30000.0, 20.0, 5000.0);
+    chip_setup(3, 123456789.0, -20.0, 5000.0);
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      cluster_rate[edge_index] = 0.3;
+    watchdog_ns = 3000000.0;
+    start_bench();
+    spi_lock();
+    spi_write_frame(REG_TIMEBASE, loaded, 0, -1);
+    new_epoch();
+    load_time = $realtime;
+    #(100.0);
+    spi_unlock();
+    read_counter(REG_TIMEBASE, value);
+    expected = real'(loaded) + ($realtime - 2500.0 - load_time) * core_ticks_per_ns / 16.0;
+    if (magnitude(real'(value) - expected) > 400.0)
+      fail($sformatf("TIMEBASE reads %08h after loading %08h", value, loaded));
+    poll_on = 1'b1;
+    arm_all(4'hF, 16.0 * sync_period_ns);
+    wait_joined(4'hF, 16.0 * sync_period_ns);
+    stay_all(4'hF);
+    while (!wrap_seen && $realtime < 750000.0)
+      #(5000.0);
+    if (!wrap_seen)
+      fail("output never crossed the 2^36 wrap");
+    #(40000.0);
+    drain_and_check(DRAIN_LIMIT_NS);
+    if (lost_total != 0 || hits_misordered != 0)
+      fail("lost or misordered hits across the wrap");
+    end_run();
+  endtask
+
+  // register access, cut frames, first frame after rst_n, read-clear against counting
+  task automatic test_spi();
+    logic [31:0] value;
+    logic [31:0] data;
+    longint bad_read [4];
+    int bad_base [4];
+    for (int chip = 0; chip < 4; chip++) begin
+      chip_setup(chip, real'(random_word()) * 4.0, 0.0, 5000.0);
+      chip_hit_rate[chip] = 0.0;
+      chip_phase[chip] = 3 * chip;
+    end
+    watchdog_ns = 3000000.0;
+    fork
+      run_core_clock();
+      run_rd_clock();
+      chip_process(0);
+      chip_process(1);
+      chip_process(2);
+      chip_process(3);
+    join_none
+    #(300.0);
+    spi_lock();
+    rst_n = 1'b1;
+    spi_write_frame(REG_EDGE_WINDOW, 32'h000000F0, 0, -1);
+    #(100.0);
+    spi_read_frame(REG_EDGE_WINDOW, 0, -1, value);
+    if (value[11:0] !== 12'h0F0)
+      fail($sformatf("first write after rst_n: EDGE_WINDOW %03h", value[11:0]));
+    #(100.0);
+    spi_unlock();
+
+    // reset values
+    expect_register(REG_ID, 32'hFFFFFFFF, CHIP_ID);
+    expect_register(REG_CTRL, 32'h0001030F, 32'h0000000F);
+    expect_register(REG_ALARM, 32'h0000000F, 32'h0);
+    expect_register(REG_LOOP, 32'h000F1F0F, 32'h00060D02);
+    expect_register(REG_LIMITS, 32'h0003FFFF, 32'h00030800);
+    expect_register(REG_DISORDER, 32'h000FFFFF, 32'h00001000);
+    expect_register(REG_WINDOW, 32'h00FFFFFF, 32'h00200000);
+    expect_register(REG_SENT, 32'hFFFFFFFF, 32'h0);
+
+    // fields hold what is written
+    spi_write(REG_LOOP, 32'hFFFFFFFF);
+    expect_register(REG_LOOP, 32'h000F1F0F, 32'h000F1F0F);
+    spi_write(REG_LIMITS, 32'h5A5A5A5A);
+    expect_register(REG_LIMITS, 32'h0003FFFF, 32'h5A5A5A5A);
+    spi_write(REG_DISORDER, 32'hA5A5A5A5);
+    expect_register(REG_DISORDER, 32'h000FFFFF, 32'hA5A5A5A5);
+    spi_write(REG_WINDOW, 32'h3C3C3C3C);
+    expect_register(REG_WINDOW, 32'h00FFFFFF, 32'h3C3C3C3C);
+    spi_write(REG_LOOP, 32'h00060D02);
+    spi_write(REG_LIMITS, 32'h00030800);
+    spi_write(REG_DISORDER, 32'h00001000);
+    spi_write(REG_WINDOW, 32'h00200000);
+    expect_register(REG_LOOP, 32'h000F1F0F, 32'h00060D02);
+
+    // read-only and unused addresses
+    spi_write(REG_ID, 32'h0);
+    expect_register(REG_ID, 32'hFFFFFFFF, CHIP_ID);
+    spi_write(7'h0B, 32'hFFFFFFFF);
+    expect_register(7'h0B, 32'hFFFFFFFF, 32'h0);
+    expect_register(7'h3F, 32'hFFFFFFFF, 32'h0);
+    expect_register(7'h7F, 32'hFFFFFFFF, 32'h0);
+
+    // extra bytes are ignored; a cut frame does nothing and the next full one works
+    spi_lock();
+    spi_write_frame(REG_EDGE_WINDOW, 32'h00000123, 8, -1);
+    #(100.0);
+    spi_read_frame(REG_EDGE_WINDOW, 16, -1, value);
+    if (value[11:0] !== 12'h123)
+      fail($sformatf("write with an extra byte: EDGE_WINDOW %03h", value[11:0]));
+    #(100.0);
+    spi_write_frame(REG_EDGE_WINDOW, 32'h00000456, 0, 39);
+    #(50.0);
+    spi_read_frame(REG_EDGE_WINDOW, 0, -1, value);
+    if (value[11:0] !== 12'h123)
+      fail($sformatf("write cut one bit short took effect: EDGE_WINDOW %03h", value[11:0]));
+    #(100.0);
+    spi_write_frame(REG_EDGE_WINDOW, 32'h00000456, 0, 12);
+    #(50.0);
+    spi_write_frame(REG_EDGE_WINDOW, 32'h00000789, 0, -1);
+    #(100.0);
+    spi_read_frame(REG_EDGE_WINDOW, 0, 20, value);
+    #(50.0);
+    spi_read_frame(REG_EDGE_WINDOW, 0, -1, value);
+    if (value[11:0] !== 12'h789)
+      fail($sformatf("full frame after a cut one: EDGE_WINDOW %03h", value[11:0]));
+    #(100.0);
+    spi_write_frame(REG_EDGE_WINDOW, 32'h00000100, 0, -1);
+    #(100.0);
+    spi_unlock();
+
+    // read-clear against counting: bad words on every port while their counters are read
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counter(REG_DROP_BAD + lane, value);
+      bad_read[lane] = 0;
+      bad_base[lane] = bad_sent[lane];
+      chip_bad_rate[lane] = 1.0;
+    end
+    for (int k = 0; k < 32; k++) begin
+      read_counter(REG_DROP_BAD + (k % 4), value);
+      bad_read[k % 4] += value;
+      #(real'(random_below(400)));
+    end
+    for (int lane = 0; lane < 4; lane++)
+      chip_bad_rate[lane] = 0.0;
+    #(3000.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counter(REG_DROP_BAD + lane, value);
+      bad_read[lane] += value;
+      if (bad_read[lane] != longint'(bad_sent[lane] - bad_base[lane]))
+        fail($sformatf("lane %0d: DROP_BAD reads add up to %0d, %0d bad words sent", lane, bad_read[lane],
+                       bad_sent[lane] - bad_base[lane]));
+      expect_register(REG_DROP_BAD + lane, 32'hFFFFFFFF, 32'h0);
+    end
+    end_run();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("period_ns=%f", period_ns))
+      note($sformatf("core clock period %0.3f ns", period_ns));
+    seed = 1;
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (64'(seed) * 64'h2545F4914F6CDD1D);
+    for (int k = 0; k < test_name.len(); k++)
+      random_state = random_state ^ (64'(test_name[k]) << (8 * (k % 8)));
+    core_ticks_per_ns = CORE_STEP / 65536.0 / period_ns;
+    sync_period_ns = 4096.0 * period_ns;
+    for (int k = 0; k < 64; k++)
+      epoch_fitted[k] = 1'b0;
+    default_chips();
+    note($sformatf("test %s", test_name));
+    fork
+      begin
+        #(1.0);
+        while ($realtime < watchdog_ns)
+          #(10000.0);
+        fail($sformatf("watchdog at %0.1f us", watchdog_ns / 1000.0));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "workload": test_workload();
+      "drain": test_drain();
+      "bist": test_bist();
+      "resets": test_resets();
+      "errors": test_errors();
+      "quiet": test_quiet();
+      "lag": test_lag();
+      "acquire": test_acquire();
+      "edges": test_edges();
+      "wrap": test_wrap();
+      "spi": test_spi();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        end_run();
+      end
+    endcase
+  end
+
+endmodule

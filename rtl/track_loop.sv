@@ -69,6 +69,7 @@ module track_loop
     FINISH,
     RATE,
     LOOP_STEP,
+    LOOP_BACK,
     LOOP_WRITE
   } phase_t;
 
@@ -251,31 +252,37 @@ module track_loop
   assign residual_rejected = residual_magnitude > {3'd0, residual_limit};
 
   // loop arithmetic registers
+  // The offset step is -(e >>> kp_shift), so a positive scaled error is a backward step.
   logic signed [18:0] loop_error;
-  logic signed [18:0] offset_step;
+  logic signed [18:0] loop_scaled;
+  logic signed [50:0] loop_shifted;
   logic [23:0]        rate_integral;
+  logic signed [26:0] rate_backward;
   logic [35:0]        offset_base;
+  logic [35:0]        offset_forward;
   logic [35:0]        rate_spacing;
 
-  logic signed [18:0] offset_step_next;
   logic signed [50:0] rate_integral_wide;
   logic [7:0]         backward_ticks;
-  logic signed [50:0] rate_backward_wide;
+  logic signed [26:0] rate_backward_wide;
   logic signed [8:0]  spacing_clamped;
   logic [23:0]        rate_acquired;
 
-  assign offset_step_next = 19'sd0 - (loop_error >>> kp_shift);
-  assign rate_integral_wide = 51'($signed(est_rate[engine_lane])) - (51'(loop_error) <<< ki_shift);
-  assign backward_ticks = ((19'sd0 - offset_step) > 19'sd255) ? 8'd255 : 8'(19'sd0 - offset_step);
-  assign rate_backward_wide = 51'($signed(rate_integral)) - 51'(times_rate_per_tick($signed({1'b0, backward_ticks})));
+  assign rate_integral_wide = 51'($signed(est_rate[engine_lane])) - loop_shifted;
+  assign backward_ticks = (loop_scaled > 19'sd255) ? 8'd255 : loop_scaled[7:0];
+  assign rate_backward_wide = 27'($signed(rate_integral)) - rate_backward;
+
+  logic               spacing_plausible;
 
   always_comb begin
+    spacing_plausible = 1'b0;
     if (!rate_spacing[35] && (rate_spacing[34:0] > 35'd255)) begin
       spacing_clamped = 9'sd255;
     end else if (rate_spacing[35] && (rate_spacing[34:0] < 35'h7FFFFFF00)) begin
       spacing_clamped = -9'sd256;
     end else begin
       spacing_clamped = rate_spacing[8:0];
+      spacing_plausible = 1'b1;
     end
   end
 
@@ -327,27 +334,30 @@ module track_loop
           end
           default: begin
             write_residual = found;
-            clear_edge = found && !residual_rejected;
+            clear_edge = found;
           end
         endcase
       end
 
+      // A marker lost between the two acquisition markers shows as a spacing off by a whole period.
+      // The lane then starts acquisition again rather than lock one period off.
       RATE: begin
-        write_estimates = 1'b1;
+        write_estimates = spacing_plausible;
         new_offset = offset_base;
         new_rate = rate_acquired;
         write_state = 1'b1;
-        new_state = LOCKED;
+        new_state = spacing_plausible ? LOCKED : ACQ0;
+        write_previous = !spacing_plausible;
       end
 
       LOOP_WRITE: begin
         write_estimates = 1'b1;
-        if (!offset_step[18]) begin
-          new_offset = offset_base + 36'(offset_step);
+        if (loop_scaled <= 19'sd0) begin
+          new_offset = offset_forward;
           new_rate = rate_integral;
         end else begin
           new_offset = offset_base;
-          new_rate = saturate_rate(rate_backward_wide);
+          new_rate = saturate_rate(51'(rate_backward_wide));
         end
       end
 
@@ -434,6 +444,10 @@ module track_loop
         end
 
         LOOP_STEP: begin
+          phase <= LOOP_BACK;
+        end
+
+        LOOP_BACK: begin
           phase <= LOOP_WRITE;
         end
 
@@ -471,9 +485,15 @@ module track_loop
     end
 
     if (phase == LOOP_STEP) begin
-      offset_step <= offset_step_next;
-      rate_integral <= saturate_rate(rate_integral_wide);
+      loop_scaled <= loop_error >>> kp_shift;
+      loop_shifted <= 51'(loop_error) <<< ki_shift;
       offset_base <= engine_corr - engine_stamp;
+    end
+
+    if (phase == LOOP_BACK) begin
+      rate_integral <= saturate_rate(rate_integral_wide);
+      rate_backward <= (loop_scaled > 19'sd0) ? times_rate_per_tick($signed({1'b0, backward_ticks})) : 27'sd0;
+      offset_forward <= offset_base - 36'(loop_scaled);
     end
   end
 

@@ -150,10 +150,16 @@ module mbist (
   assign busy = (state != IDLE);
   assign bist_hold = busy;
 
-  // read check, one cycle after the read
+  // read check: the macros' read data arrives late in the cycle after the read, so the compare is split
+  // over two cycles, byte groups first
   logic       check;
   logic [9:0] check_mask;
   logic       expected;
+  logic       group_check;
+  logic [9:0] group_check_mask;
+  logic [3:0][7:0] lane_groups;
+  logic [3:0][5:0] edge_groups;
+  logic [1:0][7:0] bank_groups;
   logic [9:0] mismatch;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,20 +167,46 @@ module mbist (
       check <= 1'b0;
       check_mask <= '0;
       expected <= 1'b0;
+      group_check <= 1'b0;
+      group_check_mask <= '0;
     end else begin
       check <= (|bist_req) & ~bist_we;
       check_mask <= bist_req & {10{~bist_we}};
       expected <= bist_data;
+      group_check <= check;
+      group_check_mask <= check_mask;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_groups <= '0;
+      edge_groups <= '0;
+      bank_groups <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        for (int g = 0; g < 8; g++) begin
+          lane_groups[i][g] <= |(lane_rdata[i][8*g +: 8] ^ {8{expected}});
+        end
+        for (int g = 0; g < 6; g++) begin
+          edge_groups[i][g] <= |(edge_rdata[i][8*g +: 8] ^ {8{expected}});
+        end
+      end
+      for (int i = 0; i < 2; i++) begin
+        for (int g = 0; g < 8; g++) begin
+          bank_groups[i][g] <= |(bank_rdata[i][8*g +: 8] ^ {8{expected}});
+        end
+      end
     end
   end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      mismatch[i] = |(lane_rdata[i] ^ {64{expected}});
-      mismatch[4 + i] = |(edge_rdata[i] ^ {48{expected}});
+      mismatch[i] = |lane_groups[i];
+      mismatch[4 + i] = |edge_groups[i];
     end
     for (int i = 0; i < 2; i++) begin
-      mismatch[8 + i] = |(bank_rdata[i] ^ {64{expected}});
+      mismatch[8 + i] = |bank_groups[i];
     end
   end
 
@@ -187,8 +219,8 @@ module mbist (
       if ((state == IDLE) & start) begin
         fail_mask <= '0;
         done <= 1'b0;
-      end else if (check) begin
-        fail_mask <= fail_mask | (check_mask & mismatch);
+      end else if (group_check) begin
+        fail_mask <= fail_mask | (group_check_mask & mismatch);
       end
       if ((state == LEAVE) & (wait_count == 5'd1)) begin
         done <= 1'b1;

@@ -3,7 +3,7 @@ package spearmint_pkg;
 
   // lanes and sorter
   localparam int LANES = 4;
-  localparam int SORT_DEPTH = 8;
+  localparam int SORT_DEPTH = 4;
 
   // time in fine ticks (25 ns / 64)
   localparam int TIME_BITS = 36;

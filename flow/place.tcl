@@ -40,6 +40,8 @@ if {[llength $floating] > 0} {
 
 write_db $out/2_place.odb
 write_def $out/2_place.def
+# bond pads are layout only, so the netlist for equivalence leaves them out
+write_verilog -remove_cells {bondpad_70x70} $out/2_place.v
 
 # Endpoints that the timer lists as unconstrained, less those that a path delay bounds and the ports that
 # carry a clock. What is left is untimed.

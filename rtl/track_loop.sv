@@ -243,17 +243,20 @@ module track_loop
   // locked residual with the edge term
   logic signed [15:0] edge_term;
   logic signed [18:0] residual_total;
+  logic signed [18:0] loop_error;
   logic [18:0]        residual_magnitude;
   logic               residual_rejected;
 
   assign edge_term = $signed(edge_sum[engine_lane]) >>> edge_shift;
   assign residual_total = 19'($signed(best_key[16:0])) + 19'(edge_term);
-  assign residual_magnitude = residual_total[18] ? (19'd0 - residual_total) : residual_total;
+
+  // The limit is checked on the registered error, one cycle after the search, to keep the edge
+  // accumulator's shift and add out of the compare's cycle.
+  assign residual_magnitude = loop_error[18] ? (19'd0 - loop_error) : loop_error;
   assign residual_rejected = residual_magnitude > {3'd0, residual_limit};
 
   // loop arithmetic registers
   // The offset step is -(e >>> kp_shift), so a positive scaled error is a backward step.
-  logic signed [18:0] loop_error;
   logic signed [18:0] loop_scaled;
   logic signed [50:0] loop_shifted;
   logic [23:0]        rate_integral;
@@ -333,10 +336,13 @@ module track_loop
             write_previous = !found;
           end
           default: begin
-            write_residual = found;
             clear_edge = found;
           end
         endcase
+      end
+
+      LOOP_STEP: begin
+        write_residual = 1'b1;
       end
 
       // A marker lost between the two acquisition markers shows as a spacing off by a whole period.
@@ -428,8 +434,6 @@ module track_loop
           if (engine_live && (search_mode == FIND_NEAREST)) begin
             if (!found) begin
               evt_unmatched[engine_lane] <= 1'b1;
-            end else if (residual_rejected) begin
-              evt_rejected[engine_lane] <= 1'b1;
             end else begin
               phase <= LOOP_STEP;
             end
@@ -444,7 +448,14 @@ module track_loop
         end
 
         LOOP_STEP: begin
-          phase <= LOOP_BACK;
+          if (!engine_live) begin
+            phase <= IDLE;
+          end else if (residual_rejected) begin
+            evt_rejected[engine_lane] <= 1'b1;
+            phase <= IDLE;
+          end else begin
+            phase <= LOOP_BACK;
+          end
         end
 
         LOOP_BACK: begin
@@ -524,7 +535,7 @@ module track_loop
             est_rate[lane] <= new_rate;
           end
           if (write_residual) begin
-            last_residual[lane] <= saturate_residual(residual_total);
+            last_residual[lane] <= saturate_residual(loop_error);
           end
         end
       end

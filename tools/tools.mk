@@ -36,7 +36,50 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQCHECK_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	cp $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/spearmint_chip.v
+	cp tools/eqcheck/pad_models.v $(EQCHECK_DIR)/in/
 	sed 's|@KIT@|$(KIT_REF)|' tools/eqcheck/spearmint_chip.yaml > $(EQCHECK_DIR)/job.yaml
 	$(if $(EQCHECK_CONSTANTS),echo 'constants: $(EQCHECK_CONSTANTS)' >> $(EQCHECK_DIR)/job.yaml)
 	cd $(EQCHECK_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -E 'Verdict' $(EQCHECK_DIR)/run.log; exit $$status
+
+# Scan shift and four-state simulation
+# Both runs need the pass line of their testbench as well as a zero exit, so a run that stops early fails.
+SIM_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SIM_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+             $(foreach m,$(SIM_SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
+SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_CELLS) \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_OPTIONS := -nospecify +define+FUNCTIONAL --threads 2 --build-threads 2
+
+.PHONY: scan-sim xprop-sim
+
+# scan shift through every chain of the placed netlist
+SCAN_NETLIST ?= build/layout/2_place.v
+SCAN_SEED ?= 1
+SCAN_DIR := build/scan
+SCAN_BENCH := tests/scan/bondpad_70x70.v tests/scan/scan_tb.sv
+
+scan-sim: $(SCAN_NETLIST) tests/scan/scan_chains.py $(SCAN_BENCH) $(SIM_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON) tests/scan/scan_chains.py $(SCAN_NETLIST) $(SIM_CELLS) tests/scan/bondpad_70x70.v > $(SCAN_DIR)/chains.args
+	$(SIM) sim $(SIM_OPTIONS) --cache $(SCAN_DIR)/cache $(SIM_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH) \
+	  --top scan_tb --seed $(SCAN_SEED) $$(cat $(SCAN_DIR)/chains.args) > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E '^(shifting|chain|[0-9]+ bits|SCAN)|FAIL|Error|error:' $(SCAN_DIR)/sim.log | head -n 40; \
+	  [ $$status -eq 0 ] && grep -qx 'SCAN PASS' $(SCAN_DIR)/sim.log
+
+# four-state RTL after reset, in functional and in test mode
+XPROP_RTL_FILES ?= $(RTL_FILES)
+XPROP_SEED ?= 1
+XPROP_DIR := build/xprop
+
+xprop-sim: $(XPROP_RTL_FILES) tests/xprop/xprop_tb.sv $(SIM_MODELS)
+	@mkdir -p $(XPROP_DIR)
+	@failed=0; \
+	for mode in functional test_mode; do \
+	  $(SIM) sim $(SIM_OPTIONS) --cache $(XPROP_DIR)/cache $(SIM_MODELS) $(XPROP_RTL_FILES) tests/xprop/xprop_tb.sv \
+	    --top xprop_tb --seed $(XPROP_SEED) +$$mode > $(XPROP_DIR)/$$mode.log 2>&1; status=$$?; \
+	  echo "$$mode:"; \
+	  grep -E 'reset released|unknown|ID read|samples|XPROP|Error|error:' $(XPROP_DIR)/$$mode.log | head -n 30; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'XPROP PASS' $(XPROP_DIR)/$$mode.log; then failed=1; fi; \
+	done; \
+	exit $$failed

@@ -3,6 +3,11 @@ source flow/read_libraries.tcl
 set out $::env(LAYOUT_DIR)
 read_db $out/1_floorplan.odb
 read_sdc $::env(SDC)
+
+# Before the tree the forwarded clock is ideal, while in the chip its edge comes out through its divider
+# flop and a 16 mA pad into the board load, like the data. That path's delay at the slow corner, 0.3 ns
+# clock to output and 3.6 ns of pad, stands in as its latency until the tree is built.
+set_clock_latency -source 3.9 [get_clocks clk_out]
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

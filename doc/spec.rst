@@ -278,7 +278,7 @@ loop.
 Sorter
 ======
 
-Each lane's sorter keeps ``SORT_DEPTH`` entries (8) in time order by insertion, with one comparison level
+Each lane's sorter keeps ``SORT_DEPTH`` entries (4, see Size) in time order by insertion, with one comparison level
 per cycle. It releases at most one word per cycle:
 
 * When it is full and a word arrives, the earliest of the stored entries and the new word is released.
@@ -636,9 +636,12 @@ utilization, counted as cells and macros over the core area, the core needs 1.72
 mm\ :sup:`2`, which is a square core of 1.80 mm. The pads are 80 x 180 um and the corners 180 x 180 um.
 With 60 um on each side for the core ring and its clearance, the pad ring's outer edge is
 1,800 + 2 x 60 + 2 x 180 = 2,280 um. The longest side (east) holds 23 pads, 1,840 um, between corners
-that leave 1,920 um, so 80 um remain for I/O fillers where supply pads would abut. The die is therefore
-set by the core, at about 2.3 mm square with the seal ring. The floorplan script computes the exact
-figures from the pad cells.
+that leave 1,920 um, so 80 um remain for I/O fillers where supply pads would abut. The bond pads and the
+seal-ring space add another 140 um on each side, so at the planned size the die would be about 2.54 mm.
+
+The synthesized netlist is larger than planned (see Size), and the core is sized from it. In run r05 the
+floorplan script sized the core to 2,001 x 2,003 um for 52.9 % utilization with 55,950 cells, which gives
+a die of 2,744 um square. The core still sets the die, since the east side's 23 pads need only 1,863 um.
 
 Macro rows
 ----------
@@ -752,10 +755,14 @@ Size
      - about 27,000
 
 About 6,600 of these cells are flops. Scan, the clock tree and repair bring the placed count to about
-32,000 (to be measured). The sorters move the count most, about 200 cells per entry and lane, so one
+32,000 by this estimate. The first synthesis (run r01) gave 63,827 cells with 10,877 flops at
+``SORT_DEPTH`` 8, and 56,022 cells at 4 (run r03), 65,321 placed (run r05). The estimate missed chiefly
+the tracking loop's arithmetic, the edge units' input queues of whole words, the register file's 32-bit
+counters and the sorters' word-wide insertion muxes. The planned size is not met. The sorters move the count most, about 200 cells per entry and lane, so one
 step of ``SORT_DEPTH`` moves the total by about 800 cells. ``SORT_DEPTH`` is set after the first
-synthesis to the value within 4 to 16 whose placed count is nearest 32,000. It sets the disorder that a
-lane tolerates, not the throughput. Synthesis is held to a ceiling of 64,000 cells, because its settings
+synthesis to the value within 4 to 16 whose placed count is nearest 32,000, which is 4. It sets the
+disorder that a lane tolerates, not the throughput: a word may arrive behind at most three later words of
+its lane, and by less than ``disorder_bound``, without being dropped as late. Synthesis is held to a ceiling of 64,000 cells, because its settings
 alone move the count by half.
 
 Known hazards
@@ -786,8 +793,8 @@ Known hazards
      - Eight launches kept, a marked launch for acquisition, pairing by nearest launch after lock.
    * - A marker lost between ``ACQ0`` and ``ACQ1`` lets ``s2`` belong to the launch after ``L1``. The
        rate then saturates and the offset is one period off, which pairing by nearest launch cannot see.
-     - Not yet covered. Proposed: ``ACQ1`` accepts ``s2`` only when ``(s2 - A) - (L1 - Lm)`` lies within
-       the acquisition window (+-409 ticks) and returns to ``ACQ0`` otherwise.
+     - ``ACQ1`` locks only when ``(L1 - Lm) - (s2 - A)`` lies within -256 to +255 ticks, the range over
+       which the acquired rate is computed, and returns to ``ACQ0`` otherwise.
    * - The backward-step branch of the loop does not damp on its own.
      - Damping comes from the updates with negative residuals. The reference model checks settling for
        steps of both signs, and the acquire and edges runs check it in the RTL.

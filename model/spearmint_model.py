@@ -300,7 +300,13 @@ class TrackLoop:
             return
         launch_interval = time_difference(following, self.marked_time)
         stamp_interval = time_difference(stamp, self.anchor)
-        self.rate = saturate((launch_interval - stamp_interval) * RATE_PER_TICK, 24)
+        spacing = launch_interval - stamp_interval
+        if not -256 <= spacing <= 255:
+            # a marker lost between the two acquisition markers: wait for a marked launch again
+            self.state = ACQ0
+            self.previous_stamp = stamp
+            return
+        self.rate = saturate(spacing * RATE_PER_TICK, 24)
         self.offset = wrap(following - stamp)
         self.anchor = stamp
         self.state = LOCKED

@@ -89,6 +89,30 @@ def test_fast_chip_with_large_offset_locks_and_converges():
     assert abs(rate_ppm + 100.0) < 2.0
 
 
+def test_marker_lost_during_acquisition_does_not_lock_a_period_off():
+    """A marker lost between the two acquisition markers sends the lane back to waiting for a marked launch.
+
+    Checked by hand: without the spacing check in the model's rate acquisition the lane locks with its
+    offset one sync period off, and the last assertion fails.
+    """
+    chip = Chip(offset_ticks=5.0 * TICKS_PER_SECOND, ppm=100.0)
+    loop = model.TrackLoop()
+    history = model.LaunchHistory()
+    lost = None
+    for period in range(40):
+        launch = history.launch(model.core_time(period * model.SYNC_PERIOD_CYCLES), loop.mark_request)
+        stamp = chip.stamp(launch.time)
+        corrected = loop.correct(stamp)
+        if loop.state == model.ACQ1 and lost is None:
+            lost = period
+            continue
+        loop.marker(stamp, corrected, history)
+
+    assert lost is not None
+    assert loop.locked
+    assert abs(model.time_difference(loop.correct(chip.stamp(launch.time)), launch.time)) < 64
+
+
 def test_step_response_settles_within_45_periods():
     """A chip whose counter falls back 300 ticks is followed to within 8 ticks in 45 periods.
 

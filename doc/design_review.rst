@@ -2,9 +2,10 @@
 Spearmint-TSA design review
 ===========================
 
-The plan was reviewed against the requirements by readers who had no part in it. Each finding below is
-a case that fails under the plan as it stood, with the fix now in the specification and the run that
-covers it. Bench runs are named after their testbench run, layout runs after their stage.
+The plan was reviewed twice against the requirements: the first review gave R1 to R21 and the two
+findings not taken, N1 and N2, and a second gave S1 to S6. Each finding below is a case that fails under
+the plan as it stood, with the fix now in the specification and the run that covers it. Bench runs are
+named after their testbench run, layout runs after their record in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +61,7 @@ covers it. Bench runs are named after their testbench run, layout runs after the
      - Two lane buffers and a channel take 1,729 um with halos, which leaves 35 um in a 1.8 mm core.
      - serious
      - Outer macros abut the west and east core edges, logic between them and in the channels.
-     - first placement run
+     - placement runs r02 and r05
    * - R8
      - Hold on the output port is checked against the ``out_clk`` edge that rises with the launch and
        fails by about 1.05 ns on all 17 ports.

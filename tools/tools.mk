@@ -64,7 +64,7 @@ scan-sim: $(SCAN_NETLIST) tests/scan/scan_chains.py $(SCAN_BENCH) $(SIM_MODELS)
 	$(PYTHON) tests/scan/scan_chains.py $(SCAN_NETLIST) $(SIM_CELLS) tests/scan/bondpad_70x70.v > $(SCAN_DIR)/chains.args
 	$(SIM) sim $(SIM_OPTIONS) --cache $(SCAN_DIR)/cache $(SIM_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH) \
 	  --top scan_tb --seed $(SCAN_SEED) $$(cat $(SCAN_DIR)/chains.args) > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
-	  grep -E '^(shifting|chain|[0-9]+ bits|SCAN)|FAIL|Error|error:' $(SCAN_DIR)/sim.log | head -n 40; \
+	  grep -E '^(shifting|chain|[0-9]+ bits|SCAN)|FAIL|Error|error:|not found' $(SCAN_DIR)/sim.log | head -n 40; \
 	  [ $$status -eq 0 ] && grep -qx 'SCAN PASS' $(SCAN_DIR)/sim.log
 
 # four-state RTL after reset, in functional and in test mode
@@ -79,7 +79,7 @@ xprop-sim: $(XPROP_RTL_FILES) tests/xprop/xprop_tb.sv $(SIM_MODELS)
 	  $(SIM) sim $(SIM_OPTIONS) --cache $(XPROP_DIR)/cache $(SIM_MODELS) $(XPROP_RTL_FILES) tests/xprop/xprop_tb.sv \
 	    --top xprop_tb --seed $(XPROP_SEED) +$$mode > $(XPROP_DIR)/$$mode.log 2>&1; status=$$?; \
 	  echo "$$mode:"; \
-	  grep -E 'reset released|unknown|ID read|samples|XPROP|Error|error:' $(XPROP_DIR)/$$mode.log | head -n 30; \
+	  grep -E 'reset released|unknown|ID read|samples|XPROP|Error|error:|not found' $(XPROP_DIR)/$$mode.log | head -n 30; \
 	  if [ $$status -ne 0 ] || ! grep -qx 'XPROP PASS' $(XPROP_DIR)/$$mode.log; then failed=1; fi; \
 	done; \
 	exit $$failed

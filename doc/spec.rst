@@ -536,15 +536,18 @@ What each reset does
      - nothing
    * - core reset (CTRL bit 8)
      - correction, loops (all lanes to ``ACQ0``), sorters, lane buffers, merge, output FIFO and port,
-       sync generator and its launch history, both sides of the crossings. Held hits are lost
-     - registers, counters, ALARM, ``core_time``, the rd framing, SPI
+       ``core_time``, the sync schedule and the launch history, both sides of the crossings. Held hits
+       are lost
+     - registers, counters, ALARM, the rd framing, SPI
    * - readout reset (CTRL bit 9)
      - lane receivers, both sides of the hit FIFOs and sync toggles. Up to four words per FIFO and a
-       word in assembly are lost
-     - loop states and estimates, launch history, sorters, lane buffers, merge, output
+       word in assembly are lost, and a sync pulse due during the reset is not sent
+     - ``core_time``, the sync schedule, launch history, loop states and estimates, sorters, lane
+       buffers, merge, output port (``out_clk`` keeps running)
    * - BIST start (CTRL bit 16)
-     - as a core reset, before and again after the run
-     - as a core reset, and the crossings are not reset (full FIFOs drop and count at the ports)
+     - as a core reset, before and again after the run, except the items kept
+     - as a core reset, and also ``core_time``, the sync schedule and the launch history. The crossings
+       are not reset (full FIFOs drop and count at the ports)
    * - ``spi_cs_n`` high
      - the SPI frame logic (a frame cut short does nothing)
      - the handshake, so no request is sent or repeated

@@ -1,8 +1,10 @@
 // Reset controller. rst_n resets every group at once and is released per domain through reset_sync. A core
-// or readout reset request waits for the output port's hit boundary, asserts the core data path and both
-// sides of the crossings (and the rd data path for a readout reset), waits until the rd side reports its
-// resets asserted through a 2-flop synchronizer, holds 4 cycles and releases everything together. The BIST
-// hold asserts the core data path alone. In test mode every output is rst_n.
+// reset request waits for the output port's hit boundary and asserts the core data path, a readout reset
+// request asserts the rd data path, and either asserts both sides of the crossings. The sequence waits
+// until the rd side reports its resets asserted through a 2-flop synchronizer, holds 4 cycles and releases
+// everything together. The BIST hold asserts the core data path alone. Core time, the sync schedule and the
+// launch history have a reset of their own that only rst_n and a core reset assert. In test mode every
+// output is rst_n.
 module reset_ctrl (
   input  logic clk_core,
   input  logic clk_rd,
@@ -14,6 +16,7 @@ module reset_ctrl (
   input  logic at_boundary,
   output logic rst_ctl_n,
   output logic rst_dp_n,
+  output logic rst_time_n,
   output logic rst_xing_core_n,
   output logic rst_ctl_rd_n,
   output logic rst_rd_n,
@@ -34,11 +37,15 @@ module reset_ctrl (
   logic [1:0] hold_count;
   logic       pending;
   logic       pending_rd;
+  logic       pending_core;
+  logic       include_core;
+  logic       include_core_next;
   logic       include_rd;
   logic       include_rd_next;
   logic       xing_run;
   logic       rd_run;
   logic       dp_run;
+  logic       time_run;
   logic       bist_reset;
   logic       bist_reset_next;
   logic       in_sequence_next;
@@ -88,11 +95,14 @@ module reset_ctrl (
   always_comb begin
     state_next = state;
     include_rd_next = include_rd;
+    include_core_next = include_core;
     case (state)
+      // A readout reset alone leaves the output port running, so it needs no hit boundary.
       IDLE: begin
         if (pending) begin
-          state_next = WAIT_BOUNDARY;
+          state_next = pending_core ? WAIT_BOUNDARY : WAIT_ASSERT;
           include_rd_next = pending_rd;
+          include_core_next = pending_core;
         end
       end
       WAIT_BOUNDARY: begin
@@ -131,14 +141,18 @@ module reset_ctrl (
       hold_count <= '0;
       pending <= 1'b0;
       pending_rd <= 1'b0;
+      pending_core <= 1'b0;
       include_rd <= 1'b1;
+      include_core <= 1'b1;
       xing_run <= 1'b0;
       rd_run <= 1'b0;
       dp_run <= 1'b0;
+      time_run <= 1'b0;
       bist_reset <= 1'b0;
     end else begin
       state <= state_next;
       include_rd <= include_rd_next;
+      include_core <= include_core_next;
       if (state == HOLD) begin
         hold_count <= hold_count + 2'd1;
       end else begin
@@ -147,14 +161,17 @@ module reset_ctrl (
       if (state == IDLE) begin
         pending <= req_core || req_rd;
         pending_rd <= req_rd;
+        pending_core <= req_core;
       end else begin
         pending <= pending || req_core || req_rd;
         pending_rd <= pending_rd || req_rd;
+        pending_core <= pending_core || req_core;
       end
       xing_run <= !in_sequence_next;
       rd_run <= !(in_sequence_next && include_rd_next);
       bist_reset <= bist_reset_next;
-      dp_run <= !in_sequence_next && !bist_reset_next;
+      dp_run <= !(in_sequence_next && include_core_next) && !bist_reset_next;
+      time_run <= !(in_sequence_next && include_core_next);
     end
   end
 
@@ -162,6 +179,7 @@ module reset_ctrl (
 
   // outputs
   assign rst_dp_n = test_mode ? rst_n : dp_run;
+  assign rst_time_n = test_mode ? rst_n : time_run;
   assign rst_xing_core_n = test_mode ? rst_n : xing_run;
   assign rst_rd_n = test_mode ? rst_n : rd_level[1];
   assign rst_xing_rd_n = test_mode ? rst_n : rd_level[0];

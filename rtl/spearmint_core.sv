@@ -51,6 +51,7 @@ module spearmint_core
   // resets
   logic rst_ctl_n;
   logic rst_dp_n;
+  logic rst_time_n;
   logic rst_xing_core_n;
   logic rst_ctl_rd_n;
   logic rst_rd_n;
@@ -72,6 +73,7 @@ module spearmint_core
     .at_boundary    (at_boundary),
     .rst_ctl_n      (rst_ctl_n),
     .rst_dp_n       (rst_dp_n),
+    .rst_time_n     (rst_time_n),
     .rst_xing_core_n(rst_xing_core_n),
     .rst_ctl_rd_n   (rst_ctl_rd_n),
     .rst_rd_n       (rst_rd_n),
@@ -167,6 +169,7 @@ module spearmint_core
 
   sync_gen u_sync_gen (
     .clk_core    (clk_core),
+    .rst_time_n  (rst_time_n),
     .rst_core_n  (rst_xing_core_n),
     .clk_rd      (rd_clk),
     .rst_rd_n    (rst_xing_rd_n),

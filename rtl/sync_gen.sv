@@ -6,6 +6,7 @@ module sync_gen
   import spearmint_pkg::*;
 (
   input  logic             clk_core,
+  input  logic             rst_time_n,
   input  logic             rst_core_n,
   input  logic             clk_rd,
   input  logic             rst_rd_n,
@@ -50,8 +51,8 @@ module sync_gen
   logic        echo_toggle;
 
   // time base
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_time_n) begin
+    if (!rst_time_n) begin
       time_accumulator <= '0;
     end else if (time_load) begin
       time_accumulator <= {time_load_value, 4'd0, {FRACTION_BITS{1'b0}}};
@@ -67,24 +68,33 @@ module sync_gen
   assign mark_allowed = (periods_since_mark == 3'd7);
   assign mark_now = period_end && mark_req && mark_allowed;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // The period count and the launch history are reset with core time, and the toggles and the echo with
+  // the crossing, so a readout reset or BIST keeps core time, the sync schedule and the history.
+  always_ff @(posedge clk_core or negedge rst_time_n) begin
+    if (!rst_time_n) begin
       cycle_count <= '0;
       period_tick <= 1'b0;
       periods_since_mark <= 3'd7;
-      request_toggle <= 1'b0;
-      mark_toggle <= 1'b0;
     end else begin
       cycle_count <= cycle_count + 12'd1;
       period_tick <= period_end;
       if (mark_now) begin
-        mark_toggle <= !mark_toggle;
         periods_since_mark <= '0;
+      end else if (period_end && !mark_allowed) begin
+        periods_since_mark <= periods_since_mark + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      request_toggle <= 1'b0;
+      mark_toggle <= 1'b0;
+    end else begin
+      if (mark_now) begin
+        mark_toggle <= !mark_toggle;
       end else if (period_end) begin
         request_toggle <= !request_toggle;
-        if (!mark_allowed) begin
-          periods_since_mark <= periods_since_mark + 3'd1;
-        end
       end
     end
   end
@@ -108,9 +118,6 @@ module sync_gen
       outstanding <= 1'b0;
       outstanding_marked <= 1'b0;
       launch_valid <= 1'b0;
-      hist_valid <= '0;
-      hist_marked <= '0;
-      hist_newest <= 3'd7;
     end else begin
       echo_previous <= echo_synced;
       launch_valid <= echo_accepted;
@@ -120,6 +127,15 @@ module sync_gen
       end else if (echo_accepted) begin
         outstanding <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_time_n) begin
+    if (!rst_time_n) begin
+      hist_valid <= '0;
+      hist_marked <= '0;
+      hist_newest <= 3'd7;
+    end else begin
       if (echo_accepted) begin
         hist_valid[hist_slot] <= 1'b1;
         hist_marked[hist_slot] <= outstanding_marked;

@@ -51,3 +51,13 @@ name = "*"
 modes = ["capture", "shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# bond pads in front of each I/O cell, from the flow's platform
+[[macro]]
+name = "bondpad_70x70"
+
+# the layout's views: the flow's platform LEFs, with the I/O cells that the pad ring uses
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]

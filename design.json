@@ -67,7 +67,8 @@
    "+test=acquire",
    "+test=edges",
    "+test=wrap",
-   "+test=spi"
+   "+test=spi",
+   "+test=testmode"
   ]
  },
  "spec": "doc/spec.rst",

@@ -175,7 +175,9 @@ Types 00 and 11 are dropped and counted in DROP_BAD. Framing follows these rules
 * A word whose first nibble arrives while the lane receiver or its FIFO is in reset is dropped and
   counted in DROP_RX. Its remaining nibbles are ignored.
 * A completed word that finds its hit FIFO full is dropped and counted in DROP_RX.
-* A word in assembly when a reset asserts, and the words inside the hit FIFO then, are lost uncounted.
+* A word in assembly when a readout or core reset asserts is dropped and counted in DROP_RX, so that
+  DROP_RX always equals the words started less the words written into the FIFO. The words already
+  inside the hit FIFO then are lost uncounted. An ``rst_n`` clears DROP_RX itself.
 
 Output port
 -----------

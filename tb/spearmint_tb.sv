@@ -161,13 +161,17 @@ module spearmint_tb;
   // ---------------------------------------------------------------------------------------------
   // clocks
 
+  // A run may hold either clock low for a while (core_hold, rd_hold); the clock then resumes its own phase.
+  bit core_hold = 1'b0;
+  bit rd_hold = 1'b0;
+
   task automatic run_core_clock();
     real half_low;
     real half_high;
     half_low = $floor(period_ns * 500.0) / 1000.0;
     half_high = period_ns - half_low;
     forever begin
-      #(half_low) clk_core = 1'b1;
+      #(half_low) clk_core = !core_hold;
       #(half_high) clk_core = 1'b0;
     end
   endtask
@@ -177,8 +181,10 @@ module spearmint_tb;
   task automatic run_rd_clock();
     #(3.3);
     forever begin
-      clk_rd = 1'b1;
-      rd_cycle++;
+      if (!rd_hold) begin
+        clk_rd = 1'b1;
+        rd_cycle++;
+      end
       #(RD_PERIOD_NS / 2.0);
       clk_rd = 1'b0;
       #(RD_PERIOD_NS / 2.0);
@@ -198,6 +204,9 @@ module spearmint_tb;
   bit chip_on [4];
   bit chip_markers_on [4];
   bit chip_premarker_hit [4];
+  bit chip_manual [4];
+  bit chip_lose_after_mark [4];
+  bit chip_drop_marker [4];
   real chip_marker_extra_ns [4];
   int chip_phase [4];
   int chip_seq [4];
@@ -356,6 +365,13 @@ module spearmint_tb;
         rec_required[index] = 1'b0;
   endfunction
 
+  // hits whose words were sent in a window of every lane
+  function automatic void exempt_between(real first, real last);
+    for (int index = rec_lane.size() - 1; index >= 0 && rec_sent[index] >= first; index--)
+      if (rec_sent[index] <= last)
+        rec_required[index] = 1'b0;
+  endfunction
+
   function automatic logic [63:0] make_hit(int chip, real t, logic [7:0] column, logic [7:0] row, real now_ns);
     logic [9:0] tot;
     logic [35:0] stamp;
@@ -425,6 +441,10 @@ module spearmint_tb;
     forever begin
       @(posedge clk_rd);
       #(4.0);
+      if (chip_manual[chip]) begin
+        nibble = 16;
+        continue;
+      end
       if (nibble >= 16 && ((rd_cycle + 16 - chip_phase[chip]) % 16) == 0)
         if (chip_on[chip] && next_word(chip, $realtime - 4.0, word))
           nibble = 0;
@@ -542,6 +562,11 @@ module spearmint_tb;
   real sync_rise_time = -1.0;
   int sync_pulses = 0;
   int sync_marked = 0;
+  bit sync_now_marked = 1'b0;
+
+  // A readout reset keeps the schedule but may swallow the one pulse due while it runs.
+  real sync_gap_start = 1.0e30;
+  real sync_gap_end = -1.0e30;
 
   function automatic void sync_check(real t);
     int k;
@@ -549,6 +574,7 @@ module spearmint_tb;
     bit shape_ok;
     bit marked;
     sync_pulses++;
+    sync_now_marked = 1'b0;
     if (sync_fresh) begin
       sync_base = t;
       sync_index = 0;
@@ -566,9 +592,16 @@ module spearmint_tb;
     end
     marked = magnitude(residual - MARK_DELAY_NS) <= 25.0;
     shape_ok = magnitude(residual) <= 25.0 || marked;
+    if (shape_ok && k == sync_index + 2 && sync_base + real'(k - 1) * sync_period_ns >= sync_gap_start
+        && sync_base + real'(k - 1) * sync_period_ns <= sync_gap_end) begin
+      note($sformatf("sync pulse of period %0d missing, it was due in the readout reset", k - 1));
+      sync_gap_end = -1.0e30;
+      sync_index = k - 1;
+    end
     if (shape_ok && k == sync_index + 1) begin
       if (marked) begin
         sync_marked++;
+        sync_now_marked = 1'b1;
         note($sformatf("marked sync pulse, period %0d of this schedule", k));
         if (k - sync_last_marked < 8)
           fail($sformatf("marked sync pulses only %0d periods apart", k - sync_last_marked));
@@ -595,7 +628,9 @@ module spearmint_tb;
     real due;
     t = $realtime;
     sync_rise_time = t;
-    if (t < 1.0) begin
+    if (test_mode === 1'b1) begin
+      // scan output in test mode
+    end else if (t < 1.0) begin
       // power-up value of the output register, before reset has acted
     end else if (rst_n !== 1'b1)
       fail("sync pulse while rst_n is low");
@@ -603,7 +638,10 @@ module spearmint_tb;
       sync_check(t);
       sync_last_time = t;
       for (int chip = 0; chip < 4; chip++)
-        if (chip_on[chip] && chip_markers_on[chip]) begin
+        if (chip_drop_marker[chip]) begin
+          chip_drop_marker[chip] = 1'b0;
+          note($sformatf("chip %0d loses its marker of this pulse", chip));
+        end else if (chip_on[chip] && chip_markers_on[chip]) begin
           // the chip samples the pulse on its next readout edge
           stamp = chip_stamp(chip, t + RD_PERIOD_NS);
           due = t + RD_PERIOD_NS + chip_lag_ns[chip] + chip_marker_extra_ns[chip];
@@ -612,12 +650,16 @@ module spearmint_tb;
                         8'(1 + random_below(254)), 8'(1 + random_below(254)), 64'h0);
           pending_add(chip, due, KIND_MARKER, t + RD_PERIOD_NS, 8'h0, 8'h0, {2'b10, 16'h0, stamp, 10'h0});
           chip_marker_extra_ns[chip] = 0.0;
+          if (sync_now_marked && chip_lose_after_mark[chip]) begin
+            chip_lose_after_mark[chip] = 1'b0;
+            chip_drop_marker[chip] = 1'b1;
+          end
         end
     end
   end
 
   always @(negedge sync_out) begin
-    if (rst_n === 1'b1 && sync_rise_time >= 0.0 && magnitude($realtime - sync_rise_time - RD_PERIOD_NS) > 0.5)
+    if (test_mode !== 1'b1 && rst_n === 1'b1 && sync_rise_time >= 0.0 && magnitude($realtime - sync_rise_time - RD_PERIOD_NS) > 0.5)
       fail($sformatf("sync pulse %0.1f ns wide", $realtime - sync_rise_time));
   end
 
@@ -1062,6 +1104,9 @@ module spearmint_tb;
       chip_on[chip] = 1'b1;
       chip_markers_on[chip] = 1'b1;
       chip_premarker_hit[chip] = 1'b0;
+      chip_manual[chip] = 1'b0;
+      chip_lose_after_mark[chip] = 1'b0;
+      chip_drop_marker[chip] = 1'b0;
       chip_marker_extra_ns[chip] = 0.0;
       chip_phase[chip] = 0;
       chip_seq[chip] = random_below(1024);
@@ -1162,6 +1207,92 @@ module spearmint_tb;
   function automatic real rd_slot_boundary(real t);
     return 3.3 + $ceil((t - 3.3) / WORD_NS) * WORD_NS;
   endfunction
+
+
+  // ---------------------------------------------------------------------------------------------
+  // checks at known moments
+
+  task automatic wait_sync();
+    @(posedge sync_out);
+    #(1.0);
+  endtask
+
+  // The flags pass two clk_rd flops, so they are sampled a little after the state that sets them.
+  task automatic expect_flags(bit lock, bit alarm, string moment);
+    #(200.0);
+    if (flag_lock !== lock || flag_alarm !== alarm)
+      fail($sformatf("%s: flag_lock %b flag_alarm %b, expected %b %b", moment, flag_lock, flag_alarm, lock, alarm));
+  endtask
+
+  // every lane locked and joined, nothing joining or acquiring, no alarm, no BIST or reset running
+  task automatic expect_steady(string moment);
+    logic [31:0] value;
+    spi_read(REG_STATUS, value);
+    if (value[20:0] !== 21'h0000FF && !(value[20:0] === 21'h0C00FF && bist_seen))
+      fail($sformatf("%s: STATUS %08h with every lane joined", moment, value));
+    expect_flags(1'b1, 1'b0, moment);
+  endtask
+
+  bit bist_seen = 1'b0;
+
+  // Offset, rate and residual of a locked lane against the chip model. The rate corrects the chip's
+  // ppm and the core's own 86 ppm against 2.56 ticks per ns; a residual update moves it by up to
+  // 2^ki_shift per tick of residual, so 200 ppm are allowed. The offset is taken at the anchor, up to
+  // two periods back, where the two scales part by 0.05 ticks per ppm and period at most.
+  task automatic check_estimates(int lane, string moment);
+    logic [31:0] value;
+    real expected;
+    real difference;
+    real now;
+    spi_read(REG_RATE + lane, value);
+    expected = (core_ticks_per_ns / CHIP_TICKS_PER_NS / (1.0 + chip_ppm[lane] * 1.0e-6) - 1.0) * 4294967296.0;
+    if (magnitude(real'($signed(value)) - expected) > 200.0 * 4294.97)
+      fail($sformatf("%s: lane %0d RATE %0d, %0.0f expected for %0.1f ppm", moment, lane, $signed(value), expected,
+                     chip_ppm[lane]));
+    spi_read(REG_RESIDUAL + lane, value);
+    if (value[31:16] !== {16{value[15]}})
+      fail($sformatf("%s: lane %0d RESIDUAL %08h not sign-extended", moment, lane, value));
+    if (magnitude(real'($signed(value))) > 200.0)
+      fail($sformatf("%s: lane %0d RESIDUAL %0d ticks in steady tracking", moment, lane, $signed(value)));
+    if (epoch_fitted[epoch]) begin
+      spi_read(REG_OFFSET + lane, value);
+      now = $realtime;
+      expected = now * core_ticks_per_ns + epoch_offset[epoch] - chip_value(lane, now);
+      difference = real'(value) - expected;
+      difference = difference - 4294967296.0 * $floor(difference / 4294967296.0 + 0.5);
+      if (magnitude(difference) > 300.0)
+        fail($sformatf("%s: lane %0d OFFSET %08h, %0.0f ticks from the chip model", moment, lane, value, difference));
+    end
+  endtask
+
+  // a word built here, recorded as one that must never come out
+  function automatic void send_dropped_hit(int chip, real t, real due);
+    logic [63:0] word;
+    logic [9:0] tot;
+    tot = chip_seq[chip][9:0];
+    chip_seq[chip]++;
+    word = {2'b01, 8'(1 + random_below(254)), 8'(1 + random_below(254)), chip_stamp(chip, t), tot};
+    pending_add(chip, due, KIND_BROKEN, t, 8'h0, 8'h0, word);
+  endfunction
+
+  // a marker of the last sync pulse with its stamp moved by the given ticks
+  function automatic void send_moved_marker(int chip, longint shift_ticks);
+    logic [35:0] stamp;
+    stamp = chip_stamp(chip, sync_last_time + RD_PERIOD_NS) + 36'(shift_ticks);
+    pending_add(chip, $realtime, KIND_MARKER, $realtime, 8'h0, 8'h0, {2'b10, 16'h0, stamp, 10'h0});
+  endfunction
+
+  // one word on a port by hand, nibble by nibble on clk_rd (cut_at < 16 starts nothing after that nibble)
+  task automatic drive_word(int chip, logic [63:0] word, int nibbles);
+    for (int k = 0; k < nibbles; k++) begin
+      hit_data[chip] = word[63 - 4 * k -: 4];
+      hit_valid[chip] = (k == 0);
+      @(posedge clk_rd);
+      #(4.0);
+    end
+    hit_data[chip] = 4'h0;
+    hit_valid[chip] = 1'b0;
+  endtask
 
   // ---------------------------------------------------------------------------------------------
   // runs
@@ -1360,9 +1491,41 @@ module spearmint_tb;
     end_run();
   endtask
 
+  // The output port, the loops and the flags run on through a readout reset. The words started from just
+  // before the request until the reset is surely over bound what DROP_RX may count.
+  int words_at_request [4];
+  int words_after_reset [4];
+
+  task automatic watch_readout_reset(real request_time);
+    real longest;
+    bit lock_dropped;
+    bit counted;
+    longest = 0.0;
+    lock_dropped = 1'b0;
+    counted = 1'b0;
+    #(request_time - 400.0 - $realtime);
+    words_at_request = words_sent;
+    while ($realtime < request_time + 3000.0) begin
+      #(1.0);
+      if ($realtime - out_clk_last_edge > longest)
+        longest = $realtime - out_clk_last_edge;
+      if (flag_lock !== 1'b1)
+        lock_dropped = 1'b1;
+      if (!counted && $realtime >= request_time + 1000.0) begin
+        words_after_reset = words_sent;
+        counted = 1'b1;
+      end
+    end
+    if (longest > 1.5 * period_ns)
+      fail($sformatf("out_clk stood still for %0.1f ns in the readout reset", longest));
+    if (lock_dropped)
+      fail("flag_lock fell in the readout reset");
+  endtask
+
   // each reset alone in mid-traffic, and an access right after each
   task automatic test_resets();
     logic [31:0] value;
+    logic [31:0] rx_before [4];
     logic [31:0] first_time;
     bit reached;
     real start;
@@ -1433,14 +1596,24 @@ module spearmint_tb;
     sync_resync = 1'b0;
     #(10000.0);
 
-    // readout reset over SPI, with an access in the frame right after it and right after it ends
+    // readout reset over SPI in mid-traffic, with an access in the frame right after it and right after it ends
     poll_on = 1'b0;
     spi_lock();
-    for (int lane = 0; lane < 4; lane++)
-      disarm_lane(lane, 20000.0);
-    sync_resync = 1'b1;
-    spi_write_frame(REG_CTRL, CTRL_LANES | 32'h00000200, 0, -1);
-    new_epoch();
+    for (int lane = 0; lane < 4; lane++) begin
+      spi_read_frame(REG_DROP_RX + lane, 0, -1, rx_before[lane]);
+      #(100.0);
+    end
+    spi_read_frame(REG_TIMEBASE, 0, -1, first_time);
+    timebase_read_time = $realtime;
+    #(100.0);
+    // the request takes effect on the 40th spi_sclk rising edge of the frame
+    request_time = $realtime + 3950.0;
+    sync_gap_start = request_time - 600.0;
+    sync_gap_end = request_time + 1100.0;
+    fork
+      spi_write_frame(REG_CTRL, CTRL_LANES | 32'h00000200, 0, -1);
+      watch_readout_reset(request_time);
+    join_any
     #(100.0);
     spi_write_frame(REG_EDGE_WINDOW, 32'h000000C0, 0, -1);
     #(100.0);
@@ -1453,16 +1626,32 @@ module spearmint_tb;
     end
     if (!reached)
       fail("readout reset did not finish");
+    // The words in the hit FIFOs and in assembly (five word slots) are lost, and those starting in the reset
+    // are dropped. The reset ends a few readout cycles after the request, and every later hit is required.
+    exempt_between(request_time - 2000.0, request_time + 1000.0);
+    if (value[7:0] !== 8'hFF)
+      fail($sformatf("STATUS %08h: lanes out of lock or merge after the readout reset", value));
+    apply_status(value);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counter(REG_DROP_RX + lane, value);
+      note($sformatf("lane %0d: %0d of %0d words dropped in the readout reset", lane, value - rx_before[lane],
+                     words_after_reset[lane] - words_at_request[lane]));
+      if (value - rx_before[lane] > words_after_reset[lane] - words_at_request[lane])
+        fail($sformatf("lane %0d DROP_RX rose by %0d in a readout reset that %0d words started in", lane,
+                       value - rx_before[lane], words_after_reset[lane] - words_at_request[lane]));
+    end
+    read_counter(REG_TIMEBASE, value);
+    // both reads end the same time after the sampling point
+    if (magnitude(real'(value - first_time) * 16.0 - ($realtime - timebase_read_time) * core_ticks_per_ns) > 4000.0)
+      fail($sformatf("TIMEBASE moved by %0d x16 ticks in %0.1f ns across the readout reset", value - first_time,
+                     $realtime - timebase_read_time));
     expect_register(REG_EDGE_WINDOW, 32'hFFF, 32'h0C0);
     expect_register(REG_CTRL, 32'h0001030F, 32'h0000000F);
     spi_write(REG_EDGE_WINDOW, 32'h00000100);
     expect_register(REG_EDGE_WINDOW, 32'hFFF, 32'h100);
-    poll_on = 1'b1;
     for (int lane = 0; lane < 4; lane++)
-      arm_lane(lane, 1'b1, 14.0 * sync_period_ns);
-    wait_joined(4'hF, 14.0 * sync_period_ns);
-    stay_all(4'hF);
-    sync_resync = 1'b0;
+      check_estimates(lane, "after the readout reset");
+    poll_on = 1'b1;
     #(10000.0);
 
     // SPI frame reset by spi_cs_n in mid-traffic: cut frames do nothing, the next full one works
@@ -1514,11 +1703,256 @@ module spearmint_tb;
       arm_lane(lane, 1'b1, 16.0 * sync_period_ns);
     wait_joined(4'hF, 16.0 * sync_period_ns);
     stay_all(4'hF);
+    #(10000.0);
+    readout_reset_held_rd();
+    #(10000.0);
+    reset_with_clocks_stopped();
     #(30000.0);
     drain_and_check(DRAIN_LIMIT_NS);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits around resets");
     end_run();
+  endtask
+
+  // Readout reset requested while clk_rd stands still. The rd side cannot take the reset, so the sequence
+  // waits and STATUS.reset_busy stays high until clk_rd runs again. The ports are quiet from before the
+  // request, so every hit is required, and one word per port started inside the reset must be dropped.
+  task automatic readout_reset_held_rd();
+    logic [31:0] value;
+    logic [31:0] rx_before [4];
+    logic [63:0] word [4];
+    real hit_rate [4];
+    real edge_rate [4];
+    real start;
+    for (int lane = 0; lane < 4; lane++)
+      read_counter(REG_DROP_RX + lane, rx_before[lane]);
+    poll_on = 1'b0;
+    spi_lock();
+
+    // right after a sync pulse, and once its markers and the hits already due have gone out
+    wait_sync();
+    for (int chip = 0; chip < 4; chip++) begin
+      hit_rate[chip] = chip_hit_rate[chip];
+      edge_rate[chip] = cluster_rate[chip];
+      chip_hit_rate[chip] = 0.0;
+      cluster_rate[chip] = 0.0;
+    end
+    start = $realtime;
+    while ((pending_chip.size() > 0 || $realtime - start < 6000.0) && $realtime - start < 9000.0)
+      #(100.0);
+    if (pending_chip.size() > 0)
+      fail($sformatf("%0d words still waiting in the chips before the readout reset", pending_chip.size()));
+    #(400.0);
+    for (int chip = 0; chip < 4; chip++)
+      chip_manual[chip] = 1'b1;
+    @(posedge clk_rd);
+    #(1.0);
+    rd_hold = 1'b1;
+    #(200.0);
+    spi_write_frame(REG_CTRL, CTRL_LANES | 32'h00000200, 0, -1);
+    #(3000.0);
+    if ($realtime - out_clk_last_edge > 1.5 * period_ns)
+      fail("out_clk stopped while a readout reset waits for clk_rd");
+    spi_read_frame(REG_STATUS, 0, -1, value);
+    if (!value[20])
+      fail($sformatf("STATUS %08h: reset_busy low while clk_rd is stopped in a readout reset", value));
+    if (value[7:0] !== 8'hFF)
+      fail($sformatf("STATUS %08h: lanes out of lock or merge in a readout reset", value));
+    apply_status(value);
+    #(100.0);
+
+    // With clk_rd running again the rd side enters the reset after two edges and leaves it no earlier
+    // than two edges after the core has held it for four cycles, so a word starting on the fourth edge
+    // is inside the reset.
+    rd_hold = 1'b0;
+    for (int k = 0; k < 3; k++)
+      @(posedge clk_rd);
+    #(4.0);
+    for (int chip = 0; chip < 4; chip++) begin
+      word[chip] = {2'b01, 8'(1 + random_below(254)), 8'(1 + random_below(254)),
+                    chip_stamp(chip, $realtime - chip_lag_ns[chip]), chip_seq[chip][9:0]};
+      chip_seq[chip]++;
+      record_offer(chip, word[chip][61:54], word[chip][53:46], word[chip][9:0], $realtime - chip_lag_ns[chip],
+                   $realtime, 1'b1);
+    end
+    fork
+      drive_word(0, word[0], 16);
+      drive_word(1, word[1], 16);
+      drive_word(2, word[2], 16);
+      drive_word(3, word[3], 16);
+    join
+    for (int chip = 0; chip < 4; chip++) begin
+      chip_manual[chip] = 1'b0;
+      chip_hit_rate[chip] = hit_rate[chip];
+      cluster_rate[chip] = edge_rate[chip];
+    end
+    #(1000.0);
+    spi_read_frame(REG_STATUS, 0, -1, value);
+    if (value[20])
+      fail($sformatf("STATUS %08h: reset_busy still high after clk_rd ran again", value));
+    if (value[7:0] !== 8'hFF)
+      fail($sformatf("STATUS %08h: lanes out of lock or merge after a readout reset", value));
+    apply_status(value);
+    #(100.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      spi_read_frame(REG_DROP_RX + lane, 0, -1, value);
+      if (value !== rx_before[lane] + 1)
+        fail($sformatf("lane %0d DROP_RX %0d after a word started in the readout reset, expected %0d", lane, value,
+                       rx_before[lane] + 1));
+      #(100.0);
+    end
+    spi_unlock();
+    poll_on = 1'b1;
+    #(2.0 * sync_period_ns);
+    expect_steady("after the readout reset with clk_rd held");
+  endtask
+
+  // rst_n while both clocks stand still, after every register, counter and flag has left its reset
+  // value. clk_rd starts first and the core clock only later, so a flop that lost its reset shows its
+  // old value. Words that start while the core holds the crossings in reset count in DROP_RX.
+  task automatic reset_with_clocks_stopped();
+    logic [31:0] value;
+    logic [31:0] rx_before [4];
+    logic [31:0] bad_before [4];
+    logic [63:0] bad_word;
+    real release_time;
+    // every lane stale at limit 1, so ALARM and flag_alarm are set
+    spi_write(REG_LIMITS, 32'h00010800);
+    for (int lane = 0; lane < 4; lane++)
+      disarm_lane(lane, 2.5 * sync_period_ns);
+    #(1.2 * sync_period_ns);
+    expect_register(REG_ALARM, 32'hF, 32'hF);
+    expect_flags(1'b0, 1'b1, "every lane stale");
+    spi_write(REG_LOOP, 32'h000A1103);
+    spi_write(REG_LIMITS, 32'h00020400);
+    spi_write(REG_DISORDER, 32'h00002000);
+    spi_write(REG_WINDOW, 32'h00100000);
+    spi_write(REG_EDGE_WINDOW, 32'h00000080);
+    spi_write(REG_TIMEBASE, 32'h12345678);
+    spi_write(REG_CTRL, 32'h00000005);
+
+    // hit FIFO overflow with the core clock held: 7 words in, 4 fit
+    poll_on = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      chip_on[lane] = 1'b0;
+      pending_clear(lane);
+    end
+    #(3000.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      chip_manual[lane] = 1'b1;
+      read_counter(REG_DROP_RX + lane, rx_before[lane]);
+      read_counter(REG_DROP_BAD + lane, bad_before[lane]);
+    end
+    spi_lock();
+    sync_resync = 1'b1;
+    @(posedge clk_core);
+    #(1.0);
+    core_hold = 1'b1;
+    bad_word = 64'h0123456789ABCDEF;
+    @(posedge clk_rd);
+    #(4.0);
+    fork
+      for (int k = 0; k < 7; k++) drive_word(0, bad_word, 16);
+      for (int k = 0; k < 7; k++) drive_word(1, bad_word, 16);
+      for (int k = 0; k < 7; k++) drive_word(2, bad_word, 16);
+      for (int k = 0; k < 7; k++) drive_word(3, bad_word, 16);
+    join
+    #(100.0);
+    core_hold = 1'b0;
+    #(1000.0);
+    spi_unlock();
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register(REG_DROP_RX + lane, 32'hFFFFFFFF, rx_before[lane] + 3);
+      expect_register(REG_DROP_BAD + lane, 32'hFFFFFFFF, 32'd4);
+    end
+
+    // both clocks stop, rst_n pulses
+    spi_lock();
+    new_epoch();
+    sync_resync = 1'b1;
+    @(posedge clk_core);
+    #(1.0);
+    core_hold = 1'b1;
+    rd_hold = 1'b1;
+    #(100.0);
+    rst_n = 1'b0;
+    #(5.0);
+    if (out_clk !== 1'b0 || out_valid !== 1'b0 || sync_out !== 1'b0 || flag_lock !== 1'b0 || flag_alarm !== 1'b0
+        || spi_miso !== 1'b0)
+      fail($sformatf("outputs in rst_n: out_clk %b out_valid %b sync_out %b flags %b%b miso %b", out_clk, out_valid,
+                     sync_out, flag_lock, flag_alarm, spi_miso));
+    #(300.0);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    #(100.0);
+    rd_hold = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      @(posedge clk_rd);
+      #(4.0);
+    end
+    fork
+      begin
+        drive_word(0, bad_word, 16);
+        drive_word(0, bad_word, 16);
+      end
+      drive_word(1, bad_word, 16);
+      for (int k = 0; k < 40; k++) begin
+        @(negedge clk_rd);
+        if (flag_alarm !== 1'b0 || flag_lock !== 1'b0 || sync_out !== 1'b0) begin
+          fail($sformatf("flags %b%b sync_out %b after rst_n with the core clock held", flag_lock, flag_alarm,
+                         sync_out));
+          break;
+        end
+      end
+    join
+    #(200.0);
+    core_hold = 1'b0;
+    #(2000.0);
+    spi_unlock();
+    for (int lane = 0; lane < 4; lane++)
+      chip_manual[lane] = 1'b0;
+
+    // reset values
+    expect_register(REG_ID, 32'hFFFFFFFF, CHIP_ID);
+    expect_register(REG_CTRL, 32'hFFFFFFFF, 32'h0000000F);
+    expect_register(REG_STATUS, 32'hFFFFFFFF, 32'h0000F000);
+    expect_register(REG_ALARM, 32'hFFFFFFFF, 32'h0);
+    expect_register(REG_LOOP, 32'hFFFFFFFF, 32'h00060D02);
+    expect_register(REG_LIMITS, 32'hFFFFFFFF, 32'h00030800);
+    expect_register(REG_DISORDER, 32'hFFFFFFFF, 32'h00001000);
+    expect_register(REG_WINDOW, 32'hFFFFFFFF, 32'h00200000);
+    expect_register(REG_EDGE_WINDOW, 32'hFFFFFFFF, 32'h00000100);
+    expect_register(REG_BIST, 32'hFFFFFFFF, 32'h0);
+    spi_read(REG_TIMEBASE, value);
+    if (real'(value) * 16.0 > ($realtime - release_time) * core_ticks_per_ns + 2000.0)
+      fail($sformatf("TIMEBASE %08h soon after rst_n", value));
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register(REG_OFFSET + lane, 32'hFFFFFFFF, 32'h0);
+      expect_register(REG_RATE + lane, 32'hFFFFFFFF, 32'h0);
+      expect_register(REG_RESIDUAL + lane, 32'hFFFFFFFF, 32'h0);
+      expect_register(REG_DROP_RX + lane, 32'hFFFFFFFF, (lane == 0) ? 32'd2 : (lane == 1) ? 32'd1 : 32'd0);
+      expect_register(REG_DROP_BAD + lane, 32'hFFFFFFFF, 32'h0);
+      expect_register(REG_DROP_WINDOW + lane, 32'hFFFFFFFF, 32'h0);
+      expect_register(REG_DROP_ORDER + lane, 32'hFFFFFFFF, 32'h0);
+      expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, 32'h0);
+    end
+    expect_register(REG_SENT, 32'hFFFFFFFF, 32'h0);
+    expect_register(REG_EDGE_DROP, 32'hFFFFFFFF, 32'h0);
+    expect_flags(1'b0, 1'b0, "after rst_n");
+
+    for (int lane = 0; lane < 4; lane++)
+      chip_on[lane] = 1'b1;
+    poll_on = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      arm_lane(lane, 1'b0, 16.0 * sync_period_ns);
+    wait_joined(4'hF, 16.0 * sync_period_ns);
+    stay_all(4'hF);
+    sync_resync = 1'b0;
+    expect_steady("after rst_n with the clocks stopped");
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register(REG_DROP_BAD + lane, 32'hFFFFFFFF, 32'h0);
+      expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, 32'h0);
+    end
   endtask
 
   // bad types, broken words, a late marker, counters read back
@@ -1530,12 +1964,38 @@ module spearmint_tb;
     // lane 1 is sparse and sends a hit just before each marker
     chip_hit_rate[1] = 0.1;
     chip_premarker_hit[1] = 1'b1;
+
+    // Lanes 0 and 2 send a few hits before the first sync pulse, which no lane can be locked for, and
+    // lane 3 sends markers only. Every one of these hits counts in DROP_WINDOW and nothing else.
+    chip_hit_rate[0] = 0.0;
+    chip_hit_rate[2] = 0.0;
+    chip_hit_rate[3] = 0.0;
     watchdog_ns = 3000000.0;
     start_bench();
+    expect_flags(1'b0, 1'b0, "after rst_n");
+    expect_register(REG_STATUS, 32'h000FFFFF, 32'h0000F000);
+    for (int k = 0; k < 5; k++)
+      send_dropped_hit(0, 4000.0 + 1000.0 * k, 5000.0 + 1000.0 * k);
+    for (int k = 0; k < 3; k++)
+      send_dropped_hit(2, 6000.0 + 1500.0 * k, 7000.0 + 1500.0 * k);
     poll_on = 1'b1;
     arm_all(4'hF, 16.0 * sync_period_ns);
     wait_joined(4'hF, 16.0 * sync_period_ns);
     stay_all(4'hF);
+    for (int lane = 0; lane < 4; lane++)
+      if (lane != 1) begin
+        expect_register(REG_DROP_WINDOW + lane, 32'hFFFFFFFF, (lane == 0) ? 32'd5 : (lane == 2) ? 32'd3 : 32'd0);
+        expect_register(REG_DROP_ORDER + lane, 32'hFFFFFFFF, 32'd0);
+      end
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register(REG_DROP_BAD + lane, 32'hFFFFFFFF, 32'd0);
+      expect_register(REG_DROP_RX + lane, 32'hFFFFFFFF, 32'd0);
+      expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, 32'd0);
+    end
+    expect_steady("errors run after lock");
+    chip_hit_rate[0] = 1.0;
+    chip_hit_rate[2] = 1.0;
+    chip_hit_rate[3] = 1.0;
     #(5000.0);
 
     // clear the read-clear counters
@@ -1556,13 +2016,21 @@ module spearmint_tb;
     #(1000.0);
     send_broken(2, 31);
     chip_marker_extra_ns[3] = 12000.0;
+
+    // Lane 0 gets a marker whose stamp is 12 periods old, beyond the launch history, so it is
+    // unmatched. Lane 2 gets one 3000 ticks off the last pulse, over the residual limit, so it is
+    // rejected. Both are late in their sorters.
+    wait_sync();
+    #(15000.0);
+    send_moved_marker(0, -12 * 91180);
+    send_moved_marker(2, 3000);
     #(2.0 * sync_period_ns);
 
     for (int lane = 0; lane < 4; lane++) begin
       expect_register(REG_DROP_BAD + lane, 32'hFFFFFFFF, (lane == 0) ? 32'd3 : (lane == 1) ? 32'd2 : 32'd0);
       expect_register(REG_DROP_WINDOW + lane, 32'hFFFFFFFF, (lane == 2) ? 32'd2 : 32'd0);
-      expect_register(REG_DROP_ORDER + lane, 32'hFFFFFFFF, (lane == 3) ? 32'd1 : 32'd0);
-      expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, 32'd0);
+      expect_register(REG_DROP_ORDER + lane, 32'hFFFFFFFF, (lane == 1) ? 32'd0 : 32'd1);
+      expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, (lane == 0) ? 32'h00000001 : (lane == 2) ? 32'h00010000 : 32'd0);
       read_counter(REG_DROP_RX + lane, value);
       if (value != rx_before[lane])
         fail($sformatf("lane %0d: DROP_RX moved from %0d to %0d", lane, rx_before[lane], value));
@@ -1573,10 +2041,70 @@ module spearmint_tb;
     read_counter(REG_OFFSET, value);
     read_counter(REG_RATE, value);
     expect_register(REG_ALARM, 32'hF, 32'h0);
+    for (int lane = 0; lane < 4; lane++)
+      check_estimates(lane, "errors run");
+    expect_steady("errors run at the end");
     drain_and_check(DRAIN_LIMIT_NS);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits in the error run");
     end_run();
+  endtask
+
+  // All four chips stop at once. Each lane must go stale between stale_limit - 1 and stale_limit
+  // periods after its horizon last moved. A busy lane's horizon moves until its chip stops; a
+  // markers-only lane's moved up to a period before. The chips restart only at limit 3.
+  task automatic stale_round(int limit, logic [3:0] markers_only);
+    logic [31:0] value;
+    real stop_time;
+    real seen [4];
+    bit all_seen;
+    real earliest;
+    real latest;
+    spi_write(REG_LIMITS, {14'h0, 2'(limit), 16'h0800});
+    // hits wait up to a period behind the markers-only lane's horizon, and all of them are flushed
+    for (int lane = 0; lane < 4; lane++) begin
+      disarm_lane(lane, 2.5 * sync_period_ns);
+      chip_on[lane] = 1'b0;
+      pending_clear(lane);
+      seen[lane] = -1.0;
+    end
+    stop_time = $realtime;
+    all_seen = 1'b0;
+    while (!all_seen && $realtime - stop_time < real'(limit + 1) * sync_period_ns + 10000.0) begin
+      #(1000.0);
+      spi_read(REG_ALARM, value);
+      all_seen = 1'b1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (value[lane] && seen[lane] < 0.0)
+          seen[lane] = $realtime - stop_time;
+        if (!value[lane])
+          all_seen = 1'b0;
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      earliest = real'(limit - (markers_only[lane] ? 2 : 1)) * sync_period_ns - 8000.0;
+      latest = real'(limit) * sync_period_ns + 8000.0;
+      if (seen[lane] < 0.0)
+        fail($sformatf("stale limit %0d: lane %0d raised no alarm", limit, lane));
+      else if (seen[lane] < earliest || seen[lane] > latest)
+        fail($sformatf("stale limit %0d: lane %0d stale %0.1f us after its chip stopped", limit, lane,
+                       seen[lane] / 1000.0));
+    end
+    note($sformatf("stale limit %0d: alarms after %0.1f %0.1f %0.1f %0.1f us", limit, seen[0] / 1000.0,
+                   seen[1] / 1000.0, seen[2] / 1000.0, seen[3] / 1000.0));
+    expect_register(REG_STATUS, 32'h000100FF, 32'h00010000);
+    expect_flags(1'b0, 1'b1, $sformatf("stale limit %0d", limit));
+    spi_write(REG_LIMITS, 32'h00030800);
+    spi_write(REG_ALARM, 32'hF);
+    expect_register(REG_ALARM, 32'hF, 32'h0);
+    expect_flags(1'b0, 1'b0, "alarms cleared");
+    for (int lane = 0; lane < 4; lane++) begin
+      chip_on[lane] = 1'b1;
+      arm_lane(lane, 1'b0, 14.0 * sync_period_ns);
+    end
+    wait_joined(4'hF, 14.0 * sync_period_ns);
+    stay_all(4'hF);
+    expect_steady($sformatf("relocked after stale limit %0d", limit));
   endtask
 
   // one lane with markers only; then a chip stopped past the stale limit and restarted
@@ -1627,6 +2155,9 @@ module spearmint_tb;
     stay_all(4'h7);
     #(40000.0);
     expect_register(REG_ALARM, 32'hF, 32'h0);
+    stale_round(2, 4'h8);
+    stale_round(1, 4'h8);
+    #(20000.0);
     // a markers-only lane moves its horizon once a period
     drain_and_check(DRAIN_LIMIT_NS);
     if (lost_total != 0 || hits_misordered != 0)
@@ -1669,13 +2200,24 @@ module spearmint_tb;
     chip_setup(1, 1.28e10, -250.0, 5200.0);
     chip_setup(2, 6.8e10, 150.0, 4800.0);
     chip_setup(3, 1000.0, -300.0, 5400.0);
+    // Chip 2 loses the marker of the pulse after the first marked one, so its lane sees two acquisition
+    // markers a period too far apart. It must start again and lock at the next marked pulse.
+    chip_lose_after_mark[2] = 1'b1;
     watchdog_ns = 3000000.0;
     start_bench();
     poll_on = 1'b1;
     arm_all(4'hF, 16.0 * sync_period_ns);
-    wait_joined(4'hF, 16.0 * sync_period_ns);
+    join_deadline[2] = $realtime + 26.0 * sync_period_ns;
+    wait_joined(4'hF, 26.0 * sync_period_ns);
     stay_all(4'hF);
+    if (chip_lose_after_mark[2])
+      fail("no marked pulse seen for chip 2's lost marker");
     #(20000.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, 32'h0);
+      check_estimates(lane, "acquire run after lock");
+    end
+    expect_steady("acquire run after lock");
 
     // chip 1 steps forward within the residual limit: order and loss are checked, its time error not
     tolerance_on[1] = 1'b0;
@@ -1749,6 +2291,8 @@ module spearmint_tb;
     read_counter(REG_EDGE_DROP, value);
     if (value != 0)
       fail($sformatf("EDGE_DROP %0d in steady traffic", value));
+    edge_coincidence_checks();
+    expect_steady("edges run after the coincidence checks");
 
     // single-sided entries away from the dense cluster positions and the corners
     for (int edge_index = 0; edge_index < 4; edge_index++)
@@ -1819,6 +2363,89 @@ module spearmint_tb;
     end_run();
   endtask
 
+  // edge coincidence
+  //
+  // With edge_shift 0 the whole accumulator enters the next residual. Sixteen facing pairs 200 ticks
+  // apart give 3200 ticks, over the residual limit, so each lane's next marker is rejected and its
+  // RESIDUAL shows the sum: plus for the lane of the newer hit, minus for the other. Pairs outside the
+  // window and hits from one side only add nothing.
+  function automatic void post_edge_hit(int chip, real t, real due, logic [7:0] column, logic [7:0] row);
+    pending_add(chip, due, KIND_HIT, t, column, row, 64'h0);
+  endfunction
+
+  // kind: 0 edges 0|1 and 2|3, 1 edges 0/2 and 1/3, 2 edge 0|1 and one side of 2|3, 3 edges 0|1 and 2|3
+  task automatic edge_phase(int kind, real shift_ticks, real second_shift_ticks, logic [3:0] rejected,
+                            int expected [4], string name);
+    real base;
+    real t;
+    real shift_ns;
+    real second_ns;
+    logic [7:0] position;
+    logic [31:0] value;
+    shift_ns = shift_ticks / core_ticks_per_ns;
+    second_ns = second_shift_ticks / core_ticks_per_ns;
+    wait_sync();
+    #(8000.0);
+    base = $realtime;
+    for (int k = 0; k < 16; k++) begin
+      t = base + 640.0 * k;
+      position = 8'(100 + 20 * kind + k);
+      case (kind)
+        1: begin
+          post_edge_hit(0, t, t + chip_lag_ns[0], position, 8'd0);
+          post_edge_hit(2, t + shift_ns, t + chip_lag_ns[2] + 1000.0, position, 8'd255);
+          post_edge_hit(1, t, t + chip_lag_ns[1], position, 8'd0);
+          post_edge_hit(3, t + second_ns, t + chip_lag_ns[3] + 1000.0, position, 8'd255);
+        end
+        2: begin
+          post_edge_hit(0, t, t + chip_lag_ns[0], 8'd255, position);
+          post_edge_hit(1, t + shift_ns, t + chip_lag_ns[1] + 1000.0, 8'd0, position);
+          post_edge_hit(2, t, t + chip_lag_ns[2], 8'd255, position);
+          post_edge_hit(2, t + second_ns, t + chip_lag_ns[2] + 1000.0, 8'd255, position);
+        end
+        default: begin
+          post_edge_hit(0, t, t + chip_lag_ns[0], 8'd255, position);
+          post_edge_hit(1, t + shift_ns, t + chip_lag_ns[1] + 1000.0, 8'd0, position);
+          post_edge_hit(2, t, t + chip_lag_ns[2], 8'd255, position);
+          post_edge_hit(3, t + second_ns, t + chip_lag_ns[3] + 1000.0, 8'd0, position);
+        end
+      endcase
+    end
+    wait_sync();
+    #(9000.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      spi_read(REG_RESIDUAL + lane, value);
+      if (magnitude(real'($signed(value)) - real'(expected[lane])) > 0.25 * magnitude(real'(expected[lane])) + 200.0)
+        fail($sformatf("%s: lane %0d RESIDUAL %0d, expected about %0d", name, lane, $signed(value), expected[lane]));
+    end
+    for (int lane = 0; lane < 4; lane++)
+      expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, rejected[lane] ? 32'h00010000 : 32'h0);
+  endtask
+
+  task automatic edge_coincidence_checks();
+    logic [31:0] value;
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      cluster_rate[edge_index] = 0.0;
+    corner_rate = 0.0;
+    #(2000.0);
+    for (int lane = 0; lane < 4; lane++)
+      read_counter(REG_MARKERS + lane, value);
+    spi_write(REG_LOOP, 32'h00000D02);
+    edge_phase(0, 200.0, 200.0, 4'hF, '{-3200, 3200, -3200, 3200}, "edges 0|1 and 2|3, 200 ticks");
+    edge_phase(1, -200.0, 200.0, 4'hF, '{3200, -3200, -3200, 3200}, "edges 0/2 and 1/3, -200 and 200 ticks");
+    edge_phase(2, 400.0, 200.0, 4'h0, '{0, 0, 0, 0}, "outside the window and one side only");
+    spi_write(REG_EDGE_WINDOW, 32'h00000200);
+    edge_phase(3, 400.0, -400.0, 4'hF, '{-6400, 6400, 6400, -6400}, "window 512, 400 ticks");
+    spi_write(REG_EDGE_WINDOW, 32'h00000100);
+    spi_write(REG_LOOP, 32'h00060D02);
+    read_counter(REG_EDGE_DROP, value);
+    if (value != 0)
+      fail($sformatf("EDGE_DROP %0d after the coincidence checks", value));
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      cluster_rate[edge_index] = 0.6;
+    corner_rate = 0.05;
+  endtask
+
   // core time and chip counters across the 2^36 wrap
   task automatic test_wrap();
     logic [31:0] value;
@@ -1833,7 +2460,7 @@ module spearmint_tb;
     chip_setup(3, 123456789.0, -20.0, 5000.0);
     for (int edge_index = 0; edge_index < 4; edge_index++)
       cluster_rate[edge_index] = 0.3;
-    watchdog_ns = 3000000.0;
+    watchdog_ns = 4000000.0;
     start_bench();
     spi_lock();
     spi_write_frame(REG_TIMEBASE, loaded, 0, -1);
@@ -1853,6 +2480,31 @@ module spearmint_tb;
       #(5000.0);
     if (!wrap_seen)
       fail("output never crossed the 2^36 wrap");
+    #(40000.0);
+
+    // Every lane leaves and is flushed, core time steps 1 ms back, and the lanes acquire again. Their
+    // first hits are earlier than what the sorters saw before the flush, and earlier than last_sent,
+    // so the lanes join only once their hits have passed it.
+    poll_on = 1'b0;
+    spi_lock();
+    spi_unlock();
+    for (int lane = 0; lane < 4; lane++)
+      disarm_lane(lane, 2.5 * sync_period_ns);
+    spi_write(REG_CTRL, 32'h0);
+    #(5000.0);
+    read_counter(REG_TIMEBASE, value);
+    spi_lock();
+    spi_write_frame(REG_TIMEBASE, value - 32'h00027100, 0, -1);
+    new_epoch();
+    #(100.0);
+    spi_unlock();
+    spi_write(REG_CTRL, CTRL_LANES);
+    poll_on = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      arm_lane(lane, 1'b0, 40.0 * sync_period_ns);
+    wait_joined(4'hF, 40.0 * sync_period_ns);
+    stay_all(4'hF);
+    expect_steady("after core time stepped back");
     #(40000.0);
     drain_and_check(DRAIN_LIMIT_NS);
     if (lost_total != 0 || hits_misordered != 0)
@@ -1978,6 +2630,101 @@ module spearmint_tb;
     end_run();
   endtask
 
+  // Test mode: clk_core clocks every domain and rst_n alone resets everything. The scan outputs follow
+  // scan_in. Port words are valid only around the rising clk_core edge, so a port sampled on any other
+  // edge reads garbage. One SPI write frame runs on clk_core right after rst_n with spi_cs_n high,
+  // because the chip-select reset is bypassed. The results are read back in functional mode.
+  task automatic tm_drive_word(int chip, logic [63:0] word, int nibbles);
+    for (int k = 0; k < nibbles; k++) begin
+      @(negedge clk_core);
+      #(0.5);
+      hit_data[chip] = word[63 - 4 * k -: 4];
+      hit_valid[chip] = (k == 0);
+      @(posedge clk_core);
+      #(0.5);
+      hit_data[chip] = ~word[63 - 4 * k -: 4];
+      hit_valid[chip] = (k != 0);
+    end
+    @(negedge clk_core);
+    hit_data[chip] = 4'h0;
+    hit_valid[chip] = 1'b0;
+  endtask
+
+  task automatic test_testmode();
+    logic [31:0] value;
+    logic [39:0] frame;
+    logic [63:0] bad_word;
+    logic [31:0] loaded;
+    int out_edges;
+    real release_time;
+    for (int chip = 0; chip < 4; chip++) begin
+      chip_manual[chip] = 1'b1;
+      chip_on[chip] = 1'b0;
+    end
+    watchdog_ns = 1000000.0;
+    test_mode = 1'b1;
+    fork
+      run_core_clock();
+      run_rd_clock();
+    join_none
+    rst_n = 1'b0;
+    #(300.0);
+    for (int k = 0; k < 8; k++) begin
+      scan_in = 3'(k);
+      #(5.0);
+      if ({flag_alarm, flag_lock, sync_out} !== scan_in)
+        fail($sformatf("test mode: scan_in %b reaches the outputs as %b", scan_in, {flag_alarm, flag_lock, sync_out}));
+    end
+    scan_in = 3'b000;
+
+    // write frame from the first clk_core edge after rst_n
+    loaded = 32'h2ABCDE12;
+    frame = {1'b0, REG_TIMEBASE, loaded};
+    @(negedge clk_core);
+    #(1.0);
+    spi_mosi = frame[39];
+    rst_n = 1'b1;
+    release_time = $realtime;
+    out_edges = 0;
+    for (int b = 1; b < 40; b++) begin
+      @(negedge clk_core);
+      if (b <= 6 && out_clk === 1'b1)
+        out_edges++;
+      #(1.0);
+      spi_mosi = frame[39 - b];
+    end
+    @(negedge clk_core);
+    #(1.0);
+    spi_mosi = 1'b0;
+    if (out_edges < 3)
+      fail($sformatf("test mode: out_clk high in only %0d of the first 6 cycles after rst_n", out_edges));
+
+    // bad words on port 0, cut words on port 1
+    bad_word = 64'h0F1E2D3C4B5A6978;
+    #(200.0);
+    fork
+      for (int k = 0; k < 3; k++)
+        tm_drive_word(0, bad_word, 16);
+      for (int k = 0; k < 2; k++) begin
+        tm_drive_word(1, bad_word, 5);
+        tm_drive_word(1, bad_word, 16);
+      end
+    join
+    #(2000.0);
+
+    // functional mode again
+    test_mode = 1'b0;
+    #(2000.0);
+    expect_register(REG_DROP_BAD, 32'hFFFFFFFF, 32'd3);
+    expect_register(REG_DROP_BAD + 1, 32'hFFFFFFFF, 32'd2);
+    expect_register(REG_DROP_RX, 32'hFFFFFFFF, 32'd0);
+    expect_register(REG_DROP_RX + 1, 32'hFFFFFFFF, 32'd2);
+    spi_read(REG_TIMEBASE, value);
+    if (value[31:16] !== loaded[31:16] || real'(value - loaded) * 16.0 > ($realtime - release_time) * core_ticks_per_ns)
+      fail($sformatf("test mode write frame: TIMEBASE %08h after loading %08h", value, loaded));
+    end_run();
+  endtask
+
   // ---------------------------------------------------------------------------------------------
 
   initial begin
@@ -2020,6 +2767,7 @@ module spearmint_tb;
       "edges": test_edges();
       "wrap": test_wrap();
       "spi": test_spi();
+      "testmode": test_testmode();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();

@@ -36,24 +36,60 @@ PLACE_DENSITY = 0.62
 SCAN_CHAINS = 3
 DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
-# clock tree and timing repair
+# layout steps that take the router's own options
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+
+# clock tree stage: trees, reset trees, the specification's clock limits and the repair margins (ns)
 CTS_ROOT_BUFFER = sg13g2_buf_16
 CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 CTS_MAX_SKEW = 0.3
+RESET_TREE_BUFFER = sg13g2_buf_8
+RESET_TREE_ROOT_BUFFER = sg13g2_buf_16
+CLOCK_MAX_INSERTION = 3.5
+CLOCK_MAX_SKEW = 0.6
 SETUP_MARGIN = 0.05
 HOLD_MARGIN = 0.05
 SRAM_HOLD_MARGIN = 0.1
+EXTRA_MODE_SDCS = constraints/bist.sdc
+
+# routing stage, with global-route adjustments by layer that keep Metal2 and Metal3 free for detailed
+# routing, and the setup miss at global route (ns) from which detailed routing may start
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+GRT_ADJUSTMENTS = Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+DIODE_CELL = sg13g2_antennanp
+ANTENNA_MARGIN = 30
+DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+GROUTE_SETUP_MISS = 0.1
+DETAILED_ROUTE_ITERATIONS = 64
+DETAILED_ROUTE_SECONDS = 2700
+
+# final views: metal fill rules, the clearances of fill from the die edge and the bond pads (um), and the
+# layouts merged into the GDS
+FILL_RULES = flow/fill.json
+RING_FILL_RULES = flow/fill_ring.json
+SEAL_CLEARANCE = 60
+BOND_PAD_CLEARANCE = 8
+LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_io/gds/sg13g2_io.gds \
+           $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
+KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # spare cells, a share of the standard-cell area within reach of every flop (um)
 SPARE_CELLS = sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_mux2_2 sg13g2_dfrbp_1
 SPARE_SHARE = 0.022
 SPARE_REACH = 170
+SPARE_MIN_SHARE = 0.02
+SPARE_MAX_REACH = 200
 
 export DESIGN NETLIST SDC LAYOUT_DIR PYTHON THREADS TECH_LEF CELL_LEF PAD_LEF BONDPAD_LEF SRAM_LEFS SLOW_LIBS \
-       FAST_LIBS RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT PLACE_DENSITY SCAN_CHAINS DONT_USE \
+       FAST_LIBS RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT PLACE_DENSITY SCAN_CHAINS \
+       DONT_USE CLOCK_MAX_INSERTION CLOCK_MAX_SKEW RESET_TREE_BUFFER RESET_TREE_ROOT_BUFFER EXTRA_MODE_SDCS \
        CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN \
-       SPARE_CELLS SPARE_SHARE SPARE_REACH
+       SPARE_CELLS SPARE_SHARE SPARE_REACH SPARE_MIN_SHARE SPARE_MAX_REACH RCX_RULES GRT_ADJUSTMENTS \
+       DIODE_CELL ANTENNA_MARGIN DECAP_CELLS FILL_CELLS DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS \
+       FILL_RULES RING_FILL_RULES SEAL_CLEARANCE BOND_PAD_CLEARANCE LAYOUT_HOOKS GROUTE_SETUP_MISS
 
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 
@@ -64,6 +100,9 @@ layout: $(LAYOUT_DIR)/2_place.odb check-floorplan check-constraints
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
 cts: $(LAYOUT_DIR)/3_cts.odb
+route: $(LAYOUT_DIR)/4_route.odb
+final: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
 
 # Each stage depends on a stamp that holds the checksums of its inputs and settings. The stamp is rewritten
 # only when they change, so a stage reruns on new content and never on a new date alone.
@@ -84,12 +123,45 @@ $(LAYOUT_DIR)/stamps/1_floorplan: $(FLOORPLAN_INPUTS) FORCE
 $(LAYOUT_DIR)/stamps/2_place: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(RC_TCL) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(PLACE_DENSITY) $(SCAN_CHAINS) $(DONT_USE))
 
-CTS_INPUTS = $(LAYOUT_DIR)/2_place.odb $(SDC_FILES) flow/read_corners.tcl flow/scan_lockup.tcl flow/cts.tcl \
-             flow/spares.tcl flow/spares.py flow/check_supplies.tcl flow/stage_report.tcl
+CTS_INPUTS = $(LAYOUT_DIR)/2_place.odb $(SDC_FILES) $(LAYOUT_HOOKS) flow/read_corners.tcl flow/scan_lockup.tcl \
+             flow/reset_tree.tcl flow/cts.tcl flow/extra_modes.tcl flow/spares.tcl flow/spares.py \
+             flow/check_supplies.tcl flow/stage_report.tcl flow/clock_report.tcl
+
+# Insertion delay and skew of clk_core at both corners, held to the specification's limits after each stage
+# from the tree on. The stage fails when either is missed.
+define clock_report
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_ODB=$(LAYOUT_DIR)/$(1).odb CLOCK_SPEF=$(2) \
+	    CLOCK_REPORT=$(LAYOUT_DIR)/$(1)_clock_$$corner.rpt \
+	    $(PNR_RUN) -log $(LAYOUT_DIR)/logs/$(1)_clock_$$corner.log flow/clock_report.tcl > /dev/null \
+	    || { sed -n 1,4p $(LAYOUT_DIR)/$(1)_clock_$$corner.rpt; exit 1; }; \
+	  sed -n 2,4p $(LAYOUT_DIR)/$(1)_clock_$$corner.rpt; \
+	done
+endef
 
 $(LAYOUT_DIR)/stamps/3_cts: $(CTS_INPUTS) FORCE
-	$(call stamp,$(FAST_LIBS) $(RC_TCL) $(DONT_USE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
-	  $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(SPARE_CELLS) $(SPARE_SHARE) $(SPARE_REACH))
+	$(call stamp,$(FAST_LIBS) $(RC_TCL) $(DONT_USE) $(RESET_TREE_BUFFER) $(RESET_TREE_ROOT_BUFFER) $(EXTRA_MODE_SDCS) \
+	  $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+	  $(SRAM_HOLD_MARGIN) $(SPARE_CELLS) $(SPARE_SHARE) $(SPARE_REACH))
+
+ROUTE_INPUTS = $(LAYOUT_DIR)/3_cts.odb $(SDC_FILES) $(LAYOUT_HOOKS) flow/read_corners.tcl flow/macro_antennas.tcl \
+               flow/route.tcl flow/decap.tcl flow/extra_modes.tcl flow/check_supplies.tcl flow/stage_report.tcl \
+               flow/clock_report.tcl
+
+$(LAYOUT_DIR)/stamps/4_route: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(FAST_LIBS) $(RC_TCL) $(RCX_RULES) $(DONT_USE) $(GRT_ADJUSTMENTS) $(DIODE_CELL) $(ANTENNA_MARGIN) \
+	  $(DECAP_CELLS) $(FILL_CELLS) $(DETAILED_ROUTE_ITERATIONS) $(DETAILED_ROUTE_SECONDS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+	  $(SRAM_HOLD_MARGIN) $(EXTRA_MODE_SDCS) $(GROUTE_SETUP_MISS))
+
+FINAL_INPUTS = $(LAYOUT_DIR)/4_route.odb $(SDC_FILES) $(LAYOUT_HOOKS) $(FILL_RULES) $(RING_FILL_RULES) \
+               flow/read_corners.tcl flow/final.tcl flow/stage_report.tcl flow/clock_report.tcl flow/check_spares.py flow/check_clock_routes.py
+GDS_INPUTS = $(LAYOUT_DIR)/final.odb flow/stream_gds.py
+
+$(LAYOUT_DIR)/stamps/5_final: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FAST_LIBS) $(RC_TCL) $(RCX_RULES) $(SEAL_CLEARANCE) $(BOND_PAD_CLEARANCE))
+
+$(LAYOUT_DIR)/stamps/5_gds: $(GDS_INPUTS) FORCE
+	$(call stamp,$(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) $(LAYER_MAP) $(CELL_GDS))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/stamps/1_floorplan
 	@mkdir -p $(LAYOUT_DIR)/logs
@@ -108,6 +180,37 @@ $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/stamps/3_cts
 	/usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/logs/3_cts.time \
 	  $(PNR_RUN) -log $(LAYOUT_DIR)/logs/3_cts.log flow/cts.tcl > /dev/null
 	@echo "cts: $$(cat $(LAYOUT_DIR)/logs/3_cts.time)"
+	$(call clock_report,3_cts,)
+
+$(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/stamps/4_route
+	@mkdir -p $(LAYOUT_DIR)/logs
+	/usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/logs/4_route.time \
+	  $(PNR_RUN) -log $(LAYOUT_DIR)/logs/4_route.log flow/route.tcl > /dev/null
+	@echo "route: $$(cat $(LAYOUT_DIR)/logs/4_route.time)"
+	$(call clock_report,4_route,$(LAYOUT_DIR)/4_route.spef)
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/stamps/5_final
+	@mkdir -p $(LAYOUT_DIR)/logs
+	/usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/logs/5_final.time \
+	  $(PNR_RUN) -log $(LAYOUT_DIR)/logs/5_final.log flow/final.tcl > /dev/null
+	@echo "final: $$(cat $(LAYOUT_DIR)/logs/5_final.time)"
+	$(call clock_report,final,$(LAYOUT_DIR)/final.spef)
+	$(PYTHON) flow/check_spares.py $(LAYOUT_DIR)/final.def
+	$(PYTHON) flow/check_clock_routes.py $(LAYOUT_DIR)/final.def
+
+# The seal ring comes from the kit's own generator, sized to the die.
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/stamps/5_gds
+	@mkdir -p $(LAYOUT_DIR)/logs
+	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(LAYOUT_DIR)/final.def); \
+	  set -- $$die; \
+	  PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz \
+	    -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$$1 -rd height=$$2 \
+	    -rd output=$(LAYOUT_DIR)/sealring.gds > $(LAYOUT_DIR)/logs/5_sealring.log 2>&1
+	/usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/logs/5_gds.time \
+	  klayout -zz -r flow/stream_gds.py -rd design=$(LAYOUT_DIR)/final.def \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" -rd gds="$(CELL_GDS)" \
+	    -rd layer_map=$(LAYER_MAP) -rd seal=$(LAYOUT_DIR)/sealring.gds -rd output=$@ > $(LAYOUT_DIR)/logs/5_gds.log 2>&1
+	@echo "gds: $$(cat $(LAYOUT_DIR)/logs/5_gds.time)"
 
 check-floorplan: $(LAYOUT_DIR)/2_place.odb
 	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/2_place.def

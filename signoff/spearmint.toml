@@ -2,10 +2,14 @@
 include = "signoff/spearmint.limits.toml"
 design = "design.json"
 
+# the layout folder, for a run on another build of the same sources
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/spearmint_chip.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # pads' timing views at each corner
 [[corner]]

@@ -42,6 +42,13 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	cd $(EQCHECK_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -E 'Verdict' $(EQCHECK_DIR)/run.log; exit $$status
 
+# the tool-neutral names of the two runs, on the synthesized and on the placed netlist
+.PHONY: equivalence equivalence-placed
+equivalence: eqcheck
+
+equivalence-placed: $(LAYOUT_DIR)/2_place.odb
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(LAYOUT_DIR)/2_place.v EQCHECK_CONSTANTS='{scan_en: 0, test_mode: 0}'
+
 # Scan shift and four-state simulation
 # Both runs need the pass line of their testbench as well as a zero exit, so a run that stops early fails.
 SIM_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -57,11 +64,11 @@ SIM_OPTIONS := -nospecify +define+FUNCTIONAL --threads 2 --build-threads 2
 SCAN_NETLIST ?= build/layout/2_place.v
 SCAN_SEED ?= 1
 SCAN_DIR := build/scan
-SCAN_BENCH := tests/scan/bondpad_70x70.v tests/scan/scan_tb.sv
+SCAN_BENCH := views/bondpad_70x70.v tests/scan/scan_tb.sv
 
 scan-sim: $(SCAN_NETLIST) tests/scan/scan_chains.py $(SCAN_BENCH) $(SIM_MODELS)
 	@mkdir -p $(SCAN_DIR)
-	$(PYTHON) tests/scan/scan_chains.py $(SCAN_NETLIST) $(SIM_CELLS) tests/scan/bondpad_70x70.v > $(SCAN_DIR)/chains.args
+	$(PYTHON) tests/scan/scan_chains.py $(SCAN_NETLIST) $(SIM_CELLS) views/bondpad_70x70.v > $(SCAN_DIR)/chains.args
 	$(SIM) sim $(SIM_OPTIONS) --cache $(SCAN_DIR)/cache $(SIM_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH) \
 	  --top scan_tb --seed $(SCAN_SEED) $$(cat $(SCAN_DIR)/chains.args) > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
 	  grep -E '^(shifting|chain|[0-9]+ bits|SCAN)|FAIL|Error|error:|not found' $(SCAN_DIR)/sim.log | head -n 40; \

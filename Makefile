@@ -1,5 +1,4 @@
 # Spearmint-TSA build
-include tools/tools.mk
 
 DESIGN = spearmint_chip
 NETLIST ?= build/synth/spearmint_chip.v
@@ -90,6 +89,8 @@ export DESIGN NETLIST SDC LAYOUT_DIR PYTHON THREADS TECH_LEF CELL_LEF PAD_LEF BO
        SPARE_CELLS SPARE_SHARE SPARE_REACH SPARE_MIN_SHARE SPARE_MAX_REACH RCX_RULES GRT_ADJUSTMENTS \
        DIODE_CELL ANTENNA_MARGIN DECAP_CELLS FILL_CELLS DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS \
        FILL_RULES RING_FILL_RULES SEAL_CLEARANCE BOND_PAD_CLEARANCE LAYOUT_HOOKS GROUTE_SETUP_MISS
+
+include tools/tools.mk
 
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 
@@ -232,17 +233,14 @@ doc/layout.png: $(LAYOUT_DIR)/2_place.odb flow/image.tcl
 # with its own checks, equivalence of the placed netlist (scan held off) and the early sign-off check.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci bench-signoff model-test eqcheck-placed early
-ci: bench-signoff model-test layout eqcheck-placed early
+.PHONY: ci bench-signoff model-test early
+ci: bench-signoff model-test layout equivalence-placed early
 
 bench-signoff:
 	signoff run signoff/spearmint.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 
 model-test:
 	$(PYTHON) -m pytest -q tests
-
-eqcheck-placed: $(LAYOUT_DIR)/2_place.odb
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(LAYOUT_DIR)/2_place.v EQCHECK_CONSTANTS='{scan_en: 0, test_mode: 0}'
 
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run signoff/spearmint.toml --early $(LAYOUT_DIR)/2_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early

@@ -39,14 +39,16 @@ if {$constraint_mode in {func bist}} {
 
 } else {
 
-  # Test ports and every other data port are timed to the tester's clock at the clk_core pin. Inputs
-  # (scan_in, scan_en, test_mode and the rest) arrive within 40% of the period and change no earlier than
-  # the edge, and outputs, the scan outputs on sync_out and the flags among them, are due 40% of the
-  # period before the next edge. In func and bist the test ports hold case values instead.
+  # Test ports and every other data port are timed to the tester's clock at the clk_core pin. The tester
+  # drives inputs (scan_in, scan_en, test_mode and the rest) from 25% of the period after a rising edge,
+  # settled by 40%, so that their hold time covers the clock tree's insertion delay. Outputs, the scan
+  # outputs on sync_out and the flags among them, are due 40% of the period before the next edge. In func
+  # and bist the test ports hold case values instead.
   set tester_budget [expr {0.4 * $core_period}]
+  set tester_hold [expr {0.25 * $core_period}]
   set tester_inputs [get_ports {test_mode scan_en scan_in[*] hit0_* hit1_* hit2_* hit3_* spi_cs_n spi_mosi}]
   set_input_delay -clock clk_core -max $tester_budget $tester_inputs
-  set_input_delay -clock clk_core -min 0.0 $tester_inputs
+  set_input_delay -clock clk_core -min $tester_hold $tester_inputs
   set tester_outputs [get_ports {out_data[*] out_valid sync_out flag_lock flag_alarm spi_miso}]
   set_output_delay -clock clk_core -max $tester_budget $tester_outputs
   set_output_delay -clock clk_core -min 0.0 $tester_outputs

@@ -458,6 +458,12 @@ SCE input opens every gate. The three scan chains start at ``scan_in[2:0]`` and 
 ``flag_lock`` and ``flag_alarm``, which a ``scan_out_mux`` switches over in test mode. The chains are
 stitched in layout.
 
+The tester clocks the chip at 25 MHz (40 ns) on the ``clk_core`` pad. It changes every input no earlier
+than 10 ns (25 % of the period) after a rising edge and has it settled by 16 ns (40 %), and it strobes
+every output 16 ns before the next rising edge. Changing inputs at the edge would leave them to race the
+clock tree, whose insertion delay is about 2.5 ns at the slow corner, so the later input edge is part of
+the test program rather than a margin.
+
 Forwarded clock
 ---------------
 

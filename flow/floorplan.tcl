@@ -73,7 +73,21 @@ foreach row {IO_SOUTH IO_EAST IO_NORTH IO_WEST} {
 }
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 remove_io_rows
-place_io_terminals */pad
+
+# Each signal port is one pin over its bond pad, on the top signal layer, which the bond pad's stack of
+# metals reaches. A pin on TopMetal2 would put a signal above the routing layers.
+set port_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+foreach bterm [$block getBTerms] {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set bond [$iterm getInst]
+    if {[[$bond getMaster] getName] == "bondpad_70x70"} {
+      set box [$bond getBBox]
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $port_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $pin setPlacementStatus FIRM
+    }
+  }
+}
 
 # macros, fixed where the plan puts them
 foreach place $macro_places {

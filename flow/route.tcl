@@ -38,6 +38,10 @@ set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD
   [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ A*_CLK"]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 source flow/extra_modes.tcl
+
+# The BIST mode's setup repair resizes drivers on the SRAMs' BIST pins after the first design repair, and
+# can leave them over the SRAMs' slew and load limits.
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/4_route_congestion.rpt
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)

@@ -1,4 +1,4 @@
 // Bond pad, a layout cell with no function
 module bondpad_70x70 (pad);
-  inout pad;
+  input pad;
 endmodule

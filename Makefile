@@ -245,5 +245,14 @@ model-test:
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run signoff/spearmint.toml --early $(LAYOUT_DIR)/2_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
 
+# Sign-off: the chip to GDS with the clock and spare-cell checks of its last stage, the floorplan check,
+# a scan shift through every chain of the final netlist, the four-state reset simulation, then the sign-off
+# command's whole run.
+.PHONY: signoff
+signoff: gds check-floorplan
+	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
+	$(MAKE) xprop-sim
+	signoff run signoff/spearmint.toml -j $(SIGNOFF_JOBS) -D layout=$(LAYOUT_DIR) --out build/signoff/spearmint
+
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

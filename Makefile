@@ -223,21 +223,22 @@ check-constraints: $(LAYOUT_DIR)/2_place.odb
 	@if grep -E "^\[WARNING STA-[0-9]+\] .*not found" $(LAYOUT_DIR)/logs/2_place.log; then exit 1; fi
 	@echo "constraints: every endpoint timed, every object found"
 
-# picture of the placed chip, by OpenROAD itself, which reads the router's DEF but not its database
+# picture of the routed chip, by OpenROAD itself, which reads the router's DEF but not its database
 image: doc/layout.png
-doc/layout.png: $(LAYOUT_DIR)/2_place.odb flow/image.tcl
-	IMAGE_DEF=$(LAYOUT_DIR)/2_place.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+doc/layout.png: $(LAYOUT_DIR)/final.odb flow/image.tcl
+	IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1
 
-# Continuous integration: the bench and its mutants, the model's tests, the flow through global placement
-# with its own checks, equivalence of the placed netlist (scan held off) and the early sign-off check.
+# Continuous integration: the bench, its mutants and, since the RTL freeze, coverage, the model's tests, the
+# flow through global placement with its own checks, equivalence of the placed netlist (scan held off) and
+# the early sign-off check.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci bench-signoff model-test early
 ci: bench-signoff model-test layout equivalence-placed early
 
 bench-signoff:
-	signoff run signoff/spearmint.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+	signoff run signoff/spearmint.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 
 model-test:
 	$(PYTHON) -m pytest -q tests

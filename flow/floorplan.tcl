@@ -75,9 +75,13 @@ place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_na
 remove_io_rows
 
 # Each signal port is one pin over its bond pad, on the top signal layer, which the bond pad's stack of
-# metals reaches. A pin on TopMetal2 would put a signal above the routing layers.
+# metals reaches. The bond pad placement leaves a pin on TopMetal2, which would put a signal above the
+# routing layers, so that pin is replaced.
 set port_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
 foreach bterm [$block getBTerms] {
+  foreach old_pin [$bterm getBPins] {
+    odb::dbBPin_destroy $old_pin
+  }
   foreach iterm [[$bterm getNet] getITerms] {
     set bond [$iterm getInst]
     if {[[$bond getMaster] getName] == "bondpad_70x70"} {

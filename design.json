@@ -3,6 +3,7 @@
  "files": [
   "rtl/spearmint_pkg.sv",
   "rtl/sync_2ff.sv",
+  "rtl/reset_mux.sv",
   "rtl/reset_sync.sv",
   "rtl/clock_mux.sv",
   "rtl/clock_gate.sv",

@@ -178,10 +178,39 @@ module reset_ctrl (
   assign busy = (state != IDLE) || pending;
 
   // outputs
-  assign rst_dp_n = test_mode ? rst_n : dp_run;
-  assign rst_time_n = test_mode ? rst_n : time_run;
-  assign rst_xing_core_n = test_mode ? rst_n : xing_run;
-  assign rst_rd_n = test_mode ? rst_n : rd_level[1];
-  assign rst_xing_rd_n = test_mode ? rst_n : rd_level[0];
+  reset_mux u_dp_mux (
+    .test_mode (test_mode),
+    .rst_func_n(dp_run),
+    .rst_n     (rst_n),
+    .rst_out_n (rst_dp_n)
+  );
+
+  reset_mux u_time_mux (
+    .test_mode (test_mode),
+    .rst_func_n(time_run),
+    .rst_n     (rst_n),
+    .rst_out_n (rst_time_n)
+  );
+
+  reset_mux u_xing_core_mux (
+    .test_mode (test_mode),
+    .rst_func_n(xing_run),
+    .rst_n     (rst_n),
+    .rst_out_n (rst_xing_core_n)
+  );
+
+  reset_mux u_rd_mux (
+    .test_mode (test_mode),
+    .rst_func_n(rd_level[1]),
+    .rst_n     (rst_n),
+    .rst_out_n (rst_rd_n)
+  );
+
+  reset_mux u_xing_rd_mux (
+    .test_mode (test_mode),
+    .rst_func_n(rd_level[0]),
+    .rst_n     (rst_n),
+    .rst_out_n (rst_xing_rd_n)
+  );
 
 endmodule

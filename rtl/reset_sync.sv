@@ -20,6 +20,11 @@ module reset_sync (
   end
 
   // In test mode the raw pad reset drives the domain so that scan controls every reset.
-  assign rst_sync_n = test_mode ? rst_n : stable;
+  reset_mux u_bypass (
+    .test_mode (test_mode),
+    .rst_func_n(stable),
+    .rst_n     (rst_n),
+    .rst_out_n (rst_sync_n)
+  );
 
 endmodule

@@ -31,7 +31,16 @@ module spi_target (
   // frame reset
   logic frame_rst_n;
 
-  assign frame_rst_n = test_mode ? rst_n : (rst_n & ~cs_n);
+  logic frame_func_n;
+
+  assign frame_func_n = rst_n & ~cs_n;
+
+  reset_mux u_frame_reset_mux (
+    .test_mode (test_mode),
+    .rst_func_n(frame_func_n),
+    .rst_n     (rst_n),
+    .rst_out_n (frame_rst_n)
+  );
 
   // frame logic on sclk
   logic [5:0]  bit_count;

@@ -61,19 +61,19 @@ named after their testbench run, layout runs after their record in the run recor
      - Two lane buffers and a channel take 1,729 um with halos, which leaves 35 um in a 1.8 mm core.
      - serious
      - Outer macros abut the west and east core edges, logic between them and in the channels.
-     - placement runs r02 and r05, layout runs r06 and r07
+     - placement runs r02 and r05, layout runs r06 to r08
    * - R8
      - Hold on the output port is checked against the ``out_clk`` edge that rises with the launch and
        fails by about 1.05 ns on all 17 ports.
      - serious
      - Hold multicycle of one core cycle with its reason, and an assertion on the launch phase.
-     - output hold in the sign-off runs r06 and r07, assertion in every bench run
+     - output hold in the sign-off runs r06 to r08, assertion in every bench run
    * - R9
      - A falling-edge MISO launch leaves 4.75 ns, and the pads and flop need about 4.7 ns before any
        clock buffer.
      - serious
      - MISO launched on the rising edge.
-     - MISO setup in the sign-off runs r06 and r07
+     - MISO setup in the sign-off runs r06 to r08
    * - R10
      - Two halves of a cluster leave the correction lane on consecutive cycles, and the second read misses
        the first write.
@@ -97,7 +97,7 @@ named after their testbench run, layout runs after their record in the run recor
      - A 1 shifted into the core reset bit clears chains in mid-shift.
      - moderate
      - In test mode every internal reset is ``rst_n``.
-     - scan shift simulation through every chain of the final netlist, runs r06 and r07
+     - scan shift simulation through every chain of the final netlist, runs r06 to r08
    * - R14
      - A stale limit of 4 holds the merge for up to 178 us, past the 164 us the lane buffers hold.
      - moderate
@@ -133,7 +133,7 @@ named after their testbench run, layout runs after their record in the run recor
      - ``out_clk`` in test modes runs at 80 ns, slower than the 40 ns catch-all test clock.
      - minor
      - Own clock entry for ``clk_out`` in shift and capture.
-     - test-mode clock limits in the sign-off runs r06 and r07
+     - test-mode clock limits in the sign-off runs r06 to r08
    * - R21
      - The BIST figure came from RTL, but the exit criterion asks for the final netlist.
      - minor

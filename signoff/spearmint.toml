@@ -97,6 +97,15 @@ modes = ["capture", "shift"]
 reason = "in test mode every internal reset is rst_n through the bypass muxes, and the tester changes it only with the clock stopped"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_target.bit_count", "u_core.u_spi_target.shift_in", "u_core.u_spi_target.shift_out",
+      "u_core.u_spi_target.frame_read", "u_core.u_spi_target.miso", "u_core.u_spi_target.hold_addr",
+      "u_core.u_spi_target.hold_wdata", "u_core.u_spi_target.write_toggle", "u_core.u_spi_target.read_toggle"]
+modes = ["func", "bist"]
+reason = "the SPI registers have no reset synchronizer, since spi_sclk may be stopped; rst_n (and a high spi_cs_n for the frame logic) is released with spi_sclk idle low, and the first spi_sclk edge comes half a clock period after spi_cs_n falls"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "asserted asynchronously, released through a reset synchronizer in each domain"

@@ -566,7 +566,10 @@ core reset and after BIST a sweep clears the 256 valid bits of each edge buffer,
 looked up while it runs.
 
 In test mode every internal reset is ``rst_n`` alone. The domain reset bits, the reset synchronizers and
-the chip-select reset are bypassed, so that a scan pattern cannot reset a chain in mid-shift.
+the chip-select reset are bypassed, so that a scan pattern cannot reset a chain in mid-shift. Each
+bypass is a kit mux behind the ``reset_mux`` wrapper. Built from gates, the bypasses were folded by
+synthesis into the reset logic, where a constant ``test_mode`` no longer cuts the raw ``rst_n`` input in
+timing and crossing analysis.
 
 No port accepts a transfer while the logic behind it is in reset. A word whose first nibble arrives while
 the rd data path or the crossing is in reset is dropped and counted in DROP_RX (the count is on

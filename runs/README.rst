@@ -69,11 +69,48 @@ files beside this table give the paths, the cause and the fix.
      - not run
      - die 2.744 mm, 52.9% (54.7% placed)
      - `r04_placement_closed`_
+   * - r06
+     - GDS, whole sign-off
+     - SORT_DEPTH 4
+     - +0.503
+     - 0
+     - -2.156 (test modes)
+     - 0
+     - 121,717
+     - 57.2% placed, 74,430 cells
+     - `r06_first_full_pass`_
+   * - r07
+     - GDS, whole sign-off
+     - SORT_DEPTH 4
+     - +0.305
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 57.1% placed, 74,038 cells
+     - `r07_signoff_fixes`_
+   * - r08
+     - GDS, whole sign-off, RTL freeze
+     - SORT_DEPTH 4, reset muxes
+     - -0.079
+     - -0.139
+     - +0.067
+     - 0
+     - 0
+     - 57.5% placed, 75,165 cells
+     - `r08_rtl_freeze`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
 .. _r04_placement_closed: r04_placement_closed.rst
+.. _r06_first_full_pass: r06_first_full_pass.rst
+.. _r07_signoff_fixes: r07_signoff_fixes.rst
+.. _r08_rtl_freeze: r08_rtl_freeze.rst
 
-Overflow is the placement stage's global-route estimate: the count of gcell edges over capacity, each by
-one to five tracks, with every layer still showing free tracks overall. No run has reached the clock
-tree, so hold is not yet measured.
+Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
+capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it
+is the global router's, which stops on any edge without a free track, and the slack, hold, DRC and area
+columns are the sign-off command's on the extracted, filled layout (hold is the worst of all modes and
+corners, DRC the deck's markers, area its utilization and placed cells, fill and decap
+aside). The sign-off figures of the last recorded run are in ``signoff.csv``, which the sign-off command
+writes.

@@ -131,3 +131,8 @@ max = 8
 [[goal]]
 figure = "bench_bist_memories_passed"
 min = 10
+
+# outline at RTL freeze: 2,744 x 2,744 um die, core at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7530000

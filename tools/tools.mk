@@ -21,6 +21,19 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/cell_count.txt
 
+# Cells and flops by unit, from a second synthesis that keeps every module, compared with the flat count.
+# It writes no netlist.
+SYNTH_UNITS_DIR ?= build/synth_units
+
+.PHONY: synth-units
+synth-units: $(SYNTH_UNITS_DIR)/units.txt
+
+$(SYNTH_UNITS_DIR)/units.txt: tools/synth_units.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_NETLIST)
+	mkdir -p $(SYNTH_UNITS_DIR)
+	$(SYNTH) tools/synth_units.tcl $(SYNTH_UNITS_DIR) $(SYNTH_DIR)/cell_count.txt > $(SYNTH_UNITS_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_UNITS_DIR)/synth.log; exit 1; }
+	sed -n '1,/^kept borders/p' $@
+
 # Equivalence of a netlist with the RTL, against the reference that synthesis writes from its own reading
 # of the RTL. The checker refuses a path through a symbolic link and inputs in its own folder, so it runs
 # in the real build folder with its inputs one level below. A netlist with scan chains is compared in

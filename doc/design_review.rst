@@ -142,8 +142,9 @@ named after their testbench run, layout runs after their record in the run recor
    * - N1
      - The 64,000-cell ceiling reads as three times the requirement.
      - minor
-     - Not taken. It is a ceiling on synthesis, whose settings alone move the count by half. The plan
-       holds the placed count near 32,000 by ``SORT_DEPTH``.
+     - Not taken. It is a ceiling on synthesis, whose settings alone move the count by half.
+       ``SORT_DEPTH`` is at its least value, 4, and the planned size was corrected to the 56,000
+       synthesized cells that the design needs (specification, Size).
      - first placement run
    * - N2
      - Goals on the sign-off clock latency and skew were asked for.

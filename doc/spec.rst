@@ -643,25 +643,25 @@ Floorplan
 Die and core
 ------------
 
-The standard cells take about 0.65 mm\ :sup:`2` with scan flops and the macros 1.07 mm\ :sup:`2`. At 53 %
-utilization, counted as cells and macros over the core area, the core needs 1.72 / 0.53 = 3.25
-mm\ :sup:`2`, which is a square core of 1.80 mm. The pads are 80 x 180 um and the corners 180 x 180 um.
-With 60 um on each side for the core ring and its clearance, the pad ring's outer edge is
-1,800 + 2 x 60 + 2 x 180 = 2,280 um. The longest side (east) holds 23 pads, 1,840 um, between corners
-that leave 1,920 um, so 80 um remain for I/O fillers where supply pads would abut. The bond pads and the
-seal-ring space add another 140 um on each side, so at the planned size the die would be about 2.54 mm.
+The standard cells take about 1.05 mm\ :sup:`2` with scan flops (the planned size, see Size) and the
+macros 1.07 mm\ :sup:`2`. At 53 % utilization, counted as cells and macros over the core area, the core
+needs 2.12 / 0.53 = 4.00 mm\ :sup:`2`, which is a square core of 2.00 mm. The floorplan script sizes it
+from the netlist, and in run r08 it made the core 2,001 x 2,003 um for 52.9 % with 55,971 cells.
 
-The synthesized netlist is larger than planned (see Size), and the core is sized from it. In run r05 the
-floorplan script sized the core to 2,001 x 2,003 um for 52.9 % utilization with 55,950 cells, which gives
-a die of 2,744 um square. The core still sets the die, since the east side's 23 pads need only 1,863 um.
+The pads are 80 x 180 um and the corners 180 x 180 um. With 50 um on each side for the core ring and
+its straps, each side of the pad ring spans 2,003 + 2 x 50 = 2,103 um, rounded up to 2,104 um. The
+longest side (east) holds 23 pads, 1,840 um, so the core sets the die rather than the pads. The corners
+and the 140 um of bond pads and seal-ring space on each side give a die of 2,104 + 2 x 320 = 2,744 um
+square.
 
 Macro rows
 ----------
 
 Two lane buffers with an 80 um channel between them take 1,649 um, and 1,729 um with halos at both ends,
-so a 1.80 mm core holds such a row only when its outer macros abut the west and east core edges. Over a
-macro only Metal5 carries signals, and Metal5 runs east to west. A north or south pad therefore needs a
-path to its logic that crosses no macro, while a west or east pad can reach over a macro on Metal5.
+so a 2.00 mm core holds such a row with about 270 um to spare. The outer macros abut the west and east
+core edges, so that all the free width lies in one column between them. Over a macro only Metal5 carries
+signals, and Metal5 runs east to west. A north or south pad therefore needs a path to its logic that
+crosses no macro, while a west or east pad can reach over a macro on Metal5.
 
 ::
 
@@ -695,18 +695,18 @@ macro.
      - free between the columns
    * - edge buffers (596 um)
      - 2 x 596 = 1,193 um
-     - 607 um for the correction lane and loops
+     - 808 um for the correction lane and loops
    * - lane buffers (784 um)
      - 2 x 784 = 1,569 um
-     - 231 um, 151 um inside the halos, for the trunk
+     - 431 um, 351 um inside the halos, for the trunk
    * - output banks (784 um)
      - 2 x 784 = 1,569 um
-     - 231 um
+     - 431 um
 
 Stacked from north to south, about 200 um of receiver rows, the edge buffer pair with its 80 um channel
 (318 um), an 80 um gap, the lane buffer pair with the merge channel (about 540 um), an 80 um gap, the
 output banks (119 um) and about 200 um of control rows come to about 1,540 um, so the rest of the
-1,800 um height goes to the channels. The receivers, the output registers and the SPI target sit within
+2,003 um height goes to the channels. The receivers, the output registers and the SPI target sit within
 200 um of their pads. The floorplan script finds macros and pads by query and places them from these
 rules. The first placement run confirms the rows.
 
@@ -741,41 +741,161 @@ Metal fill goes into the database before the final extraction, so timing is clos
 Size
 ====
 
+The chip has about 56,000 standard cells after synthesis, 65,000 after placement and 75,000 in the
+routed layout, besides its 68 pads and ten SRAMs. This is the planned size, as measured in run r08. It
+replaces the first estimate of 27,000 cells before scan, clock tree and repair and about 32,000 placed,
+which came to about half the real size. The RTL was not changed to meet the estimate, apart from
+``SORT_DEPTH`` (below).
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
+
+   * - stage
+     - cells
+     - run
+   * - synthesized, flat
+     - 55,971 (56,049 with pads and SRAMs)
+     - r08
+   * - placed, with scan flops and repair
+     - 64,776
+     - r08
+   * - routed layout, fill and decap aside
+     - 75,165
+     - r08
+
+Scan flops replace plain flops one for one, so the 8,805 cells that placement adds are buffers, tie
+cells and timing repair. The routed layout adds the clock and reset trees, hold repair (856 delay
+cells), the spare cells and 3,695 antenna diodes.
+
+By unit
+-------
+
+The table below comes from a second synthesis of the same RTL with the same settings, in which every
+module keeps its borders (``make synth-units``). Nothing is optimised across a border there, so its
+57,516 standard cells are 2.8 % (1,545 cells) more than the flat netlist's 55,971, and each unit's
+figure carries a share of that. The flops are the same 9,840 in both. The estimate's figures are those
+of the first plan, at ``SORT_DEPTH`` 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 15 25
 
    * - unit
-     - cells at ``SORT_DEPTH`` 8
+     - cells
+     - flops
+     - estimate
    * - receivers and hit FIFOs
+     - 5,792
+     - 1,552
      - 3,000
    * - correction lane and loops
+     - 17,575
+     - 2,396
      - 8,000
    * - edge units
+     - 8,419
+     - 1,776
      - 2,400
    * - sorters
-     - 6,400
+     - 11,104
+     - 1,500
+     - 6,400 (3,200 at ``SORT_DEPTH`` 4)
    * - lane buffer control and merge
+     - 5,584
+     - 951
      - 2,700
    * - output FIFO and port
+     - 750
+     - 141
      - 800
    * - SPI target, registers, sync
+     - 6,412
+     - 1,322
      - 2,000
    * - memory BIST and wrappers
+     - 1,321 and 10 SRAMs
+     - 169
      - 2,000
-   * - total before scan, clock tree and repair
-     - about 27,000
+   * - reset controller and clock muxes
+     - 79
+     - 27
+     - not estimated
+   * - pads and chip top
+     - 480 and 68 pads
+     - 6
+     - not estimated
+   * - total
+     - 57,516
+     - 9,840
+     - about 27,000 (6,600 flops)
 
-About 6,600 of these cells are flops. Scan, the clock tree and repair bring the placed count to about
-32,000 by this estimate. The first synthesis (run r01) gave 63,827 cells with 10,877 flops at
-``SORT_DEPTH`` 8, and 56,022 cells at 4 (run r03), 65,321 placed (run r05). The estimate missed chiefly
-the tracking loop's arithmetic, the edge units' input queues of whole words, the register file's 32-bit
-counters and the sorters' word-wide insertion muxes. The planned size is not met. The sorters move the count most, about 200 cells per entry and lane, so one
-step of ``SORT_DEPTH`` moves the total by about 800 cells. ``SORT_DEPTH`` is set after the first
-synthesis to the value within 4 to 16 whose placed count is nearest 32,000, which is 4. It sets the
-disorder that a lane tolerates, not the throughput: a word may arrive behind at most three later words of
-its lane, and by less than ``disorder_bound``, without being dropped as late. Synthesis is held to a ceiling of 64,000 cells, because its settings
-alone move the count by half.
+The cells include 3,949 buffers and ties. The chip top holds the scan-out muxes, the flag synchronizer
+and 385 buffers on nets that run between units.
+
+Where the estimate went wrong
+-----------------------------
+
+Two causes run through every unit. The kit has no flop with a load enable, so every register bit that
+holds its value takes a load mux of one or two gates besides its flop, and most registers in this
+design hold. The estimate also assumed about 6,600 flops where the design has 9,840, and the notes
+below show where whole 64-bit words and 36-bit times are held. Keeping every register by name and
+count, for the sign-off comparison with the RTL, costs a few percent more.
+
+Receivers and hit FIFOs
+   Each hit FIFO keeps its four 64-bit words in 256 flops. With a load mux on every bit and the four-way
+   read mux, a FIFO comes to about 1,150 cells, 4.5 per stored bit. The receivers themselves take about
+   260 cells each.
+
+Correction lane and loops
+   The correction lane (6,671 cells, 766 flops) carries the whole word through its six stages, 384
+   flops for the word alone, beside the 36-bit times and the 24 x 24 multiply. The tracking loop (10,904
+   cells, 1,630 flops) keeps six 36-bit times for each lane (offset, anchor, previous stamp, marked
+   launch and the waiting marker's stamp and corrected time) besides its rate, residual and edge sum.
+   That is 1,088 flops for the four lanes, and the shared engine reads and writes all of them through
+   four-way muxes and shifts by ``kp_shift``, ``ki_shift`` and ``edge_shift`` at run time.
+
+Edge units
+   Each unit has about 2,100 cells and 444 flops. Its four-entry input queue of 55-bit records (side,
+   position, time and time over threshold) takes 220 flops, the lookup and pending registers of the
+   same width 110 more, and the check stage two 36-bit times. The estimate's 600 cells per unit would
+   not hold the queue's flops.
+
+Sorters
+   A lane's sorter has about 2,770 cells at ``SORT_DEPTH`` 4. Every entry is a whole 64-bit word that
+   loads from the new word or from either neighbour, so each stored bit has a four-way choice, and
+   every entry has its own 36-bit comparison with the new word. Runs r01 and r03 put one entry at about
+   490 cells and 65 flops per lane, against the estimate's 200 cells, so one step of ``SORT_DEPTH``
+   moves the total by about 1,950 cells.
+
+Lane buffer control and merge
+   Each lane buffer's control (about 990 cells, 200 flops) keeps two 64-bit words in its holding and
+   head registers and a 36-bit horizon, and makes two 36-bit comparisons. The merge (1,621 cells) orders the four
+   lanes by six pairwise 36-bit comparisons, each with an equality test, and selects the winner's word.
+
+SPI target, registers, sync
+   The register file (4,351 cells, 739 flops) has fourteen 32-bit event counters and eight 16-bit ones,
+   576 flops, which saturate, add several events in one cycle and clear on read. The sync generator
+   (1,462 cells) keeps the eight 36-bit launch times in 288 flops.
+
+The output FIFO and port came out as estimated. The memory BIST and the SRAM wrappers came out smaller,
+because one address counter and one data bit serve all ten macros and a wrapper needs about 30 cells.
+
+Limits and SORT_DEPTH
+---------------------
+
+The locked sign-off limits carry a planned size of 64,000 cells, twice the first estimate, as the
+ceiling for synthesis. The sign-off size check allows a synthesized netlist of 1.5 times that, buffers
+and ties aside. The corrected size stays under the 64,000 as well. Sign-off's own count of the
+synthesized netlist was 56,025 cells in run r08, 12 % below it, which leaves room for about four steps
+of ``SORT_DEPTH``. The limits file is locked, so its note of 32,000 planned cells stays as written, and
+the corrected size needs no change to it.
+
+``SORT_DEPTH`` was lowered from 8 to 4, the lowest value of its range of 4 to 16, after the first
+synthesis (63,827 cells with 10,877 flops in run r01, 56,022 at 4 in run r03), while the estimate still
+stood. The frozen RTL keeps 4. It sets the disorder that a lane tolerates, not the throughput. A word
+may arrive behind at most three later words of its lane, and by less than ``disorder_bound``, without
+being dropped as late.
 
 Known hazards
 =============

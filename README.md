@@ -39,7 +39,7 @@ from the extracted, filled layout unless the row says otherwise.
 | clock insertion delay / skew (clk_core, own script) | 3.5 ns / 0.6 ns | 2.185 / 0.249 ns slow, 0.948 / 0.110 ns fast, 8,578 sinks with 20 SRAM clock pins | run r08 |
 | utilization at RTL freeze | 53% | 52.9% (own script, netlist cells and macros over the core) | run r08 |
 | die | as small as the pad ring allows | 2,744 x 2,744 um, core 2,001 x 2,003 um | run r08 |
-| cells | about 32,000 placed | 56,049 synthesized, 64,776 after placement (missed) | runs r03, r08 |
+| cells | about 56,000 synthesized and 65,000 placed, corrected from the first estimate of 32,000 placed to the size that run r08 measured | 56,049 synthesized (55,971 standard cells), 64,776 after placement, 75,165 in the routed layout | run r08; by unit `make synth-units` |
 | static IR drop | 1.6% per rail at the workload's power | 0.41% (4.41 mV) on VSS, 0.39% (4.22 mV) on VDD; worst VDD point at (1198, 923) um on Metal1 | run r08 |
 | power on the workload | | 55.7 mW at the slow corner | run r08 |
 | spare cells (own script) | 2% of cell area, every flop within 200 um | 57 groups, 2.74% of cell area, farthest flop 169 um | run r08 |

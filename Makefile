@@ -23,6 +23,9 @@ SLOW_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FAST_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
             $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
             $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+TYP_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+           $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+           $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 
 # routing
@@ -61,6 +64,21 @@ ANTENNA_MARGIN = 30
 DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 GROUTE_SETUP_MISS = 0.1
+
+# Routed repair and ECO: sign-off's parasitic corners scale the extracted capacitance by 1.12 at the slow
+# corner (maximum RC) and 0.88 at the fast one (minimum RC), and the flow reads the same. Rounds of repair
+# on routed wires go on until the routed setup and hold margins (ns) and the slew and load limits are met,
+# and design repair keeps the slew and load margins (percent of each limit). On sign-off's 200 worst
+# endpoints of run r09 the flow read setup 0.04 to 0.54 ns worse than sign-off, and hold up to 0.015 ns
+# better, which the hold margin covers.
+MAX_RC_SCALE = 1.12
+MIN_RC_SCALE = 0.88
+ROUTED_SETUP_MARGIN = 0.05
+ROUTED_HOLD_MARGIN = 0.03
+SLEW_MARGIN = 10
+CAP_MARGIN = 10
+ROUTED_REPAIR_ROUNDS = 2
+ECO_ROUNDS = 2
 DETAILED_ROUTE_ITERATIONS = 64
 DETAILED_ROUTE_SECONDS = 2700
 
@@ -83,18 +101,19 @@ SPARE_MIN_SHARE = 0.02
 SPARE_MAX_REACH = 200
 
 export DESIGN NETLIST SDC LAYOUT_DIR PYTHON THREADS TECH_LEF CELL_LEF PAD_LEF BONDPAD_LEF SRAM_LEFS SLOW_LIBS \
-       FAST_LIBS RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT PLACE_DENSITY SCAN_CHAINS \
+       FAST_LIBS TYP_LIBS RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT PLACE_DENSITY SCAN_CHAINS \
        DONT_USE CLOCK_MAX_INSERTION CLOCK_MAX_SKEW RESET_TREE_BUFFER RESET_TREE_ROOT_BUFFER EXTRA_MODE_SDCS \
        CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN \
        SPARE_CELLS SPARE_SHARE SPARE_REACH SPARE_MIN_SHARE SPARE_MAX_REACH RCX_RULES GRT_ADJUSTMENTS \
        DIODE_CELL ANTENNA_MARGIN DECAP_CELLS FILL_CELLS DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS \
-       FILL_RULES RING_FILL_RULES SEAL_CLEARANCE BOND_PAD_CLEARANCE LAYOUT_HOOKS GROUTE_SETUP_MISS
+       FILL_RULES RING_FILL_RULES SEAL_CLEARANCE BOND_PAD_CLEARANCE LAYOUT_HOOKS GROUTE_SETUP_MISS \
+       MAX_RC_SCALE MIN_RC_SCALE ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTED_REPAIR_ROUNDS ECO_ROUNDS
 
 include tools/tools.mk
 
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 
-.PHONY: layout floorplan place cts route final gds check-floorplan check-constraints clock-report check-spares \
+.PHONY: layout floorplan place cts route fill eco final gds check-floorplan check-constraints clock-report check-spares \
         image clean-layout FORCE
 
 layout: $(LAYOUT_DIR)/2_place.odb check-floorplan check-constraints
@@ -102,7 +121,9 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
 cts: $(LAYOUT_DIR)/3_cts.odb
 route: $(LAYOUT_DIR)/4_route.odb
-final: $(LAYOUT_DIR)/final.odb
+fill: $(LAYOUT_DIR)/5_fill.odb
+eco: $(LAYOUT_DIR)/final.odb
+final: eco
 gds: $(LAYOUT_DIR)/final.gds
 
 # Each stage depends on a stamp that holds the checksums of its inputs and settings. The stamp is rewritten
@@ -128,10 +149,10 @@ CTS_INPUTS = $(LAYOUT_DIR)/2_place.odb $(SDC_FILES) $(LAYOUT_HOOKS) flow/read_co
              flow/reset_tree.tcl flow/cts.tcl flow/extra_modes.tcl flow/spares.tcl flow/spares.py \
              flow/check_supplies.tcl flow/stage_report.tcl flow/clock_report.tcl
 
-# Insertion delay and skew of clk_core at both corners, held to the specification's limits after each stage
+# Insertion delay and skew of clk_core at the three corners, held to the specification's limits after each stage
 # from the tree on. The stage fails when either is missed.
 define clock_report
-	@for corner in slow fast; do \
+	@for corner in slow typ fast; do \
 	  CLOCK_CORNER=$$corner CLOCK_ODB=$(LAYOUT_DIR)/$(1).odb CLOCK_SPEF=$(2) \
 	    CLOCK_REPORT=$(LAYOUT_DIR)/$(1)_clock_$$corner.rpt \
 	    $(PNR_RUN) -log $(LAYOUT_DIR)/logs/$(1)_clock_$$corner.log flow/clock_report.tcl > /dev/null \
@@ -147,19 +168,29 @@ $(LAYOUT_DIR)/stamps/3_cts: $(CTS_INPUTS) FORCE
 
 ROUTE_INPUTS = $(LAYOUT_DIR)/3_cts.odb $(SDC_FILES) $(LAYOUT_HOOKS) flow/read_corners.tcl flow/macro_antennas.tcl \
                flow/route.tcl flow/decap.tcl flow/extra_modes.tcl flow/check_supplies.tcl flow/stage_report.tcl \
-               flow/clock_report.tcl
+               flow/clock_report.tcl flow/parasitics.tcl flow/routed_repair.tcl
+ROUTED_SETTINGS = $(MAX_RC_SCALE) $(MIN_RC_SCALE) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)
 
 $(LAYOUT_DIR)/stamps/4_route: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(FAST_LIBS) $(RC_TCL) $(RCX_RULES) $(DONT_USE) $(GRT_ADJUSTMENTS) $(DIODE_CELL) $(ANTENNA_MARGIN) \
 	  $(DECAP_CELLS) $(FILL_CELLS) $(DETAILED_ROUTE_ITERATIONS) $(DETAILED_ROUTE_SECONDS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
-	  $(SRAM_HOLD_MARGIN) $(EXTRA_MODE_SDCS) $(GROUTE_SETUP_MISS))
+	  $(SRAM_HOLD_MARGIN) $(EXTRA_MODE_SDCS) $(GROUTE_SETUP_MISS) $(ROUTED_SETTINGS) $(ROUTED_REPAIR_ROUNDS))
 
-FINAL_INPUTS = $(LAYOUT_DIR)/4_route.odb $(SDC_FILES) $(LAYOUT_HOOKS) $(FILL_RULES) $(RING_FILL_RULES) \
-               flow/read_corners.tcl flow/final.tcl flow/stage_report.tcl flow/clock_report.tcl flow/check_spares.py flow/check_clock_routes.py
+FILL_INPUTS = $(LAYOUT_DIR)/4_route.odb $(SDC_FILES) $(LAYOUT_HOOKS) $(FILL_RULES) $(RING_FILL_RULES) \
+              flow/read_corners.tcl flow/fill.tcl flow/metal_fill.tcl flow/parasitics.tcl flow/stage_report.tcl
+ECO_INPUTS = $(LAYOUT_DIR)/5_fill.odb $(SDC_FILES) $(LAYOUT_HOOKS) $(FILL_RULES) $(RING_FILL_RULES) \
+             flow/read_corners.tcl flow/eco.tcl flow/metal_fill.tcl flow/parasitics.tcl flow/routed_repair.tcl \
+             flow/decap.tcl flow/extra_modes.tcl flow/check_supplies.tcl flow/stage_report.tcl flow/clock_report.tcl \
+             flow/check_spares.py flow/check_clock_routes.py
 GDS_INPUTS = $(LAYOUT_DIR)/final.odb flow/stream_gds.py
 
-$(LAYOUT_DIR)/stamps/5_final: $(FINAL_INPUTS) FORCE
-	$(call stamp,$(FAST_LIBS) $(RC_TCL) $(RCX_RULES) $(SEAL_CLEARANCE) $(BOND_PAD_CLEARANCE))
+$(LAYOUT_DIR)/stamps/5_fill: $(FILL_INPUTS) FORCE
+	$(call stamp,$(FAST_LIBS) $(RC_TCL) $(RCX_RULES) $(SEAL_CLEARANCE) $(BOND_PAD_CLEARANCE) $(MAX_RC_SCALE) $(MIN_RC_SCALE))
+
+$(LAYOUT_DIR)/stamps/6_eco: $(ECO_INPUTS) FORCE
+	$(call stamp,$(FAST_LIBS) $(RC_TCL) $(RCX_RULES) $(DONT_USE) $(GRT_ADJUSTMENTS) $(DIODE_CELL) $(ANTENNA_MARGIN) \
+	  $(DECAP_CELLS) $(FILL_CELLS) $(DETAILED_ROUTE_ITERATIONS) $(DETAILED_ROUTE_SECONDS) $(HOLD_MARGIN) $(EXTRA_MODE_SDCS) \
+	  $(SEAL_CLEARANCE) $(BOND_PAD_CLEARANCE) $(ROUTED_SETTINGS) $(ECO_ROUNDS))
 
 $(LAYOUT_DIR)/stamps/5_gds: $(GDS_INPUTS) FORCE
 	$(call stamp,$(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) $(LAYER_MAP) $(CELL_GDS))
@@ -188,14 +219,20 @@ $(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/stamps/4_route
 	/usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/logs/4_route.time \
 	  $(PNR_RUN) -log $(LAYOUT_DIR)/logs/4_route.log flow/route.tcl > /dev/null
 	@echo "route: $$(cat $(LAYOUT_DIR)/logs/4_route.time)"
-	$(call clock_report,4_route,$(LAYOUT_DIR)/4_route.spef)
+	$(call clock_report,4_route,$(LAYOUT_DIR)/4_route)
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/stamps/5_final
+$(LAYOUT_DIR)/5_fill.odb: $(LAYOUT_DIR)/stamps/5_fill
 	@mkdir -p $(LAYOUT_DIR)/logs
-	/usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/logs/5_final.time \
-	  $(PNR_RUN) -log $(LAYOUT_DIR)/logs/5_final.log flow/final.tcl > /dev/null
-	@echo "final: $$(cat $(LAYOUT_DIR)/logs/5_final.time)"
-	$(call clock_report,final,$(LAYOUT_DIR)/final.spef)
+	/usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/logs/5_fill.time \
+	  $(PNR_RUN) -log $(LAYOUT_DIR)/logs/5_fill.log flow/fill.tcl > /dev/null
+	@echo "fill: $$(cat $(LAYOUT_DIR)/logs/5_fill.time)"
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/stamps/6_eco
+	@mkdir -p $(LAYOUT_DIR)/logs
+	/usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/logs/6_eco.time \
+	  $(PNR_RUN) -log $(LAYOUT_DIR)/logs/6_eco.log flow/eco.tcl > /dev/null
+	@echo "eco: $$(cat $(LAYOUT_DIR)/logs/6_eco.time)"
+	$(call clock_report,final,$(LAYOUT_DIR)/final)
 	$(PYTHON) flow/check_spares.py $(LAYOUT_DIR)/final.def
 	$(PYTHON) flow/check_clock_routes.py $(LAYOUT_DIR)/final.def
 
@@ -222,6 +259,21 @@ check-constraints: $(LAYOUT_DIR)/2_place.odb
 	  echo "untimed endpoints:"; cat $(LAYOUT_DIR)/2_place_untimed.rpt; exit 1; fi
 	@if grep -E "^\[WARNING STA-[0-9]+\] .*not found" $(LAYOUT_DIR)/logs/2_place.log; then exit 1; fi
 	@echo "constraints: every endpoint timed, every object found"
+
+# Worst endpoints of a mode on given parasitics, setup at the slow corner and hold at the fast one, for the
+# correlation of the flow's timing with sign-off's
+ENDPOINTS_DB ?= $(LAYOUT_DIR)/final.odb
+ENDPOINTS_SDC ?= $(SDC)
+ENDPOINTS_SLOW_SPEF ?= $(LAYOUT_DIR)/final_slow.spef
+ENDPOINTS_FAST_SPEF ?= $(LAYOUT_DIR)/final_fast.spef
+ENDPOINTS_COUNT ?= 2000
+ENDPOINTS_OUT ?= $(LAYOUT_DIR)/endpoints.txt
+ENDPOINTS_THREADS ?= 4
+export ENDPOINTS_DB ENDPOINTS_SDC ENDPOINTS_SLOW_SPEF ENDPOINTS_FAST_SPEF ENDPOINTS_COUNT ENDPOINTS_OUT
+
+.PHONY: endpoints
+endpoints:
+	$(PNR) -threads $(ENDPOINTS_THREADS) -no_splash -exit -log $(ENDPOINTS_OUT:.txt=.log) flow/endpoints.tcl > /dev/null
 
 # picture of the routed chip, by OpenROAD itself, which reads the router's DEF but not its database
 image: doc/layout.png
@@ -253,7 +305,7 @@ early: $(LAYOUT_DIR)/2_place.odb
 signoff: gds check-floorplan
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xprop-sim
-	signoff run signoff/spearmint.toml -j $(SIGNOFF_JOBS) -D layout=$(LAYOUT_DIR) --out build/signoff/spearmint
+	signoff run signoff/spearmint.toml -j $(SIGNOFF_JOBS) -D layout=$(LAYOUT_DIR) --out build/signoff/spearmint $(SIGNOFF_FLAGS)
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

@@ -22,7 +22,12 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 source $::env(RC_TCL)
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != ""} {
-  read_spef $::env(CLOCK_SPEF)
+  # the typical corner reads the extraction as it is, the others their scaled copies
+  if {$corner eq "typ"} {
+    read_spef $::env(CLOCK_SPEF).spef
+  } else {
+    read_spef $::env(CLOCK_SPEF)_$corner.spef
+  }
 } else {
   estimate_parasitics -placement
 }

@@ -1,11 +1,14 @@
 # Routing stage with SRAM antenna diodes, global route and its repair, decap, detailed route and fill cells
 source flow/read_corners.tcl
 source $::env(LAYOUT_HOOKS)
+source flow/parasitics.tcl
+source flow/routed_repair.tcl
 set out $::env(LAYOUT_DIR)
 read_db $out/3_cts.odb
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
+restore_cut_resistances
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
@@ -79,32 +82,21 @@ check_placement -verbose
 check_antennas -report_file $out/4_route_antennas.rpt
 check_routed $out/4_route_drc_check.rpt
 define_process_corner -ext_model_index 0 X
-extract_routed $::env(RCX_RULES)
-write_spef $out/4_route.spef
-read_spef $out/4_route.spef
+extract_corners $out/4_route
 
-# Repair of what the extracted wires leave, setup misses and hold under its margin. Decap and filler cells
-# come out to make room, and go back once the changed nets are routed again.
-if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(HOLD_MARGIN)} {
-  utl::info FLW 96 "routed timing short of its margins, repaired on the routed database"
+# Repair of what the extracted wires leave, in rounds while setup misses its routed margin, hold fails or a
+# slew or load limit is broken. Metal fill comes later and adds about 4% to the wire capacitance, which the
+# routed setup margin leaves room for.
+set round 0
+while {![routed_timing_met] && $round < $::env(ROUTED_REPAIR_ROUNDS)} {
+  incr round
+  utl::info FLW 96 "routed timing short of its margins, repair round $round on the routed database"
   source flow/stage_report.tcl
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  detailed_placement
-  global_route -end_incremental
-  source flow/decap.tcl
-  route_in_detail $out/4_route_drc.rpt
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  source flow/check_supplies.tcl
-  check_placement -verbose
+  repair_routed_round $out
+  file rename -force $out/drc.rpt $out/4_route_drc.rpt
   check_antennas -report_file $out/4_route_antennas.rpt
   check_routed $out/4_route_drc_check.rpt
-  extract_routed $::env(RCX_RULES)
-  write_spef $out/4_route.spef
-  read_spef $out/4_route.spef
+  extract_corners $out/4_route
 }
 
 write_db $out/4_route.odb

@@ -298,11 +298,25 @@ model-test:
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run signoff/spearmint.toml --early $(LAYOUT_DIR)/2_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
 
+# Scan chain lengths that the bench's test-mode run expects, written from the final netlist and checked
+# against it. Neither target builds the netlist.
+CHAIN_DATA = tb/scan_chains.txt
+CHAIN_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_DIR)/sg13g2_io/verilog/sg13g2_io.v \
+               $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(m).v) views/bondpad_70x70.v
+
+.PHONY: scan-chain-data check-scan-chain-data
+scan-chain-data:
+	$(PYTHON) tests/scan/scan_chains.py $(LAYOUT_DIR)/final.v $(CHAIN_MODELS) --write $(CHAIN_DATA)
+
+check-scan-chain-data:
+	$(PYTHON) tests/scan/scan_chains.py $(LAYOUT_DIR)/final.v $(CHAIN_MODELS) --check $(CHAIN_DATA)
+
 # Sign-off: the chip to GDS with the clock and spare-cell checks of its last stage, the floorplan check,
-# a scan shift through every chain of the final netlist, the four-state reset simulation, then the sign-off
+# the bench's chain lengths against the final netlist, a scan shift through every chain of it, the four-state reset simulation, then the sign-off
 # command's whole run.
 .PHONY: signoff
 signoff: gds check-floorplan
+	$(MAKE) check-scan-chain-data
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xprop-sim
 	signoff run signoff/spearmint.toml -j $(SIGNOFF_JOBS) -D layout=$(LAYOUT_DIR) --out build/signoff/spearmint $(SIGNOFF_FLAGS)

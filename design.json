@@ -55,7 +55,9 @@
    "tb/spearmint_tb.sv"
   ],
   "inc": [],
-  "data": [],
+  "data": [
+   "tb/scan_chains.txt"
+  ],
   "seconds": 40,
   "plusargs": [
    "+test=workload",

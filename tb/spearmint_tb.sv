@@ -675,12 +675,15 @@ module spearmint_tb;
   real out_clk_last_fall = -1.0e9;
   real rst_low_time = -1.0e9;
 
+  // A scan shift moves random bits through the port's own flops, so the port checks rest until rst_n.
+  bit scan_shifting = 1'b0;
+
   always @(negedge rst_n) rst_low_time = $realtime;
 
   always @(out_clk) begin
     real t;
     t = $realtime;
-    if (rst_n === 1'b1 && out_clk_last_edge >= 0.0 && rst_low_time < out_clk_last_edge
+    if (rst_n === 1'b1 && !scan_shifting && out_clk_last_edge >= 0.0 && rst_low_time < out_clk_last_edge
         && t - out_clk_last_edge < period_ns - 0.01)
       fail($sformatf("out_clk phase of %0.3f ns", t - out_clk_last_edge));
     out_clk_last_edge = t;
@@ -695,7 +698,7 @@ module spearmint_tb;
     real t;
     t = $realtime;
     #(0.001);
-    if (rst_n === 1'b1 && t > 1000.0 && out_clk_last_fall != t
+    if (rst_n === 1'b1 && !scan_shifting && t > 1000.0 && out_clk_last_fall != t
         && (t - out_clk_last_rise < 1.5 * period_ns || t - out_clk_last_fall < 1.5 * period_ns))
       fail("out_data or out_valid changed off the falling out_clk phase");
   end
@@ -718,7 +721,7 @@ module spearmint_tb;
   always @(negedge rst_n) out_words = 0;
 
   always @(posedge out_clk) begin
-    if (rst_n === 1'b1) begin
+    if (rst_n === 1'b1 && !scan_shifting) begin
       if (out_valid === 1'b1) begin
         if (out_words != 0)
           fail($sformatf("output hit cut after %0d words", out_words));
@@ -957,6 +960,32 @@ module spearmint_tb;
     spi_frame({24'h0, 1'b0, address, data} << extra_bits, 40 + extra_bits, stop_after, receive);
     if (receive !== 64'h0)
       fail($sformatf("MISO not 0 during a write frame: %h", receive));
+  endtask
+
+  // A write frame that rst_n cuts after the given number of edges. The host clocks on to the 40th edge
+  // with spi_cs_n still low, and nothing of the frame may take effect.
+  task automatic spi_write_cut_by_reset(logic [6:0] address, logic [31:0] data, int cut_after);
+    logic [39:0] frame;
+    frame = {1'b0, address, data};
+    spi_cs_n = 1'b0;
+    spi_mosi = frame[39];
+    #(SPI_HALF_NS);
+    for (int b = 0; b < 40; b++) begin
+      if (b == cut_after) begin
+        #(real'(random_below(300)) + 0.37);
+        rst_n = 1'b0;
+        #(400.0);
+        rst_n = 1'b1;
+        #(SPI_HALF_NS);
+      end
+      spi_sclk = 1'b1;
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b0;
+      spi_mosi = (b < 39) ? frame[38 - b] : 1'b0;
+      #(SPI_HALF_NS);
+    end
+    spi_cs_n = 1'b1;
+    #(100.0);
   endtask
 
   task automatic spi_write(logic [6:0] address, logic [31:0] data);
@@ -1677,17 +1706,14 @@ module spearmint_tb;
     spi_unlock();
     #(10000.0);
 
-    // rst_n in mid-traffic, with a write as the first frame after it
+    // rst_n in mid-traffic and in mid-frame, with a write as the first whole frame after it
     spi_write(REG_DISORDER, 32'h00001200);
     poll_on = 1'b0;
     spi_lock();
     for (int lane = 0; lane < 4; lane++)
       disarm_lane(lane, 20000.0);
     new_epoch();
-    #(real'(random_below(300)) + 0.37);
-    rst_n = 1'b0;
-    #(400.0);
-    rst_n = 1'b1;
+    spi_write_cut_by_reset(REG_DISORDER, 32'h00001300, 5);
     spi_write_frame(REG_EDGE_WINDOW, 32'h000000DD, 0, -1);
     #(100.0);
     spi_read_frame(REG_EDGE_WINDOW, 0, -1, value);
@@ -1715,8 +1741,9 @@ module spearmint_tb;
   endtask
 
   // Readout reset requested while clk_rd stands still. The rd side cannot take the reset, so the sequence
-  // waits and STATUS.reset_busy stays high until clk_rd runs again. The ports are quiet from before the
-  // request, so every hit is required, and one word per port started inside the reset must be dropped.
+  // waits and STATUS.reset_busy stays high until clk_rd runs again. A second request waits for the first
+  // sequence and is a readout reset again. The ports are quiet from before the request, so every hit is
+  // required, and one word per port started inside the reset must be dropped.
   task automatic readout_reset_held_rd();
     logic [31:0] value;
     logic [31:0] rx_before [4];
@@ -1724,6 +1751,7 @@ module spearmint_tb;
     real hit_rate [4];
     real edge_rate [4];
     real start;
+    real longest;
     for (int lane = 0; lane < 4; lane++)
       read_counter(REG_DROP_RX + lane, rx_before[lane]);
     poll_on = 1'b0;
@@ -1760,14 +1788,25 @@ module spearmint_tb;
       fail($sformatf("STATUS %08h: lanes out of lock or merge in a readout reset", value));
     apply_status(value);
     #(100.0);
+    spi_write_frame(REG_CTRL, CTRL_LANES | 32'h00000200, 0, -1);
+    #(100.0);
 
-    // With clk_rd running again the rd side enters the reset after two edges and leaves it no earlier
-    // than two edges after the core has held it for four cycles, so a word starting on the fourth edge
-    // is inside the reset.
+    // Two clk_rd edges take the rd side into the reset, and the core then holds it for four cycles and
+    // releases it. The release cannot reach the rd side while clk_rd stands still again, so the
+    // sequence stays busy.
     rd_hold = 1'b0;
-    for (int k = 0; k < 3; k++)
-      @(posedge clk_rd);
-    #(4.0);
+    @(posedge clk_rd);
+    @(posedge clk_rd);
+    #(1.0);
+    rd_hold = 1'b1;
+    #(500.0);
+    spi_read_frame(REG_STATUS, 0, -1, value);
+    if (!value[20])
+      fail($sformatf("STATUS %08h: reset_busy low before clk_rd has taken the release to the rd side", value));
+    #(100.0);
+
+    // The rd side leaves the reset on the second edge from here, so a word starting on the first edge is
+    // inside it. The second sequence follows at once and must leave out_clk running.
     for (int chip = 0; chip < 4; chip++) begin
       word[chip] = {2'b01, 8'(1 + random_below(254)), 8'(1 + random_below(254)),
                     chip_stamp(chip, $realtime - chip_lag_ns[chip]), chip_seq[chip][9:0]};
@@ -1775,12 +1814,24 @@ module spearmint_tb;
       record_offer(chip, word[chip][61:54], word[chip][53:46], word[chip][9:0], $realtime - chip_lag_ns[chip],
                    $realtime, 1'b1);
     end
+    rd_hold = 1'b0;
+    longest = 0.0;
     fork
       drive_word(0, word[0], 16);
       drive_word(1, word[1], 16);
       drive_word(2, word[2], 16);
       drive_word(3, word[3], 16);
+      begin
+        start = $realtime;
+        while ($realtime - start < 1000.0) begin
+          #(1.0);
+          if ($realtime - out_clk_last_edge > longest)
+            longest = $realtime - out_clk_last_edge;
+        end
+      end
     join
+    if (longest > 1.5 * period_ns)
+      fail($sformatf("out_clk stood still for %0.1f ns in the second readout reset", longest));
     for (int chip = 0; chip < 4; chip++) begin
       chip_manual[chip] = 1'b0;
       chip_hit_rate[chip] = hit_rate[chip];
@@ -2460,6 +2511,9 @@ module spearmint_tb;
     chip_setup(3, 123456789.0, -20.0, 5000.0);
     for (int edge_index = 0; edge_index < 4; edge_index++)
       cluster_rate[edge_index] = 0.3;
+    // Hits come up to 900 ns out of order, behind at most two later words of their lane, so the sorters
+    // reorder them on both sides of the wrap.
+    disorder_ns = 900.0;
     watchdog_ns = 4000000.0;
     start_bench();
     spi_lock();
@@ -2518,8 +2572,9 @@ module spearmint_tb;
     logic [31:0] data;
     longint bad_read [4];
     int bad_base [4];
+    // Chip 3's markers come 265 us late, so each one belongs to the oldest of the eight launches kept.
     for (int chip = 0; chip < 4; chip++) begin
-      chip_setup(chip, real'(random_word()) * 4.0, 0.0, 5000.0);
+      chip_setup(chip, real'(random_word()) * 4.0, 0.0, (chip == 3) ? 265000.0 : 5000.0);
       chip_hit_rate[chip] = 0.0;
       chip_phase[chip] = 3 * chip;
     end
@@ -2627,13 +2682,22 @@ module spearmint_tb;
                        bad_sent[lane] - bad_base[lane]));
       expect_register(REG_DROP_BAD + lane, 32'hFFFFFFFF, 32'h0);
     end
+
+    // lock within ten periods and the lane's lag, with every marker matched
+    while ($realtime < 11.0 * sync_period_ns + chip_lag_ns[3])
+      #(1000.0);
+    spi_read(REG_STATUS, value);
+    if (value[3:0] !== 4'hF)
+      fail($sformatf("STATUS %08h: not every lane locked %0.1f us after rst_n", value, $realtime / 1000.0));
+    for (int lane = 0; lane < 4; lane++)
+      expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, 32'h0);
     end_run();
   endtask
 
-  // Test mode: clk_core clocks every domain and rst_n alone resets everything. The scan outputs follow
-  // scan_in. Port words are valid only around the rising clk_core edge, so a port sampled on any other
-  // edge reads garbage. One SPI write frame runs on clk_core right after rst_n with spi_cs_n high,
-  // because the chip-select reset is bypassed. The results are read back in functional mode.
+  // Test mode: clk_core clocks every domain and rst_n alone resets everything. Port words are valid only
+  // around the rising clk_core edge, so a port sampled on any other edge reads garbage. One SPI write frame
+  // runs on clk_core right after rst_n with spi_cs_n high, because the chip-select reset is bypassed. The
+  // results are read back in functional mode.
   task automatic tm_drive_word(int chip, logic [63:0] word, int nibbles);
     for (int k = 0; k < nibbles; k++) begin
       @(negedge clk_core);
@@ -2648,6 +2712,120 @@ module spearmint_tb;
     @(negedge clk_core);
     hit_data[chip] = 4'h0;
     hit_valid[chip] = 1'b0;
+  endtask
+
+  // scan chains
+  //
+  // The chains are stitched in layout, so the RTL and the synthesized netlist wire scan_in straight to
+  // the scan outputs, and the final netlist puts a chain of flops between them. tb/scan_chains.txt lists
+  // each chain's length and polarity in the final netlist. With scan_en high the run shifts a flush of
+  // zeros as long as the longest chain, a one as marker and a pseudo-random window into every chain,
+  // then finds the delay at which that whole stream comes out. Only 0 or the listed length passes.
+  localparam string CHAIN_FILE = "tb/scan_chains.txt";
+  localparam int CHAINS = 3;
+  localparam int SCAN_WINDOW = 256;
+  localparam int SCAN_SPARE = 64;
+  int chain_length [CHAINS];
+  int chain_invert [CHAINS];
+
+  task automatic read_chains();
+    int file;
+    int chain;
+    int length;
+    int invert;
+    int found [CHAINS];
+    string line;
+    for (int k = 0; k < CHAINS; k++) begin
+      found[k] = 0;
+      chain_length[k] = 0;
+      chain_invert[k] = 0;
+    end
+    file = $fopen(CHAIN_FILE, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", CHAIN_FILE));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() < 2 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%d %d %d", chain, length, invert) != 3 || chain < 0 || chain >= CHAINS || length < 0
+          || invert < 0 || invert > 1)
+        fail($sformatf("%s: cannot read the line %s", CHAIN_FILE, line));
+      else begin
+        chain_length[chain] = length;
+        chain_invert[chain] = invert;
+        found[chain]++;
+      end
+    end
+    $fclose(file);
+    for (int k = 0; k < CHAINS; k++)
+      if (found[k] != 1)
+        fail($sformatf("%s lists chain %0d %0d times", CHAIN_FILE, k, found[k]));
+  endtask
+
+  // The bit applied after falling edge t is sampled after falling edge t + delay.
+  task automatic scan_shift_check();
+    logic [CHAINS-1:0] applied [$];
+    logic [CHAINS-1:0] observed [$];
+    int longest;
+    int flush;
+    int stream;
+    int cycles;
+    int delay;
+    int polarity;
+    bit match;
+    longest = 0;
+    for (int k = 0; k < CHAINS; k++)
+      if (chain_length[k] > longest)
+        longest = chain_length[k];
+    flush = longest + 16;
+    stream = flush + 1 + SCAN_WINDOW;
+    cycles = stream + longest + SCAN_SPARE;
+    for (int t = 0; t < cycles; t++) begin
+      if (t < flush || t >= stream)
+        applied.push_back('0);
+      else if (t == flush)
+        applied.push_back('1);
+      else
+        applied.push_back(CHAINS'(random_word()));
+    end
+
+    scan_en = 1'b1;
+    scan_shifting = 1'b1;
+    for (int t = 0; t < cycles; t++) begin
+      @(negedge clk_core);
+      #(1.0);
+      scan_in = applied[t];
+      #(1.0);
+      observed.push_back({flag_alarm, flag_lock, sync_out});
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    for (int k = 0; k < CHAINS; k++) begin
+      delay = -1;
+      polarity = 0;
+      for (int d = 0; d + stream <= cycles && delay < 0; d++)
+        for (int p = 0; p < 2 && delay < 0; p++) begin
+          match = 1'b1;
+          for (int t = 0; t < stream && match; t++)
+            match = observed[d + t][k] === (applied[t][k] ^ p[0]);
+          if (match) begin
+            delay = d;
+            polarity = p;
+          end
+        end
+      if (delay < 0)
+        fail($sformatf("scan chain %0d: the shifted pattern does not come out within %0d cycles", k,
+                       cycles - stream));
+      else if (delay == 0 && polarity == 0)
+        note($sformatf("scan chain %0d: scan_in reaches its output directly, no chain in this netlist", k));
+      else if (delay == chain_length[k] && polarity == chain_invert[k])
+        note($sformatf("scan chain %0d: %0d flops, as listed", k, delay));
+      else
+        fail($sformatf("scan chain %0d: out after %0d cycles, inverted %0d; 0 or %0d, inverted %0d, expected", k,
+                       delay, polarity, chain_length[k], chain_invert[k]));
+    end
   endtask
 
   task automatic test_testmode();
@@ -2669,13 +2847,12 @@ module spearmint_tb;
     join_none
     rst_n = 1'b0;
     #(300.0);
-    for (int k = 0; k < 8; k++) begin
-      scan_in = 3'(k);
-      #(5.0);
-      if ({flag_alarm, flag_lock, sync_out} !== scan_in)
-        fail($sformatf("test mode: scan_in %b reaches the outputs as %b", scan_in, {flag_alarm, flag_lock, sync_out}));
-    end
-    scan_in = 3'b000;
+    read_chains();
+    rst_n = 1'b1;
+    scan_shift_check();
+    rst_n = 1'b0;
+    scan_shifting = 1'b0;
+    #(300.0);
 
     // write frame from the first clk_core edge after rst_n
     loaded = 32'h2ABCDE12;
@@ -2699,12 +2876,15 @@ module spearmint_tb;
     if (out_edges < 3)
       fail($sformatf("test mode: out_clk high in only %0d of the first 6 cycles after rst_n", out_edges));
 
-    // bad words on port 0, cut words on port 1
+    // bad words on both ports, cut after an even and an odd number of nibbles
     bad_word = 64'h0F1E2D3C4B5A6978;
     #(200.0);
     fork
-      for (int k = 0; k < 3; k++)
-        tm_drive_word(0, bad_word, 16);
+      begin
+        tm_drive_word(0, bad_word, 6);
+        for (int k = 0; k < 3; k++)
+          tm_drive_word(0, bad_word, 16);
+      end
       for (int k = 0; k < 2; k++) begin
         tm_drive_word(1, bad_word, 5);
         tm_drive_word(1, bad_word, 16);
@@ -2717,7 +2897,7 @@ module spearmint_tb;
     #(2000.0);
     expect_register(REG_DROP_BAD, 32'hFFFFFFFF, 32'd3);
     expect_register(REG_DROP_BAD + 1, 32'hFFFFFFFF, 32'd2);
-    expect_register(REG_DROP_RX, 32'hFFFFFFFF, 32'd0);
+    expect_register(REG_DROP_RX, 32'hFFFFFFFF, 32'd1);
     expect_register(REG_DROP_RX + 1, 32'hFFFFFFFF, 32'd2);
     spi_read(REG_TIMEBASE, value);
     if (value[31:16] !== loaded[31:16] || real'(value - loaded) * 16.0 > ($realtime - release_time) * core_ticks_per_ns)

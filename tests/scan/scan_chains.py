@@ -154,10 +154,22 @@ def trace(chain, instances, drivers, aliases):
             raise NetlistError(f"chain {chain}: {name} has an open input, after {length} flops")
 
 
+def data_lines(chains):
+    return [f"{chain} {length} {invert}" for chain, length, invert in chains]
+
+
+def read_data(path):
+    lines = Path(path).read_text().splitlines()
+    return [line.strip() for line in lines if line.strip() and not line.startswith("#")]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("models", nargs="+", help="the kit's Verilog models, for pin directions")
+    output = parser.add_mutually_exclusive_group()
+    output.add_argument("--write", metavar="FILE", help="write the chain lengths for the bench")
+    output.add_argument("--check", metavar="FILE", help="fail unless FILE lists the netlist's chains")
     args = parser.parse_args()
 
     try:
@@ -174,21 +186,38 @@ def main():
 
         scan_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)}
         chained = set()
-        plusargs = []
+        chains = []
         for chain in range(CHAINS):
             length, latches, invert, flops = trace(chain, instances, drivers, aliases)
             if chained & set(flops):
                 raise NetlistError(f"chain {chain} shares flops with another chain")
             chained |= set(flops)
             print(f"chain {chain}: {length} flops, {latches} lockup latches, inverted {invert}", file=sys.stderr)
-            plusargs += [f"+chain_length_{chain}={length}", f"+chain_invert_{chain}={invert}"]
+            chains.append((chain, length, invert))
         if chained != scan_flops:
             missing = sorted(scan_flops - chained)
             raise NetlistError(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
     except (NetlistError, OSError) as error:
         print(f"scan_chains: {error}", file=sys.stderr)
         return 1
-    print(" ".join(plusargs))
+
+    if args.write:
+        header = [f"# written by tests/scan/scan_chains.py from {args.netlist}", "# chain flops inverted"]
+        Path(args.write).write_text("\n".join(header + data_lines(chains)) + "\n")
+    elif args.check:
+        try:
+            listed = read_data(args.check)
+        except OSError as error:
+            print(f"scan_chains: {error}", file=sys.stderr)
+            return 1
+        traced = data_lines(chains)
+        if listed != traced:
+            print(f"scan_chains: {args.check} lists {listed}, {args.netlist} has {traced}", file=sys.stderr)
+            return 1
+        print(f"{args.check} matches {args.netlist}", file=sys.stderr)
+    else:
+        print(" ".join(f"+chain_length_{chain}={length} +chain_invert_{chain}={invert}"
+                       for chain, length, invert in chains))
     return 0
 
 

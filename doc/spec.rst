@@ -716,8 +716,14 @@ Clock trunk
 ``clk_core`` enters at the south-west corner and has to reach the merge and the output port in the east.
 Its trunk runs east along the south control rows and north through the gap between the macro columns
 and the channels, never over a macro, because the macros block Metal1 to Metal4 and no buffer can sit on
-them. The budget is 3.5 ns of insertion delay from the pad and 0.6 ns of skew to every sink, the SRAM
-clock pins included. Both figures are to be measured at every placement run.
+them. The budget is 3.5 ns of insertion delay from the pad and 0.6 ns of skew. Skew is the spread of the
+rising edge's arrival over every clock pin that ``clk_core`` drives in functional mode, the lockup
+latches' ``GATE_N`` and the SRAM clock pins (``A_CLK``, ``A_BIST_CLK``) included. It must hold at the
+slow, typical and fast corners, each with its own extracted parasitics, without derates, uncertainty or
+reconvergence credit, which the timing checks apply on their own. The falling edge is left out, because
+the clock pad alone delays it by about 0.6 ns at the slow corner, the same at every sink. In capture and
+shift ``clk_core`` also drives the readout and SPI trees, and the hold checks of those modes cover their
+balance with the core tree. Both figures are measured after the clock tree and every later stage.
 
 Power grid
 ----------

@@ -3,7 +3,9 @@ Run records
 
 Each row is a run that decided something. Times are at the slow corner (1.08 V, 125 C) with 250 ps
 setup uncertainty and 5% derates; placement runs use ideal clocks and placement parasitics. The record
-files beside this table give the paths, the cause and the fix.
+files beside this table give the paths, the cause and the fix. Beside the closure run r09 there are two
+records that built no layout: ``r09_clock_skew.rst`` (what the sign-off clock skew figure measures) and
+``r09_mutants.rst`` (the bench's test-mode run and the surviving mutants).
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +101,26 @@ files beside this table give the paths, the cause and the fix.
      - 0
      - 57.5% placed, 75,165 cells
      - `r08_rtl_freeze`_
+   * - r09
+     - GDS, ECO stage, whole sign-off
+     - SORT_DEPTH 4, RTL freeze
+     - +0.275
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 57.3% placed, 74,470 cells
+     - `r09_closure`_
+   * - r10
+     - whole sign-off, new bench
+     - as r09
+     - +0.275
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 57.3% placed, 74,470 cells
+     - `r10_signoff`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -106,6 +128,8 @@ files beside this table give the paths, the cause and the fix.
 .. _r06_first_full_pass: r06_first_full_pass.rst
 .. _r07_signoff_fixes: r07_signoff_fixes.rst
 .. _r08_rtl_freeze: r08_rtl_freeze.rst
+.. _r09_closure: r09_closure.rst
+.. _r10_signoff: r10_signoff.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

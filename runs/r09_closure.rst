@@ -69,6 +69,10 @@ and hold at the fast one (flow less sign-off, in ns)::
     func  hold    200           0.121       0.110     -0.014           -0.002            -0.028
     bist  setup   200           0.275       0.127     -0.174           -0.038            -0.538
     bist  hold    200           0.121       0.110     -0.014            0.003            -0.028
+    capture setup 200          17.606      15.704     -1.820           -1.425            -1.996
+    capture hold  200           0.062       0.046     -0.017            0.003            -0.031
+    shift setup   200          17.606      15.704     -1.896           -1.425            -1.996
+    shift hold    200           0.062       0.046     -0.017            0.003            -0.031
 
 On setup the flow is pessimistic at every one of these endpoints, so closing at its 0.05 ns margin
 leaves at least that at sign-off. On hold it is within 3 ps either way, and the routed hold margin of
@@ -112,5 +116,7 @@ Not checked
 
 The flow's pessimism on setup may cost area, but the routed layout has fewer cells than r08's, so we did
 not measure it further. Why the router's extraction gives 10% more capacitance than sign-off's, beyond
-the fill, and where its timer's 3% comes from, was not looked into. The correlation covers func and
-BIST, setup at the slow corner and hold at the fast one, not the test modes or the typical corner.
+the fill, and where its timer's 3% comes from, was not looked into. The correlation covers the four modes,
+setup at the slow corner and hold at the fast one, not the typical corner. In the test modes the flow reads
+setup 1.4 to 2.0 ns worse than sign-off, always pessimistic and 15 ns from the limit, and the cause was
+not looked into.

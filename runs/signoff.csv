@@ -5,17 +5,17 @@ spearmint,bench_hits_misordered,0
 spearmint,bench_merge_cycles_per_hit,8
 spearmint,bench_offered_mhits,12.393
 spearmint,bench_offered_mwords,12.5
-spearmint,cell_area_um2,1.23383e+06
+spearmint,cell_area_um2,1.22842e+06
 spearmint,core_area_um2,4.00808e+06
 spearmint,die_area_um2,7.52954e+06
 spearmint,excepted_endpoints,18202
 spearmint,exceptions,28
-spearmint,hold_slack_ns,0.066786
+spearmint,hold_slack_ns,0.061785
 spearmint,max_delays_ns,48.695
 spearmint,multicycles,1
 spearmint,period_ns,8.695
-spearmint,power_mw,55.7161
-spearmint,setup_slack_ns,-0.078756
+spearmint,power_mw,55.6289
+spearmint,setup_slack_ns,0.274932
 spearmint,synth_cells,56025
 spearmint,timed_endpoints,105005
-spearmint,wire_length_um,4.82736e+06
+spearmint,wire_length_um,4.84511e+06

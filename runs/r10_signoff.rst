@@ -32,3 +32,8 @@ Coverage is 98.1% of lines and 97.4% of branches. Not checked in this run: the p
 (clock insertion delay and skew at three corners, spare cells, the floorplan check, the chain lengths
 against the final netlist, the scan shift through every chain and the four-state reset simulation, all
 passing), not inside it.
+
+A fresh clone's ``make gds``, in a build folder of its own, rebuilt the same synthesized netlist, final
+DEF and final Verilog byte for byte, and a GDS whose records differ only in the dates of the library and
+structure headers (296 of 17,361,458 records), so ``make signoff`` on a clean checkout reaches the layout
+that this run signed off.

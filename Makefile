@@ -110,6 +110,7 @@ export DESIGN NETLIST SDC LAYOUT_DIR PYTHON THREADS TECH_LEF CELL_LEF PAD_LEF BO
        MAX_RC_SCALE MIN_RC_SCALE ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTED_REPAIR_ROUNDS ECO_ROUNDS
 
 include tools/tools.mk
+include flow/pinout.mk
 
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 
@@ -285,6 +286,7 @@ doc/layout.png: $(LAYOUT_DIR)/final.odb flow/image.tcl
 # flow through global placement with its own checks, equivalence of the placed netlist (scan held off) and
 # the early sign-off check.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: ci bench-signoff model-test early
 ci: bench-signoff model-test layout equivalence-placed early
@@ -317,9 +319,41 @@ check-scan-chain-data:
 .PHONY: signoff
 signoff: gds check-floorplan
 	$(MAKE) check-scan-chain-data
+	$(MAKE) check-pinout
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xprop-sim
-	signoff run signoff/spearmint.toml -j $(SIGNOFF_JOBS) -D layout=$(LAYOUT_DIR) --out build/signoff/spearmint $(SIGNOFF_FLAGS)
+	@mkdir -p build/signoff
+	{ signoff run signoff/spearmint.toml -j $(SIGNOFF_JOBS) -D layout=$(LAYOUT_DIR) --out build/signoff/spearmint $(SIGNOFF_FLAGS); \
+	  echo $$? > build/signoff/spearmint.status; } 2>&1 | tee build/signoff/spearmint.log
+	@exit $$(cat build/signoff/spearmint.status)
+
+# Excerpts of a sign-off run's reports for its run record, with each port's worst slack timed on the run's own
+# parasitics in every mode at the slow and fast corners
+EXCERPTS_RUN ?= build/signoff/spearmint
+EXCERPTS_NAME ?= release
+EXCERPTS_LOG ?= build/signoff/spearmint.log
+EXCERPTS_OUT ?= runs/$(EXCERPTS_NAME)
+PORT_SLACKS_DIR = build/port_slacks
+MODES = func bist capture shift
+
+.PHONY: excerpts
+excerpts:
+	@mkdir -p $(PORT_SLACKS_DIR) $(EXCERPTS_OUT)
+	@for corner in slow fast; do \
+	  name=$$(case $$corner in slow) echo $(word 1,$(SIGNOFF_CORNERS));; fast) echo $(word 3,$(SIGNOFF_CORNERS));; esac); \
+	  pids=; \
+	  for mode in $(MODES); do \
+	    PORTS_CORNER=$$corner PORTS_ODB=$(LAYOUT_DIR)/final.odb PORTS_SDC=constraints/$$mode.sdc \
+	      PORTS_SPEF=$(EXCERPTS_RUN)/parasitics/$$name.spef PORTS_OUT=$(PORT_SLACKS_DIR)/$${mode}_$$corner.txt THREADS=2 \
+	      $(PNR) -threads 2 -no_splash -exit -log $(PORT_SLACKS_DIR)/$${mode}_$$corner.log flow/port_slacks.tcl \
+	      > /dev/null & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || { echo "port slacks at the $$corner corner failed"; exit 1; }; done; \
+	done
+	$(PYTHON) flow/check_spares.py $(LAYOUT_DIR)/final.def > $(PORT_SLACKS_DIR)/spares.txt
+	$(PYTHON) flow/release_excerpts.py $(EXCERPTS_RUN) $(EXCERPTS_NAME) $(EXCERPTS_OUT) $(EXCERPTS_LOG) \
+	  $(PORT_SLACKS_DIR) $(LAYOUT_DIR)
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

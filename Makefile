@@ -111,6 +111,7 @@ export DESIGN NETLIST SDC LAYOUT_DIR PYTHON THREADS TECH_LEF CELL_LEF PAD_LEF BO
 
 include tools/tools.mk
 include flow/pinout.mk
+include flow/views.mk
 
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 
@@ -314,12 +315,14 @@ check-scan-chain-data:
 	$(PYTHON) tests/scan/scan_chains.py $(LAYOUT_DIR)/final.v $(CHAIN_MODELS) --check $(CHAIN_DATA)
 
 # Sign-off: the chip to GDS with the clock and spare-cell checks of its last stage, the floorplan check,
-# the bench's chain lengths against the final netlist, a scan shift through every chain of it, the four-state reset simulation, then the sign-off
-# command's whole run.
+# the bench's chain lengths against the final netlist, the pinout document against the layout, the
+# hand-off views, a scan shift through every chain of the final netlist, the four-state reset simulation,
+# then the sign-off command's whole run.
 .PHONY: signoff
 signoff: gds check-floorplan
 	$(MAKE) check-scan-chain-data
 	$(MAKE) check-pinout
+	$(MAKE) views
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xprop-sim
 	@mkdir -p build/signoff

@@ -11,7 +11,7 @@ Ports
 
 Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. Budgets hold at the slow corner
 (1.08 V, 125 C), hold checks also at the fast corner, and every output drives 5 pF. Positions count
-from the first corner of each side, as listed in the integration notes.
+from the first corner of each side, as listed in Spearmint-TSA pinout.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +386,7 @@ only), RW, RW1C (write 1 to clear), RC (cleared by a read) and SC (self-clearing
      - 20
      - reset_busy
      - 1 then 0
-     - a reset sequence is running
+     - a reset sequence or the edge-buffer sweep after it is running, BIST included
    * - 0x03
      - ALARM
      - RW1C
@@ -557,58 +557,139 @@ only), RW, RW1C (write 1 to clear), RC (cleared by a read) and SC (self-clearing
      - edge hits not looked up
 
 Lane ``l`` is 0 to 3. RC counters saturate at all ones (each half of MARKERS_l on its own). A write of 1
-to ``core_reset``, ``readout_reset`` or ``bist_start`` while the same operation is running has no effect.
-One write may set both reset bits, and the two resets then run as one. ``lane_enable`` takes effect in
-the write that carries it, also when that write requests a reset. Gain settings act at the next update,
-and the limits at the next word or period.
+to ``bist_start`` while BIST runs has no effect. A reset requested while a reset sequence runs is kept and
+runs as the next sequence once the current one has ended, and requests that arrive during one sequence run
+together in the next. One write may set both reset bits, and the two resets then run as one.
+``lane_enable`` takes effect in the write that carries it, also when that write requests a reset. Gain
+settings act at the next update, and the limits at the next word or period.
 
 Where requests meet
 ===================
 
+These are the outcomes when two requests meet on one register or resource in the same cycle, or when a
+request meets an operation that is still running. The last column names the bench test (``+test=NAME``)
+and the check in it that covers the case.
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 26 46 28
 
-   * - requests in one cycle
+   * - requests that meet
      - outcome
+     - bench test and check
    * - merge read and sorter write on a lane buffer
      - The read goes first. The word waits in the holding register, and the sorter holds its output while
        the holding register is full. Word order is kept.
+     - ``workload``, every hit out once and in order
    * - output port read and merge write on one output bank
      - The port's read goes first, and the merge's write waits one cycle. Hit k is always in bank k mod 2,
        so the order of hits is kept.
+     - ``drain``, backlog behind a full output FIFO leaves in order at 8 core cycles per hit
    * - edge lookup read of a position with a write still pending for it
-     - The read returns the pending entry, which is the newest for that position, and the write still
-       goes to the SRAM.
+     - The read returns the pending entry, which is the newest for that position, and the write still goes
+       to the SRAM.
+     - ``edges``, RESIDUAL sums of the facing pairs
    * - edge lookup read and a pending write to another position
-     - The read goes first, and the write waits for a cycle without a read. Each edge unit holds two
-       pending writes. An edge hit that would need a third is not looked up or written and is counted
-       in EDGE_DROP.
+     - The read goes first, and the write waits for a cycle without a read. Each edge unit holds two pending
+       writes. An edge hit that would need a third is not looked up or written and is counted in EDGE_DROP.
+     - ``edges``, EDGE_DROP 0 in steady traffic and RESIDUAL sums. A third pending write is not forced
    * - edge hits during the sweep after a reset or BIST
-     - Not looked up, and counted in EDGE_DROP.
+     - Not looked up, and counted in EDGE_DROP. This does not occur in operation, because the reset or BIST
+       that starts a sweep also clears the lock of every lane, and only locked lanes send edge hits.
+     - ``edges``, facing hits after a core reset find no old entry
    * - two edge residuals for one lane (from its two edges)
      - Both are added to the accumulator, then it saturates once to 16 bits. The order is free.
+     - ``edges``, RESIDUAL sums of edges 0/2 and 1/3
    * - an edge residual and the marker update that uses the accumulator
-     - The update uses the accumulator before the residual, clears it, and the residual is then added,
-       so it counts at the next update.
+     - The update uses the accumulator before the residual, clears it, and the residual is then added, so it
+       counts at the next update.
+     - ``edges``, RESIDUAL sums. The exact cycle is not forced
    * - two heads with the same time
      - The lower lane number is sent first.
+     - every test with hits, a lane sent after a higher lane at the same time fails unless it already sent
+       at that time
+   * - a head and the horizon of an empty lane with the same time
+     - The head is sent. The empty lane may then send a hit of that same time.
+     - every test with hits, order check
    * - a word into a full sorter and an age release
      - Only the full release happens. The age release follows in the next cycle.
+     - ``wrap``, hits 900 ns out of order leave sorted
    * - several hit FIFOs holding words
      - The correction lane serves them round robin. The order between lanes is free, because each lane is
        sorted on its own.
+     - ``workload``, every hit out once and in order
    * - several lanes asking for a marked launch
      - One marked launch serves them all.
+     - ``acquire``, marked pulses at least 8 periods apart
    * - SPI write to ALARM and a stale event on the same bit
      - The set wins. Clears of other bits in the same write take effect.
+     - ``quiet``, a clear by a write of 1 and the stale alarms of each lane
    * - SPI write to TIMEBASE and the core time step
      - The write wins. ``core_time`` counts on from the loaded value in the next cycle.
-   * - SPI write of a request bit in CTRL while that operation runs
-     - Ignored. STATUS shows when a new request is accepted.
+     - ``wrap``, TIMEBASE after the load
+   * - SPI write to TIMEBASE while a core reset holds core time
+     - The write is lost, and ``core_time`` starts again from 0 when the reset ends. Core time is held from
+       the hit boundary after the request until the rd side has taken the reset and for 4 cycles more, which
+       is about 15 core cycles while ``clk_rd`` runs.
+     - ``bist``, TIMEBASE reads 0 with ``clk_rd`` stopped, then counts from 0
+   * - SPI write of ``bist_start`` while BIST runs
+     - Ignored. The run goes on and finishes once.
+     - ``bist``, STATUS in and after the run
+   * - SPI write of a reset bit while a reset sequence runs
+     - The request is kept, and the next sequence starts when the current one has ended.
+     - ``resets``, second readout reset with ``clk_rd`` stopped
+   * - core or readout reset request while BIST runs
+     - The sequence runs, and the data path stays held until the BIST run ends. BIST goes on and gives its
+       result. A core reset starts core time and the sync schedule again.
+     - ``bist``, both resets in one write, STATUS, TIMEBASE and the BIST result
+   * - BIST start while hits flow
+     - The data path is held from the next hit boundary of the output port, so the hit on the port ends
+       whole. Hits in the sorters, lane buffers and output FIFO are lost, and the lanes acquire again after
+       the run. Words that find a hit FIFO full in the run are counted in DROP_RX.
+     - ``bist``, no cut hit and no hit out in the run, BIST pass, every later hit out
    * - SPI read of an RC counter and an event of that counter
-     - The read returns the value before the cycle, and the counter then holds that cycle's events (1).
+     - The read returns the count from before that cycle, and the counter starts again from the events of
+       that cycle, so no event is lost or counted twice.
+     - ``drain``, SENT read at every phase of the sends, the reads add up to the hits out. Also ``workload``
+       (SENT) and ``spi`` (DROP_BAD)
+   * - SPI write to an RC counter while it counts
+     - Ignored. The counter is not cleared and counts on.
+     - ``drain``, writes of 0 between the SENT reads
+   * - SPI write to a read-only register (STATUS, BIST, ID, OFFSET, RATE, RESIDUAL, DROP_RX) and its update
+     - The write is ignored and the update takes effect.
+     - ``bist``, BIST and STATUS written in the run. ``spi``, ID
    * - SPI read of OFFSET, RATE or RESIDUAL during a loop update
      - The read returns one value, from before or after the update. It is never a mix.
+     - ``resets``, OFFSET, RATE and RESIDUAL against the chip models. The update cycle is not forced
+   * - core or readout reset during an SPI frame
+     - The frame is not affected, because the SPI target and the registers are reset by ``rst_n`` only. A
+       write in the frame takes effect.
+     - ``bist`` and ``resets``, EDGE_WINDOW written in the frame after the reset request
+   * - ``rst_n`` during an SPI frame
+     - Everything is reset. The edges after ``rst_n`` rises count as a new frame, so a cut write frame does
+       nothing, and the next whole frame works.
+     - ``resets``, DISORDER at its reset value and the first write after ``rst_n``
+   * - core reset while hits flow or a hit is on the output port
+     - The sequence starts at the next hit boundary, so the hit on the port ends whole. Hits in the data
+       path and the hit FIFOs are lost uncounted, and a word in assembly is counted in DROP_RX.
+     - ``resets``, no cut hit, ``out_clk`` low in the reset, every later hit out
+   * - readout reset while hits flow
+     - The output port and the data path run on. Words in the hit FIFOs are lost uncounted, and a word in
+       assembly or started in the reset is counted in DROP_RX.
+     - ``resets``, ``out_clk`` runs on, DROP_RX bounds, one word started in the reset counted
+   * - ``rst_n`` while hits flow or a hit is on the output port
+     - Every domain is reset at once. The hit on the port is cut, and ``out_clk``, ``out_valid`` and the
+       flags go low at once.
+     - ``resets``, outputs low in ``rst_n``
+   * - ``out_pause`` rising during a hit on the output port
+     - The hit ends whole. At most two more hits start, and the port stops at a hit boundary.
+     - ``drain``, pause raised in the middle of a hit, that hit completes, at most 2 more
    * - a corner pixel
      - It goes to both of its edge units.
+     - ``edges``, corner hits in the traffic
+
+Some of these cases depend on the exact core cycle, which the bench cannot set from the pins. The bench
+then checks the outcome over every phase where it can (the SENT reads), or with the operation held long
+enough to meet (``clk_rd`` stopped in a core reset), and otherwise before and after the meeting. The
+clear and set of an ALARM bit in one cycle, a third pending edge write, a marker update that meets an
+edge residual and a head that meets an equal horizon are reached only by chance in traffic.

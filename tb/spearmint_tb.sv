@@ -757,6 +757,8 @@ module spearmint_tb;
   int fit_index [$];
   bit have_last = 1'b0;
   logic [35:0] last_corrected;
+  logic [3:0] equal_lanes = 4'h0;
+  int equal_times = 0;
   int last_epoch;
   int hits_misordered = 0;
   int unknown_hits = 0;
@@ -851,10 +853,19 @@ module spearmint_tb;
         hits_misordered++;
         if (hits_misordered <= 10)
           fail($sformatf("lane %0d hit at %09h sent after a hit at %09h", lane, corrected, last_corrected));
+      end else if (corrected == last_corrected) begin
+        // An empty lane whose horizon equals a head lets that head go, and the lane may then send a hit of
+        // the same time. Only a lane that has not yet sent at this time must not follow a higher lane.
+        equal_times++;
+        if (!equal_lanes[lane] && (equal_lanes >> (lane + 1)) != 4'h0)
+          fail($sformatf("lane %0d hit at %09h sent after a hit of a higher lane of the same time", lane, corrected));
       end else if (corrected < last_corrected) begin
         wrap_seen = 1'b1;
       end
     end
+    if (!have_last || which != last_epoch || corrected != last_corrected)
+      equal_lanes = 4'h0;
+    equal_lanes[lane] = 1'b1;
     have_last = 1'b1;
     last_corrected = corrected;
     last_epoch = which;
@@ -1220,8 +1231,8 @@ module spearmint_tb;
   endtask
 
   task automatic end_run();
-    note($sformatf("%0d sync pulses (%0d marked), %0d hits received, %0d errors", sync_pulses, sync_marked,
-                   received_total, errors));
+    note($sformatf("%0d sync pulses (%0d marked), %0d hits received, %0d after one of the same time, %0d errors",
+                   sync_pulses, sync_marked, received_total, equal_times, errors));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1385,6 +1396,10 @@ module spearmint_tb;
     real release_time;
     int first;
     real cycles_per_hit;
+    real start;
+    int received_before;
+    longint sent_sum;
+    real slot_ns;
     for (int chip = 0; chip < 4; chip++)
       chip_setup(chip, real'(random_word()) * 8.0, real'(random_below(200)) - 100.0, 5000.0 + 300.0 * chip);
     cluster_rate[0] = 0.3;
@@ -1397,8 +1412,20 @@ module spearmint_tb;
     stay_all(4'hF);
     #(10000.0);
 
-    // short pause: stops at a hit boundary, at most 2 hits after it
+    // short pause raised in the middle of a hit: that hit ends whole, at most 2 more start, and the port
+    // stops at a hit boundary
+    start = $realtime;
+    while (out_words != 2 && $realtime - start < 5000.0)
+      @(posedge out_clk);
+    if (out_words != 2)
+      fail("no output hit in progress to pause");
+    received_before = received_total;
+    #(period_ns);
     out_pause = 1'b1;
+    #(6.0 * period_ns);
+    if (received_total != received_before + 1)
+      fail($sformatf("hit in progress when out_pause rose: %0d hits completed, expected 1",
+                     received_total - received_before));
     #(3000.0);
     if (hits_after_pause > 2)
       fail("short pause let more than 2 hits out");
@@ -1441,12 +1468,34 @@ module spearmint_tb;
         fail($sformatf("lane %0d: no hit FIFO overflow counted after a 225 us pause", lane));
     end
 
+    // SENT read and written while the backlog leaves at one hit per 8 core cycles. A read frame (4850 ns)
+    // and its gap take a whole number of hit slots plus one core cycle, and a write frame (4050 ns) and its
+    // gap whole slots, so the reads meet every phase of the sends.
+    slot_ns = 8.0 * period_ns;
+    sent_sum = 0;
+    spi_lock();
+    for (int k = 0; k < 16; k++) begin
+      spi_read_frame(REG_SENT, 0, -1, value);
+      sent_sum += value;
+      #($ceil(4900.0 / slot_ns) * slot_ns - 4850.0 + period_ns);
+      if (k % 4 == 3) begin
+        spi_write_frame(REG_SENT, 32'h0, 0, -1);
+        #($ceil(4100.0 / slot_ns) * slot_ns - 4050.0);
+      end
+    end
+    spi_unlock();
+
     // markers only, so the backlog drains
     for (int chip = 0; chip < 4; chip++)
       chip_hit_rate[chip] = 0.0;
     cluster_rate[0] = 0.0;
     cluster_rate[2] = 0.0;
     drain_and_check(DRAIN_LIMIT_NS);
+    #(20000.0);
+    read_counter(REG_SENT, value);
+    sent_sum += value;
+    if (sent_sum != longint'(received_total))
+      fail($sformatf("SENT reads add up to %0d, %0d hits received", sent_sum, received_total));
     missing = 0;
     foreach (rec_lane[index])
       if (rec_window[index] && !rec_done[index])
@@ -1471,6 +1520,7 @@ module spearmint_tb;
     logic [31:0] value;
     bit reached;
     int passed;
+    real request_time;
     for (int chip = 0; chip < 4; chip++)
       chip_setup(chip, real'(random_word()) * 4.0, real'(random_below(200)) - 100.0, 5000.0);
     for (int edge_index = 0; edge_index < 4; edge_index++)
@@ -1491,6 +1541,54 @@ module spearmint_tb;
     spi_write(REG_CTRL, CTRL_LANES | 32'h00010000);
     #(2000.0);
     output_quiet = 1'b1;
+
+    // While BIST runs, one write asks for both resets and a second BIST start. clk_rd stands still, so the
+    // reset sequence waits for the rd side and holds core time at 0, and a TIMEBASE write then is lost.
+    // The frames that meet the sequence work, and writes to read-only registers change nothing.
+    spi_lock();
+    spi_read_frame(REG_STATUS, 0, -1, value);
+    if (!value[17])
+      fail($sformatf("STATUS %08h: BIST not running after its start", value));
+    #(100.0);
+    @(posedge clk_rd);
+    #(1.0);
+    rd_hold = 1'b1;
+    sync_resync = 1'b1;
+    spi_write_frame(REG_CTRL, CTRL_LANES | 32'h00010300, 0, -1);
+    new_epoch();
+    #(50.0);
+    spi_write_frame(REG_EDGE_WINDOW, 32'h000000AB, 0, -1);
+    #(100.0);
+    spi_read_frame(REG_STATUS, 0, -1, value);
+    if (!value[17] || value[18] || !value[20])
+      fail($sformatf("STATUS %08h: BIST and the reset sequence not both running", value));
+    #(100.0);
+    spi_write_frame(REG_TIMEBASE, 32'h00100000, 0, -1);
+    #(100.0);
+    spi_read_frame(REG_TIMEBASE, 0, -1, value);
+    if (value !== 32'h0)
+      fail($sformatf("TIMEBASE %08h while a core reset waits for clk_rd", value));
+    #(100.0);
+    rd_hold = 1'b0;
+    request_time = $realtime;
+    #(1000.0);
+    spi_write_frame(REG_BIST, 32'hFFFFFFFF, 0, -1);
+    #(100.0);
+    spi_write_frame(REG_STATUS, 32'hFFFFFFFF, 0, -1);
+    #(100.0);
+    spi_read_frame(REG_STATUS, 0, -1, value);
+    if (!value[17] || value[18])
+      fail($sformatf("STATUS %08h: BIST stopped or restarted by resets and a start in its run", value));
+    #(100.0);
+    spi_read_frame(REG_TIMEBASE, 0, -1, value);
+    if (real'(value) * 16.0 > ($realtime - request_time) * core_ticks_per_ns + 2000.0)
+      fail($sformatf("TIMEBASE %08h after a core reset in BIST, not restarted from 0", value));
+    #(100.0);
+    spi_read_frame(REG_EDGE_WINDOW, 0, -1, value);
+    if (value[11:0] !== 12'h0AB)
+      fail($sformatf("EDGE_WINDOW %03h after a write in the reset sequence, expected 0AB", value[11:0]));
+    #(100.0);
+    spi_unlock();
     wait_status(18, 1'b1, 700000.0, reached);
     output_quiet = 1'b0;
     if (!reached)
@@ -1505,6 +1603,7 @@ module spearmint_tb;
     if (!value[16] || !value[17] || value[9:0] != 10'h0)
       fail($sformatf("BIST failed: register %08h", value));
     expect_register(REG_STATUS, 32'h000E0000, 32'h000C0000);
+    spi_write(REG_EDGE_WINDOW, 32'h00000100);
     $display("FIGURE bist_memories_passed %0d", passed);
 
     // traffic again

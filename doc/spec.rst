@@ -735,7 +735,8 @@ from a pad, so the strap pitch is set from a first IR run over the west half.
 
 Static IR drop must stay within 2 % at 1.25 times the peak workload's power. Static drop is linear in
 the current, so that is 2 / 1.25 = 1.6 % at the workload's own power, which is the limit the sign-off
-check applies. The chip is one level, so it takes the whole budget. The drop figure is to be measured.
+check applies. The chip is one level, so it takes the whole budget. The release run measured 0.40 % on
+the worst rail (Sizes and margins).
 
 Spare cells, fill
 -----------------
@@ -902,6 +903,66 @@ synthesis (63,827 cells with 10,877 flops in run r01, 56,022 at 4 in run r03), w
 stood. The frozen RTL keeps 4. It sets the disorder that a lane tolerates, not the throughput. A word
 may arrive behind at most three later words of its lane, and by less than ``disorder_bound``, without
 being dropped as late.
+
+Sizes and margins
+=================
+
+The main sizes and margins of the design, as derived in the sections above, are set beside the
+figures of the release run r11 (commit a20a432). Slack is the margin left after the setup and hold
+uncertainty of the constraints (250 ps and 50 ps), which already stands between the timer and the
+clock period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - quantity
+     - planned, and where it comes from
+     - release run r11
+   * - core clock
+     - 8.695 ns (115 MHz), twice the output word rate. The flow closes routed setup with 50 ps in hand
+       beyond the uncertainty.
+     - setup slack +0.275 ns in func and bist at the slow corner, +1.058 ns at the fast corner
+   * - hold
+     - 50 ps of uncertainty, and 30 ps in hand in the routed repair, because the layout flow read hold
+       up to 15 ps better than sign-off
+     - hold slack +0.062 ns in capture and shift, +0.121 ns in func, both at the fast corner
+   * - merge rate
+     - 8 core cycles per hit, 14.375 Mhit/s against 12.39 Mhit/s offered, 16 % headroom (Rates and buffer
+       depth)
+     - 8.0 cycles per hit, 12.5 Mword/s offered with 0 hits lost and 0 misordered
+   * - lane buffer lag
+     - 512 words hold 164 us at full rate, against a wait of at most 142 us behind a stopped lane
+     - not a run figure. The lag runs of the bench (``lag``, ``quiet``) pass
+   * - hit inputs
+     - 2.0 to 9.0 ns after ``clk_rd`` at its pin, of its 20 ns period
+     - worst setup slack +4.688 ns, worst hold slack +1.257 ns (project's timer on the run's
+       parasitics)
+   * - output port
+     - valid 7.5 ns before and held 1.0 ns after the rising edge of ``out_clk``
+     - worst setup slack +1.027 ns, worst hold slack +5.738 ns (as above)
+   * - clock insertion delay and skew
+     - 3.5 ns and 0.6 ns (Clock trunk)
+     - 2.328 / 0.273 ns slow, 1.469 / 0.170 ns typical, 0.988 / 0.121 ns fast
+   * - core
+     - cells and macros 2.12 mm2 at 53 % utilization, 4.00 mm2, a square of 2.00 mm (Die and core)
+     - 2,001 x 2,003 um. Utilization 57.3 % by sign-off's count after routing, with the trees, repair,
+       spares, decap and diodes
+   * - die
+     - core, 50 um of core ring on each side, pad row, bond pads and seal-ring space, 2,744 um square
+     - 7.530 mm2, within the goal of 7.53 mm2
+   * - cells
+     - about 56,000 synthesized, 65,000 placed and 75,000 routed (Size)
+     - 56,025 synthesized (sign-off's count), 74,470 in the routed layout
+   * - static IR drop
+     - 1.6 % at the workload's power, from 2 % at 1.25 times the peak (Power grid)
+     - 0.40 % worst rail
+   * - spare cells
+     - 2 % of the standard-cell area, every flop within 200 um (Spare cells, fill)
+     - 2.75 %, farthest flop 169 um
+   * - power on the workload
+     - not budgeted
+     - 55.6 mW at the slow corner
 
 Known hazards
 =============

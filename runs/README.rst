@@ -5,7 +5,8 @@ Each row is a run that decided something. Times are at the slow corner (1.08 V, 
 setup uncertainty and 5% derates; placement runs use ideal clocks and placement parasitics. The record
 files beside this table give the paths, the cause and the fix. Beside the closure run r09 there are two
 records that built no layout: ``r09_clock_skew.rst`` (what the sign-off clock skew figure measures) and
-``r09_mutants.rst`` (the bench's test-mode run and the surviving mutants).
+``r09_mutants.rst`` (the bench's test-mode run and the surviving mutants). The release run r11 keeps
+short excerpts of its reports in ``r11_release/``.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +122,16 @@ records that built no layout: ``r09_clock_skew.rst`` (what the sign-off clock sk
      - 0
      - 57.3% placed, 74,470 cells
      - `r10_signoff`_
+   * - r11
+     - release 1.0, clean clone, ``--release``
+     - as r09
+     - +0.275
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 57.3% placed, 74,470 cells
+     - `r11_release`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -130,6 +141,7 @@ records that built no layout: ``r09_clock_skew.rst`` (what the sign-off clock sk
 .. _r08_rtl_freeze: r08_rtl_freeze.rst
 .. _r09_closure: r09_closure.rst
 .. _r10_signoff: r10_signoff.rst
+.. _r11_release: r11_release.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

@@ -109,6 +109,7 @@ export DESIGN NETLIST SDC LAYOUT_DIR PYTHON THREADS TECH_LEF CELL_LEF PAD_LEF BO
        FILL_RULES RING_FILL_RULES SEAL_CLEARANCE BOND_PAD_CLEARANCE LAYOUT_HOOKS GROUTE_SETUP_MISS \
        MAX_RC_SCALE MIN_RC_SCALE ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTED_REPAIR_ROUNDS ECO_ROUNDS
 
+include eco/eco.mk
 include tools/tools.mk
 include flow/pinout.mk
 include flow/views.mk
@@ -283,17 +284,21 @@ doc/layout.png: $(LAYOUT_DIR)/final.odb flow/image.tcl
 	IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1
 
-# Continuous integration: the bench, its mutants and, since the RTL freeze, coverage, the model's tests, the
-# flow through global placement with its own checks, equivalence of the placed netlist (scan held off) and
-# the early sign-off check.
+# Continuous integration: the bench, its mutants and, since the RTL freeze, coverage, the same checks' lock,
+# design and bench parts for release 1.1, the model's tests, the flow through global placement with its own
+# checks, equivalence of the placed netlist (scan held off) and the early sign-off check.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: ci bench-signoff model-test early
-ci: bench-signoff model-test layout equivalence-placed early
+.PHONY: ci bench-signoff bench-signoff-eco1 model-test early
+ci: bench-signoff bench-signoff-eco1 model-test layout equivalence-placed early
 
 bench-signoff:
 	signoff run signoff/spearmint.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+
+# the release 1.1 configuration's lock, design and bench checks, on the patched RTL and bench
+bench-signoff-eco1: $(ECO_BUILD)/design.json
+	signoff run signoff/spearmint_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco1_bench
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -317,7 +322,12 @@ check-scan-chain-data:
 # Sign-off: the chip to GDS with the clock and spare-cell checks of its last stage, the floorplan check,
 # the bench's chain lengths against the final netlist, the pinout document against the layout, the
 # hand-off views, a scan shift through every chain of the final netlist, the four-state reset simulation,
-# then the sign-off command's whole run.
+# the same for the release 1.1 ECO on that layout, then the sign-off command's whole run of each.
+define signoff_run
+	{ signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS); \
+	  echo $$? > build/signoff/$(1).status; } 2>&1 | tee build/signoff/$(1).log
+endef
+
 .PHONY: signoff
 signoff: gds check-floorplan
 	$(MAKE) check-scan-chain-data
@@ -325,10 +335,13 @@ signoff: gds check-floorplan
 	$(MAKE) views
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xprop-sim
+	$(MAKE) eco1-checks
 	@mkdir -p build/signoff
-	{ signoff run signoff/spearmint.toml -j $(SIGNOFF_JOBS) -D layout=$(LAYOUT_DIR) --out build/signoff/spearmint $(SIGNOFF_FLAGS); \
-	  echo $$? > build/signoff/spearmint.status; } 2>&1 | tee build/signoff/spearmint.log
-	@exit $$(cat build/signoff/spearmint.status)
+	$(call signoff_run,spearmint,-D layout=$(LAYOUT_DIR))
+	$(call signoff_run,spearmint_eco1,-D layout=$(ECO_DIR) -D release=$(LAYOUT_DIR))
+	@for name in spearmint spearmint_eco1; do \
+	  [ "$$(cat build/signoff/$$name.status)" = 0 ] || { echo "sign-off of $$name failed"; exit 1; }; \
+	done
 
 # Excerpts of a sign-off run's reports for its run record, with each port's worst slack timed on the run's own
 # parasitics in every mode at the slow and fast corners

@@ -8,6 +8,7 @@ from collections import defaultdict
 
 NOT_LOGIC = ("sg13g2_fill", "sg13g2_decap", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad", "RM_IHPSG13")
 SPARE = re.compile(r"^spare_(\d+)_")
+TIE_NET = re.compile(r"^spare_\d+_low_\d+$")
 FLOP = re.compile(r"^sg13g2_s?df")
 
 
@@ -36,6 +37,17 @@ def main():
     text = open(sys.argv[1]).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+
+    # A spare that an ECO has connected, on any pin but its clock, counts as logic.
+    used = set()
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    for entry in nets.split(";")[1:]:
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-" or TIE_NET.match(words[1]):
+            continue
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0]):
+            if SPARE.match(instance) and pin != "CLK":
+                used.add(instance)
     logic_area = 0.0
     groups = defaultdict(list)
     spare_area = 0.0
@@ -54,7 +66,7 @@ def main():
         x = int(place.group(1)) / units + width / 2
         y = int(place.group(2)) / units + height / 2
         spare = SPARE.match(name)
-        if spare:
+        if spare and name not in used:
             groups[spare.group(1)].append((x, y))
             spare_area += width * height
         else:
@@ -77,7 +89,7 @@ def main():
             farthest = (distance, name)
     if farthest[0] > reach:
         failures.append(f"flop {farthest[1]} lies {farthest[0]:.0f} um from the nearest spare group, over {reach:.0f}")
-    print(f"spares: {len(groups)} groups, {spare_area:.0f} um2, {100 * figure:.2f}% of {logic_area:.0f} um2 of "
+    print(f"spares: {len(groups)} groups, {spare_area:.0f} um2 ({len(used)} cells used by an ECO), {100 * figure:.2f}% of {logic_area:.0f} um2 of "
           f"standard cells; farthest flop {farthest[0]:.0f} um from a group ({len(flops)} flops)")
     for message in failures:
         print(f"FAIL: {message}")

@@ -1,0 +1,24 @@
+#!/usr/bin/env python3
+"""Writes the design description of release 1.1: the patched RTL and bench under the ECO's build folder."""
+import json
+import sys
+
+RUNS = ["+test=late_alarm"]
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: design.py design.json ECO_BUILD")
+    design = json.load(open(sys.argv[1]))
+    build = sys.argv[2].rstrip("/")
+    design["files"] = [f"{build}/{path}" for path in design["files"]]
+    design["bench"]["files"] = [f"{build}/{path}" for path in design["bench"]["files"]]
+    for run in RUNS:
+        if run not in design["bench"]["plusargs"]:
+            design["bench"]["plusargs"].append(run)
+    json.dump(design, sys.stdout, indent=1)
+    print()
+
+
+if __name__ == "__main__":
+    main()

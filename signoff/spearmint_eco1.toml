@@ -1,0 +1,43 @@
+# Sign-off configuration of release 1.1, the late-drop alarm made in metal on the release 1.0 layout
+include = "signoff/spearmint_common.toml"
+name = "spearmint-eco1"
+design = "build/eco1/design.json"
+
+# the ECO's layout folder, and the release 1.0 layout that it starts from
+[vars]
+layout = "build/eco1/layout"
+release = "build/layout"
+
+[files]
+synth = "build/eco1/synth/spearmint_chip.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# The ECO changes connections and wires only. The new wires lie on Metal1 to Metal3, and the rerouted nets
+# also lose old segments on Metal4 and Metal5 (see the ECO's run record), so the held layers start above them.
+[frozen]
+start = "$release/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopMetal1", "TopMetal2"]
+reason = "metal-only change on the release 1.0 layout, made with its spare cells"
+
+# no cell added, removed, moved or resized, and no more nets rerouted than the ECO connects (92)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 92

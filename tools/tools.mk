@@ -103,3 +103,10 @@ xprop-sim: $(XPROP_RTL_FILES) tests/xprop/xprop_tb.sv $(SIM_MODELS)
 	  if [ $$status -ne 0 ] || ! grep -qx 'XPROP PASS' $(XPROP_DIR)/$$mode.log; then failed=1; fi; \
 	done; \
 	exit $$failed
+
+# synthesis of the release 1.1 RTL, patched under the ECO's build folder
+$(ECO_NETLIST): tools/synth.tcl $(ECO_BUILD)/design.json $(wildcard constraints/*.sdc)
+	mkdir -p $(ECO_BUILD)/synth
+	$(SYNTH) tools/synth.tcl $(ECO_BUILD)/synth $(ECO_RTL_FILES) > $(ECO_BUILD)/synth/synth.log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+	cat $(ECO_BUILD)/synth/cell_count.txt

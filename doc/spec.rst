@@ -681,10 +681,10 @@ crosses no macro, while a west or east pad can reach over a macro on Metal5.
 
 Macro pairs face one channel each, an R0 macro above with its pins down and an MX macro below with its
 pins up. No macro is rotated. The lane buffers face the channel that holds the four buffer controllers
-and the merge, so that the four head paths have about the same length. The edge buffers face their
-edge units, and the output banks face the output logic. Macros keep a 40 um halo and either abut the core
-edge or leave a channel of at least 80 um. The rows that touch the north and south core edges hold no
-macro.
+and the merge, which was meant to give the four head paths about the same length (Read paths shows what
+the placement made of it). The edge buffers face their edge units, and the output banks face the output
+logic. Macros keep a 40 um halo and either abut the core edge or leave a channel of at least 80 um. The
+rows that touch the north and south core edges hold no macro.
 
 .. list-table::
    :header-rows: 1
@@ -709,6 +709,104 @@ output banks (119 um) and about 200 um of control rows come to about 1,540 um, s
 2,003 um height goes to the channels. The receivers, the output registers and the SPI target sit within
 200 um of their pads. The floorplan script finds macros and pads by query and places them from these
 rules. The first placement run confirms the rows.
+
+Read paths
+----------
+
+The rows are there to keep the SRAM read paths short. A lane buffer's read data go to its head register
+(``head_word_q`` in ``lane_buf``), which feeds the merge's compare directly, and an output bank's read
+data go to the output FIFO's show-ahead register (``out_word_q`` in ``out_fifo``), from which the output
+port loads its pad registers. These paths start late in the cycle, because at the slow corner a
+512 x 64 SRAM takes 6.8 ns of the 8.695 ns core period from its clock to its read data, and a 256 x 64
+bank takes 5.5 ns.
+
+The table gives, for each SRAM, the bit with the least setup slack of its 64 in func mode at the slow
+corner, and the range of routed length over all 64 bits. The routed length adds up the routed wire of
+every net on the path, and the cells are those between the SRAM pin and the register. Positions are x and
+y in um from the lower-left corner of the die. For the SRAM and the register they give the lower-left
+corner of the placed cell, and for the pin the centre of its shape. LB0 to LB3 are the lane buffers'
+SRAMs and OB0 and OB1 the output banks, as in the figure above. The figures are those of the release
+layout of run r11, which is byte for byte the layout of r10. ``make data-paths`` writes the table into
+``build/data_paths/table.rst``, with ``flow/data_paths.tcl`` timing every bit with the router's timer on
+sign-off's slow-corner parasitics of r10 (those of r11 differ only in their date) and
+``flow/data_paths.py`` picking the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 24 8 9 6 8 11 11
+
+   * - path
+     - start (SRAM pin at x, y)
+     - end register
+     - routed length (um)
+     - all 64 bits (um)
+     - cells
+     - setup slack (ns)
+     - SRAM at x, y (um)
+     - register at x, y (um)
+   * - lane 0 head
+     - LB0 ``A_DOUT[1]`` (394, 1418)
+     - ``u_core.g_lane_order[0].u_lane_buf.head_word_q[1]``
+     - 397
+     - 91 to 397
+     - 3
+     - +0.713
+     - 372, 1418 R0
+     - 709, 1368
+   * - lane 1 head
+     - LB1 ``A_DOUT[56]`` (2282, 1418)
+     - ``u_core.g_lane_order[1].u_lane_buf.head_word_q[56]``
+     - 1,109
+     - 165 to 1,454
+     - 6
+     - +0.542
+     - 1587, 1418 R0
+     - 1320, 1410
+   * - lane 2 head
+     - LB2 ``A_DOUT[8]`` (472, 1030)
+     - ``u_core.g_lane_order[2].u_lane_buf.head_word_q[8]``
+     - 488
+     - 89 to 566
+     - 3
+     - +0.598
+     - 372, 839 MX
+     - 876, 1092
+   * - lane 3 head
+     - LB3 ``A_DOUT[25]`` (1879, 1030)
+     - ``u_core.g_lane_order[3].u_lane_buf.head_word_q[25]``
+     - 1,265
+     - 156 to 1,400
+     - 4
+     - +0.227
+     - 1587, 839 MX
+     - 742, 1077
+   * - bank 0 read
+     - OB0 ``A_DOUT[11]`` (506, 639)
+     - ``u_core.u_out_fifo.out_word_q[11]``
+     - 1,563
+     - 875 to 1,613
+     - 3
+     - +0.865
+     - 372, 639 R0
+     - 1896, 571
+   * - bank 1 read
+     - OB1 ``A_DOUT[61]`` (2339, 639)
+     - ``u_core.u_out_fifo.out_word_q[61]``
+     - 532
+     - 98 to 603
+     - 3
+     - +1.392
+     - 1587, 639 R0
+     - 1956, 590
+
+The placement serves lanes 0 and 2 and bank 1 well, with no bit routed over more than 603 um, but it
+did not give the four head paths the same length. The merge was placed in the west half of the channel
+in front of LB0 and LB2, so the heads of LB1 and LB3 sit between the macro columns and further west and
+are reached over about 1 mm (up to 1,454 um), and the show-ahead register sits under OB1, so every bit
+of bank 0 runs 0.9 to 1.6 mm across the chip. Every path meets setup, but the lane 3 head is tight,
+and its bit 25 is the worst setup path of the chip in func (+0.227 ns here, +0.275 ns by sign-off's own
+timer in Sizes and margins), while bank 0 keeps 0.87 ns because a 256-word bank reads 1.3 ns sooner
+than a lane buffer.
 
 Clock trunk
 -----------

@@ -113,6 +113,7 @@ include eco/eco.mk
 include tools/tools.mk
 include flow/pinout.mk
 include flow/views.mk
+include flow/data_paths.mk
 
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 

@@ -90,3 +90,33 @@ eco1-checks: eco1-gds $(ECO_BUILD)/design.json
 	$(MAKE) views LAYOUT_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_DIR=$(ECO_BUILD)/scan
 	$(MAKE) xprop-sim XPROP_RTL_FILES="$(ECO_RTL_FILES)" XPROP_DIR=$(ECO_BUILD)/xprop
+
+# Slack through every changed net in each mode, on sign-off's parasitics of the ECO layout and, for the
+# nets that release 1.0 has, of the release 1.0 layout, with the flow's own reading beside them
+ECO_SLACKS_DIR = $(ECO_BUILD)/slacks
+ECO_SIGNOFF_RUN ?= build/signoff/spearmint_eco1
+RELEASE_SIGNOFF_RUN ?= build/signoff/spearmint
+
+.PHONY: eco1-slacks
+eco1-slacks:
+	@mkdir -p $(ECO_SLACKS_DIR)
+	@for corner in slow fast; do \
+	  name=$$(case $$corner in slow) echo $(word 1,$(SIGNOFF_CORNERS));; fast) echo $(word 3,$(SIGNOFF_CORNERS));; esac); \
+	  pids=; \
+	  for mode in $(MODES); do \
+	    for side in before after; do \
+	      if [ $$side = before ]; then odb=$(ECO_START); run=$(RELEASE_SIGNOFF_RUN); \
+	      else odb=$(ECO_DIR)/final.odb; run=$(ECO_SIGNOFF_RUN); fi; \
+	      [ -f $$run/parasitics/$$name.spef ] || { echo "eco1-slacks: $$run/parasitics/$$name.spef is missing"; exit 1; }; \
+	      SLACKS_CORNER=$$corner SLACKS_ODB=$$odb SLACKS_SDC=constraints/$$mode.sdc SLACKS_SPEF=$$run/parasitics/$$name.spef \
+	        SLACKS_NETS=$(ECO_DIR)/eco_nets.txt SLACKS_OUT=$(ECO_SLACKS_DIR)/$${side}_$${mode}_$$corner.txt THREADS=1 \
+	        $(PNR) -threads 1 -no_splash -exit -log $(ECO_SLACKS_DIR)/$${side}_$${mode}_$$corner.log eco/touched_slacks.tcl \
+	        > /dev/null & \
+	      pids="$$pids $$!"; \
+	    done; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || { echo "eco1-slacks at the $$corner corner failed"; exit 1; }; done; \
+	done
+	$(PYTHON) eco/slack_table.py $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/eco_timing.txt $(ECO_SLACKS_DIR) $(MODES) \
+	  > $(ECO_SLACKS_DIR)/table.txt
+	@head -n 12 $(ECO_SLACKS_DIR)/table.txt

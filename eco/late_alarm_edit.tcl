@@ -180,13 +180,64 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 
-# Spares by kind, still tied, nearest first for the gates with the most fixed pins
-set free {}
-foreach inst [$block getInsts] {
-  if {[regexp {^spare_[0-9]+_[0-9]+$} [$inst getName]]} {
-    dict lappend free [[$inst getMaster] getName] $inst
+# Spares by kind, still tied, nearest first for the gates with the most fixed pins. A spare with another
+# net's wire on Metal2 over one of its pins has no room for a via there, and is left out.
+set bin [expr {10 * $um}]
+set covers {}
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire == "NULL" || [regexp {^spare_[0-9]+_low_[0-9]+$} [$net getName]]} {
+    continue
+  }
+  set shape_iterator [odb::dbWireShapeItr]
+  $shape_iterator begin $wire
+  while {[$shape_iterator next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal2"} {
+      continue
+    }
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    for {set i [expr {[$shape xMin] / $bin}]} {$i <= [$shape xMax] / $bin} {incr i} {
+      for {set j [expr {[$shape yMin] / $bin}]} {$j <= [$shape yMax] / $bin} {incr j} {
+        dict lappend covers "$i $j" $box
+      }
+    }
   }
 }
+proc covered {iterm} {
+  set box [$iterm getBBox]
+  set i [expr {(([$box xMin] + [$box xMax]) / 2) / $::bin}]
+  set j [expr {(([$box yMin] + [$box yMax]) / 2) / $::bin}]
+  if {![dict exists $::covers "$i $j"]} {
+    return 0
+  }
+  foreach other [dict get $::covers "$i $j"] {
+    lassign $other x0 y0 x1 y1
+    if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+set free {}
+set blocked 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[0-9]+_[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set open 1
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ne "CLK" && [covered $iterm]} {
+      set open 0
+    }
+  }
+  if {$open} {
+    dict lappend free [[$inst getMaster] getName] $inst
+  } else {
+    incr blocked
+  }
+}
+utl::info ECO 13 "$blocked spares left out, with a wire over a pin"
 set order {}
 set kinds {}
 foreach {gate kind pins output} $gates {
@@ -199,6 +250,22 @@ foreach {gate kind pins output} $gates {
   }
   lappend order [list $gate $anchored]
 }
+# Some gates sit beside the pins that set their timing: the inverters beside the sorters' event flops,
+# whose weak outputs would otherwise drive the long wire, and the muxes beside the registers they feed.
+set pinned {alarm_any alarm_core_next status_alarm read_data_16_next}
+for {set lane 0} {$lane < 4} {incr lane} {
+  dict set pinned late_event_${lane}_inverted late_event_$lane
+  dict set pinned late_read_$lane read_data_[expr {4 + $lane}]_next
+}
+dict for {gate signal} $pinned {
+  set points [dict get $fixed $signal]
+  set x [tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]
+  set y [tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]
+  dict set place $gate [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+set order [lmap entry $order {
+  expr {[dict exists $pinned [lindex $entry 0]] ? [list [lindex $entry 0] 1000] : $entry}
+}]
 set chosen {}
 foreach entry [lsort -integer -decreasing -index 1 $order] {
   set gate [lindex $entry 0]
@@ -267,6 +334,9 @@ proc wire_length {signals} {
 for {set pass 0} {$pass < 20} {incr pass} {
   set moved 0
   foreach {gate kind pins output} $gates {
+    if {[dict exists $pinned $gate]} {
+      continue
+    }
     set master [dict get $masters $kind]
     set here [dict get $spot $gate]
     set own [dict get $gate_signals $gate]
@@ -283,7 +353,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
     }
     dict set spot $gate $here
     dict for {other inst} $chosen {
-      if {$other eq $gate || [dict get $kinds $other] ne $kind} {
+      if {$other eq $gate || [dict get $kinds $other] ne $kind || [dict exists $pinned $other]} {
         continue
       }
       set affected [lsort -unique [concat $own [dict get $gate_signals $other]]]

@@ -13,13 +13,14 @@ synth = "build/eco1/synth/spearmint_chip.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The ECO changes connections and wires only. The new wires lie on Metal1 to Metal3, and the rerouted nets
-# also lose old segments on Metal4 and Metal5 (see the ECO's run record), so the held layers start above them.
+# The ECO changes connections and wires only, and its new wires lie on Metal1 to Metal3. One rerouted net,
+# the old next state of alarm_core, loses its segments on Metal4 and Metal5 with them.
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopMetal1", "TopMetal2"]
-reason = "metal-only change on the release 1.0 layout, made with its spare cells"
+layers = ["Metal4", "Via3", "Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+except = ["_004251_"]
+reason = "metal-only change on the release 1.0 layout with its spare cells; _004251_ loses the alarm_core D pin, so its wire is laid again on Metal1 to Metal3 and its old Metal4 and Metal5 segments go"
 
 # no cell added, removed, moved or resized, and no more nets rerouted than the ECO connects (92)
 [[goal]]

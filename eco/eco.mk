@@ -120,3 +120,10 @@ eco1-slacks:
 	$(PYTHON) eco/slack_table.py $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/eco_timing.txt $(ECO_SLACKS_DIR) $(MODES) \
 	  > $(ECO_SLACKS_DIR)/table.txt
 	@head -n 12 $(ECO_SLACKS_DIR)/table.txt
+
+# picture of the ECO region for its run record
+ECO_IMAGE ?= $(ECO_BUILD)/eco_region.png
+.PHONY: eco1-image
+eco1-image: $(ECO_DIR)/final.odb eco/image.tcl
+	IMAGE_DEF=$(ECO_DIR)/final.def IMAGE_NETS=$(ECO_DIR)/eco_nets.txt IMAGE_PNG=$(ECO_IMAGE) QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_splash -exit eco/image.tcl > $(ECO_DIR)/logs/image.log 2>&1

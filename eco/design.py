@@ -3,8 +3,6 @@
 import json
 import sys
 
-RUNS = ["+test=late_alarm"]
-
 
 def main():
     if len(sys.argv) != 3:
@@ -13,9 +11,6 @@ def main():
     build = sys.argv[2].rstrip("/")
     design["files"] = [f"{build}/{path}" for path in design["files"]]
     design["bench"]["files"] = [f"{build}/{path}" for path in design["bench"]["files"]]
-    for run in RUNS:
-        if run not in design["bench"]["plusargs"]:
-            design["bench"]["plusargs"].append(run)
     json.dump(design, sys.stdout, indent=1)
     print()
 

@@ -15,15 +15,21 @@ export ECO_DIR
 .PHONY: eco1-sources eco1-layout eco1-gds eco1-checks
 
 # patched copies of the RTL and the bench, and the design description that points at them
-eco1-sources: $(ECO_BUILD)/stamps/sources
-$(ECO_BUILD)/stamps/sources: $(wildcard rtl/*.sv) tb/spearmint_tb.sv design.json eco/rtl.patch eco/bench.patch eco/design.py FORCE
+ECO_RTL_DONE = $(ECO_RTL_DIR)/.patched
+eco1-sources: $(ECO_BUILD)/design.json
+$(ECO_BUILD)/stamps/rtl: $(wildcard rtl/*.sv) eco/rtl.patch FORCE
 	$(call stamp,)
-$(ECO_BUILD)/design.json: $(ECO_BUILD)/stamps/sources
-	rm -rf $(ECO_RTL_DIR) $(ECO_TB_DIR)
-	mkdir -p $(ECO_TB_DIR)
+$(ECO_BUILD)/stamps/bench: tb/spearmint_tb.sv design.json eco/bench.patch eco/design.py FORCE
+	$(call stamp,)
+$(ECO_RTL_DONE): $(ECO_BUILD)/stamps/rtl
+	rm -rf $(ECO_RTL_DIR)
 	cp -r rtl $(ECO_RTL_DIR)
-	cp tb/spearmint_tb.sv $(ECO_TB_DIR)/
 	patch -s -p1 -d $(ECO_BUILD) < eco/rtl.patch
+	touch $@
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/stamps/bench $(ECO_RTL_DONE)
+	rm -rf $(ECO_TB_DIR)
+	mkdir -p $(ECO_TB_DIR)
+	cp tb/spearmint_tb.sv $(ECO_TB_DIR)/
 	sed 's#^\(---\|+++\) \([ab]\)/tb/#\1 \2/#' eco/bench.patch | patch -s -p1 -d $(ECO_TB_DIR)
 	$(PYTHON) eco/design.py design.json $(ECO_BUILD) > $@
 

@@ -16,6 +16,7 @@ SCAN_OUTPUTS = ["sync_out", "flag_lock", "flag_alarm"]
 FIRST_STAGE = re.compile(r"\.meta(\\?\[\d+\\?\])?(\$|_reg|$)")
 ORIENT = {"R0": "N", "MX": "FS"}
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+LOCKUP = re.compile(r"^scan_lockup_")
 TREE_FANOUT = 8
 
 failures = []
@@ -225,12 +226,14 @@ def check_scan(components, nets):
             loads.setdefault(net, []).append((inst, pin))
 
     def follow(net, seen=None):
-        """Loads of a net, through buffers that repair put on it."""
+        """Loads of a net, through buffers that repair put on it and the lockup latches of the final layout."""
         result = []
         for inst, pin in loads.get(net, []):
             master = components[inst][0]
             if PASS_THROUGH.match(master) and pin == "A":
                 result += follow(drivers.get((inst, "X")) or drivers.get((inst, "Y")))
+            elif LOCKUP.match(inst) and pin == "D":
+                result += follow(drivers.get((inst, "Q")))
             else:
                 result.append((inst, pin))
         return result

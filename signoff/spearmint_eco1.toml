@@ -22,7 +22,8 @@ layers = ["Metal4", "Via3", "Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2
 except = ["_004251_"]
 reason = "metal-only change on the release 1.0 layout with its spare cells; _004251_ loses the alarm_core D pin, so its wire is laid again on Metal1 to Metal3 and its old Metal4 and Metal5 segments go"
 
-# no cell added, removed, moved or resized, and no more nets rerouted than the ECO connects (92)
+# No cell is added, removed, moved or resized, and no more nets are rerouted than the 94 that the ECO
+# connects: 45 new nets, 18 that gain loads and 31 that lose a pin.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -41,4 +42,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 92
+max = 94

@@ -105,7 +105,7 @@ xprop-sim: $(XPROP_RTL_FILES) tests/xprop/xprop_tb.sv $(SIM_MODELS)
 	exit $$failed
 
 # synthesis of the release 1.1 RTL, patched under the ECO's build folder
-$(ECO_NETLIST): tools/synth.tcl $(ECO_BUILD)/design.json $(wildcard constraints/*.sdc)
+$(ECO_NETLIST): tools/synth.tcl $(ECO_RTL_DONE) $(wildcard constraints/*.sdc)
 	mkdir -p $(ECO_BUILD)/synth
 	$(SYNTH) tools/synth.tcl $(ECO_BUILD)/synth $(ECO_RTL_FILES) > $(ECO_BUILD)/synth/synth.log 2>&1 \
 	  || { tail -n 20 $(ECO_BUILD)/synth/synth.log; exit 1; }

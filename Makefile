@@ -324,10 +324,12 @@ check-scan-chain-data:
 # the bench's chain lengths against the final netlist, the pinout document against the layout, the
 # hand-off views, a scan shift through every chain of the final netlist, the four-state reset simulation,
 # the same for the release 1.1 ECO on that layout, then the sign-off command's whole run of each.
+# The two runs go side by side, each on half the jobs.
 define signoff_run
-	{ signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS); \
-	  echo $$? > build/signoff/$(1).status; } 2>&1 | tee build/signoff/$(1).log
+{ signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_JOBS) $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) \
+	  > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status; }
 endef
+SIGNOFF_RUN_JOBS = $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 
 .PHONY: signoff
 signoff: gds check-floorplan
@@ -338,9 +340,11 @@ signoff: gds check-floorplan
 	$(MAKE) xprop-sim
 	$(MAKE) eco1-checks
 	@mkdir -p build/signoff
-	$(call signoff_run,spearmint,-D layout=$(LAYOUT_DIR))
-	$(call signoff_run,spearmint_eco1,-D layout=$(ECO_DIR) -D release=$(LAYOUT_DIR))
+	$(call signoff_run,spearmint,-D layout=$(LAYOUT_DIR)) & \
+	  $(call signoff_run,spearmint_eco1,-D layout=$(ECO_DIR) -D release=$(LAYOUT_DIR)) & \
+	  wait
 	@for name in spearmint spearmint_eco1; do \
+	  tail -n 1 build/signoff/$$name.log; \
 	  [ "$$(cat build/signoff/$$name.status)" = 0 ] || { echo "sign-off of $$name failed"; exit 1; }; \
 	done
 

@@ -9,7 +9,8 @@ read_db $::env(LAYOUT_DIR)/final.odb
 read_sdc $views/sdc/func.sdc
 set_propagated_clock [all_clocks]
 
-# The only drivers that the extraction leaves out are outputs of spare cells, which drive no net.
+# The only drivers that the extraction leaves out are outputs of spare cells, which drive no net, and the
+# tie cells of spares that an ECO has taken into use, which drive nothing now.
 read_spef $views/${design}_$corner.spef
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set block [ord::get_db_block]
@@ -17,7 +18,8 @@ set open 0
 foreach word [split $annotation] {
   if {[regexp {^(.+)/([^/]+)$} $word -> inst term]} {
     set iterm [[$block findInst $inst] findITerm $term]
-    if {![regexp {^spare_} $inst] || [$iterm getNet] ne "NULL"} {
+    set net [$iterm getNet]
+    if {![regexp {^spare_} $inst] || ($net ne "NULL" && [llength [$net getITerms]] > 1)} {
       utl::warn FLW 130 "$corner parasitics miss driver $word"
       incr open
     }
@@ -26,6 +28,6 @@ foreach word [split $annotation] {
 if {![regexp {Found (\d+) partially} $annotation -> partial] || $partial != 0 || $open != 0} {
   utl::error FLW 131 "$corner parasitics incomplete:\n$annotation"
 }
-utl::info FLW 132 "$corner parasitics complete but for [regexp -all {spare_\S+} $annotation] unconnected spare outputs"
+utl::info FLW 132 "$corner parasitics complete but for [regexp -all {spare_\S+} $annotation] spare outputs that drive nothing"
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

@@ -181,17 +181,27 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 # Spares by kind, still tied, nearest first for the gates with the most fixed pins. A spare with another
-# net's wire on Metal2 over one of its pins has no room for a via there, and is left out.
+# net's wire on Metal2 over one of its pins has no room for a via there, and is left out, as is a spare
+# whose tie net reaches above Metal3, since that net is routed again once the spare leaves it.
 set bin [expr {10 * $um}]
 set covers {}
+set high_ties {}
 set shape [odb::dbShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire == "NULL" || [regexp {^spare_[0-9]+_low_[0-9]+$} [$net getName]]} {
+  if {$wire == "NULL"} {
     continue
   }
   set shape_iterator [odb::dbWireShapeItr]
   $shape_iterator begin $wire
+  if {[regexp {^spare_[0-9]+_low_[0-9]+$} [$net getName]]} {
+    while {[$shape_iterator next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] ni {Metal1 Metal2 Metal3}} {
+        dict set high_ties [$net getName] 1
+      }
+    }
+    continue
+  }
   while {[$shape_iterator next $shape]} {
     if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal2"} {
       continue
@@ -227,7 +237,10 @@ foreach inst [$block getInsts] {
   }
   set open 1
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ne "CLK" && [covered $iterm]} {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    if {[covered $iterm] || ([$iterm getNet] ne "NULL" && [dict exists $high_ties [[$iterm getNet] getName]])} {
       set open 0
     }
   }
@@ -237,7 +250,7 @@ foreach inst [$block getInsts] {
     incr blocked
   }
 }
-utl::info ECO 13 "$blocked spares left out, with a wire over a pin"
+utl::info ECO 13 "$blocked spares left out, with a wire over a pin or a tie net above Metal3"
 set order {}
 set kinds {}
 foreach {gate kind pins output} $gates {

@@ -99,6 +99,8 @@ close $report
 utl::info ECO 31 [format "worst setup %.3f ns (slow), worst hold %.3f ns (fast)" \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
-check_antennas -report_file $out/final_antennas.rpt
+if {[check_antennas -report_file $out/final_antennas.rpt] > 0} {
+  utl::error ECO 32 "antenna violations in the ECO layout, see $out/final_antennas.rpt"
+}
 check_routed $out/final_drc.rpt
 source flow/stage_report.tcl

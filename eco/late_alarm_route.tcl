@@ -158,6 +158,16 @@ set_routing_layers -signal Metal1-Metal3
 global_route -congestion_report_file $out/route_congestion.rpt -verbose
 route_in_detail $out/route_drc.rpt
 
+# Antennas on the new wires are mended with bridges alone, since no diode may be added, and the router
+# then clears what the bridges leave.
+if {[check_antennas] > 0} {
+  repair_antennas $::env(DIODE_CELL) -jumper_only -ratio_margin $::env(ANTENNA_MARGIN)
+  route_in_detail $out/route_drc.rpt
+}
+if {[check_antennas -report_file $out/route_antennas.rpt] > 0} {
+  utl::error ECO 22 "antenna violations left on the new wires, see $out/route_antennas.rpt"
+}
+
 # metal of the new wires, vias included, for the fill to clear
 set boxes [open $out/eco_wires.txt w]
 dict for {name flag} $changed {

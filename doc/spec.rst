@@ -735,8 +735,39 @@ from a pad, so the strap pitch is set from a first IR run over the west half.
 
 Static IR drop must stay within 2 % at 1.25 times the peak workload's power. Static drop is linear in
 the current, so that is 2 / 1.25 = 1.6 % at the workload's own power, which is the limit the sign-off
-check applies. The chip is one level, so it takes the whole budget. The release run measured 0.40 % on
-the worst rail (Sizes and margins).
+check applies. The chip is one level, so it takes the whole budget.
+
+Peak workload
+-------------
+
+Power and the static drop are judged on the activity of the testbench's ``workload`` run, counted from
+``peak_start_ns`` to ``peak_end_ns``, two figures that the run prints. The sign-off configuration names
+the run and this span. It lasts 330 us and starts one 8 us read interval after the bench has seen the
+four lanes joined, when the output already runs at full rate. Over the span the chip works at its peak:
+
+* Every readout chip sends a word in every 320 ns slot, which is 12.5 Mword/s over the four lanes with
+  the markers. Every lane is joined, so each hit passes the sorter, the lane buffer and the merge.
+* Every slot that a marker leaves free carries one half of an edge cluster. A chip lies on two edges
+  and sends one word per slot, so no more cluster halves fit, and each edge unit looks up and writes one
+  hit per slot on average. The two halves of a cluster have the same true time, so each pair falls
+  inside ``edge_window`` (256 ticks at reset) and sends a residual to the loop. A wider window adds
+  almost no coincidence, because a position on an edge comes round again after 164 us on average and the
+  widest window is 4,095 ticks (1.6 us). The run fails when fewer than 98 % of the hits in the span lie
+  on an edge. In run r12 all 4,092 did.
+* ``out_pause`` stays low, and the output port sends 12.39 Mhit/s, 86 % of its 14.375 Mhit/s.
+
+The rest of the run is not at the peak. Before the lanes join, hits are dropped or flushed before the
+merge and nothing is sent, and the drain at the end sends markers only. Release run r11 counted the whole
+run, with clusters on about 9 % of the hits, and read 55.6 mW.
+
+On the span, run r12 measured 61.8 mW at the slow corner, 15.5 mW of it in the pads, and a static drop
+of 0.383 % (4.14 mV) on VSS and 0.365 % (3.94 mV) on VDD. The drop check leaves the pads' own current
+out, and the core draws less at the peak than with its lanes out of the merge. A lane that is out is
+flushed in every cycle, so its sorter's clock gate stays open. The four sorters and their clock buffers
+take 8.1 mW while every lane is out and 0.7 mW at the peak. Run r12 also read the same run from 10 to
+374 us, before the lanes join. There the core and the SRAMs took 51.6 mW, against 46.3 mW at the peak,
+and the drop was 0.467 % (5.04 mV) on VDD and 0.460 % (4.97 mV) on VSS. This is the largest static drop
+measured so far, and it is within the limit, although the check judges only the peak span.
 
 Spare cells, fill
 -----------------
@@ -956,13 +987,15 @@ clock period.
      - 56,025 synthesized (sign-off's count), 74,470 in the routed layout
    * - static IR drop
      - 1.6 % at the workload's power, from 2 % at 1.25 times the peak (Power grid)
-     - 0.40 % worst rail
+     - 0.383 % on VSS (4.14 mV) and 0.365 % on VDD at the peak workload, run r12 (Peak workload), and
+       0.467 % on VDD with every lane out. Run r11 read 0.40 % over the whole workload run
    * - spare cells
      - 2 % of the standard-cell area, every flop within 200 um (Spare cells, fill)
      - 2.75 %, farthest flop 169 um
    * - power on the workload
      - not budgeted
-     - 55.6 mW at the slow corner
+     - 61.8 mW at the slow corner at the peak workload, run r12 (Peak workload). Run r11 read 55.6 mW over
+       the whole workload run
 
 Known hazards
 =============

@@ -224,6 +224,7 @@ module spearmint_tb;
   real measure_end = 1.0e30;
   int measure_words = 0;
   int measure_hits = 0;
+  int measure_edge_hits = 0;
 
   // words waiting for their slot (markers, cluster halves, forced words)
   int pending_chip [$];
@@ -430,6 +431,8 @@ module spearmint_tb;
       measure_words++;
       if (is_hit)
         measure_hits++;
+      if (is_hit && (word[61:54] inside {8'd0, 8'd255} || word[53:46] inside {8'd0, 8'd255}))
+        measure_edge_hits++;
     end
     return 1'b1;
   endfunction
@@ -486,7 +489,20 @@ module spearmint_tb;
   real cluster_rate [4];
   real corner_rate = 0.0;
   bit cluster_dense = 1'b0;
+  bit cluster_every_slot = 1'b0;
   int cluster_count = 0;
+
+  // A cluster is left out while either chip would have two words waiting when its half falls due. By
+  // default every half still to be sent counts, those for later slots too, which holds a run to about
+  // two clusters per chip in each lag (5 us). With cluster_every_slot the chip's slots until then are
+  // taken off, so a rate of 1 fills every slot that a marker leaves free.
+  function automatic int cluster_backlog(int chip, real t);
+    int backlog;
+    backlog = pending_backlog(chip, t + chip_lag_ns[chip]);
+    if (cluster_every_slot)
+      backlog -= int'($floor(chip_lag_ns[chip] / WORD_NS));
+    return backlog;
+  endfunction
 
   function automatic void post_half(int chip, real t, logic [7:0] column, logic [7:0] row);
     if (chip_on[chip] && chip_hit_rate[chip] > 0.0)
@@ -503,7 +519,7 @@ module spearmint_tb;
       2: begin first = 0; second = 2; end
       default: begin first = 1; second = 3; end
     endcase
-    if (pending_backlog(first, t + chip_lag_ns[first]) >= 2 || pending_backlog(second, t + chip_lag_ns[second]) >= 2)
+    if (cluster_backlog(first, t) >= 2 || cluster_backlog(second, t) >= 2)
       return;
     if (cluster_dense)
       position = 8'((cluster_count % 8) * 29 + 3);
@@ -1337,17 +1353,23 @@ module spearmint_tb;
   // ---------------------------------------------------------------------------------------------
   // runs
 
-  // all four ports at full rate with markers and edge clusters, output unpaused
+  // Peak workload: all four ports at full rate with markers, an edge cluster in every word slot, output
+  // unpaused. The span from one read interval after joining to the drain is the power check's window.
   task automatic test_workload();
     logic [31:0] value;
     longint sent_sum;
     real window;
+    real peak_start;
+    real peak_end;
+    int peak_hits;
+    int peak_edge_hits;
     chip_setup(0, 21474836480.0 + 123.0, 60.0, 5000.0);
     chip_setup(1, 3.0e9, -90.0, 5600.0);
     chip_setup(2, 5.5e10, 140.0, 4400.0);
     chip_setup(3, 777777.0, -40.0, 6100.0);
     for (int edge_index = 0; edge_index < 4; edge_index++)
-      cluster_rate[edge_index] = 0.5;
+      cluster_rate[edge_index] = 1.0;
+    cluster_every_slot = 1'b1;
     watchdog_ns = 3000000.0;
     start_bench();
     sent_sum = 0;
@@ -1358,11 +1380,24 @@ module spearmint_tb;
     stay_all(4'hF);
     for (int k = 0; k < 20; k++) begin
       #(8000.0);
+      if (k == 0) begin
+        peak_start = $realtime;
+        peak_hits = measure_hits;
+        peak_edge_hits = measure_edge_hits;
+      end
       read_counter(REG_SENT, value);
       sent_sum += value;
     end
+    peak_end = $realtime;
+    peak_hits = measure_hits - peak_hits;
+    peak_edge_hits = measure_edge_hits - peak_edge_hits;
     measure_end = rd_slot_boundary($realtime) - WORD_NS;
     window = measure_end - measure_start;
+
+    // A cluster left out for a marker may leave the other chip's slot to a hit away from the edges.
+    note($sformatf("%0d of %0d hits offered in the power window on an edge", peak_edge_hits, peak_hits));
+    if (peak_edge_hits < 0.98 * peak_hits)
+      fail("edge clusters fill fewer than 98% of the hit slots in the power window");
     drain_and_check(DRAIN_LIMIT_NS);
     stay_all(4'h0);
 
@@ -1379,6 +1414,8 @@ module spearmint_tb;
     $display("FIGURE hits_misordered %0d", hits_misordered);
     $display("FIGURE offered_mwords %0.3f", real'(measure_words) / window * 1000.0);
     $display("FIGURE offered_mhits %0.3f", real'(measure_hits) / window * 1000.0);
+    $display("FIGURE peak_start_ns %0.0f", peak_start);
+    $display("FIGURE peak_end_ns %0.0f", peak_end);
     if (lost_total != 0 || hits_misordered != 0)
       fail("workload lost or misordered hits");
     end_run();

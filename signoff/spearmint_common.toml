@@ -48,6 +48,12 @@ modes = ["capture", "shift"]
 input_ns = [10.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# power and static drop on the bench's peak workload, over its full-rate span after the lanes join
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 # bond pads in front of each I/O cell, from the flow's platform, with views of our own for a cell that is
 # metal only
 [[macro]]

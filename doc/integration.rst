@@ -8,6 +8,15 @@ on a 16-bit port with a forwarded clock. A host configures it and reads its coun
 registers are defined in Spearmint-TSA interface, and the reasons behind the design are given in
 Spearmint-TSA specification.
 
+Releases
+========
+
+Release 1.1 is release 1.0 with one change made in metal: ALARM gains a late bit per lane, which also
+raises ``flag_alarm`` (Sync pulse and flags). Both releases have the same die, pads, base layers, clock
+tree, timing budgets and scan chains, so a board built for one takes the other. The hand-off views of
+release 1.0 come from ``make views`` into ``build/views``, and those of release 1.1 into
+``build/eco1/views``.
+
 Die and pads
 ============
 
@@ -224,8 +233,9 @@ Sync pulse and flags
    * - ``flag_lock``
      - High while every enabled lane is locked and at least one lane is enabled.
    * - ``flag_alarm``
-     - High while any ALARM bit is set, which happens when a lane goes stale and leaves the merge. It
-       stays high until the host clears the bit over SPI.
+     - High while any ALARM bit is set, which happens when a lane goes stale and leaves the merge and,
+       from release 1.1 on, when a lane's sorter drops a hit as late. It stays high until the host clears
+       the bits over SPI. With release 1.0 only a stale lane raises it.
 
 Both flags cross from the core through a two-flop synchronizer into ``clk_rd``. In test mode
 ``sync_out`` and the two flags carry the scan outputs instead.
@@ -305,11 +315,14 @@ clears them.
 Scan test
 =========
 
-The chip has three scan chains of 3,280 flops each, stitched by placement in the layout. All 9,840
-flops of the logic are on the chains (the spare cells' flops are not), and no chain inverts its data.
+The chip has three scan chains of 3,280 flops each, stitched by placement in the layout. In release 1.0
+all 9,840 flops of the logic are on the chains (the spare cells' flops are not), and no chain inverts
+its data. Release 1.1 makes its four late bits from spare flops, so 4 of its 9,844 flops are on no
+chain, and the chains and their lengths are those of release 1.0.
 The chains start at ``scan_in[2:0]`` and end at the scan-out muxes in front of ``sync_out`` and the
 flags, which switch over while ``test_mode`` is high. Patterns must be generated from the final
-netlist (``build/layout/final.v``), because the chain order comes from placement.
+netlist (``build/layout/final.v``, and ``build/eco1/layout/final.v`` for release 1.1), because the chain
+order comes from placement.
 
 .. list-table::
    :header-rows: 1
@@ -376,13 +389,13 @@ during shift the pin carries chain data rather than a clock.
 Known limits
 ============
 
-These limits of release 1.0 concern the board and the host:
+These limits of releases 1.0 and 1.1 concern the board and the host:
 
 * Four full readout ports carry 12.5 Mword/s, of which markers take 0.112 Mword/s, so at most
   12.39 Mhit/s can be offered. The merge and the output port send up to 14.375 Mhit/s.
 * A lane tolerates little disorder from its readout chip. A word may arrive behind at most three later
   words of its lane, and by less than ``disorder_bound`` (4,096 ticks or 1.6 us at reset). Otherwise it
-  is dropped and counted in DROP_ORDER.
+  is dropped and counted in DROP_ORDER, and with release 1.1 it also sets the lane's late bit in ALARM.
 * The lane buffers absorb 164 us of lag between lanes at full rate. ``stale_limit`` therefore stops at 3
   sync periods, and a quiet lane holds the others back for at most 142 us.
 * A lane acquires within ten sync periods (356 us) plus its lag after ``rst_n``, a core reset, BIST, a

@@ -6,6 +6,9 @@ Spearmint-TSA aligns the hits of four readout chips onto one time scale and send
 order. This is what it shows at its pads and in its registers. The reasons behind the rules are given
 in Spearmint-TSA specification.
 
+This is release 1.1. It differs from release 1.0 in one place: ALARM gains a late bit per lane, which
+also raises STATUS.alarm and ``flag_alarm``.
+
 Ports
 =====
 
@@ -394,6 +397,13 @@ only), RW, RW1C (write 1 to clear), RC (cleared by a read) and SC (self-clearing
      - stale
      - 0
      - lane went stale (sticky)
+   * -
+     -
+     -
+     - 7:4
+     - late
+     - 0
+     - the lane's sorter dropped a word as late (sticky), bit 4 + l for lane l. Release 1.1
    * - 0x04
      - LOOP
      - RW
@@ -556,6 +566,12 @@ only), RW, RW1C (write 1 to clear), RC (cleared by a read) and SC (self-clearing
      - 0
      - edge hits not looked up
 
+Bit 4 + l of ALARM is set in every core cycle in which the sorter of lane l drops a word as late, which
+is the event that DROP_ORDER_l counts as late in the sorter. Words dropped while joining and flushed
+words do not set it. Like ``stale``, a late bit is cleared by a write of 1 and by ``rst_n``, and core
+and readout resets leave it. STATUS.alarm and ``flag_alarm`` are high while any of the eight bits is
+set. Release 1.0 has no late bits and reads 0 in bits 7:4.
+
 Lane ``l`` is 0 to 3. RC counters saturate at all ones (each half of MARKERS_l on its own). A write of 1
 to ``bist_start`` while BIST runs has no effect. A reset requested while a reset sequence runs is kept and
 runs as the next sequence once the current one has ended, and requests that arrive during one sequence run
@@ -624,6 +640,10 @@ and the check in it that covers the case.
    * - SPI write to ALARM and a stale event on the same bit
      - The set wins. Clears of other bits in the same write take effect.
      - ``quiet``, a clear by a write of 1 and the stale alarms of each lane
+   * - SPI write to ALARM and a late drop on the same bit
+     - The set wins. Clears of other bits in the same write take effect.
+     - ``errors``, late-alarm phase, writes of 0xF0 placed in the cycle of a late drop of lane 2 and one
+       cycle before and after it, with lane 0's bit set
    * - SPI write to TIMEBASE and the core time step
      - The write wins. ``core_time`` counts on from the loaded value in the next cycle.
      - ``wrap``, TIMEBASE after the load
@@ -691,5 +711,13 @@ and the check in it that covers the case.
 Some of these cases depend on the exact core cycle, which the bench cannot set from the pins. The bench
 then checks the outcome over every phase where it can (the SENT reads), or with the operation held long
 enough to meet (``clk_rd`` stopped in a core reset), and otherwise before and after the meeting. The
-clear and set of an ALARM bit in one cycle, a third pending edge write, a marker update that meets an
+clear and set of a stale bit in one cycle, a third pending edge write, a marker update that meets an
 edge residual and a head that meets an equal horizon are reached only by chance in traffic.
+
+The late-alarm phase of the ``errors`` run meets a late drop with a clearing write on purpose. The core
+and readout clocks come back to the same phase every 1,739 readout cycles (4,000 core cycles), so a word
+driven from such a replica of one readout edge, with the other ports quiet, is dropped the same number
+of core cycles after that edge every time. Reads of DROP_ORDER placed one core cycle apart find the
+cycle of the drop, and the write is then placed in it. This needs a read and a write whose deciding
+edges (the 8th and the 40th) come at the same point of the core clock to be taken in the same core
+cycle, which holds because both pass the same handshake.

@@ -285,8 +285,9 @@ per cycle. It releases at most one word per cycle:
 * Otherwise it releases its earliest entry when that entry is earlier than the newest corrected time
   it has seen less ``disorder_bound``.
 
-A word earlier than the lane's last released time is dropped and counted as late. A flush drops and
-counts the contents. The lane's output is therefore in time order. A word displaced by less than
+A word earlier than the lane's last released time is dropped and counted as late, and from release 1.1
+on it also sets the lane's late bit in ALARM, which raises ``flag_alarm``. A flush drops and counts the
+contents. The lane's output is therefore in time order. A word displaced by less than
 ``disorder_bound`` and by fewer than ``SORT_DEPTH`` words is never late. The age rule is what lets a
 quiet lane move. A lone marker leaves as soon as a word more than ``disorder_bound`` (4,096 ticks,
 1.6 us) later has arrived, which for a lane with markers only is the next marker.
@@ -1032,6 +1033,27 @@ synthesis (63,827 cells with 10,877 flops in run r01, 56,022 at 4 in run r03), w
 stood. The frozen RTL keeps 4. It sets the disorder that a lane tolerates, not the throughput. A word
 may arrive behind at most three later words of its lane, and by less than ``disorder_bound``, without
 being dropped as late.
+
+Release 1.1
+===========
+
+Release 1.1 adds one function to release 1.0. A hit that a sorter drops as late used to show only in
+that lane's DROP_ORDER counter, which a board reads seldom. It now also sets a sticky late bit of the
+lane in ALARM (bits 7:4), which STATUS.alarm and ``flag_alarm`` follow as they follow the stale bits.
+The register behaves as Spearmint-TSA interface specifies, and nothing else changes at the pins or in
+the registers.
+
+The change is made in metal only, on the release 1.0 layout, so that its base layers stay as they are.
+In the RTL it is four flops and their next-state logic in ``reg_file``, and one more term in the next
+state of ``alarm_core``. In the layout it takes 45 spare cells (4 flops, 19 NAND2, 9 NOR2, 7 inverters
+and 6 muxes) and 94 changed nets, routed on Metal1 to Metal3. The RTL of release 1.0 stays in ``rtl/``,
+and the change is a patch in ``eco/``, which the build applies to a copy, as the run record of the ECO
+describes.
+
+The four new flops are spare flops, which are on no scan chain. They are the chip's only flops off the
+chains, so the chains keep 3,280 flops each and the scan test reaches all but these 4 of the 9,844
+flops. The next-state logic of the late bits and the read path into ``reg_rdata`` are tested by scan
+only as far as the chain flops around them observe and control them.
 
 Sizes and margins
 =================

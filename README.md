@@ -24,7 +24,7 @@ the board), `doc/pinout.rst` (every pad with its bond pad position, generated fr
 The chip is signed off as release 1.0. A clean clone of commit a20a432 with an empty build folder ran
 `make signoff SIGNOFF_FLAGS=--release` once, end to end, which ends with
 `signoff run signoff/spearmint.toml --release`: SIGNOFF PASS, 30 checks passed, nothing pending (run r11,
-`runs/r11_release.rst`). The release is tagged v1.0. Commits after a20a432 change only the documents and
+`runs/r11_release.rst`). The release is commit a20a432, and the repository holds no tag for it. Commits after a20a432 change only the documents and
 the run records. Every figure in the table is from that run: the sign-off command's own on the extracted,
 filled layout with pad ring and seal ring, or the project's scripts that `make signoff` ran in it.
 

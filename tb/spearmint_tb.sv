@@ -12,6 +12,7 @@ module spearmint_tb;
   localparam real WORD_NS = 320.0;
   localparam real SPI_HALF_NS = 50.0;
   localparam real MARK_DELAY_NS = 320.0;
+  localparam logic [35:0] DISORDER_TICKS = 36'd4096;
 
   // Corrected time is compared with the hit's true time on the core's scale plus one constant
   // fitted per time base (the echo latency the design assumes is its own choice). The core knows
@@ -704,6 +705,9 @@ module spearmint_tb;
   end
 
   int out_words = 0;
+  bit rejoin_watch = 1'b0;
+  bit rejoin_seen [4];
+  logic [35:0] rejoin_first [4];
   logic [63:0] out_assembly;
   real out_hit_start;
   real pause_rise_time = -1.0;
@@ -824,6 +828,10 @@ module spearmint_tb;
     corrected = word[45:10];
     received_total++;
     received_lane[lane]++;
+    if (rejoin_watch && !rejoin_seen[lane]) begin
+      rejoin_seen[lane] = 1'b1;
+      rejoin_first[lane] = corrected;
+    end
     hit_start_times.push_back(start_time);
     key = record_key(lane, word[61:54], word[53:46], word[9:0]);
     best = -1;
@@ -1322,6 +1330,24 @@ module spearmint_tb;
     pending_add(chip, $realtime, KIND_MARKER, $realtime, 8'h0, 8'h0, {2'b10, 16'h0, stamp, 10'h0});
   endfunction
 
+  // an edge hit at a given pixel, late enough for its sorter to drop it, recorded as one that must never come out
+  function automatic void send_late_edge_hit(int chip, real t, logic [7:0] column, logic [7:0] row);
+    logic [63:0] word;
+    logic [9:0] tot;
+    tot = chip_seq[chip][9:0];
+    chip_seq[chip]++;
+    word = {2'b01, column, row, chip_stamp(chip, t), tot};
+    pending_add(chip, $realtime, KIND_BROKEN, t, 8'h0, 8'h0, word);
+  endfunction
+
+  // a true time on the corrected scale of the present time base
+  function automatic logic [35:0] corrected_scale(real t);
+    real value;
+    value = t * core_ticks_per_ns + epoch_offset[epoch];
+    value = value - TIME_RANGE * $floor(value / TIME_RANGE);
+    return 36'(longint'($floor(value)));
+  endfunction
+
   // one word on a port by hand, nibble by nibble on clk_rd (cut_at < 16 starts nothing after that nibble)
   task automatic drive_word(int chip, logic [63:0] word, int nibbles);
     for (int k = 0; k < nibbles; k++) begin
@@ -1616,7 +1642,65 @@ module spearmint_tb;
     drain_and_check(DRAIN_LIMIT_NS);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits around BIST");
+    bist_in_test_mode();
     end_run();
+  endtask
+
+  // BIST started in test mode, where rst_n is every internal reset, runs with the core data path out of
+  // reset. Just before it lane 2 leaves a late edge hit at row 77 of edge 2|3, and after the return to
+  // functional mode lane 3 sends the facing pixel 3,000 ticks later. The run and its sweep must have
+  // cleared the entry: with edge_shift 0 a pair would push both lanes' next residuals past the limit.
+  // The excursion starts after the markers of one pulse and ends half a period after the next, so the
+  // one pulse that the chips miss leaves every lane within the stale limit.
+  task automatic bist_in_test_mode();
+    logic [31:0] value;
+    logic [39:0] frame;
+    real old_time;
+    spi_write(REG_LOOP, 32'h00000D02);
+    spi_write(REG_EDGE_WINDOW, 32'h00000FFF);
+    for (int lane = 0; lane < 4; lane++)
+      read_counter(REG_MARKERS + lane, value);
+    wait_sync();
+    #(0.7 * sync_period_ns);
+    old_time = sync_last_time - 1.5 * sync_period_ns;
+    send_late_edge_hit(2, old_time, 8'd255, 8'd77);
+    wait_sync();
+    #(6500.0);
+
+    // CTRL write frame on clk_core from the rise of test_mode, which releases the frame logic
+    frame = {1'b0, REG_CTRL, CTRL_LANES | 32'h00010000};
+    @(negedge clk_core);
+    #(1.0);
+    spi_mosi = frame[39];
+    test_mode = 1'b1;
+    for (int b = 1; b < 40; b++) begin
+      @(negedge clk_core);
+      #(1.0);
+      spi_mosi = frame[39 - b];
+    end
+    @(negedge clk_core);
+    #(1.0);
+    spi_mosi = 1'b0;
+    #(sync_last_time + 1.5 * sync_period_ns - $realtime);
+    @(negedge clk_core);
+    #(1.0);
+    sync_fresh = 1'b1;
+    test_mode = 1'b0;
+    #(1000.0);
+    expect_register(REG_STATUS, 32'h000E0000, 32'h000C0000);
+
+    send_late_edge_hit(3, old_time + 3000.0 / core_ticks_per_ns, 8'd0, 8'd77);
+    wait_sync();
+    #(10000.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      spi_read(REG_MARKERS + lane, value);
+      if (value != 0)
+        fail($sformatf("lane %0d MARKERS %08h after a facing edge hit on the entry that BIST in test mode cleared",
+                       lane, value));
+    end
+    expect_register(REG_ALARM, 32'hF, 32'h0);
+    spi_write(REG_LOOP, 32'h00060D02);
+    spi_write(REG_EDGE_WINDOW, 32'h00000100);
   endtask
 
   // The output port, the loops and the flags run on through a readout reset. The words started from just
@@ -2341,6 +2425,59 @@ module spearmint_tb;
     end_run();
   endtask
 
+  // Lanes that are enabled just after the first launch of a core reset lock at its third marker, while
+  // five of the eight launch history entries are still invalid. Before the reset TIMEBASE is loaded after
+  // each of eight pulses, so that the last eight launches are recorded about 2.5 periods into the time
+  // base that the reset starts, between its second and third launch. The rate search after the marked
+  // launch must skip those entries, or the spacing comes out half a period short and the lanes start again.
+  task automatic lock_on_young_history();
+    logic [31:0] value;
+    logic [35:0] load;
+    real launch_time;
+    real deadline;
+
+    // markers only, until every hit is out
+    for (int chip = 0; chip < 4; chip++)
+      chip_hit_rate[chip] = 0.0;
+    deadline = $realtime + DRAIN_LIMIT_NS;
+    while (open_records($realtime) > 0 && $realtime < deadline)
+      #(5000.0);
+    poll_on = 1'b0;
+    spi_lock();
+    spi_unlock();
+    for (int lane = 0; lane < 4; lane++)
+      disarm_lane(lane, 20000.0);
+    spi_write(REG_CTRL, 32'h0);
+    load = 36'(longint'((2.5 * sync_period_ns - (sync_period_ns - 4000.0)) * core_ticks_per_ns));
+    for (int k = 0; k < 8; k++) begin
+      wait_sync();
+      spi_write(REG_TIMEBASE, load[35:4]);
+    end
+    wait_sync();
+    #(2000.0);
+    sync_resync = 1'b1;
+    spi_write(REG_CTRL, 32'h00000100);
+    new_epoch();
+
+    // the enable takes effect about 4 us after the first launch, before its markers arrive
+    wait_sync();
+    launch_time = sync_last_time;
+    spi_write(REG_CTRL, CTRL_LANES);
+    for (int chip = 0; chip < 4; chip++)
+      chip_hit_rate[chip] = 1.0;
+    poll_on = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      arm_lane(lane, 1'b0, 14.0 * sync_period_ns);
+    #(launch_time + 2.0 * sync_period_ns + 15000.0 - $realtime);
+    spi_read(REG_STATUS, value);
+    if (value[3:0] != 4'hF)
+      fail($sformatf("STATUS %08h: lanes enabled after the first launch of a core reset not locked at its third marker",
+                     value));
+    wait_joined(4'hF, 14.0 * sync_period_ns);
+    stay_all(4'hF);
+    sync_resync = 1'b0;
+  endtask
+
   // large initial offsets and rate errors, a step after lock, a counter restart
   task automatic test_acquire();
     logic [31:0] value;
@@ -2393,6 +2530,11 @@ module spearmint_tb;
     arm_lane(0, 1'b0, 14.0 * sync_period_ns);
     wait_joined(4'h1, 14.0 * sync_period_ns);
     stay_all(4'hF);
+    #(20000.0);
+
+    // lane 1's step is judged on the hits up to here
+    step_lane = -1;
+    lock_on_young_history();
     #(20000.0);
     drain_and_check(DRAIN_LIMIT_NS);
     if (lost_total != 0 || hits_misordered != 0)
@@ -2596,6 +2738,88 @@ module spearmint_tb;
     corner_rate = 0.05;
   endtask
 
+  // Every lane rejoins with hits that are later than last_sent but earlier than the newest time its sorter
+  // saw before the flush. The chips send markers only until every hit is out, so last_sent stands while
+  // the sorters' newest times move on with the markers. After the lanes leave, core time steps back, and
+  // the lanes are enabled just after a sync pulse, so that the next pulse is marked and they lock at the
+  // one after it, with their first hits about 0.4 periods after last_sent. These hits join at once, and
+  // the sorters must treat them as after any flush: sorted, and none of them late.
+  task automatic rejoin_before_newest();
+    logic [31:0] value;
+    logic [35:0] sent_before;
+    logic [35:0] newest_before;
+    logic [35:0] step_value;
+    real deadline;
+    real lead_ticks;
+
+    // markers only, until every hit is out and two more pulses have passed
+    for (int chip = 0; chip < 4; chip++) begin
+      chip_hit_rate[chip] = 0.0;
+      cluster_rate[chip] = 0.0;
+    end
+    deadline = $realtime + DRAIN_LIMIT_NS;
+    while (open_records($realtime) > 0 && $realtime < deadline)
+      #(5000.0);
+    wait_sync();
+    wait_sync();
+    #(10000.0);
+    if (!epoch_fitted[epoch])
+      fail("rejoin: the time base is not fitted, so the sorters' newest times are unknown");
+    sent_before = last_corrected;
+    newest_before = corrected_scale(sync_last_time + RD_PERIOD_NS);
+
+    poll_on = 1'b0;
+    spi_lock();
+    spi_unlock();
+    for (int lane = 0; lane < 4; lane++)
+      disarm_lane(lane, 20000.0);
+    spi_write(REG_CTRL, 32'h0);
+    #(2000.0);
+    for (int lane = 0; lane < 4; lane++)
+      read_counter(REG_DROP_ORDER + lane, value);
+
+    // The load takes effect about 4 us after the pulse, and the first hits after the lock were stamped
+    // about three periods after this pulse.
+    wait_sync();
+    lead_ticks = 0.4 * sync_period_ns * core_ticks_per_ns - (3.0 * sync_period_ns - 4000.0) * core_ticks_per_ns;
+    step_value = sent_before + 36'(longint'(lead_ticks));
+    spi_lock();
+    spi_write_frame(REG_TIMEBASE, step_value[35:4], 0, -1);
+    new_epoch();
+    #(100.0);
+    spi_unlock();
+    wait_sync();
+    spi_write(REG_CTRL, CTRL_LANES);
+    for (int chip = 0; chip < 4; chip++) begin
+      chip_hit_rate[chip] = 1.0;
+      cluster_rate[chip] = 0.3;
+      rejoin_seen[chip] = 1'b0;
+    end
+    rejoin_watch = 1'b1;
+    poll_on = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      arm_lane(lane, 1'b0, 3.0 * sync_period_ns);
+    wait_joined(4'hF, 3.0 * sync_period_ns);
+    stay_all(4'hF);
+    #(sync_period_ns);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counter(REG_DROP_ORDER + lane, value);
+      if (value != 0)
+        fail($sformatf("lane %0d DROP_ORDER %0d after rejoining between last_sent and its sorter's newest time",
+                       lane, value));
+      if (!rejoin_seen[lane])
+        fail($sformatf("lane %0d sent no hit after the rejoin", lane));
+      else if (!time_before(sent_before, rejoin_first[lane])
+               || !time_before(rejoin_first[lane], newest_before - DISORDER_TICKS))
+        fail($sformatf("lane %0d's first hit after the rejoin at %09h, not between last_sent %09h and %09h", lane,
+                       rejoin_first[lane], sent_before, newest_before - DISORDER_TICKS));
+    end
+    rejoin_watch = 1'b0;
+    note($sformatf("rejoin between last_sent %09h and the sorters' newest time %09h: first hits %09h %09h %09h %09h",
+                   sent_before, newest_before, rejoin_first[0], rejoin_first[1], rejoin_first[2], rejoin_first[3]));
+  endtask
+
   // core time and chip counters across the 2^36 wrap
   task automatic test_wrap();
     logic [31:0] value;
@@ -2659,6 +2883,7 @@ module spearmint_tb;
     stay_all(4'hF);
     expect_steady("after core time stepped back");
     #(40000.0);
+    rejoin_before_newest();
     drain_and_check(DRAIN_LIMIT_NS);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits across the wrap");

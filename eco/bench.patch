@@ -1,6 +1,6 @@
 --- a/tb/spearmint_tb.sv
 +++ b/tb/spearmint_tb.sv
-@@ -164,6 +164,7 @@
+@@ -165,6 +165,7 @@
    // A run may hold either clock low for a while (core_hold, rd_hold); the clock then resumes its own phase.
    bit core_hold = 1'b0;
    bit rd_hold = 1'b0;
@@ -8,7 +8,7 @@
  
    task automatic run_core_clock();
      real half_low;
-@@ -171,7 +172,10 @@
+@@ -172,7 +173,10 @@
      half_low = $floor(period_ns * 500.0) / 1000.0;
      half_high = period_ns - half_low;
      forever begin
@@ -20,7 +20,7 @@
        #(half_high) clk_core = 1'b0;
      end
    endtask
-@@ -959,8 +963,16 @@
+@@ -967,8 +971,16 @@
      spi_busy = 1'b0;
    endtask
  
@@ -38,7 +38,7 @@
      receive = 64'h0;
      spi_cs_n = 1'b0;
      spi_mosi = transmit[bits - 1];
-@@ -968,6 +980,13 @@
+@@ -976,6 +988,13 @@
      for (int b = 0; b < bits; b++) begin
        if (b == stop_after)
          break;
@@ -52,7 +52,7 @@
        receive = {receive[62:0], spi_miso};
        spi_sclk = 1'b1;
        #(SPI_HALF_NS);
-@@ -2008,7 +2027,7 @@
+@@ -2092,7 +2111,7 @@
      for (int lane = 0; lane < 4; lane++)
        disarm_lane(lane, 2.5 * sync_period_ns);
      #(1.2 * sync_period_ns);
@@ -61,7 +61,7 @@
      expect_flags(1'b0, 1'b1, "every lane stale");
      spi_write(REG_LOOP, 32'h000A1103);
      spi_write(REG_LIMITS, 32'h00020400);
-@@ -2142,7 +2161,7 @@
+@@ -2226,7 +2245,7 @@
      end
    endtask
  
@@ -70,7 +70,7 @@
    task automatic test_errors();
      logic [31:0] value;
      logic [31:0] rx_before [4];
-@@ -2179,6 +2198,7 @@
+@@ -2263,6 +2282,7 @@
        expect_register(REG_DROP_RX + lane, 32'hFFFFFFFF, 32'd0);
        expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, 32'd0);
      end
@@ -78,7 +78,7 @@
      expect_steady("errors run after lock");
      chip_hit_rate[0] = 1.0;
      chip_hit_rate[2] = 1.0;
-@@ -2227,13 +2247,20 @@
+@@ -2311,13 +2331,20 @@
      end
      read_counter(REG_OFFSET, value);
      read_counter(REG_RATE, value);
@@ -100,7 +100,7 @@
      end_run();
    endtask
  
-@@ -2279,11 +2306,13 @@
+@@ -2363,11 +2390,13 @@
      end
      note($sformatf("stale limit %0d: alarms after %0.1f %0.1f %0.1f %0.1f us", limit, seen[0] / 1000.0,
                     seen[1] / 1000.0, seen[2] / 1000.0, seen[3] / 1000.0));
@@ -115,7 +115,7 @@
      expect_flags(1'b0, 1'b0, "alarms cleared");
      for (int lane = 0; lane < 4; lane++) begin
        chip_on[lane] = 1'b1;
-@@ -2331,17 +2360,17 @@
+@@ -2415,17 +2444,17 @@
        fail("no stale alarm for the stopped chip 2");
      else if (stale_time - stop_time < 2.0 * sync_period_ns - 10000.0)
        fail($sformatf("lane 2 stale after only %0.1f us", (stale_time - stop_time) / 1000.0));
@@ -137,7 +137,7 @@
      stale_round(2, 4'h8);
      stale_round(1, 4'h8);
      #(20000.0);
-@@ -2371,6 +2400,9 @@
+@@ -2455,6 +2484,9 @@
      note($sformatf("lane 3 dropped %0d words while joining", value));
      if (value == 0)
        fail("lane 3 joined 95 us behind the others without dropping a word");
@@ -147,7 +147,7 @@
      #(60000.0);
      drain_and_check(DRAIN_LIMIT_NS);
      if (lost_total != 0 || hits_misordered != 0)
-@@ -2423,13 +2455,17 @@
+@@ -2560,13 +2592,17 @@
        spi_read(REG_ALARM, value);
        reached = value[0];
      end
@@ -164,9 +164,9 @@
      stay_all(4'hF);
 +    expect_register(REG_ALARM, 32'hFF, 32'h0);
      #(20000.0);
-     drain_and_check(DRAIN_LIMIT_NS);
-     if (lost_total != 0 || hits_misordered != 0)
-@@ -2737,7 +2773,7 @@
+ 
+     // lane 1's step is judged on the hits up to here
+@@ -2962,7 +2998,7 @@
      // reset values
      expect_register(REG_ID, 32'hFFFFFFFF, CHIP_ID);
      expect_register(REG_CTRL, 32'h0001030F, 32'h0000000F);
@@ -175,7 +175,7 @@
      expect_register(REG_LOOP, 32'h000F1F0F, 32'h00060D02);
      expect_register(REG_LIMITS, 32'h0003FFFF, 32'h00030800);
      expect_register(REG_DISORDER, 32'h000FFFFF, 32'h00001000);
-@@ -2830,6 +2866,367 @@
+@@ -3055,6 +3091,367 @@
      end_run();
    endtask
  

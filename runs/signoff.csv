@@ -5,6 +5,8 @@ spearmint,bench_hits_misordered,0
 spearmint,bench_merge_cycles_per_hit,8
 spearmint,bench_offered_mhits,12.393
 spearmint,bench_offered_mwords,12.5
+spearmint,bench_peak_end_ns,713300
+spearmint,bench_peak_start_ns,383300
 spearmint,cell_area_um2,1.22842e+06
 spearmint,core_area_um2,4.00808e+06
 spearmint,die_area_um2,7.52954e+06
@@ -14,8 +16,17 @@ spearmint,hold_slack_ns,0.061785
 spearmint,max_delays_ns,48.695
 spearmint,multicycles,1
 spearmint,period_ns,8.695
-spearmint,power_mw,55.6289
+spearmint,power_mw,61.802
 spearmint,setup_slack_ns,0.274932
 spearmint,synth_cells,56025
 spearmint,timed_endpoints,105005
 spearmint,wire_length_um,4.84511e+06
+spearmint-eco1,bench_bist_memories_passed,10
+spearmint-eco1,bench_hits_lost,0
+spearmint-eco1,bench_hits_misordered,0
+spearmint-eco1,bench_merge_cycles_per_hit,8
+spearmint-eco1,bench_offered_mhits,12.393
+spearmint-eco1,bench_offered_mwords,12.5
+spearmint-eco1,bench_peak_end_ns,713300
+spearmint-eco1,bench_peak_start_ns,383300
+spearmint-eco1,power_mw,61.8068

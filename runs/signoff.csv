@@ -29,4 +29,17 @@ spearmint-eco1,bench_offered_mhits,12.393
 spearmint-eco1,bench_offered_mwords,12.5
 spearmint-eco1,bench_peak_end_ns,713300
 spearmint-eco1,bench_peak_start_ns,383300
+spearmint-eco1,cell_area_um2,1.22842e+06
+spearmint-eco1,core_area_um2,4.00808e+06
+spearmint-eco1,die_area_um2,7.52954e+06
+spearmint-eco1,excepted_endpoints,18218
+spearmint-eco1,exceptions,28
+spearmint-eco1,hold_slack_ns,0.061788
+spearmint-eco1,max_delays_ns,48.695
+spearmint-eco1,multicycles,1
+spearmint-eco1,period_ns,8.695
 spearmint-eco1,power_mw,61.8068
+spearmint-eco1,setup_slack_ns,0.274913
+spearmint-eco1,synth_cells,56000
+spearmint-eco1,timed_endpoints,105037
+spearmint-eco1,wire_length_um,4.85552e+06

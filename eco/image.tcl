@@ -1,5 +1,5 @@
-# Picture of the ECO region: the changed nets' wires over the cells, with every other net's wire and the
-# fill taken out of this copy
+# Picture of the ECO region: the changed nets' wires and the cells that they join, with every other net's
+# wire, every other standard cell and the fill taken out of this copy
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(PAD_LEF) $::env(BONDPAD_LEF) $::env(SRAM_LEFS)] {
   read_lef $lef
 }
@@ -48,10 +48,22 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# Only the cells that the ECO connects are drawn, so that its wires stand out.
+set kept {}
+foreach name $names {
+  foreach iterm [[$block findNet $name] getITerms] {
+    dict set kept [[$iterm getInst] getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore] && ![dict exists $kept [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 set margin [expr {20 * $um}]
 set area [list [expr {($x0 - $margin) / double($um)}] [expr {($y0 - $margin) / double($um)}] \
   [expr {($x1 + $margin) / double($um)}] [expr {($y1 + $margin) / double($um)}]]
 puts "image area (um): $area"
-save_image -area $area -width 1400 -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
+save_image -area $area -width 900 -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Clock false} \
   -display_option {Misc/Instances/names false} $::env(IMAGE_PNG)

@@ -1055,6 +1055,12 @@ chains, so the chains keep 3,280 flops each and the scan test reaches all but th
 flops. The next-state logic of the late bits and the read path into ``reg_rdata`` are tested by scan
 only as far as the chain flops around them observe and control them.
 
+The release run r14 signed off release 1.1 with the figures of release 1.0 in the table below, but for
+these: the tightest path that the ECO touched, the read of STATUS into ``reg_rdata[16]``, keeps +0.358 ns
+of setup slack (it had +1.127 ns), the chip's worst stays the lane 3 head at +0.275 ns, 2.69 % of the
+standard-cell area remains in spares after 45 were used, and 56,000 cells are synthesized from the
+patched RTL. Run r13 gives the ECO's layout figures.
+
 Sizes and margins
 =================
 

@@ -5,8 +5,10 @@ Each row is a run that decided something. Times are at the slow corner (1.08 V, 
 setup uncertainty and 5% derates; placement runs use ideal clocks and placement parasitics. The record
 files beside this table give the paths, the cause and the fix. Beside the closure run r09 there are two
 records that built no layout: ``r09_clock_skew.rst`` (what the sign-off clock skew figure measures) and
-``r09_mutants.rst`` (the bench's test-mode run and the surviving mutants). The release run r11 keeps
-short excerpts of its reports in ``r11_release/``.
+``r09_mutants.rst`` (the bench's test-mode run and the surviving mutants). The release runs r11 and
+r14 keep short excerpts of their reports in ``r11_release/`` and ``r14_release/``, and the ECO record
+r13 its region's picture in ``r13_eco1/``. Run r12 built no layout: ``r12_mutants.rst`` (the tests
+for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak workload).
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +134,36 @@ short excerpts of its reports in ``r11_release/``.
      - 0
      - 57.3% placed, 74,470 cells
      - `r11_release`_
+   * - r12
+     - bench and power only, on the r11 layout
+     - as r09
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as r11
+     - `r12_mutants`_, `r12_peak_ir`_
+   * - r13
+     - release 1.1 ECO on the r11 layout, whole sign-off but the bench
+     - release 1.1 (patched RTL)
+     - +0.275
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 57.3% placed, 74,470 cells, 45 spares used
+     - `r13_eco1`_
+   * - r14
+     - releases 1.0 and 1.1, clean clone, ``--release``
+     - as r11 and r13
+     - +0.275
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - as r11 and r13
+     - `r14_release`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -142,6 +174,10 @@ short excerpts of its reports in ``r11_release/``.
 .. _r09_closure: r09_closure.rst
 .. _r10_signoff: r10_signoff.rst
 .. _r11_release: r11_release.rst
+.. _r12_mutants: r12_mutants.rst
+.. _r12_peak_ir: r12_peak_ir.rst
+.. _r13_eco1: r13_eco1.rst
+.. _r14_release: r14_release.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

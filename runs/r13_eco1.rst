@@ -213,6 +213,36 @@ The IR and power figures of this run come from the bench before the peak-workloa
 ``workload`` run); run r14 has those of the peak span. The design and bench checks of the
 configuration, run apart on the final bench (eco_bench3), passed 14 and 17 items.
 
+The bench of release 1.1
+------------------------
+
+``eco/bench.patch`` adds a late-alarm phase at the end of the ``errors`` run, since the bench keeps its
+twelve runs, and expects the late bits in the other runs' ALARM reads (``errors`` now reads 0xD0 from
+its three late markers, ``acquire`` the bit of its restarted chip's lane). The phase checks each lane's
+bit after a late drop in that lane alone, with the other bits 0 and DROP_ORDER agreeing, the clear by a
+write of 1 and no clear by a write of 0, STATUS.alarm and ``flag_alarm``, that readout and core resets
+keep the bits, a clearing write placed in the cycle of a late drop of lane 2 and one cycle either side
+(found by DROP_ORDER reads one core cycle apart), ``rst_n`` in traffic with an ALARM read and an ALARM
+write as the first accesses after it, and 0 in bits 7:4 when no hit was late. On the release 1.0 RTL only
+these checks fail. On scratch copies of the patched RTL with one behaviour broken, the bench failed at
+these first lines:
+
+==========================================  ==========================================================
+broken behaviour                            first failure
+==========================================  ==========================================================
+lanes crossed                               ``register 03 reads 000000b0, expected 000000d0`` (errors)
+clear wins over a set in the same cycle     ``clearing write in the cycle of the late drop: ALARM 00``
+no reset by ``rst_n``                       ``ALARM 00000050 in the first read after rst_n``
+any write clears, or the clear from 3:0     the clear checks of each lane
+STATUS or the flag without the new bits     the STATUS and flag checks after the first late drop
+a core reset clears the bits                the check after the core reset
+joins or flushes set the bits               ``lag``, ``quiet`` and ``resets``, not the phase itself
+==========================================  ==========================================================
+
+Both benches pass all twelve runs on their RTL, and release 1.1's bench, coverage (98.9 % of lines,
+98.0 % of branches), mutants (29 of 30, 20 of 20) and gate simulation on the synthesized and final
+netlists, BIST on all ten SRAMs included, passed in its release run r14.
+
 What was not run
 ----------------
 

@@ -38,12 +38,13 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/stamps/bench $(ECO_RTL_DONE)
 ECO_SETTINGS = $(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) $(DETAILED_ROUTE_ITERATIONS) \
                $(DETAILED_ROUTE_SECONDS) $(THREADS)
 
-$(ECO_DIR)/stamps/edit: $(ECO_START) eco/late_alarm_edit.tcl FORCE
+$(ECO_DIR)/stamps/edit: $(ECO_START) eco/late_alarm_edit.tcl eco/cut_vias.py FORCE
 	$(call stamp,)
 $(ECO_DIR)/stamps/route: $(ECO_DIR)/edit.def eco/late_alarm_route.tcl $(LAYOUT_HOOKS) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 $(ECO_DIR)/stamps/finish: $(ECO_DIR)/route.def eco/splice_routes.py eco/late_alarm_finish.tcl $(SDC_FILES) \
-                          $(LAYOUT_HOOKS) flow/read_corners.tcl flow/parasitics.tcl flow/stage_report.tcl FORCE
+                          $(LAYOUT_HOOKS) $(FILL_RULES) eco/fill_rules.py flow/read_corners.tcl flow/parasitics.tcl \
+                          flow/stage_report.tcl FORCE
 	$(call stamp,$(ECO_SETTINGS) $(FAST_LIBS) $(RC_TCL) $(RCX_RULES) $(MAX_RC_SCALE) $(MIN_RC_SCALE))
 $(ECO_DIR)/stamps/gds: $(ECO_DIR)/final.odb flow/stream_gds.py FORCE
 	$(call stamp,$(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) $(LAYER_MAP) $(CELL_GDS))
@@ -52,6 +53,7 @@ $(ECO_DIR)/edit.def: $(ECO_DIR)/stamps/edit
 	@mkdir -p $(ECO_DIR)/logs
 	$(ECO_RUN) -log $(ECO_DIR)/logs/edit.log eco/late_alarm_edit.tcl > /dev/null
 	@grep -h 'ECO-001' $(ECO_DIR)/logs/edit.log
+	$(PYTHON) eco/cut_vias.py $(ECO_DIR)/edit_uncut.def $(ECO_DIR)/eco_cuts.txt $@
 
 $(ECO_DIR)/route.def: $(ECO_DIR)/stamps/route
 	/usr/bin/time -f '%e s, %M kB' -o $(ECO_DIR)/logs/route.time \
@@ -61,8 +63,10 @@ $(ECO_DIR)/route.def: $(ECO_DIR)/stamps/route
 $(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/finish
 	$(PYTHON) eco/splice_routes.py $(ECO_DIR)/edit.def $(ECO_DIR)/route.def $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/eco_branches.txt \
 	  $(ECO_DIR)/spliced.def
+	$(PYTHON) eco/fill_rules.py $(FILL_RULES) Metal1 Metal2 Metal3 > $(ECO_DIR)/fill_rules.json
 	/usr/bin/time -f '%e s, %M kB' -o $(ECO_DIR)/logs/finish.time \
-	  $(ECO_RUN) -log $(ECO_DIR)/logs/finish.log eco/late_alarm_finish.tcl > /dev/null
+	  env ECO_FILL_RULES=$(ECO_DIR)/fill_rules.json $(ECO_RUN) -log $(ECO_DIR)/logs/finish.log eco/late_alarm_finish.tcl \
+	  > /dev/null
 	@echo "eco finish: $$(cat $(ECO_DIR)/logs/finish.time)"
 	@grep -h 'ECO-00[3-9]' $(ECO_DIR)/logs/finish.log
 	@for corner in slow typ fast; do \
@@ -88,8 +92,21 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/gds
 eco1-layout: $(ECO_DIR)/final.odb
 eco1-gds: $(ECO_DIR)/final.gds $(ECO_NETLIST)
 
+# density of Metal1 to Metal3 in the windows that the ECO filled again, before the ECO, after the clearing
+# and after the new fill
+.PHONY: eco1-fill-density
+eco1-fill-density: eco1-gds $(LAYOUT_DIR)/final.gds eco/fill_density.py
+	klayout -zz -r eco/fill_density.py -rd before=$(LAYOUT_DIR)/final.gds -rd after=$(ECO_DIR)/final.gds \
+	  -rd windows=$(ECO_DIR)/eco_fill_windows.txt -rd new_fill=$(ECO_DIR)/eco_fill_new.txt \
+	  -rd output=$(ECO_DIR)/fill_density.txt
+
+# Nets whose connections or wires differ from release 1.0, held to the ECO's own list
+.PHONY: eco1-rerouted
+eco1-rerouted: eco1-layout eco/count_rerouted.py
+	$(PYTHON) eco/count_rerouted.py $(LAYOUT_DIR)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/eco_nets.txt
+
 # the project's own checks on the ECO layout, as on release 1.0
-eco1-checks: eco1-gds $(ECO_BUILD)/design.json
+eco1-checks: eco1-gds eco1-fill-density eco1-rerouted $(ECO_BUILD)/design.json
 	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DIR)/1_floorplan.def $(ECO_DIR)/final.def
 	$(MAKE) check-scan-chain-data LAYOUT_DIR=$(ECO_DIR)
 	$(MAKE) check-pinout LAYOUT_DIR=$(ECO_DIR)

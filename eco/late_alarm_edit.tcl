@@ -461,18 +461,85 @@ foreach {gate kind pins output} $gates {
   }
   attach $iterm $output
 }
+set lost_pins {}
 dict for {signal pin} $sinks {
-  dict set lost [[$pin getNet] getName] 1
+  set net_name [[$pin getNet] getName]
+  dict set lost $net_name 1
+  dict lappend lost_pins $net_name $pin
   $pin disconnect
   attach $pin $signal
 }
 
+# A net that loses a pin and has wire on Via3 or above keeps all its wire, so that no mask above Metal3
+# changes. Only the Via1 onto each lost pin goes, which cuts the pin off, and the new pins join the old
+# wire by a branch as on a net that only gains loads. The old wire to the lost pin stays on the net as a
+# stub.
+proc upper_wire {net} {
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    return 0
+  }
+  set shape [odb::dbShape]
+  set shape_iterator [odb::dbWireShapeItr]
+  $shape_iterator begin $wire
+  while {[$shape_iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via == "NULL"} {
+        set via [$shape getVia]
+      }
+      if {[[$via getBottomLayer] getName] ni {Metal1 Metal2}} {
+        return 1
+      }
+    } elseif {[[$shape getTechLayer] getName] ni {Metal1 Metal2 Metal3}} {
+      return 1
+    }
+  }
+  return 0
+}
+proc cut_vias {net pins} {
+  set cuts {}
+  set shape [odb::dbShape]
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set found 0
+    set shape_iterator [odb::dbWireShapeItr]
+    $shape_iterator begin [$net getWire]
+    while {[$shape_iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via == "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "Metal1"} {
+          continue
+        }
+        lassign [$shape getViaXY] x y
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          lappend cuts [list [$net getName] [$via getName] $x $y]
+          incr found
+        }
+      } elseif {[[$shape getTechLayer] getName] eq "Metal1" && [$shape xMin] < [$box xMax] \
+                  && [$shape xMax] > [$box xMin] && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+        utl::error ECO 6 "[$net getName] reaches [[$pin getInst] getName]/[[$pin getMTerm] getName] on Metal1, which a cut of its via would not part"
+      }
+    }
+    if {$found == 0} {
+      utl::error ECO 5 "[$net getName] has no Via1 onto [[$pin getInst] getName]/[[$pin getMTerm] getName] to cut"
+    }
+  }
+  return $cuts
+}
+
 # the changed nets with their kind, pin count and new pins
 set list [open $out/eco_nets.txt w]
+set cuts [open $out/eco_cuts.txt w]
 set counts {}
 dict for {name net} $changed {
   if {[string match eco1_* $name]} {
     set kind new
+  } elseif {[dict exists $lost $name] && [dict exists $lost_pins $name] && [upper_wire $net]} {
+    set kind cut
   } elseif {[dict exists $lost $name]} {
     set kind rerouted
   } else {
@@ -480,15 +547,21 @@ dict for {name net} $changed {
   }
   dict incr counts $kind
   set new_pins {}
-  if {$kind eq "tapped"} {
+  if {$kind in {tapped cut} && [dict exists $gained $name]} {
     set new_pins [dict get $gained $name]
-  } elseif {[$net getWire] != "NULL"} {
+  }
+  if {$kind eq "cut"} {
+    foreach cut [cut_vias $net [dict get $lost_pins $name]] {
+      puts $cuts [join $cut " "]
+    }
+  } elseif {$kind ne "tapped" && [$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   puts $list [join [concat [list $name $kind [llength [$net getITerms]]] $new_pins] " "]
 }
 close $list
+close $cuts
 utl::info ECO 10 "[llength [dict keys $chosen]] spare cells used, [dict size $changed] nets changed: $counts"
 
 write_db $out/edit.odb
-write_def $out/edit.def
+write_def $out/edit_uncut.def

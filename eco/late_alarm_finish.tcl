@@ -1,5 +1,5 @@
-# The ECO layout with its new wires: metal fill cleared where they lie, then parasitics at both corners,
-# timing of the changed nets, and the router's antenna and DRC checks
+# The ECO layout with its new wires: metal fill cleared where they lie and laid again on Metal1 to Metal3,
+# then parasitics at both corners, timing of the changed nets, and the router's antenna and DRC checks
 source flow/read_corners.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/parasitics.tcl
@@ -24,7 +24,7 @@ while {[gets $list line] >= 0} {
 close $list
 
 # Fill within twice a layer's spacing of a new wire goes. The fill rules keep fill that far from signal
-# wires in the first place.
+# wires in the first place, and the new fill keeps it too.
 set bin [expr {10 * $um}]
 set bins {}
 foreach fill [$block getFills] {
@@ -58,12 +58,80 @@ foreach box $boxes {
     }
   }
 }
+# Tiles of 20 um that a new wire or a cleared fill shape touches are the windows that the ECO fills
+# again, and each row's run of tiles is filled as one area.
+set tile [expr {20 * $um}]
+set tiles {}
+proc add_tiles {x0 y0 x1 y1} {
+  for {set i [expr {$x0 / $::tile}]} {$i <= $x1 / $::tile} {incr i} {
+    for {set j [expr {$y0 / $::tile}]} {$j <= $y1 / $::tile} {incr j} {
+      dict set ::tiles "$j $i" 1
+    }
+  }
+}
+foreach box $boxes {
+  lassign $box layer x0 y0 x1 y1
+  add_tiles $x0 $y0 $x1 $y1
+}
 set by_layer {}
 dict for {fill layer} $cleared {
   dict incr by_layer $layer
+  set rect [$fill getRect]
+  add_tiles [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
   odb::dbFill_destroy $fill
 }
 utl::info ECO 30 "[llength $boxes] new wire and via shapes, fill shapes cleared: [expr {[dict size $by_layer] ? $by_layer : 0}]"
+
+set windows {}
+set row ""
+foreach key [lsort -dictionary [dict keys $tiles]] {
+  lassign $key j i
+  if {$row ne "" && [lindex $row 0] == $j && [lindex $row 2] == $i - 1} {
+    lset row 2 $i
+  } else {
+    if {$row ne ""} {
+      lappend windows $row
+    }
+    set row [list $j $i $i]
+  }
+}
+lappend windows $row
+proc fill_key {fill} {
+  set rect [$fill getRect]
+  return "[[$fill getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+}
+set old_fill {}
+foreach fill [$block getFills] {
+  dict set old_fill [fill_key $fill] 1
+}
+set window_file [open $out/eco_fill_windows.txt w]
+foreach window $windows {
+  lassign $window j first last
+  set x0 [expr {$first * $tile}]
+  set y0 [expr {$j * $tile}]
+  set x1 [expr {($last + 1) * $tile}]
+  set y1 [expr {($j + 1) * $tile}]
+  puts $window_file "$x0 $y0 $x1 $y1"
+  density_fill -rules $::env(ECO_FILL_RULES) -area [list [expr {$x0 / double($um)}] [expr {$y0 / double($um)}] \
+    [expr {$x1 / double($um)}] [expr {$y1 / double($um)}]]
+}
+close $window_file
+set new_fill [open $out/eco_fill_new.txt w]
+set added {}
+foreach fill [$block getFills] {
+  set key [fill_key $fill]
+  if {[dict exists $old_fill $key]} {
+    continue
+  }
+  set layer [lindex $key 0]
+  if {$layer ni {Metal1 Metal2 Metal3}} {
+    utl::error ECO 33 "new fill on $layer"
+  }
+  dict incr added $layer
+  puts $new_fill $key
+}
+close $new_fill
+utl::info ECO 34 "[llength $windows] windows of [dict size $tiles] tiles filled again: [expr {[dict size $added] ? $added : 0}]"
 
 # parasitics and timing
 read_sdc $::env(SDC)

@@ -21,9 +21,12 @@ set branches {}
 set list [open $out/eco_nets.txt]
 while {[gets $list line] >= 0} {
   set fields [split $line " "]
-  dict set changed [lindex $fields 0] 1
-  if {[lindex $fields 1] eq "tapped"} {
-    dict set branches [lindex $fields 0] [lrange $fields 3 end]
+  set new_pins [lrange $fields 3 end]
+  if {[lindex $fields 1] ni {tapped cut}} {
+    dict set changed [lindex $fields 0] 1
+  } elseif {[llength $new_pins] > 0} {
+    dict set changed [lindex $fields 0] 1
+    dict set branches [lindex $fields 0] $new_pins
   }
 }
 close $list
@@ -32,7 +35,7 @@ foreach fill [$block getFills] {
   odb::dbFill_destroy $fill
 }
 
-# A net that only gains loads keeps its wires. Its new pins form a branch net of their own, which is
+# A net that only gains loads, or that was cut from a lost pin, keeps its wires. Its new pins form a branch net of their own, which is
 # routed to a pin placed on the old wire's Metal2 or Metal3 segment nearest to them, taken from those that
 # lie on a track in the layer's own direction. The old wires go
 # with the branch as fixed shapes, so that the router takes them as its own net's.

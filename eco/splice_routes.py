@@ -28,11 +28,13 @@ def main():
         sys.exit("usage: splice_routes.py EDITED.def ROUTED.def CHANGED_NETS BRANCHES OUT.def")
     edited = open(sys.argv[1]).read().split("\n")
     routed = open(sys.argv[2]).read().split("\n")
-    kinds = dict(line.split()[:2] for line in open(sys.argv[3]) if line.strip())
-    changed = [name for name, kind in kinds.items() if kind != "tapped"]
+    records = [line.split() for line in open(sys.argv[3]) if line.strip()]
+    kinds = {record[0]: record[1] for record in records}
+    changed = [name for name, kind in kinds.items() if kind not in ("tapped", "cut")]
+    branched = sorted(record[0] for record in records if record[1] in ("tapped", "cut") and len(record) > 3)
     branches = dict(line.split() for line in open(sys.argv[4]) if line.strip())
-    if sorted(branches.values()) != sorted(name for name, kind in kinds.items() if kind == "tapped"):
-        sys.exit("splice_routes: the branches do not match the tapped nets")
+    if sorted(branches.values()) != branched:
+        sys.exit("splice_routes: the branches do not match the tapped and cut nets")
 
     # vias that the router defined for the new wires
     via_start, via_end = section(edited, "VIAS")
@@ -67,7 +69,7 @@ def main():
             sys.exit(f"splice_routes: net {name} has other pins in the routed copy")
         replace[old_first] = (old_last, text)
 
-    # A tapped net keeps its wires, and its branch's wires are added to them
+    # A tapped or cut net keeps its wires, and its branch's wires are added to them
     for branch, name in branches.items():
         if branch not in routed_nets or name not in edited_nets:
             sys.exit(f"splice_routes: branch {branch} of {name} is missing")

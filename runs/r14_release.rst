@@ -1,7 +1,7 @@
 r14: release 1.1, and release 1.0 again
 ========================================
 
-A clean clone of commit b6e58a9 at ``/work/rel11`` beside the project, with an empty build folder, ran
+A clean clone of commit b6e58a9 beside the project, with an empty build folder, ran
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14`` once. The target built synthesis, the release 1.0
 layout to GDS with its clock and spare-cell checks, the floorplan check, the chain lengths, the pinout
 document, the hand-off views, the scan shift and the four-state reset simulation. It then built release

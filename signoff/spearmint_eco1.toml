@@ -13,18 +13,18 @@ synth = "build/eco1/synth/spearmint_chip.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The ECO changes connections and wires only, and its new wires lie on Metal1 to Metal3. One rerouted net,
-# the old next state of alarm_core, loses its segments on Metal4 and Metal5 with them.
+# The ECO changes connections and wires only, and its new wires lie on Metal1 to Metal3. The old next state
+# of alarm_core keeps its wire on Via3 and above as a stub, cut from the register's D pin on Via1 and Via2.
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Metal4", "Via3", "Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-except = ["_004251_"]
-reason = "metal-only change on the release 1.0 layout with its spare cells; _004251_ loses the alarm_core D pin, so its wire is laid again on Metal1 to Metal3 and its old Metal4 and Metal5 segments go"
+reason = "metal-only change on the release 1.0 layout with its spare cells, on Metal1 to Metal3, Via1 and Via2"
 
-# No cell is added, removed, moved or resized, and no more nets are rerouted than the 94 that the ECO
-# connects (45 new nets, 18 that gain loads and 31 that lose a pin) and one more: sign-off counts 95 on
-# this layout, while its own DEFs of both layouts differ on exactly the 94, and the extra one is not traced.
+# No cell is added, removed, moved or resized. Sign-off counts 95 rerouted nets: the 94 that the ECO connects
+# (45 new nets, 18 that gain loads, 30 that lose a pin and are routed again, and the one that is cut from
+# its lost pin and gains a branch) and the metal fill, which the ECO clears and lays again where its new
+# wires lie. With release 1.0's fill put back into the ECO layout, sign-off counts 94.
 [[goal]]
 figure = "cells_added"
 max = 0

@@ -12,10 +12,12 @@ Releases
 ========
 
 Release 1.1 is release 1.0 with one change made in metal: ALARM gains a late bit per lane, which also
-raises ``flag_alarm`` (Sync pulse and flags). Both releases have the same die, pads, base layers, clock
-tree, timing budgets and scan chains, so a board built for one takes the other. The hand-off views of
-release 1.0 come from ``make views`` into ``build/views``, and those of release 1.1 into
-``build/eco1/views``.
+raises ``flag_alarm`` (Sync pulse and flags). Release 1.2 has the function of release 1.1 and replaces
+it for manufacture. Against release 1.0 it changes the masks of Metal1, Via1, Metal2, Via2 and Metal3
+and no other, where release 1.1 also changed Via3, Metal4, Via4 and Metal5 on one net. The three
+releases have the same die, pads, base layers, clock tree, timing budgets and scan chains, so a board
+built for one takes the others. The hand-off views of release 1.0 come from ``make views`` into
+``build/views``, and those of release 1.2 into ``build/eco1/views``.
 
 Die and pads
 ============
@@ -318,10 +320,11 @@ Scan test
 The chip has three scan chains of 3,280 flops each, stitched by placement in the layout. In release 1.0
 all 9,840 flops of the logic are on the chains (the spare cells' flops are not), and no chain inverts
 its data. Release 1.1 makes its four late bits from spare flops, so 4 of its 9,844 flops are on no
-chain, and the chains and their lengths are those of release 1.0.
+chain, and the chains and their lengths are those of release 1.0. Release 1.2 keeps these cells and
+chains.
 The chains start at ``scan_in[2:0]`` and end at the scan-out muxes in front of ``sync_out`` and the
 flags, which switch over while ``test_mode`` is high. Patterns must be generated from the final
-netlist (``build/layout/final.v``, and ``build/eco1/layout/final.v`` for release 1.1), because the chain
+netlist (``build/layout/final.v``, and ``build/eco1/layout/final.v`` for release 1.2), because the chain
 order comes from placement.
 
 .. list-table::
@@ -389,13 +392,13 @@ during shift the pin carries chain data rather than a clock.
 Known limits
 ============
 
-These limits of releases 1.0 and 1.1 concern the board and the host:
+These limits of releases 1.0 to 1.2 concern the board and the host:
 
 * Four full readout ports carry 12.5 Mword/s, of which markers take 0.112 Mword/s, so at most
   12.39 Mhit/s can be offered. The merge and the output port send up to 14.375 Mhit/s.
 * A lane tolerates little disorder from its readout chip. A word may arrive behind at most three later
   words of its lane, and by less than ``disorder_bound`` (4,096 ticks or 1.6 us at reset). Otherwise it
-  is dropped and counted in DROP_ORDER, and with release 1.1 it also sets the lane's late bit in ALARM.
+  is dropped and counted in DROP_ORDER, and from release 1.1 on it also sets the lane's late bit in ALARM.
 * The lane buffers absorb 164 us of lag between lanes at full rate. ``stale_limit`` therefore stops at 3
   sync periods, and a quiet lane holds the others back for at most 142 us.
 * A lane acquires within ten sync periods (356 us) plus its lag after ``rst_n``, a core reset, BIST, a

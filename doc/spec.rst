@@ -1061,6 +1061,18 @@ of setup slack (it had +1.127 ns), the chip's worst stays the lane 3 head at +0.
 standard-cell area remains in spares after 45 were used, and 56,000 cells are synthesized from the
 patched RTL. Run r13 gives the ECO's layout figures.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 made again as a change that a mask shop takes as metal only, with the same
+function, spares, gates and patches. Against release 1.0 it changes the masks of Metal1, Via1, Metal2,
+Via2 and Metal3, and no other. Release 1.1 had also rerouted the old next state of ``alarm_core`` whole
+and so taken its wire off Via3, Metal4, Via4 and Metal5. Release 1.2 keeps that wire and cuts the net
+from the register's D pin at Via1 and Via2, so the old wire stays on the net as a stub and the new
+loads join it by a branch on Metal2 and Metal3. The fill that the new wires displace is laid again on
+Metal1 to Metal3 in the 20 um tiles around them. Run r16 gives the layers, the fill densities and the
+timing of the change, and release run r17 its sign-off.
+
 Sizes and margins
 =================
 

@@ -41,6 +41,9 @@ DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 # layout steps that take the router's own options
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 
+# floorplan script, which another configuration of the chip may replace
+FLOORPLAN_SCRIPT = flow/floorplan.tcl
+
 # clock tree stage: trees, reset trees, the specification's clock limits and the repair margins (ns)
 CTS_ROOT_BUFFER = sg13g2_buf_16
 CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -82,8 +85,9 @@ ECO_ROUNDS = 2
 DETAILED_ROUTE_ITERATIONS = 64
 DETAILED_ROUTE_SECONDS = 2700
 
-# final views: metal fill rules, the clearances of fill from the die edge and the bond pads (um), and the
-# layouts merged into the GDS
+# final views: metal fill rules, the clearances of fill from the die edge and the bond pads (um), the
+# layouts merged into the GDS, and the front-end fill tile where a configuration gives one
+FRONTEND_FILL =
 FILL_RULES = flow/fill.json
 RING_FILL_RULES = flow/fill_ring.json
 SEAL_CLEARANCE = 60
@@ -114,6 +118,7 @@ include tools/tools.mk
 include flow/pinout.mk
 include flow/views.mk
 include flow/data_paths.mk
+include flow/compact/compact.mk
 
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 
@@ -197,12 +202,12 @@ $(LAYOUT_DIR)/stamps/6_eco: $(ECO_INPUTS) FORCE
 	  $(SEAL_CLEARANCE) $(BOND_PAD_CLEARANCE) $(ROUTED_SETTINGS) $(ECO_ROUNDS))
 
 $(LAYOUT_DIR)/stamps/5_gds: $(GDS_INPUTS) FORCE
-	$(call stamp,$(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) $(LAYER_MAP) $(CELL_GDS))
+	$(call stamp,$(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) $(LAYER_MAP) $(CELL_GDS)$(if $(FRONTEND_FILL), $(FRONTEND_FILL)))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/stamps/1_floorplan
 	@mkdir -p $(LAYOUT_DIR)/logs
 	/usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/logs/1_floorplan.time \
-	  $(PNR_RUN) -log $(LAYOUT_DIR)/logs/1_floorplan.log flow/floorplan.tcl > /dev/null
+	  $(PNR_RUN) -log $(LAYOUT_DIR)/logs/1_floorplan.log $(FLOORPLAN_SCRIPT) > /dev/null
 	@echo "floorplan: $$(cat $(LAYOUT_DIR)/logs/1_floorplan.time)"
 
 $(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/stamps/2_place
@@ -251,7 +256,8 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/stamps/5_gds
 	/usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/logs/5_gds.time \
 	  klayout -zz -r flow/stream_gds.py -rd design=$(LAYOUT_DIR)/final.def \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" -rd gds="$(CELL_GDS)" \
-	    -rd layer_map=$(LAYER_MAP) -rd seal=$(LAYOUT_DIR)/sealring.gds -rd output=$@ > $(LAYOUT_DIR)/logs/5_gds.log 2>&1
+	    -rd layer_map=$(LAYER_MAP) -rd seal=$(LAYOUT_DIR)/sealring.gds -rd output=$@$(if $(FRONTEND_FILL), -rd frontend_fill="$(FRONTEND_FILL)") \
+	    > $(LAYOUT_DIR)/logs/5_gds.log 2>&1
 	@echo "gds: $$(cat $(LAYOUT_DIR)/logs/5_gds.time)"
 
 check-floorplan: $(LAYOUT_DIR)/2_place.odb

@@ -1061,6 +1061,263 @@ of setup slack (it had +1.127 ns), the chip's worst stays the lane 3 head at +0.
 standard-cell area remains in spares after 45 were used, and 56,000 cells are synthesized from the
 patched RTL. Run r13 gives the ECO's layout figures.
 
+Compact die
+===========
+
+This section is a draft for release 2.0. Release 2.0 is release 1.1's function, built from the patched
+RTL, in the smallest die that the pad ring allows. Every pad keeps its side and its order from the
+pinout, and the timing, clock, spare-cell, antenna, fill, DRC and LVS targets are those of release 1.0.
+Because the layout is new, scan replacement puts the four late-alarm flops on the chains, which then hold
+all 9,844 flops. The floorplan script is ``flow/compact/plan.py``, the stages run as release 1.0's with the
+settings of ``flow/compact/compact.mk``, and ``flow/compact/check_compact.py`` holds the placed chip to
+the rules below.
+
+Die from the pad ring
+---------------------
+
+The die is set by its fullest side. The I/O cells are 80 x 180 um and the corners 180 x 180 um (the I/O
+library's LEF). Each pad's 70 x 70 um bond pad stands 70 um outside the pad row, and a further 70 um to
+the die edge hold the seal ring, so the pad row starts 140 um in from the die edge, as in release 1.0.
+Bond pads at the 80 um pitch of abutting pads are 10 um apart, which meets the kit's recommended pad
+space (Pad.bR, 8.4 um). Their 70 um to the die edge keep them well clear of the seal ring (Pad.d, 7.5 um,
+and Pad.dR, 25 um).
+
+One rule needs more than the cells' own width. The kit's VDD and IOVDD pads break its contact spacing
+rule (Cnt.b, 0.18 um) where they abut another pad, and its TopVia2 spacing rule (TV2.b, 1.06 um) where two
+of them abut. This was found by running the kit's DRC deck on abutting pairs of every pad kind, in both
+orders. Markers came only from joints next to a VDD or IOVDD pad. VSS, IOVSS and signal pads abutting one
+another were clean, and so was every pad against a corner. One joint of a VDD pad gave markers in one run
+and none in another, so we keep release 1.0's rule for all four supply pads: a supply pad never abuts
+another pad, and a 1 um filler (``sg13g2_Filler200``) stands between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 18
+
+   * - side
+     - pads
+     - joints that touch a supply pad
+     - length (um)
+   * - east
+     - 23
+     - VDD-VSS, VSS-``out_data[15]``, ``out_data[0]``-IOVDD, IOVDD-IOVSS, IOVSS-``out_pause``
+     - 23 x 80 + 5 = 1,845
+   * - south
+     - 18
+     - 6, at the two VDD and VSS pairs
+     - 18 x 80 + 6 = 1,446
+   * - north
+     - 14
+     - 5, at the two VDD and VSS pairs
+     - 14 x 80 + 5 = 1,125
+   * - west
+     - 13
+     - 2, at IOVSS and IOVDD
+     - 13 x 80 + 2 = 1,042
+
+The east side sets the die at 1,845 + 2 x 180 + 2 x 140 = 2,485 um square (6.175 mm\ :sup:`2`), 82 % of
+the 7.530 mm\ :sup:`2` of releases 1.0 to 1.2. With 50 um for the core ring and its straps on each side,
+the core may take 1,745 um. On the cells' grid of 0.48 um sites and 3.78 um rows that is
+1,744.80 x 1,742.58 um (3.040 mm\ :sup:`2`). The standard cells of release 1.1's netlist take
+1.050 mm\ :sup:`2` with scan flops and the macros 1.070 mm\ :sup:`2`, so the core starts at 69.7 %
+utilization, counted as cells and macros over the core.
+
+The east pads abut each other with their five fillers and fill the side from corner to corner. The west
+and south pads are spread at an even pitch. On the north side the pads up to ``hit3_valid`` share the
+990 um west of the east macro column, which reaches the north core edge, and the last VDD and VSS pair
+stands over that column, whose straps need no way through it.
+
+Macro columns
+-------------
+
+A signal crosses a macro only on Metal5, which runs east to west, because the macros block Metal1 to
+Metal4. Two 784 um macros side by side would leave 176 um of the 1,745 um core for every wire that runs
+north or south, so the six 784 um macros (the lane buffers and the output banks) stand in one column at
+the east core edge, and the four 596 um edge buffers in one at the west core edge. The column between
+them is 364 um wide from the north core edge to the south one.
+
+The figure names the units where the first layout placed most of their flops.
+
+::
+
+                 north pads: hit2, VDD, VSS, hit3          VDD, VSS
+       +-----------------------------------------------------------+
+       | north strip: sorters 0, 1, edge unit 0 |  LB0 (R0)        |
+       | EB0 (MX)  |                            |= lanes 0 and 1 ==|
+       | EB1 (R0)  |  sorters                   |  LB1 (MX)        |
+       |  receivers, hit FIFOs,    tracking        LB2 (R0)        |
+   W   |  correction lane,         loop,        |= lanes 2, 3, ===|  E
+       |  edge units 1, 2, 3       registers,   |  merge           |
+       |                           SPI          |  LB3 (MX)        |
+       | EB2 (MX)  |                            |  OB0 (R0)        |
+       | EB3 (R0)  |                            |= output FIFO ====|
+       |           |                            |  OB1 (MX)        |
+       | south strip: tracking loop, sync generator, edge unit 3   |
+       +-----------------------------------------------------------+
+        clk_core        south pads: reset, test, SPI, sync, flags
+
+A hit moves west to east: from the receivers at the west and north pads through the correction lane and
+the sorters in the middle to the lane buffers, the merge and the output banks in the east column, and
+out at the east pads. The east pads reach their registers over the column on Metal5. Each pair of lane
+buffers faces one channel, an R0 macro above with its pins down and an MX macro below with its pins up,
+so that both lanes' controllers and head registers sit under their SRAM pins. The output banks face the
+output FIFO's channel at the south end of the column. The pairs stand back to back, two rows apart, and
+that gap holds no cell.
+
+The east column starts at the north core edge, with LB0's back against it. In a first floorplan a 130 um
+strip above LB0 took part of lane 0's logic, whose wires to the channel below had to go round the SRAM,
+through the pad ring's clearance at the east end or the middle column at the west end. Global route then
+read 1,196 gcell edges over their adjusted capacity and the merge missed setup by 0.39 ns on such a wire.
+The edge buffers, which feed only their edge units, stand back to back in pairs at the north and south
+ends of the west column, so that each faces an open stretch of logic: EB1 and EB2 the middle of the core
+near the correction lane and the loops, EB0 the north strip and EB3 the south strip. In the first
+floorplan they faced channels of their own, and the units' wires went round the macro ends in the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - band, north to south
+     - east column
+     - west column
+   * - north strip, no macro
+     - none, LB0 at the core edge
+     - 130 um
+   * - first pair
+     - LB0 R0, channel 187 um, LB1 MX
+     - EB0 MX, EB1 R0, back to back
+   * - middle
+     - LB2 R0, channel 187 um, LB3 MX
+     - 955 um of logic
+   * - last pair
+     - OB0 R0, channel 184 um, OB1 MX
+     - EB2 MX, EB3 R0, back to back
+   * - south strip, no macro
+     - 160 um
+     - 162 um
+
+Rows end 40 um from a macro's long edges and 10 um from its ends. The pins need the 40 um on their edge
+to escape, and the ends have no pins. The long edges without pins face the core edge or a back-to-back
+gap, except the back of OB1, where the south strip loses 30 um of rows. A channel is therefore at least
+120 um, with 40 um of cells, and the east column's channels share what the column leaves, about 185 um.
+The strips along the north and south core edges keep every north and south signal pad in front of
+logic.
+
+Clock trunk
+-----------
+
+``clk_core`` enters at the south-west corner, as in release 1.0, and the tree keeps release 1.0's
+settings. The middle column and the open middle of the west column give the trunk a way to the centre of
+the core that crosses no macro. In the first layout the tree builder put the root buffer at the south-west
+core corner, its first branch in the middle of the west column and its second in the middle column
+beside the lane buffers, from where the tree spreads to both columns. No clock net has wire over an
+SRAM beyond its pins. The insertion delay is 2.24 ns at the slow corner, against release 1.1's 2.33 ns
+in a larger core.
+
+Power grid
+----------
+
+The grid has release 1.0's core ring, Metal1 rails, TopMetal2 straps (4 um at a 75.6 um pitch) and
+Metal5 straps over the SRAMs, but the TopMetal1 straps go at twice the pitch (4 um at 151.2 um). Each
+TopMetal1 strap meets every rail with a via stack, which closes the strap's width to vertical wires on
+Metal2 and Metal4. At 75.6 um the straps of both nets took about 10 % of those layers, and the wider
+pitch gives half of that back, where the compact core needs it most. TopMetal2 blocks no signal layer
+and keeps its pitch.
+
+The drop in a mesh fed from its edges depends on the total current and on the mesh's sheet resistance,
+not on the size of the core, so the compact core at release 1.0's pitch would drop about as much as
+release 1.0, 0.383 % at 61.8 mW (Peak workload). Halving the TopMetal1 straps at most doubles the
+mesh's share of it, which gives at most 0.77 %, within the 1.6 % limit. The rails add little. The core
+draws about 43 mA at the slow corner over 3.04 mm\ :sup:`2`, so a rail carries 0.054 uA per um and drops
+0.05 mV over the 75.6 um to the nearest strap of its net. The sign-off IR check of the first layout
+measured 0.615 % (6.64 mV) on VDD and 0.578 % (6.25 mV) on VSS at the peak workload's 61.5 mW, both
+near the middle of the core beside the east column, where the way to every supply pad is
+longest.
+
+Fill
+----
+
+The kit's global density rules count the whole die. The I/O cells hold about 69 % Activ and almost no
+GatPoly, and their ring takes 45 % of the compact die against 41 % of the larger one, while the denser
+core leaves less room for fill tiles and decap. With release 1.0's fill the first layout read 13.33 %
+GatPoly (GFil.g asks 15 %) and 33.51 % Metal2 (M2.j asks 35 %), and one 800 um window of the logic
+west of the middle column held 20 % Metal4 (M4Fil.h asks 25 %). Release 1.0 itself passed with
+15.92 % and 35.45 %.
+
+The compact die therefore has fill settings of its own. Its front-end fill tile keeps release 1.0's
+9.8 x 4.5 um pitch but trades Activ for GatPoly (Activ 2.8 x 3.4 um, GatPoly 4.8 x 3.7 um, 1.1 um
+apart and 0.8 um between rows, the kit's AFil.c and GFil.c), which the Activ in the I/O cells allows.
+Metal2 takes fill shapes down to 0.5 x 2 um at 0.45 um from other metal (MFil.c asks 0.42 um), and
+Metal4 takes 2 x 1 um shapes besides the 5 x 2 um ones, so that fill finds room between the vertical
+wires of the dense middle of the core. That brought GatPoly, Activ and Metal4 within their rules by our
+own count, and Metal2 from 33.51 % to 34.75 %, which is still under the 35 % (First layout).
+
+First layout
+------------
+
+The first layout of this floorplan went from the netlist to GDS in about five minutes of the flow on
+eight threads. The table sets its figures against the targets, for the layout with the compact fill.
+Timing and the electrical limits are the sign-off command's own, in every mode at the slow, typical and
+fast corners, run with release 1.1's configuration on this layout. The read paths, the IR drop, LVS and
+the layout checks were run on the same layout before its fill was changed, which touched no cell and
+no wire. The clock figures come from the project's clock report and the spare cells from its spare-cell
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - quantity
+     - target
+     - first layout
+   * - die
+     - pad-limited
+     - 2,485 x 2,485 um (6.175 mm\ :sup:`2`), core 1,744.80 x 1,742.58 um
+   * - utilization, cells and macros over the core
+     - not a target
+     - 69.7 % at synthesis, 75.5 % after routing (74,254 cells with trees, repair, spares and diodes,
+       decap and fill aside)
+   * - global route before repair
+     - no overflow
+     - none, 72 gcell edges over their adjusted capacity by 103 tracks, all with free tracks
+   * - setup and hold slack
+     - not negative
+     - +0.326 ns setup (func, slow corner, lane 2's ``horizon_adv_q``), +0.091 ns hold (capture and
+       shift, fast corner), output setup +0.566 ns (``out_data[15]``); +0.393 ns setup with release
+       1.0's fill
+   * - SRAM read paths
+     - short
+     - lane heads routed 231 to 414 um with +0.662 to +0.810 ns, bank reads 729 and 785 um with
+       +0.745 and +0.940 ns
+   * - clock insertion delay and skew
+     - 3.5 ns and 0.6 ns
+     - 2.240 / 0.276 ns slow, 1.427 / 0.179 ns typical, 0.972 / 0.128 ns fast
+   * - spare cells
+     - 2 % of the standard-cell area, every flop within 200 um
+     - 2.66 % in 46 groups, farthest flop 174 um
+   * - scan chains
+     - every flop
+     - 3,281, 3,281 and 3,282 flops, 9,844 in all
+   * - static IR drop at the peak workload
+     - 1.6 % per rail
+     - 0.615 % on VDD, 0.578 % on VSS, at 61.5 mW (slow corner, pads' own current left out)
+   * - antennas, LVS, layout checks
+     - clean
+     - sign-off's antenna, placement, macros, grid, routing, clocks and LVS checks pass
+   * - DRC
+     - clean
+     - with release 1.0's fill only GFil.g, M2.j and M4Fil.h failed (Fill); with the compact fill our own
+       count reads GatPoly 14.87 % (the deck read 0.49 points more than this count), Metal2 34.75 %,
+       the least Metal4 window 26.8 % and Activ 35.78 %, so Metal2 is still 0.25 points short; the
+       deck has not been run again
+
+The lane heads are now short, because each lane's head register sits under its own SRAM's pins in the
+channel that the pair faces. The output port's registers stand along the east core edge in front of
+their pads. Placement drew much of edge units 0 and 3 towards the middle of the core, so part of the
+wires of EB0 and EB3 run there from the strips. A 256 x 48 SRAM reads sooner than a lane buffer, and
+the edge buffers' read paths keep +0.85 ns or more (EB3 the least).
+
 Sizes and margins
 =================
 

@@ -61,9 +61,16 @@ ACTIV_FILL = layout.layer(1, 22)
 POLY_FILL = layout.layer(5, 22)
 KEEP_OUT = int(1.5 * um)
 SEAL_KEEP_OUT = int(6.0 * um)
+# A die whose pad ring takes a larger share, with I/O cells that hold Activ but almost no GatPoly, may give
+# a tile of its own as two boxes in um, Activ then GatPoly (frontend_fill).
+activ_box = (0.0, 0.55, 4.0, 3.95)
+poly_box = (5.2, 0.55, 8.6, 3.95)
+if "frontend_fill" in globals():
+    values = [float(value) for value in frontend_fill.split()]  # noqa: F821
+    activ_box, poly_box = tuple(values[:4]), tuple(values[4:])
 tile = layout.create_cell("spearmint_frontend_fill")
-tile.shapes(ACTIV_FILL).insert(pya.Box(0, int(0.55 * um), int(4.0 * um), int(3.95 * um)))
-tile.shapes(POLY_FILL).insert(pya.Box(int(5.2 * um), int(0.55 * um), int(8.6 * um), int(3.95 * um)))
+tile.shapes(ACTIV_FILL).insert(pya.Box(*(int(value * um) for value in activ_box)))
+tile.shapes(POLY_FILL).insert(pya.Box(*(int(value * um) for value in poly_box)))
 tile_box = pya.Box(0, 0, int(9.8 * um), int(4.5 * um))
 
 # The seal ring's Metal1 ring has one hole, the area inside it. Another of its layers marks the whole die.

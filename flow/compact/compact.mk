@@ -1,0 +1,69 @@
+# Release 2.0, the compact die: release 1.1's netlist in the pad-limited die. The stages are the main
+# flow's own rules, run in a make of their own with the layout folder, the netlist and the settings below.
+COMPACT_BUILD = build/compact
+COMPACT_LAYOUT = $(COMPACT_BUILD)/layout
+
+# floorplan from the pad ring, placement to the free area that the macro columns leave
+COMPACT_FLOORPLAN_INPUTS = $(ECO_NETLIST) flow/read_libraries.tcl flow/scan_replace.tcl flow/floorplan.py \
+                           flow/compact/plan.py flow/compact/floorplan.tcl flow/compact/pdn.tcl flow/pad_straps.tcl
+COMPACT_PLACE_DENSITY = 0.78
+
+# Fill. The I/O cells hold Activ but almost no GatPoly, and their ring takes 45 % of this die, so the
+# front-end fill tile trades Activ for GatPoly (Activ 2.8 x 3.4 um, GatPoly 4.8 x 3.7 um on release 1.0's
+# 9.8 x 4.5 um pitch, 1.1 um apart, 0.8 um between rows). Metal2 and Metal4 take smaller fill shapes,
+# which fit between the wires of the dense middle of the core, and Metal2 comes 0.45 um to other metal.
+COMPACT_FRONTEND_FILL = 0.0 0.55 2.8 3.95 3.9 0.4 8.7 4.1
+COMPACT_FILL_RULES = flow/compact/fill.json
+COMPACT_RING_FILL_RULES = flow/compact/fill_ring.json
+
+COMPACT_SETTINGS = LAYOUT_DIR=$(COMPACT_LAYOUT) NETLIST=$(ECO_NETLIST) \
+                   FLOORPLAN_SCRIPT=flow/compact/floorplan.tcl \
+                   'FLOORPLAN_INPUTS=$(COMPACT_FLOORPLAN_INPUTS)' \
+                   PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) 'FRONTEND_FILL=$(COMPACT_FRONTEND_FILL)' \
+                   FILL_RULES=$(COMPACT_FILL_RULES) RING_FILL_RULES=$(COMPACT_RING_FILL_RULES)
+
+# Flags for the stage make alone, such as -o with a netlist that must not be rebuilt.
+COMPACT_MAKEFLAGS ?=
+COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_SETTINGS) $(COMPACT_MAKEFLAGS)
+
+.PHONY: compact-floorplan compact-place compact-cts compact-route compact-fill compact-eco compact-gds \
+        compact-groute compact-check-floorplan compact-check-final
+
+compact-floorplan:
+	$(COMPACT_MAKE) floorplan
+compact-place:
+	$(COMPACT_MAKE) place
+compact-cts:
+	$(COMPACT_MAKE) cts
+compact-route:
+	$(COMPACT_MAKE) route
+compact-fill:
+	$(COMPACT_MAKE) fill
+compact-eco:
+	$(COMPACT_MAKE) eco
+compact-gds:
+	$(COMPACT_MAKE) gds
+
+# A floorplan is judged at global route: the tree's database routed globally, with the stage's timing,
+# a map of the gcells over capacity and a picture of the placement.
+compact-groute: compact-cts
+	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/groute/congestion.png
+
+$(COMPACT_LAYOUT)/groute/congestion.png: $(COMPACT_LAYOUT)/3_cts.odb flow/compact/groute.tcl flow/compact/image.tcl \
+                                         flow/compact/congestion_map.py
+	@mkdir -p $(@D)
+	$(PNR_RUN) -log $(@D)/groute.log flow/compact/groute.tcl > /dev/null
+	IMAGE_DEF=$(@D)/groute.def IMAGE_PNG=$(@D)/placement.png QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_splash -exit flow/compact/image.tcl > $(@D)/image.log 2>&1
+	$(PYTHON) flow/compact/congestion_map.py $(@D)/congestion.rpt $(COMPACT_LAYOUT)/floorplan_plan.json $@
+	@grep -E 'GRT-90(10|11)|FLW-006' $(@D)/groute.log
+
+# the compact die's own floorplan rules and the chip's scan and wiring targets, on the placed and on the
+# final layout
+compact-check-floorplan:
+	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/2_place.odb
+	$(PYTHON) flow/compact/check_compact.py $(COMPACT_LAYOUT)/1_floorplan.def $(COMPACT_LAYOUT)/2_place.def
+
+compact-check-final:
+	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/final.odb
+	$(PYTHON) flow/compact/check_compact.py $(COMPACT_LAYOUT)/1_floorplan.def $(COMPACT_LAYOUT)/final.def

@@ -1,0 +1,60 @@
+# Power grid of the compact core: core ring, Metal1 rails, top-metal straps and Metal5 over the SRAMs
+
+add_global_connection -net VDD -pin_pattern {^(VDD|VDD!|VDDARRAY!|vdd)$} -power
+add_global_connection -net VSS -pin_pattern {^(VSS|VSS!|vss)$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Every TopMetal1 strap reaches the rails through a via stack at each row, which closes its width to
+# vertical wires on Metal2 and Metal4. Those straps therefore go at twice the pitch of release 1.0, while
+# TopMetal2, which blocks no signal layer, keeps its pitch.
+define_pdn_grid -name core_grid -voltage_domains CORE
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 6.0
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 151.2 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# horizontal Metal5 straps across the SRAMs' upright Metal4 supply pins, up to TopMetal1
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+
+pdngen
+
+source flow/pad_straps.tcl
+
+# supply ports on the supply pads' bond pads
+set block [ord::get_db_block]
+set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+foreach net_name {VDD VSS IOVDD IOVSS} {
+  set net [$block findNet $net_name]
+  set port [odb::dbBTerm_create $net $net_name]
+  $port setIoType INOUT
+  $port setSigType [$net getSigType]
+  $port setSpecial
+}
+set supply_pads {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $supply_pads $master]} {
+    set net_name [dict get $supply_pads $master]
+    set bond [$block findInst IO_BOND_[$inst getName]]
+    set bond_pin [$bond findITerm pad]
+    $bond_pin connect [$block findNet $net_name]
+    $bond_pin setSpecial
+    set pin [odb::dbBPin_create [$block findBTerm $net_name]]
+    set box [$bond getBBox]
+    odb::dbBox_create $pin $top_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $pin setPlacementStatus FIRM
+  }
+}
+
+# checked again after the pad straps, which the grid builder's own check does not see
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning

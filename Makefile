@@ -292,13 +292,14 @@ doc/layout.png: $(LAYOUT_DIR)/final.odb flow/image.tcl
 	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1
 
 # Continuous integration: the bench, its mutants and, since the RTL freeze, coverage, the same checks' lock,
-# design and bench parts for release 1.1, the model's tests, the flow through global placement with its own
-# checks, equivalence of the placed netlist (scan held off) and the early sign-off check.
+# design and bench parts for release 1.1 and for the compact die, the model's tests, the flow through global
+# placement with its own checks, equivalence of the placed netlist (scan held off) and the early sign-off
+# check, and the compact die's flow through global placement with its floorplan check and early check.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: ci bench-signoff bench-signoff-eco1 model-test early
-ci: bench-signoff bench-signoff-eco1 model-test layout equivalence-placed early
+.PHONY: ci bench-signoff bench-signoff-eco1 bench-signoff-compact model-test early compact-early
+ci: bench-signoff bench-signoff-eco1 bench-signoff-compact model-test layout equivalence-placed early compact-early
 
 bench-signoff:
 	signoff run signoff/spearmint.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
@@ -307,11 +308,20 @@ bench-signoff:
 bench-signoff-eco1: $(ECO_BUILD)/design.json
 	signoff run signoff/spearmint_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco1_bench
 
+# the compact die's configuration, on the same patched RTL and bench
+bench-signoff-compact: $(ECO_BUILD)/design.json
+	signoff run signoff/spearmint_compact.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_compact_bench
+
 model-test:
 	$(PYTHON) -m pytest -q tests
 
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run signoff/spearmint.toml --early $(LAYOUT_DIR)/2_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
+
+compact-early: compact-check-floorplan
+	$(COMPACT_MAKE) check-constraints
+	signoff run signoff/spearmint_compact.toml --early $(COMPACT_LAYOUT)/2_place.def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_compact_early
 
 # Scan chain lengths that the bench's test-mode run expects, written from the final netlist and checked
 # against it. Neither target builds the netlist.

@@ -105,6 +105,12 @@ eco1-fill-density: eco1-gds $(LAYOUT_DIR)/final.gds eco/fill_density.py
 eco1-rerouted: eco1-layout eco/count_rerouted.py
 	$(PYTHON) eco/count_rerouted.py $(LAYOUT_DIR)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/eco_nets.txt
 
+# wire, via and fill shapes that the ECO takes out and puts in, by layer
+.PHONY: eco1-layers
+eco1-layers: eco1-layout eco/layer_changes.py
+	$(PYTHON) eco/layer_changes.py $(LAYOUT_DIR)/final.def $(ECO_DIR)/final.def > $(ECO_DIR)/layer_changes.txt
+	@cat $(ECO_DIR)/layer_changes.txt
+
 # the project's own checks on the ECO layout, as on release 1.0
 eco1-checks: eco1-gds eco1-fill-density eco1-rerouted $(ECO_BUILD)/design.json
 	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DIR)/1_floorplan.def $(ECO_DIR)/final.def

@@ -38,8 +38,8 @@ spearmint-eco1,hold_slack_ns,0.061788
 spearmint-eco1,max_delays_ns,48.695
 spearmint-eco1,multicycles,1
 spearmint-eco1,period_ns,8.695
-spearmint-eco1,power_mw,61.8068
-spearmint-eco1,setup_slack_ns,0.274913
+spearmint-eco1,power_mw,61.8067
+spearmint-eco1,setup_slack_ns,0.274938
 spearmint-eco1,synth_cells,56000
 spearmint-eco1,timed_endpoints,105037
-spearmint-eco1,wire_length_um,4.85552e+06
+spearmint-eco1,wire_length_um,4.85597e+06

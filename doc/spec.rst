@@ -1242,9 +1242,9 @@ not on the size of the core, so the compact core at release 1.0's pitch would dr
 release 1.0, 0.383 % at 61.8 mW (Peak workload). Halving the TopMetal1 straps at most doubles the
 mesh's share of it, which gives at most 0.77 %, within the 1.6 % limit. The rails add little. The core
 draws about 43 mA at the slow corner over 3.04 mm\ :sup:`2`, so a rail carries 0.054 uA per um and drops
-0.05 mV over the 75.6 um to the nearest strap of its net. The sign-off IR check of the first layout
-measured 0.615 % (6.64 mV) on VDD and 0.578 % (6.25 mV) on VSS at the peak workload's 61.5 mW, both
-near the middle of the core beside the east column, where the way to every supply pad is
+0.05 mV over the 75.6 um to the nearest strap of its net. The sign-off IR check of the first routed
+layout (c3) measured 0.615 % (6.64 mV) on VDD and 0.578 % (6.25 mV) on VSS at the peak workload's
+61.5 mW, both near the middle of the core beside the east column, where the way to every supply pad is
 longest.
 
 Fill
@@ -1260,21 +1260,61 @@ west of the middle column held 20 % Metal4 (M4Fil.h asks 25 %). Release 1.0 itse
 The compact die therefore has fill settings of its own. Its front-end fill tile keeps release 1.0's
 9.8 x 4.5 um pitch but trades Activ for GatPoly (Activ 2.8 x 3.4 um, GatPoly 4.8 x 3.7 um, 1.1 um
 apart and 0.8 um between rows, the kit's AFil.c and GFil.c), which the Activ in the I/O cells allows.
-Metal2 takes fill shapes down to 0.5 x 2 um at 0.45 um from other metal (MFil.c asks 0.42 um), and
-Metal4 takes 2 x 1 um shapes besides the 5 x 2 um ones, so that fill finds room between the vertical
-wires of the dense middle of the core. That brought GatPoly, Activ and Metal4 within their rules by our
-own count, and Metal2 from 33.51 % to 34.75 %, which is still under the 35 % (First layout).
+Metal2 takes fill shapes down to 1 x 1 um at 0.45 um from other metal, and Metal4 takes 2 x 1 um shapes
+besides the 5 x 2 um ones, so that fill finds room between the vertical wires of the dense middle of the
+core. Narrower Metal2 shapes would break the kit's least fill width (M2Fil.a1, 1 um).
 
-First layout
+That left Metal2 short, because the router never fills the I/O fillers and corners. Their LEF views block
+Metal2 over the whole cell, but their layouts hold none, and together they cover 0.479 mm\ :sup:`2`, 7.8 %
+of the die. The GDS stage of the compact die therefore adds 5 x 2 um Metal2 fill on a 6 x 3.5 um pitch
+over them (``flow/compact/ring_fill.py``), 1 um inside the cells, 0.5 um from other Metal2 and 8 um from
+the bond pads, as the router's fill keeps in the rest of the ring. By our own count of the final GDS this
+gives the die 37.42 % Metal2, of which 3.32 points are the ring fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - layer, rule
+     - target
+     - release 1.0's fill (c3)
+     - compact fill (c6)
+     - final (c7)
+   * - GatPoly, GFil.g
+     - 15 %
+     - 13.33 %
+     - 14.87 %
+     - 14.87 %
+   * - Activ, global
+     - 35 %
+     - 37.29 %
+     - 35.78 %
+     - 35.78 %
+   * - Metal2, M2.j
+     - 35 %
+     - 33.51 %
+     - 34.75 %
+     - 37.42 %
+   * - Metal4, least 800 um window
+     - 25 %
+     - 20.19 %
+     - 26.80 %
+     - 26.78 %
+
+The c3 figures of GatPoly and Metal2 are the DRC deck's, the others our own count (100 um tiles over the
+die). Our count reads GatPoly 0.49 points under the deck.
+
+Final layout
 ------------
 
-The first layout of this floorplan went from the netlist to GDS in about five minutes of the flow on
-eight threads. The table sets its figures against the targets, for the layout with the compact fill.
-Timing and the electrical limits are the sign-off command's own, in every mode at the slow, typical and
-fast corners, run with release 1.1's configuration on this layout. The read paths, the IR drop, LVS and
-the layout checks were run on the same layout before its fill was changed, which touched no cell and
-no wire. The clock figures come from the project's clock report and the spare cells from its spare-cell
-check.
+The layout was built in seven runs of the compact flow, c1 to c7. Runs c1 to c3 judged floorplans at
+global route (Macro columns), and c3 went on to GDS. Runs c4 to c7 changed only the fill (Fill), so the
+final layout c7 keeps c3's placement, clock tree and routes, with the fill and the final repair stage run
+again. The flow goes from the netlist to GDS in about five minutes on eight threads. The sign-off
+command's whole run on c7 with the release 2.0 configuration is compact_full. Timing and the electrical
+limits are its own, in every mode at the slow, typical and fast corners, and the read paths are timed on
+its slow parasitics. The clock figures come from the project's clock report and the spare cells from its
+spare-cell check.
 
 .. list-table::
    :header-rows: 1
@@ -1282,47 +1322,48 @@ check.
 
    * - quantity
      - target
-     - first layout
+     - final layout (c7, compact_full)
    * - die
-     - pad-limited
-     - 2,485 x 2,485 um (6.175 mm\ :sup:`2`), core 1,744.80 x 1,742.58 um
+     - 6.175 mm\ :sup:`2` (2,485 um square)
+     - 2,485 x 2,485 um, core 1,744.80 x 1,742.58 um
    * - utilization, cells and macros over the core
      - not a target
-     - 69.7 % at synthesis, 75.5 % after routing (74,254 cells with trees, repair, spares and diodes,
-       decap and fill aside)
+     - 69.7 % at synthesis (55,946 cells), 75.5 % after routing (74,255 cells with trees, repair, spares,
+       decap and diodes)
    * - global route before repair
      - no overflow
-     - none, 72 gcell edges over their adjusted capacity by 103 tracks, all with free tracks
+     - none, 72 gcell edges over their adjusted capacity by 103 tracks, all with free tracks (c3)
    * - setup and hold slack
      - not negative
-     - +0.326 ns setup (func, slow corner, lane 2's ``horizon_adv_q``), +0.091 ns hold (capture and
-       shift, fast corner), output setup +0.566 ns (``out_data[15]``); +0.393 ns setup with release
-       1.0's fill
+     - +0.345 ns setup (func and bist, slow corner, lane 2's ``horizon_adv_q``), +0.092 ns hold (capture
+       and shift, fast corner, the reset controller's ``u_rd_level_sync``)
    * - SRAM read paths
      - short
-     - lane heads routed 231 to 414 um with +0.662 to +0.810 ns, bank reads 729 and 785 um with
-       +0.745 and +0.940 ns
+     - lane heads routed 231 to 414 um with +0.670 to +0.810 ns, bank reads 729 and 785 um with
+       +0.745 and +0.941 ns
    * - clock insertion delay and skew
      - 3.5 ns and 0.6 ns
-     - 2.240 / 0.276 ns slow, 1.427 / 0.179 ns typical, 0.972 / 0.128 ns fast
+     - 2.240 / 0.273 ns slow, 1.427 / 0.176 ns typical, 0.972 / 0.127 ns fast
    * - spare cells
      - 2 % of the standard-cell area, every flop within 200 um
      - 2.66 % in 46 groups, farthest flop 174 um
    * - scan chains
      - every flop
-     - 3,281, 3,281 and 3,282 flops, 9,844 in all
+     - 3,281, 3,281 and 3,282 flops, 9,844 in all. A shift of 3,346 random bits through the final
+       netlist's chains passes
    * - static IR drop at the peak workload
      - 1.6 % per rail
-     - 0.615 % on VDD, 0.578 % on VSS, at 61.5 mW (slow corner, pads' own current left out)
+     - 0.62 % (6.64 mV) on VDD in compact_full. The first routed layout (c3) read 0.615 % on VDD and
+       0.578 % on VSS at 61.5 mW, slow corner, pads' own current left out
    * - antennas, LVS, layout checks
      - clean
-     - sign-off's antenna, placement, macros, grid, routing, clocks and LVS checks pass
+     - compact_full's antenna, placement, grid, macros, routing and LVS checks pass, and its bench,
+       equivalence, crossings and electrical checks
    * - DRC
      - clean
-     - with release 1.0's fill only GFil.g, M2.j and M4Fil.h failed (Fill); with the compact fill our own
-       count reads GatPoly 14.87 % (the deck read 0.49 points more than this count), Metal2 34.75 %,
-       the least Metal4 window 26.8 % and Activ 35.78 %, so Metal2 is still 0.25 points short; the
-       deck has not been run again
+     - with release 1.0's fill (c3) only GFil.g, M2.j and M4Fil.h failed (Fill). On c7 the kit's density
+       deck in compact_full reports no marker, with GatPoly 15.61 %, Activ 35.78 %, Metal2 37.42 % and
+       Metal4 47.83 % over the die. The rest of its DRC was still running when this was written
 
 The lane heads are now short, because each lane's head register sits under its own SRAM's pins in the
 channel that the pair faces. The output port's registers stand along the east core edge in front of

@@ -12,6 +12,8 @@ COMPACT_PLACE_DENSITY = 0.78
 # front-end fill tile trades Activ for GatPoly (Activ 2.8 x 3.4 um, GatPoly 4.8 x 3.7 um on release 1.0's
 # 9.8 x 4.5 um pitch, 1.1 um apart, 0.8 um between rows). Metal2 and Metal4 take smaller fill shapes,
 # which fit between the wires of the dense middle of the core, and Metal2 comes 0.45 um to other metal.
+# The I/O fillers and corners block Metal2 in their LEF views but hold none, so compact-gds fills them in
+# the GDS afterwards to bring the die's Metal2 over 35 % (M2.j).
 COMPACT_FRONTEND_FILL = 0.0 0.55 2.8 3.95 3.9 0.4 8.7 4.1
 COMPACT_FILL_RULES = flow/compact/fill.json
 COMPACT_RING_FILL_RULES = flow/compact/fill_ring.json
@@ -27,7 +29,9 @@ COMPACT_MAKEFLAGS ?=
 COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_SETTINGS) $(COMPACT_MAKEFLAGS)
 
 .PHONY: compact-floorplan compact-place compact-cts compact-route compact-fill compact-eco compact-gds \
-        compact-groute compact-check-floorplan compact-check-final
+        compact-groute compact-check-floorplan compact-check-final compact-scan-chain-data \
+        compact-check-scan-chain-data compact-scan-sim compact-pinout compact-check-pinout compact-views \
+        compact-data-paths compact-image compact-checks
 
 compact-floorplan:
 	$(COMPACT_MAKE) floorplan
@@ -43,6 +47,7 @@ compact-eco:
 	$(COMPACT_MAKE) eco
 compact-gds:
 	$(COMPACT_MAKE) gds
+	$(PYTHON) flow/compact/ring_fill.py $(COMPACT_LAYOUT)/final.gds $(BOND_PAD_CLEARANCE)
 
 # A floorplan is judged at global route: the tree's database routed globally, with the stage's timing,
 # a map of the gcells over capacity and a picture of the placement.
@@ -67,3 +72,51 @@ compact-check-floorplan:
 compact-check-final:
 	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/final.odb
 	$(PYTHON) flow/compact/check_compact.py $(COMPACT_LAYOUT)/1_floorplan.def $(COMPACT_LAYOUT)/final.def
+
+# Scan chain lengths of the compact final netlist. The locked bench reads release 1.0's file, so this one
+# only records the compact chains and is checked against the netlist.
+COMPACT_CHAIN_DATA = flow/compact/scan_chains.txt
+
+compact-scan-chain-data:
+	$(PYTHON) tests/scan/scan_chains.py $(COMPACT_LAYOUT)/final.v $(CHAIN_MODELS) --write $(COMPACT_CHAIN_DATA)
+
+compact-check-scan-chain-data:
+	$(PYTHON) tests/scan/scan_chains.py $(COMPACT_LAYOUT)/final.v $(CHAIN_MODELS) --check $(COMPACT_CHAIN_DATA)
+
+compact-scan-sim:
+	$(MAKE) scan-sim SCAN_NETLIST=$(COMPACT_LAYOUT)/final.v SCAN_DIR=$(COMPACT_BUILD)/scan
+
+# pinout document and hand-off views
+COMPACT_PINOUT_DOC = doc/pinout_compact.rst
+COMPACT_PINOUT_INPUTS = --def $(COMPACT_LAYOUT)/final.def --seal $(COMPACT_LAYOUT)/sealring.gds \
+                        --rtl rtl/$(DESIGN).sv --lef $(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF)
+
+compact-pinout:
+	$(PYTHON) flow/compact/pinout_doc.py write $(COMPACT_PINOUT_DOC) $(COMPACT_PINOUT_INPUTS)
+
+compact-check-pinout:
+	$(PYTHON) flow/compact/pinout_doc.py check $(COMPACT_PINOUT_DOC) $(COMPACT_PINOUT_INPUTS)
+
+compact-views:
+	$(MAKE) views LAYOUT_DIR=$(COMPACT_LAYOUT) VIEWS_DIR=$(COMPACT_BUILD)/views
+
+# SRAM read paths on a sign-off run's slow parasitics of the compact layout
+COMPACT_SIGNOFF_RUN ?= build/signoff/compact_full
+
+compact-data-paths:
+	$(MAKE) data-paths LAYOUT_DIR=$(COMPACT_LAYOUT) DATA_PATHS_DIR=$(COMPACT_BUILD)/data_paths \
+	  DATA_PATHS_SPEF=$(COMPACT_SIGNOFF_RUN)/parasitics/$(word 1,$(SIGNOFF_CORNERS)).spef
+
+compact-image: $(COMPACT_BUILD)/layout.png
+$(COMPACT_BUILD)/layout.png: $(COMPACT_LAYOUT)/final.odb flow/image.tcl
+	IMAGE_DEF=$(COMPACT_LAYOUT)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(COMPACT_LAYOUT)/logs/image.log 2>&1
+
+# The project's own checks on the compact layout, as on release 1.0: the floorplan rules on the final DEF,
+# the chain data, the pinout, the views and a scan shift. The clock and spare-cell reports run in its
+# final stage.
+compact-checks: compact-gds compact-check-final
+	$(MAKE) compact-check-scan-chain-data
+	$(MAKE) compact-check-pinout
+	$(MAKE) compact-views
+	$(MAKE) compact-scan-sim

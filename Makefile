@@ -339,10 +339,11 @@ check-scan-chain-data:
 # Sign-off: the chip to GDS with the clock and spare-cell checks of its last stage, the floorplan check,
 # the bench's chain lengths against the final netlist, the pinout document against the layout, the
 # hand-off views, a scan shift through every chain of the final netlist, the four-state reset simulation,
-# the same for the release 1.1 ECO on that layout, then the sign-off command's whole run of each.
-# The two runs go side by side, each on half the jobs.
+# the same for the release 1.2 ECO on that layout and for the compact die, then the sign-off command's
+# whole run of each. The runs of releases 1.0 and 1.2 go side by side, each on half the jobs, and the
+# compact die's after them on all, because three runs at once outgrow 48 GB of memory.
 define signoff_run
-{ signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_JOBS) $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) \
+{ signoff run signoff/$(1).toml -j $(3) $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status; }
 endef
 SIGNOFF_RUN_JOBS = $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
@@ -355,11 +356,13 @@ signoff: gds check-floorplan
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xprop-sim
 	$(MAKE) eco1-checks
+	$(MAKE) compact-checks
 	@mkdir -p build/signoff
-	$(call signoff_run,spearmint,-D layout=$(LAYOUT_DIR)) & \
-	  $(call signoff_run,spearmint_eco1,-D layout=$(ECO_DIR) -D release=$(LAYOUT_DIR)) & \
+	$(call signoff_run,spearmint,-D layout=$(LAYOUT_DIR),$(SIGNOFF_RUN_JOBS)) & \
+	  $(call signoff_run,spearmint_eco1,-D layout=$(ECO_DIR) -D release=$(LAYOUT_DIR),$(SIGNOFF_RUN_JOBS)) & \
 	  wait
-	@for name in spearmint spearmint_eco1; do \
+	$(call signoff_run,spearmint_compact,-D layout=$(COMPACT_LAYOUT),$(SIGNOFF_JOBS))
+	@for name in spearmint spearmint_eco1 spearmint_compact; do \
 	  tail -n 1 build/signoff/$$name.log; \
 	  [ "$$(cat build/signoff/$$name.status)" = 0 ] || { echo "sign-off of $$name failed"; exit 1; }; \
 	done

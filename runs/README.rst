@@ -5,9 +5,9 @@ Each row is a run that decided something. Times are at the slow corner (1.08 V, 
 setup uncertainty and 5% derates; placement runs use ideal clocks and placement parasitics. The record
 files beside this table give the paths, the cause and the fix. Beside the closure run r09 there are two
 records that built no layout: ``r09_clock_skew.rst`` (what the sign-off clock skew figure measures) and
-``r09_mutants.rst`` (the bench's test-mode run and the surviving mutants). The release runs r11 and
-r14 keep short excerpts of their reports in ``r11_release/`` and ``r14_release/``, and the ECO record
-r13 its region's picture in ``r13_eco1/``. Run r12 built no layout: ``r12_mutants.rst`` (the tests
+``r09_mutants.rst`` (the bench's test-mode run and the surviving mutants). The release runs r11, r14
+and r17 keep short excerpts of their reports in ``r11_release/``, ``r14_release/`` and ``r17_release/``,
+and the ECO records r13 and r16 their region's picture in ``r13_eco1/`` and ``r16_eco12/``. Run r12 built no layout: ``r12_mutants.rst`` (the tests
 for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak workload).
 
 .. list-table::
@@ -164,6 +164,46 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - 0
      - as r11 and r13
      - `r14_release`_
+   * - r15
+     - timing correlation on the r11 and r13 layouts, no layout built
+     - as r11 and r13
+     - +0.275
+     - 0
+     - +0.062
+     - not run
+     - not run
+     - as r11
+     - `r15_correlation`_
+   * - r16
+     - release 1.2 ECO on the r11 layout, checks of its changes
+     - release 1.1 (patched RTL)
+     - +0.275
+     - 0
+     - +0.062
+     - 0
+     - 0 but the extra rules, not ended
+     - 57.3% placed, 74,470 cells, 45 spares used
+     - `r16_eco12`_
+   * - r17
+     - releases 1.0 and 1.2, clean clone, ``--release``
+     - as r11 and r16
+     - +0.275
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - as r11 and r16
+     - `r17_release`_
+   * - r18
+     - compact die, runs c1 to c7 to GDS, whole sign-off run started
+     - release 1.1 (patched RTL), full scan
+     - +0.345
+     - 0
+     - +0.092
+     - 0
+     - density met, rest not ended
+     - 75.5% routed, 74,255 cells
+     - `r18_compact`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -178,6 +218,10 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r12_peak_ir: r12_peak_ir.rst
 .. _r13_eco1: r13_eco1.rst
 .. _r14_release: r14_release.rst
+.. _r15_correlation: r15_correlation.rst
+.. _r16_eco12: r16_eco12.rst
+.. _r17_release: r17_release.rst
+.. _r18_compact: r18_compact.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

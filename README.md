@@ -10,7 +10,7 @@ and a seal ring, 2,744 um square, built flat as one level.
 
 The picture is the routed chip with its top two metals: the pad ring with its bond pads, the core ring
 and straps of the power grid, the ten SRAMs along the west and east core edges, and the logic in the
-channels between them. It was drawn from the layout of run r09, which releases 1.0 and 1.1 share on
+channels between them. It was drawn from the layout of run r09, which releases 1.0 to 1.2 share on
 these layers.
 
 The design is described in `doc/spec.rst` (the specification, with floorplan, clocking and the sizes
@@ -19,31 +19,35 @@ and margins of the release), `doc/interface.rst` (ports, words, registers and wh
 the board), `doc/pinout.rst` (every pad with its bond pad position, generated from the layout) and
 `doc/design_review.rst`. Run records are in `runs/`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is release 1.0 with one function added in metal only. A hit that a sorter drops as late now
-sets a sticky late bit of its lane in ALARM (bits 7:4), and STATUS.alarm and the `flag_alarm` pin follow
-those bits as they follow the stale bits. The RTL of release 1.0 stays in `rtl/`, and the change is the
-patch `eco/rtl.patch`, with the bench's checks in `eco/bench.patch`, which the build applies to copies
-under `build/eco1/`. The layout change is a script on the release 1.0 final database that make
-rebuilds: 45 spare cells are connected, 94 nets are changed and routed on Metal1 to Metal3, and no cell
-is added, removed, moved or resized (run r13, `runs/r13_eco1.rst`).
+Release 1.2 has the function of release 1.1 and replaces it for manufacture. A hit that a sorter drops
+as late sets a sticky late bit of its lane in ALARM (bits 7:4), and STATUS.alarm and the `flag_alarm` pin
+follow those bits as they follow the stale bits. The RTL of release 1.0 stays in `rtl/`, and the change
+is the patch `eco/rtl.patch`, with the bench's checks in `eco/bench.patch`, which the build applies to
+copies under `build/eco1/`. The layout change is a script on the release 1.0 final database that make
+rebuilds: 45 spare cells are connected, 94 nets are changed, and no cell is added, removed, moved or
+resized. Against release 1.0 it changes the masks of Metal1, Via1, Metal2, Via2 and Metal3 and no other.
+The old next state of `alarm_core` keeps its wire on Via3 and above as a stub and is cut from the
+register's D pin at Via1 and Via2, and the fill that the new wires displaced is laid again on Metal1 to
+Metal3 (run r16, `runs/r16_eco12.rst`). Release 1.1 (run r13) had also changed Via3 to Metal5 on that net
+and left the fill out.
 
-A clean clone of commit b6e58a9 with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release`
-once (run r14, `runs/r14_release.rst`). It built both layouts and ran the project's checks on both and
-the release run of release 1.0, which ended SIGNOFF PASS. The release run of release 1.1 in that target
-was stopped when its goal on rerouted nets was found below the count that sign-off makes, and was run
-again in the same clone after commit 12f52bd, which changes only that goal and the recorded figures:
-SIGNOFF PASS, 31 checks passed, nothing pending, release true. The release is
-commit 12f52bd with the documents and records after it, and the repository holds no tag. The figures of release 1.0 stay in its record, `runs/r11_release.rst`, and in run r14.
+A clean clone of commit 985671c with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release`
+(run r17, `runs/r17_release.rst`). It built both layouts, ran the project's checks on both and ended with
+both release runs at SIGNOFF PASS, release true, nothing pending: release 1.0 with 30 checks passed and
+release 1.2 with 31. The first invocation lost its release 1.0 run to the kernel's out-of-memory killer
+while other runs shared the machine, and the same command was run again in the same clone on the same
+commit, where it ran end to end. Release 1.0's layout, netlist and DEF rebuilt byte for byte. The release
+is commit 985671c with the documents and records after it, and the repository holds no tag.
 
-Every figure in the table is from the release run of release 1.1 in r14: the sign-off command's own on
+Every figure in the table is from the release run of release 1.2 in r17: the sign-off command's own on
 the extracted, filled layout with pad ring and seal ring, or the project's scripts that `make signoff`
 ran in the same clone.
 
-| target | specification | release 1.1, run r14 |
+| target | specification | release 1.2, run r17 |
 |---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | setup slack +0.275 ns in func and BIST (the lane 3 head, as in 1.0); +0.358 ns on the tightest path the ECO touched (run r13) |
+| core clock, slow corner | 8.695 ns (115 MHz) | setup slack +0.275 ns in func and BIST (the lane 3 head, as in 1.0); +0.358 ns on the tightest path the ECO touched (`reg_rdata[16]`), +5.642 ns into `alarm_core` (run r16) |
 | hold, all modes and corners | 0 | +0.062 ns (capture and shift, fast corner), +0.121 ns in func |
 | setup / hold uncertainty | 250 / 50 ps | in every mode's constraints |
 | hit ports | 9.0 ns max, 2.0 ns min to `clk_rd` | met, least slack +4.688 ns setup, +1.257 ns hold |
@@ -55,8 +59,8 @@ ran in the same clone.
 | die | as small as the pad ring allows, goal 7.53 mm2 | 2,744 x 2,744 um (7.530 mm2), core 2,001 x 2,003 um |
 | utilization | 53% at RTL freeze | 57.3% after routing (sign-off's count, trees, repair, spares, decap and diodes included) |
 | cells | about 56,000 synthesized, 65,000 placed | 56,000 synthesized from the patched RTL (sign-off's count), 74,470 in the routed layout |
-| metal-only change (goals) | no cell added, removed, moved or resized; rerouted nets bounded by the ECO | 0 added, 0 removed, 0 moved, 0 resized; 95 nets rerouted (at most 95) |
-| frozen against release 1.0 | ports, pins, pin order, outline, placement, base layers, clock tree, Metal4 to TopMetal2 | 16 of 16 items unchanged, with the one net excepted that loses its old Metal4 and Metal5 segments |
+| metal-only change (goals) | no cell added, removed, moved or resized; rerouted nets bounded by the ECO | 0 added, 0 removed, 0 moved, 0 resized; 95 rerouted (at most 95): the 94 nets of the ECO and the metal fill |
+| frozen against release 1.0 | ports, pins, pin order, outline, placement, base layers, clock tree, Via3 to TopMetal2 | 15 of 15 items unchanged, no exception; the masks that change are Metal1 to Metal3, Via1 and Via2 |
 | static IR drop | 1.6% per rail at the peak workload's power | 0.383% (4.14 mV) on VSS, 0.365% (3.94 mV) on VDD |
 | power on the peak workload |  | 61.8 mW at the slow corner |
 | spare cells (own script) | 2% of cell area, every flop within 200 um | 57 groups, 2.69% of cell area after 45 were used, farthest flop 169 um |
@@ -65,75 +69,126 @@ ran in the same clone.
 | memory BIST | all ten SRAMs pass | 10 of 10 on the RTL and on the final netlist |
 | coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches (patched RTL) |
 | mutants | the sign-off command's bar, 26 of 30 and 14 of 20 in control logic | 29 of 30, 20 of 20 (patched RTL); the survivor is argued in `runs/r12_mutants.rst` |
-| DRC and LVS | clean, no waiver | DRC 0 markers on 591 rules (863 in r13's eco_full2), LVS clean: 183,312 instances, 71,726 nets, 58 ports |
+| DRC and LVS | clean, no waiver | DRC 0 markers on 591 rules, LVS clean; the extra rules of the 863-rule deck did not end in r16 |
 
 Port slacks are the project's timer (`flow/port_slacks.tcl`) on the final database with the run's own
 parasitics, over func and BIST at the slow and fast corners. The clock skew in the table is the
 specification's (Floorplan, Clock trunk), from `flow/clock_report.tcl`; the sign-off command's own
 `clock_skew_ns` (0.671 ns) is a different measure, traced in `runs/r09_clock_skew.rst`. Power and drop are
-counted over the peak workload's span of the bench (Spearmint-TSA specification, Peak workload), which
-run r12 set; release 1.0's run r11 counted the whole workload run (55.6 mW). Short excerpts of both
-release runs are in `runs/r14_release/`: the worst path of each mode and corner, every port's slack,
-clock figures, the drop per rail with a map of each, spares and utilization, the DRC and LVS items and
-the verdict. The ECO's spares, nets, layers, timing before and after, and a picture of its region are in
-`runs/r13_eco1.rst`.
+counted over the peak workload's span of the bench (Spearmint-TSA specification, Peak workload). Short
+excerpts of both release runs are in `runs/r17_release/`: the worst path of each mode and corner, every
+port's slack, clock figures, the drop per rail with a map of each, spares and utilization, the DRC and
+LVS items and the verdict. The ECO's layers, fill densities, the traced count of rerouted nets and the
+timing before and after are in `runs/r16_eco12.rst`, and its spares, nets and the picture of its region
+in `runs/r13_eco1.rst` and `runs/r16_eco12/`.
 
 ### What was run and what was not
 
-Run in r14, for each release: every check of the sign-off command (lock, design, bench, coverage,
+Run in r17, for each release: every check of the sign-off command (lock, design, bench, coverage,
 mutants, gate-level bench runs on the synthesized and final netlists with BIST on all ten SRAMs, size,
 equivalence, RTL comparison, structure, crossings, placement, macros, grid, routing, antennas, power, IR
 drop, DRC, LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions, goals and
-record), for release 1.1 also frozen, and the project's own checks listed under Building and testing.
-For release 1.1 the bench, coverage and mutants ran on the patched RTL and bench, and equivalence
-compared the ECO layout with the patched RTL's netlist. CI also runs release 1.1's lock, design and bench
-checks; a trial of `.ci/run` from a clean clone of b6e58a9 with an empty HOME passed in 727 s.
+record), for release 1.2 also frozen, and the project's own checks listed under Building and testing.
+For release 1.2 the bench, coverage and mutants ran on the patched RTL and bench, and equivalence
+compared the ECO layout with the patched RTL's netlist. CI also runs release 1.2's lock, design and bench
+checks, and the compact die's lock, design and bench checks and its flow through global placement with
+the early check; a trial of `.ci/run` from a clean clone with an empty HOME passed in 1,321 s while other
+runs shared the machine, which is over the 20 minutes that CI aims at.
 
 Not run or run in part: with `--release` at this size the sign-off command ran the kit's DRC deck without
-its extra rules (591 rules). Run eco_full2 of r13 ran all 863 rules on the release 1.1 layout, and r10 on
-release 1.0's, both with 0 markers. The 785 Pad.fR markers inside the kit's pad cells, where a bond pad
-meets its I/O cell, are noted and not counted. The SRAMs, pads and bond pads are black boxes to DRC and
-LVS. The RTL comparison is made with scan held off. Power and IR are at the slow corner, static, without
-glitches, and the IR check leaves out the pads' own current. The BIST run time is not measured. No DRC
-or LVS was run on the hand-off views beyond the GDS that the GDS view copies, and the Liberty models'
-arcs are checked only for their pins and the order of the corners.
+its extra rules (591 rules). Run eco12_drc of r16 ran the deck with its extra rules on the release 1.2
+layout: the well, front-end, back-end and density parts ended with 0 markers, and the extra rules' part
+had not ended after 2 hours 18 minutes, so those rules are not judged on release 1.2. r10 ran all 863
+rules on release 1.0's layout with 0 markers. The 785 Pad.fR markers inside the kit's pad cells, where a bond
+pad meets its I/O cell, are noted and not counted. The SRAMs, pads and bond pads are black boxes to DRC
+and LVS. The RTL comparison is made with scan held off. Power and IR are at the slow corner, static,
+without glitches, and the IR check leaves out the pads' own current. The BIST run time is not measured.
+No DRC or LVS was run on the hand-off views beyond the GDS that the GDS view copies, and the Liberty
+models' arcs are checked only for their pins and the order of the corners.
 
 ### Known weaknesses
 
 The four late bits sit in spare flops, which are on no scan chain, so scan reaches them only through
-the chain flops around them (Spearmint-TSA specification, Release 1.1). The metal fill that the ECO's
-new wires displaced (1,034 shapes on Metal1 to Metal3) was not laid again. The rerouted old next state
-of `alarm_core` lost its segments on Metal4 and Metal5, the one change above Metal3. Sign-off counts 95
-rerouted nets where the ECO changes 94, and the difference is not traced (r13). One mutant survives the
-bench; it changes an output only with an SPI edge within four core cycles of the 40th, which the
-interface's timing excludes (`runs/r12_mutants.rst`). Four cases of two requests meeting in one cycle
-happen only by chance in traffic (Spearmint-TSA interface, Where requests meet). The crossings check
-accepts the reset and the SPI read register's crossing on their written reasons alone. The flow reads
-setup 0.04 to 0.54 ns worse than sign-off, and the project's timer on sign-off's parasitics reads the
-ECO's tightest path 0.15 ns worse than sign-off's own timer; neither difference was traced. The static
-drop before the lanes join (0.467% on VDD, run r12) exceeds the drop at the peak workload that the check
-judges, though it is within the limit. A host that changes `spi_mosi` on the falling edge of `spi_sclk`
-lies outside the 45% input budget that the constraints time (Spearmint-TSA integration notes, Known
-limits).
+the chain flops around them (Spearmint-TSA specification, Release 1.1). The old next state of
+`alarm_core` carries a stub of about 600 um on Metal3 to Metal5, which costs its path 0.37 ns against
+release 1.1 with 5.6 ns left, and which the router's own check lists as 16 dead ends. Sign-off counts
+the changed metal fill as one rerouted net. One mutant survives the bench; it changes an output only
+with an SPI edge within four core cycles of the 40th, which the interface's timing excludes
+(`runs/r12_mutants.rst`). Four cases of two requests meeting in one cycle happen only by chance in
+traffic (Spearmint-TSA interface, Where requests meet). The crossings check accepts the reset and the
+SPI read register's crossing on their written reasons alone. The flow reads setup up to 0.43 ns worse
+than sign-off on the worst endpoints (2.7 ns in the test modes), which run r15 traces to an older
+revision of the standard-cell Liberty that sign-off reads, the pads' wireless nets, the metal fill and
+the extractor, and the release flows keep that reading. The static drop before the lanes join (0.467%
+on VDD, run r12) exceeds the drop at the peak workload that the check judges, though it is within the
+limit. A host that changes `spi_mosi` on the falling edge of `spi_sclk` lies outside the 45% input
+budget that the constraints time (Spearmint-TSA integration notes, Known limits).
+
+## Release 2.0, the compact die (in progress, not signed off)
+
+<img src="doc/layout_compact.png" width="280" alt="routed compact die">
+
+Release 2.0 is release 1.1's function, synthesized again from the patched RTL with the four late flops
+on the scan chains, in the smallest die that the pad ring allows: 2,485 um square (6.175 mm2, 82 % of
+7.530 mm2). The east side's 23 pads set it, with a 1 um filler at each of its five joints beside a supply
+pad, which the kit's Cnt.b and TV2.b rules need (Spearmint-TSA specification, Compact die). Every pad
+keeps its side and order. The macros stand in two columns, the lane buffers and output banks along the
+east core edge and the edge buffers along the west, and the flow is release 1.0's stage scripts with the
+settings and scripts of `flow/compact/` (`make compact-gds`, `make compact-checks`). The picture is the
+final layout of run c7 (`runs/r18_compact.rst`, `make compact-image`).
+
+Sign-off is `signoff/spearmint_compact.toml`, with the goal `die_area_um2` at most 6,175,225. Its whole
+run compact_full (not the release run) was still running when this was written: every check that had
+ended passed, and DRC, the IR check's VSS rail, the gate-level runs, the mutants and the goals had not
+ended. The gate-level test-mode run is expected to fail on the chain lengths, which the locked bench
+reads from release 1.0's `tb/scan_chains.txt`, and the compact die's own chain file
+(`flow/compact/scan_chains.txt`) with the scan shift simulation stands in. No release run of release
+2.0 has been made.
+
+| target | specification | release 1.2, run r17 | compact die, run c7 and compact_full (r18) |
+|---|---|---|---|
+| die | pad-limited | 2,744 um square, 7.530 mm2 | 2,485 um square, 6.175 mm2 |
+| utilization (cells and macros over the core) | not a target | 53% at synthesis, 57.3% routed | 69.7% at synthesis, 75.5% routed |
+| setup, slow corner | 8.695 ns | +0.275 ns | +0.345 ns (lane 2 `horizon_adv_q`) |
+| hold, all modes | 0 | +0.062 ns | +0.092 ns |
+| clock insertion / skew, slow | 3.5 / 0.6 ns | 2.328 / 0.273 ns | 2.240 / 0.273 ns |
+| lane head read paths | | up to 1,454 um | 231 to 414 um, +0.670 ns or more |
+| static IR drop | 1.6% per rail | 0.383% | 0.62% on VDD (VSS not ended) |
+| spare cells | 2%, every flop within 200 um | 2.69%, 169 um | 2.66%, 174 um |
+| scan | every flop on a chain | 9,840 of 9,844 | 9,844 of 9,844 (3,281, 3,281, 3,282) |
+| density | kit's rules | met | met by the deck in compact_full |
+| DRC and LVS | clean | clean | LVS clean; DRC not ended |
+| sign-off | SIGNOFF PASS | PASS, release true | not signed off |
+
+The flow of the compact die reads setup about 0.35 ns worse than sign-off. Run r15 traced that
+difference to its parts and measured settings that read within 0.012 ns on sign-off's parasitics, which
+the compact flow has not yet taken over.
+
+## Release 1.1
+
+Release 1.1 (runs r13 and r14, `runs/r13_eco1.rst`, `runs/r14_release.rst`) made the same function as
+release 1.2 and was signed off by r14, but it changed Via3 to Metal5 on one net, left the displaced
+fill out, and its `make signoff` did not run end to end on one commit. Release 1.2 replaces it, and
+the repository builds only release 1.2's layout of this function.
 
 ## Release 1.0
 
 Release 1.0 was signed off by run r11 (`runs/r11_release.rst`): a clean clone of commit a20a432 ran
 `make signoff SIGNOFF_FLAGS=--release` and ended SIGNOFF PASS with nothing pending. The repository holds
-no tag for it. Run r14 ran its release configuration again from the same layout, byte for byte, with
-the bench of run r12 (its mutant phases and the peak workload).
+no tag for it. Runs r14 and r17 ran its release configuration again from the same layout, byte for
+byte, with the bench of run r12 (its mutant phases and the peak workload).
 
 ### RTL freeze
 
 The RTL is frozen at commit ad66f98, which put the test-mode reset bypasses on a kit mux (run r08). Later
-commits changed the bench, the flow's closure and the documents, not the RTL. Release 1.1 changes it
-only through `eco/rtl.patch`.
+commits changed the bench, the flow's closure and the documents, not the RTL. Releases 1.1 and 1.2
+change it only through `eco/rtl.patch`.
 
 ## Hand-off views
 
 `make views` writes the views of the final layout into `build/views/` and reads each one back with the
 tool that takes it, comparing its ports with the floorplan's pinout and its cells with the final DEF.
-`make signoff` builds them too, and writes the same views of the release 1.1 layout into
+`make signoff` builds them too, and writes the same views of the release 1.2 layout into
 `build/eco1/views/`. None of them is committed.
 
 | view | file in `build/views/` | read back by |
@@ -157,30 +212,45 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, its lock, design and
-bench checks of release 1.1 on the patched RTL and bench, the reference model's
+bench checks of release 1.2 on the patched RTL and bench, the reference model's
 tests and the pinout document's test, synthesis, the layout flow through global placement with its
 floorplan and constraint checks, the equivalence check of the placed netlist against the RTL, and the
-sign-off command's early check of the placed layout.
+sign-off command's early check of the placed layout, then for the compact die its configuration's lock,
+design and bench checks, its flow through global placement with its own floorplan check and the
+constraint check, and its early check.
 
 `make signoff` builds the chip to GDS, runs the project's own checks (clock insertion delay and skew at
 three corners, spare cells, the floorplan and utilization check, the bench's chain lengths against the
 final netlist, the pinout document against the layout, the hand-off views, a scan shift through every
-chain and the four-state reset simulation), builds the release 1.1 ECO on that layout and runs the same
-checks on it, and then the sign-off command's whole run of each release, side by side on half the jobs
-each (`SIGNOFF_JOBS`, 8 by default). In r14 the builds and checks took 14 minutes and the two sign-off
-runs 74 minutes side by side on 14 jobs. `SIGNOFF_FLAGS=--release` gives the release runs, `SIGNOFF_FLAGS=--record`
+chain and the four-state reset simulation), builds the release 1.2 ECO on that layout and runs the same
+checks on it, builds the compact die to GDS with its own checks (`make compact-checks`), and then the
+sign-off command's whole run of each: releases 1.0 and 1.2 side by side on half the jobs each
+(`SIGNOFF_JOBS`, 8 by default), and the compact die after them on all. In r17 the builds and checks took 17 minutes and the two sign-off
+runs 2 hours side by side on 8 jobs, and the machine's 48 GB of memory did not hold a third run beside
+them. `SIGNOFF_FLAGS=--release` gives the release runs, `SIGNOFF_FLAGS=--record`
 writes their figures to `runs/signoff.csv`. The full reports stay in `build/signoff/spearmint/` and
 `build/signoff/spearmint_eco1/` (`report.json`, and a folder for each check with its tools' logs and
 reports, such as `timing/MODE/CORNER/setup.rpt`, `ir/VDD.voltage.csv` and `drc/`), with the console
 output in `build/signoff/spearmint.log` and `build/signoff/spearmint_eco1.log`.
 `make excerpts EXCERPTS_NAME=NAME` writes the short excerpts of such a run to `runs/NAME/`.
 
-The release 1.1 steps have targets of their own: `make eco1-sources` (the patched RTL and bench and their
-design description), `make eco1-layout` (the ECO's edit, routing in a scratch copy, splice and finishing
-steps on the release 1.0 final database), `make eco1-gds`, `make eco1-checks`, `make eco1-slacks` (slack
-through every changed net before and after, on two sign-off runs' parasitics) and `make eco1-image`.
-`signoff run signoff/spearmint_eco1.toml` signs it off; the settings that both releases share are in
-`signoff/spearmint_common.toml`.
+The ECO of release 1.2 has targets of its own: `make eco1-sources` (the patched RTL and bench and their
+design description), `make eco1-layout` (the ECO's edit, cut, routing in a scratch copy, splice and
+finishing steps with the new fill on the release 1.0 final database), `make eco1-gds`, `make eco1-checks`
+(with `make eco1-fill-density`, the density table of the refilled windows, and `make eco1-rerouted`, the
+changed nets against the ECO's list), `make eco1-layers` (the shapes changed on each layer),
+`make eco1-slacks` (slack through every changed net before and after, on two sign-off runs' parasitics)
+and `make eco1-image`.
+`signoff run signoff/spearmint_eco1.toml` signs it off; the settings that every configuration shares are
+in `signoff/spearmint_common.toml`.
+
+The compact die's steps are in `flow/compact/compact.mk`: `make compact-floorplan` to `make compact-gds`
+run release 1.0's stage rules with the compact die's settings into `build/compact/layout`,
+`make compact-groute` judges a floorplan at global route with a congestion map, and
+`make compact-checks` runs its floorplan check on the final layout, its chain file
+(`flow/compact/scan_chains.txt`), its pinout document (`doc/pinout_compact.rst`), its hand-off views
+into `build/compact/views` and a scan shift through its chains. `signoff run signoff/spearmint_compact.toml`
+signs it off.
 
 Other targets: `make synth`, `make synth-units`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make fill`, `make eco` (the repair stage on the filled layout, which writes the release

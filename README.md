@@ -92,8 +92,8 @@ record), for release 1.2 also frozen, and the project's own checks listed under 
 For release 1.2 the bench, coverage and mutants ran on the patched RTL and bench, and equivalence
 compared the ECO layout with the patched RTL's netlist. CI also runs release 1.2's lock, design and bench
 checks, and the compact die's lock, design and bench checks and its flow through global placement with
-the early check; a trial of `.ci/run` from a clean clone with an empty HOME passed in 1,321 s while other
-runs shared the machine, which is over the 20 minutes that CI aims at.
+the early check; a trial of `.ci/run` from a clean clone of e1f5e8e with an empty HOME passed in 1,216 s while other
+runs shared the machine, about the 20 minutes that CI aims at.
 
 Not run or run in part: with `--release` at this size the sign-off command ran the kit's DRC deck without
 its extra rules (591 rules). Run eco12_drc of r16 ran the deck with its extra rules on the release 1.2

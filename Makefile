@@ -8,22 +8,24 @@ LAYOUT_DIR ?= build/layout
 PYTHON ?= python3
 THREADS = 8
 
-# kit views, with LEFs from the flow's platform and Liberty from the kit
+# kit views, with LEFs from the flow's platform and Liberty from the kit. STDCELL_LIB_DIR holds the
+# standard cells' Liberty, which another configuration may take from the platform.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_LIB_DIR ?= $(KIT_DIR)/sg13g2_stdcell/lib
 SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 PAD_LEF = $(PLATFORM_DIR)/lef/sg13g2_io.lef
 BONDPAD_LEF = $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 SRAM_LEFS = $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
-SLOW_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SLOW_LIBS = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
             $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-FAST_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+FAST_LIBS = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
             $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
             $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
-TYP_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+TYP_LIBS = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
            $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 RC_TCL = $(PLATFORM_DIR)/setRC.tcl
@@ -36,6 +38,10 @@ ROUTING_ADJUSTMENT = 0.3
 # placement
 PLACE_DENSITY = 0.62
 SCAN_CHAINS = 3
+# With SCAN_TAIL_FUNCTION = 1 each chain ends on the register that drives its shared output in function,
+# where that is a scan flop, so that the output shows the same register in test mode and in function. The
+# release layouts keep 0: their chains end where the placement takes them.
+SCAN_TAIL_FUNCTION ?= 0
 DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # layout steps that take the router's own options
@@ -76,6 +82,12 @@ GROUTE_SETUP_MISS = 0.1
 # better, which the hold margin covers.
 MAX_RC_SCALE = 1.12
 MIN_RC_SCALE = 0.88
+# With EXTRACT_AS_SIGNOFF = 1 the flow extracts as sign-off does, by the open EXTRACTOR from the layout's
+# DEF (runs r15 and r19): no metal fill, no parasitics on the nets that carry no wire (pads to bond pads
+# and ports), and 2.6 % less capacitance than the router's own extractor. The release layouts keep 0.
+EXTRACT_AS_SIGNOFF ?= 0
+EXTRACTOR = openroad
+EXTRACT_INPUTS = $(if $(filter 1,$(EXTRACT_AS_SIGNOFF)),flow/extract_def.tcl)
 ROUTED_SETUP_MARGIN = 0.05
 ROUTED_HOLD_MARGIN = 0.03
 SLEW_MARGIN = 10
@@ -105,13 +117,13 @@ SPARE_MIN_SHARE = 0.02
 SPARE_MAX_REACH = 200
 
 export DESIGN NETLIST SDC LAYOUT_DIR PYTHON THREADS TECH_LEF CELL_LEF PAD_LEF BONDPAD_LEF SRAM_LEFS SLOW_LIBS \
-       FAST_LIBS TYP_LIBS RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT PLACE_DENSITY SCAN_CHAINS \
+       FAST_LIBS TYP_LIBS RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT PLACE_DENSITY SCAN_CHAINS SCAN_TAIL_FUNCTION \
        DONT_USE CLOCK_MAX_INSERTION CLOCK_MAX_SKEW RESET_TREE_BUFFER RESET_TREE_ROOT_BUFFER EXTRA_MODE_SDCS \
        CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN \
        SPARE_CELLS SPARE_SHARE SPARE_REACH SPARE_MIN_SHARE SPARE_MAX_REACH RCX_RULES GRT_ADJUSTMENTS \
        DIODE_CELL ANTENNA_MARGIN DECAP_CELLS FILL_CELLS DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS \
        FILL_RULES RING_FILL_RULES SEAL_CLEARANCE BOND_PAD_CLEARANCE LAYOUT_HOOKS GROUTE_SETUP_MISS \
-       MAX_RC_SCALE MIN_RC_SCALE ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTED_REPAIR_ROUNDS ECO_ROUNDS
+       MAX_RC_SCALE MIN_RC_SCALE EXTRACT_AS_SIGNOFF EXTRACTOR ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTED_REPAIR_ROUNDS ECO_ROUNDS
 
 include eco/eco.mk
 include tools/tools.mk
@@ -152,7 +164,7 @@ $(LAYOUT_DIR)/stamps/1_floorplan: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(SRAM_LEFS) $(SLOW_LIBS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(LAYOUT_DIR)/stamps/2_place: $(PLACE_INPUTS) FORCE
-	$(call stamp,$(RC_TCL) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(PLACE_DENSITY) $(SCAN_CHAINS) $(DONT_USE))
+	$(call stamp,$(RC_TCL) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(PLACE_DENSITY) $(SCAN_CHAINS) $(DONT_USE)$(if $(filter 1,$(SCAN_TAIL_FUNCTION)), scan-tail-function))
 
 CTS_INPUTS = $(LAYOUT_DIR)/2_place.odb $(SDC_FILES) $(LAYOUT_HOOKS) flow/read_corners.tcl flow/scan_lockup.tcl \
              flow/reset_tree.tcl flow/cts.tcl flow/extra_modes.tcl flow/spares.tcl flow/spares.py \
@@ -177,8 +189,8 @@ $(LAYOUT_DIR)/stamps/3_cts: $(CTS_INPUTS) FORCE
 
 ROUTE_INPUTS = $(LAYOUT_DIR)/3_cts.odb $(SDC_FILES) $(LAYOUT_HOOKS) flow/read_corners.tcl flow/macro_antennas.tcl \
                flow/route.tcl flow/decap.tcl flow/extra_modes.tcl flow/check_supplies.tcl flow/stage_report.tcl \
-               flow/clock_report.tcl flow/parasitics.tcl flow/routed_repair.tcl
-ROUTED_SETTINGS = $(MAX_RC_SCALE) $(MIN_RC_SCALE) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)
+               flow/clock_report.tcl flow/parasitics.tcl flow/routed_repair.tcl $(EXTRACT_INPUTS)
+ROUTED_SETTINGS = $(MAX_RC_SCALE) $(MIN_RC_SCALE) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)$(if $(filter 1,$(EXTRACT_AS_SIGNOFF)), signoff-extraction)
 
 $(LAYOUT_DIR)/stamps/4_route: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(FAST_LIBS) $(RC_TCL) $(RCX_RULES) $(DONT_USE) $(GRT_ADJUSTMENTS) $(DIODE_CELL) $(ANTENNA_MARGIN) \
@@ -186,15 +198,15 @@ $(LAYOUT_DIR)/stamps/4_route: $(ROUTE_INPUTS) FORCE
 	  $(SRAM_HOLD_MARGIN) $(EXTRA_MODE_SDCS) $(GROUTE_SETUP_MISS) $(ROUTED_SETTINGS) $(ROUTED_REPAIR_ROUNDS))
 
 FILL_INPUTS = $(LAYOUT_DIR)/4_route.odb $(SDC_FILES) $(LAYOUT_HOOKS) $(FILL_RULES) $(RING_FILL_RULES) \
-              flow/read_corners.tcl flow/fill.tcl flow/metal_fill.tcl flow/parasitics.tcl flow/stage_report.tcl
+              flow/read_corners.tcl flow/fill.tcl flow/metal_fill.tcl flow/parasitics.tcl flow/stage_report.tcl $(EXTRACT_INPUTS)
 ECO_INPUTS = $(LAYOUT_DIR)/5_fill.odb $(SDC_FILES) $(LAYOUT_HOOKS) $(FILL_RULES) $(RING_FILL_RULES) \
              flow/read_corners.tcl flow/eco.tcl flow/metal_fill.tcl flow/parasitics.tcl flow/routed_repair.tcl \
              flow/decap.tcl flow/extra_modes.tcl flow/check_supplies.tcl flow/stage_report.tcl flow/clock_report.tcl \
-             flow/check_spares.py flow/check_clock_routes.py
+             flow/check_spares.py flow/check_clock_routes.py $(EXTRACT_INPUTS)
 GDS_INPUTS = $(LAYOUT_DIR)/final.odb flow/stream_gds.py
 
 $(LAYOUT_DIR)/stamps/5_fill: $(FILL_INPUTS) FORCE
-	$(call stamp,$(FAST_LIBS) $(RC_TCL) $(RCX_RULES) $(SEAL_CLEARANCE) $(BOND_PAD_CLEARANCE) $(MAX_RC_SCALE) $(MIN_RC_SCALE))
+	$(call stamp,$(FAST_LIBS) $(RC_TCL) $(RCX_RULES) $(SEAL_CLEARANCE) $(BOND_PAD_CLEARANCE) $(MAX_RC_SCALE) $(MIN_RC_SCALE)$(if $(filter 1,$(EXTRACT_AS_SIGNOFF)), signoff-extraction))
 
 $(LAYOUT_DIR)/stamps/6_eco: $(ECO_INPUTS) FORCE
 	$(call stamp,$(FAST_LIBS) $(RC_TCL) $(RCX_RULES) $(DONT_USE) $(GRT_ADJUSTMENTS) $(DIODE_CELL) $(ANTENNA_MARGIN) \
@@ -340,13 +352,16 @@ check-scan-chain-data:
 # the bench's chain lengths against the final netlist, the pinout document against the layout, the
 # hand-off views, a scan shift through every chain of the final netlist, the four-state reset simulation,
 # the same for the release 1.2 ECO on that layout and for the compact die, then the sign-off command's
-# whole run of each. The runs of releases 1.0 and 1.2 go side by side, each on half the jobs, and the
-# compact die's after them on all, because three runs at once outgrow 48 GB of memory.
+# whole run of each. The three runs go side by side, on 4, 4 and 5 jobs when given 13. A run holds
+# about 2.5 GB a job at its peak (20 GB at 8 jobs in run r19), and r17 lost a run to the machine's 48 GB
+# with 14 jobs and a DRC of all the kit's rules beside them.
 define signoff_run
 { signoff run signoff/$(1).toml -j $(3) $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status; }
 endef
-SIGNOFF_RUN_JOBS = $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
+SIGNOFF_RELEASE_JOBS = $(shell echo $$(( $(SIGNOFF_JOBS) * 4 / 13 > 0 ? $(SIGNOFF_JOBS) * 4 / 13 : 1 )))
+SIGNOFF_COMPACT_JOBS = $(shell echo $$(( $(SIGNOFF_JOBS) - 2 * $(SIGNOFF_RELEASE_JOBS) > 0 ? \
+                         $(SIGNOFF_JOBS) - 2 * $(SIGNOFF_RELEASE_JOBS) : 1 )))
 
 .PHONY: signoff
 signoff: gds check-floorplan
@@ -358,10 +373,10 @@ signoff: gds check-floorplan
 	$(MAKE) eco1-checks
 	$(MAKE) compact-checks
 	@mkdir -p build/signoff
-	$(call signoff_run,spearmint,-D layout=$(LAYOUT_DIR),$(SIGNOFF_RUN_JOBS)) & \
-	  $(call signoff_run,spearmint_eco1,-D layout=$(ECO_DIR) -D release=$(LAYOUT_DIR),$(SIGNOFF_RUN_JOBS)) & \
+	$(call signoff_run,spearmint,-D layout=$(LAYOUT_DIR),$(SIGNOFF_RELEASE_JOBS)) & \
+	  $(call signoff_run,spearmint_eco1,-D layout=$(ECO_DIR) -D release=$(LAYOUT_DIR),$(SIGNOFF_RELEASE_JOBS)) & \
+	  $(call signoff_run,spearmint_compact,-D layout=$(COMPACT_LAYOUT),$(SIGNOFF_COMPACT_JOBS)) & \
 	  wait
-	$(call signoff_run,spearmint_compact,-D layout=$(COMPACT_LAYOUT),$(SIGNOFF_JOBS))
 	@for name in spearmint spearmint_eco1 spearmint_compact; do \
 	  tail -n 1 build/signoff/$$name.log; \
 	  [ "$$(cat build/signoff/$$name.status)" = 0 ] || { echo "sign-off of $$name failed"; exit 1; }; \

@@ -96,6 +96,44 @@ if {$flop_count < $chain_count} {
   utl::error FLW 30 "only $flop_count scan flops for $chain_count chains"
 }
 
+# The register behind each scan-out mux's functional input, through buffers only, where it is a scan flop
+# and no synchronizer's first stage (SCAN_TAIL_FUNCTION = 1). It leaves its band and ends its chain.
+set function_tails {}
+if {$::env(SCAN_TAIL_FUNCTION) == 1} {
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set net [[[$block findInst u_scan_out_mux_$k] findITerm A0] getNet]
+    set tail NULL
+    for {set depth 0} {$depth < 8 && $net != "NULL"} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver == "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        if {[dict exists $domains $inst] && ![first_stage $inst $domains]} {
+          set tail $inst
+        }
+        break
+      }
+    }
+    if {$tail == "NULL"} {
+      utl::warn FLW 35 "scan chain $k: its output's functional driver is no scan flop, so the chain ends by placement"
+    } else {
+      dict set function_tails $k $tail
+    }
+  }
+  set kept {}
+  foreach flop $flops {
+    if {$flop ni [dict values $function_tails]} {
+      lappend kept $flop
+    }
+  }
+  set flops $kept
+  set flop_count [llength $flops]
+}
+
 # Chains take equal shares of the flops in bands from west to east.
 set by_x {}
 foreach flop $flops {
@@ -141,6 +179,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
   }
 
   # never end on a synchronizer's first stage
+  if {[dict exists $function_tails $k]} {
+    lappend chain [dict get $function_tails $k]
+  }
   for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
     if {![first_stage [lindex $chain $i] $domains]} {
       break

@@ -18,7 +18,13 @@ COMPACT_FRONTEND_FILL = 0.0 0.55 2.8 3.95 3.9 0.4 8.7 4.1
 COMPACT_FILL_RULES = flow/compact/fill.json
 COMPACT_RING_FILL_RULES = flow/compact/fill_ring.json
 
-COMPACT_SETTINGS = LAYOUT_DIR=$(COMPACT_LAYOUT) NETLIST=$(ECO_NETLIST) \
+# Timing as sign-off reads it (runs r15 and r19): the platform's standard-cell Liberty, which sign-off
+# reads, and sign-off's extraction, which counts no metal fill and leaves the pads' nets that carry no wire
+# to Liberty. Each chain ends on the register behind its shared output.
+COMPACT_TIMING = STDCELL_LIB_DIR=$(PLATFORM_DIR)/lib EXTRACT_AS_SIGNOFF=1
+COMPACT_SCAN = SCAN_TAIL_FUNCTION=1
+
+COMPACT_SETTINGS = LAYOUT_DIR=$(COMPACT_LAYOUT) NETLIST=$(ECO_NETLIST) $(COMPACT_TIMING) $(COMPACT_SCAN) \
                    FLOORPLAN_SCRIPT=flow/compact/floorplan.tcl \
                    'FLOORPLAN_INPUTS=$(COMPACT_FLOORPLAN_INPUTS)' \
                    PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) 'FRONTEND_FILL=$(COMPACT_FRONTEND_FILL)' \
@@ -31,7 +37,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_SETTINGS) $(COMPACT_MAKEFL
 .PHONY: compact-floorplan compact-place compact-cts compact-route compact-fill compact-eco compact-gds \
         compact-groute compact-check-floorplan compact-check-final compact-scan-chain-data \
         compact-check-scan-chain-data compact-scan-sim compact-pinout compact-check-pinout compact-views \
-        compact-data-paths compact-image compact-checks
+        compact-data-paths compact-image compact-checks compact-correlate
 
 compact-floorplan:
 	$(COMPACT_MAKE) floorplan
@@ -98,13 +104,13 @@ compact-check-pinout:
 	$(PYTHON) flow/compact/pinout_doc.py check $(COMPACT_PINOUT_DOC) $(COMPACT_PINOUT_INPUTS)
 
 compact-views:
-	$(MAKE) views LAYOUT_DIR=$(COMPACT_LAYOUT) VIEWS_DIR=$(COMPACT_BUILD)/views
+	$(MAKE) views LAYOUT_DIR=$(COMPACT_LAYOUT) VIEWS_DIR=$(COMPACT_BUILD)/views $(COMPACT_TIMING)
 
 # SRAM read paths on a sign-off run's slow parasitics of the compact layout
 COMPACT_SIGNOFF_RUN ?= build/signoff/compact_full
 
 compact-data-paths:
-	$(MAKE) data-paths LAYOUT_DIR=$(COMPACT_LAYOUT) DATA_PATHS_DIR=$(COMPACT_BUILD)/data_paths \
+	$(MAKE) data-paths LAYOUT_DIR=$(COMPACT_LAYOUT) DATA_PATHS_DIR=$(COMPACT_BUILD)/data_paths $(COMPACT_TIMING) \
 	  DATA_PATHS_SPEF=$(COMPACT_SIGNOFF_RUN)/parasitics/$(word 1,$(SIGNOFF_CORNERS)).spef
 
 compact-image: $(COMPACT_BUILD)/layout.png
@@ -120,3 +126,19 @@ compact-checks: compact-gds compact-check-final
 	$(MAKE) compact-check-pinout
 	$(MAKE) compact-views
 	$(MAKE) compact-scan-sim
+
+# The flow's timing of the final layout against a sign-off run's, on sign-off's 20 worst endpoints of each
+# mode with the output ports: setup at the slow corner and hold at the fast one, within 0.05 ns either way.
+COMPACT_CORRELATION = $(COMPACT_BUILD)/correlation
+
+compact-correlate:
+	@mkdir -p $(COMPACT_CORRELATION)
+	@for mode in func bist capture shift; do \
+	  $(MAKE) --no-print-directory endpoints $(COMPACT_TIMING) LAYOUT_DIR=$(COMPACT_LAYOUT) \
+	    ENDPOINTS_DB=$(COMPACT_LAYOUT)/final.odb ENDPOINTS_SLOW_SPEF=$(COMPACT_LAYOUT)/final_slow.spef \
+	    ENDPOINTS_FAST_SPEF=$(COMPACT_LAYOUT)/final_fast.spef ENDPOINTS_SDC=constraints/$$mode.sdc \
+	    ENDPOINTS_COUNT=400 ENDPOINTS_OUT=$(COMPACT_CORRELATION)/$$mode.txt || exit 1; \
+	  echo "$$mode:"; \
+	  $(PYTHON) flow/correlate.py $(COMPACT_SIGNOFF_RUN) $$mode $(COMPACT_CORRELATION)/$$mode.txt --count 20 --ports \
+	    --within 0.05 || exit 1; \
+	done

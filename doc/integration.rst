@@ -19,11 +19,26 @@ releases have the same die, pads, base layers, clock tree, timing budgets and sc
 built for one takes the others. The hand-off views of release 1.0 come from ``make views`` into
 ``build/views``, and those of release 1.2 into ``build/eco1/views``.
 
+Release 2.0 is a new mask set, the compact die, with release 1.1's function built again from the
+patched RTL. For the package and the board:
+
+- What differs: the die is 2,485 x 2,485 um (6.175 mm\ :sup:`2`, against 7.530 mm\ :sup:`2`) and the
+  core 1,744.80 x 1,742.58 um, so every bond pad stands elsewhere. Spearmint-TSA pinout, compact die,
+  gives each pad's new position and bond pad coordinates; the package's bond diagram and cavity follow
+  it. The scan chains are new (Scan test), so test patterns come from the compact die's final netlist.
+  Its hand-off views come from ``make compact-views`` into ``build/compact/views``; its SPEF comes from
+  sign-off's extractor, which counts no metal fill.
+- What does not: the 68 pads keep their sides, their order along each side and their cells, and the
+  supplies, clocks, board timing budgets, registers and function are those of release 1.1 (and 1.2), so
+  a board built for release 1.2 needs only the new package. The function against release 1.1 is held by
+  the same bench and equivalence checks.
+
 Die and pads
 ============
 
-The die is 2,744 x 2,744 um with the seal ring inside it, and the core is 2,001 x 2,003 um. It has 68
-pads: 54 signal pads, 10 core supply pads and 4 I/O supply pads. Readout ports 0 and 1 and ``clk_rd``
+The die of releases 1.0 to 1.2 is 2,744 x 2,744 um with the seal ring inside it, and the core is
+2,001 x 2,003 um; release 2.0's is 2,485 x 2,485 um with the same pads in the same order (Releases). It
+has 68 pads: 54 signal pads, 10 core supply pads and 4 I/O supply pads. Readout ports 0 and 1 and ``clk_rd``
 sit on the west side, ports 2 and 3 on the north, the output port and ``out_pause`` on the east, and the
 core clock, reset, test, SPI, sync and flag pads on the south. Inputs use ``sg13g2_IOPadIn`` and outputs
 ``sg13g2_IOPadOut16mA``. Each pad's position, cell and bond pad coordinates are listed in Spearmint-TSA
@@ -321,7 +336,11 @@ The chip has three scan chains of 3,280 flops each, stitched by placement in the
 all 9,840 flops of the logic are on the chains (the spare cells' flops are not), and no chain inverts
 its data. Release 1.1 makes its four late bits from spare flops, so 4 of its 9,844 flops are on no
 chain, and the chains and their lengths are those of release 1.0. Release 1.2 keeps these cells and
-chains.
+chains. Release 2.0 puts every one of the 9,844 flops on the chains: 3,281, 3,281 and 3,282 flops, listed
+in ``flow/compact/scan_chains.txt``. Each of its chains ends on the register that drives its shared
+output in function (``sync_out``'s register, and the last stages of the two flag synchronizers), so
+that the output shows the same register in test mode as in function. Release 2.0 shifts 3,282 cycles
+where the steps below say 3,280.
 The chains start at ``scan_in[2:0]`` and end at the scan-out muxes in front of ``sync_out`` and the
 flags, which switch over while ``test_mode`` is high. Patterns must be generated from the final
 netlist (``build/layout/final.v``, and ``build/eco1/layout/final.v`` for release 1.2), because the chain

@@ -1304,6 +1304,34 @@ gives the die 37.42 % Metal2, of which 3.32 points are the ring fill.
 The c3 figures of GatPoly and Metal2 are the DRC deck's, the others our own count (100 um tiles over the
 die). Our count reads GatPoly 0.49 points under the deck.
 
+Timing as sign-off reads it
+---------------------------
+
+The compact flow times, repairs and closes on what sign-off reads, so that a die with about 70 %
+utilization spends no buffers on pessimism. Releases 1.0 to 1.2 read setup 0.04 to 0.54 ns worse than
+sign-off. Run r15 traced that to the standard-cell Liberty (the kit's newer revision against the
+platform's, which sign-off reads), 1.8 pF of pin shapes on each pad net that carries no wire, the metal
+fill, which sign-off's extraction does not count, and about 0.08 fF a pin more from the router's
+extractor. Run r19 found the last part to be the extractor itself: on the same DEF, the open extractor
+that sign-off runs writes sign-off's parasitics exactly, and the router's 2.6 % more capacitance. The
+compact flow therefore reads the platform's standard-cell Liberty and extracts with that extractor from
+the layout's DEF (``EXTRACT_AS_SIGNOFF``). On sign-off's 20 worst endpoints of every mode it then reads
+setup and hold within 0.014 ns of sign-off (run r19), and ``make compact-correlate`` holds it to 0.05 ns.
+Neither extraction counts the fill, which run r09 measured at about 4 % of wire capacitance; the 250 ps
+setup uncertainty stands for it as for the other effects that no timer here models.
+
+Scan chain ends
+---------------
+
+Each scan output shares a functional pad (``sync_out``, ``flag_lock``, ``flag_alarm``) through a mux that
+``test_mode`` switches. The compact die ends each chain on the register that drives its pad in function:
+``sync_out``'s launch register and the last stages of the two flag synchronizers. In test mode with
+``scan_en`` low the pad then shows the register that function shows, so leaving test mode makes no edge
+on the pad. In the first compact layout chain 0 ended on a FIFO pointer synchronizer, which held
+``sync_out`` high through the BIST run in test mode, so that the readout chips saw a rising edge where no
+sync pulse was due and a fall 46.9 us later at the return to function, which the bench failed as a
+pulse of that width (run r19).
+
 Final layout
 ------------
 

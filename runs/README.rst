@@ -204,6 +204,16 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - density met, rest not ended
      - 75.5% routed, 74,255 cells
      - `r18_compact`_
+   * - r19
+     - compact die: c7's last checks, timing as sign-off reads it, chain ends; layout c9
+     - release 1.1 (patched RTL), full scan
+     - +0.414
+     - 0
+     - +0.091
+     - 0
+     - c7: 0 markers; c9: in r20
+     - 76% (flow's count), c9
+     - `r19_compact_timing`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -222,6 +232,7 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r16_eco12: r16_eco12.rst
 .. _r17_release: r17_release.rst
 .. _r18_compact: r18_compact.rst
+.. _r19_compact_timing: r19_compact_timing.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

@@ -353,8 +353,8 @@ check-scan-chain-data:
 # hand-off views, a scan shift through every chain of the final netlist, the four-state reset simulation,
 # the same for the release 1.2 ECO on that layout and for the compact die, then the sign-off command's
 # whole run of each. The three runs go side by side, on 4, 4 and 5 jobs when given 13. A run holds
-# about 2.5 GB a job at its peak (20 GB at 8 jobs in run r19), and r17 lost a run to the machine's 48 GB
-# with 14 jobs and a DRC of all the kit's rules beside them.
+# about 2.5 GB a job at its peak (20 GB at 8 jobs in run r19); the three runs of r20 on 13 jobs peaked at
+# 43 of the machine's 48 GB, and r17 lost a run with 14 jobs and a DRC of all the kit's rules beside them.
 define signoff_run
 { signoff run signoff/$(1).toml -j $(3) $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status; }

@@ -1335,14 +1335,14 @@ pulse of that width (run r19).
 Final layout
 ------------
 
-The layout was built in seven runs of the compact flow, c1 to c7. Runs c1 to c3 judged floorplans at
-global route (Macro columns), and c3 went on to GDS. Runs c4 to c7 changed only the fill (Fill), so the
-final layout c7 keeps c3's placement, clock tree and routes, with the fill and the final repair stage run
-again. The flow goes from the netlist to GDS in about five minutes on eight threads. The sign-off
-command's whole run on c7 with the release 2.0 configuration is compact_full. Timing and the electrical
-limits are its own, in every mode at the slow, typical and fast corners, and the read paths are timed on
-its slow parasitics. The clock figures come from the project's clock report and the spare cells from its
-spare-cell check.
+The layout was built in nine runs of the compact flow. Runs c1 to c3 judged floorplans at global route
+(Macro columns), and c3 went on to GDS; c4 to c7 changed only the fill (Fill). Run c8 took the first
+timing settings and c9, the final layout, sign-off's extraction and the chain ends (Timing as sign-off
+reads it, Scan chain ends), from the same floorplan, grid and fill. The flow goes from the netlist to
+GDS in about ten minutes on eight threads. The figures are those of the release run r20, which rebuilt
+c9 byte for byte from a clean clone; timing and the electrical limits are sign-off's, in every mode at
+the slow, typical and fast corners. The clock figures come from the project's clock report and the
+spare cells from its spare-cell check.
 
 .. list-table::
    :header-rows: 1
@@ -1350,54 +1350,56 @@ spare-cell check.
 
    * - quantity
      - target
-     - final layout (c7, compact_full)
+     - final layout (c9, release run r20)
    * - die
      - 6.175 mm\ :sup:`2` (2,485 um square)
      - 2,485 x 2,485 um, core 1,744.80 x 1,742.58 um
    * - utilization, cells and macros over the core
      - not a target
-     - 69.7 % at synthesis (55,946 cells), 75.5 % after routing (74,255 cells with trees, repair, spares,
+     - 69.7 % at synthesis (55,946 cells), 75.6 % after routing (74,671 cells with trees, repair, spares,
        decap and diodes)
    * - global route before repair
      - no overflow
      - none, 72 gcell edges over their adjusted capacity by 103 tracks, all with free tracks (c3)
    * - setup and hold slack
      - not negative
-     - +0.345 ns setup (func and bist, slow corner, lane 2's ``horizon_adv_q``), +0.092 ns hold (capture
-       and shift, fast corner, the reset controller's ``u_rd_level_sync``)
+     - +0.414 ns setup (func and bist, slow corner), +0.091 ns hold (capture and shift, fast corner);
+       the flow reads both within 0.014 ns
    * - SRAM read paths
      - short
-     - lane heads routed 231 to 414 um with +0.670 to +0.810 ns, bank reads 729 and 785 um with
-       +0.745 and +0.941 ns
+     - lane heads routed 194 to 397 um with +0.646 to +0.880 ns, bank reads 747 and 774 um with
+       +0.991 and +1.201 ns (``make compact-data-paths`` on r20's slow parasitics)
    * - clock insertion delay and skew
      - 3.5 ns and 0.6 ns
-     - 2.240 / 0.273 ns slow, 1.427 / 0.176 ns typical, 0.972 / 0.127 ns fast
+     - 2.090 / 0.318 ns slow, 1.320 / 0.204 ns typical, 0.901 / 0.151 ns fast
    * - spare cells
      - 2 % of the standard-cell area, every flop within 200 um
-     - 2.66 % in 46 groups, farthest flop 174 um
+     - 2.54 % in 44 groups, farthest flop 174 um
    * - scan chains
      - every flop
-     - 3,281, 3,281 and 3,282 flops, 9,844 in all. A shift of 3,346 random bits through the final
-       netlist's chains passes
+     - 3,281, 3,281 and 3,282 flops, 9,844 in all, each ending on the register behind its shared output.
+       A shift of random bits through the final netlist's chains passes
    * - static IR drop at the peak workload
      - 1.6 % per rail
-     - 0.62 % (6.64 mV) on VDD in compact_full. The first routed layout (c3) read 0.615 % on VDD and
-       0.578 % on VSS at 61.5 mW, slow corner, pads' own current left out
+     - 0.68 % (7.33 mV) on VDD and 0.59 % on VSS at 61.6 mW, slow corner, pads' own current left out
+   * - memory BIST and workload in the final netlist
+     - all ten memories, 12.5 Mwords/s with no hit lost
+     - 10 memories pass; 0 hits lost or misordered
    * - antennas, LVS, layout checks
      - clean
-     - compact_full's antenna, placement, grid, macros, routing and LVS checks pass, and its bench,
-       equivalence, crossings and electrical checks
+     - r20's antenna, placement, grid, macros, routing and LVS checks pass, and its bench, equivalence,
+       crossings and electrical checks
    * - DRC
      - clean
-     - with release 1.0's fill (c3) only GFil.g, M2.j and M4Fil.h failed (Fill). On c7 the kit's density
-       deck in compact_full reports no marker, with GatPoly 15.61 %, Activ 35.78 %, Metal2 37.42 % and
-       Metal4 47.83 % over the die. The rest of its DRC was still running when this was written
+     - 0 markers in r20 (591 rules and the density deck). The kit's extra rules ran on c7 in r19 with no
+       marker; sign-off does not run them on a release of this size
 
 The lane heads are now short, because each lane's head register sits under its own SRAM's pins in the
 channel that the pair faces. The output port's registers stand along the east core edge in front of
 their pads. Placement drew much of edge units 0 and 3 towards the middle of the core, so part of the
 wires of EB0 and EB3 run there from the strips. A 256 x 48 SRAM reads sooner than a lane buffer, and
-the edge buffers' read paths keep +0.85 ns or more (EB3 the least).
+on c7 the edge buffers' read paths kept +0.85 ns or more (EB3 the least); they were not measured on
+c9.
 
 Sizes and margins
 =================

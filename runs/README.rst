@@ -5,8 +5,9 @@ Each row is a run that decided something. Times are at the slow corner (1.08 V, 
 setup uncertainty and 5% derates; placement runs use ideal clocks and placement parasitics. The record
 files beside this table give the paths, the cause and the fix. Beside the closure run r09 there are two
 records that built no layout: ``r09_clock_skew.rst`` (what the sign-off clock skew figure measures) and
-``r09_mutants.rst`` (the bench's test-mode run and the surviving mutants). The release runs r11, r14
-and r17 keep short excerpts of their reports in ``r11_release/``, ``r14_release/`` and ``r17_release/``,
+``r09_mutants.rst`` (the bench's test-mode run and the surviving mutants). The release runs r11, r14,
+r17 and r20 keep short excerpts of their reports in ``r11_release/``, ``r14_release/``, ``r17_release/``
+and ``r20_release/compact/``,
 and the ECO records r13 and r16 their region's picture in ``r13_eco1/`` and ``r16_eco12/``. Run r12 built no layout: ``r12_mutants.rst`` (the tests
 for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak workload).
 
@@ -211,9 +212,19 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - 0
      - +0.091
      - 0
-     - c7: 0 markers; c9: in r20
+     - c7: 0 markers (863 rules); c9: 0 in r20
      - 76% (flow's count), c9
      - `r19_compact_timing`_
+   * - r20
+     - release 2.0 with releases 1.0 and 1.2, one clone of bef4fbe
+     - release 1.0, release 1.2 ECO, compact die c9
+     - +0.275, +0.275, +0.414
+     - 0
+     - +0.062, +0.062, +0.091
+     - 0
+     - 0, 0, 0
+     - compact 75.6%, 74,671 cells
+     - `r20_release`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -233,6 +244,7 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r17_release: r17_release.rst
 .. _r18_compact: r18_compact.rst
 .. _r19_compact_timing: r19_compact_timing.rst
+.. _r20_release: r20_release.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

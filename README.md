@@ -124,7 +124,7 @@ on VDD, run r12) exceeds the drop at the peak workload that the check judges, th
 limit. A host that changes `spi_mosi` on the falling edge of `spi_sclk` lies outside the 45% input
 budget that the constraints time (Spearmint-TSA integration notes, Known limits).
 
-## Release 2.0, the compact die (in progress, not signed off)
+## Release 2.0, the compact die (not signed off)
 
 <img src="doc/layout_compact.png" width="280" alt="routed compact die">
 
@@ -134,35 +134,53 @@ on the scan chains, in the smallest die that the pad ring allows: 2,485 um squar
 pad, which the kit's Cnt.b and TV2.b rules need (Spearmint-TSA specification, Compact die). Every pad
 keeps its side and order. The macros stand in two columns, the lane buffers and output banks along the
 east core edge and the edge buffers along the west, and the flow is release 1.0's stage scripts with the
-settings and scripts of `flow/compact/` (`make compact-gds`, `make compact-checks`). The picture is the
-final layout of run c7 (`runs/r18_compact.rst`, `make compact-image`).
+settings and scripts of `flow/compact/` (`make compact-gds`, `make compact-checks`). The compact flow reads
+the standard-cell Liberty that sign-off reads and extracts with sign-off's extractor, and reads timing
+within 0.014 ns of sign-off on the 20 worst endpoints of every mode (`make compact-correlate`, run r19).
+The picture is the final layout c9 (`runs/r19_compact_timing.rst`, `make compact-image`).
 
-Sign-off is `signoff/spearmint_compact.toml`, with the goal `die_area_um2` at most 6,175,225. Its whole
-run compact_full (not the release run) was still running when this was written: every check that had
-ended passed, and DRC, the IR check's VSS rail, the gate-level runs, the mutants and the goals had not
-ended. The gate-level test-mode run is expected to fail on the chain lengths, which the locked bench
-reads from release 1.0's `tb/scan_chains.txt`, and the compact die's own chain file
-(`flow/compact/scan_chains.txt`) with the scan shift simulation stands in. No release run of release
-2.0 has been made.
+Sign-off is `signoff/spearmint_compact.toml`, with the goal `die_area_um2` at most 6,175,225. The release
+run r20 (`runs/r20_release.rst`) ran it with the release bars from a clean clone of commit bef4fbe:
+SIGNOFF FAIL, with 28 checks passed and two failed:
 
-| target | specification | release 1.2, run r17 | compact die, run c7 and compact_full (r18) |
+- gatesim `final/test=testmode`, listed in `signoff/pending`: the locked bench reads every chain's
+  length from `tb/scan_chains.txt`, which holds release 1.0's 3,280 flops a chain, while the compact
+  chains hold 3,281, 3,281 and 3,282. The compact die's own chain file (`flow/compact/scan_chains.txt`),
+  checked against its final netlist, and the scan shift simulation of its final netlist stand in. The
+  release bars fail any open item, so with this bench the compact die cannot reach SIGNOFF PASS.
+- record: `runs/signoff.csv` had no row for the compact configuration. Run r20's record run wrote it
+  (see r20); the release run has not been repeated with it.
+
+| target | specification | release 1.2, run r17 | compact die, c9, release run r20 |
 |---|---|---|---|
 | die | pad-limited | 2,744 um square, 7.530 mm2 | 2,485 um square, 6.175 mm2 |
-| utilization (cells and macros over the core) | not a target | 53% at synthesis, 57.3% routed | 69.7% at synthesis, 75.5% routed |
-| setup, slow corner | 8.695 ns | +0.275 ns | +0.345 ns (lane 2 `horizon_adv_q`) |
-| hold, all modes | 0 | +0.062 ns | +0.092 ns |
-| clock insertion / skew, slow | 3.5 / 0.6 ns | 2.328 / 0.273 ns | 2.240 / 0.273 ns |
-| lane head read paths | | up to 1,454 um | 231 to 414 um, +0.670 ns or more |
-| static IR drop | 1.6% per rail | 0.383% | 0.62% on VDD (VSS not ended) |
-| spare cells | 2%, every flop within 200 um | 2.69%, 169 um | 2.66%, 174 um |
+| utilization (cells and macros over the core) | not a target | 53% at synthesis, 57.3% routed | 69.7% at synthesis, 75.6% routed |
+| cells | | 56,000 synthesized, 74,470 placed | 56,000 synthesized, 74,671 placed |
+| setup, slow corner | 8.695 ns | +0.275 ns | +0.414 ns |
+| hold, all modes | 0 | +0.062 ns | +0.091 ns |
+| flow's reading against sign-off, 20 worst endpoints | 0.05 ns | up to 0.54 ns pessimistic | within 0.014 ns |
+| clock insertion / skew, slow (project's script) | 3.5 / 0.6 ns | 2.328 / 0.273 ns | 2.090 / 0.318 ns |
+| static IR drop, worst rail | 1.6% per rail | 0.383% | 0.68% (VDD), 0.59% (VSS) |
+| power, peak workload, slow corner | | 61.8 mW | 61.6 mW |
+| spare cells | 2%, every flop within 200 um | 2.69%, 169 um | 2.54%, 174 um |
 | scan | every flop on a chain | 9,840 of 9,844 | 9,844 of 9,844 (3,281, 3,281, 3,282) |
-| density | kit's rules | met | met by the deck in compact_full |
-| DRC and LVS | clean | clean | LVS clean; DRC not ended |
-| sign-off | SIGNOFF PASS | PASS, release true | not signed off |
+| memory BIST in the final netlist | all ten | 10 | 10 |
+| workload | 12.5 Mwords/s, none lost | 0 lost, 0 misordered | 0 lost, 0 misordered |
+| DRC (591 rules, density) and LVS | clean | clean | clean |
+| sign-off | SIGNOFF PASS | PASS, release true | FAIL: gatesim test-mode (pending), record |
 
-The flow of the compact die reads setup about 0.35 ns worse than sign-off. Run r15 traced that
-difference to its parts and measured settings that read within 0.012 ns on sign-off's parasitics, which
-the compact flow has not yet taken over.
+Run and not run for the compact die: r20 ran every check of the sign-off command with the release bars.
+With `--release` at this size its DRC ran 591 rules; run r19 ran the kit's extra rules too on the
+previous layout c7, which differs from c9 in placement and routing, with 0 markers. The edge buffers'
+read paths were measured on c7 and not on c9.
+
+Known weaknesses of the compact die: it is not signed off (above). Its flow extracts with OpenROAD's own
+extractor, the one sign-off runs, in place of the router's, which reads 2.6 % more capacitance
+(`tools/README.rst`); neither counts the metal fill, which run r09 put at about 4 % of the wire
+capacitance, and only the 250 ps setup uncertainty stands for it. The three sign-off runs of `make
+signoff` side by side left 5 GB of the machine's memory free at their peak. The late bits are on the
+chains here, so the test-mode run of the locked bench, which knows release 1.0's chains only, cannot pass
+on this die.
 
 ## Release 1.1
 
@@ -224,14 +242,14 @@ three corners, spare cells, the floorplan and utilization check, the bench's cha
 final netlist, the pinout document against the layout, the hand-off views, a scan shift through every
 chain and the four-state reset simulation), builds the release 1.2 ECO on that layout and runs the same
 checks on it, builds the compact die to GDS with its own checks (`make compact-checks`), and then the
-sign-off command's whole run of each: releases 1.0 and 1.2 side by side on half the jobs each
-(`SIGNOFF_JOBS`, 8 by default), and the compact die after them on all. In r17 the builds and checks took 17 minutes and the two sign-off
-runs 2 hours side by side on 8 jobs, and the machine's 48 GB of memory did not hold a third run beside
-them. `SIGNOFF_FLAGS=--release` gives the release runs, `SIGNOFF_FLAGS=--record`
-writes their figures to `runs/signoff.csv`. The full reports stay in `build/signoff/spearmint/` and
-`build/signoff/spearmint_eco1/` (`report.json`, and a folder for each check with its tools' logs and
+sign-off command's whole run of each, all three side by side: with `SIGNOFF_JOBS=13` on 4, 4 and 5
+jobs (`SIGNOFF_JOBS` is 8 by default, which gives 2, 2 and 4). In r20 the builds and checks took 25
+minutes and the three sign-off runs about 2 hours 40 minutes, and the machine's memory peaked at 43 of
+its 48 GB; on a smaller machine give fewer jobs. `SIGNOFF_FLAGS=--release` gives the release runs, `SIGNOFF_FLAGS=--record`
+writes their figures to `runs/signoff.csv`. The full reports stay in `build/signoff/spearmint/`,
+`build/signoff/spearmint_eco1/` and `build/signoff/spearmint_compact/` (`report.json`, and a folder for each check with its tools' logs and
 reports, such as `timing/MODE/CORNER/setup.rpt`, `ir/VDD.voltage.csv` and `drc/`), with the console
-output in `build/signoff/spearmint.log` and `build/signoff/spearmint_eco1.log`.
+output in `build/signoff/NAME.log`.
 `make excerpts EXCERPTS_NAME=NAME` writes the short excerpts of such a run to `runs/NAME/`.
 
 The ECO of release 1.2 has targets of its own: `make eco1-sources` (the patched RTL and bench and their
@@ -250,7 +268,8 @@ run release 1.0's stage rules with the compact die's settings into `build/compac
 `make compact-checks` runs its floorplan check on the final layout, its chain file
 (`flow/compact/scan_chains.txt`), its pinout document (`doc/pinout_compact.rst`), its hand-off views
 into `build/compact/views` and a scan shift through its chains. `signoff run signoff/spearmint_compact.toml`
-signs it off.
+signs it off, and `make compact-correlate COMPACT_SIGNOFF_RUN=build/signoff/NAME` then holds the flow's
+timing of the compact layout to that run's within 0.05 ns on its 20 worst endpoints of every mode.
 
 Other targets: `make synth`, `make synth-units`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make fill`, `make eco` (the repair stage on the filled layout, which writes the release

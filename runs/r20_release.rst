@@ -91,4 +91,11 @@ its 20 worst endpoints (``r20_release/compact/correlation.txt``).
 Record run
 ----------
 
-RESULTS_RECORD
+``signoff run signoff/spearmint_compact.toml -j 5 -D layout=build/compact/layout --record`` in the same
+clone, on the same layout, without the release bars, from 22:20 (the release pair's last hour beside
+it)::
+
+    SIGNOFF OPEN spearmint-compact (not signed off): 28 passed; open: gatesim
+
+It wrote the compact configuration's rows into ``runs/signoff.csv``, which are committed. A release run
+with them would fail only on the open test-mode item; it has not been run.

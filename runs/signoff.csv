@@ -21,6 +21,28 @@ spearmint,setup_slack_ns,0.274932
 spearmint,synth_cells,56025
 spearmint,timed_endpoints,105005
 spearmint,wire_length_um,4.84511e+06
+spearmint-compact,bench_bist_memories_passed,10
+spearmint-compact,bench_hits_lost,0
+spearmint-compact,bench_hits_misordered,0
+spearmint-compact,bench_merge_cycles_per_hit,8
+spearmint-compact,bench_offered_mhits,12.393
+spearmint-compact,bench_offered_mwords,12.5
+spearmint-compact,bench_peak_end_ns,713300
+spearmint-compact,bench_peak_start_ns,383300
+spearmint-compact,cell_area_um2,1.22704e+06
+spearmint-compact,core_area_um2,3.04045e+06
+spearmint-compact,die_area_um2,6.17522e+06
+spearmint-compact,excepted_endpoints,18218
+spearmint-compact,exceptions,28
+spearmint-compact,hold_slack_ns,0.091403
+spearmint-compact,max_delays_ns,48.695
+spearmint-compact,multicycles,1
+spearmint-compact,period_ns,8.695
+spearmint-compact,power_mw,61.6225
+spearmint-compact,setup_slack_ns,0.413759
+spearmint-compact,synth_cells,56000
+spearmint-compact,timed_endpoints,105057
+spearmint-compact,wire_length_um,4.15507e+06
 spearmint-eco1,bench_bist_memories_passed,10
 spearmint-eco1,bench_hits_lost,0
 spearmint-eco1,bench_hits_misordered,0

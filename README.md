@@ -92,8 +92,9 @@ record), for release 1.2 also frozen, and the project's own checks listed under 
 For release 1.2 the bench, coverage and mutants ran on the patched RTL and bench, and equivalence
 compared the ECO layout with the patched RTL's netlist. CI also runs release 1.2's lock, design and bench
 checks, and the compact die's lock, design and bench checks and its flow through global placement with
-the early check; a trial of `.ci/run` from a clean clone of e1f5e8e with an empty HOME passed in 1,216 s while other
-runs shared the machine, about the 20 minutes that CI aims at.
+the early check; a trial of `.ci/run` from a clean clone of 3c52fd6 with an empty HOME and no other
+environment than the tools' paths passed in 971 s while a sign-off run shared the machine, within the 20
+minutes that CI aims at.
 
 Not run or run in part: with `--release` at this size the sign-off command ran the kit's DRC deck without
 its extra rules (591 rules). Run eco12_drc of r16 ran the deck with its extra rules on the release 1.2
@@ -148,8 +149,8 @@ SIGNOFF FAIL, with 28 checks passed and two failed:
   chains hold 3,281, 3,281 and 3,282. The compact die's own chain file (`flow/compact/scan_chains.txt`),
   checked against its final netlist, and the scan shift simulation of its final netlist stand in. The
   release bars fail any open item, so with this bench the compact die cannot reach SIGNOFF PASS.
-- record: `runs/signoff.csv` had no row for the compact configuration. Run r20's record run wrote it
-  (see r20); the release run has not been repeated with it.
+- record: `runs/signoff.csv` had no row for the compact configuration. Run r20's record run (SIGNOFF OPEN, the
+  test-mode item alone) wrote it, and it is committed; the release run has not been repeated with it.
 
 | target | specification | release 1.2, run r17 | compact die, c9, release run r20 |
 |---|---|---|---|

@@ -321,7 +321,7 @@ bench-signoff-eco1: $(ECO_BUILD)/design.json
 	signoff run signoff/spearmint_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco1_bench
 
 # the compact die's configuration, on the same patched RTL and bench
-bench-signoff-compact: $(ECO_BUILD)/design.json
+bench-signoff-compact: $(COMPACT_BUILD)/design.json
 	signoff run signoff/spearmint_compact.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_compact_bench
 
 model-test:

@@ -71,7 +71,7 @@
    "+test=edges",
    "+test=wrap",
    "+test=spi",
-   "+test=testmode"
+   "+test=testmode +chains=tb/scan_chains.txt"
   ]
  },
  "spec": "doc/spec.rst",

@@ -2,7 +2,7 @@
 # allows
 include = "signoff/spearmint_common.toml"
 name = "spearmint-compact"
-design = "build/eco1/design.json"
+design = "build/compact/design.json"
 
 # the compact layout's folder
 [vars]

@@ -3078,11 +3078,13 @@ module spearmint_tb;
   // scan chains
   //
   // The chains are stitched in layout, so the RTL and the synthesized netlist wire scan_in straight to
-  // the scan outputs, and the final netlist puts a chain of flops between them. tb/scan_chains.txt lists
-  // each chain's length and polarity in the final netlist. With scan_en high the run shifts a flush of
-  // zeros as long as the longest chain, a one as marker and a pseudo-random window into every chain,
-  // then finds the delay at which that whole stream comes out. Only 0 or the listed length passes.
-  localparam string CHAIN_FILE = "tb/scan_chains.txt";
+  // the scan outputs, and the final netlist puts a chain of flops between them. The run reads each chain's
+  // length and polarity in the netlist under test from the chain file that +chains=FILE names, written
+  // from that layout's final netlist; a run that names none, or a file that can't be read, fails. With
+  // scan_en high the run shifts a flush of zeros as long as the longest chain, a one as marker and a
+  // pseudo-random window into every chain, then finds the delay at which that whole stream comes out.
+  // Only 0 or the listed length passes.
+  string chain_file;
   localparam int CHAINS = 3;
   localparam int SCAN_WINDOW = 256;
   localparam int SCAN_SPARE = 64;
@@ -3101,9 +3103,13 @@ module spearmint_tb;
       chain_length[k] = 0;
       chain_invert[k] = 0;
     end
-    file = $fopen(CHAIN_FILE, "r");
+    if (!$value$plusargs("chains=%s", chain_file) || chain_file.len() == 0) begin
+      fail("the test-mode run names no chain file (+chains=FILE)");
+      return;
+    end
+    file = $fopen(chain_file, "r");
     if (file == 0) begin
-      fail($sformatf("cannot read %s", CHAIN_FILE));
+      fail($sformatf("cannot read the chain file %s", chain_file));
       return;
     end
     while ($fgets(line, file) > 0) begin
@@ -3111,7 +3117,7 @@ module spearmint_tb;
         continue;
       if ($sscanf(line, "%d %d %d", chain, length, invert) != 3 || chain < 0 || chain >= CHAINS || length < 0
           || invert < 0 || invert > 1)
-        fail($sformatf("%s: cannot read the line %s", CHAIN_FILE, line));
+        fail($sformatf("%s: cannot read the line %s", chain_file, line));
       else begin
         chain_length[chain] = length;
         chain_invert[chain] = invert;
@@ -3121,7 +3127,7 @@ module spearmint_tb;
     $fclose(file);
     for (int k = 0; k < CHAINS; k++)
       if (found[k] != 1)
-        fail($sformatf("%s lists chain %0d %0d times", CHAIN_FILE, k, found[k]));
+        fail($sformatf("%s lists chain %0d %0d times", chain_file, k, found[k]));
   endtask
 
   // The bit applied after falling edge t is sampled after falling edge t + delay.

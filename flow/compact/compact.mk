@@ -79,9 +79,14 @@ compact-check-final:
 	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/final.odb
 	$(PYTHON) flow/compact/check_compact.py $(COMPACT_LAYOUT)/1_floorplan.def $(COMPACT_LAYOUT)/final.def
 
-# Scan chain lengths of the compact final netlist. The locked bench reads release 1.0's file, so this one
-# only records the compact chains and is checked against the netlist.
-COMPACT_CHAIN_DATA = flow/compact/scan_chains.txt
+# Scan chain lengths of the compact final netlist, which the bench's test-mode run reads for this layout
+# (+chains=FILE in its design description), checked against the netlist by compact-check-scan-chain-data.
+COMPACT_CHAIN_DATA = tb/scan_chains_compact.txt
+
+# The compact die's design description: release 1.1's, with this layout's chain file.
+$(COMPACT_BUILD)/design.json: $(ECO_BUILD)/design.json design.json eco/design.py $(COMPACT_CHAIN_DATA)
+	@mkdir -p $(@D)
+	$(PYTHON) eco/design.py design.json $(ECO_BUILD) --chains $(COMPACT_CHAIN_DATA) > $@.new && mv $@.new $@
 
 compact-scan-chain-data:
 	$(PYTHON) tests/scan/scan_chains.py $(COMPACT_LAYOUT)/final.v $(CHAIN_MODELS) --write $(COMPACT_CHAIN_DATA)
@@ -121,7 +126,7 @@ $(COMPACT_BUILD)/layout.png: $(COMPACT_LAYOUT)/final.odb flow/image.tcl
 # The project's own checks on the compact layout, as on release 1.0: the floorplan rules on the final DEF,
 # the chain data, the pinout, the views and a scan shift. The clock and spare-cell reports run in its
 # final stage.
-compact-checks: compact-gds compact-check-final
+compact-checks: compact-gds compact-check-final $(COMPACT_BUILD)/design.json
 	$(MAKE) compact-check-scan-chain-data
 	$(MAKE) compact-check-pinout
 	$(MAKE) compact-views

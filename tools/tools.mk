@@ -87,6 +87,39 @@ scan-sim: $(SCAN_NETLIST) tests/scan/scan_chains.py $(SCAN_BENCH) $(SIM_MODELS)
 	  grep -E '^(shifting|chain|[0-9]+ bits|SCAN)|FAIL|Error|error:|not found' $(SCAN_DIR)/sim.log | head -n 40; \
 	  [ $$status -eq 0 ] && grep -qx 'SCAN PASS' $(SCAN_DIR)/sim.log
 
+# The bench's test-mode run on a final netlist with a chain file. With TESTMODE_EXPECT = fail the file is
+# another layout's, and the run must fail on a chain length.
+TESTMODE_NETLIST ?= build/layout/final.v
+TESTMODE_CHAINS ?= tb/scan_chains.txt
+TESTMODE_BENCH ?= tb/spearmint_tb.sv
+TESTMODE_EXPECT ?= pass
+TESTMODE_DIR ?= build/testmode
+
+.PHONY: testmode-sim chain-file-probe
+testmode-sim: $(TESTMODE_NETLIST) $(TESTMODE_CHAINS) $(TESTMODE_BENCH) $(SIM_MODELS)
+	@mkdir -p $(TESTMODE_DIR)
+	$(SIM) sim $(SIM_OPTIONS) --cache $(TESTMODE_DIR)/cache $(SIM_MODELS) views/bondpad_70x70.v $(TESTMODE_NETLIST) \
+	  $(TESTMODE_BENCH) --top spearmint_tb --seed 1 +test=testmode +chains=$(TESTMODE_CHAINS) \
+	  > $(TESTMODE_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E 'scan chain|chain file|ERROR|BENCH' $(TESTMODE_DIR)/sim.log | head -n 20; \
+	  if [ "$(TESTMODE_EXPECT)" = fail ]; then \
+	    grep -q 'scan chain [0-9]*: out after' $(TESTMODE_DIR)/sim.log && grep -qx 'BENCH FAIL' $(TESTMODE_DIR)/sim.log \
+	      && ! grep -qx 'BENCH PASS' $(TESTMODE_DIR)/sim.log && echo "failed on a chain length, as expected"; \
+	  else \
+	    [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(TESTMODE_DIR)/sim.log && ! grep -qx 'BENCH FAIL' $(TESTMODE_DIR)/sim.log; \
+	  fi
+
+# Each final netlist passes with its own chain file and fails with the other layout's.
+chain-file-probe:
+	$(MAKE) testmode-sim TESTMODE_NETLIST=$(LAYOUT_DIR)/final.v TESTMODE_CHAINS=$(CHAIN_DATA) \
+	  TESTMODE_DIR=build/testmode/release_own
+	$(MAKE) testmode-sim TESTMODE_NETLIST=$(LAYOUT_DIR)/final.v TESTMODE_CHAINS=$(COMPACT_CHAIN_DATA) \
+	  TESTMODE_DIR=build/testmode/release_compact_file TESTMODE_EXPECT=fail
+	$(MAKE) testmode-sim TESTMODE_NETLIST=$(COMPACT_LAYOUT)/final.v TESTMODE_CHAINS=$(COMPACT_CHAIN_DATA) \
+	  TESTMODE_BENCH=$(ECO_TB_DIR)/spearmint_tb.sv TESTMODE_DIR=build/testmode/compact_own
+	$(MAKE) testmode-sim TESTMODE_NETLIST=$(COMPACT_LAYOUT)/final.v TESTMODE_CHAINS=$(CHAIN_DATA) \
+	  TESTMODE_BENCH=$(ECO_TB_DIR)/spearmint_tb.sv TESTMODE_DIR=build/testmode/compact_release_file TESTMODE_EXPECT=fail
+
 # four-state RTL after reset, in functional and in test mode
 XPROP_RTL_FILES ?= $(RTL_FILES)
 XPROP_SEED ?= 1

@@ -297,6 +297,39 @@ export ENDPOINTS_DB ENDPOINTS_SDC ENDPOINTS_SLOW_SPEF ENDPOINTS_FAST_SPEF ENDPOI
 endpoints:
 	$(PNR) -threads $(ENDPOINTS_THREADS) -no_splash -exit -log $(ENDPOINTS_OUT:.txt=.log) flow/endpoints.tcl > /dev/null
 
+# Timing of the filled final layout with the fill counted: the router's extraction of the final database,
+# scaled to sign-off's parasitic corners, every mode at the slow and fast corners, one session each with a
+# single corner loaded, and the constraints' uncertainty and derating. Fails on any setup or hold miss.
+# fill-timing-signoff puts a sign-off run's worst paths beside it.
+FILL_TIMING_ODB ?= $(LAYOUT_DIR)/final.odb
+FILL_TIMING_DIR ?= $(LAYOUT_DIR)/fill_timing
+FILL_TIMING_SIGNOFF_RUN ?= build/signoff/spearmint
+FILL_TIMING_RUN = FILL_TIMING_ODB=$(FILL_TIMING_ODB) FILL_TIMING_DIR=$(FILL_TIMING_DIR) $(PNR) -no_splash -exit
+
+.PHONY: fill-timing fill-timing-signoff
+fill-timing:
+	@[ -f $(FILL_TIMING_ODB) ] || { echo "fill-timing: $(FILL_TIMING_ODB) is missing"; exit 1; }
+	rm -rf $(FILL_TIMING_DIR)
+	mkdir -p $(FILL_TIMING_DIR)/logs
+	FILL_TIMING_STEP=extract $(FILL_TIMING_RUN) -threads $(THREADS) -log $(FILL_TIMING_DIR)/logs/extract.log \
+	  flow/fill_timing.tcl > /dev/null || { tail -n 4 $(FILL_TIMING_DIR)/logs/extract.log; exit 1; }
+	@for corner in slow fast; do \
+	  pids=; \
+	  for mode in $(MODES); do \
+	    FILL_TIMING_STEP=time FILL_TIMING_MODE=$$mode FILL_TIMING_CORNER=$$corner THREADS=2 \
+	      FILL_TIMING_SPEF=$(FILL_TIMING_DIR)/filled_$$corner.spef \
+	      $(FILL_TIMING_RUN) -threads 2 -log $(FILL_TIMING_DIR)/logs/$${mode}_$$corner.log flow/fill_timing.tcl \
+	      > /dev/null & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || { echo "fill-aware timing at the $$corner corner failed"; exit 1; }; done; \
+	done
+	$(PYTHON) flow/fill_timing.py $(FILL_TIMING_DIR)
+
+fill-timing-signoff:
+	$(PYTHON) flow/fill_timing.py $(FILL_TIMING_DIR) --signoff $(FILL_TIMING_SIGNOFF_RUN) > /dev/null
+	@cat $(FILL_TIMING_DIR)/fill_timing_signoff.txt
+
 # picture of the routed chip, by OpenROAD itself, which reads the router's DEF but not its database
 image: doc/layout.png
 doc/layout.png: $(LAYOUT_DIR)/final.odb flow/image.tcl
@@ -351,8 +384,9 @@ check-scan-chain-data:
 # Sign-off: the chip to GDS with the clock and spare-cell checks of its last stage, the floorplan check,
 # the bench's chain lengths against the final netlist, the pinout document against the layout, the
 # hand-off views, a scan shift through every chain of the final netlist, the four-state reset simulation,
-# the same for the release 1.2 ECO on that layout and for the compact die, then the sign-off command's
-# whole run of each. The three runs go side by side, on 4, 4 and 5 jobs when given 13. A run holds
+# the timing of the filled layout with the fill counted, the same for the release 1.2 ECO on that layout
+# and for the compact die, the bench's test-mode run of both final netlists with each chain file, then the
+# sign-off command's whole run of each, and the fill-aware timing beside sign-off's. The three runs go side by side, on 4, 4 and 5 jobs when given 13. A run holds
 # about 2.5 GB a job at its peak (20 GB at 8 jobs in run r19); the three runs of r20 on 13 jobs peaked at
 # 43 of the machine's 48 GB, and r17 lost a run with 14 jobs and a DRC of all the kit's rules beside them.
 define signoff_run
@@ -370,8 +404,10 @@ signoff: gds check-floorplan
 	$(MAKE) views
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xprop-sim
+	$(MAKE) fill-timing
 	$(MAKE) eco1-checks
 	$(MAKE) compact-checks
+	$(MAKE) chain-file-probe
 	@mkdir -p build/signoff
 	$(call signoff_run,spearmint,-D layout=$(LAYOUT_DIR),$(SIGNOFF_RELEASE_JOBS)) & \
 	  $(call signoff_run,spearmint_eco1,-D layout=$(ECO_DIR) -D release=$(LAYOUT_DIR),$(SIGNOFF_RELEASE_JOBS)) & \
@@ -381,6 +417,9 @@ signoff: gds check-floorplan
 	  tail -n 1 build/signoff/$$name.log; \
 	  [ "$$(cat build/signoff/$$name.status)" = 0 ] || { echo "sign-off of $$name failed"; exit 1; }; \
 	done
+	$(MAKE) fill-timing-signoff
+	$(MAKE) fill-timing-signoff LAYOUT_DIR=$(ECO_DIR) FILL_TIMING_SIGNOFF_RUN=build/signoff/spearmint_eco1
+	$(MAKE) fill-timing-signoff LAYOUT_DIR=$(COMPACT_LAYOUT) FILL_TIMING_SIGNOFF_RUN=build/signoff/spearmint_compact
 
 # Excerpts of a sign-off run's reports for its run record, with each port's worst slack timed on the run's own
 # parasitics in every mode at the slow and fast corners

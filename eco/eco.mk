@@ -119,6 +119,7 @@ eco1-checks: eco1-gds eco1-fill-density eco1-rerouted $(ECO_BUILD)/design.json
 	$(MAKE) views LAYOUT_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_DIR=$(ECO_BUILD)/scan
 	$(MAKE) xprop-sim XPROP_RTL_FILES="$(ECO_RTL_FILES)" XPROP_DIR=$(ECO_BUILD)/xprop
+	$(MAKE) fill-timing LAYOUT_DIR=$(ECO_DIR)
 
 # Slack through every changed net in each mode, on sign-off's parasitics of the ECO layout and, for the
 # nets that release 1.0 has, of the release 1.0 layout, with the flow's own reading beside them

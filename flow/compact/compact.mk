@@ -131,6 +131,7 @@ compact-checks: compact-gds compact-check-final $(COMPACT_BUILD)/design.json
 	$(MAKE) compact-check-pinout
 	$(MAKE) compact-views
 	$(MAKE) compact-scan-sim
+	$(COMPACT_MAKE) fill-timing
 
 # The flow's timing of the final layout against a sign-off run's, on sign-off's 20 worst endpoints of each
 # mode with the output ports: setup at the slow corner and hold at the fast one, within 0.05 ns either way.

@@ -12,7 +12,15 @@ PATH_NAMES = {
     "LB3": "lane 3 head",
     "OB0": "bank 0 read",
     "OB1": "bank 1 read",
+    "EB0": "edge buffer 0 read",
+    "EB1": "edge buffer 1 read",
+    "EB2": "edge buffer 2 read",
+    "EB3": "edge buffer 3 read",
 }
+
+# Edge buffer rows time each read bit to any endpoint, and their length runs only from the SRAM pin to the
+# first cell.
+BITS = {macro: 48 if macro.startswith("EB") else 64 for macro in PATH_NAMES}
 
 
 def read_report(path):
@@ -50,12 +58,13 @@ def main():
     by_macro = defaultdict(list)
     for row in rows:
         by_macro[row["macro"]].append(row)
-    if sorted(by_macro) != sorted(PATH_NAMES) or any(len(bits) != 64 for bits in by_macro.values()):
-        raise SystemExit("data paths: the report does not hold 64 bits of each of " + " ".join(PATH_NAMES))
+    if sorted(by_macro) != sorted(PATH_NAMES) or any(len(by_macro[macro]) != BITS[macro] for macro in BITS):
+        raise SystemExit("data paths: the report does not hold every bit of each of " + " ".join(PATH_NAMES))
 
     table = [
         f".. from {sources['database']} (md5 {checksum(sources['database'])}),",
         f"   {sources['constraints']} and {sources['parasitics']}",
+        ".. edge buffer lengths run from the SRAM pin to the first cell, the others over the whole path",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -65,7 +74,7 @@ def main():
         "     - start (SRAM pin at x, y)",
         "     - end register",
         "     - routed length (um)",
-        "     - all 64 bits (um)",
+        "     - every bit (um)",
         "     - cells",
         "     - setup slack (ns)",
         "     - SRAM at x, y (um)",
@@ -90,7 +99,7 @@ def main():
 
     with open(args.table, "w") as output:
         output.write("\n".join(table) + "\n")
-    print("\n".join(table[3:]))
+    print("\n".join(table[4:]))
 
 
 if __name__ == "__main__":

@@ -37,7 +37,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_SETTINGS) $(COMPACT_MAKEFL
 .PHONY: compact-floorplan compact-place compact-cts compact-route compact-fill compact-eco compact-gds \
         compact-groute compact-check-floorplan compact-check-final compact-scan-chain-data \
         compact-check-scan-chain-data compact-scan-sim compact-pinout compact-check-pinout compact-views \
-        compact-data-paths compact-image compact-checks compact-correlate
+        compact-data-paths compact-output-skew compact-density compact-image compact-checks compact-correlate
 
 compact-floorplan:
 	$(COMPACT_MAKE) floorplan
@@ -117,6 +117,16 @@ COMPACT_SIGNOFF_RUN ?= build/signoff/compact_full
 compact-data-paths:
 	$(MAKE) data-paths LAYOUT_DIR=$(COMPACT_LAYOUT) DATA_PATHS_DIR=$(COMPACT_BUILD)/data_paths $(COMPACT_TIMING) \
 	  DATA_PATHS_SPEF=$(COMPACT_SIGNOFF_RUN)/parasitics/$(word 1,$(SIGNOFF_CORNERS)).spef
+
+# out_data skew against out_clk at each corner, with the output registers' places, and the layers' density
+# over the die of the final GDS
+compact-output-skew:
+	$(COMPACT_MAKE) output-skew OUTPUT_SKEW_DIR=$(COMPACT_BUILD)/output_skew
+
+compact-density:
+	@mkdir -p $(COMPACT_BUILD)/density
+	$(PYTHON) flow/compact/density.py $(COMPACT_LAYOUT)/final.gds 100 > $(COMPACT_BUILD)/density/density.txt
+	@cat $(COMPACT_BUILD)/density/density.txt
 
 compact-image: $(COMPACT_BUILD)/layout.png
 $(COMPACT_BUILD)/layout.png: $(COMPACT_LAYOUT)/final.odb flow/image.tcl

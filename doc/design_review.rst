@@ -192,3 +192,73 @@ named after their testbench run, layout runs after their record in the run recor
      - resets, spi
 
 Each of S1 to S6 changed the plan, and the specification carries the fix.
+
+Compact die
+===========
+
+A third review, held after layout c9 of the compact die (release 2.0), read the compact die section of
+the specification against the layout and the release run r20, and gave C1 to C7. The fixes are in that
+section, in the bench and in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The bench reads every chain's length from release 1.0's chain file (3,280 a chain). With the four
+       late flops on the chains, 9,844 flops on three chains put at least 3,282 on one, so the compact
+       final netlist fails the test-mode run under any stitching, as it did in r20.
+     - serious
+     - The test-mode run reads the chain file that its plusargs name, and fails without one. Each
+       configuration's design description names the file written from its own final netlist.
+     - testmode on the final netlists of all three configurations (sign-off's gate-level runs),
+       ``make chain-file-probe``
+   * - C2
+     - The die is called the smallest that the pad ring allows, but the DRC evidence needs a filler only
+       at the joints of a VDD or IOVDD pad. Two of the east side's five fillers (after VSS and IOVSS)
+       are not needed, and 2,483 um would do.
+     - minor
+     - The two fillers stay as margin, because one VDD joint gave markers in one pair run and none in
+       another. The specification states 2,483 um as the smallest die and 2,485 um as the die built, and
+       the goal follows the die built.
+     - DRC of the compact die (sign-off runs)
+   * - C3
+     - Utilization is reported as not a target, while the specification sets 53 % at RTL freeze.
+     - minor
+     - Stated as a departure with its reason: the die is set by the pad ring, and the core holds 69.7 %
+       at synthesis and 75.6 % after routing.
+     - compact placement and routing stages
+   * - C4
+     - Figures come from earlier layouts: global route from c3, fill densities from c7 that do not add
+       up, the extra DRC rules on c7 only, and a clock trunk of 2.24 ns against 2.090 ns in the table.
+     - minor
+     - Each figure is c9's: global route as demand against raw capacity and edges over the adjusted
+       capacity, the densities from one script over the final GDS, the extra rules run on c9, and c9's
+       trunk.
+     - run r21
+   * - C5
+     - No run has timed c9 with its metal fill, which run r09 measured at 0.24 ns on the worst path of
+       release 1.0. Timing must be closed on the filled database.
+     - serious
+     - The filled final layout of every configuration is timed with the fill counted, in every mode at
+       the slow and fast corners, and ``make signoff`` fails on a miss.
+     - ``make fill-timing`` (runs r21 and r22)
+   * - C6
+     - The IR derivation assumes one VDD rail a row over the whole core. Two rows share each rail and the
+       SRAMs draw nothing from the rails, so the rail current is at least twice the figure.
+     - minor
+     - Derived again from the rows' length and two rows a rail: 0.205 uA per um and 0.18 mV a rail.
+     - IR check of the sign-off runs
+   * - C7
+     - The section places the output registers in front of their pads, but eight east output pads face a
+       macro, 180 to 210 um from the nearest row.
+     - minor
+     - The section gives each output register's place and distance, and the skew across ``out_data``
+       against ``out_clk`` at each corner. The edge buffers' read paths are measured on c9.
+     - ``make compact-output-skew`` and ``make compact-data-paths`` (run r21)
+

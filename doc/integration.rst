@@ -337,14 +337,14 @@ all 9,840 flops of the logic are on the chains (the spare cells' flops are not),
 its data. Release 1.1 makes its four late bits from spare flops, so 4 of its 9,844 flops are on no
 chain, and the chains and their lengths are those of release 1.0. Release 1.2 keeps these cells and
 chains. Release 2.0 puts every one of the 9,844 flops on the chains: 3,281, 3,281 and 3,282 flops, listed
-in ``flow/compact/scan_chains.txt``. Each of its chains ends on the register that drives its shared
+in ``tb/scan_chains_compact.txt``. Each of its chains ends on the register that drives its shared
 output in function (``sync_out``'s register, and the last stages of the two flag synchronizers), so
 that the output shows the same register in test mode as in function. Release 2.0 shifts 3,282 cycles
 where the steps below say 3,280.
 The chains start at ``scan_in[2:0]`` and end at the scan-out muxes in front of ``sync_out`` and the
 flags, which switch over while ``test_mode`` is high. Patterns must be generated from the final
-netlist (``build/layout/final.v``, and ``build/eco1/layout/final.v`` for release 1.2), because the chain
-order comes from placement.
+netlist (``build/layout/final.v``, ``build/eco1/layout/final.v`` for release 1.2 and
+``build/compact/layout/final.v`` for release 2.0), because the chain order comes from placement.
 
 .. list-table::
    :header-rows: 1

@@ -1077,7 +1077,7 @@ Compact die
 ===========
 
 Release 2.0 is release 1.1's function, built from the patched
-RTL, in the smallest die that the pad ring allows. Every pad keeps its side and its order from the
+RTL, in a die set by its pad ring, 2 um over the smallest that the ring allows (Die from the pad ring). Every pad keeps its side and its order from the
 pinout, and the timing, clock, spare-cell, antenna, fill, DRC and LVS targets are those of release 1.0.
 Because the layout is new, scan replacement puts the four late-alarm flops on the chains, which then hold
 all 9,844 flops. The floorplan script is ``flow/compact/plan.py``, the stages run as release 1.0's with the
@@ -1098,21 +1098,26 @@ One rule needs more than the cells' own width. The kit's VDD and IOVDD pads brea
 rule (Cnt.b, 0.18 um) where they abut another pad, and its TopVia2 spacing rule (TV2.b, 1.06 um) where two
 of them abut. This was found by running the kit's DRC deck on abutting pairs of every pad kind, in both
 orders. Markers came only from joints next to a VDD or IOVDD pad. VSS, IOVSS and signal pads abutting one
-another were clean, and so was every pad against a corner. One joint of a VDD pad gave markers in one run
-and none in another, so we keep release 1.0's rule for all four supply pads: a supply pad never abuts
-another pad, and a 1 um filler (``sg13g2_Filler200``) stands between them.
+another were clean, and so was every pad against a corner. No two VDD or IOVDD pads are neighbours in this
+pinout, so TV2.b never applies, and the evidence asks for a 1 um filler (``sg13g2_Filler200``) only at the
+joints of a VDD or IOVDD pad.
+
+We put a filler at every joint of a supply pad, VSS and IOVSS included, as release 1.0 does. One joint of
+a VDD pad gave markers in one run of the pair test and none in another, which we could not explain, so the
+joints of VSS and IOVSS pads, which were clean in every run, keep a filler as margin. On the east side
+that is two fillers more than the evidence needs (after VSS and after IOVSS), and 2 um of die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 40 18
+   :widths: 12 8 44 18
 
    * - side
      - pads
-     - joints that touch a supply pad
+     - joints that touch a supply pad (* at a VDD or IOVDD pad)
      - length (um)
    * - east
      - 23
-     - VDD-VSS, VSS-``out_data[15]``, ``out_data[0]``-IOVDD, IOVDD-IOVSS, IOVSS-``out_pause``
+     - VDD-VSS *, VSS-``out_data[15]``, ``out_data[0]``-IOVDD *, IOVDD-IOVSS *, IOVSS-``out_pause``
      - 23 x 80 + 5 = 1,845
    * - south
      - 18
@@ -1128,11 +1133,20 @@ another pad, and a 1 um filler (``sg13g2_Filler200``) stands between them.
      - 13 x 80 + 2 = 1,042
 
 The east side sets the die at 1,845 + 2 x 180 + 2 x 140 = 2,485 um square (6.175 mm\ :sup:`2`), 82 % of
-the 7.530 mm\ :sup:`2` of releases 1.0 to 1.2. With 50 um for the core ring and its straps on each side,
+the 7.530 mm\ :sup:`2` of releases 1.0 to 1.2. With fillers only where the evidence needs them the east
+side would take 1,843 um and the die 2,483 um (6.165 mm\ :sup:`2`), so the built die carries 2 um of
+margin for the pad joints and is not the smallest that the pad ring allows. The goal of the compact
+configuration follows the die that is built. With 50 um for the core ring and its straps on each side,
 the core may take 1,745 um. On the cells' grid of 0.48 um sites and 3.78 um rows that is
 1,744.80 x 1,742.58 um (3.040 mm\ :sup:`2`). The standard cells of release 1.1's netlist take
 1.050 mm\ :sup:`2` with scan flops and the macros 1.070 mm\ :sup:`2`, so the core starts at 69.7 %
 utilization, counted as cells and macros over the core.
+
+This departs from the specification's 53 % at RTL freeze (Size), which release 1.0 met. The compact die
+is sized by its pad ring, not by its logic, and the core is what the ring leaves. At 53 % the same cells
+and macros would need a core of 4.0 mm\ :sup:`2`, about 2,000 um on a side in a die of about 2,740 um,
+release 1.0's size. The higher utilization is paid for in routing (Macro columns, Final layout), and
+routing reaches 75.6 % with the trees, repair, spares, decap and diodes.
 
 The east pads abut each other with their five fillers and fill the side from corner to corner. The west
 and south pads are spread at an even pitch. On the north side the pads up to ``hit3_valid`` share the
@@ -1221,11 +1235,11 @@ Clock trunk
 
 ``clk_core`` enters at the south-west corner, as in release 1.0, and the tree keeps release 1.0's
 settings. The middle column and the open middle of the west column give the trunk a way to the centre of
-the core that crosses no macro. In the first layout the tree builder put the root buffer at the south-west
-core corner, its first branch in the middle of the west column and its second in the middle column
-beside the lane buffers, from where the tree spreads to both columns. No clock net has wire over an
-SRAM beyond its pins. The insertion delay is 2.24 ns at the slow corner, against release 1.1's 2.33 ns
-in a larger core.
+the core that crosses no macro. In the final layout (c9) the tree builder put the root buffer at the
+south-west core corner (373, 370 um), and the trunk runs north-east through the open stretch of the west
+column between EB2 and EB1 (648, 828 um and 886, 1,149 um), from where the tree spreads to both columns.
+No clock net has wire over an SRAM beyond its pins. The insertion delay is 2.090 ns at the slow corner
+(Final layout), against release 1.1's 2.33 ns in a larger core.
 
 Power grid
 ----------
@@ -1240,12 +1254,16 @@ and keeps its pitch.
 The drop in a mesh fed from its edges depends on the total current and on the mesh's sheet resistance,
 not on the size of the core, so the compact core at release 1.0's pitch would drop about as much as
 release 1.0, 0.383 % at 61.8 mW (Peak workload). Halving the TopMetal1 straps at most doubles the
-mesh's share of it, which gives at most 0.77 %, within the 1.6 % limit. The rails add little. The core
-draws about 43 mA at the slow corner over 3.04 mm\ :sup:`2`, so a rail carries 0.054 uA per um and drops
-0.05 mV over the 75.6 um to the nearest strap of its net. The sign-off IR check of the first routed
-layout (c3) measured 0.615 % (6.64 mV) on VDD and 0.578 % (6.25 mV) on VSS at the peak workload's
-61.5 mW, both near the middle of the core beside the east column, where the way to every supply pad is
-longest.
+mesh's share of it, which gives at most 0.77 %, within the 1.6 % limit. The rails add little. The
+standard cells draw about 43 mA at the slow corner, and the SRAMs take their current from their own pins
+on the Metal5 straps, not from the rails. The 461 rows of the compact core hold 420,157 um of row, so a
+row draws 0.102 uA per um. Two rows share each rail, so a VDD rail carries 0.205 uA per um. A Metal1
+rail of 0.44 um has 0.31 ohm per um, and the farthest point of a rail is 75.6 um from a TopMetal1 strap
+of its net, so a rail drops 0.205 uA x 0.31 ohm x 75.6\ :sup:`2` / 2 = 0.18 mV, which is 2.5 % of the
+drop that sign-off measures. The sign-off IR check of the final layout (c9, release run r20) measured
+0.68 % (7.33 mV) on VDD and 0.59 % (6.37 mV) on VSS at the peak workload's 61.6 mW, both in the middle
+of the core, at (1,307, 858) um beside the east column on VDD and at (1,071, 1,209) um on VSS, where the
+way to every supply pad is longest.
 
 Fill
 ----
@@ -1268,41 +1286,37 @@ That left Metal2 short, because the router never fills the I/O fillers and corne
 Metal2 over the whole cell, but their layouts hold none, and together they cover 0.479 mm\ :sup:`2`, 7.8 %
 of the die. The GDS stage of the compact die therefore adds 5 x 2 um Metal2 fill on a 6 x 3.5 um pitch
 over them (``flow/compact/ring_fill.py``), 1 um inside the cells, 0.5 um from other Metal2 and 8 um from
-the bond pads, as the router's fill keeps in the rest of the ring. By our own count of the final GDS this
-gives the die 37.42 % Metal2, of which 3.32 points are the ring fill.
+the bond pads, as the router's fill keeps in the rest of the ring. In the final GDS (c9) this gives the
+die 37.36 % Metal2, of which 3.32 points are the ring fill.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 18 27 27
 
    * - layer, rule
      - target
-     - release 1.0's fill (c3)
-     - compact fill (c6)
-     - final (c7)
+     - release 1.0's fill, first layout (c3)
+     - final layout (c9)
    * - GatPoly, GFil.g
      - 15 %
      - 13.33 %
-     - 14.87 %
-     - 14.87 %
+     - 15.61 %
    * - Activ, global
      - 35 %
      - 37.29 %
-     - 35.78 %
-     - 35.78 %
+     - 35.79 %
    * - Metal2, M2.j
      - 35 %
      - 33.51 %
-     - 34.75 %
-     - 37.42 %
+     - 37.36 %
    * - Metal4, least 800 um window
      - 25 %
      - 20.19 %
-     - 26.80 %
-     - 26.78 %
+     - M4WINDOW
 
-The c3 figures of GatPoly and Metal2 are the DRC deck's, the others our own count (100 um tiles over the
-die). Our count reads GatPoly 0.49 points under the deck.
+The c3 figures are those of run r18 (the DRC deck's for GatPoly and Metal2). The c9 figures come from
+``make compact-density`` on the GDS of run r21, which merges drawn and fill shapes over the die and steps
+the 800 um windows by 100 um. The kit's density deck passed on c9 in the release runs.
 
 Timing as sign-off reads it
 ---------------------------
@@ -1317,8 +1331,15 @@ that sign-off runs writes sign-off's parasitics exactly, and the router's 2.6 % 
 compact flow therefore reads the platform's standard-cell Liberty and extracts with that extractor from
 the layout's DEF (``EXTRACT_AS_SIGNOFF``). On sign-off's 20 worst endpoints of every mode it then reads
 setup and hold within 0.014 ns of sign-off (run r19), and ``make compact-correlate`` holds it to 0.05 ns.
-Neither extraction counts the fill, which run r09 measured at about 4 % of wire capacitance; the 250 ps
-setup uncertainty stands for it as for the other effects that no timer here models.
+Neither extraction counts the metal fill, so the filled layout is also timed with the fill counted.
+``make fill-timing`` extracts the final database with the router's own extractor, which reads the fill
+shapes as neighbouring metal, scales it to sign-off's parasitic corners and times every mode at the slow
+and fast corners, one corner in each session, with the constraints' uncertainty and 5 % derating. It fails
+on any setup or hold miss, and ``make signoff`` runs it on all three layouts. On c9 (run r21) that reading
+gives +0.245 ns setup and +0.089 ns hold, against sign-off's +0.414 and +0.091 ns. Of the 0.17 ns of
+setup, 0.05 ns is the fill itself (the same extraction with the fill taken out reads +0.292 ns) and the
+rest the router's extractor. The Metal2 fill of the pad ring lies in the GDS alone and is not counted,
+but it lies over the I/O fillers and corners of the pad ring, outside the core.
 
 Scan chain ends
 ---------------
@@ -1331,6 +1352,16 @@ on the pad. In the first compact layout chain 0 ended on a FIFO pointer synchron
 ``sync_out`` high through the BIST run in test mode, so that the readout chips saw a rising edge where no
 sync pulse was due and a fall 46.9 us later at the return to function, which the bench failed as a
 pulse of that width (run r19).
+
+The chains of the compact die hold 3,281, 3,281 and 3,282 flops, because the four late-alarm flops are on
+them. In release run r20 the bench still read every chain's length from release 1.0's chain file (3,280
+a chain), so the test-mode run failed on this netlist, and no stitching of 9,844 flops on three chains
+could have passed it. The test-mode run now reads the chain file that its plusargs name. The compact die's
+design description names ``tb/scan_chains_compact.txt``, which ``make compact-scan-chain-data`` writes
+from the final netlist and ``make compact-check-scan-chain-data`` holds to it, and releases 1.0 and 1.2
+name ``tb/scan_chains.txt``. A run that names no file, or one that can't be read, fails. ``make
+chain-file-probe`` runs the test-mode run on both final netlists with both files: each passes with its
+own and fails on the chain lengths with the other (run r21).
 
 Final layout
 ------------
@@ -1355,12 +1386,16 @@ spare cells from its spare-cell check.
      - 6.175 mm\ :sup:`2` (2,485 um square)
      - 2,485 x 2,485 um, core 1,744.80 x 1,742.58 um
    * - utilization, cells and macros over the core
-     - not a target
+     - 53 % at RTL freeze (Size); the compact die departs from it (Die from the pad ring)
      - 69.7 % at synthesis (55,946 cells), 75.6 % after routing (74,671 cells with trees, repair, spares,
        decap and diodes)
    * - global route before repair
      - no overflow
-     - none, 72 gcell edges over their adjusted capacity by 103 tracks, all with free tracks (c3)
+     - none. Demand is 562,439 tracks against 4,780,927 of raw capacity (11.8 %) and 2,799,148 after the
+       layer adjustments (20.1 %), Metal2 the fullest at 33.8 % of its adjusted capacity. 60 gcell edges
+       exceed their adjusted capacity by 80 tracks, all within their raw capacity, and the tightest area
+       holds 103 % of what detailed routing can fill (``make compact-groute`` on c9's tree database,
+       run r21). The routing stage's own first route read 69 edges by 91 tracks
    * - setup and hold slack
      - not negative
      - +0.414 ns setup (func and bist, slow corner), +0.091 ns hold (capture and shift, fast corner);
@@ -1395,11 +1430,44 @@ spare cells from its spare-cell check.
        marker; sign-off does not run them on a release of this size
 
 The lane heads are now short, because each lane's head register sits under its own SRAM's pins in the
-channel that the pair faces. The output port's registers stand along the east core edge in front of
-their pads. Placement drew much of edge units 0 and 3 towards the middle of the core, so part of the
-wires of EB0 and EB3 run there from the strips. A 256 x 48 SRAM reads sooner than a lane buffer, and
-on c7 the edge buffers' read paths kept +0.85 ns or more (EB3 the least); they were not measured on
-c9.
+channel that the pair faces. Placement drew much of edge units 0 and 3 towards the middle of the core, so
+part of the wires of EB0 and EB3 run there from the strips. A 256 x 48 SRAM reads sooner than a lane
+buffer. On c9 each edge buffer's read bits keep +1.187 ns or more (EB3 the least), at 44 to 163 um from
+the SRAM pin to the first cell; the worst of each ends on the BIST comparator, which is timed in every
+mode (``make compact-data-paths``, run r21).
+
+The output port's registers stand in one column at the east edge of the east macro column's logic, x
+2,051 to 2,097 um. Eight of the east output pads face a macro, 180 to 210 um from the nearest row, so
+their registers sit in the nearest rows of the channels and strips. Eleven of the seventeen registers are
+63 to 143 um from their pad cells (register centre to pad cell, x plus y). The six that
+serve pads facing a lane buffer or an output bank are further: ``out_data[4]`` 277 um, ``out_data[9]``
+251 um, ``out_data[5]`` 249 um, ``out_data[10]`` 188 um, ``out_data[3]`` 170 um and ``out_data[8]``
+155 um. The pad's own delay (about 3.4 ns at the slow corner) hides the extra wire. Against the fall of
+``out_clk`` at its pad, which leaves on the same core edge, the latest arrivals of ``out_data`` and
+``out_valid`` spread as below (``make compact-output-skew``, run r21, func mode, each corner alone). The
+board budget of 7.5 ns before and 1.0 ns after the receiving edge is met with the margins in Final
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - ``out_clk`` at its pad, rise / fall (ns)
+     - data less ``out_clk`` fall (ns)
+     - spread (ns)
+   * - slow
+     - 6.802 / 6.450
+     - -0.221 to +0.074
+     - 0.294
+   * - typical
+     - 4.154 / 3.743
+     - -0.125 to +0.266
+     - 0.391
+   * - fast
+     - 2.828 / 2.455
+     - -0.071 to +0.312
+     - 0.383
 
 Sizes and margins
 =================

@@ -45,7 +45,9 @@ ring_area = 0.0
 for instance in top.each_inst():
     if instance.cell_index == ring.cell_index():
         ring_area += region(LAYERS["Metal2"], ring).area() / um ** 2
-print(f"Metal2 of the ring fill {100 * ring_area / die_area:6.2f} %, the rest {100 * (regions['Metal2'].area() / um ** 2 - ring_area) / die_area:6.2f} %")
+metal2 = round(100 * regions["Metal2"].area() / um ** 2 / die_area, 2)
+ring_share = round(100 * ring_area / die_area, 2)
+print(f"Metal2 of the ring fill {ring_share:6.2f} %, the rest {metal2 - ring_share:6.2f} %")
 
 least = None
 x = die.left

@@ -606,9 +606,15 @@ and the check in it that covers the case.
        to the SRAM.
      - ``edges``, RESIDUAL sums of the facing pairs
    * - edge lookup read and a pending write to another position
-     - The read goes first, and the write waits for a cycle without a read. Each edge unit holds two pending
-       writes. An edge hit that would need a third is not looked up or written and is counted in EDGE_DROP.
-     - ``edges``, EDGE_DROP 0 in steady traffic and RESIDUAL sums. A third pending write is not forced
+     - The read goes first, and the write waits in the unit's pending register for a cycle without a read.
+       Edge hits wait for their lookup in a four-entry queue. An edge hit that finds the queue full is not
+       looked up or written and is counted in EDGE_DROP.
+     - ``edges``, EDGE_DROP 0 in steady traffic and RESIDUAL sums. A full queue cannot be brought about from
+       the pins. At most eight edge hits reach one unit back to back (the hit FIFOs of its two lanes, four
+       words each, filled while the core clock is held). In a trial run of such a burst the queue reached
+       four entries and EDGE_DROP stayed 0, because the correction lane hands on at most one word a cycle
+       and the unit looks up as they come. The correction lane stalls only behind a full or flushing sorter, which then takes
+       at most one word per merge pick, so no longer burst forms
    * - edge hits during the sweep after a reset or BIST
      - Not looked up, and counted in EDGE_DROP. This does not occur in operation, because the reset or BIST
        that starts a sweep also clears the lock of every lane, and only locked lanes send edge hits.
@@ -619,14 +625,21 @@ and the check in it that covers the case.
    * - an edge residual and the marker update that uses the accumulator
      - The update uses the accumulator before the residual, clears it, and the residual is then added, so it
        counts at the next update.
-     - ``edges``, RESIDUAL sums. The exact cycle is not forced
+     - ``edges``, RESIDUAL sums. The exact cycle is not forced. Words enter on readout edges, 2.3 core
+       cycles apart, and the update's cycle follows the serial search of the launch history, so reaching
+       it needs a search over the slots of both the marker and the edge hit, one sync period per try. The
+       pins would then show only a residual lost or counted twice, because a residual one cycle after the
+       update has the same outcome as one in it
    * - two heads with the same time
      - The lower lane number is sent first.
      - every test with hits, a lane sent after a higher lane at the same time fails unless it already sent
        at that time
    * - a head and the horizon of an empty lane with the same time
      - The head is sent. The empty lane may then send a hit of that same time.
-     - every test with hits, order check
+     - ``quiet``, equal horizon phase. Chips 0 and 1 are alike and each sends a hit of one time. Lane 0's
+       goes first, lane 1's must follow within 20 us while lane 0 is empty at that horizon, and a second
+       lane 0 hit of that time must follow within 5 us while lane 1 is empty, all three with one corrected
+       time. Also the order check of every test with hits
    * - a word into a full sorter and an age release
      - Only the full release happens. The age release follows in the next cycle.
      - ``wrap``, hits 900 ns out of order leave sorted
@@ -639,7 +652,9 @@ and the check in it that covers the case.
      - ``acquire``, marked pulses at least 8 periods apart
    * - SPI write to ALARM and a stale event on the same bit
      - The set wins. Clears of other bits in the same write take effect.
-     - ``quiet``, a clear by a write of 1 and the stale alarms of each lane
+     - ``quiet``, stale meeting phase. Reads of ALARM placed one core cycle apart find the cycle of a
+       stale set, then writes of 0xF are placed in that cycle, with another lane's bit set, and one cycle
+       before and after it
    * - SPI write to ALARM and a late drop on the same bit
      - The set wins. Clears of other bits in the same write take effect.
      - ``errors``, late-alarm phase, writes of 0xF0 placed in the cycle of a late drop of lane 2 and one
@@ -710,9 +725,15 @@ and the check in it that covers the case.
 
 Some of these cases depend on the exact core cycle, which the bench cannot set from the pins. The bench
 then checks the outcome over every phase where it can (the SENT reads), or with the operation held long
-enough to meet (``clk_rd`` stopped in a core reset), and otherwise before and after the meeting. The
-clear and set of a stale bit in one cycle, a third pending edge write, a marker update that meets an
-edge residual and a head that meets an equal horizon are reached only by chance in traffic.
+enough to meet (``clk_rd`` stopped in a core reset), and otherwise before and after the meeting. An edge
+hit into a full edge queue cannot be brought about from the pins, and a marker update that meets an edge
+residual is reached only by chance in traffic, for the reasons given in the table.
+
+The stale meeting phase of the ``quiet`` run places a clearing write in the cycle of a stale set. A lane
+goes stale on the period tick, so its set comes a fixed number of core cycles after the edge at which an
+earlier pulse was seen on ``sync_out``. The phase stops chips one period apart and places one ALARM read
+in each period, each halving the span of offsets left, until two reads one core cycle apart fall before
+and after the set. The writes are then placed from that split.
 
 The late-alarm phase of the ``errors`` run meets a late drop with a clearing write on purpose. The core
 and readout clocks come back to the same phase every 1,739 readout cycles (4,000 core cycles), so a word

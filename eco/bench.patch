@@ -1,58 +1,6 @@
 --- a/tb/spearmint_tb.sv
 +++ b/tb/spearmint_tb.sv
-@@ -165,6 +165,7 @@
-   // A run may hold either clock low for a while (core_hold, rd_hold); the clock then resumes its own phase.
-   bit core_hold = 1'b0;
-   bit rd_hold = 1'b0;
-+  longint core_edges = 0;
- 
-   task automatic run_core_clock();
-     real half_low;
-@@ -172,7 +173,10 @@
-     half_low = $floor(period_ns * 500.0) / 1000.0;
-     half_high = period_ns - half_low;
-     forever begin
--      #(half_low) clk_core = !core_hold;
-+      #(half_low);
-+      if (!core_hold)
-+        core_edges++;
-+      clk_core = !core_hold;
-       #(half_high) clk_core = 1'b0;
-     end
-   endtask
-@@ -967,8 +971,16 @@
-     spi_busy = 1'b0;
-   endtask
- 
--  // MISO is sampled just before the rising edge on which the target launches the next bit.
-+  // MISO is sampled just before the rising edge on which the target launches the next bit. A run may place
-+  // rising edge number spi_wait_bit + 1 of the next frame 2 ns after core edge spi_wait_edge, with spi_sclk
-+  // held low until then.
-+  int spi_wait_bit = -1;
-+  longint spi_wait_edge = 0;
-+
-   task automatic spi_frame(input logic [63:0] transmit, input int bits, input int stop_after, output logic [63:0] receive);
-+    int wait_bit;
-+    wait_bit = spi_wait_bit;
-+    spi_wait_bit = -1;
-     receive = 64'h0;
-     spi_cs_n = 1'b0;
-     spi_mosi = transmit[bits - 1];
-@@ -976,6 +988,13 @@
-     for (int b = 0; b < bits; b++) begin
-       if (b == stop_after)
-         break;
-+      if (b == wait_bit) begin
-+        if (core_edges >= spi_wait_edge)
-+          fail($sformatf("SPI edge %0d due at core edge %0d, already at %0d", b + 1, spi_wait_edge, core_edges));
-+        while (core_edges < spi_wait_edge)
-+          @(posedge clk_core);
-+        #(2.0);
-+      end
-       receive = {receive[62:0], spi_miso};
-       spi_sclk = 1'b1;
-       #(SPI_HALF_NS);
-@@ -2092,7 +2111,7 @@
+@@ -2111,7 +2111,7 @@
      for (int lane = 0; lane < 4; lane++)
        disarm_lane(lane, 2.5 * sync_period_ns);
      #(1.2 * sync_period_ns);
@@ -61,7 +9,7 @@
      expect_flags(1'b0, 1'b1, "every lane stale");
      spi_write(REG_LOOP, 32'h000A1103);
      spi_write(REG_LIMITS, 32'h00020400);
-@@ -2226,7 +2245,7 @@
+@@ -2245,7 +2245,7 @@
      end
    endtask
  
@@ -70,7 +18,7 @@
    task automatic test_errors();
      logic [31:0] value;
      logic [31:0] rx_before [4];
-@@ -2263,6 +2282,7 @@
+@@ -2282,6 +2282,7 @@
        expect_register(REG_DROP_RX + lane, 32'hFFFFFFFF, 32'd0);
        expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, 32'd0);
      end
@@ -78,7 +26,7 @@
      expect_steady("errors run after lock");
      chip_hit_rate[0] = 1.0;
      chip_hit_rate[2] = 1.0;
-@@ -2311,13 +2331,20 @@
+@@ -2330,13 +2331,20 @@
      end
      read_counter(REG_OFFSET, value);
      read_counter(REG_RATE, value);
@@ -100,7 +48,7 @@
      end_run();
    endtask
  
-@@ -2363,11 +2390,13 @@
+@@ -2382,11 +2390,13 @@
      end
      note($sformatf("stale limit %0d: alarms after %0.1f %0.1f %0.1f %0.1f us", limit, seen[0] / 1000.0,
                     seen[1] / 1000.0, seen[2] / 1000.0, seen[3] / 1000.0));
@@ -115,7 +63,7 @@
      expect_flags(1'b0, 1'b0, "alarms cleared");
      for (int lane = 0; lane < 4; lane++) begin
        chip_on[lane] = 1'b1;
-@@ -2415,17 +2444,17 @@
+@@ -2741,17 +2751,17 @@
        fail("no stale alarm for the stopped chip 2");
      else if (stale_time - stop_time < 2.0 * sync_period_ns - 10000.0)
        fail($sformatf("lane 2 stale after only %0.1f us", (stale_time - stop_time) / 1000.0));
@@ -136,8 +84,8 @@
 +    expect_register(REG_ALARM, 32'hFF, 32'h0);
      stale_round(2, 4'h8);
      stale_round(1, 4'h8);
-     #(20000.0);
-@@ -2455,6 +2484,9 @@
+     stale_meeting();
+@@ -2783,6 +2793,9 @@
      note($sformatf("lane 3 dropped %0d words while joining", value));
      if (value == 0)
        fail("lane 3 joined 95 us behind the others without dropping a word");
@@ -147,7 +95,7 @@
      #(60000.0);
      drain_and_check(DRAIN_LIMIT_NS);
      if (lost_total != 0 || hits_misordered != 0)
-@@ -2560,13 +2592,17 @@
+@@ -2888,13 +2901,17 @@
        spi_read(REG_ALARM, value);
        reached = value[0];
      end
@@ -166,7 +114,7 @@
      #(20000.0);
  
      // lane 1's step is judged on the hits up to here
-@@ -2962,7 +2998,7 @@
+@@ -3290,7 +3307,7 @@
      // reset values
      expect_register(REG_ID, 32'hFFFFFFFF, CHIP_ID);
      expect_register(REG_CTRL, 32'h0001030F, 32'h0000000F);
@@ -175,7 +123,7 @@
      expect_register(REG_LOOP, 32'h000F1F0F, 32'h00060D02);
      expect_register(REG_LIMITS, 32'h0003FFFF, 32'h00030800);
      expect_register(REG_DISORDER, 32'h000FFFFF, 32'h00001000);
-@@ -3055,6 +3091,367 @@
+@@ -3383,6 +3400,367 @@
      end_run();
    endtask
  

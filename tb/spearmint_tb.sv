@@ -165,6 +165,7 @@ module spearmint_tb;
   // A run may hold either clock low for a while (core_hold, rd_hold); the clock then resumes its own phase.
   bit core_hold = 1'b0;
   bit rd_hold = 1'b0;
+  longint core_edges = 0;
 
   task automatic run_core_clock();
     real half_low;
@@ -172,7 +173,10 @@ module spearmint_tb;
     half_low = $floor(period_ns * 500.0) / 1000.0;
     half_high = period_ns - half_low;
     forever begin
-      #(half_low) clk_core = !core_hold;
+      #(half_low);
+      if (!core_hold)
+        core_edges++;
+      clk_core = !core_hold;
       #(half_high) clk_core = 1'b0;
     end
   endtask
@@ -967,8 +971,16 @@ module spearmint_tb;
     spi_busy = 1'b0;
   endtask
 
-  // MISO is sampled just before the rising edge on which the target launches the next bit.
+  // MISO is sampled just before the rising edge on which the target launches the next bit. A run may place
+  // rising edge number spi_wait_bit + 1 of the next frame 2 ns after core edge spi_wait_edge, with spi_sclk
+  // held low until then.
+  int spi_wait_bit = -1;
+  longint spi_wait_edge = 0;
+
   task automatic spi_frame(input logic [63:0] transmit, input int bits, input int stop_after, output logic [63:0] receive);
+    int wait_bit;
+    wait_bit = spi_wait_bit;
+    spi_wait_bit = -1;
     receive = 64'h0;
     spi_cs_n = 1'b0;
     spi_mosi = transmit[bits - 1];
@@ -976,6 +988,13 @@ module spearmint_tb;
     for (int b = 0; b < bits; b++) begin
       if (b == stop_after)
         break;
+      if (b == wait_bit) begin
+        if (core_edges >= spi_wait_edge)
+          fail($sformatf("SPI edge %0d due at core edge %0d, already at %0d", b + 1, spi_wait_edge, core_edges));
+        while (core_edges < spi_wait_edge)
+          @(posedge clk_core);
+        #(2.0);
+      end
       receive = {receive[62:0], spi_miso};
       spi_sclk = 1'b1;
       #(SPI_HALF_NS);
@@ -2378,6 +2397,312 @@ module spearmint_tb;
     expect_steady($sformatf("relocked after stale limit %0d", limit));
   endtask
 
+  // Clear and stale set in one cycle
+  //
+  // A lane goes stale on the period tick, so its alarm is set a fixed number of core edges after the edge at which
+  // the pulse of an earlier period was seen on sync_out (every 4096 core cycles). Each round stops chips one period
+  // apart and places one ALARM access in every following period at an offset from that edge, a read while the
+  // offset is searched and then clearing writes. STATUS after each period shows which lanes left the merge in it.
+  longint stale_base_edge;
+  int stale_miss;
+  int stale_hit;
+  int stale_periods [4];
+
+  function automatic longint stale_next_edge();
+    return stale_base_edge + 4096 * ((core_edges - stale_base_edge) / 4096 + 1);
+  endfunction
+
+  // write[k] is 0 for a read at the middle of the search, or 1, 2, 3 for a write of F one cycle before, in, or
+  // one cycle after the set of lane order[k]
+  task automatic stale_placed_round(int order [4], int count, int write [4]);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] placed;
+    logic [3:0] active;
+    logic [3:0] left;
+    logic [3:0] expected;
+    int stop_period [4];
+    int due [4];
+    int kind;
+    int lane;
+    int target;
+    int offset;
+    int stopped;
+    int gone;
+    int period;
+    longint period_edge;
+    bit seen;
+    string moment;
+
+    spi_read(REG_ALARM, value);
+    expected = value[3:0];
+    for (int k = 0; k < 4; k++)
+      due[k] = -1;
+    active = 4'hF;
+    stopped = 0;
+    gone = 0;
+    period = 0;
+    wait_sync();
+    #(10000.0);
+    while (gone < count && period < 12) begin
+      if (stopped < count) begin
+        lane = order[stopped];
+        disarm_lane(lane, 2.5 * sync_period_ns);
+        chip_on[lane] = 1'b0;
+        pending_clear(lane);
+        stop_period[lane] = period;
+        if (write[stopped] != 0)
+          due[lane] = period + stale_periods[lane];
+        stopped++;
+      end
+      period++;
+
+      // the access of this period
+      period_edge = stale_next_edge();
+      kind = 0;
+      target = -1;
+      offset = (stale_miss + stale_hit) / 2;
+      for (int k = 0; k < count; k++)
+        if (due[order[k]] == period) begin
+          kind = write[k];
+          target = order[k];
+          offset = (kind == 1) ? stale_miss - 1 : (kind == 2) ? stale_miss : stale_hit;
+        end
+      while (core_edges < period_edge + offset - 1200)
+        #(period_ns);
+      spi_lock();
+      spi_wait_edge = period_edge + longint'(offset);
+      placed = 32'h0;
+      if (kind == 0) begin
+        spi_wait_bit = 7;
+        spi_read_frame(REG_ALARM, 0, -1, placed);
+      end else begin
+        spi_wait_bit = 39;
+        spi_write_frame(REG_ALARM, 32'hF, 0, -1);
+      end
+      #(1000.0);
+      spi_read_frame(REG_STATUS, 0, -1, status);
+      #(100.0);
+      spi_read_frame(REG_ALARM, 0, -1, value);
+      #(100.0);
+      spi_unlock();
+      left = active & ~(status[7:4] | status[11:8]);
+      active = active & ~left;
+
+      // which side of the set the read fell on, and the alarm after a write
+      for (lane = 0; lane < 4; lane++)
+        if (left[lane]) begin
+          gone++;
+          if (!chip_on[lane])
+            stale_periods[lane] = period - stop_period[lane];
+          else
+            fail($sformatf("lane %0d left the merge with its chip running", lane));
+          if (due[lane] >= 0 && due[lane] != period)
+            fail($sformatf("lane %0d stale %0d periods after its chip stopped, %0d expected", lane,
+                           period - stop_period[lane], due[lane] - stop_period[lane]));
+          if (kind == 0 && !value[lane])
+            fail($sformatf("lane %0d left the merge without a stale alarm", lane));
+          if (kind == 0 && stale_hit - stale_miss > 1) begin
+            seen = placed[lane];
+            if (seen)
+              stale_hit = offset;
+            else
+              stale_miss = offset;
+            if (seen)
+              note($sformatf("ALARM read %0d core edges after the reference finds lane %0d's stale set", offset, lane));
+            else
+              note($sformatf("ALARM read %0d core edges after the reference misses lane %0d's stale set", offset,
+                             lane));
+          end
+        end
+      case (kind)
+        1, 2: expected = (expected & ~4'hF) | left;
+        3: expected = (expected | left) & ~4'hF;
+        default: expected = expected | left;
+      endcase
+      for (int k = 0; k < count; k++)
+        if (due[order[k]] == period && !left[order[k]])
+          fail($sformatf("lane %0d not stale in the period of its clearing write", order[k]));
+      if (kind == 1)
+        moment = "one cycle before";
+      else if (kind == 2)
+        moment = "in the cycle of";
+      else
+        moment = "one cycle after";
+      if (kind != 0)
+        note($sformatf("write of F %s lane %0d's stale set leaves ALARM %02h", moment, target, value[7:0]));
+      if (kind != 0 && value[7:0] !== {4'h0, expected})
+        fail($sformatf("clearing write %s lane %0d's stale set: ALARM %02h, %02h expected", moment, target,
+                       value[7:0], expected));
+      while (core_edges < period_edge + 1150)
+        #(period_ns);
+    end
+    if (gone < count)
+      fail($sformatf("only %0d of %0d stopped lanes went stale", gone, count));
+
+    // chips back
+    for (int k = 0; k < count; k++) begin
+      chip_on[order[k]] = 1'b1;
+      arm_lane(order[k], 1'b0, 14.0 * sync_period_ns);
+    end
+    wait_joined(4'hF, 14.0 * sync_period_ns);
+    stay_all(4'hF);
+  endtask
+
+  task automatic stale_meeting();
+    int order [4];
+    int write [4];
+    int rounds;
+
+    // the edge of an unmarked pulse, less a margin for the pulse's crossing
+    do
+      wait_sync();
+    while (sync_now_marked);
+    stale_base_edge = core_edges - 192;
+    stale_miss = -1;
+    stale_hit = 256;
+    for (int lane = 0; lane < 4; lane++)
+      stale_periods[lane] = 3;
+
+    // search, the markers-only lane first so that no two lanes go stale in one period
+    order = '{3, 0, 1, 2};
+    write = '{0, 0, 0, 0};
+    rounds = 0;
+    while (stale_hit - stale_miss > 1 && rounds < 3) begin
+      spi_write(REG_ALARM, 32'hF);
+      stale_placed_round(order, 4, write);
+      rounds++;
+    end
+    if (stale_miss < 0 || stale_hit == 256 || stale_hit - stale_miss > 1) begin
+      fail($sformatf("no read offset splits before and after a stale set (%0d, %0d)", stale_miss, stale_hit));
+      return;
+    end
+    note($sformatf("stale set in the cycle of an access placed %0d core edges after the reference", stale_miss));
+
+    // writes of F that clear every bit, around the sets of lanes 0, 1 and 2 in turn
+    order = '{0, 1, 2, 3};
+    write = '{1, 2, 3, 0};
+    stale_placed_round(order, 3, write);
+    spi_write(REG_ALARM, 32'hF);
+    expect_register(REG_ALARM, 32'hFF, 32'h0);
+  endtask
+
+  // Head and equal horizon
+  //
+  // Chips 0 and 1 are alike, so both lanes stamp and correct a word of one true time to the same value. With the
+  // chips held just before a pulse, each lane gets a hit of that time and a later word that pushes it out of the
+  // sorter. Lane 0 sends first on the tie, and lane 1's head then meets lane 0's empty buffer with the same horizon.
+  // A second lane 0 hit of that time then meets lane 1's equal horizon.
+  int tie_index [3];
+  bit tie_seen [3];
+  int tie_order [$];
+  logic [35:0] tie_time [3];
+  bit tie_watching = 1'b0;
+
+  task automatic tie_watch();
+    while (tie_watching) begin
+      @(received_total);
+      #(1.0);
+      for (int k = 0; k < 3; k++)
+        if (tie_index[k] >= 0 && !tie_seen[k] && rec_done[tie_index[k]]) begin
+          tie_seen[k] = 1'b1;
+          tie_order.push_back(k);
+          tie_time[k] = last_corrected;
+        end
+    end
+  endtask
+
+  function automatic logic [63:0] tie_hit(int lane, int k, real t, logic [7:0] column);
+    logic [9:0] tot;
+    tot = chip_seq[lane][9:0];
+    chip_seq[lane]++;
+    tie_index[k] = rec_lane.size();
+    record_offer(lane, column, 8'd50, tot, t, $realtime, 1'b0);
+    hits_sent[lane]++;
+    return {2'b01, column, 8'd50, chip_stamp(lane, t), tot};
+  endfunction
+
+  task automatic equal_horizon();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [63:0] word [2];
+    logic [63:0] push [2];
+    real t;
+    real start;
+
+    for (int k = 0; k < 2; k++) begin
+      spi_read(REG_OFFSET + k, first);
+      spi_read(REG_RATE + k, second);
+      note($sformatf("lane %0d: OFFSET %08h RATE %08h", k, first, second));
+    end
+    // lane 3 sends hits too, so that its horizon follows the others within a few us
+    chip_hit_rate[3] = 1.0;
+    tie_order.delete();
+    for (int k = 0; k < 3; k++) begin
+      tie_index[k] = -1;
+      tie_seen[k] = 1'b0;
+    end
+
+    // chips 0 and 1 held from a word slot 1 us before a pulse
+    wait_sync();
+    #(sync_period_ns - 1400.0);
+    do
+      @(posedge clk_rd);
+    while (((rd_cycle + 16 - chip_phase[0]) % 16) != 0);
+    #(1.0);
+    chip_manual[0] = 1'b1;
+    chip_manual[1] = 1'b1;
+    #(3.0);
+    t = $realtime - 1000.0;
+    word[0] = tie_hit(0, 0, t, 8'd100);
+    word[1] = tie_hit(1, 1, t, 8'd100);
+    push[0] = make_hit(0, t + 3000.0, 8'd120, 8'd60, $realtime);
+    push[1] = make_hit(1, t + 3000.0, 8'd120, 8'd60, $realtime);
+    tie_watching = 1'b1;
+    fork
+      tie_watch();
+    join_none
+    fork
+      begin
+        drive_word(0, word[0], 16);
+        drive_word(0, push[0], 16);
+      end
+      begin
+        drive_word(1, word[1], 16);
+        drive_word(1, push[1], 16);
+      end
+    join
+
+    // lane 1's hit must leave with lane 0 empty at the same horizon, before lane 0 sends anything more
+    start = $realtime;
+    while (tie_order.size() < 2 && $realtime - start < 20000.0)
+      #(100.0);
+    if (tie_order.size() < 2 || tie_order[0] != 0 || tie_order[1] != 1)
+      fail($sformatf("equal heads of lanes 0 and 1: %0d of 2 out, lane 1 first %b", tie_order.size(),
+                     tie_order.size() > 0 && tie_order[0] == 1));
+    else if (tie_time[0] != tie_time[1])
+      fail($sformatf("lanes 0 and 1 corrected one true time to %09h and %09h, the horizon does not meet the head",
+                     tie_time[0], tie_time[1]));
+
+    // then a lane 0 hit of the same time meets lane 1's equal horizon, with lane 1 quiet
+    word[0] = tie_hit(0, 2, t, 8'd101);
+    drive_word(0, word[0], 16);
+    start = $realtime;
+    while (tie_order.size() < 3 && $realtime - start < 5000.0)
+      #(100.0);
+    if (tie_order.size() < 3)
+      fail("lane 0 hit held behind lane 1's empty buffer at the same horizon");
+    else if (tie_time[2] != tie_time[0])
+      fail($sformatf("second lane 0 hit corrected to %09h, %09h expected", tie_time[2], tie_time[0]));
+    else
+      note($sformatf("lanes 0, 1, 0 sent one after another at %09h", tie_time[0]));
+    tie_watching = 1'b0;
+    @(posedge clk_rd);
+    #(1.0);
+    chip_manual[0] = 1'b0;
+    chip_manual[1] = 1'b0;
+  endtask
+
   // one lane with markers only; then a chip stopped past the stale limit and restarted
   task automatic test_quiet();
     logic [31:0] value;
@@ -2386,8 +2711,9 @@ module spearmint_tb;
     real stale_time;
     for (int chip = 0; chip < 4; chip++)
       chip_setup(chip, real'(random_word()) * 4.0, real'(random_below(200)) - 100.0, 5000.0);
+    chip_setup(1, segment_value[0][0], chip_ppm[0], 5000.0);
     chip_hit_rate[3] = 0.0;
-    watchdog_ns = 3000000.0;
+    watchdog_ns = 4500000.0;
     start_bench();
     poll_on = 1'b1;
     arm_all(4'h7, 16.0 * sync_period_ns);
@@ -2428,6 +2754,8 @@ module spearmint_tb;
     expect_register(REG_ALARM, 32'hF, 32'h0);
     stale_round(2, 4'h8);
     stale_round(1, 4'h8);
+    stale_meeting();
+    equal_horizon();
     #(20000.0);
     // a markers-only lane moves its horizon once a period
     drain_and_check(DRAIN_LIMIT_NS);

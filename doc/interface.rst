@@ -625,11 +625,10 @@ and the check in it that covers the case.
    * - an edge residual and the marker update that uses the accumulator
      - The update uses the accumulator before the residual, clears it, and the residual is then added, so it
        counts at the next update.
-     - ``edges``, RESIDUAL sums. The exact cycle is not forced. Words enter on readout edges, 2.3 core
-       cycles apart, and the update's cycle follows the serial search of the launch history, so reaching
-       it needs a search over the slots of both the marker and the edge hit, one sync period per try. The
-       pins would then show only a residual lost or counted twice, because a residual one cycle after the
-       update has the same outcome as one in it
+     - ``edges``, update meeting phase. A facing pair on edge 0|1 is placed so that its residual comes one
+       core cycle before lane 1's update, in its cycle and one cycle after it. RESIDUAL and MARKERS after
+       that update and after the next one show the residual counted exactly once, in that update only when
+       it came before it
    * - two heads with the same time
      - The lower lane number is sent first.
      - every test with hits, a lane sent after a higher lane at the same time fails unless it already sent
@@ -726,14 +725,26 @@ and the check in it that covers the case.
 Some of these cases depend on the exact core cycle, which the bench cannot set from the pins. The bench
 then checks the outcome over every phase where it can (the SENT reads), or with the operation held long
 enough to meet (``clk_rd`` stopped in a core reset), and otherwise before and after the meeting. An edge
-hit into a full edge queue cannot be brought about from the pins, and a marker update that meets an edge
-residual is reached only by chance in traffic, for the reasons given in the table.
+hit into a full edge queue cannot be brought about from the pins, for the reasons given in the table.
 
 The stale meeting phase of the ``quiet`` run places a clearing write in the cycle of a stale set. A lane
 goes stale on the period tick, so its set comes a fixed number of core cycles after the edge at which an
 earlier pulse was seen on ``sync_out``. The phase stops chips one period apart and places one ALARM read
 in each period, each halving the span of offsets left, until two reads one core cycle apart fall before
 and after the set. The writes are then placed from that split.
+
+The update meeting phase of the ``edges`` run places an edge residual in the cycle of a marker update.
+A word crosses into the core from the readout edge after its last nibble, which writes it into the hit
+FIFO. With the other ports quiet, an update takes the lane's accumulator a fixed number of core cycles
+after that edge of its marker, and a residual reaches the accumulator a fixed number of cycles after that
+edge of its hit. Chip 1 sends one hit of a facing pair and then the marker of the last pulse, and chip 0
+sends the facing hit 2,800 ticks later, which is over the residual limit with ``edge_shift`` 0, so the
+update that counts lane 1's share is rejected and RESIDUAL shows it. The bench counts the core edges
+between the two write edges. Readout edges are 2 or 3 core cycles apart, so some spacings (8 core cycles, for
+example) take a bad word from chip 2 on the facing hit's edge, which the correction lane serves first
+after lane 1, a cycle ahead of the hit. A residual in the update's cycle has the same outcome as one a
+cycle later, so a search over the spacing finds the update's cycle as the first spacing that the update
+misses. Pairs are then placed one cycle before, in and after it. Each try takes three sync periods.
 
 The late-alarm phase of the ``errors`` run meets a late drop with a clearing write on purpose. The core
 and readout clocks come back to the same phase every 1,739 readout cycles (4,000 core cycles), so a word

@@ -114,7 +114,7 @@
      #(20000.0);
  
      // lane 1's step is judged on the hits up to here
-@@ -3290,7 +3307,7 @@
+@@ -3525,7 +3542,7 @@
      // reset values
      expect_register(REG_ID, 32'hFFFFFFFF, CHIP_ID);
      expect_register(REG_CTRL, 32'h0001030F, 32'h0000000F);
@@ -123,7 +123,7 @@
      expect_register(REG_LOOP, 32'h000F1F0F, 32'h00060D02);
      expect_register(REG_LIMITS, 32'h0003FFFF, 32'h00030800);
      expect_register(REG_DISORDER, 32'h000FFFFF, 32'h00001000);
-@@ -3383,6 +3400,367 @@
+@@ -3618,6 +3635,367 @@
      end_run();
    endtask
  

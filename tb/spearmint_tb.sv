@@ -2937,7 +2937,7 @@ module spearmint_tb;
       cluster_rate[edge_index] = 0.6;
     corner_rate = 0.05;
     cluster_dense = 1'b1;
-    watchdog_ns = 3000000.0;
+    watchdog_ns = 4000000.0;
     start_bench();
     poll_on = 1'b1;
     arm_all(4'hF, 16.0 * sync_period_ns);
@@ -3014,6 +3014,7 @@ module spearmint_tb;
     if (placed < 120)
       fail("too few facing hits placed for the edge buffer clearing check");
     #(last - $realtime + 2.5 * sync_period_ns);
+    update_meeting();
     drain_and_check(DRAIN_LIMIT_NS);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits in the edge run");
@@ -3101,6 +3102,240 @@ module spearmint_tb;
     for (int edge_index = 0; edge_index < 4; edge_index++)
       cluster_rate[edge_index] = 0.6;
     corner_rate = 0.05;
+  endtask
+
+  // Edge residual and marker update in one cycle
+  //
+  // A word crosses into the core from the readout edge after its last nibble, which writes it into the hit FIFO.
+  // A marker's update takes the lane's edge accumulator a fixed number of core cycles after that edge, and a
+  // residual reaches the accumulator a fixed number of cycles after its hit's. With the other ports quiet, chip 1
+  // sends one hit of a facing pair on edge 0|1 and then the marker of the last pulse by hand, and chip 0 sends the
+  // facing hit 2,800 ticks later, a chosen number of core cycles after the marker. Words are written on readout
+  // edges, 2 or 3 core cycles apart, so a spacing that no two edges give takes a bad word from chip 2 on the
+  // facing hit's edge, which the round robin serves first after lane 1. Lane 1's share of -2,800 ticks is over
+  // the residual limit, so the update that counts it is rejected and RESIDUAL shows it. A search finds the first
+  // spacing that the marker's own update misses, which puts the residual in the update's cycle, and pairs are
+  // then placed one cycle before, in and after it.
+  localparam real MEETING_DT_TICKS = 2800.0;
+
+  int meeting_row;
+  int meeting_fillers;
+
+  // core edges counted at the clk_rd edge that brings rd_cycle to the given value, with neither clock held
+  function automatic longint rd_core_edges(int cycle);
+    longint low_ps;
+    longint core_ps;
+    longint rd_ps;
+    low_ps = longint'($floor(period_ns * 500.0));
+    core_ps = longint'($floor(period_ns * 1000.0 + 0.5));
+    rd_ps = 3300 + 20000 * longint'(cycle - 1);
+    return (rd_ps - low_ps) / core_ps + 1;
+  endfunction
+
+  // One pair with the facing hit `spacing` core cycles after lane 1's marker. counted[0] and counted[1] tell
+  // whether the marker's own update and the next one took lane 1's share.
+  task automatic update_meeting_try(int spacing, output bit counted [2]);
+    logic [31:0] residual [2];
+    logic [31:0] markers [2];
+    logic [31:0] value;
+    logic [63:0] first_word;
+    logic [63:0] marker_word;
+    logic [63:0] second_word;
+    logic [63:0] filler_word;
+    logic [7:0] row;
+    longint marker_edges;
+    longint second_edges;
+    longint steps;
+    int marker_cycle;
+    int step;
+    bit filler;
+    real pulse;
+    real first_time;
+    string how;
+    string update;
+
+    row = 8'(meeting_row);
+    meeting_row++;
+    for (int lane = 0; lane < 2; lane++)
+      read_counter(REG_MARKERS + lane, value);
+    chip_drop_marker[1] = 1'b1;
+    wait_sync();
+    pulse = sync_last_time;
+    #(8000.0);
+
+    // the first marker edge whose write edge and the following ones give the spacing, with the bad word if needed
+    @(posedge clk_rd);
+    marker_cycle = rd_cycle + 50;
+    step = 0;
+    filler = 1'b0;
+    while (step == 0) begin
+      for (int delta = 1; delta < 8 && step == 0; delta++) begin
+        steps = rd_core_edges(marker_cycle + 16 + delta) - rd_core_edges(marker_cycle + 16);
+        if (steps == longint'(spacing) || steps + 1 == longint'(spacing)) begin
+          step = delta;
+          filler = (steps + 1 == longint'(spacing));
+        end
+      end
+      if (step == 0)
+        marker_cycle++;
+    end
+
+    for (int chip = 0; chip < 3; chip++)
+      chip_manual[chip] = 1'b1;
+    fork
+      begin
+        while (rd_cycle < marker_cycle - 33)
+          @(posedge clk_rd);
+        #(4.0);
+        first_time = $realtime - chip_lag_ns[1];
+        first_word = make_hit(1, first_time, 8'd0, row, $realtime);
+        drive_word(1, first_word, 16);
+        while (rd_cycle < marker_cycle - 1)
+          @(posedge clk_rd);
+        #(4.0);
+        marker_word = {2'b10, 16'h0, chip_stamp(1, pulse + RD_PERIOD_NS), 10'h0};
+        markers_sent[1]++;
+        drive_word(1, marker_word, 16);
+      end
+      begin
+        while (rd_cycle < marker_cycle - 1 + step)
+          @(posedge clk_rd);
+        #(4.0);
+        second_word = make_hit(0, first_time + MEETING_DT_TICKS / core_ticks_per_ns, 8'd255, row, $realtime);
+        filler_word = {2'b11, 8'(1 + random_below(254)), 8'(1 + random_below(254)), 36'(random_word()),
+                       chip_seq[2][9:0]};
+        chip_seq[2]++;
+        if (filler) begin
+          record_offer(2, filler_word[61:54], filler_word[53:46], filler_word[9:0], $realtime, $realtime, 1'b1);
+          bad_sent[2]++;
+          meeting_fillers++;
+        end
+        fork
+          drive_word(0, second_word, 16);
+          if (filler)
+            drive_word(2, filler_word, 16);
+        join
+      end
+      begin
+        while (rd_cycle < marker_cycle + 16)
+          @(posedge clk_rd);
+        marker_edges = core_edges;
+        if (marker_edges != rd_core_edges(marker_cycle + 16))
+          fail($sformatf("core edge %0d as the marker is written, %0d expected", marker_edges,
+                         rd_core_edges(marker_cycle + 16)));
+        while (rd_cycle < marker_cycle + 16 + step)
+          @(posedge clk_rd);
+        second_edges = core_edges;
+        if (second_edges - marker_edges != longint'(spacing) - longint'(filler))
+          fail($sformatf("facing hit %0d core edges after the marker, %0d expected", second_edges - marker_edges,
+                         spacing - int'(filler)));
+      end
+    join
+    for (int chip = 0; chip < 3; chip++)
+      chip_manual[chip] = 1'b0;
+
+    // the marker's own update, then the next pulse's
+    #(6000.0);
+    spi_read(REG_RESIDUAL + 1, residual[0]);
+    read_counter(REG_MARKERS + 1, markers[0]);
+    wait_sync();
+    #(9000.0);
+    spi_read(REG_RESIDUAL + 1, residual[1]);
+    read_counter(REG_MARKERS + 1, markers[1]);
+    for (int k = 0; k < 2; k++) begin
+      update = (k == 0) ? "marker's" : "next";
+      counted[k] = $signed(residual[k]) < -32'sd1400;
+      if (counted[k] ? magnitude(real'($signed(residual[k])) + MEETING_DT_TICKS) > 500.0
+                     : magnitude(real'($signed(residual[k]))) > 500.0)
+        fail($sformatf("facing hit %0d core cycles after lane 1's marker: RESIDUAL %0d in the %s update", spacing,
+                       $signed(residual[k]), update));
+      if (markers[k] !== (counted[k] ? 32'h00010000 : 32'h0))
+        fail($sformatf("facing hit %0d core cycles after lane 1's marker: MARKERS %08h after the %s update", spacing,
+                       markers[k], update));
+    end
+    if (counted[0] && counted[1])
+      fail($sformatf("facing hit %0d core cycles after lane 1's marker: residual counted twice (RESIDUAL %0d, %0d)",
+                     spacing, $signed(residual[0]), $signed(residual[1])));
+    if (!counted[0] && !counted[1])
+      fail($sformatf("facing hit %0d core cycles after lane 1's marker: residual lost (RESIDUAL %0d, then %0d)",
+                     spacing, $signed(residual[0]), $signed(residual[1])));
+
+    // lane 0 updated before its share came, so it takes it at the next pulse
+    spi_read(REG_RESIDUAL, value);
+    if (magnitude(real'($signed(value)) - MEETING_DT_TICKS) > 500.0)
+      fail($sformatf("facing hit %0d core cycles after lane 1's marker: lane 0 RESIDUAL %0d at the next pulse",
+                     spacing, $signed(value)));
+    expect_register(REG_MARKERS, 32'hFFFFFFFF, 32'h00010000);
+    if (filler)
+      how = $sformatf("readout step %0d, bad word first", step);
+    else
+      how = $sformatf("readout step %0d", step);
+    if (counted[0])
+      update = "the marker's update";
+    else if (counted[1])
+      update = "the next update";
+    else
+      update = "neither update";
+    note($sformatf("facing hit %0d core cycles after lane 1's marker (%s) counts in %s", spacing, how, update));
+  endtask
+
+  task automatic update_meeting();
+    logic [31:0] value;
+    logic [31:0] bad_before;
+    bit counted [2];
+    int now_last;
+    int next_first;
+    int middle;
+
+    for (int chip = 0; chip < 4; chip++)
+      chip_hit_rate[chip] = 0.0;
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      cluster_rate[edge_index] = 0.0;
+    corner_rate = 0.0;
+    spi_write(REG_LOOP, 32'h00000D02);
+    spi_write(REG_EDGE_WINDOW, 32'h00000E00);
+    wait_sync();
+    wait_sync();
+    read_counter(REG_DROP_BAD + 2, bad_before);
+    meeting_row = 220;
+    meeting_fillers = 0;
+
+    // search between spacings taken as counted now (1) and next (16)
+    now_last = 1;
+    next_first = 16;
+    while (next_first - now_last > 1) begin
+      middle = (now_last + next_first) / 2;
+      update_meeting_try(middle, counted);
+      if (counted[0])
+        now_last = middle;
+      else
+        next_first = middle;
+    end
+    if (now_last == 1 || next_first == 16) begin
+      fail($sformatf("no spacing splits the marker's update from the next (%0d, %0d)", now_last, next_first));
+    end else begin
+      note($sformatf("a residual %0d core cycles after lane 1's marker meets its update", next_first));
+      update_meeting_try(next_first - 1, counted);
+      if (!counted[0])
+        fail("residual one cycle before the update not counted in it");
+      update_meeting_try(next_first, counted);
+      if (counted[0])
+        fail("residual in the cycle of the update counted in it");
+      update_meeting_try(next_first + 1, counted);
+      if (counted[0])
+        fail("residual one cycle after the update counted in it");
+    end
+
+    read_counter(REG_DROP_BAD + 2, value);
+    if (value != 32'(meeting_fillers))
+      fail($sformatf("DROP_BAD of lane 2 %0d for %0d bad words", value, meeting_fillers));
+    read_counter(REG_EDGE_DROP, value);
+    if (value != 0)
+      fail($sformatf("EDGE_DROP %0d after the update meeting", value));
+    spi_write(REG_EDGE_WINDOW, 32'h00000100);
+    spi_write(REG_LOOP, 32'h00060D02);
+    for (int chip = 0; chip < 4; chip++)
+      chip_hit_rate[chip] = 1.0;
   endtask
 
   // Every lane rejoins with hits that are later than last_sent but earlier than the newest time its sorter

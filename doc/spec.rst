@@ -1312,7 +1312,7 @@ die 37.36 % Metal2, of which 3.32 points are the ring fill.
    * - Metal4, least 800 um window
      - 25 %
      - 20.19 %
-     - M4WINDOW
+     - 26.30 %
 
 The c3 figures are those of run r18 (the DRC deck's for GatPoly and Metal2). The c9 figures come from
 ``make compact-density`` on the GDS of run r21, which merges drawn and fill shapes over the die and steps
@@ -1370,9 +1370,9 @@ The layout was built in nine runs of the compact flow. Runs c1 to c3 judged floo
 (Macro columns), and c3 went on to GDS; c4 to c7 changed only the fill (Fill). Run c8 took the first
 timing settings and c9, the final layout, sign-off's extraction and the chain ends (Timing as sign-off
 reads it, Scan chain ends), from the same floorplan, grid and fill. The flow goes from the netlist to
-GDS in about ten minutes on eight threads. The figures are those of the release run r20, which rebuilt
-c9 byte for byte from a clean clone; timing and the electrical limits are sign-off's, in every mode at
-the slow, typical and fast corners. The clock figures come from the project's clock report and the
+GDS in a few minutes on eight threads. The figures are those of the release run r22, which rebuilt c9
+byte for byte from a clean clone, as r20 had, unless a row names run r21; timing and the electrical
+limits are sign-off's, in every mode at the slow, typical and fast corners. The clock figures come from the project's clock report and the
 spare cells from its spare-cell check.
 
 .. list-table::
@@ -1381,7 +1381,7 @@ spare cells from its spare-cell check.
 
    * - quantity
      - target
-     - final layout (c9, release run r20)
+     - final layout (c9, release run r22)
    * - die
      - 6.175 mm\ :sup:`2` (2,485 um square)
      - 2,485 x 2,485 um, core 1,744.80 x 1,742.58 um
@@ -1399,11 +1399,13 @@ spare cells from its spare-cell check.
    * - setup and hold slack
      - not negative
      - +0.414 ns setup (func and bist, slow corner), +0.091 ns hold (capture and shift, fast corner);
-       the flow reads both within 0.014 ns
+       the flow reads both within 0.014 ns. With the fill counted, +0.245 ns setup and +0.089 ns hold
+       (``make fill-timing``, Timing as sign-off reads it)
    * - SRAM read paths
      - short
      - lane heads routed 194 to 397 um with +0.646 to +0.880 ns, bank reads 747 and 774 um with
-       +0.991 and +1.201 ns (``make compact-data-paths`` on r20's slow parasitics)
+       +0.991 and +1.201 ns, edge buffers +1.187 ns or more (``make data-paths`` with the compact settings
+       on the final stage's slow parasitics, which are sign-off's, run r21)
    * - clock insertion delay and skew
      - 3.5 ns and 0.6 ns
      - 2.090 / 0.318 ns slow, 1.320 / 0.204 ns typical, 0.901 / 0.151 ns fast
@@ -1413,7 +1415,8 @@ spare cells from its spare-cell check.
    * - scan chains
      - every flop
      - 3,281, 3,281 and 3,282 flops, 9,844 in all, each ending on the register behind its shared output.
-       A shift of random bits through the final netlist's chains passes
+       A shift of random bits through the final netlist's chains passes, and so does the bench's
+       test-mode run with the compact chain file (Scan chain ends)
    * - static IR drop at the peak workload
      - 1.6 % per rail
      - 0.68 % (7.33 mV) on VDD and 0.59 % on VSS at 61.6 mW, slow corner, pads' own current left out
@@ -1422,12 +1425,12 @@ spare cells from its spare-cell check.
      - 10 memories pass; 0 hits lost or misordered
    * - antennas, LVS, layout checks
      - clean
-     - r20's antenna, placement, grid, macros, routing and LVS checks pass, and its bench, equivalence,
+     - r22's antenna, placement, grid, macros, routing and LVS checks pass, and its bench, equivalence,
        crossings and electrical checks
    * - DRC
      - clean
-     - 0 markers in r20 (591 rules and the density deck). The kit's extra rules ran on c7 in r19 with no
-       marker; sign-off does not run them on a release of this size
+     - 0 markers in r22 (591 rules and the density deck). With the kit's extra rules, which sign-off leaves
+       out of a release of this size, all 863 rules gave 0 markers on c9 (run r21, 43 minutes)
 
 The lane heads are now short, because each lane's head register sits under its own SRAM's pins in the
 channel that the pair faces. Placement drew much of edge units 0 and 3 towards the middle of the core, so

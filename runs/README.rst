@@ -7,7 +7,7 @@ files beside this table give the paths, the cause and the fix. Beside the closur
 records that built no layout: ``r09_clock_skew.rst`` (what the sign-off clock skew figure measures) and
 ``r09_mutants.rst`` (the bench's test-mode run and the surviving mutants). The release runs r11, r14,
 r17 and r20 keep short excerpts of their reports in ``r11_release/``, ``r14_release/``, ``r17_release/``
-and ``r20_release/compact/``,
+and ``r20_release/compact/``, run r21 the excerpts of its checks in ``r21_checks/``,
 and the ECO records r13 and r16 their region's picture in ``r13_eco1/`` and ``r16_eco12/``. Run r12 built no layout: ``r12_mutants.rst`` (the tests
 for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak workload).
 
@@ -225,6 +225,17 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - 0, 0, 0
      - compact 75.6%, 74,671 cells
      - `r20_release`_
+   * - r21
+     - the three layouts rebuilt byte for byte; chain files, timing with the fill counted, the kit's full
+       DRC deck on release 1.2 and c9, c9's figures
+     - release 1.0, release 1.2 ECO, compact die c9
+     - with fill: +0.066, +0.033, +0.245
+     - 0
+     - with fill: +0.046, +0.046, +0.089
+     - 0
+     - release 1.2 and c9: 0 markers (863 rules)
+     - as r20
+     - `r21_checks`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -245,6 +256,7 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r18_compact: r18_compact.rst
 .. _r19_compact_timing: r19_compact_timing.rst
 .. _r20_release: r20_release.rst
+.. _r21_checks: r21_checks.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

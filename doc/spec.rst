@@ -1076,9 +1076,9 @@ timing of the change, and release run r17 its sign-off.
 Compact die
 ===========
 
-Release 2.0 is release 1.1's function, built from the patched
-RTL, in a die set by its pad ring, 2 um over the smallest that the ring allows (Die from the pad ring). Every pad keeps its side and its order from the
-pinout, and the timing, clock, spare-cell, antenna, fill, DRC and LVS targets are those of release 1.0.
+Release 2.0 is release 1.1's function, built from the patched RTL, in a die set by its pad ring, 2 um
+over the smallest that the ring allows (Die from the pad ring). Every pad keeps its side and its order
+from the pinout, and the timing, clock, spare-cell, antenna, fill, DRC and LVS targets are those of release 1.0.
 Because the layout is new, scan replacement puts the four late-alarm flops on the chains, which then hold
 all 9,844 flops. The floorplan script is ``flow/compact/plan.py``, the stages run as release 1.0's with the
 settings of ``flow/compact/compact.mk``, and ``flow/compact/check_compact.py`` holds the placed chip to

@@ -1260,7 +1260,7 @@ on the Metal5 straps, not from the rails. The 461 rows of the compact core hold 
 row draws 0.102 uA per um. Two rows share each rail, so a VDD rail carries 0.205 uA per um. A Metal1
 rail of 0.44 um has 0.31 ohm per um, and the farthest point of a rail is 75.6 um from a TopMetal1 strap
 of its net, so a rail drops 0.205 uA x 0.31 ohm x 75.6\ :sup:`2` / 2 = 0.18 mV, which is 2.5 % of the
-drop that sign-off measures. The sign-off IR check of the final layout (c9, release run r20) measured
+drop that sign-off measures. The sign-off IR check of the final layout (c9, release runs r20 and r22) measured
 0.68 % (7.33 mV) on VDD and 0.59 % (6.37 mV) on VSS at the peak workload's 61.6 mW, both in the middle
 of the core, at (1,307, 858) um beside the east column on VDD and at (1,071, 1,209) um on VSS, where the
 way to every supply pad is longest.
@@ -1361,7 +1361,8 @@ design description names ``tb/scan_chains_compact.txt``, which ``make compact-sc
 from the final netlist and ``make compact-check-scan-chain-data`` holds to it, and releases 1.0 and 1.2
 name ``tb/scan_chains.txt``. A run that names no file, or one that can't be read, fails. ``make
 chain-file-probe`` runs the test-mode run on both final netlists with both files: each passes with its
-own and fails on the chain lengths with the other (run r21).
+own and fails on the chain lengths with the other (run r21). In release run r22 the test-mode run passed
+on the compact synthesized and final netlists from all four starts, and release 2.0 was signed off.
 
 Final layout
 ------------

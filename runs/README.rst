@@ -7,7 +7,7 @@ files beside this table give the paths, the cause and the fix. Beside the closur
 records that built no layout: ``r09_clock_skew.rst`` (what the sign-off clock skew figure measures) and
 ``r09_mutants.rst`` (the bench's test-mode run and the surviving mutants). The release runs r11, r14,
 r17 and r20 keep short excerpts of their reports in ``r11_release/``, ``r14_release/``, ``r17_release/``
-and ``r20_release/compact/``, run r21 the excerpts of its checks in ``r21_checks/``,
+``r20_release/compact/`` and ``r22_release/``, run r21 the excerpts of its checks in ``r21_checks/``,
 and the ECO records r13 and r16 their region's picture in ``r13_eco1/`` and ``r16_eco12/``. Run r12 built no layout: ``r12_mutants.rst`` (the tests
 for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak workload).
 
@@ -236,6 +236,16 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - release 1.2 and c9: 0 markers (863 rules)
      - as r20
      - `r21_checks`_
+   * - r22
+     - release 2.0 signed off, with releases 1.0 and 1.2, one clone of 0ab2d52
+     - release 1.0, release 1.2 ECO, compact die c9
+     - +0.275, +0.275, +0.414
+     - 0
+     - +0.062, +0.062, +0.091
+     - 0
+     - 0, 0, 0
+     - as r20
+     - `r22_release`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -257,6 +267,7 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r19_compact_timing: r19_compact_timing.rst
 .. _r20_release: r20_release.rst
 .. _r21_checks: r21_checks.rst
+.. _r22_release: r22_release.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

@@ -4,7 +4,21 @@ Spearmint-TSA is a quad-module timestamp aligner and hit merger for timestamping
 behind the four readout chips of a quad pixel-detector module, measures each chip's clock offset and rate
 against its own 115 MHz core clock, corrects every hit onto that one time scale, and sends all hits out in
 global time order on a 16-bit source-synchronous port. It is a 68-pad chip on IHP SG13G2 with ten SRAMs
-and a seal ring, 2,744 um square, built flat as one level.
+and a seal ring, built flat as one level, in two dies: 2,744 um square and the compact 2,485 um square.
+
+## What the repository builds
+
+`make signoff` builds three releases from the committed files and signs off each one.
+
+| release | function | die | layout | sign-off configuration | status |
+|---|---|---|---|---|---|
+| 1.0 | the first function | 2,744 um square (7.530 mm2) | the flow from the RTL (`make gds`) | `signoff/spearmint.toml` | signed off (r11, again in r17, r20 and r22); built as the base of release 1.2 |
+| 1.2 | release 1.1's: a late drop sets an alarm bit | 2,744 um square | metal-only change on release 1.0's layout (`make eco1-gds`) | `signoff/spearmint_eco1.toml` | current for the 2,744 um die |
+| 2.0 | release 1.1's | 2,485 um square (6.175 mm2) | the compact flow from release 1.1's RTL (`make compact-gds`) | `signoff/spearmint_compact.toml` | current for the 2,485 um die |
+
+Release 1.1 is replaced by release 1.2 and is not built any more (Release 1.1 below). The two current
+releases have the same function and pinout, and differ in die, bond pad positions and scan chains
+(Spearmint-TSA integration notes).
 
 <img src="doc/layout.png" width="320" alt="routed chip">
 
@@ -18,6 +32,122 @@ and margins of the release), `doc/interface.rst` (ports, words, registers and wh
 `doc/integration.rst` (supplies, clocks, reset, board timing, BIST and scan test for the integrator and
 the board), `doc/pinout.rst` (every pad with its bond pad position, generated from the layout) and
 `doc/design_review.rst`. Run records are in `runs/`.
+
+## Releases 1.2 and 2.0
+
+A clean clone of commit 0ab2d52 with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release`
+(run r22, `runs/r22_release.rst`). It built all three layouts, ran the project's checks on each, the
+timing with the fill counted among them, and ended with the three release runs at SIGNOFF PASS, release
+true, nothing pending: release 1.0 with 30 checks passed, release 1.2 with 31 and release 2.0 with
+30. Release 1.0's layout, netlist and DEF rebuilt byte for byte, and the final DEFs of releases 1.2
+and 2.0 are those of r17 and r20. The release is commit 0ab2d52 with the documents and records after it,
+and the repository holds no tag.
+
+Every figure in the table is from run r22 unless it names another run: the sign-off command's own on the
+extracted, filled layout with pad ring and seal ring, or the project's scripts that `make signoff` ran in
+the same clone.
+
+| target | specification | release 1.2 (2,744 um die) | release 2.0 (2,485 um die) |
+|---|---|---|---|
+| core clock, slow corner | 8.695 ns (115 MHz) | setup slack +0.275 ns in func and BIST (the lane 3 head, as in 1.0); +0.358 ns on the tightest path the ECO touched (`reg_rdata[16]`), +5.642 ns into `alarm_core` (run r16) | +0.414 ns in func and BIST (lane 2's horizon) |
+| hold, all modes and corners | 0 | +0.062 ns (capture and shift, fast corner), +0.121 ns in func | +0.091 ns (capture and shift, fast corner), +0.103 ns in func |
+| timing with the fill counted (own script, the router's extraction) | setup and hold met | +0.033 ns setup (`reg_rdata[16]`), +0.046 ns hold | +0.245 ns setup, +0.089 ns hold |
+| setup / hold uncertainty | 250 / 50 ps | in every mode's constraints | in every mode's constraints |
+| hit ports | 9.0 ns max, 2.0 ns min to `clk_rd` | met, least slack +4.688 ns setup, +1.257 ns hold | met, +6.553 ns setup, +0.972 ns hold |
+| output port | 7.5 ns, hold 1.0 ns to `out_clk` | met, least slack +1.027 ns setup, +5.738 ns hold | met, +0.644 ns setup, +6.629 ns hold |
+| sync and flags | 8.0 ns to `clk_rd` | met, least slack +3.823 ns setup | met, +4.887 ns setup |
+| SPI | 45% of its period in and out | met, least slack +48.8 ns setup, +0.589 ns hold | met, +47.8 ns setup, +0.354 ns hold |
+| test modes | 40 ns, inputs from 10 ns to 16 ns after the edge | met, port setup slack +15.06 ns | met, +16.02 ns |
+| clock insertion delay / skew (clk_core, own script) | 3.5 ns / 0.6 ns | 2.328 / 0.273 ns slow, 1.469 / 0.170 ns typical, 0.988 / 0.121 ns fast | 2.090 / 0.318 ns slow, 1.320 / 0.204 ns typical, 0.901 / 0.151 ns fast |
+| die | as small as the pad ring allows | 2,744 x 2,744 um (7.530 mm2), core 2,001 x 2,003 um | 2,485 x 2,485 um (6.175 mm2), core 1,744.80 x 1,742.58 um; 2,483 um without the two margin fillers |
+| utilization (cells and macros over the core) | 53% at RTL freeze | 53% at synthesis, 57.3% after routing | 69.7% at synthesis, 75.6% after routing, a departure (Spearmint-TSA specification, Die from the pad ring) |
+| cells | about 56,000 synthesized, 65,000 placed | 56,000 synthesized from the patched RTL, 74,470 in the routed layout | 56,000 synthesized, 74,671 in the routed layout |
+| metal-only change (goals) | no cell added, removed, moved or resized; rerouted nets bounded by the ECO | 0 added, 0 removed, 0 moved, 0 resized; 95 rerouted (at most 95): the 94 nets of the ECO and the metal fill | not a metal-only change |
+| frozen against release 1.0 | ports, pins, pin order, outline, placement, base layers, clock tree, Via3 to TopMetal2 | 15 of 15 items unchanged; the masks that change are Metal1 to Metal3, Via1 and Via2 | a new layout |
+| static IR drop | 1.6% per rail at the peak workload's power | 0.383% (4.14 mV) on VSS, 0.365% (3.94 mV) on VDD | 0.68% (7.33 mV) on VDD, 0.59% (6.37 mV) on VSS |
+| power on the peak workload | | 61.8 mW at the slow corner | 61.6 mW |
+| spare cells (own script) | 2% of cell area, every flop within 200 um | 57 groups, 2.69% of cell area after 45 were used, farthest flop 169 um | 44 groups, 2.54%, farthest flop 174 um |
+| scan (chain file of each layout, test-mode run) | every flop on a chain | 9,840 of 9,844, three chains of 3,280 | 9,844 of 9,844, chains of 3,281, 3,281 and 3,282 |
+| sustained workload | no hit lost or misordered at 12.5 Mwords/s | 0 lost, 0 misordered, 12.5 Mwords/s (12.39 Mhit/s) | the same |
+| merge rate | at most 8 core cycles per hit | 8.0 | 8.0 |
+| memory BIST | all ten SRAMs pass | 10 of 10 on the RTL and on the final netlist | 10 of 10 |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches (patched RTL) | the same RTL and bench |
+| mutants | the sign-off command's bar, 26 of 30 and 14 of 20 in control logic | 29 of 30, 20 of 20 (patched RTL); the survivor is argued in `runs/r12_mutants.rst` | the same |
+| DRC and LVS | clean, no waiver | 0 markers on 591 rules with the release flag, LVS clean; all 863 rules with the extra ones 0 markers (run r21) | 0 markers on 591 rules, LVS clean; all 863 rules with the extra ones 0 markers (run r21) |
+
+Port slacks are the project's timer (`flow/port_slacks.tcl`) on the final database with the run's own
+parasitics, over func and BIST at the slow and fast corners. The clock skew in the table is the
+specification's (Floorplan, Clock trunk), from `flow/clock_report.tcl`; the sign-off command's own
+`clock_skew_ns` (0.671 ns on release 1.2) is a different measure, traced in `runs/r09_clock_skew.rst`. Power and
+drop are counted over the peak workload's span of the bench (Spearmint-TSA specification, Peak workload).
+The timing with the fill counted is `make fill-timing` (Spearmint-TSA specification, Timing as sign-off
+reads it), with both readings side by side for every mode and corner in `runs/r22_release/`. Short
+excerpts of the release runs are in `runs/r22_release/` and `runs/r17_release/`: the worst path of each
+mode and corner, every port's slack, clock figures, the drop per rail with a map of each, spares and
+utilization, the DRC and LVS items and the verdict. The ECO's layers, fill densities, the traced count of
+rerouted nets and the timing before and after are in `runs/r16_eco12.rst`, and its spares, nets and the
+picture of its region in `runs/r13_eco1.rst` and `runs/r16_eco12/`.
+
+### What was run and what was not
+
+Run in r22, for each release: every check of the sign-off command with the release bars (lock, design,
+bench, coverage, mutants, gate-level bench runs on the synthesized and final netlists with BIST on all
+ten SRAMs and the test-mode run with each layout's chain file, size, equivalence, RTL comparison,
+structure, crossings, placement, macros, grid, routing, antennas, power, IR drop, DRC, LVS, corners,
+parasitics, slack, clocks, electrical, SDC, constraints, exceptions, goals and record), for release 1.2
+also frozen, and the project's own checks listed under Building and testing, the timing with the fill
+counted and the chain-file probe among them. For releases 1.2 and 2.0 the bench, coverage and mutants
+ran on the patched RTL and bench, and equivalence compared each layout with the patched RTL's netlist.
+Run r21 ran the kit's DRC deck with its extra rules (863 rules) on the final GDS of release 1.2 (54
+minutes, 0 markers) and of release 2.0 (43 minutes, 0 markers), one at a time and not beside the release
+runs; r10 ran it on release 1.0. CI runs the lock, design and bench checks of all three configurations,
+release 1.0's mutants and coverage, and both dies' flows through global placement with their early
+checks; a trial of `.ci/run` from a clean clone of R22CICOMMIT with an empty HOME and no other environment
+than the tools' paths passed in R22CISECONDS, within the 20 minutes that CI aims at.
+
+Not run or run in part: with `--release` at this size the sign-off command runs the kit's DRC deck
+without its extra rules (591 rules); run r21 ran them separately (above). The 785 Pad.fR markers inside the kit's pad cells,
+where a bond pad meets its I/O cell, are noted and not counted. The SRAMs, pads and bond pads are black
+boxes to DRC and LVS. The RTL comparison is made with scan held off. Power and IR are at the slow corner,
+static, without glitches, and the IR check leaves out the pads' own current. The BIST run time is not
+measured. No DRC or LVS was run on the hand-off views beyond the GDS that the GDS view copies, and the
+Liberty models' arcs are checked only for their pins and the order of the corners. The timing with the
+fill counted reads the router's fill in the database, not the Metal2 fill that the compact GDS adds over
+the pad ring's fillers and corners.
+
+### Known weaknesses
+
+- Release 1.2 has the least margin with the fill counted: +0.033 ns of setup on `reg_rdata[16]`, the
+  register read path that its ECO touched, on the router's extraction, which reads 2.6 % more
+  capacitance than sign-off's (run r21). Its layout is frozen, so more margin would take a further
+  metal-only change.
+- In release 1.2 the four late bits sit in spare flops, which are on no scan chain, so scan reaches them
+  only through the chain flops around them (Spearmint-TSA specification, Release 1.1). The old next state
+  of `alarm_core` carries a stub of about 600 um on Metal3 to Metal5, which costs its path 0.37 ns against
+  release 1.1 with 5.6 ns left, and which the router's own check lists as 16 dead ends. Sign-off counts
+  the changed metal fill as one rerouted net.
+- One mutant survives the bench; it changes an output only with an SPI edge within four core cycles of
+  the 40th, which the interface's timing excludes (`runs/r12_mutants.rst`).
+- Of the four cases of two requests meeting in one cycle that traffic reached only by chance, the bench
+  now forces three from the pins: the clear and set of a stale bit, a marker update meeting an edge
+  residual and a head meeting an equal horizon. An edge hit into a full edge queue cannot be brought
+  about from the pins. A residual in the update's cycle and one a cycle later look alike at the pins, so
+  the bench takes the update's cycle as the first spacing that the update misses, and a design that
+  counted a same-cycle residual in the current update would shift that split by one and still pass
+  (Spearmint-TSA interface, Where requests meet).
+- The crossings check accepts the reset and the SPI read register's crossing on their written reasons
+  alone.
+- The release 1.0 and 1.2 flows read setup up to 0.43 ns worse than sign-off on the worst endpoints (2.7 ns
+  in the test modes), which run r15 traces to an older revision of the standard-cell Liberty that sign-off
+  reads, the pads' wireless nets, the metal fill and the extractor, and those flows keep that reading.
+  The compact flow reads as sign-off does, within 0.014 ns (run r19).
+- The static drop before the lanes join (0.467% on VDD, run r12) exceeds the drop at the peak workload
+  that the check judges, though it is within the limit.
+- A host that changes `spi_mosi` on the falling edge of `spi_sclk` lies outside the 45% input budget
+  that the constraints time (Spearmint-TSA integration notes, Known limits).
+- The compact die's output registers stand 63 to 277 um from their pads, since eight east output pads
+  face a macro; `out_data` spreads up to 0.39 ns about the fall of `out_clk` (run r21).
+- `make signoff` runs three sign-off runs side by side; they peaked at 43.0 GB of the machine's 48 GB.
 
 ## Release 1.2
 
@@ -33,155 +163,29 @@ register's D pin at Via1 and Via2, and the fill that the new wires displaced is 
 Metal3 (run r16, `runs/r16_eco12.rst`). Release 1.1 (run r13) had also changed Via3 to Metal5 on that net
 and left the fill out.
 
-A clean clone of commit 985671c with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release`
-(run r17, `runs/r17_release.rst`). It built both layouts, ran the project's checks on both and ended with
-both release runs at SIGNOFF PASS, release true, nothing pending: release 1.0 with 30 checks passed and
-release 1.2 with 31. The first invocation lost its release 1.0 run to the kernel's out-of-memory killer
-while other runs shared the machine, and the same command was run again in the same clone on the same
-commit, where it ran end to end. Release 1.0's layout, netlist and DEF rebuilt byte for byte. The release
-is commit 985671c with the documents and records after it, and the repository holds no tag.
+Release 1.2 was first signed off by run r17 (`runs/r17_release.rst`), from a clean clone of commit
+985671c, and again by r20 and r22 from the same layout.
 
-Every figure in the table is from the release run of release 1.2 in r17: the sign-off command's own on
-the extracted, filled layout with pad ring and seal ring, or the project's scripts that `make signoff`
-ran in the same clone.
-
-| target | specification | release 1.2, run r17 |
-|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | setup slack +0.275 ns in func and BIST (the lane 3 head, as in 1.0); +0.358 ns on the tightest path the ECO touched (`reg_rdata[16]`), +5.642 ns into `alarm_core` (run r16) |
-| hold, all modes and corners | 0 | +0.062 ns (capture and shift, fast corner), +0.121 ns in func |
-| setup / hold uncertainty | 250 / 50 ps | in every mode's constraints |
-| hit ports | 9.0 ns max, 2.0 ns min to `clk_rd` | met, least slack +4.688 ns setup, +1.257 ns hold |
-| output port | 7.5 ns, hold 1.0 ns to `out_clk` | met, least slack +1.027 ns setup, +5.738 ns hold |
-| sync and flags | 8.0 ns to `clk_rd` | met, least slack +3.823 ns setup |
-| SPI | 45% of its period in and out | met, least slack +48.8 ns setup, +0.589 ns hold |
-| test modes | 40 ns, inputs from 10 ns to 16 ns after the edge | met, port setup slack +15.06 ns |
-| clock insertion delay / skew (clk_core, own script) | 3.5 ns / 0.6 ns | 2.328 / 0.273 ns slow, 1.469 / 0.170 ns typical, 0.988 / 0.121 ns fast, 8,578 sinks with 20 SRAM clock pins |
-| die | as small as the pad ring allows, goal 7.53 mm2 | 2,744 x 2,744 um (7.530 mm2), core 2,001 x 2,003 um |
-| utilization | 53% at RTL freeze | 57.3% after routing (sign-off's count, trees, repair, spares, decap and diodes included) |
-| cells | about 56,000 synthesized, 65,000 placed | 56,000 synthesized from the patched RTL (sign-off's count), 74,470 in the routed layout |
-| metal-only change (goals) | no cell added, removed, moved or resized; rerouted nets bounded by the ECO | 0 added, 0 removed, 0 moved, 0 resized; 95 rerouted (at most 95): the 94 nets of the ECO and the metal fill |
-| frozen against release 1.0 | ports, pins, pin order, outline, placement, base layers, clock tree, Via3 to TopMetal2 | 15 of 15 items unchanged, no exception; the masks that change are Metal1 to Metal3, Via1 and Via2 |
-| static IR drop | 1.6% per rail at the peak workload's power | 0.383% (4.14 mV) on VSS, 0.365% (3.94 mV) on VDD |
-| power on the peak workload |  | 61.8 mW at the slow corner |
-| spare cells (own script) | 2% of cell area, every flop within 200 um | 57 groups, 2.69% of cell area after 45 were used, farthest flop 169 um |
-| sustained workload | no hit lost or misordered at 12.5 Mwords/s | 0 lost, 0 misordered, 12.5 Mwords/s (12.39 Mhit/s) |
-| merge rate | at most 8 core cycles per hit | 8.0 |
-| memory BIST | all ten SRAMs pass | 10 of 10 on the RTL and on the final netlist |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches (patched RTL) |
-| mutants | the sign-off command's bar, 26 of 30 and 14 of 20 in control logic | 29 of 30, 20 of 20 (patched RTL); the survivor is argued in `runs/r12_mutants.rst` |
-| DRC and LVS | clean, no waiver | DRC 0 markers on 591 rules, LVS clean; the extra rules of the 863-rule deck did not end in r16 |
-
-Port slacks are the project's timer (`flow/port_slacks.tcl`) on the final database with the run's own
-parasitics, over func and BIST at the slow and fast corners. The clock skew in the table is the
-specification's (Floorplan, Clock trunk), from `flow/clock_report.tcl`; the sign-off command's own
-`clock_skew_ns` (0.671 ns) is a different measure, traced in `runs/r09_clock_skew.rst`. Power and drop are
-counted over the peak workload's span of the bench (Spearmint-TSA specification, Peak workload). Short
-excerpts of both release runs are in `runs/r17_release/`: the worst path of each mode and corner, every
-port's slack, clock figures, the drop per rail with a map of each, spares and utilization, the DRC and
-LVS items and the verdict. The ECO's layers, fill densities, the traced count of rerouted nets and the
-timing before and after are in `runs/r16_eco12.rst`, and its spares, nets and the picture of its region
-in `runs/r13_eco1.rst` and `runs/r16_eco12/`.
-
-### What was run and what was not
-
-Run in r17, for each release: every check of the sign-off command (lock, design, bench, coverage,
-mutants, gate-level bench runs on the synthesized and final netlists with BIST on all ten SRAMs, size,
-equivalence, RTL comparison, structure, crossings, placement, macros, grid, routing, antennas, power, IR
-drop, DRC, LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions, goals and
-record), for release 1.2 also frozen, and the project's own checks listed under Building and testing.
-For release 1.2 the bench, coverage and mutants ran on the patched RTL and bench, and equivalence
-compared the ECO layout with the patched RTL's netlist. CI also runs release 1.2's lock, design and bench
-checks, and the compact die's lock, design and bench checks and its flow through global placement with
-the early check; a trial of `.ci/run` from a clean clone of 3c52fd6 with an empty HOME and no other
-environment than the tools' paths passed in 971 s while a sign-off run shared the machine, within the 20
-minutes that CI aims at.
-
-Not run or run in part: with `--release` at this size the sign-off command ran the kit's DRC deck without
-its extra rules (591 rules). Run eco12_drc of r16 ran the deck with its extra rules on the release 1.2
-layout: the well, front-end, back-end and density parts ended with 0 markers, and the extra rules' part
-had not ended after 2 hours 18 minutes, so those rules are not judged on release 1.2. r10 ran all 863
-rules on release 1.0's layout with 0 markers. The 785 Pad.fR markers inside the kit's pad cells, where a bond
-pad meets its I/O cell, are noted and not counted. The SRAMs, pads and bond pads are black boxes to DRC
-and LVS. The RTL comparison is made with scan held off. Power and IR are at the slow corner, static,
-without glitches, and the IR check leaves out the pads' own current. The BIST run time is not measured.
-No DRC or LVS was run on the hand-off views beyond the GDS that the GDS view copies, and the Liberty
-models' arcs are checked only for their pins and the order of the corners.
-
-### Known weaknesses
-
-The four late bits sit in spare flops, which are on no scan chain, so scan reaches them only through
-the chain flops around them (Spearmint-TSA specification, Release 1.1). The old next state of
-`alarm_core` carries a stub of about 600 um on Metal3 to Metal5, which costs its path 0.37 ns against
-release 1.1 with 5.6 ns left, and which the router's own check lists as 16 dead ends. Sign-off counts
-the changed metal fill as one rerouted net. One mutant survives the bench; it changes an output only
-with an SPI edge within four core cycles of the 40th, which the interface's timing excludes
-(`runs/r12_mutants.rst`). Four cases of two requests meeting in one cycle happen only by chance in
-traffic (Spearmint-TSA interface, Where requests meet). The crossings check accepts the reset and the
-SPI read register's crossing on their written reasons alone. The flow reads setup up to 0.43 ns worse
-than sign-off on the worst endpoints (2.7 ns in the test modes), which run r15 traces to an older
-revision of the standard-cell Liberty that sign-off reads, the pads' wireless nets, the metal fill and
-the extractor, and the release flows keep that reading. The static drop before the lanes join (0.467%
-on VDD, run r12) exceeds the drop at the peak workload that the check judges, though it is within the
-limit. A host that changes `spi_mosi` on the falling edge of `spi_sclk` lies outside the 45% input
-budget that the constraints time (Spearmint-TSA integration notes, Known limits).
-
-## Release 2.0, the compact die (not signed off)
+## Release 2.0, the compact die
 
 <img src="doc/layout_compact.png" width="280" alt="routed compact die">
 
 Release 2.0 is release 1.1's function, synthesized again from the patched RTL with the four late flops
-on the scan chains, in the smallest die that the pad ring allows: 2,485 um square (6.175 mm2, 82 % of
-7.530 mm2). The east side's 23 pads set it, with a 1 um filler at each of its five joints beside a supply
-pad, which the kit's Cnt.b and TV2.b rules need (Spearmint-TSA specification, Compact die). Every pad
-keeps its side and order. The macros stand in two columns, the lane buffers and output banks along the
-east core edge and the edge buffers along the west, and the flow is release 1.0's stage scripts with the
-settings and scripts of `flow/compact/` (`make compact-gds`, `make compact-checks`). The compact flow reads
-the standard-cell Liberty that sign-off reads and extracts with sign-off's extractor, and reads timing
-within 0.014 ns of sign-off on the 20 worst endpoints of every mode (`make compact-correlate`, run r19).
-The picture is the final layout c9 (`runs/r19_compact_timing.rst`, `make compact-image`).
+on the scan chains, in a die that its pad ring sets: 2,485 um square (6.175 mm2, 82 % of 7.530 mm2). The
+east side's 23 pads set it, with a 1 um filler at each of its five joints beside a supply pad. The kit's
+Cnt.b rule needs three of them, at the VDD and IOVDD pads; the two after VSS and IOVSS are margin, and
+without them the die would be 2,483 um (Spearmint-TSA specification, Compact die). Every pad keeps its
+side and order. The macros stand in two columns, the lane buffers and output banks along the east core
+edge and the edge buffers along the west, and the flow is release 1.0's stage scripts with the settings
+and scripts of `flow/compact/` (`make compact-gds`, `make compact-checks`). The compact flow reads the
+standard-cell Liberty that sign-off reads and extracts with sign-off's extractor, and reads timing within
+0.014 ns of sign-off on the 20 worst endpoints of every mode (`make compact-correlate`, run r19). The
+picture is the final layout c9 (`runs/r19_compact_timing.rst`, `make compact-image`).
 
-Sign-off is `signoff/spearmint_compact.toml`, with the goal `die_area_um2` at most 6,175,225. The release
-run r20 (`runs/r20_release.rst`) ran it with the release bars from a clean clone of commit bef4fbe:
-SIGNOFF FAIL, with 28 checks passed and two failed:
-
-- gatesim `final/test=testmode`, listed in `signoff/pending`: the locked bench reads every chain's
-  length from `tb/scan_chains.txt`, which holds release 1.0's 3,280 flops a chain, while the compact
-  chains hold 3,281, 3,281 and 3,282. The compact die's own chain file (`flow/compact/scan_chains.txt`),
-  checked against its final netlist, and the scan shift simulation of its final netlist stand in. The
-  release bars fail any open item, so with this bench the compact die cannot reach SIGNOFF PASS.
-- record: `runs/signoff.csv` had no row for the compact configuration. Run r20's record run (SIGNOFF OPEN, the
-  test-mode item alone) wrote it, and it is committed; the release run has not been repeated with it.
-
-| target | specification | release 1.2, run r17 | compact die, c9, release run r20 |
-|---|---|---|---|
-| die | pad-limited | 2,744 um square, 7.530 mm2 | 2,485 um square, 6.175 mm2 |
-| utilization (cells and macros over the core) | not a target | 53% at synthesis, 57.3% routed | 69.7% at synthesis, 75.6% routed |
-| cells | | 56,000 synthesized, 74,470 placed | 56,000 synthesized, 74,671 placed |
-| setup, slow corner | 8.695 ns | +0.275 ns | +0.414 ns |
-| hold, all modes | 0 | +0.062 ns | +0.091 ns |
-| flow's reading against sign-off, 20 worst endpoints | 0.05 ns | up to 0.54 ns pessimistic | within 0.014 ns |
-| clock insertion / skew, slow (project's script) | 3.5 / 0.6 ns | 2.328 / 0.273 ns | 2.090 / 0.318 ns |
-| static IR drop, worst rail | 1.6% per rail | 0.383% | 0.68% (VDD), 0.59% (VSS) |
-| power, peak workload, slow corner | | 61.8 mW | 61.6 mW |
-| spare cells | 2%, every flop within 200 um | 2.69%, 169 um | 2.54%, 174 um |
-| scan | every flop on a chain | 9,840 of 9,844 | 9,844 of 9,844 (3,281, 3,281, 3,282) |
-| memory BIST in the final netlist | all ten | 10 | 10 |
-| workload | 12.5 Mwords/s, none lost | 0 lost, 0 misordered | 0 lost, 0 misordered |
-| DRC (591 rules, density) and LVS | clean | clean | clean |
-| sign-off | SIGNOFF PASS | PASS, release true | FAIL: gatesim test-mode (pending), record |
-
-Run and not run for the compact die: r20 ran every check of the sign-off command with the release bars.
-With `--release` at this size its DRC ran 591 rules; run r19 ran the kit's extra rules too on the
-previous layout c7, which differs from c9 in placement and routing, with 0 markers. The edge buffers'
-read paths were measured on c7 and not on c9.
-
-Known weaknesses of the compact die: it is not signed off (above). Its flow extracts with OpenROAD's own
-extractor, the one sign-off runs, in place of the router's, which reads 2.6 % more capacitance
-(`tools/README.rst`); neither counts the metal fill, which run r09 put at about 4 % of the wire
-capacitance, and only the 250 ps setup uncertainty stands for it. The three sign-off runs of `make
-signoff` side by side left 5 GB of the machine's memory free at their peak. The late bits are on the
-chains here, so the test-mode run of the locked bench, which knows release 1.0's chains only, cannot pass
-on this die.
+Sign-off is `signoff/spearmint_compact.toml`, with the goal `die_area_um2` at most 6,175,225. Run r20
+failed it on the bench's test-mode run, which then read release 1.0's chain file for every netlist; the
+bench now reads each layout's own (`tb/scan_chains_compact.txt` here), and r22 signed it off. Its design
+description is written to `build/compact/design.json`.
 
 ## Release 1.1
 
@@ -241,12 +245,15 @@ constraint check, and its early check.
 `make signoff` builds the chip to GDS, runs the project's own checks (clock insertion delay and skew at
 three corners, spare cells, the floorplan and utilization check, the bench's chain lengths against the
 final netlist, the pinout document against the layout, the hand-off views, a scan shift through every
-chain and the four-state reset simulation), builds the release 1.2 ECO on that layout and runs the same
-checks on it, builds the compact die to GDS with its own checks (`make compact-checks`), and then the
-sign-off command's whole run of each, all three side by side: with `SIGNOFF_JOBS=13` on 4, 4 and 5
-jobs (`SIGNOFF_JOBS` is 8 by default, which gives 2, 2 and 4). In r20 the builds and checks took 25
-minutes and the three sign-off runs about 2 hours 40 minutes, and the machine's memory peaked at 43 of
-its 48 GB; on a smaller machine give fewer jobs. `SIGNOFF_FLAGS=--release` gives the release runs, `SIGNOFF_FLAGS=--record`
+chain, the four-state reset simulation and the timing of the filled layout with the fill counted, `make
+fill-timing`), builds the release 1.2 ECO on that layout and runs the same checks on it, builds the
+compact die to GDS with its own checks (`make compact-checks`), runs the bench's test-mode run on both
+final netlists with both chain files (`make chain-file-probe`: each passes with its own and fails with
+the other), and then the sign-off command's whole run of each, all three side by side: with `SIGNOFF_JOBS=13` on 4, 4 and 5
+jobs (`SIGNOFF_JOBS` is 8 by default, which gives 2, 2 and 4). In r22 the builds and checks took 19
+minutes and the three sign-off runs 73 minutes, and the machine's memory peaked at 43.0 of its 48 GB; on
+a smaller machine give fewer jobs. After the runs, `make fill-timing-signoff` puts each layout's timing
+with the fill counted beside the sign-off run's, mode by mode. `SIGNOFF_FLAGS=--release` gives the release runs, `SIGNOFF_FLAGS=--record`
 writes their figures to `runs/signoff.csv`. The full reports stay in `build/signoff/spearmint/`,
 `build/signoff/spearmint_eco1/` and `build/signoff/spearmint_compact/` (`report.json`, and a folder for each check with its tools' logs and
 reports, such as `timing/MODE/CORNER/setup.rpt`, `ir/VDD.voltage.csv` and `drc/`), with the console
@@ -267,8 +274,11 @@ The compact die's steps are in `flow/compact/compact.mk`: `make compact-floorpla
 run release 1.0's stage rules with the compact die's settings into `build/compact/layout`,
 `make compact-groute` judges a floorplan at global route with a congestion map, and
 `make compact-checks` runs its floorplan check on the final layout, its chain file
-(`flow/compact/scan_chains.txt`), its pinout document (`doc/pinout_compact.rst`), its hand-off views
-into `build/compact/views` and a scan shift through its chains. `signoff run signoff/spearmint_compact.toml`
+(`tb/scan_chains_compact.txt`, which its design description `build/compact/design.json` names for the
+bench's test-mode run), its pinout document (`doc/pinout_compact.rst`), its hand-off views into
+`build/compact/views`, a scan shift through its chains and the timing with the fill counted.
+`make compact-output-skew` writes the output registers' places and the skew of `out_data` against
+`out_clk` at each corner, and `make compact-density` the layers' density over the die. `signoff run signoff/spearmint_compact.toml`
 signs it off, and `make compact-correlate COMPACT_SIGNOFF_RUN=build/signoff/NAME` then holds the flow's
 timing of the compact layout to that run's within 0.05 ns on its 20 worst endpoints of every mode.
 

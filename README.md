@@ -102,8 +102,9 @@ Run r21 ran the kit's DRC deck with its extra rules (863 rules) on the final GDS
 minutes, 0 markers) and of release 2.0 (43 minutes, 0 markers), one at a time and not beside the release
 runs; r10 ran it on release 1.0. CI runs the lock, design and bench checks of all three configurations,
 release 1.0's mutants and coverage, and both dies' flows through global placement with their early
-checks; a trial of `.ci/run` from a clean clone of 8b8c59b with an empty HOME and no other environment
-than the tools' paths passed in 689 s, within the 20 minutes that CI aims at.
+checks; a trial of `.ci/run` from a clean clone of 8876ade with an empty HOME and no other environment
+than the system's and the tools' paths passed in 536 s (it installed pytest from the distribution),
+within the 20 minutes that CI aims at.
 
 Not run or run in part: with `--release` at this size the sign-off command runs the kit's DRC deck
 without its extra rules (591 rules); run r21 ran them separately (above). The 785 Pad.fR markers inside the kit's pad cells,

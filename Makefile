@@ -131,6 +131,8 @@ include flow/pinout.mk
 include flow/views.mk
 include flow/data_paths.mk
 include flow/compact/compact.mk
+include flow/gated/gated.mk
+include tools/gated.mk
 
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 

@@ -1,0 +1,83 @@
+# Release 2.1: release 2.0 with its registers clock-gated. The modules that change stand whole in
+# rtl/gated/ and replace release 2.0's in a copy of its RTL under build/gated; the bench is release 1.1's.
+GATED_BUILD ?= build/gated
+GATED_RTL_DIR = $(GATED_BUILD)/rtl
+GATED_TB_DIR = $(GATED_BUILD)/tb
+GATED_RTL_SOURCES ?= $(sort $(wildcard rtl/gated/*.sv))
+GATED_RTL_FILES = $(GATED_RTL_DIR)/spearmint_pkg.sv $(filter-out %/spearmint_pkg.sv,$(sort $(patsubst rtl/%,$(GATED_RTL_DIR)/%,$(wildcard rtl/*.sv))))
+GATED_CHAIN_DATA ?= tb/scan_chains_gated.txt
+GATED_NETLIST = $(GATED_BUILD)/synth/spearmint_chip.v
+GATED_LAYOUT = $(GATED_BUILD)/layout
+
+.PHONY: gated-sources
+
+# release 2.0's RTL with the gated modules in place of its own
+gated-sources: $(GATED_BUILD)/design.json
+$(GATED_BUILD)/stamps/rtl: $(ECO_BUILD)/stamps/rtl $(GATED_RTL_SOURCES) FORCE
+	$(call stamp,)
+$(GATED_RTL_DIR)/.assembled: $(GATED_BUILD)/stamps/rtl $(ECO_RTL_DONE)
+	rm -rf $(GATED_RTL_DIR)
+	cp -r $(ECO_RTL_DIR) $(GATED_RTL_DIR)
+	rm -f $(GATED_RTL_DIR)/.patched
+	cp $(GATED_RTL_SOURCES) $(GATED_RTL_DIR)/
+	touch $@
+$(GATED_BUILD)/design.json: $(GATED_RTL_DIR)/.assembled $(ECO_BUILD)/design.json design.json eco/design.py $(GATED_CHAIN_DATA)
+	rm -rf $(GATED_TB_DIR)
+	cp -r $(ECO_TB_DIR) $(GATED_TB_DIR)
+	$(PYTHON) eco/design.py design.json $(GATED_BUILD) --chains $(GATED_CHAIN_DATA) > $@.new && mv $@.new $@
+
+# Layout: release 2.0's floorplan, grid, pad ring, macro places, fill and settings on the gated netlist
+GATED_FLOORPLAN_INPUTS = $(GATED_NETLIST) $(filter-out $(ECO_NETLIST),$(COMPACT_FLOORPLAN_INPUTS))
+GATED_SETTINGS = LAYOUT_DIR=$(GATED_LAYOUT) NETLIST=$(GATED_NETLIST) $(COMPACT_TIMING) $(COMPACT_SCAN) \
+                 FLOORPLAN_SCRIPT=flow/compact/floorplan.tcl \
+                 'FLOORPLAN_INPUTS=$(GATED_FLOORPLAN_INPUTS)' \
+                 PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) 'FRONTEND_FILL=$(COMPACT_FRONTEND_FILL)' \
+                 FILL_RULES=$(COMPACT_FILL_RULES) RING_FILL_RULES=$(COMPACT_RING_FILL_RULES)
+GATED_MAKEFLAGS ?=
+GATED_MAKE = $(MAKE) --no-print-directory $(GATED_SETTINGS) $(GATED_MAKEFLAGS)
+
+.PHONY: gated-floorplan gated-place gated-cts gated-route gated-fill gated-eco gated-gds gated-groute \
+        gated-check-floorplan gated-check-final gated-scan-chain-data gated-check-scan-chain-data \
+        gated-scan-sim gated-views gated-fill-timing gated-image
+
+gated-floorplan: $(GATED_NETLIST)
+	$(GATED_MAKE) floorplan
+gated-place: $(GATED_NETLIST)
+	$(GATED_MAKE) place
+gated-cts: $(GATED_NETLIST)
+	$(GATED_MAKE) cts
+gated-route: $(GATED_NETLIST)
+	$(GATED_MAKE) route
+gated-fill: $(GATED_NETLIST)
+	$(GATED_MAKE) fill
+gated-eco: $(GATED_NETLIST)
+	$(GATED_MAKE) eco
+gated-gds: $(GATED_NETLIST)
+	$(GATED_MAKE) gds
+	$(PYTHON) flow/compact/ring_fill.py $(GATED_LAYOUT)/final.gds $(BOND_PAD_CLEARANCE)
+
+gated-groute: gated-cts
+	$(GATED_MAKE) $(GATED_LAYOUT)/groute/congestion.png COMPACT_LAYOUT=$(GATED_LAYOUT)
+
+gated-check-floorplan: $(GATED_NETLIST)
+	$(GATED_MAKE) $(GATED_LAYOUT)/2_place.odb
+	$(PYTHON) flow/compact/check_compact.py $(GATED_LAYOUT)/1_floorplan.def $(GATED_LAYOUT)/2_place.def
+
+gated-check-final:
+	$(GATED_MAKE) $(GATED_LAYOUT)/final.odb
+	$(PYTHON) flow/compact/check_compact.py $(GATED_LAYOUT)/1_floorplan.def $(GATED_LAYOUT)/final.def
+
+gated-scan-chain-data:
+	$(PYTHON) tests/scan/scan_chains.py $(GATED_LAYOUT)/final.v $(CHAIN_MODELS) --write $(GATED_CHAIN_DATA)
+
+gated-check-scan-chain-data:
+	$(PYTHON) tests/scan/scan_chains.py $(GATED_LAYOUT)/final.v $(CHAIN_MODELS) --check $(GATED_CHAIN_DATA)
+
+gated-scan-sim:
+	$(MAKE) scan-sim SCAN_NETLIST=$(GATED_LAYOUT)/final.v SCAN_DIR=$(GATED_BUILD)/scan
+
+gated-views:
+	$(MAKE) views LAYOUT_DIR=$(GATED_LAYOUT) VIEWS_DIR=$(GATED_BUILD)/views $(COMPACT_TIMING)
+
+gated-fill-timing:
+	$(GATED_MAKE) fill-timing

@@ -1,0 +1,22 @@
+# Sign-off configuration of release 2.1: release 2.0 with its registers clock-gated
+include = "signoff/spearmint_common.toml"
+name = "spearmint-gated"
+design = "build/gated/design.json"
+
+[vars]
+layout = "build/gated/layout"
+
+[files]
+synth = "build/gated/synth/spearmint_chip.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# release 2.0's die (Spearmint-TSA specification, Compact die)
+[[goal]]
+figure = "die_area_um2"
+max = 6175225
+
+# Spearmint-TSA specification, Release 2.1
+[[goal]]
+figure = "power_mw"
+max = 50.0

@@ -133,6 +133,7 @@ include flow/data_paths.mk
 include flow/compact/compact.mk
 include flow/gated/gated.mk
 include tools/gated.mk
+include tools/gated_probe.mk
 
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 

@@ -81,3 +81,24 @@ gated-views:
 
 gated-fill-timing:
 	$(GATED_MAKE) fill-timing
+
+# Clock-gating check: every gate's enable slack, flops and taps, on the placed and on the built database
+GATE_CHECK_STAGE ?= 3_cts
+gated-gate-check: $(GATED_NETLIST)
+	$(GATED_MAKE) $(GATED_LAYOUT)/$(GATE_CHECK_STAGE).odb
+	GATE_CHECK_ODB=$(GATED_LAYOUT)/$(GATE_CHECK_STAGE).odb GATE_CHECK_OUT=$(GATED_LAYOUT)/gate_check_$(GATE_CHECK_STAGE).txt \
+	  $(GATED_MAKE) gate-check-run
+gate-check-run:
+	$(PNR_RUN) -log $(LAYOUT_DIR)/logs/gate_check_$(notdir $(basename $(GATE_CHECK_ODB))).log flow/gated/gate_check.tcl > /dev/null
+	@grep -h 'FLW-0091' $(LAYOUT_DIR)/logs/gate_check_$(notdir $(basename $(GATE_CHECK_ODB))).log
+
+# continuous integration: lock, design and bench checks, and the flow through global placement with its
+# floorplan, constraint and early checks
+.PHONY: bench-signoff-gated gated-early gated-gate-check gate-check-run
+bench-signoff-gated: $(GATED_BUILD)/design.json
+	signoff run signoff/spearmint_gated.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_gated_bench
+
+gated-early: gated-check-floorplan
+	$(GATED_MAKE) check-constraints
+	signoff run signoff/spearmint_gated.toml --early $(GATED_LAYOUT)/2_place.def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_gated_early

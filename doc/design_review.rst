@@ -262,3 +262,63 @@ section, in the bench and in ``make signoff``.
        against ``out_clk`` at each corner. The edge buffers' read paths are measured on c9.
      - ``make compact-output-skew`` and ``make compact-data-paths`` (run r21)
 
+
+Release 2.1
+===========
+
+The plan of release 2.1, register clock gating on the compact die, was reviewed before any RTL changed.
+The review read the plan against the requirements, release 2.0's RTL, constraints and run records, in
+two independent readings that agreed. It gave P1 to P5, and the plan was fixed for each before the RTL
+was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - The tracking loop's gate opens only on the update engine's write, but a lane's waiting marker
+       (stamp and corrected time) loads when the correction lane delivers it, with the engine idle.
+       Behind a closed gate the slot keeps its unreset value, START copies it into the previous stamp,
+       the mark gap reads -4,096 ticks and no lane ever locks. The edge sums load on every residual, so
+       an engine-only gate would drop almost all residuals.
+     - serious
+     - A marker-slot gate per lane on ``mk_valid`` for that lane, the edge sums on the free clock, and
+       every enable derived from all branches of its register's ``always_ff``.
+     - the bench's acquire, edges and workload runs; each group's assertions against release 2.0's next
+       state; ``make gated-enable-probe``
+   * - P2
+     - The plan named the merge's head selection as release 2.0's worst path. It is lane 2's
+       ``horizon_q`` to ``horizon_adv_q`` in the lane buffer (+0.414 ns at sign-off, +0.245 ns with
+       fill), and a gate on ``horizon_q`` would launch that 36-bit group 0.60 ns late.
+     - serious
+     - The lane buffers stay on the free clock. Any other group is gated only where its enable keeps its
+       group's loss plus 0.05 ns in release 2.0's filled reading, and the correction lane's stages are
+       left free because their load condition has too little slack.
+     - the clock-gating check at the first placement, the fill-aware timing of the final layout
+   * - P3
+     - The estimate counted about 9,500 free-running core flops and 8,000 gated. Release 2.0 has 8,541
+       core register clock pins, 1,500 of them already gated, and at the pins alone gating leaves 50.7 mW.
+     - moderate
+     - Release 2.0's power measured by unit first, the estimate restated with the measured cost of a
+       held flop and of its leaf tree, and the first gated placement judged by the power check.
+     - runs r23 and r24
+   * - P4
+     - A BIST gate enabled by ``busy`` is closed in the cycle in which ``start`` takes the sequencer out
+       of IDLE and clears the fail mask, so BIST never starts, or a pass after a fail keeps the old
+       failures.
+     - moderate
+     - The compare and port registers are gated on ``busy | start``. The sequencer state and the fail
+       mask stay on the free clock.
+     - the bench's BIST runs on the RTL and the final netlist, and the group's assertions
+   * - P5
+     - The release run starts every sign-off run side by side. Three peaked at 43 of 48 GB in r22, so
+       four would need about 57 GB.
+     - minor
+     - The four configurations run in two waves, and the release record gives the time and the memory
+       peak.
+     - the release run of release 2.1

@@ -45,3 +45,11 @@ gated-enable-probe: $(GATED_BUILD)/design.json
 	  [ $$status -ne 0 ] && grep -Eq 'Assertion failed in [^ ]*\.$(GATED_PROBE_ASSERTION):' $$log \
 	    && ! grep -qx 'BENCH PASS' $$log \
 	    && echo "broken marker-slot enable: the $(GATED_PROBE_RUN) run fails on $(GATED_PROBE_ASSERTION), as expected"
+
+# The gated final netlist passes the test-mode run with its own chain file and fails with release 2.0's.
+.PHONY: gated-chain-file-probe
+gated-chain-file-probe: $(GATED_BUILD)/design.json
+	$(MAKE) testmode-sim TESTMODE_NETLIST=$(GATED_LAYOUT)/final.v TESTMODE_CHAINS=$(GATED_CHAIN_DATA) \
+	  TESTMODE_BENCH=$(GATED_TB_DIR)/spearmint_tb.sv TESTMODE_DIR=build/testmode/gated_own
+	$(MAKE) testmode-sim TESTMODE_NETLIST=$(GATED_LAYOUT)/final.v TESTMODE_CHAINS=$(COMPACT_CHAIN_DATA) \
+	  TESTMODE_BENCH=$(GATED_TB_DIR)/spearmint_tb.sv TESTMODE_DIR=build/testmode/gated_compact_file TESTMODE_EXPECT=fail

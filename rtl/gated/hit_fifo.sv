@@ -66,9 +66,9 @@ module hit_fifo (
   end
 
   // The slots have no reset, so the compare is a case equality to pass an unwritten slot in a
-  // four-state simulation.
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (wr_rst_n) begin
+  // four-state simulation, and the check waits for a known release of the reset.
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst_n === 1'b1) begin
       for (int s = 0; s < 4; s++) begin
         slot_held: assert (slot_load[s] || slot_next[s] === storage[s]);
         slot_loaded: assert (!slot_load[s] || slot_next[s] === wr_data);

@@ -375,8 +375,8 @@ module spearmint_core
 
     // The check waits for a known release, because a four-state start leaves rst_dp_n unknown at the
     // first edges.
-    always_ff @(posedge clk_core or negedge rst_dp_n) begin
-      if (rst_dp_n) begin
+    always_ff @(posedge clk_core) begin
+      if (rst_dp_n === 1'b1) begin
         sorter_held: assert (sorter_enable || !(sorter_changing || sorter_settling));
       end
     end

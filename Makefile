@@ -340,14 +340,16 @@ doc/layout.png: $(LAYOUT_DIR)/final.odb flow/image.tcl
 	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1
 
 # Continuous integration: the bench, its mutants and, since the RTL freeze, coverage, the same checks' lock,
-# design and bench parts for release 1.1 and for the compact die, the model's tests, the flow through global
-# placement with its own checks, equivalence of the placed netlist (scan held off) and the early sign-off
-# check, and the compact die's flow through global placement with its floorplan check and early check.
+# design and bench parts for release 1.1, the compact die and its gated release, the model's tests, the flow
+# through global placement with its own checks, equivalence of the placed netlist (scan held off) and the
+# early sign-off check, and the flows of the compact die and of its gated release through global placement,
+# each with its floorplan check and early check.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: ci bench-signoff bench-signoff-eco1 bench-signoff-compact model-test early compact-early
-ci: bench-signoff bench-signoff-eco1 bench-signoff-compact model-test layout equivalence-placed early compact-early
+ci: bench-signoff bench-signoff-eco1 bench-signoff-compact bench-signoff-gated model-test layout equivalence-placed early \
+    compact-early gated-early
 
 bench-signoff:
 	signoff run signoff/spearmint.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
@@ -387,18 +389,18 @@ check-scan-chain-data:
 # Sign-off: the chip to GDS with the clock and spare-cell checks of its last stage, the floorplan check,
 # the bench's chain lengths against the final netlist, the pinout document against the layout, the
 # hand-off views, a scan shift through every chain of the final netlist, the four-state reset simulation,
-# the timing of the filled layout with the fill counted, the same for the release 1.2 ECO on that layout
-# and for the compact die, the bench's test-mode run of both final netlists with each chain file, then the
-# sign-off command's whole run of each, and the fill-aware timing beside sign-off's. The three runs go side by side, on 4, 4 and 5 jobs when given 13. A run holds
-# about 2.5 GB a job at its peak (20 GB at 8 jobs in run r19); the three runs of r20 on 13 jobs peaked at
-# 43 of the machine's 48 GB, and r17 lost a run with 14 jobs and a DRC of all the kit's rules beside them.
+# the timing of the filled layout with the fill counted, the same for the release 1.2 ECO on that layout,
+# for the compact die and for its gated release, the bench's test-mode run of the final netlists with each
+# chain file, then the sign-off command's whole run of each configuration, and the fill-aware timing beside
+# sign-off's. A run holds about 2.5 GB a job at its peak (20 GB at 8 jobs in run r19), and three runs of
+# r22 on 13 jobs peaked at 43 of the machine's 48 GB, so the four runs go in two waves of two, each run on
+# half the jobs: releases 1.0 and 1.2 first, then the compact die and its gated release.
 define signoff_run
 { signoff run signoff/$(1).toml -j $(3) $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status; }
 endef
-SIGNOFF_RELEASE_JOBS = $(shell echo $$(( $(SIGNOFF_JOBS) * 4 / 13 > 0 ? $(SIGNOFF_JOBS) * 4 / 13 : 1 )))
-SIGNOFF_COMPACT_JOBS = $(shell echo $$(( $(SIGNOFF_JOBS) - 2 * $(SIGNOFF_RELEASE_JOBS) > 0 ? \
-                         $(SIGNOFF_JOBS) - 2 * $(SIGNOFF_RELEASE_JOBS) : 1 )))
+SIGNOFF_WAVE_JOBS = $(shell echo $$(( $(SIGNOFF_JOBS) / 2 > 0 ? $(SIGNOFF_JOBS) / 2 : 1 )))
+SIGNOFF_NAMES = spearmint spearmint_eco1 spearmint_compact spearmint_gated
 
 .PHONY: signoff
 signoff: gds check-floorplan
@@ -410,19 +412,23 @@ signoff: gds check-floorplan
 	$(MAKE) fill-timing
 	$(MAKE) eco1-checks
 	$(MAKE) compact-checks
+	$(MAKE) gated-checks
 	$(MAKE) chain-file-probe
 	@mkdir -p build/signoff
-	$(call signoff_run,spearmint,-D layout=$(LAYOUT_DIR),$(SIGNOFF_RELEASE_JOBS)) & \
-	  $(call signoff_run,spearmint_eco1,-D layout=$(ECO_DIR) -D release=$(LAYOUT_DIR),$(SIGNOFF_RELEASE_JOBS)) & \
-	  $(call signoff_run,spearmint_compact,-D layout=$(COMPACT_LAYOUT),$(SIGNOFF_COMPACT_JOBS)) & \
+	$(call signoff_run,spearmint,-D layout=$(LAYOUT_DIR),$(SIGNOFF_WAVE_JOBS)) & \
+	  $(call signoff_run,spearmint_eco1,-D layout=$(ECO_DIR) -D release=$(LAYOUT_DIR),$(SIGNOFF_WAVE_JOBS)) & \
 	  wait
-	@for name in spearmint spearmint_eco1 spearmint_compact; do \
+	$(call signoff_run,spearmint_compact,-D layout=$(COMPACT_LAYOUT),$(SIGNOFF_WAVE_JOBS)) & \
+	  $(call signoff_run,spearmint_gated,-D layout=$(GATED_LAYOUT),$(SIGNOFF_WAVE_JOBS)) & \
+	  wait
+	@for name in $(SIGNOFF_NAMES); do \
 	  tail -n 1 build/signoff/$$name.log; \
 	  [ "$$(cat build/signoff/$$name.status)" = 0 ] || { echo "sign-off of $$name failed"; exit 1; }; \
 	done
 	$(MAKE) fill-timing-signoff
 	$(MAKE) fill-timing-signoff LAYOUT_DIR=$(ECO_DIR) FILL_TIMING_SIGNOFF_RUN=build/signoff/spearmint_eco1
 	$(MAKE) fill-timing-signoff LAYOUT_DIR=$(COMPACT_LAYOUT) FILL_TIMING_SIGNOFF_RUN=build/signoff/spearmint_compact
+	$(MAKE) fill-timing-signoff LAYOUT_DIR=$(GATED_LAYOUT) FILL_TIMING_SIGNOFF_RUN=build/signoff/spearmint_gated
 
 # Excerpts of a sign-off run's reports for its run record, with each port's worst slack timed on the run's own
 # parasitics in every mode at the slow and fast corners

@@ -28,7 +28,11 @@ $(GATED_BUILD)/design.json: $(GATED_RTL_DIR)/.assembled $(ECO_BUILD)/design.json
 
 # Layout: release 2.0's floorplan, grid, pad ring, macro places, fill and settings on the gated netlist
 GATED_FLOORPLAN_INPUTS = $(GATED_NETLIST) $(filter-out $(ECO_NETLIST),$(COMPACT_FLOORPLAN_INPUTS))
+# Routed repair holds 0.35 ns of setup in sign-off's reading, because the metal fill took 0.30 ns from
+# the first gated layout's worst path (run r24), against 0.05 to 0.17 ns on release 2.0's.
+GATED_ROUTED_SETUP_MARGIN = 0.35
 GATED_SETTINGS = LAYOUT_DIR=$(GATED_LAYOUT) NETLIST=$(GATED_NETLIST) $(COMPACT_TIMING) $(COMPACT_SCAN) \
+                 ROUTED_SETUP_MARGIN=$(GATED_ROUTED_SETUP_MARGIN) \
                  FLOORPLAN_SCRIPT=flow/compact/floorplan.tcl \
                  'FLOORPLAN_INPUTS=$(GATED_FLOORPLAN_INPUTS)' \
                  PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) 'FRONTEND_FILL=$(COMPACT_FRONTEND_FILL)' \
@@ -102,3 +106,21 @@ gated-early: gated-check-floorplan
 	$(GATED_MAKE) check-constraints
 	signoff run signoff/spearmint_gated.toml --early $(GATED_LAYOUT)/2_place.def -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/ci_gated_early
+
+# release 2.0's pinout document, which release 2.1 keeps, against this layout
+gated-check-pinout:
+	$(PYTHON) flow/compact/pinout_doc.py check $(COMPACT_PINOUT_DOC) $(subst $(COMPACT_LAYOUT)/,$(GATED_LAYOUT)/,$(COMPACT_PINOUT_INPUTS))
+
+# The project's own checks on the gated layout: the floorplan rules, chain data, pinout, views, a scan
+# shift, the clock-gating check, the fill-aware timing, the wrong-enable probe and the chain-file probe.
+# The clock and spare-cell reports run in its final stage.
+.PHONY: gated-check-pinout gated-checks
+gated-checks: gated-gds gated-check-final $(GATED_BUILD)/design.json
+	$(MAKE) gated-check-scan-chain-data
+	$(MAKE) gated-check-pinout
+	$(MAKE) gated-views
+	$(MAKE) gated-scan-sim
+	$(MAKE) gated-gate-check
+	$(GATED_MAKE) fill-timing
+	$(MAKE) gated-enable-probe
+	$(MAKE) gated-chain-file-probe

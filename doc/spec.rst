@@ -861,8 +861,8 @@ run, with clusters on about 9 % of the hits, and read 55.6 mW.
 
 On the span, run r12 measured 61.8 mW at the slow corner, 15.5 mW of it in the pads, and a static drop
 of 0.383 % (4.14 mV) on VSS and 0.365 % (3.94 mV) on VDD. The drop check leaves the pads' own current
-out, and the core draws less at the peak than with its lanes out of the merge. A lane that is out is
-flushed in every cycle, so its sorter's clock gate stays open. The four sorters and their clock buffers
+out, and the core draws less at the peak than with its lanes out of the merge. Up to release 2.0 a lane
+that is out is flushed in every cycle, so its sorter's clock gate stays open. The four sorters and their clock buffers
 take 8.1 mW while every lane is out and 0.7 mW at the peak. Run r12 also read the same run from 10 to
 374 us, before the lanes join. There the core and the SRAMs took 51.6 mW, against 46.3 mW at the peak,
 and the drop was 0.467 % (5.04 mV) on VDD and 0.460 % (4.97 mV) on VSS. This is the largest static drop
@@ -1472,6 +1472,177 @@ layout.
      - 2.828 / 2.455
      - -0.071 to +0.312
      - 0.383
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0, release 1.1's function in the 2,485 um compact die, with most of its
+registers behind clock gates. The pinout, die, pad ring, macro places, power grid, spare-cell rule and
+every target above stay as they are. Its own target is power: at most 50.0 mW on the peak workload at the
+slow corner, as the sign-off power check reads it on the filled final netlist over the span of Peak
+workload. Release 2.0 reads 61.6 mW there (runs r22 and r23).
+
+Where the power goes
+--------------------
+
+The kit has no flop with a load enable, so a register that holds feeds its own output back through a
+mux and still takes every clock edge. Run r23 split release 2.0's 61.6 mW by the power check's own
+figures: 15.5 mW in the pads, 3.9 mW in the SRAMs, 11.7 mW in the clock tree's buffers and 28.8 mW in the
+flops, with only 1.6 mW in the logic between them. A flop that holds costs 3.3 to 3.5 uW at the slow
+corner, and a leaf buffer about 0.8 uW for each sink it drives. Most registers change in under 2 % of the
+cycles: the tracking loop's state once per marker or residual, the sync generator's launch times once
+per launch, the register file on an SPI write or a counter event, and an edge unit's queue entries once
+per cluster half.
+
+Gated groups
+------------
+
+Each group below has its own ``clock_gate`` (the kit's ``sg13g2_slgcp_1``), opened by ``scan_en``. The
+enable is the group's load condition, taken from every branch of the register's ``always_ff``. Where it
+is exactly that condition the load mux is gone and the register holds through its clock. The load rate
+is each gate's rate on the peak span (run r24, from the gates' own clock activity), and the saving is the
+unit's power in run r23 less that in run r24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 7 27 10 18
+
+   * - register group
+     - gates
+     - bits
+     - enable
+     - load rate
+     - saving, unit and its leaves
+   * - tracking loop: offset, anchor, rate, residual, previous stamp, marked launch, per lane
+     - 24
+     - 736
+     - the update engine's write of that lane and field
+     - 0.0002
+     - 3.63 mW (unit)
+   * - tracking loop: marker slot (stamp and corrected time), per lane
+     - 4
+     - 288
+     - ``mk_valid`` for that lane
+     - 0.0002
+     -
+   * - edge units: queue entries, one gate each
+     - 16
+     - 880
+     - a push into that entry
+     - 0.0068
+     - 4.06 mW (unit)
+   * - edge units: lookup and pending hit
+     - 8
+     - 440
+     - queue not empty (lookup, mux kept); lookup valid (pending)
+     - 0.027
+     -
+   * - register file: settings (LOOP, LIMITS, DISORDER, WINDOW, EDGE_WINDOW, TIMEBASE)
+     - 6
+     - 119
+     - SPI write strobe of that address, or reset
+     - 0.0000
+     - 2.71 mW (unit)
+   * - register file: drop, marker, sent and edge counters
+     - 22
+     - 576
+     - the counter's event or its clear on read, or reset
+     - 0 to 0.108
+     -
+   * - sync generator: launch times
+     - 8
+     - 288
+     - the write of that slot on an accepted echo
+     - 0.0000
+     - 0.95 mW (unit)
+   * - memory BIST: request, address, data, expected data and masks
+     - 1
+     - 41
+     - ``busy | start``
+     - 0.0000
+     - 0.15 mW (unit)
+   * - hit FIFO word slots (readout clock)
+     - 16
+     - 1,024
+     - a write into that slot
+     - 0.016
+     - 0.64 mW (unit)
+   * - sorters (release 2.0's gates)
+     - 4
+     - 1,492
+     - a word in or out, a drop under flush, a change of flush, and two cycles after
+     - 0.0815
+     - 0.03 mW at the peak
+   * - clock tree
+     -
+     -
+     - leaf and upper levels behind closed gates
+     -
+     - 4.31 mW
+
+The register file's enables include the reset, which changes nothing on the chip, because a gated flop's
+reset pin acts without a clock. It is there for simulation, where a bench that starts with ``rst_n``
+already low gives the flops no falling edge, so a closed gate would leave them unreset.
+
+What stays on the free clock
+----------------------------
+
+The lane buffers' holding, head and horizon registers stay free. Release 2.0's worst path ends in them
+(lane 2's ``horizon_q`` to ``horizon_adv_q``, +0.414 ns at sign-off, +0.245 ns with fill), and a gate
+would launch or capture a 36-bit group 0.60 ns late. The correction lane's stages stay free as well.
+Every stage register loads whenever the pipeline advances, which is every cycle, so the exact enable
+never closes, and a gate on the stage's valid bit would change what the registers hold while the stage
+is empty. Its stages' D pins also have only 0.51 to 1.01 ns in release 2.0's filled reading, less than the
+0.96 ns a group of over 64 bits loses plus 0.05 ns. The edge sums of the tracking loop load on every
+residual and clear on unlock, and stay free. So do ``reg_rdata`` (0.545 ns of slack, below its 0.65 ns),
+the BIST sequencer and fail mask, the BIST byte compares (which load SRAM data every cycle), the update
+engine's shared registers, an edge unit's check and residual registers, synchronizers, Gray pointers,
+the clock and reset muxes, the output port and every group under 8 bits.
+
+Enable timing and the tree
+--------------------------
+
+The gate's latch samples its enable while the clock is low, and the tree taps the gate ahead of its
+flops by the gate's delay and its subtree's. At the slow corner that costs an enable about 0.32 ns for
+8 bits, 0.60 ns for 36, 0.71 ns for 64 and 0.96 ns beyond, so a group was gated only where release 2.0's
+filled slack at its D pins kept that loss plus 0.05 ns. The tracking loop's offset, anchor and rate share
+one enable but take three gates, since one gate on 96 bits would cost the offset more than its 0.766 ns.
+An edge unit's lookup register keeps its load mux and takes the queue's not-empty flag as its enable,
+because the pop condition has only 0.378 ns on edge 3.
+
+The tree is built through the gates and balanced to the flops behind them. The placer puts each gate
+beside the flops it drives. The clock-gating check (``make gated-gate-check``) lists every gate's enable
+slack, its flops, its tap and its latest leaf. The insertion delay and skew of every flop and SRAM clock
+pin, gated or not, are held to the limits at three corners by the flow's clock report.
+
+Scan
+----
+
+In shift ``scan_en`` opens every gate, so every chain shifts on every edge. In capture a gate follows its
+functional enable, and a register behind a closed gate keeps its shifted value, which the test-mode run
+and the scan shift simulation accept. The chains are stitched again for the new netlist, and its design
+description names the layout's own chain file, ``tb/scan_chains_gated.txt``.
+
+Sorter flush
+------------
+
+In release 2.0 a lane out of the merge is flushed in every cycle, so its sorter's gate never closes
+(97 % open before the lanes join in run r23). Release 2.1 opens the gate on a change of ``flush``, keeps
+it open while the sorter drops held words (each drop gives an ``evt_flushed`` pulse), and closes it two
+cycles after the last, until a word, a release or another change of flush arrives. Under flush the
+sorter's registers can change only on an insert, a release, a drop or the first flush cycle, and each of
+these opens the gate in that cycle or the one before.
+
+Function unchanged
+------------------
+
+Every gated group keeps release 2.0's next-state expression, with all its branches, as logic that only
+an assertion reads. Two assertions on the free clock hold each register to it in every bench run: with
+the gate closed the register must equal that next state, and with the gate open, where the mux is gone,
+it must load exactly that state. Synthesis drops both. ``make gated-enable-probe`` opens the tracking
+loop's marker slot on the engine's writes alone, the review's failing case, and the acquire run then
+fails on the slot's assertion. A mutant that only holds a gate open changes power and nothing at the
+pins, so it survives, and it is listed with that reason.
 
 Sizes and margins
 =================

@@ -178,6 +178,31 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set chain [concat $chain [serpentine $west $row_step 1] [serpentine $east $row_step 0]]
   }
 
+  # A synchronizer's first stage must feed no lockup latch, so none stands last before a change of domain.
+  # It trades places with the latest flop of its own domain before it that is no first stage.
+  for {set i 0} {$i < [llength $chain] - 1} {incr i} {
+    set flop [lindex $chain $i]
+    set domain [dict get $domains $flop]
+    if {$domain eq [dict get $domains [lindex $chain [expr {$i + 1}]]] || ![first_stage $flop $domains]} {
+      continue
+    }
+    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+      set other [lindex $chain $j]
+      if {[dict get $domains $other] ne $domain} {
+        set j -1
+        break
+      }
+      if {![first_stage $other $domains]} {
+        break
+      }
+    }
+    if {$j < 0} {
+      utl::error FLW 36 "chain $k: [$flop getName] ends its domain and has no flop of its own to trade places with"
+    }
+    set chain [lreplace $chain $j $j $flop]
+    set chain [lreplace $chain $i $i $other]
+  }
+
   # never end on a synchronizer's first stage
   if {[dict exists $function_tails $k]} {
     lappend chain [dict get $function_tails $k]

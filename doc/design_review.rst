@@ -297,8 +297,8 @@ was written.
        fill), and a gate on ``horizon_q`` would launch that 36-bit group 0.60 ns late.
      - serious
      - The lane buffers stay on the free clock. Any other group is gated only where its enable keeps its
-       group's loss plus 0.05 ns in release 2.0's filled reading, and the correction lane's stages are
-       left free because their load condition has too little slack.
+       group's loss plus 0.05 ns in release 2.0's filled reading. The correction lane's stages stay free
+       as well, since they load in every cycle and their D pins have too little slack.
      - the clock-gating check at the first placement, the fill-aware timing of the final layout
    * - P3
      - The estimate counted about 9,500 free-running core flops and 8,000 gated. Release 2.0 has 8,541

@@ -8,6 +8,7 @@ records that built no layout: ``r09_clock_skew.rst`` (what the sign-off clock sk
 ``r09_mutants.rst`` (the bench's test-mode run and the surviving mutants). The release runs r11, r14,
 r17 and r20 keep short excerpts of their reports in ``r11_release/``, ``r14_release/``, ``r17_release/``
 ``r20_release/compact/`` and ``r22_release/``, run r21 the excerpts of its checks in ``r21_checks/``,
+runs r23 and r24 the power tables and layout excerpts of release 2.1 in ``r23_measure/`` and ``r24_gated/``,
 and the ECO records r13 and r16 their region's picture in ``r13_eco1/`` and ``r16_eco12/``. Run r12 built no layout: ``r12_mutants.rst`` (the tests
 for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak workload).
 
@@ -246,6 +247,26 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - 0, 0, 0
      - as r20
      - `r22_release`_
+   * - r23
+     - release 2.0's power measured by component and unit
+     - compact die c9
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 61.6 mW at the peak, 54.9 mW before the lanes join
+     - `r23_measure`_
+   * - r24
+     - release 2.1's layouts g1 to g3; sign-off on g2 failed crossings and record
+     - release 2.1 (gated), g1, g2, g3
+     - g2 +0.355 (sign-off); with fill g1 -0.152, g2 +0.108, g3 +0.182
+     - 0
+     - g2 +0.058 (sign-off)
+     - 0
+     - g2 0
+     - 48,227 cells synthesized, 45.05 mW
+     - `r24_gated`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -268,6 +289,8 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r20_release: r20_release.rst
 .. _r21_checks: r21_checks.rst
 .. _r22_release: r22_release.rst
+.. _r23_measure: r23_measure.rst
+.. _r24_gated: r24_gated.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

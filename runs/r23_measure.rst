@@ -1,8 +1,8 @@
 Run r23: where release 2.0's power goes
 =======================================
 
-Release 2.1 starts from a measurement of release 2.0's final layout c9, rebuilt from this commit's
-parent (final DEF MD5 6778bb96, r22's). The sign-off power check ran alone on it, once on the
+Release 2.1 starts from a measurement of release 2.0's final layout c9, rebuilt from commit f188b0a
+(final DEF MD5 6778bb96, r22's). The sign-off power check ran alone on it, once on the
 configuration's own span and once on a scratch configuration that differs only in the span::
 
     signoff run signoff/spearmint_compact.toml --only power -j 6 --out build/signoff/r23_power20
@@ -152,7 +152,7 @@ What it means for release 2.1
 -----------------------------
 
 The registers that the plan gates (tracking loop, edge units, correction lane stages, register file,
-sync generator launch slots, BIST, and the hit FIFO slots on the readout clock) hold 5,400 core flops
+sync generator launch slots, BIST, and the hit FIFO slots on the readout clock) hold 5,464 core flops
 and 1,024 readout flops, and most of them change in under 2 % of the cycles. At 3.4 uW a held core flop
 and 0.8 uW of leaf tree, gating 5,000 core flops at a load rate near 5 % saves about 20 mW, and the FIFO
 slots save about 1.5 mW at 50 MHz, against about 1 mW for the gates and their enables. The estimate is

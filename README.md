@@ -167,6 +167,27 @@ and left the fill out.
 Release 1.2 was first signed off by run r17 (`runs/r17_release.rst`), from a clean clone of commit
 985671c, and again by r20 and r22 from the same layout.
 
+## Release 2.1, the gated compact die
+
+Release 2.1 is release 2.0 with most of its registers behind clock gates, which takes the peak
+workload's power from 61.6 to 45.1 mW against its own target of 50.0 mW (runs r23 and r24). The function,
+pinout, die, pad ring, macro places, power grid and every other target are release 2.0's. The modules
+that change stand whole in `rtl/gated/`, and the build puts them in place of release 2.0's in a copy of
+its RTL under `build/gated/rtl` (`make gated-sources`). The bench is release 1.1's, unchanged. 105 new
+gates cover the tracking loop's per-lane state and marker slots, the edge units' queue entries, lookup
+and pending registers, the hit FIFO slots, the register file's settings and counters, the sync
+generator's launch times and the BIST registers, and the sorters now close their gates once a lane
+out of the merge has been flushed. The lane buffers and the correction lane stay on the free clock
+(Spearmint-TSA specification, Release 2.1). Every gated register is held in every bench run by two
+assertions to release 2.0's next state, with its gate closed and open, and `make gated-enable-probe`
+shows the review's failing enable caught.
+
+The layout is release 2.0's flow and floorplan on the gated netlist (`flow/gated/gated.mk`, `make
+gated-gds`, `make gated-checks`), with routed repair to 0.35 ns of setup, which the metal fill takes back
+on this layout (run r24). Sign-off is `signoff/spearmint_gated.toml` (`spearmint-gated`), with the goals
+`power_mw` at most 50.0 and `die_area_um2` at most 6,175,225. Its chain file is
+`tb/scan_chains_gated.txt`.
+
 ## Release 2.0, the compact die
 
 <img src="doc/layout_compact.png" width="280" alt="routed compact die">
@@ -239,24 +260,27 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks, 
 bench checks of release 1.2 on the patched RTL and bench, the reference model's
 tests and the pinout document's test, synthesis, the layout flow through global placement with its
 floorplan and constraint checks, the equivalence check of the placed netlist against the RTL, and the
-sign-off command's early check of the placed layout, then for the compact die its configuration's lock,
-design and bench checks, its flow through global placement with its own floorplan check and the
-constraint check, and its early check.
+sign-off command's early check of the placed layout, then for the compact die and for release 2.1 each
+configuration's lock, design and bench checks, its flow through global placement with its own floorplan
+check and the constraint check, and its early check.
 
 `make signoff` builds the chip to GDS, runs the project's own checks (clock insertion delay and skew at
 three corners, spare cells, the floorplan and utilization check, the bench's chain lengths against the
 final netlist, the pinout document against the layout, the hand-off views, a scan shift through every
 chain, the four-state reset simulation and the timing of the filled layout with the fill counted, `make
 fill-timing`), builds the release 1.2 ECO on that layout and runs the same checks on it, builds the
-compact die to GDS with its own checks (`make compact-checks`), runs the bench's test-mode run on both
-final netlists with both chain files (`make chain-file-probe`: each passes with its own and fails with
-the other), and then the sign-off command's whole run of each, all three side by side: with `SIGNOFF_JOBS=13` on 4, 4 and 5
-jobs (`SIGNOFF_JOBS` is 8 by default, which gives 2, 2 and 4). In r22 the builds and checks took 19
-minutes and the three sign-off runs 73 minutes, and the machine's memory peaked at 43.0 of its 48 GB; on
-a smaller machine give fewer jobs. After the runs, `make fill-timing-signoff` puts each layout's timing
-with the fill counted beside the sign-off run's, mode by mode. `SIGNOFF_FLAGS=--release` gives the release runs, `SIGNOFF_FLAGS=--record`
-writes their figures to `runs/signoff.csv`. The full reports stay in `build/signoff/spearmint/`,
-`build/signoff/spearmint_eco1/` and `build/signoff/spearmint_compact/` (`report.json`, and a folder for each check with its tools' logs and
+compact die to GDS with its own checks (`make compact-checks`), builds release 2.1 to GDS with its own
+checks (`make gated-checks`: the same checks, the clock-gating check, the wrong-enable probe and its
+chain-file probe), runs the bench's test-mode run on the final netlists of releases 1.0 and 2.0 with both
+chain files (`make chain-file-probe`: each passes with its own and fails with the other), and then the
+sign-off command's whole run of each configuration, in two waves of two side by side: releases 1.0 and
+1.2, then releases 2.0 and 2.1, each run on half of `SIGNOFF_JOBS` (8 by default). In r22 three runs side
+by side peaked at 43.0 of the machine's 48 GB, which is why the four go in two waves; on a smaller machine
+give fewer jobs. After the runs, `make fill-timing-signoff` puts each layout's timing with the fill
+counted beside the sign-off run's, mode by mode. `SIGNOFF_FLAGS=--release` gives the release runs,
+`SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`. The full reports stay in
+`build/signoff/spearmint/`, `build/signoff/spearmint_eco1/`, `build/signoff/spearmint_compact/` and
+`build/signoff/spearmint_gated/` (`report.json`, and a folder for each check with its tools' logs and
 reports, such as `timing/MODE/CORNER/setup.rpt`, `ir/VDD.voltage.csv` and `drc/`), with the console
 output in `build/signoff/NAME.log`.
 `make excerpts EXCERPTS_NAME=NAME` writes the short excerpts of such a run to `runs/NAME/`.
@@ -282,6 +306,13 @@ bench's test-mode run), its pinout document (`doc/pinout_compact.rst`), its hand
 `out_clk` at each corner, and `make compact-density` the layers' density over the die. `signoff run signoff/spearmint_compact.toml`
 signs it off, and `make compact-correlate COMPACT_SIGNOFF_RUN=build/signoff/NAME` then holds the flow's
 timing of the compact layout to that run's within 0.05 ns on its 20 worst endpoints of every mode.
+
+Release 2.1's steps are in `flow/gated/gated.mk`: `make gated-sources`, `make gated-floorplan` to `make
+gated-gds` into `build/gated/layout`, `make gated-gate-check` (every gate's enable slack, flops, tap and
+latest leaf on the built tree), `make gated-fill-timing`, `make gated-checks`, `make gated-enable-probe`
+and `make gated-chain-file-probe`. `flow/gated/power_units.py` splits a sign-off power run by unit and
+`flow/gated/load_rates.py` gives each gate's load rate from its activity, and `flow/gated/span_config.py`
+writes a scratch configuration that reads power over another span of the workload run.
 
 Other targets: `make synth`, `make synth-units`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make fill`, `make eco` (the repair stage on the filled layout, which writes the release

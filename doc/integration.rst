@@ -33,6 +33,13 @@ patched RTL. For the package and the board:
   a board built for release 1.2 needs only the new package. The function against release 1.1 is held by
   the same bench and equivalence checks.
 
+Release 2.1 is release 2.0 with clock gates on most registers. Its die, pads, bond pads, package,
+supplies, clocks, board timing budgets, registers and function are release 2.0's, so a board and a
+package built for release 2.0 take it unchanged. The core supply draws less: 45.1 mW at the peak
+workload at the slow corner against 61.6 mW, and 29.8 mW against 54.9 mW while the lanes are out of the
+merge (run r24). Its scan chains are new. Its hand-off views come from ``make gated-views`` into
+``build/gated/views``.
+
 Die and pads
 ============
 
@@ -340,11 +347,15 @@ chains. Release 2.0 puts every one of the 9,844 flops on the chains: 3,281, 3,28
 in ``tb/scan_chains_compact.txt``. Each of its chains ends on the register that drives its shared
 output in function (``sync_out``'s register, and the last stages of the two flag synchronizers), so
 that the output shows the same register in test mode as in function. Release 2.0 shifts 3,282 cycles
-where the steps below say 3,280.
+where the steps below say 3,280. Release 2.1's chains hold 3,282, 3,283 and 3,283 flops
+(``tb/scan_chains_gated.txt``) and end as release 2.0's do, so it shifts 3,283 cycles. Its clock gates
+are open while ``scan_en`` is high, so every flop shifts. In capture a gate follows its functional
+enable, and a flop behind a closed gate keeps the value it was shifted, which the patterns must expect.
 The chains start at ``scan_in[2:0]`` and end at the scan-out muxes in front of ``sync_out`` and the
 flags, which switch over while ``test_mode`` is high. Patterns must be generated from the final
 netlist (``build/layout/final.v``, ``build/eco1/layout/final.v`` for release 1.2 and
-``build/compact/layout/final.v`` for release 2.0), because the chain order comes from placement.
+``build/compact/layout/final.v`` for release 2.0 and ``build/gated/layout/final.v`` for release 2.1),
+because the chain order comes from placement.
 
 .. list-table::
    :header-rows: 1

@@ -267,6 +267,16 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - g2 0
      - 48,227 cells synthesized, 45.05 mW
      - `r24_gated`_
+   * - r25
+     - release 2.1 g3, whole sign-off with --record (SIGNOFF PASS) and DRC with the extra rules
+     - release 2.1 (gated), g3
+     - +0.392
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 45.25 mW
+     - `r25_gated`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -291,6 +301,7 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r22_release: r22_release.rst
 .. _r23_measure: r23_measure.rst
 .. _r24_gated: r24_gated.rst
+.. _r25_gated: r25_gated.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

@@ -65,3 +65,25 @@ spearmint-eco1,setup_slack_ns,0.274938
 spearmint-eco1,synth_cells,56000
 spearmint-eco1,timed_endpoints,105037
 spearmint-eco1,wire_length_um,4.85597e+06
+spearmint-gated,bench_bist_memories_passed,10
+spearmint-gated,bench_hits_lost,0
+spearmint-gated,bench_hits_misordered,0
+spearmint-gated,bench_merge_cycles_per_hit,8
+spearmint-gated,bench_offered_mhits,12.393
+spearmint-gated,bench_offered_mwords,12.5
+spearmint-gated,bench_peak_end_ns,713300
+spearmint-gated,bench_peak_start_ns,383300
+spearmint-gated,cell_area_um2,1.16969e+06
+spearmint-gated,core_area_um2,3.04045e+06
+spearmint-gated,die_area_um2,6.17522e+06
+spearmint-gated,excepted_endpoints,14314
+spearmint-gated,exceptions,28
+spearmint-gated,hold_slack_ns,0.048853
+spearmint-gated,max_delays_ns,48.695
+spearmint-gated,multicycles,1
+spearmint-gated,period_ns,8.695
+spearmint-gated,power_mw,45.248
+spearmint-gated,setup_slack_ns,0.391547
+spearmint-gated,synth_cells,48203
+spearmint-gated,timed_endpoints,105634
+spearmint-gated,wire_length_um,3.92878e+06

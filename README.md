@@ -8,13 +8,14 @@ and a seal ring, built flat as one level, in two dies: 2,744 um square and the c
 
 ## What the repository builds
 
-`make signoff` builds three releases from the committed files and signs off each one.
+`make signoff` builds four releases from the committed files and signs off each one.
 
 | release | function | die | layout | sign-off configuration | status |
 |---|---|---|---|---|---|
 | 1.0 | the first function | 2,744 um square (7.530 mm2) | the flow from the RTL (`make gds`) | `signoff/spearmint.toml` | signed off (r11, again in r17, r20 and r22); built as the base of release 1.2 |
 | 1.2 | release 1.1's: a late drop sets an alarm bit | 2,744 um square | metal-only change on release 1.0's layout (`make eco1-gds`) | `signoff/spearmint_eco1.toml` | current for the 2,744 um die |
 | 2.0 | release 1.1's | 2,485 um square (6.175 mm2) | the compact flow from release 1.1's RTL (`make compact-gds`) | `signoff/spearmint_compact.toml` | current for the 2,485 um die |
+| 2.1 | release 1.1's, with clock gating | 2,485 um square | the compact flow from release 2.1's RTL (`make gated-gds`) | `signoff/spearmint_gated.toml` | SIGNOFF PASS on its layout g3 (run r25, 45.2 mW), not yet released: the release run is still to be done |
 
 Release 1.1 is replaced by release 1.2 and is not built any more (Release 1.1 below). The two current
 releases have the same function and pinout, and differ in die, bond pad positions and scan chains

@@ -149,7 +149,12 @@ the pad ring's fillers and corners.
   that the constraints time (Spearmint-TSA integration notes, Known limits).
 - The compact die's output registers stand 63 to 277 um from their pads, since eight east output pads
   face a macro; `out_data` spreads up to 0.39 ns about the fall of `out_clk` (run r21).
-- `make signoff` runs three sign-off runs side by side; they peaked at 43.0 GB of the machine's 48 GB.
+- On release 2.1's RTL a second mutant survives the locked bench: an inverted next state of a sorter's
+  `newest_valid_q`, which delays releases by age by one cycle and would pass a word that must be dropped
+  as late. The bench does not time outputs to the cycle and sends no word more than `disorder_bound` out
+  of order, so it needs a new test when the bench may change (`runs/r24_gated.rst`).
+- `make signoff` runs four sign-off runs in two waves of two, because three side by side peaked at 43.0 GB
+  of the machine's 48 GB (run r22). The two waves have not yet been timed.
 
 ## Release 1.2
 

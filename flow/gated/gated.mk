@@ -86,6 +86,12 @@ gated-views:
 gated-fill-timing:
 	$(GATED_MAKE) fill-timing
 
+# picture of the routed gated die, drawn as release 2.0's (doc/layout_gated.png is a copy)
+gated-image: $(GATED_BUILD)/layout.png
+$(GATED_BUILD)/layout.png: $(GATED_LAYOUT)/final.odb flow/image.tcl
+	IMAGE_DEF=$(GATED_LAYOUT)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(GATED_LAYOUT)/logs/image.log 2>&1
+
 # Clock-gating check: every gate's enable slack, flops and taps, on the placed and on the built database
 GATE_CHECK_STAGE ?= 3_cts
 gated-gate-check: $(GATED_NETLIST)

@@ -25,6 +25,8 @@ GROUPS = [
     ("pads and pad ring", re.compile(r"^(u_pad_|IO_)")),
     ("fill, decap and antenna cells", re.compile(r"^(FILLER_|DECAP_|ANTENNA_|macro_diode_)")),
 ]
+UNITS = (("_mw", "mW"), ("_ns", "ns"), ("_nj", "nJ"), ("_pf", "pF"), ("_ps", "ps"), ("_um2", "um2"),
+         ("_um", "um"), ("_mv", "mV"), ("_pct", "%"), ("_percent", "%"), ("_s", "s"))
 SPREAD = ("repair and hold buffers", "anonymous logic (_N_, remap*)")
 
 
@@ -274,7 +276,7 @@ def main():
 
     lines.append("report figures")
     for key, value in figures.items():
-        unit = "ns" if key.endswith("_ns") else "nJ" if key.endswith("_nj") else "mW"
+        unit = next((name for suffix, name in UNITS if key.endswith(suffix)), "")
         extra = ""
         if key.removesuffix("_power_mw") in parts:
             extra = f"   (cells: {parts[key.removesuffix('_power_mw')]:.3f})"

@@ -321,4 +321,4 @@ was written.
      - minor
      - The four configurations run in two waves, and the release record gives the time and the memory
        peak.
-     - the release run of release 2.1
+     - run r26: two waves, 40.9 GB at the peak in the first, 2 hours 3 minutes

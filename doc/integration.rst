@@ -35,9 +35,9 @@ patched RTL. For the package and the board:
 
 Release 2.1 is release 2.0 with clock gates on most registers. Its die, pads, bond pads, package,
 supplies, clocks, board timing budgets, registers and function are release 2.0's, so a board and a
-package built for release 2.0 take it unchanged. The core supply draws less: 45.1 mW at the peak
-workload at the slow corner against 61.6 mW, and 29.8 mW against 54.9 mW while the lanes are out of the
-merge (run r24). Its scan chains are new. Its hand-off views come from ``make gated-views`` into
+package built for release 2.0 take it unchanged. The core supply draws less: 45.2 mW at the peak
+workload at the slow corner against 61.6 mW, and 30.0 mW against 54.9 mW while the lanes are out of the
+merge (runs r23 and r26). Its scan chains are new. Its hand-off views come from ``make gated-views`` into
 ``build/gated/views``.
 
 Die and pads

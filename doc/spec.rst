@@ -1704,8 +1704,8 @@ clock period.
    * - power on the workload
      - not budgeted
      - 61.8 mW at the slow corner at the peak workload, run r12 (Peak workload). Run r11 read 55.6 mW over
-       the whole workload run. Release 2.1 reads 45.1 mW against its
-       target of 50.0 mW (run r24, Release 2.1)
+       the whole workload run. Release 2.1 reads 45.2 mW against its
+       target of 50.0 mW (run r26, Release 2.1)
 
 Known hazards
 =============

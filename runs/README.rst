@@ -9,6 +9,7 @@ records that built no layout: ``r09_clock_skew.rst`` (what the sign-off clock sk
 r17 and r20 keep short excerpts of their reports in ``r11_release/``, ``r14_release/``, ``r17_release/``
 ``r20_release/compact/`` and ``r22_release/``, run r21 the excerpts of its checks in ``r21_checks/``,
 runs r23 and r24 the power tables and layout excerpts of release 2.1 in ``r23_measure/`` and ``r24_gated/``,
+run r26 the excerpts of release 2.1's release run and its power tables in ``r26_release/``,
 and the ECO records r13 and r16 their region's picture in ``r13_eco1/`` and ``r16_eco12/``. Run r12 built no layout: ``r12_mutants.rst`` (the tests
 for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak workload).
 
@@ -277,6 +278,16 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - 0
      - 45.25 mW
      - `r25_gated`_
+   * - r26
+     - releases 1.0, 1.2, 2.0 and 2.1 signed off, one clone of 85d0a08, two waves
+     - release 1.0, release 1.2 ECO, compact die c9, gated g3
+     - +0.275, +0.275, +0.414, +0.392
+     - 0
+     - +0.062, +0.062, +0.091, +0.049
+     - 0
+     - 0, 0, 0, 0
+     - as r22 and r25; 2.1 45.25 mW
+     - `r26_release`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -302,6 +313,7 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r23_measure: r23_measure.rst
 .. _r24_gated: r24_gated.rst
 .. _r25_gated: r25_gated.rst
+.. _r26_release: r26_release.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

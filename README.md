@@ -12,13 +12,14 @@ and a seal ring, built flat as one level, in two dies: 2,744 um square and the c
 
 | release | function | die | layout | sign-off configuration | status |
 |---|---|---|---|---|---|
-| 1.0 | the first function | 2,744 um square (7.530 mm2) | the flow from the RTL (`make gds`) | `signoff/spearmint.toml` | signed off (r11, again in r17, r20 and r22); built as the base of release 1.2 |
-| 1.2 | release 1.1's: a late drop sets an alarm bit | 2,744 um square | metal-only change on release 1.0's layout (`make eco1-gds`) | `signoff/spearmint_eco1.toml` | current for the 2,744 um die |
-| 2.0 | release 1.1's | 2,485 um square (6.175 mm2) | the compact flow from release 1.1's RTL (`make compact-gds`) | `signoff/spearmint_compact.toml` | current for the 2,485 um die |
-| 2.1 | release 1.1's, with clock gating | 2,485 um square | the compact flow from release 2.1's RTL (`make gated-gds`) | `signoff/spearmint_gated.toml` | SIGNOFF PASS on its layout g3 (run r25, 45.2 mW), not yet released: the release run is still to be done |
+| 1.0 | the first function | 2,744 um square (7.530 mm2) | the flow from the RTL (`make gds`) | `signoff/spearmint.toml` | signed off (r11, again in r17, r20, r22 and r26); built as the base of release 1.2 |
+| 1.2 | release 1.1's: a late drop sets an alarm bit | 2,744 um square | metal-only change on release 1.0's layout (`make eco1-gds`) | `signoff/spearmint_eco1.toml` | current for the 2,744 um die (signed off in r17, again in r20, r22 and r26) |
+| 2.0 | release 1.1's | 2,485 um square (6.175 mm2) | the compact flow from release 1.1's RTL (`make compact-gds`) | `signoff/spearmint_compact.toml` | signed off (r22, again in r26); the 2,485 um die without clock gating, 61.6 mW |
+| 2.1 | release 1.1's, with clock gating | 2,485 um square | the compact flow from release 2.1's RTL (`make gated-gds`) | `signoff/spearmint_gated.toml` | signed off (r26); current for the 2,485 um die, 45.2 mW |
 
-Release 1.1 is replaced by release 1.2 and is not built any more (Release 1.1 below). The two current
-releases have the same function and pinout, and differ in die, bond pad positions and scan chains
+Release 1.1 is replaced by release 1.2 and is not built any more (Release 1.1 below). Releases 1.2,
+2.0 and 2.1 have the same function and pinout. Release 1.2 differs from the other two in die, bond pad
+positions and scan chains, and release 2.1 from release 2.0 in its clock gates, scan chains and power
 (Spearmint-TSA integration notes).
 
 <img src="doc/layout.png" width="320" alt="routed chip">
@@ -34,78 +35,90 @@ and margins of the release), `doc/interface.rst` (ports, words, registers and wh
 the board), `doc/pinout.rst` (every pad with its bond pad position, generated from the layout) and
 `doc/design_review.rst`. Run records are in `runs/`.
 
-## Releases 1.2 and 2.0
+## Releases 1.2, 2.0 and 2.1
 
-A clean clone of commit 0ab2d52 with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release`
-(run r22, `runs/r22_release.rst`). It built all three layouts, ran the project's checks on each, the
-timing with the fill counted among them, and ended with the three release runs at SIGNOFF PASS, release
-true, nothing pending: release 1.0 with 30 checks passed, release 1.2 with 31 and release 2.0 with
-30. Release 1.0's layout, netlist and DEF rebuilt byte for byte, and the final DEFs of releases 1.2
-and 2.0 are those of r17 and r20. The release is commit 0ab2d52 with the documents and records after it,
-and the repository holds no tag.
+A clean clone of commit 85d0a08 beside the project, with an empty build folder, ran `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14` (run r26, `runs/r26_release.rst`). It built all four layouts,
+ran the project's checks on each, the timing with the fill counted among them, and ended with the four
+release runs at SIGNOFF PASS, release true, nothing pending: release 1.0 with 30 checks passed, release
+1.2 with 31, releases 2.0 and 2.1 with 30 each. Release 1.0's layout, netlist and DEF rebuilt byte for
+byte, the final DEFs of releases 1.2 and 2.0 are those of r22, and release 2.1's is layout g3 of run
+r24. The target took 2 hours 3 minutes and the machine's memory peaked at 40.9 of 48 GB. The release
+is commit 85d0a08 with the documents, records and picture target after it, and the repository holds no
+tag. Run r22 had signed off releases 1.0, 1.2 and 2.0 from commit 0ab2d52.
 
-Every figure in the table is from run r22 unless it names another run: the sign-off command's own on the
-extracted, filled layout with pad ring and seal ring, or the project's scripts that `make signoff` ran in
-the same clone.
+Releases 1.2 and 2.0 rebuilt to r22's DEFs and read the same setup, hold and power in r26 as in r22,
+to the last digit that the sign-off command prints, so their columns stay run r22's; release 2.1's
+column is run r26's. Each figure is the sign-off
+command's own on the extracted, filled layout with pad ring and seal ring, or the project's scripts that
+`make signoff` ran in the same clone, unless it names another run.
 
-| target | specification | release 1.2 (2,744 um die) | release 2.0 (2,485 um die) |
-|---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | setup slack +0.275 ns in func and BIST (the lane 3 head, as in 1.0); +0.358 ns on the tightest path the ECO touched (`reg_rdata[16]`), +5.642 ns into `alarm_core` (run r16) | +0.414 ns in func and BIST (lane 2's horizon) |
-| hold, all modes and corners | 0 | +0.062 ns (capture and shift, fast corner), +0.121 ns in func | +0.091 ns (capture and shift, fast corner), +0.103 ns in func |
-| timing with the fill counted (own script, the router's extraction) | setup and hold met | +0.033 ns setup (`reg_rdata[16]`), +0.046 ns hold | +0.245 ns setup, +0.089 ns hold |
-| setup / hold uncertainty | 250 / 50 ps | in every mode's constraints | in every mode's constraints |
-| hit ports | 9.0 ns max, 2.0 ns min to `clk_rd` | met, least slack +4.688 ns setup, +1.257 ns hold | met, +6.553 ns setup, +0.972 ns hold |
-| output port | 7.5 ns, hold 1.0 ns to `out_clk` | met, least slack +1.027 ns setup, +5.738 ns hold | met, +0.644 ns setup, +6.629 ns hold |
-| sync and flags | 8.0 ns to `clk_rd` | met, least slack +3.823 ns setup | met, +4.887 ns setup |
-| SPI | 45% of its period in and out | met, least slack +48.8 ns setup, +0.589 ns hold | met, +47.8 ns setup, +0.354 ns hold |
-| test modes | 40 ns, inputs from 10 ns to 16 ns after the edge | met, port setup slack +15.06 ns | met, +16.02 ns |
-| clock insertion delay / skew (clk_core, own script) | 3.5 ns / 0.6 ns | 2.328 / 0.273 ns slow, 1.469 / 0.170 ns typical, 0.988 / 0.121 ns fast | 2.090 / 0.318 ns slow, 1.320 / 0.204 ns typical, 0.901 / 0.151 ns fast |
-| die | as small as the pad ring allows | 2,744 x 2,744 um (7.530 mm2), core 2,001 x 2,003 um | 2,485 x 2,485 um (6.175 mm2), core 1,744.80 x 1,742.58 um; 2,483 um without the two margin fillers |
-| utilization (cells and macros over the core) | 53% at RTL freeze | 53% at synthesis, 57.3% after routing | 69.7% at synthesis, 75.6% after routing, a departure (Spearmint-TSA specification, Die from the pad ring) |
-| cells | about 56,000 synthesized, 65,000 placed | 56,000 synthesized from the patched RTL, 74,470 in the routed layout | 56,000 synthesized, 74,671 in the routed layout |
-| metal-only change (goals) | no cell added, removed, moved or resized; rerouted nets bounded by the ECO | 0 added, 0 removed, 0 moved, 0 resized; 95 rerouted (at most 95): the 94 nets of the ECO and the metal fill | not a metal-only change |
-| frozen against release 1.0 | ports, pins, pin order, outline, placement, base layers, clock tree, Via3 to TopMetal2 | 15 of 15 items unchanged; the masks that change are Metal1 to Metal3, Via1 and Via2 | a new layout |
-| static IR drop | 1.6% per rail at the peak workload's power | 0.383% (4.14 mV) on VSS, 0.365% (3.94 mV) on VDD | 0.68% (7.33 mV) on VDD, 0.59% (6.37 mV) on VSS |
-| power on the peak workload | | 61.8 mW at the slow corner | 61.6 mW |
-| spare cells (own script) | 2% of cell area, every flop within 200 um | 57 groups, 2.69% of cell area after 45 were used, farthest flop 169 um | 44 groups, 2.54%, farthest flop 174 um |
-| scan (chain file of each layout, test-mode run) | every flop on a chain | 9,840 of 9,844, three chains of 3,280 | 9,844 of 9,844, chains of 3,281, 3,281 and 3,282 |
-| sustained workload | no hit lost or misordered at 12.5 Mwords/s | 0 lost, 0 misordered, 12.5 Mwords/s (12.39 Mhit/s) | the same |
-| merge rate | at most 8 core cycles per hit | 8.0 | 8.0 |
-| memory BIST | all ten SRAMs pass | 10 of 10 on the RTL and on the final netlist | 10 of 10 |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches (patched RTL) | the same RTL and bench |
-| mutants | the sign-off command's bar, 26 of 30 and 14 of 20 in control logic | 29 of 30, 20 of 20 (patched RTL); the survivor is argued in `runs/r12_mutants.rst` | the same |
-| DRC and LVS | clean, no waiver | 0 markers on 591 rules with the release flag, LVS clean; all 863 rules with the extra ones 0 markers (run r21) | 0 markers on 591 rules, LVS clean; all 863 rules with the extra ones 0 markers (run r21) |
+| target | specification | release 1.2 (2,744 um die) | release 2.0 (2,485 um die) | release 2.1 (2,485 um die, gated) |
+|---|---|---|---|---|
+| core clock, slow corner | 8.695 ns (115 MHz) | setup slack +0.275 ns in func and BIST (the lane 3 head, as in 1.0); +0.358 ns on the tightest path the ECO touched (`reg_rdata[16]`), +5.642 ns into `alarm_core` (run r16) | +0.414 ns in func and BIST (lane 2's horizon) | +0.392 ns in func and BIST (the correction lane's `partial_high`) |
+| hold, all modes and corners | 0 | +0.062 ns (capture and shift, fast corner), +0.121 ns in func | +0.091 ns (capture and shift, fast corner), +0.103 ns in func | +0.049 ns (capture and shift, fast corner), +0.097 ns in func |
+| timing with the fill counted (own script, the router's extraction) | setup and hold met | +0.033 ns setup (`reg_rdata[16]`), +0.046 ns hold | +0.245 ns setup, +0.089 ns hold | +0.182 ns setup (`partial_high[30]`), +0.038 ns hold |
+| setup / hold uncertainty | 250 / 50 ps | in every mode's constraints | in every mode's constraints | in every mode's constraints |
+| hit ports | 9.0 ns max, 2.0 ns min to `clk_rd` | met, least slack +4.688 ns setup, +1.257 ns hold | met, +6.553 ns setup, +0.972 ns hold | met, +6.681 ns setup, +0.956 ns hold |
+| output port | 7.5 ns, hold 1.0 ns to `out_clk` | met, least slack +1.027 ns setup, +5.738 ns hold | met, +0.644 ns setup, +6.629 ns hold | met, +1.026 ns setup, +5.678 ns hold |
+| sync and flags | 8.0 ns to `clk_rd` | met, least slack +3.823 ns setup | met, +4.887 ns setup | met, +4.415 ns setup |
+| SPI | 45% of its period in and out | met, least slack +48.8 ns setup, +0.589 ns hold | met, +47.8 ns setup, +0.354 ns hold | met, +48.3 ns setup, +0.283 ns hold |
+| test modes | 40 ns, inputs from 10 ns to 16 ns after the edge | met, port setup slack +15.06 ns | met, +16.02 ns | met, +15.98 ns |
+| clock insertion delay / skew (clk_core, own script) | 3.5 ns / 0.6 ns | 2.328 / 0.273 ns slow, 1.469 / 0.170 ns typical, 0.988 / 0.121 ns fast | 2.090 / 0.318 ns slow, 1.320 / 0.204 ns typical, 0.901 / 0.151 ns fast | 2.380 / 0.425 ns slow, 1.496 / 0.253 ns typical, 1.017 / 0.188 ns fast |
+| die | as small as the pad ring allows | 2,744 x 2,744 um (7.530 mm2), core 2,001 x 2,003 um | 2,485 x 2,485 um (6.175 mm2), core 1,744.80 x 1,742.58 um; 2,483 um without the two margin fillers | as release 2.0 |
+| utilization (cells and macros over the core) | 53% at RTL freeze | 53% at synthesis, 57.3% after routing | 69.7% at synthesis, 75.6% after routing, a departure (Spearmint-TSA specification, Die from the pad ring) | 67.5% at synthesis, 73.7% after routing |
+| cells | about 56,000 synthesized, 65,000 placed | 56,000 synthesized from the patched RTL, 74,470 in the routed layout | 56,000 synthesized, 74,671 in the routed layout | 48,203 synthesized, 67,135 in the routed layout |
+| metal-only change (goals) | no cell added, removed, moved or resized; rerouted nets bounded by the ECO | 0 added, 0 removed, 0 moved, 0 resized; 95 rerouted (at most 95): the 94 nets of the ECO and the metal fill | not a metal-only change | not a metal-only change |
+| frozen against release 1.0 | ports, pins, pin order, outline, placement, base layers, clock tree, Via3 to TopMetal2 | 15 of 15 items unchanged; the masks that change are Metal1 to Metal3, Via1 and Via2 | a new layout | a new layout on release 2.0's floorplan |
+| static IR drop | 1.6% per rail at the peak workload's power | 0.383% (4.14 mV) on VSS, 0.365% (3.94 mV) on VDD | 0.68% (7.33 mV) on VDD, 0.59% (6.37 mV) on VSS | 0.41% (4.44 mV) on VDD, 0.41% (4.42 mV) on VSS |
+| power on the peak workload | release 2.1: at most 50.0 mW (Spearmint-TSA specification, Release 2.1) | 61.8 mW at the slow corner | 61.6 mW | 45.2 mW (45.248), goal at most 50.0 mW |
+| power before the lanes join (10 to 374 us) | not budgeted | 55.3 mW on release 1.0 (run r12) | 54.9 mW (run r23) | 30.0 mW (run r26, a power check alone on the released layout) |
+| clock tree power at the peak workload | | | 11.7 mW (run r23) | 7.8 mW |
+| clock gates (own clock-gating check on the built tree) | every enable met at the slow corner | 4, in the sorters | 4, in the sorters | 109; least enable slack +2.122 ns |
+| spare cells (own script) | 2% of cell area, every flop within 200 um | 57 groups, 2.69% of cell area after 45 were used, farthest flop 169 um | 44 groups, 2.54%, farthest flop 174 um | 46 groups, 2.32%, farthest flop 173 um |
+| scan (chain file of each layout, test-mode run) | every flop on a chain | 9,840 of 9,844, three chains of 3,280 | 9,844 of 9,844, chains of 3,281, 3,281 and 3,282 | 9,848 of 9,848, chains of 3,282, 3,283 and 3,283 |
+| sustained workload | no hit lost or misordered at 12.5 Mwords/s | 0 lost, 0 misordered, 12.5 Mwords/s (12.39 Mhit/s) | the same | the same |
+| merge rate | at most 8 core cycles per hit | 8.0 | 8.0 | 8.0 |
+| memory BIST | all ten SRAMs pass | 10 of 10 on the RTL and on the final netlist | 10 of 10 | 10 of 10 |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches (patched RTL) | the same RTL and bench | 99.1% of lines, 98.1% of branches (gated RTL) |
+| mutants | the sign-off command's bar, 26 of 30 and 14 of 20 in control logic | 29 of 30, 20 of 20 (patched RTL); the survivor is argued in `runs/r12_mutants.rst` | the same | 28 of 30, 19 of 20 (gated RTL); survivors in `runs/r24_gated.rst` |
+| DRC and LVS | clean, no waiver | 0 markers on 591 rules with the release flag, LVS clean; all 863 rules with the extra ones 0 markers (run r21) | 0 markers on 591 rules, LVS clean; all 863 rules with the extra ones 0 markers (run r21) | 0 markers on 591 rules, LVS clean; all 863 rules with the extra ones 0 markers (run r25) |
 
 Port slacks are the project's timer (`flow/port_slacks.tcl`) on the final database with the run's own
 parasitics, over func and BIST at the slow and fast corners. The clock skew in the table is the
 specification's (Floorplan, Clock trunk), from `flow/clock_report.tcl`; the sign-off command's own
-`clock_skew_ns` (0.671 ns on release 1.2) is a different measure, traced in `runs/r09_clock_skew.rst`. Power and
+`clock_skew_ns` (0.671 ns on release 1.2, 0.596 ns on release 2.1) is a different measure, traced in `runs/r09_clock_skew.rst`. Power and
 drop are counted over the peak workload's span of the bench (Spearmint-TSA specification, Peak workload).
 The timing with the fill counted is `make fill-timing` (Spearmint-TSA specification, Timing as sign-off
-reads it), with both readings side by side for every mode and corner in `runs/r22_release/`. Short
-excerpts of the release runs are in `runs/r22_release/` and `runs/r17_release/`: the worst path of each
+reads it), with both readings side by side for every mode and corner in `runs/r22_release/` and, for all
+four releases, `runs/r26_release/`. Short excerpts of the release runs are in `runs/r26_release/gated/`,
+`runs/r22_release/` and `runs/r17_release/`: the worst path of each
 mode and corner, every port's slack, clock figures, the drop per rail with a map of each, spares and
 utilization, the DRC and LVS items and the verdict. The ECO's layers, fill densities, the traced count of
 rerouted nets and the timing before and after are in `runs/r16_eco12.rst`, and its spares, nets and the
-picture of its region in `runs/r13_eco1.rst` and `runs/r16_eco12/`.
+picture of its region in `runs/r13_eco1.rst` and `runs/r16_eco12/`. Release 2.1's power beside release
+2.0's, by component and by unit, at the peak and before the lanes join, is in `runs/r26_release.rst`
+(the released layout g3) and `runs/r24_gated.rst` (g2).
 
 ### What was run and what was not
 
-Run in r22, for each release: every check of the sign-off command with the release bars (lock, design,
+Run in r26 for each of the four releases, and in r22 for releases 1.0, 1.2 and 2.0: every check of the sign-off command with the release bars (lock, design,
 bench, coverage, mutants, gate-level bench runs on the synthesized and final netlists with BIST on all
 ten SRAMs and the test-mode run with each layout's chain file, size, equivalence, RTL comparison,
 structure, crossings, placement, macros, grid, routing, antennas, power, IR drop, DRC, LVS, corners,
 parasitics, slack, clocks, electrical, SDC, constraints, exceptions, goals and record), for release 1.2
 also frozen, and the project's own checks listed under Building and testing, the timing with the fill
-counted and the chain-file probe among them. For releases 1.2 and 2.0 the bench, coverage and mutants
-ran on the patched RTL and bench, and equivalence compared each layout with the patched RTL's netlist.
-Run r21 ran the kit's DRC deck with its extra rules (863 rules) on the final GDS of release 1.2 (54
+counted and the chain-file probes among them, for release 2.1 also its clock-gating check and the
+wrong-enable probe. For releases 1.2 and 2.0 the bench, coverage and mutants ran on the patched RTL and
+bench, and equivalence compared each layout with the patched RTL's netlist; for release 2.1 they ran on
+the gated RTL with the same bench. Run r25 ran the kit's DRC deck with its extra rules on release 2.1's
+final GDS (50 minutes, 0 markers), and run r21 ran the kit's DRC deck with its extra rules (863 rules) on the final GDS of release 1.2 (54
 minutes, 0 markers) and of release 2.0 (43 minutes, 0 markers), one at a time and not beside the release
-runs; r10 ran it on release 1.0. CI runs the lock, design and bench checks of all three configurations,
-release 1.0's mutants and coverage, and both dies' flows through global placement with their early
-checks; a trial of `.ci/run` from a clean clone of 8876ade with an empty HOME and no other environment
-than the system's and the tools' paths passed in 536 s (it installed pytest from the distribution),
-within the 20 minutes that CI aims at.
+runs; r10 ran it on release 1.0. CI runs the lock, design and bench checks of all four configurations,
+release 1.0's mutants and coverage, and the flows of both dies and of release 2.1 through global
+placement with their early checks; a trial of `.ci/run` from a clean clone of @CI_COMMIT@ with an empty HOME and
+no other environment than the system's and the tools' paths passed in @CI_TIME@ s (it installed pytest from the
+distribution), within the 20 minutes that CI aims at.
 
 Not run or run in part: with `--release` at this size the sign-off command runs the kit's DRC deck
 without its extra rules (591 rules); run r21 ran them separately (above). The 785 Pad.fR markers inside the kit's pad cells,
@@ -115,7 +128,9 @@ static, without glitches, and the IR check leaves out the pads' own current. The
 measured. No DRC or LVS was run on the hand-off views beyond the GDS that the GDS view copies, and the
 Liberty models' arcs are checked only for their pins and the order of the corners. The timing with the
 fill counted reads the router's fill in the database, not the Metal2 fill that the compact GDS adds over
-the pad ring's fillers and corners.
+the pad ring's fillers and corners. Every release's equivalence check leaves 54 or 55 compare points,
+the correction lane's `partial_high` multiplier bits, on 20,000 random cycles rather than a proof, which
+the sign-off command notes and passes (run r26).
 
 ### Known weaknesses
 
@@ -154,7 +169,12 @@ the pad ring's fillers and corners.
   as late. The bench does not time outputs to the cycle and sends no word more than `disorder_bound` out
   of order, so it needs a new test when the bench may change (`runs/r24_gated.rst`).
 - `make signoff` runs four sign-off runs in two waves of two, because three side by side peaked at 43.0 GB
-  of the machine's 48 GB (run r22). The two waves have not yet been timed.
+  of the machine's 48 GB (run r22). In run r26 the first wave (releases 1.0 and 1.2) still peaked at
+  40.9 GB, so a machine with less memory needs fewer jobs or one run at a time, and the release run took
+  2 hours 3 minutes against r22's 1 hour 28.
+- The sign-off command compares the locked limits only where it finds the lock beside the clone; a
+  release run from a clone elsewhere marks its lock check not applicable and still ends SIGNOFF PASS
+  (run r26, whose first attempt was stopped for this).
 
 ## Release 1.2
 
@@ -175,8 +195,11 @@ Release 1.2 was first signed off by run r17 (`runs/r17_release.rst`), from a cle
 
 ## Release 2.1, the gated compact die
 
+<img src="doc/layout_gated.png" width="280" alt="routed gated compact die">
+
 Release 2.1 is release 2.0 with most of its registers behind clock gates, which takes the peak
-workload's power from 61.6 to 45.1 mW against its own target of 50.0 mW (runs r23 and r24). The function,
+workload's power from 61.6 to 45.2 mW against its own target of 50.0 mW (runs r23 and r26), and the
+power before the lanes join from 54.9 to 30.0 mW. The function,
 pinout, die, pad ring, macro places, power grid and every other target are release 2.0's. The modules
 that change stand whole in `rtl/gated/`, and the build puts them in place of release 2.0's in a copy of
 its RTL under `build/gated/rtl` (`make gated-sources`). The bench is release 1.1's, unchanged. 105 new
@@ -192,7 +215,9 @@ The layout is release 2.0's flow and floorplan on the gated netlist (`flow/gated
 gated-gds`, `make gated-checks`), with routed repair to 0.35 ns of setup, which the metal fill takes back
 on this layout (run r24). Sign-off is `signoff/spearmint_gated.toml` (`spearmint-gated`), with the goals
 `power_mw` at most 50.0 and `die_area_um2` at most 6,175,225. Its chain file is
-`tb/scan_chains_gated.txt`.
+`tb/scan_chains_gated.txt`. Run r25 passed its whole sign-off with `--record` and the DRC with the
+extra rules, and run r26 signed it off with the release flag. The picture is layout g3, drawn as
+release 2.0's (`make gated-image`): the top two metals, the pads, macros and cells.
 
 ## Release 2.0, the compact die
 
@@ -281,7 +306,8 @@ chain-file probe), runs the bench's test-mode run on the final netlists of relea
 chain files (`make chain-file-probe`: each passes with its own and fails with the other), and then the
 sign-off command's whole run of each configuration, in two waves of two side by side: releases 1.0 and
 1.2, then releases 2.0 and 2.1, each run on half of `SIGNOFF_JOBS` (8 by default). In r22 three runs side
-by side peaked at 43.0 of the machine's 48 GB, which is why the four go in two waves; on a smaller machine
+by side peaked at 43.0 of the machine's 48 GB, which is why the four go in two waves; in r26 the waves
+peaked at 40.9 and 29.8 GB and the whole target took 2 hours 3 minutes on 14 jobs. On a smaller machine
 give fewer jobs. After the runs, `make fill-timing-signoff` puts each layout's timing with the fill
 counted beside the sign-off run's, mode by mode. `SIGNOFF_FLAGS=--release` gives the release runs,
 `SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`. The full reports stay in
@@ -315,8 +341,8 @@ timing of the compact layout to that run's within 0.05 ns on its 20 worst endpoi
 
 Release 2.1's steps are in `flow/gated/gated.mk`: `make gated-sources`, `make gated-floorplan` to `make
 gated-gds` into `build/gated/layout`, `make gated-gate-check` (every gate's enable slack, flops, tap and
-latest leaf on the built tree), `make gated-fill-timing`, `make gated-checks`, `make gated-enable-probe`
-and `make gated-chain-file-probe`. `flow/gated/power_units.py` splits a sign-off power run by unit and
+latest leaf on the built tree), `make gated-fill-timing`, `make gated-checks`, `make gated-enable-probe`,
+`make gated-chain-file-probe` and `make gated-image`. `flow/gated/power_units.py` splits a sign-off power run by unit and
 `flow/gated/load_rates.py` gives each gate's load rate from its activity, and `flow/gated/span_config.py`
 writes a scratch configuration that reads power over another span of the workload run.
 

@@ -73,8 +73,8 @@ command's own on the extracted, filled layout with pad ring and seal ring, or th
 | static IR drop | 1.6% per rail at the peak workload's power | 0.383% (4.14 mV) on VSS, 0.365% (3.94 mV) on VDD | 0.68% (7.33 mV) on VDD, 0.59% (6.37 mV) on VSS | 0.41% (4.44 mV) on VDD, 0.41% (4.42 mV) on VSS |
 | power on the peak workload | release 2.1: at most 50.0 mW (Spearmint-TSA specification, Release 2.1) | 61.8 mW at the slow corner | 61.6 mW | 45.2 mW (45.248), goal at most 50.0 mW |
 | power before the lanes join (10 to 374 us) | not budgeted | 55.3 mW on release 1.0 (run r12) | 54.9 mW (run r23) | 30.0 mW (run r26, a power check alone on the released layout) |
-| clock tree power at the peak workload | | | 11.7 mW (run r23) | 7.8 mW |
-| clock gates (own clock-gating check on the built tree) | every enable met at the slow corner | 4, in the sorters | 4, in the sorters | 109; least enable slack +2.122 ns |
+| clock tree power at the peak workload | not budgeted | not measured | 11.7 mW (run r23) | 7.8 mW |
+| clock gates (count in the final netlist; enable slack from the clock-gating check on the built tree) | every gate's enable slack listed (Spearmint-TSA specification, Release 2.1) | 4, in the sorters; no check run | 4, in the sorters; no check run | 109; least enable slack +2.122 ns at the slow corner |
 | spare cells (own script) | 2% of cell area, every flop within 200 um | 57 groups, 2.69% of cell area after 45 were used, farthest flop 169 um | 44 groups, 2.54%, farthest flop 174 um | 46 groups, 2.32%, farthest flop 173 um |
 | scan (chain file of each layout, test-mode run) | every flop on a chain | 9,840 of 9,844, three chains of 3,280 | 9,844 of 9,844, chains of 3,281, 3,281 and 3,282 | 9,848 of 9,848, chains of 3,282, 3,283 and 3,283 |
 | sustained workload | no hit lost or misordered at 12.5 Mwords/s | 0 lost, 0 misordered, 12.5 Mwords/s (12.39 Mhit/s) | the same | the same |
@@ -116,8 +116,8 @@ final GDS (50 minutes, 0 markers), and run r21 ran the kit's DRC deck with its e
 minutes, 0 markers) and of release 2.0 (43 minutes, 0 markers), one at a time and not beside the release
 runs; r10 ran it on release 1.0. CI runs the lock, design and bench checks of all four configurations,
 release 1.0's mutants and coverage, and the flows of both dies and of release 2.1 through global
-placement with their early checks; a trial of `.ci/run` from a clean clone of @CI_COMMIT@ with an empty HOME and
-no other environment than the system's and the tools' paths passed in @CI_TIME@ s (it installed pytest from the
+placement with their early checks; a trial of `.ci/run` from a clean clone of b28473e with an empty HOME and
+no other environment than the system's and the tools' paths passed in 835 s (it installed pytest from the
 distribution), within the 20 minutes that CI aims at.
 
 Not run or run in part: with `--release` at this size the sign-off command runs the kit's DRC deck

@@ -44,7 +44,8 @@ release runs at SIGNOFF PASS, release true, nothing pending: release 1.0 with 30
 1.2 with 31, releases 2.0 and 2.1 with 30 each. Release 1.0's layout, netlist and DEF rebuilt byte for
 byte, the final DEFs of releases 1.2 and 2.0 are those of r22, and release 2.1's is layout g3 of run
 r24. The target took 2 hours 3 minutes and the machine's memory peaked at 40.9 of 48 GB. The release
-is commit 85d0a08 with the documents, records and picture target after it, and the repository holds no
+is commit 85d0a08 with the documents, records, picture target and the power script's unit labels
+after it, and the repository holds no
 tag. Run r22 had signed off releases 1.0, 1.2 and 2.0 from commit 0ab2d52.
 
 Releases 1.2 and 2.0 rebuilt to r22's DEFs and read the same setup, hold and power in r26 as in r22,

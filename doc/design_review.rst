@@ -322,3 +322,90 @@ was written.
      - The four configurations run in two waves, and the release record gives the time and the memory
        peak.
      - run r26: two waves, 40.9 GB at the peak in the first, 2 hours 3 minutes
+
+
+Release 3.0
+===========
+
+The plan of release 3.0, deep lane buffers on release 1.0's die, was reviewed before any RTL changed. The
+review read the plan against the requirements, release 2.1's RTL and constraints, the kit's views of the
+1024 x 64 macro and the run records, in one reading. It gave D1 to D5, two of them serious, and the plan
+was fixed for each before the RTL was written. D2 and D4 also hold for releases 1.0 to 2.1, whose
+specification now lists them as known errata.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - The plan put a read-data register behind the deep macro and left out the constraints' 5 % late
+       derate, which applies to the macro too, so the read takes 7.52 to 7.96 ns and not 7.45 ns. Lane 3's
+       head path on release 1.0's floorplan, +0.275 ns at sign-off with its register 1,265 um from the
+       macro, would read about -0.63 ns. A register at the pins keeps only +0.1 to +0.3 ns for wire and
+       fill and, since the kit has no enable flop, needs a hold mux as well. The BIST byte compares
+       (``lane_groups``, +0.339 ns in release 1.2) fail in the same way.
+     - serious
+     - The lane buffers are read in two cycles. No lane buffer is read in the cycle after a read, the macro
+       holds ``A_DOUT`` through writes and idle cycles (datasheet and model), its read data are taken on
+       the second edge, and the constraints carry a multicycle of 2 for setup and 1 for hold from the lane
+       macros' clock pins to the head and BIST compare registers, with its reason.
+     - the deep build's assertions in every bench run (no read after a read, read data taken only on the
+       second edge); the BIST run on the RTL and the final netlist; sign-off timing in func and bist
+   * - D2
+     - After a time-base reset the sync generator marks the first launch, while a lagging chip still
+       delivers markers of launches from before the reset. With a launch marked 100 us before the reset
+       and a chip lagging 300 us, the stretched marker arrives 200 us after it and pairs with the new mark
+       35.9 us after the reset. The lane locks 136 us off, rejects every later marker and stays locked and
+       joined, with its hits out of place and no alarm. It fails for a mark 35.6 to 264 us before the
+       reset, and release 2.1 has the same fault at any lag above two periods (71 us).
+     - serious
+     - The first mark after a time-base reset waits 16 periods, and a stretched interval that finds no
+       marked launch leaves the lane in ``ACQ0``.
+     - the deep build's reset-behind-lag run; the reference model's reset tests
+   * - D3
+     - The plan's new read stage counted only in ``lane_empty`` and the flush. With one word in the SRAM, a
+       pop, its read and a new word in the holding register while the read is in flight, the bypass fires
+       and a word is lost or sent out of order, in the normal state of every lane without lag. A stage
+       loaded from the lane buffer's own pending bit never loads in BIST, where the lane buffer is in
+       reset, so ``fail_mask`` would read 0x00F.
+     - moderate
+     - With the two-cycle read of D1 no data register is added. The lane buffer's two pending bits count
+       in ``do_read``, the bypass, ``lane_empty`` and the flush, and the BIST compare takes the lane
+       buffers' data on the second edge after its own registered read request.
+     - the bench's drain and workload runs, with lanes running nearly empty; the assertion that the head
+       never takes a bypass word while a read is in flight; the BIST run
+   * - D4
+     - The plan set the 142 us of wait behind a stopped chip against 328 us, which holds only for a chip
+       that was not lagging. With chip 3 lagging 300 us the other buffers hold about 937 words and have 87
+       free, which fill 28 us after chip 3 stops. The shared correction lane then stalls and the healthy
+       lanes' hit FIFOs overflow until lane 3 goes stale, and several hundred hits are lost. Release 2.1's
+       bound with a stop is 164 - 142 = 22 us of lag at ``stale_limit`` 3.
+     - moderate
+     - A lane with a full buffer while the merge waits on another lane's horizon makes that lane stale at
+       once, with its alarm. The specification states the lag tolerance with and without a stop.
+     - the deep build's lagging-stop run; the reference model's test of a lagging chip that stops
+   * - D5
+     - The plan's control case, the 300 us lag run on release 2.1, would acquire with the lag from the
+       start, lock 8 periods off and then see the lane only 15 us behind, so no hit is lost and the control
+       fails for another reason.
+     - minor
+     - The lag case acquires at a small lag and slows the chip's delivery to a 300 us lag after lock. A
+       separate acquisition case with the lag from the start fails on release 2.1 on its corrected times.
+     - the deep build's lag run and lagging-acquisition run, each also on release 2.1's RTL; the reference
+       model's mark-spacing test
+
+The reading also checked these figures of the plan and found them sound: 1,024 words at 3.125 Mword/s
+hold 328 us and a lag of 300 us is 937 words, the history of 16 spans 570 us and its 16-cycle search keeps
+up with the markers, and the mark-spacing case (729,440 ticks), the lock within 18 periods (641 us), the
+``time_window`` of 819 us and the stale wait of 142 us are correct. The macro's size and bottom-edge pins
+match its LEF, its input setup equals the 512 x 64 macro's, and it takes 68 pJ a read and 86 pJ a write
+against 56 and 66 pJ. The column stack of 1,189 um, the floorplan rule's 1,709 of 2,003 um and a
+utilization of about 62.5 % at synthesis and 67 % after routing hold. The estimates of the clock (about
+2.6 ns of insertion delay and 0.4 ns of skew), of power (at most about 47.5 mW) and of three release waves
+of about 21 GB each lie within their limits. CI would take about 1,130 s of its 1,200 s and the bench about
+35 s of its 40 s, which is tight but not shown to fail.

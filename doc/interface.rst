@@ -7,7 +7,9 @@ order. This is what it shows at its pads and in its registers. The reasons behin
 in Spearmint-TSA specification.
 
 This is release 1.1. It differs from release 1.0 in one place: ALARM gains a late bit per lane, which
-also raises STATUS.alarm and ``flag_alarm``.
+also raises STATUS.alarm and ``flag_alarm``. Releases 1.2, 2.0 and 2.1 behave as release 1.1. Release 3.0
+keeps the ports, words and register map and differs in the timing of acquisition and in one more cause of
+a stale lane (section Release 3.0).
 
 Ports
 =====
@@ -578,6 +580,46 @@ runs as the next sequence once the current one has ended, and requests that arri
 together in the next. One write may set both reset bits, and the two resets then run as one.
 ``lane_enable`` takes effect in the write that carries it, also when that write requests a reset. Gain
 settings act at the next update, and the limits at the next word or period.
+
+Release 3.0
+===========
+
+Release 3.0 has lane buffers of 1,024 hits instead of 512. Its ports, word formats, SPI frames and register
+map are those of release 1.1, and every register field keeps its address, access, reset value and
+meaning. The rows below hold for release 3.0 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - behaviour
+     - releases 1.0 to 2.1
+     - release 3.0
+   * - lag of one chip behind the others that the lane buffers absorb at full rate
+     - 164 us
+     - 328 us
+   * - marked sync pulses on ``sync_out``
+     - at most one in 8 periods, the first one at the first pulse after ``rst_n`` or a core reset
+     - at most one in 16 periods, the first one 16 periods (570 us) after ``rst_n`` or a core reset
+   * - lock (STATUS.locked) after a lane enters ``ACQ0``
+     - within 10 sync periods (356 us) plus the chip's lag
+     - within 18 sync periods (641 us) plus the chip's lag
+   * - first hit after a core reset
+     - at least 10 sync periods later
+     - at least 17 sync periods (606 us) later
+   * - causes of a stale lane (ALARM.stale)
+     - its horizon has not advanced for ``stale_limit`` sync periods
+     - as before, and also at once when another lane that takes part in the merge has a full lane buffer
+       while the merge waits on this lane's horizon
+
+A lane that goes stale by the new cause behaves as one that goes stale by its count: it leaves the merge,
+drops and counts what it holds, sets its stale bit in ALARM, which raises STATUS.alarm and
+``flag_alarm``, and acquires again. At the full offered rate a chip that lags 300 us leaves every other
+lane buffer with about 87 words free, so the new cause arises only when a chip lags beyond 328 us or stops
+while it lags. Such a chip then loses its own lane, and no hit of the other lanes is lost. In releases 1.0
+to 2.1 a chip that stops while it lags by more than 22 us costs hits of the other lanes as well
+(Spearmint-TSA specification, Known errata of releases 1.0 to 2.1). In the table of Where requests meet,
+marked pulses of release 3.0 are at least 16 periods apart.
 
 Where requests meet
 ===================

@@ -1644,6 +1644,294 @@ loop's marker slot on the engine's writes alone, the review's failing case, and 
 fails on the slot's assertion. A mutant that only holds a gate open changes power and nothing at the
 pins, so it survives, and it is listed with that reason.
 
+Release 3.0
+===========
+
+Release 3.0 is release 2.1 with lane buffers of 1,024 hits instead of 512, so that one chip can lag the
+others by 328 us at full rate instead of 164 us. The clock gating, the pinout, the register map, the edge
+buffers, the output banks, ``SORT_DEPTH`` (4) and the targets stay as in release 2.1, and so does the
+function, apart from the lock time and one more cause of a stale lane (below). The larger macros do not
+fit the compact die, so release 3.0 goes back to release 1.0's die of 2,744 um with its pad ring. The
+lane depth, the length of the launch history and the mark spacing are parameters of release 2.1's RTL,
+which the deep build sets, and releases 1.0 to 2.1 build as before. No layout of release 3.0 has been made
+yet, so every timing, clock, power and utilization figure of the layout below is a goal or an estimate.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 18 18 8
+
+   * - role
+     - macro
+     - size (um)
+     - slow-corner read (ns)
+     - count
+   * - lane buffer
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 784.48 x 336.46
+     - 7.16 to 7.58
+     - 4
+   * - edge buffer
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.48 x 118.78
+     - 5.15 to 5.57, as before
+     - 4
+   * - output bank
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 5.04 to 5.46, as before
+     - 2
+
+The read times span the kit's slow-corner Liberty table from ``A_CLK`` to ``A_DOUT``, before the
+constraints' 5 % derate. Release 2.1's 512 x 64 macro reads in 6.31 to 6.73 ns, so the deep macro is
+0.85 ns slower, and 0.90 ns with the derate. The ten macros take 1.53 mm\ :sup:`2` instead of
+1.07 mm\ :sup:`2`. The kit has every view of the 1024 x 64 macro (LEF, GDS, Liberty at three corners, CDL
+and Verilog). The address widths, the fill counts, the BIST address and the length of March C- follow the
+depth.
+
+Two-cycle read
+--------------
+
+With the derate the deep macro's read data arrive 7.52 to 7.96 ns after its clock, of a period of
+8.695 ns. In release 2.1 they reach two kinds of register in the next cycle: the head register
+(``head_word_q``) through its load mux, and the BIST byte compares through an 8-bit XOR and OR tree. On
+release 1.0's floorplan the worst of these paths, lane 3's head with its register 1,265 um of route from
+the macro, kept +0.275 ns at sign-off (Sizes and margins), and 0.90 ns more would leave it at about
+-0.63 ns. Even a register right at the macro pins, loading in every cycle, would keep only about +0.1 to
++0.3 ns for its wire and the fill. A path that is 90 % macro access cannot be closed by sizing, so the
+lane buffers are read in two cycles.
+
+The macro changes ``A_DOUT`` only on a read or a write-through (its datasheet and its Verilog model), and
+``sram_wrap`` ties ``A_REN`` to the inverse of ``A_WEN``. A write is therefore never a write-through, and
+a write or an idle cycle leaves the last read data on ``A_DOUT``. Two rules follow, for the function and
+for BIST alike:
+
+* A lane buffer is never read in the cycle after a read. A write in that cycle is allowed.
+* Every register that takes a lane buffer's read data (the head registers and the lane buffers' BIST
+  compare registers) loads them on the second clock edge after the read.
+
+The constraints then carry a multicycle of 2 cycles for setup and 1 for hold from the lane macros' clock
+pins to those registers, in func and bist, with that reason written beside it. Assertions in the wrapper
+and the lane buffer, active in every bench run, check that no read or write-through follows a read in the
+next cycle, that the head register takes read data only on the second edge and that it never takes a
+bypass word while a read is in flight.
+
+The lane buffer tracks a read in flight with two pending bits, one for each cycle of the read. The read
+request (``do_read``), the bypass from the holding register, ``lane_empty`` and the flush count both bits,
+so a word that is written or bypassed while a read is in flight never overtakes the word being read. This
+is the normal state of a lane without lag. With one word in the SRAM, a pop starts its read, and a word
+that reaches the holding register while that read is in flight must wait behind it rather than pass it by
+the bypass. No register is added in the data path. Refilling the head takes 3 cycles from a pop instead
+of 2, inside the 8 cycles of one merge slot, and the merge still picks the earliest head and forms the
+winner's next read address in one cycle, because the read pointer is still a register.
+
+The BIST compares a lane buffer's data on the second edge after its own registered read request, one cycle
+later than the data of the other six memories, and its pipeline carries the compare latency of each
+memory. The last element of March C- reads every address in a row, so the sequencer leaves an idle cycle
+between two reads of a lane buffer there. The lane buffers are then tested at speed in the way that the
+function uses them. That makes 11 cycles an address over 1,024 addresses, about 11,300 core cycles or
+98 us (to be measured).
+
+Launch history and acquisition
+------------------------------
+
+The launch history and the mark spacing of release 2.1 were sized against 164 us of lag, and both follow
+the buffer.
+
+The history keeps 16 launch times (570 us) instead of 8 (285 us). A locked lane pairs its marker with the
+nearest valid launch, so the launch must still be in the history when a marker arrives 328 us after it.
+The serial search takes 16 cycles a marker, far less than the 4,096 cycles in which four markers arrive.
+
+At most one launch in 16 periods is marked, instead of one in 8. An acquiring lane pairs its stretched
+interval with the most recent marked launch, so the marker of a mark must arrive before the next mark is
+launched. With marks 8 periods (285 us) apart that fails for a chip lagging 300 us. It delivers the
+marker of mark k after mark k+1 has been launched, takes an offset 8 periods (729,440 ticks) too large and
+locks on it, because every later marker pairs just as well with the launch 8 periods after its own. Its
+hits then leave 285 us out of place, and no alarm is raised. With marks 570 us apart, every lag up to
+328 us delivers the marker first.
+
+After ``rst_n`` or a core reset, both of which restart the time base and the sync schedule, the first
+mark waits 16 periods (570 us), where release 2.1 marks the first launch. A chip that lags still delivers
+markers of launches from before the reset, and one of them can be the stretched marker of an old mark,
+which release 2.1 pairs with the new one (Known errata of releases 1.0 to 2.1). With the wait, every
+marker owed from before the reset has arrived before a new mark exists. A stretched interval that finds no
+marked launch in the history leaves the lane in ``ACQ0``, and the lane locks on the first new mark.
+
+A lane therefore locks within 18 periods (641 us) after it enters ``ACQ0``, plus its own lag, instead of
+10 periods (356 us). After a core reset the first hit follows at least 17 periods (606 us) later. The reset
+value of ``time_window`` (819 us) already covers the deeper lag.
+
+Lag and a stopped chip
+----------------------
+
+When one chip lags the others by a time ``T``, each other lane buffer holds ``T`` times its rate (Rates
+and buffer depth). At 3.125 Mword/s the 1,024 entries hold 328 us, and a lag of 300 us fills a buffer to
+about 937 words.
+
+A buffer must also hold the wait behind a chip that stops. The merge then waits on the stopped lane's
+frozen horizon until the lane goes stale, up to (1 + ``stale_limit``) periods, while the other lanes go
+on storing at full rate. A chip that lags by ``T`` and then stops needs ``T`` plus that wait in every other
+buffer, and at ``stale_limit`` 3 the deep buffers would absorb such a stop only up to 328 - 142 = 186 us
+of lag. Beyond it a buffer fills, its sorter holds, the shared correction lane stalls and the other lanes'
+hit FIFOs overflow until the stopped lane goes stale. With chip 3 lagging 300 us, the other buffers have
+87 words free, which fill 28 us after chip 3 stops, well before lane 3 can go stale.
+
+The deep build therefore adds one rule, the fix of case D4 of the design review. When a lane that takes
+part in the merge has a full lane buffer while the merge waits on another lane's horizon, that other lane
+goes stale at once, with the same ALARM bit and the same rejoin as a lane that goes stale by its count.
+At the full offered rate a lag of 300 us leaves 87 words free, so the rule never fires in normal
+operation. A chip that lags beyond 328 us, or stops while it lags, then loses its own lane and no hit of
+the other lanes. ``stale_limit`` keeps its range of 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - lag that the lane buffers absorb at full rate
+     - release 2.1 (512 words)
+     - release 3.0 (1,024 words)
+   * - while every chip keeps sending
+     - 164 us
+     - 328 us
+   * - when the lagging chip may stop, ``stale_limit`` 3, without the rule
+     - 164 - 142 = 22 us
+     - 328 - 142 = 186 us
+   * - when the lagging chip may stop, with the full-buffer rule
+     - no such rule
+     - 328 us, and a stop costs only the stopped lane
+
+Die and macro columns
+---------------------
+
+The die is release 1.0's, 2,744 um square (7,529,536 um\ :sup:`2` against the locked outline goal of
+7,530,000 um\ :sup:`2`), with release 1.0's pinout, pad ring and core of 2,001 x 2,003 um. The macros
+take release 1.0's slots (Macro rows): the edge buffer pairs in the north, the lane buffer pairs facing the
+merge channel and the output banks in the south, every macro abutting the west or east core edge.
+
+Each column stacks 2 x 118.78 + 2 x 336.46 + 118.78 um of macros and two gaps of 80 um, 1,189 um in all.
+With the two channels and the north and south strips at their least height, the floorplan script's rule
+asks for 1,709 um of the 2,003 um, so the core keeps its size. Each lane buffer is 145 um taller than
+release 1.0's, and the strips and channels between the macro groups share about 290 um less. The first
+placement therefore checks the density in the north strip, which holds the receivers and the FIFO write
+sides, and in the merge channel. The clock trunk stays in the gap of about 350 um between the columns.
+The insertion delay of 3.5 ns and the skew of 0.6 ns (Clock trunk) hold at every flop and SRAM clock pin,
+gated or not, and we estimate about 2.6 ns and 0.4 ns at the slow corner. The power grid is release
+1.0's, with its Metal5 straps over the taller macros.
+
+Release 2.1's netlist has 0.98 mm\ :sup:`2` of cells at synthesis, so cells and macros take about
+2.51 mm\ :sup:`2`, about 63 % of the 4.01 mm\ :sup:`2` core at synthesis, and we expect about 67 % after
+routing. That departs from the 53 % of Size, as the compact die does. At 53 % the cells with their scan
+flops (1.05 mm\ :sup:`2`) and the macros would need a core of 4.87 mm\ :sup:`2`, about 2,210 um on a side,
+in a die of about 2.95 mm (8.7 mm\ :sup:`2`). That is above the locked outline goal and does not fit
+release 1.0's package.
+
+Power
+-----
+
+Release 3.0 keeps release 2.1's target of at most 50.0 mW on the peak workload at the slow corner, as the
+sign-off power check reads it over the span of Peak workload. Release 2.1 reads 45.25 mW there (run r26).
+The larger die lengthens the clock trunk, and the deep macro takes 68 pJ a read and 86 pJ a write against
+the 512 x 64 macro's 56 and 66 pJ, so we estimate at most about 47.5 mW. The power check runs on the first
+routed database, before the layout is finished.
+
+Test
+----
+
+The bench reads the lane depth, the history length and the mark spacing from the design description of
+its configuration, as it reads the chain file, and the lag and lock times of each run follow them. These
+cases run on the deep build. The older configurations keep their own lag and lock times, and their runs
+must still pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - case
+     - stimulus
+     - passes when
+   * - lag
+     - The lanes acquire at the usual small lag. Then one chip's delivery slows until it lags 300 us, and it
+       holds that lag at the full offered rate for several periods.
+     - No hit is lost, and one lane buffer has held at least 768 words (about 937 expected). On release
+       2.1's RTL the same case must lose hits.
+   * - lagging stop
+     - After the lag case, the lagging chip stops.
+     - No hit of the other lanes is lost, and the stopped lane goes stale with its alarm.
+   * - lagging acquisition
+     - One chip lags 300 us from the start.
+     - The lane locks to the right launch, and its corrected times lie within the loop's tolerance of the
+       true times. On release 2.1's RTL it must fail on those times.
+   * - reset behind a lag
+     - A core reset 100 us after a marked launch, with one chip lagging 300 us.
+     - The lane locks to the right launch.
+
+The lag case prints ``FIGURE lag_peak_words``, the most words that one lane buffer held, and ``FIGURE
+lag_hits_lost``. The deep build's sign-off configuration (``spearmint-deep``) holds them as its own goals,
+``bench_lag_peak_words`` at least 768 and ``bench_lag_hits_lost`` at most 0, beside ``power_mw`` at most
+50.0. A buffer of 512 words cannot reach 768, so a passing run has used the depth that release 2.1 lacks.
+
+The reference model takes the lane depth, the history length, the mark spacing and both new rules as
+parameters whose defaults are release 2.1's. Its tests repeat the cases of this section on the deep
+values: 937 words at a lag of 300 us and a loss of hits at 512, the pairing 8 periods off at a mark spacing
+of 8, the reset behind a lag, and the lagging chip that stops, which loses no hit of the other lanes with
+the full-buffer rule and several hundred without it.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - name
+   * - sign-off configuration
+     - ``signoff/spearmint_deep.toml``, named ``spearmint-deep``, with the locked limits
+   * - layout folder
+     - ``build/deep/``
+   * - chain file
+     - ``tb/scan_chains_deep.txt``
+
+Known errata of releases 1.0 to 2.1
+===================================
+
+The review of release 3.0 found two faults that releases 1.0 to 2.1 share, its cases D2 and D4
+(Spearmint-TSA design review, Release 3.0). Their RTL and layouts are frozen, so the faults stay in them,
+and release 3.0 fixes both (Release 3.0).
+
+Wrong lock after a time-base reset behind a lagging chip
+--------------------------------------------------------
+
+After ``rst_n`` or a core reset the sync generator marks the first launch, 35.9 us after the reset, while
+a chip that lags still delivers markers of launches from before the reset. Take a launch marked 100 us
+before the reset and a chip lagging 300 us. The stretched marker of the old mark arrives 200 us after the
+reset, and the acquiring lane pairs it with the new marked launch. The next marker, of the launch after
+the old mark, pairs with the launch after the new one, so the lane locks with its offset 136 us too large.
+From then on every marker of a new launch lies about 6.5 us from its nearest launch and is rejected
+(a residual of about -16,700 ticks against the 2,048 of ``residual_limit``), while the lane stays locked
+and joined. Its hits leave 136 us out of place, only MARKERS.rejected counts, and no alarm is raised.
+
+The fault needs a mark requested more than 35.6 us before the reset, so that the launch after it was
+still sent, and less than the lag less 35.6 us before it, so that its marker arrives after the new mark.
+At a lag of 300 us that is a mark 35.6 to 264 us before the reset. Every lag above two periods (71 us)
+leaves such a span. At 100 us of lag, inside the 164 us that these releases absorb, a mark 35.6 to
+64 us before the reset fails in the same way, with the later markers rejected or unmatched. A board that
+resets the time base while a chip lags can find the fault in MARKERS and clear it by disabling and
+enabling the lane, which restarts its acquisition.
+
+Stopped chip behind a lag
+-------------------------
+
+Rates and buffer depth sets the 142 us of wait behind a stopped chip against the 164 us that a lane
+buffer holds. That holds only for a chip that did not lag. A chip that lags by ``T`` has already filled
+the other buffers with ``T`` of hits, so the wait fits only while ``T`` + 142 us stays within 164 us. The
+lag at which a chip may stop is therefore 164 - 142 = 22 us at ``stale_limit`` 3, not 164 us, and 93 us at
+``stale_limit`` 1, whose wait is 71 us. Beyond it a stop fills the other buffers, the shared correction
+lane stalls and the other lanes' hit FIFOs overflow, with the lost words counted in DROP_RX, until the
+stopped lane goes stale. A lag without a stop is absorbed up to 164 us, as specified.
+
 Sizes and margins
 =================
 

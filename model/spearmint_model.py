@@ -13,6 +13,7 @@ CORE_STEP = 1458888
 RATE_PER_TICK = 47104
 MARK_DELAY_TICKS = 819
 MARK_SPACING_PERIODS = 8
+HISTORY_LENGTH = 8
 ACQ_WINDOW_LOW = 410
 ACQ_WINDOW_HIGH = 1229
 BACKWARD_STEP_LIMIT = 255
@@ -33,6 +34,16 @@ DEFAULT_TIME_WINDOW = 1 << 21
 SORT_DEPTH = 8
 LANE_BUFFER_DEPTH = 512
 CYCLES_PER_HIT = 8
+
+# rates
+CORE_MHZ = 115.0
+PORT_WORDS_PER_US = 3.125
+SYNC_PERIOD_US = SYNC_PERIOD_CYCLES / CORE_MHZ
+
+# release 3.0, the deep build
+DEEP_LANE_BUFFER_DEPTH = 1024
+DEEP_HISTORY_LENGTH = 16
+DEEP_MARK_SPACING_PERIODS = 16
 
 
 # modular time arithmetic
@@ -186,14 +197,23 @@ class Launch:
 
 
 class LaunchHistory:
-    """The last eight launch times, oldest first."""
+    """The last `length` launch times, oldest first, and the spacing of marked launches."""
 
-    def __init__(self):
-        self.entries = deque(maxlen=8)
-        self.periods_since_mark = MARK_SPACING_PERIODS
+    def __init__(self, length=HISTORY_LENGTH, mark_spacing=MARK_SPACING_PERIODS, wait_after_reset=False):
+        self.length = length
+        self.mark_spacing = mark_spacing
+        self.wait_after_reset = wait_after_reset
+        self.reset()
+
+    def reset(self):
+        """A reset of the time base, which clears the history and restarts the sync schedule."""
+        self.entries = deque(maxlen=self.length)
+        # The deep build counts the reset as a mark, so the first mark comes mark_spacing periods later,
+        # after every marker that a lagging chip still owes from before the reset.
+        self.periods_since_mark = 1 if self.wait_after_reset else self.mark_spacing
 
     def launch(self, request_time, mark_request):
-        marked = mark_request and self.periods_since_mark >= MARK_SPACING_PERIODS
+        marked = mark_request and self.periods_since_mark >= self.mark_spacing
         if marked:
             self.periods_since_mark = 0
         self.periods_since_mark += 1
@@ -433,7 +453,10 @@ class LaneBuffer:
 class HitMerge:
     """Four lane buffers and the merge, one step per core cycle."""
 
-    def __init__(self, lanes=4, stale_limit=DEFAULT_STALE_LIMIT):
+    def __init__(self, lanes=4, stale_limit=DEFAULT_STALE_LIMIT, depth=LANE_BUFFER_DEPTH,
+                 full_buffer_stale=False):
+        self.depth = depth
+        self.full_buffer_stale = full_buffer_stale
         self.lanes = [LaneBuffer() for _ in range(lanes)]
         self.state = [OUT] * lanes
         self.enable = [True] * lanes
@@ -447,6 +470,8 @@ class HitMerge:
         self.restart = [False] * lanes
         self.join_drops = [0] * lanes
         self.flushed = [0] * lanes
+        self.overflow = [0] * lanes
+        self.peak_words = [0] * lanes
         self.sent = 0
 
     def active(self, lane):
@@ -485,7 +510,13 @@ class HitMerge:
                 self.join_drops[lane] += 1
                 return
             self.state[lane] = JOINED
+        if len(buffer.words) >= self.depth:
+            # The chip's sorter holds and the shared correction lane stalls, so the hits are lost at the
+            # hit FIFOs. The model counts them against the lane whose buffer was full.
+            self.overflow[lane] += 1
+            return
         buffer.words.append(with_lane(word, lane))
+        self.peak_words[lane] = max(self.peak_words[lane], len(buffer.words))
 
     def period_tick(self):
         self.periods_without_send += 1
@@ -500,10 +531,26 @@ class HitMerge:
                 continue
             buffer.stale_periods += 1
             if buffer.stale_periods >= self.stale_limit:
-                self._leave(lane)
-                self.alarm[lane] = True
-                self.restart[lane] = True
-                self.locked[lane] = False
+                self._go_stale(lane)
+
+    def _go_stale(self, lane):
+        self._leave(lane)
+        self.alarm[lane] = True
+        self.restart[lane] = True
+        self.locked[lane] = False
+
+    def waited_on(self, lane):
+        """Empty active lanes whose horizon holds back the head of `lane`."""
+        head = word_time(self.lanes[lane].words[0])
+        return [other for other, buffer in enumerate(self.lanes)
+                if other != lane and self.active(other) and not buffer.words
+                and not (buffer.horizon_valid and not time_before(buffer.horizon, head))]
+
+    def _stale_behind_full_buffer(self):
+        for lane, buffer in enumerate(self.lanes):
+            if self.active(lane) and len(buffer.words) >= self.depth:
+                for other in self.waited_on(lane):
+                    self._go_stale(other)
 
     def _may_emit(self, lane):
         head = word_time(self.lanes[lane].words[0])
@@ -522,6 +569,8 @@ class HitMerge:
 
     def step(self):
         """One core cycle: returns the output hit word sent in it, if any."""
+        if self.full_buffer_stale:
+            self._stale_behind_full_buffer()
         if self.cooldown:
             self.cooldown -= 1
             return None
@@ -535,6 +584,58 @@ class HitMerge:
                 self.cooldown = CYCLES_PER_HIT - 1
                 return word
         return None
+
+
+# builds
+
+@dataclass(frozen=True)
+class Build:
+    """Lane depth, history, mark spacing and the two rules that the deep build adds."""
+
+    lane_depth: int = LANE_BUFFER_DEPTH
+    history_length: int = HISTORY_LENGTH
+    mark_spacing: int = MARK_SPACING_PERIODS
+    mark_wait_after_reset: bool = False
+    full_buffer_stale: bool = False
+
+    def history(self):
+        return LaunchHistory(self.history_length, self.mark_spacing, self.mark_wait_after_reset)
+
+    def merge(self, lanes=4, stale_limit=DEFAULT_STALE_LIMIT):
+        return HitMerge(lanes, stale_limit, self.lane_depth, self.full_buffer_stale)
+
+
+RELEASE_2_1 = Build()
+DEEP = Build(DEEP_LANE_BUFFER_DEPTH, DEEP_HISTORY_LENGTH, DEEP_MARK_SPACING_PERIODS,
+             mark_wait_after_reset=True, full_buffer_stale=True)
+
+
+# lag budget
+
+def lag_held_us(depth):
+    """Lag that one lane buffer absorbs at the full port rate."""
+    return depth / PORT_WORDS_PER_US
+
+
+def words_for_lag(lag_us):
+    return int(lag_us * PORT_WORDS_PER_US)
+
+
+def stale_wait_us(stale_limit=DEFAULT_STALE_LIMIT):
+    """Longest wait of the merge behind a chip that stops: its horizon's period and the stale limit."""
+    return (1 + min(max(stale_limit, 1), 3)) * SYNC_PERIOD_US
+
+
+def stopped_lag_tolerance_us(depth, stale_limit=DEFAULT_STALE_LIMIT, full_buffer_stale=False):
+    """Largest lag at which a chip may stop without a hit of the other lanes being lost."""
+    if full_buffer_stale:
+        return lag_held_us(depth)
+    return lag_held_us(depth) - stale_wait_us(stale_limit)
+
+
+def lock_bound_periods(mark_spacing):
+    """Sync periods from ACQ0 to lock, the chip's own lag aside."""
+    return mark_spacing + 2
 
 
 # output framing

@@ -2,6 +2,7 @@
 
 import random
 import sys
+from collections import deque
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
@@ -9,6 +10,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 import spearmint_model as model  # noqa: E402
 
 TICKS_PER_SECOND = 1e9 / 0.390625
+TICKS_PER_US = TICKS_PER_SECOND / 1e6
+TICKS_PER_CYCLE = model.CORE_STEP / 65536.0
 
 
 class Chip:
@@ -252,8 +255,8 @@ def lane_streams(seed, cycles):
     return arrivals
 
 
-def run_merge(arrivals, cycles):
-    merge = model.HitMerge()
+def run_merge(arrivals, cycles, merge=None):
+    merge = merge or model.HitMerge()
     merge.locked = [True] * 4
     merge.update_states()
     sent = []
@@ -379,3 +382,266 @@ def test_output_framing():
     assert [valid for _, valid in stream[:4]] == [True, False, False, False]
     assert model.frame_output(stream) == hits
     assert model.frame_output(stream[6:]) == hits[2:]
+
+
+# deep build (release 3.0)
+
+def test_lag_budget_of_the_deep_build():
+    """1,024 words hold 328 us against 512 words' 164 us, and a stop costs the others nothing only with the rule.
+
+    Checked by hand: a deep depth of 768 fails the first group.
+    """
+    assert round(model.lag_held_us(model.LANE_BUFFER_DEPTH)) == 164
+    assert round(model.lag_held_us(model.DEEP.lane_depth)) == 328
+    assert model.words_for_lag(300.0) == 937
+    assert round(model.stale_wait_us(3)) == 142
+    assert round(model.DEEP.history_length * model.SYNC_PERIOD_US) == 570
+    assert round(model.lock_bound_periods(model.DEEP.mark_spacing) * model.SYNC_PERIOD_US) == 641
+
+    release_2_1 = model.stopped_lag_tolerance_us(model.RELEASE_2_1.lane_depth, 3)
+    deep_without_rule = model.stopped_lag_tolerance_us(model.DEEP.lane_depth, 3)
+    deep = model.stopped_lag_tolerance_us(model.DEEP.lane_depth, 3, model.DEEP.full_buffer_stale)
+    assert abs(release_2_1 - (164 - 142)) < 1
+    assert abs(deep_without_rule - (328 - 142)) < 1
+    assert round(deep) == 328
+
+
+def deliver(loop, history, arrival, launch_time, stamp):
+    corrected = loop.correct(stamp)
+    loop.marker(stamp, corrected, history)
+    return arrival, loop.state, model.time_difference(corrected, launch_time)
+
+
+def run_lagged(chip, history, lag_us, periods):
+    """Launches with the chip's markers delivered lag_us after each launch, in time order.
+
+    lag_us may be a function of the period. Returns the loop and (arrival, state after, error) per marker,
+    the error being the marker's corrected time less its launch, before the update.
+    """
+    loop = model.TrackLoop()
+    lag_of = lag_us if callable(lag_us) else (lambda period: lag_us)
+    pending = deque()
+    records = []
+    for period in range(periods):
+        request = model.core_time(period * model.SYNC_PERIOD_CYCLES)
+        while pending and pending[0][0] <= request:
+            records.append(deliver(loop, history, *pending.popleft()))
+        launch = history.launch(request, loop.mark_request)
+        pending.append((launch.time + lag_of(period) * TICKS_PER_US, launch.time, chip.stamp(launch.time)))
+    return loop, records
+
+
+def first_lock(records):
+    return next(arrival for arrival, state, _ in records if state == model.LOCKED)
+
+
+def test_locked_lane_lagging_300_us_needs_a_history_of_16():
+    """A lane locked at a small lag keeps its launches in view when its chip slows to a lag of 300 us.
+
+    Checked by hand: a deep history of 12 launches (427 us) still passes, one of 8 fails like release 2.1.
+    """
+    def lag(period):
+        return 10.0 if period < 30 else min(300.0, 10.0 + 5.0 * (period - 30))
+
+    chip = Chip(offset_ticks=4.0e8, ppm=-60.0)
+    shallow, _ = run_lagged(chip, model.RELEASE_2_1.history(), lag, 130)
+    deep, records = run_lagged(chip, model.DEEP.history(), lag, 130)
+
+    assert shallow.unmatched > 0
+    assert deep.locked and deep.unmatched == 0 and deep.rejected == 0
+    assert all(abs(error) < 64 for _, _, error in records[-20:])
+
+
+def test_mark_spacing_of_8_locks_a_lagging_chip_8_periods_off():
+    """A chip lagging 300 us from the start pairs with the next mark at a spacing of 8, and with its own at 16.
+
+    Both runs keep 16 launches, so only the spacing differs.
+    Checked by hand: a deep spacing of 8 fails the last assertion.
+    """
+    chip = Chip(offset_ticks=9.0e7, ppm=80.0)
+    spacing_8 = model.Build(history_length=16, mark_spacing=8)
+    wrong, wrong_records = run_lagged(chip, spacing_8.history(), 300.0, 60)
+    right, right_records = run_lagged(chip, model.DEEP.history(), 300.0, 60)
+
+    assert wrong.locked and wrong.rejected == 0
+    assert abs(wrong_records[-1][2] - 8 * model.NOMINAL_PERIOD_TICKS) < 64
+    assert right.locked and abs(right_records[-1][2]) < 64
+
+
+def test_deep_lane_locks_within_18_periods_plus_its_lag():
+    """Whatever the mark counter holds when a lane enters ACQ0, it locks within 18 periods and its lag.
+
+    Checked by hand: a deep spacing of 20 fails the bound.
+    """
+    period_ticks = model.SYNC_PERIOD_US * TICKS_PER_US
+    for lag in (0.0, 150.0, 300.0, 327.0):
+        for phase in range(1, model.DEEP.mark_spacing + 1):
+            history = model.DEEP.history()
+            history.periods_since_mark = phase
+            loop, records = run_lagged(Chip(offset_ticks=3.0e8, ppm=40.0), history, lag, 40)
+
+            assert loop.locked and abs(records[-1][2]) < 64
+            assert first_lock(records) <= 18 * period_ticks + lag * TICKS_PER_US
+
+
+def reset_behind_lag(build, mark_before_us, lag_us, periods=50):
+    """A time-base reset mark_before_us after a marked launch, with the chip lagging lag_us.
+
+    The reset starts the new time base at 0. The chip's markers of launches before it are still delivered,
+    and their launches are given on the new time base. Returns the loop and the records of run_lagged.
+    """
+    chip = Chip(offset_ticks=7.0e8, ppm=25.0)
+    lag = int(lag_us * TICKS_PER_US)
+    marked = 150
+    old = [model.core_time(index * model.SYNC_PERIOD_CYCLES) for index in range(marked + 12)]
+    old[marked] += model.MARK_DELAY_TICKS
+    reset = old[marked] + int(mark_before_us * TICKS_PER_US)
+    pending = deque((time + lag - reset, time - reset, chip.stamp(time)) for time in old
+                    if reset - lag < time < reset)
+
+    history = build.history()
+    loop = model.TrackLoop()
+    records = []
+    for period in range(1, periods):
+        request = model.core_time(period * model.SYNC_PERIOD_CYCLES)
+        while pending and pending[0][0] <= request:
+            records.append(deliver(loop, history, *pending.popleft()))
+        launch = history.launch(request, loop.mark_request)
+        pending.append((launch.time + lag, launch.time, chip.stamp(launch.time + reset)))
+    return loop, records
+
+
+def test_reset_behind_lagging_chip():
+    """A reset 100 us after a marked launch, chip lagging 300 us: release 2.1 locks 136 us off, the deep build right.
+
+    Checked by hand: the deep build without its wait after the reset fails the deep assertions.
+    """
+    wrong, wrong_records = reset_behind_lag(model.RELEASE_2_1, 100.0, 300.0)
+    right, right_records = reset_behind_lag(model.DEEP, 100.0, 300.0)
+
+    assert wrong.locked
+    assert abs(wrong_records[-1][2] / TICKS_PER_US - 136.0) < 0.5
+    assert wrong.rejected >= 30 and abs(wrong.last_residual) > wrong.residual_limit
+
+    period_ticks = model.SYNC_PERIOD_US * TICKS_PER_US
+    assert right.locked and right.rejected == 0 and right.unmatched == 0
+    assert abs(right_records[-1][2]) < 64
+    assert first_lock(right_records) <= 18 * period_ticks + 300.0 * TICKS_PER_US
+
+
+def test_reset_fault_needs_a_mark_35_6_to_264_us_before_the_reset():
+    """Without the wait, a 300 us lag fails only for a mark 35.6 to 264 us before the reset, and 2.1 above two periods.
+
+    Checked by hand: an ACQ1 spacing check widened to a whole period fails a mark 30 us before the reset.
+    """
+    no_wait = model.Build(model.DEEP_LANE_BUFFER_DEPTH, model.DEEP_HISTORY_LENGTH, model.DEEP_MARK_SPACING_PERIODS,
+                          mark_wait_after_reset=False, full_buffer_stale=True)
+
+    def fails(build, mark_before_us, lag_us):
+        loop, records = reset_behind_lag(build, mark_before_us, lag_us)
+        return not loop.locked or abs(records[-1][2]) >= 64
+
+    assert [fails(no_wait, before, 300.0) for before in (30.0, 36.0, 100.0, 263.0, 270.0)] == \
+        [False, True, True, True, False]
+    assert not any(fails(model.DEEP, before, 300.0) for before in range(5, 330, 15))
+    assert fails(model.RELEASE_2_1, 50.0, 100.0)
+    assert not any(fails(model.RELEASE_2_1, before, 70.0) for before in range(30, 75, 3))
+
+
+SLOT_TICKS = 0.32 * TICKS_PER_US
+
+
+def lagging_lane_arrivals(lag_us, stop_us=None, end_us=800.0, tail_us=400.0):
+    """Four chips at the full port rate, with their arrival cycles.
+
+    Every chip sends a word in every 320 ns slot, a marker in the slot that crosses a period boundary, and
+    markers only until all have arrived tail_us after end_us. Chip 3 slows after 100 us until it lags the
+    others by lag_us, and sends nothing stamped after stop_us. A last marker far ahead lets the buffers drain.
+    """
+    arrivals = []
+    for lane in range(4):
+        period = 1
+        arrival = 0
+        last_us = end_us + tail_us - (lag_us if lane == 3 else 0.0)
+        for slot in range(int(last_us * TICKS_PER_US / SLOT_TICKS)):
+            time = slot * SLOT_TICKS + 37 * lane
+            if time >= period * model.NOMINAL_PERIOD_TICKS:
+                word = model.make_marker(int(time))
+                period += 1
+            elif time <= end_us * TICKS_PER_US:
+                word = model.make_hit(slot & 0xFF, lane, int(time), 0)
+            else:
+                continue
+            delay = 0.0
+            if lane == 3:
+                if stop_us is not None and time > stop_us * TICKS_PER_US:
+                    break
+                delay = min(lag_us, max(0.0, (time / TICKS_PER_US - 100.0) * 0.75)) * TICKS_PER_US
+            arrival = int((time + delay) / TICKS_PER_CYCLE) + 100
+            arrivals.append((arrival, lane, word))
+        else:
+            last = model.make_marker(int((end_us + tail_us + 1000.0) * TICKS_PER_US))
+            arrivals.append((arrival + 40, lane, last))
+    arrivals.sort(key=lambda item: item[0])
+    return arrivals
+
+
+def run_lagging(build, lag_us, stop_us=None, end_us=800.0):
+    """The merge over lagging_lane_arrivals until every buffer has drained.
+
+    Returns the merge and the hits sent and offered per lane.
+    """
+    arrivals = lagging_lane_arrivals(lag_us, stop_us, end_us)
+    merge = build.merge()
+    merge.locked = [True] * 4
+    merge.update_states()
+    sent = [0] * 4
+    index = 0
+    cycle = 0
+    while index < len(arrivals) or any(buffer.words for buffer in merge.lanes):
+        while index < len(arrivals) and arrivals[index][0] <= cycle:
+            _, lane, word = arrivals[index]
+            merge.lane_input(lane, word)
+            index += 1
+        if cycle % model.SYNC_PERIOD_CYCLES == 0:
+            merge.period_tick()
+        word = merge.step()
+        if word is not None:
+            sent[word >> 62] += 1
+        cycle += 1
+    offered = [sum(1 for _, lane, word in arrivals if lane == number and model.word_type(word) == model.TYPE_HIT)
+               for number in range(4)]
+    return merge, sent, offered
+
+
+def test_lag_of_300_us_fits_the_deep_buffers_only():
+    """A chip that slows to a 300 us lag fills the others' buffers to about 937 words, which 512 cannot hold.
+
+    Checked by hand: a deep depth of 900 fails the deep run on lost hits.
+    """
+    deep, deep_sent, offered = run_lagging(model.DEEP, 300.0)
+    shallow, shallow_sent, _ = run_lagging(model.RELEASE_2_1, 300.0)
+
+    assert 900 <= max(deep.peak_words[:3]) <= 937
+    assert max(deep.peak_words[:3]) >= 768
+    assert deep_sent == offered and sum(deep.overflow) == 0 and not any(deep.alarm)
+    assert sum(shallow.overflow) > 0
+    assert [offered[lane] - shallow_sent[lane] for lane in range(4)] == shallow.overflow
+
+
+def test_lagging_chip_that_stops_costs_only_its_own_lane():
+    """Chip 3 stops while it lags 300 us: with the full-buffer rule no hit of the others is lost, without it many are.
+
+    Checked by hand: a rule that fires only above the depth, which a buffer never reaches, loses hits in the
+    first run.
+    """
+    with_rule, sent, offered = run_lagging(model.DEEP, 300.0, stop_us=700.0, end_us=1200.0)
+    without_rule, sent_without, _ = run_lagging(
+        model.Build(model.DEEP_LANE_BUFFER_DEPTH, model.DEEP_HISTORY_LENGTH, model.DEEP_MARK_SPACING_PERIODS,
+                    mark_wait_after_reset=True, full_buffer_stale=False), 300.0, stop_us=700.0, end_us=1200.0)
+
+    assert with_rule.alarm == [False, False, False, True]
+    assert sent[:3] == offered[:3] and sum(with_rule.overflow) == 0
+    assert without_rule.alarm == [False, False, False, True]
+    assert sum(without_rule.overflow[:3]) > 300
+    assert [offered[lane] - sent_without[lane] for lane in range(3)] == without_rule.overflow[:3]

@@ -12,7 +12,12 @@ set_thread_count 8
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+# SYNTH_SRAMS and SYNTH_SDC name another build's macros and functional constraints
+set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+if {[info exists ::env(SYNTH_SRAMS)]} {
+  set srams $::env(SYNTH_SRAMS)
+}
+foreach macro $srams {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
@@ -50,7 +55,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir [file join $root constraints] [file join $root constraints func.sdc]
+set sdc [file join $root constraints func.sdc]
+if {[info exists ::env(SYNTH_SDC)]} {
+  set sdc [file normalize $::env(SYNTH_SDC)]
+}
+read_sdc -read_dir [file join $root constraints] $sdc
 
 # The RTL as read becomes the reference of the equivalence check, so that both come from one reading.
 write_reference -findings [file join $out_dir reference.findings] [file join $out_dir reference.v]

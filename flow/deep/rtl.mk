@@ -1,0 +1,41 @@
+# Release 3.0: release 2.1 with lane buffers of 1,024 hits. The modules that change stand whole in rtl/deep/
+# and replace release 2.1's in a copy of its RTL under build/deep; the bench is release 1.1's.
+DEEP_BUILD = build/deep
+DEEP_RTL_DIR = $(DEEP_BUILD)/rtl
+DEEP_TB_DIR = $(DEEP_BUILD)/tb
+DEEP_RTL_SOURCES = $(sort $(wildcard rtl/deep/*.sv))
+DEEP_RTL_FILES = $(DEEP_RTL_DIR)/spearmint_pkg.sv $(filter-out %/spearmint_pkg.sv,$(sort $(patsubst rtl/%,$(DEEP_RTL_DIR)/%,$(wildcard rtl/*.sv)) \
+                 $(patsubst rtl/deep/%,$(DEEP_RTL_DIR)/%,$(DEEP_RTL_SOURCES))))
+DEEP_CHAIN_DATA = tb/scan_chains_deep.txt
+DEEP_NETLIST = $(DEEP_BUILD)/synth/spearmint_chip.v
+
+# The bench takes the sizes that rtl/deep/spearmint_chip.sv sets on the core, so both must change together.
+DEEP_LANE_DEPTH = 1024
+DEEP_HISTORY = 16
+DEEP_MARK_SPACING = 16
+DEEP_BENCH_SIZES = +lane_depth=$(DEEP_LANE_DEPTH) +history=$(DEEP_HISTORY) +mark_spacing=$(DEEP_MARK_SPACING)
+
+# Bench runs of the deep build alone, after release 1.0's, separated by semicolons
+# (for example "+test=lag_deep; +test=stop_deep +seed=2"). Each also takes the sizes above.
+DEEP_BENCH_RUNS =
+
+.PHONY: deep-sources
+
+# release 2.1's RTL with the deep modules in place of its own
+deep-sources: $(DEEP_BUILD)/design.json
+$(DEEP_BUILD)/stamps/rtl: $(GATED_BUILD)/stamps/rtl $(DEEP_RTL_SOURCES) FORCE
+	$(call stamp,)
+$(DEEP_RTL_DIR)/.assembled: $(DEEP_BUILD)/stamps/rtl $(GATED_RTL_DIR)/.assembled
+	rm -rf $(DEEP_RTL_DIR)
+	cp -r $(GATED_RTL_DIR) $(DEEP_RTL_DIR)
+	rm -f $(DEEP_RTL_DIR)/.assembled
+	cp $(DEEP_RTL_SOURCES) $(DEEP_RTL_DIR)/
+	touch $@
+$(DEEP_BUILD)/stamps/bench: $(ECO_BUILD)/design.json design.json flow/deep/design.py $(DEEP_CHAIN_DATA) FORCE
+	$(call stamp,$(DEEP_BENCH_SIZES) $(DEEP_BENCH_RUNS) $(DEEP_RTL_SOURCES))
+$(DEEP_BUILD)/design.json: $(DEEP_BUILD)/stamps/bench $(DEEP_RTL_DIR)/.assembled
+	rm -rf $(DEEP_TB_DIR)
+	cp -r $(ECO_TB_DIR) $(DEEP_TB_DIR)
+	$(PYTHON) flow/deep/design.py design.json $(DEEP_BUILD) --sources $(DEEP_RTL_SOURCES) --chains $(DEEP_CHAIN_DATA) \
+	  --macro RM_IHPSG13_1P_512x64_c2_bm_bist=RM_IHPSG13_1P_1024x64_c2_bm_bist \
+	  --plusargs '$(DEEP_BENCH_SIZES)' --runs '$(DEEP_BENCH_RUNS)' > $@.new && mv $@.new $@

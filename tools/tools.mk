@@ -40,17 +40,21 @@ $(SYNTH_UNITS_DIR)/units.txt: tools/synth_units.tcl $(RTL_FILES) $(wildcard cons
 # functional mode: EQCHECK_CONSTANTS='{scan_en: 0, test_mode: 0}'.
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_CONSTANTS ?=
+# the synthesis folder that holds the reference, another build's where it is compared
+EQCHECK_SYNTH_DIR ?= $(SYNTH_DIR)
+# sed edits of the job, such as another build's macros
+EQCHECK_JOB_EDITS ?=
 EQCHECK_DIR := $(shell realpath -m build)/eqcheck
 
 .PHONY: eqcheck
-eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+eqcheck: $(EQCHECK_NETLIST) $(EQCHECK_SYNTH_DIR)/spearmint_chip.v
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
-	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQCHECK_DIR)/in/
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	cp $(EQCHECK_SYNTH_DIR)/reference.v $(EQCHECK_SYNTH_DIR)/reference.v.boxes $(EQCHECK_DIR)/in/
+	cp -r $(EQCHECK_SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	cp $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/spearmint_chip.v
 	cp tools/eqcheck/pad_models.v $(EQCHECK_DIR)/in/
-	sed 's|@KIT@|$(KIT_REF)|' tools/eqcheck/spearmint_chip.yaml > $(EQCHECK_DIR)/job.yaml
+	sed -e 's|@KIT@|$(KIT_REF)|' $(EQCHECK_JOB_EDITS) tools/eqcheck/spearmint_chip.yaml > $(EQCHECK_DIR)/job.yaml
 	$(if $(EQCHECK_CONSTANTS),echo 'constants: $(EQCHECK_CONSTANTS)' >> $(EQCHECK_DIR)/job.yaml)
 	cd $(EQCHECK_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -E 'Verdict' $(EQCHECK_DIR)/run.log; exit $$status

@@ -134,6 +134,9 @@ include flow/compact/compact.mk
 include flow/gated/gated.mk
 include tools/gated.mk
 include tools/gated_probe.mk
+include flow/deep/rtl.mk
+include flow/deep/deep.mk
+include tools/deep.mk
 
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 
@@ -251,6 +254,9 @@ $(LAYOUT_DIR)/5_fill.odb: $(LAYOUT_DIR)/stamps/5_fill
 	  $(PNR_RUN) -log $(LAYOUT_DIR)/logs/5_fill.log flow/fill.tcl > /dev/null
 	@echo "fill: $$(cat $(LAYOUT_DIR)/logs/5_fill.time)"
 
+# The release 1.2 ECO's folder has its own last two stages (eco/eco.mk), so these rules stand aside when
+# a target there is made with LAYOUT_DIR set to it.
+ifneq ($(LAYOUT_DIR),$(ECO_DIR))
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/stamps/6_eco
 	@mkdir -p $(LAYOUT_DIR)/logs
 	/usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/logs/6_eco.time \
@@ -274,6 +280,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/stamps/5_gds
 	    -rd layer_map=$(LAYER_MAP) -rd seal=$(LAYOUT_DIR)/sealring.gds -rd output=$@$(if $(FRONTEND_FILL), -rd frontend_fill="$(FRONTEND_FILL)") \
 	    > $(LAYOUT_DIR)/logs/5_gds.log 2>&1
 	@echo "gds: $$(cat $(LAYOUT_DIR)/logs/5_gds.time)"
+endif
 
 check-floorplan: $(LAYOUT_DIR)/2_place.odb
 	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/2_place.def
@@ -390,17 +397,18 @@ check-scan-chain-data:
 # the bench's chain lengths against the final netlist, the pinout document against the layout, the
 # hand-off views, a scan shift through every chain of the final netlist, the four-state reset simulation,
 # the timing of the filled layout with the fill counted, the same for the release 1.2 ECO on that layout,
-# for the compact die and for its gated release, the bench's test-mode run of the final netlists with each
-# chain file, then the sign-off command's whole run of each configuration, and the fill-aware timing beside
+# for the compact die, for its gated release and for release 3.0, the bench's test-mode run of the final
+# netlists with each chain file, then the sign-off command's whole run of each configuration, and the fill-aware timing beside
 # sign-off's. A run holds about 2.5 GB a job at its peak (20 GB at 8 jobs in run r19), and three runs of
-# r22 on 13 jobs peaked at 43 of the machine's 48 GB, so the four runs go in two waves of two, each run on
-# half the jobs: releases 1.0 and 1.2 first, then the compact die and its gated release.
+# r22 on 13 jobs peaked at 43 of the machine's 48 GB, and two side by side at 40.9 GB in r26, so the five
+# runs go in three waves: releases 1.0 and 1.2 on half the jobs each, then the compact die and its gated
+# release, then release 3.0 alone on all of them.
 define signoff_run
 { signoff run signoff/$(1).toml -j $(3) $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status; }
 endef
 SIGNOFF_WAVE_JOBS = $(shell echo $$(( $(SIGNOFF_JOBS) / 2 > 0 ? $(SIGNOFF_JOBS) / 2 : 1 )))
-SIGNOFF_NAMES = spearmint spearmint_eco1 spearmint_compact spearmint_gated
+SIGNOFF_NAMES = spearmint spearmint_eco1 spearmint_compact spearmint_gated spearmint_deep
 
 .PHONY: signoff
 signoff: gds check-floorplan
@@ -413,6 +421,7 @@ signoff: gds check-floorplan
 	$(MAKE) eco1-checks
 	$(MAKE) compact-checks
 	$(MAKE) gated-checks
+	$(MAKE) deep-checks
 	$(MAKE) chain-file-probe
 	@mkdir -p build/signoff
 	$(call signoff_run,spearmint,-D layout=$(LAYOUT_DIR),$(SIGNOFF_WAVE_JOBS)) & \
@@ -421,6 +430,7 @@ signoff: gds check-floorplan
 	$(call signoff_run,spearmint_compact,-D layout=$(COMPACT_LAYOUT),$(SIGNOFF_WAVE_JOBS)) & \
 	  $(call signoff_run,spearmint_gated,-D layout=$(GATED_LAYOUT),$(SIGNOFF_WAVE_JOBS)) & \
 	  wait
+	$(call signoff_run,spearmint_deep,-D layout=$(DEEP_LAYOUT),$(SIGNOFF_JOBS))
 	@for name in $(SIGNOFF_NAMES); do \
 	  tail -n 1 build/signoff/$$name.log; \
 	  [ "$$(cat build/signoff/$$name.status)" = 0 ] || { echo "sign-off of $$name failed"; exit 1; }; \
@@ -429,6 +439,7 @@ signoff: gds check-floorplan
 	$(MAKE) fill-timing-signoff LAYOUT_DIR=$(ECO_DIR) FILL_TIMING_SIGNOFF_RUN=build/signoff/spearmint_eco1
 	$(MAKE) fill-timing-signoff LAYOUT_DIR=$(COMPACT_LAYOUT) FILL_TIMING_SIGNOFF_RUN=build/signoff/spearmint_compact
 	$(MAKE) fill-timing-signoff LAYOUT_DIR=$(GATED_LAYOUT) FILL_TIMING_SIGNOFF_RUN=build/signoff/spearmint_gated
+	$(MAKE) fill-timing-signoff LAYOUT_DIR=$(DEEP_LAYOUT) FILL_TIMING_SIGNOFF_RUN=build/signoff/spearmint_deep
 
 # Excerpts of a sign-off run's reports for its run record, with each port's worst slack timed on the run's own
 # parasitics in every mode at the slow and fast corners

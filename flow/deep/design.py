@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain file of the deep netlist, in place of release 1.0's")
     parser.add_argument("--macro", action="append", default=[], metavar="OLD=NEW",
                         help="a macro of release 1.0 and the one that replaces it")
+    parser.add_argument("--sdc", nargs="*", default=[], help="the deep build's functional constraints")
     parser.add_argument("--plusargs", default="", help="plusargs added to every bench run")
     parser.add_argument("--runs", default="", help="bench runs of the deep build, separated by semicolons")
     args = parser.parse_args()
@@ -45,6 +46,10 @@ def main():
         if replaced not in design["macros"] or not new:
             raise SystemExit(f"design.py: cannot replace macro {replaced} by '{new}'")
         design["macros"] = [new if name == replaced else name for name in design["macros"]]
+
+    # constraints
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
 
     # bench runs and sizes
     runs = [run.strip() for run in args.runs.split(";") if run.strip()]

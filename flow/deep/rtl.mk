@@ -31,11 +31,11 @@ $(DEEP_RTL_DIR)/.assembled: $(DEEP_BUILD)/stamps/rtl $(GATED_RTL_DIR)/.assembled
 	rm -f $(DEEP_RTL_DIR)/.assembled
 	cp $(DEEP_RTL_SOURCES) $(DEEP_RTL_DIR)/
 	touch $@
-$(DEEP_BUILD)/stamps/bench: $(ECO_BUILD)/design.json design.json flow/deep/design.py $(DEEP_CHAIN_DATA) FORCE
+$(DEEP_BUILD)/stamps/bench: $(ECO_BUILD)/design.json design.json flow/deep/design.py $(DEEP_CHAIN_DATA) constraints/deep/func.sdc FORCE
 	$(call stamp,$(DEEP_BENCH_SIZES) $(DEEP_BENCH_RUNS) $(DEEP_RTL_SOURCES))
 $(DEEP_BUILD)/design.json: $(DEEP_BUILD)/stamps/bench $(DEEP_RTL_DIR)/.assembled
 	rm -rf $(DEEP_TB_DIR)
 	cp -r $(ECO_TB_DIR) $(DEEP_TB_DIR)
-	$(PYTHON) flow/deep/design.py design.json $(DEEP_BUILD) --sources $(DEEP_RTL_SOURCES) --chains $(DEEP_CHAIN_DATA) \
+	$(PYTHON) flow/deep/design.py design.json $(DEEP_BUILD) --sources $(DEEP_RTL_SOURCES) --chains $(DEEP_CHAIN_DATA) --sdc constraints/deep/func.sdc \
 	  --macro RM_IHPSG13_1P_512x64_c2_bm_bist=RM_IHPSG13_1P_1024x64_c2_bm_bist \
 	  --plusargs '$(DEEP_BENCH_SIZES)' --runs '$(DEEP_BENCH_RUNS)' > $@.new && mv $@.new $@

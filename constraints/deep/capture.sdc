@@ -1,0 +1,2 @@
+# Scan capture, deep build
+source [file join [file dirname [info script]] .. capture.sdc]

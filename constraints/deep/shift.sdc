@@ -1,0 +1,2 @@
+# Scan shift, deep build
+source [file join [file dirname [info script]] .. shift.sdc]

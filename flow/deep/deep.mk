@@ -1,0 +1,157 @@
+# Release 3.0, deep lane buffers: release 2.1's netlist with 1,024-word lane buffers, laid out on release
+# 1.0's die, pad ring, core and grid. The stages are the main flow's rules, run in a make of their own with
+# the layout folder, the netlist and the settings below. That make reads this file too, for the deep
+# build's own timing targets, and the guard keeps it from being read twice where the Makefile includes it.
+ifndef DEEP_LAYOUT_RULES
+DEEP_LAYOUT_RULES = 1
+
+DEEP_BUILD ?= build/deep
+DEEP_NETLIST ?= $(DEEP_BUILD)/synth/spearmint_chip.v
+DEEP_LAYOUT ?= $(DEEP_BUILD)/layout
+# the netlist that the layout takes, the deep build's own unless another is given
+DEEP_LAYOUT_NETLIST ?= $(DEEP_NETLIST)
+
+# macros: the deep lane buffer beside release 2.1's edge buffers and output banks
+DEEP_SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+DEEP_SRAM_LEFS = $(foreach m,$(DEEP_SRAMS),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
+
+# Floorplan: release 1.0's die, ring, core and macro slots, read from its floorplan database. That database
+# is frozen, so it is read where it stands and never made from here, which could start release 1.0's build.
+DEEP_REFERENCE_ODB = build/layout/1_floorplan.odb
+DEEP_REFERENCE = $(DEEP_LAYOUT)/reference.json
+DEEP_FLOORPLAN_INPUTS = $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE) flow/read_libraries.tcl flow/scan_replace.tcl \
+                        flow/floorplan.py flow/deep/plan.py flow/deep/floorplan.tcl flow/pdn.tcl flow/pad_straps.tcl
+
+# timing as sign-off reads it and chains that end on the registers behind their outputs (release 2.1's),
+# with routed repair to release 2.1's setup margin, which leaves room for the metal fill
+DEEP_SDC = constraints/deep/func.sdc
+DEEP_EXTRA_MODE_SDCS = constraints/deep/bist.sdc
+
+DEEP_SETTINGS = LAYOUT_DIR=$(DEEP_LAYOUT) NETLIST=$(DEEP_LAYOUT_NETLIST) 'SRAMS=$(DEEP_SRAMS)' \
+                SDC=$(DEEP_SDC) EXTRA_MODE_SDCS=$(DEEP_EXTRA_MODE_SDCS) $(COMPACT_TIMING) $(COMPACT_SCAN) \
+                ROUTED_SETUP_MARGIN=$(GATED_ROUTED_SETUP_MARGIN) \
+                FLOORPLAN_SCRIPT=flow/deep/floorplan.tcl 'FLOORPLAN_INPUTS=$(DEEP_FLOORPLAN_INPUTS)' \
+                DEEP_REFERENCE=$(DEEP_REFERENCE)
+# The stage make never rebuilds the netlist, which synthesis owns and this make brings up to date first.
+DEEP_MAKEFLAGS ?=
+DEEP_MAKE = $(MAKE) --no-print-directory -f Makefile -f flow/deep/deep.mk $(DEEP_SETTINGS) -o $(DEEP_LAYOUT_NETLIST) \
+            $(DEEP_MAKEFLAGS)
+
+.PHONY: deep-floorplan deep-place deep-cts deep-route deep-fill deep-eco deep-gds deep-place-map deep-groute
+
+$(DEEP_REFERENCE): flow/deep/reference.tcl
+	@[ -f $(DEEP_REFERENCE_ODB) ] || { echo "$(DEEP_REFERENCE_ODB) is missing: make floorplan builds it"; exit 1; }
+	@mkdir -p $(@D)/logs
+	REFERENCE_ODB=$(DEEP_REFERENCE_ODB) REFERENCE_JSON=$@ \
+	  REFERENCE_SRAM_LEFS="$(SRAM_LEFS)" \
+	  $(PNR) -threads 1 -no_splash -exit -log $(@D)/logs/reference.log flow/deep/reference.tcl > /dev/null
+
+deep-floorplan: $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE)
+	$(DEEP_MAKE) floorplan
+deep-place: $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE)
+	$(DEEP_MAKE) place
+deep-cts: $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE)
+	$(DEEP_MAKE) cts
+deep-route: $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE)
+	$(DEEP_MAKE) route
+deep-fill: $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE)
+	$(DEEP_MAKE) fill
+deep-eco: $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE)
+	$(DEEP_MAKE) eco
+deep-gds: $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE)
+	$(DEEP_MAKE) gds
+
+# The first placement is judged by the cell density and the placement stage's congestion in each strip
+# between the macro rows, a map of the congested gcells and a picture.
+deep-place-map: deep-place
+	@mkdir -p $(DEEP_LAYOUT)/place_map
+	$(PYTHON) flow/deep/strips.py $(DEEP_LAYOUT)/floorplan_plan.json $(DEEP_LAYOUT)/2_place.def \
+	  $(DEEP_LAYOUT)/2_place_congestion.rpt $(CELL_LEF) | tee $(DEEP_LAYOUT)/place_map/strips.txt
+	$(PYTHON) flow/compact/congestion_map.py $(DEEP_LAYOUT)/2_place_congestion.rpt $(DEEP_LAYOUT)/floorplan_plan.json \
+	  $(DEEP_LAYOUT)/place_map/congestion.png
+	SRAM_LEFS="$(DEEP_SRAM_LEFS)" IMAGE_DEF=$(DEEP_LAYOUT)/2_place.def IMAGE_PNG=$(DEEP_LAYOUT)/place_map/placement.png \
+	  QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_splash -exit flow/compact/image.tcl > $(DEEP_LAYOUT)/place_map/image.log 2>&1
+
+# The layout is judged again at global route of the tree's database, before detailed routing.
+deep-groute: deep-cts
+	$(DEEP_MAKE) $(DEEP_LAYOUT)/groute/congestion.png COMPACT_LAYOUT=$(DEEP_LAYOUT)
+	$(PYTHON) flow/deep/strips.py $(DEEP_LAYOUT)/floorplan_plan.json $(DEEP_LAYOUT)/groute/groute.def \
+	  $(DEEP_LAYOUT)/groute/congestion.rpt $(CELL_LEF) | tee $(DEEP_LAYOUT)/groute/strips.txt
+
+# Timing of every mode at the slow and fast corners with the deep build's constraints, on the final
+# database: deep-mode-timing on its own extraction, which is sign-off's, and deep-fill-timing on an
+# extraction that counts the metal fill. Either fails on any setup or hold miss.
+DEEP_TIMING_MODES = func bist capture shift
+DEEP_TIMING_RUN = THREADS=2 MODE_TIMING_ODB=$(LAYOUT_DIR)/final.odb $(PNR) -threads 2 -no_splash -exit
+
+define deep_mode_timing
+	@for corner in slow fast; do \
+	  pids=; \
+	  for mode in $(DEEP_TIMING_MODES); do \
+	    MODE_TIMING_DIR=$(1) MODE_TIMING_MODE=$$mode MODE_TIMING_CORNER=$$corner MODE_TIMING_SPEF=$(2)_$$corner.spef \
+	      $(DEEP_TIMING_RUN) -log $(1)/logs/$${mode}_$$corner.log flow/deep/mode_timing.tcl > /dev/null & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || { echo "mode timing at the $$corner corner failed"; exit 1; }; done; \
+	done
+	@cat $(1)/*_slow.txt $(1)/*_fast.txt | sort > $(1)/timing.txt
+	@cat $(1)/timing.txt
+	@awk '$$4 < 0 {missed = 1} END {exit missed}' $(1)/timing.txt \
+	  || { echo "timing missed in $(1)"; exit 1; }
+	@echo "timing met in every mode at the slow and fast corners"
+endef
+
+.PHONY: deep-mode-timing deep-fill-timing deep-mode-timing-run deep-fill-timing-run
+deep-mode-timing:
+	$(DEEP_MAKE) deep-mode-timing-run
+deep-fill-timing:
+	$(DEEP_MAKE) deep-fill-timing-run
+
+deep-mode-timing-run:
+	@[ -f $(LAYOUT_DIR)/final.odb ] || { echo "deep-mode-timing: $(LAYOUT_DIR)/final.odb is missing"; exit 1; }
+	rm -rf $(LAYOUT_DIR)/mode_timing
+	mkdir -p $(LAYOUT_DIR)/mode_timing/logs
+	$(call deep_mode_timing,$(LAYOUT_DIR)/mode_timing,$(LAYOUT_DIR)/final)
+
+deep-fill-timing-run:
+	@[ -f $(LAYOUT_DIR)/final.odb ] || { echo "deep-fill-timing: $(LAYOUT_DIR)/final.odb is missing"; exit 1; }
+	rm -rf $(LAYOUT_DIR)/fill_timing
+	mkdir -p $(LAYOUT_DIR)/fill_timing/logs
+	FILL_TIMING_STEP=extract FILL_TIMING_ODB=$(LAYOUT_DIR)/final.odb FILL_TIMING_DIR=$(LAYOUT_DIR)/fill_timing \
+	  $(PNR) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/fill_timing/logs/extract.log flow/fill_timing.tcl \
+	  > /dev/null || { tail -n 4 $(LAYOUT_DIR)/fill_timing/logs/extract.log; exit 1; }
+	$(call deep_mode_timing,$(LAYOUT_DIR)/fill_timing,$(LAYOUT_DIR)/fill_timing/filled)
+
+# release 1.0's die, ring and macro slots, the floorplan rule's least strips, scan and wiring, on the placed and
+# on the final layout
+.PHONY: deep-check-floorplan deep-check-final deep-check-run deep-final-checks-run deep-image deep-checks
+deep-check-floorplan: deep-place
+	$(DEEP_MAKE) deep-check-run DEEP_CHECK_DEF=$(DEEP_LAYOUT)/2_place.def
+deep-check-final: deep-eco
+	$(DEEP_MAKE) deep-check-run DEEP_CHECK_DEF=$(DEEP_LAYOUT)/final.def
+deep-check-run:
+	$(PYTHON) flow/deep/check_deep.py $(LAYOUT_DIR)/1_floorplan.def $(DEEP_CHECK_DEF) $(DEEP_REFERENCE_ODB:.odb=.def)
+
+# The final stage's own spare-cell and clock-route checks once more, because a database that the stage wrote
+# before one of them failed counts as made on the next call.
+deep-final-checks-run:
+	$(PYTHON) flow/check_spares.py $(LAYOUT_DIR)/final.def
+	$(PYTHON) flow/check_clock_routes.py $(LAYOUT_DIR)/final.def
+
+# picture of the routed deep die
+deep-image: $(DEEP_BUILD)/layout.png
+$(DEEP_BUILD)/layout.png: $(DEEP_LAYOUT)/final.odb flow/image.tcl
+	SRAM_LEFS="$(DEEP_SRAM_LEFS)" IMAGE_DEF=$(DEEP_LAYOUT)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(DEEP_LAYOUT)/logs/image.log 2>&1
+
+# The layout's own checks: GDS, the floorplan rules on the final layout, the constraints on the placed one,
+# the final stage's spare-cell and clock-route checks, and every mode's timing as sign-off extracts and with
+# the fill counted. The clock reports run in the final stage.
+deep-checks: deep-gds deep-check-final
+	$(DEEP_MAKE) deep-final-checks-run
+	$(DEEP_MAKE) check-constraints
+	$(MAKE) --no-print-directory -f Makefile -f flow/deep/deep.mk deep-mode-timing
+	$(MAKE) --no-print-directory -f Makefile -f flow/deep/deep.mk deep-fill-timing
+
+endif

@@ -1,6 +1,6 @@
 --- a/tb/spearmint_tb.sv
 +++ b/tb/spearmint_tb.sv
-@@ -2111,7 +2111,7 @@
+@@ -2222,7 +2222,7 @@
      for (int lane = 0; lane < 4; lane++)
        disarm_lane(lane, 2.5 * sync_period_ns);
      #(1.2 * sync_period_ns);
@@ -9,8 +9,8 @@
      expect_flags(1'b0, 1'b1, "every lane stale");
      spi_write(REG_LOOP, 32'h000A1103);
      spi_write(REG_LIMITS, 32'h00020400);
-@@ -2245,7 +2245,7 @@
-     end
+@@ -2383,7 +2383,7 @@
+     #(20000.0);
    endtask
  
 -  // bad types, broken words, a late marker, counters read back
@@ -18,7 +18,7 @@
    task automatic test_errors();
      logic [31:0] value;
      logic [31:0] rx_before [4];
-@@ -2282,6 +2282,7 @@
+@@ -2421,6 +2421,7 @@
        expect_register(REG_DROP_RX + lane, 32'hFFFFFFFF, 32'd0);
        expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, 32'd0);
      end
@@ -26,7 +26,7 @@
      expect_steady("errors run after lock");
      chip_hit_rate[0] = 1.0;
      chip_hit_rate[2] = 1.0;
-@@ -2330,13 +2331,20 @@
+@@ -2469,7 +2470,13 @@
      end
      read_counter(REG_OFFSET, value);
      read_counter(REG_RATE, value);
@@ -41,14 +41,21 @@
      for (int lane = 0; lane < 4; lane++)
        check_estimates(lane, "errors run");
      expect_steady("errors run at the end");
-     drain_and_check(DRAIN_LIMIT_NS);
+@@ -2490,9 +2497,13 @@
+       expect_register(REG_DROP_ORDER + lane, 32'hFFFFFFFF, 32'd2);
+       chip_hit_rate[lane] = hit_rate[lane];
+     end
++    expect_register(REG_ALARM, 32'hFF, 32'hF0);
++    spi_write(REG_ALARM, 32'hF0);
++    expect_register(REG_ALARM, 32'hFF, 32'h0);
+     drain_and_check(drain_limit_ns);
      if (lost_total != 0 || hits_misordered != 0)
        fail("lost or misordered hits in the error run");
 +    late_alarm_phase();
      end_run();
    endtask
  
-@@ -2382,11 +2390,13 @@
+@@ -2538,11 +2549,13 @@
      end
      note($sformatf("stale limit %0d: alarms after %0.1f %0.1f %0.1f %0.1f us", limit, seen[0] / 1000.0,
                     seen[1] / 1000.0, seen[2] / 1000.0, seen[3] / 1000.0));
@@ -63,7 +70,7 @@
      expect_flags(1'b0, 1'b0, "alarms cleared");
      for (int lane = 0; lane < 4; lane++) begin
        chip_on[lane] = 1'b1;
-@@ -2741,17 +2751,17 @@
+@@ -2897,17 +2910,17 @@
        fail("no stale alarm for the stopped chip 2");
      else if (stale_time - stop_time < 2.0 * sync_period_ns - 10000.0)
        fail($sformatf("lane 2 stale after only %0.1f us", (stale_time - stop_time) / 1000.0));
@@ -76,8 +83,8 @@
 -    expect_register(REG_ALARM, 32'hF, 32'h0);
 +    expect_register(REG_ALARM, 32'hFF, 32'h0);
      chip_on[2] = 1'b1;
-     arm_lane(2, 1'b0, 14.0 * sync_period_ns);
-     wait_joined(4'h4, 14.0 * sync_period_ns);
+     arm_lane(2, 1'b0, lock_wait(14.0));
+     wait_joined(4'h4, lock_wait(14.0));
      stay_all(4'h7);
      #(40000.0);
 -    expect_register(REG_ALARM, 32'hF, 32'h0);
@@ -85,7 +92,7 @@
      stale_round(2, 4'h8);
      stale_round(1, 4'h8);
      stale_meeting();
-@@ -2783,6 +2793,9 @@
+@@ -2939,6 +2952,9 @@
      note($sformatf("lane 3 dropped %0d words while joining", value));
      if (value == 0)
        fail("lane 3 joined 95 us behind the others without dropping a word");
@@ -93,9 +100,9 @@
 +    // words dropped while joining are not late
 +    expect_register(REG_ALARM, 32'hFF, 32'h0);
      #(60000.0);
-     drain_and_check(DRAIN_LIMIT_NS);
+     drain_and_check(drain_limit_ns);
      if (lost_total != 0 || hits_misordered != 0)
-@@ -2888,13 +2901,17 @@
+@@ -3244,13 +3260,17 @@
        spi_read(REG_ALARM, value);
        reached = value[0];
      end
@@ -107,14 +114,14 @@
      expect_register(REG_STATUS, 32'h00000011, 32'h0);
 -    spi_write(REG_ALARM, 32'h1);
 +    spi_write(REG_ALARM, 32'h11);
-     arm_lane(0, 1'b0, 14.0 * sync_period_ns);
-     wait_joined(4'h1, 14.0 * sync_period_ns);
+     arm_lane(0, 1'b0, lock_wait(14.0));
+     wait_joined(4'h1, lock_wait(14.0));
      stay_all(4'hF);
 +    expect_register(REG_ALARM, 32'hFF, 32'h0);
      #(20000.0);
  
      // lane 1's step is judged on the hits up to here
-@@ -3525,7 +3542,7 @@
+@@ -3890,7 +3910,7 @@
      // reset values
      expect_register(REG_ID, 32'hFFFFFFFF, CHIP_ID);
      expect_register(REG_CTRL, 32'h0001030F, 32'h0000000F);
@@ -123,7 +130,7 @@
      expect_register(REG_LOOP, 32'h000F1F0F, 32'h00060D02);
      expect_register(REG_LIMITS, 32'h0003FFFF, 32'h00030800);
      expect_register(REG_DISORDER, 32'h000FFFFF, 32'h00001000);
-@@ -3618,6 +3635,367 @@
+@@ -3983,6 +4003,367 @@
      end_run();
    endtask
  
@@ -453,13 +460,13 @@
 +    expect_flags(1'b0, 1'b0, "both late bits cleared");
 +    poll_on = 1'b1;
 +    for (int lane = 0; lane < 4; lane++)
-+      arm_lane(lane, 1'b1, 14.0 * sync_period_ns);
-+    wait_joined(4'hF, 14.0 * sync_period_ns);
++      arm_lane(lane, 1'b1, lock_wait(14.0));
++    wait_joined(4'hF, lock_wait(14.0));
 +    stay_all(4'hF);
 +    sync_resync = 1'b0;
 +    #(10000.0);
 +    expect_register(REG_ALARM, 32'hFF, 32'h0);
-+    drain_and_check(DRAIN_LIMIT_NS);
++    drain_and_check(drain_limit_ns);
 +    if (lost_total != 0 || hits_misordered != 0)
 +      fail("lost or misordered hits in the late alarm phase");
 +

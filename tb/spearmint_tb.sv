@@ -23,10 +23,6 @@ module spearmint_tb;
   localparam real TIME_TOLERANCE = 96.0;
   localparam int FIT_SAMPLES = 16;
 
-  // A backlog of a full output FIFO and four lane buffers (2,600 hits) drains in 180 us at one hit
-  // every 8 core cycles, and the last hits wait up to two sync periods for the lanes' horizons.
-  localparam real DRAIN_LIMIT_NS = 300000.0;
-
   // registers
   localparam logic [6:0] REG_ID = 7'h00;
   localparam logic [6:0] REG_CTRL = 7'h01;
@@ -60,6 +56,30 @@ module spearmint_tb;
   real watchdog_ns = 3000000.0;
   int errors = 0;
   bit verbose = 1'b0;
+
+  // Sizes of the build under test, from its design description: words per lane buffer, launches kept and
+  // the least spacing of marked launches, in sync periods. A mark spacing above 8 also means that the first
+  // mark after a reset of the time base waits that many periods. Release 3.0 reads each lane buffer in two
+  // cycles, so its March C- leaves an idle cycle between two reads.
+  int lane_depth = 512;
+  int history_length = 8;
+  int mark_spacing = 8;
+  int reset_mark_wait;
+  int bist_cycles;
+
+  // A lane locks within mark_spacing + 2 periods of entering ACQ0, plus its lag, and every deadline for a
+  // lock grows by the periods beyond release 1.0's ten. A backlog of a full output FIFO and four lane
+  // buffers of 512 (2,600 hits) drains in 180 us at one hit every 8 core cycles, and the last hits wait up
+  // to two sync periods for the lanes' horizons, so a drain is given 300 us and 8 core cycles more for each
+  // added word. A pause fills the deeper buffers in one word slot more per added word.
+  real lock_extra_ns;
+  real drain_limit_ns;
+  real fill_extra_ns;
+  real watchdog_scale;
+
+  function automatic real lock_wait(real periods);
+    return periods * sync_period_ns + lock_extra_ns;
+  endfunction
 
   // pads
   logic clk_core = 1'b0;
@@ -213,6 +233,8 @@ module spearmint_tb;
   bit chip_lose_after_mark [4];
   bit chip_drop_marker [4];
   real chip_marker_extra_ns [4];
+  int chip_slow [4];
+  int chip_slot [4];
   int chip_phase [4];
   int chip_seq [4];
   real segment_start [4][8];
@@ -323,6 +345,7 @@ module spearmint_tb;
   bit rec_done [$];
   bit rec_forbidden [$];
   bit rec_window [$];
+  real rec_out [$];
   int rec_next [$];
   int key_head [int];
 
@@ -360,6 +383,7 @@ module spearmint_tb;
     rec_done.push_back(1'b0);
     rec_forbidden.push_back(forbidden);
     rec_window.push_back(1'b0);
+    rec_out.push_back(-1.0);
     rec_next.push_back(key_head.exists(key) ? key_head[key] : -1);
     key_head[key] = index;
   endfunction
@@ -442,6 +466,15 @@ module spearmint_tb;
     return 1'b1;
   endfunction
 
+  // A chip whose delivery slows leaves word slots empty and falls behind by each of them. Its waiting words,
+  // markers included, then go out that much later.
+  function automatic void chip_fall_behind(int chip, real step_ns);
+    chip_lag_ns[chip] += step_ns;
+    foreach (pending_chip[index])
+      if (pending_chip[index] == chip)
+        pending_due[index] += step_ns;
+  endfunction
+
   task automatic chip_process(int chip);
     logic [63:0] word;
     int nibble;
@@ -453,9 +486,13 @@ module spearmint_tb;
         nibble = 16;
         continue;
       end
-      if (nibble >= 16 && ((rd_cycle + 16 - chip_phase[chip]) % 16) == 0)
-        if (chip_on[chip] && next_word(chip, $realtime - 4.0, word))
+      if (nibble >= 16 && ((rd_cycle + 16 - chip_phase[chip]) % 16) == 0) begin
+        chip_slot[chip]++;
+        if (chip_slow[chip] > 1 && (chip_slot[chip] % chip_slow[chip]) != 0)
+          chip_fall_behind(chip, WORD_NS);
+        else if (chip_on[chip] && next_word(chip, $realtime - 4.0, word))
           nibble = 0;
+      end
       if (nibble < 16) begin
         hit_data[chip] = word[63 - 4 * nibble -: 4];
         hit_valid[chip] = (nibble == 0);
@@ -589,6 +626,21 @@ module spearmint_tb;
   real sync_gap_start = 1.0e30;
   real sync_gap_end = -1.0e30;
 
+  // A schedule that starts after a reset of the time base holds its first mark for reset_mark_wait periods,
+  // and one that starts for another reason (test mode) sets sync_time_kept first. sync_marked_pulse is the
+  // count of pulses at the last mark, over every schedule.
+  int sync_first_mark = 0;
+  bit sync_time_kept = 1'b0;
+  int sync_marked_pulse = -1000;
+
+  function automatic void sync_restart(real t);
+    sync_base = t;
+    sync_index = 0;
+    sync_last_marked = -100;
+    sync_first_mark = sync_time_kept ? 0 : reset_mark_wait;
+    sync_time_kept = 1'b0;
+  endfunction
+
   function automatic void sync_check(real t);
     int k;
     real residual;
@@ -597,10 +649,8 @@ module spearmint_tb;
     sync_pulses++;
     sync_now_marked = 1'b0;
     if (sync_fresh) begin
-      sync_base = t;
-      sync_index = 0;
+      sync_restart(t);
       sync_fresh = 1'b0;
-      sync_last_marked = -100;
       return;
     end
     k = int'($floor((t - sync_base) / sync_period_ns + 0.5));
@@ -610,6 +660,10 @@ module spearmint_tb;
       sync_base = sync_base - MARK_DELAY_NS;
       residual = residual + MARK_DELAY_NS;
       sync_last_marked = 0;
+      sync_marked_pulse = sync_pulses - 1;
+      if (sync_first_mark > 1)
+        fail($sformatf("first sync pulse after a reset of the time base marked, no mark before period %0d expected",
+                       sync_first_mark - 1));
     end
     marked = magnitude(residual - MARK_DELAY_NS) <= 25.0;
     shape_ok = magnitude(residual) <= 25.0 || marked;
@@ -624,17 +678,19 @@ module spearmint_tb;
         sync_marked++;
         sync_now_marked = 1'b1;
         note($sformatf("marked sync pulse, period %0d of this schedule", k));
-        if (k - sync_last_marked < 8)
+        if (k - sync_last_marked < mark_spacing)
           fail($sformatf("marked sync pulses only %0d periods apart", k - sync_last_marked));
+        if (sync_last_marked < 0 && k < sync_first_mark - 1)
+          fail($sformatf("marked sync pulse in period %0d after a reset of the time base, none before %0d expected", k,
+                         sync_first_mark - 1));
         sync_last_marked = k;
+        sync_marked_pulse = sync_pulses;
       end
       sync_index = k;
     end else if (sync_resync) begin
       note("sync schedule restarted after reset");
-      sync_base = t;
-      sync_index = 0;
+      sync_restart(t);
       sync_resync = 1'b0;
-      sync_last_marked = -100;
     end else begin
       fail($sformatf("sync pulse out of schedule: %0.1f ns after the previous, period %0.1f ns, slot %0d after %0d",
                      t - sync_last_time, sync_period_ns, k, sync_index));
@@ -779,6 +835,11 @@ module spearmint_tb;
   bit epoch_fitted [64];
   real fit_value [$];
   int fit_index [$];
+
+  // A lane left out of the fit has its hits checked once the time base is fitted on the others.
+  bit fit_lane [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  real held_value [$];
+  int held_index [$];
   bit have_last = 1'b0;
   logic [35:0] last_corrected;
   logic [3:0] equal_lanes = 4'h0;
@@ -792,6 +853,7 @@ module spearmint_tb;
   real worst_latency [4];
   int step_lane = -1;
   real step_time = 1.0e30;
+  real step_until = 1.0e30;
   real step_last = 0.0;
   real step_worst = 0.0;
   real record_hit_time = -1.0;
@@ -830,8 +892,12 @@ module spearmint_tb;
     note($sformatf("time base %0d: corrected time = true core time plus %0.1f ticks", which, epoch_offset[which]));
     foreach (fit_index[k])
       check_deviation(fit_index[k], fit_value[k]);
+    foreach (held_index[k])
+      check_deviation(held_index[k], held_value[k]);
     fit_value.delete();
     fit_index.delete();
+    held_value.delete();
+    held_index.delete();
   endfunction
 
   function automatic void receive_hit(logic [63:0] word, real start_time);
@@ -905,6 +971,7 @@ module spearmint_tb;
       return;
     end
     rec_done[best] = 1'b1;
+    rec_out[best] = start_time;
     if (start_time - rec_sent[best] > worst_latency[lane])
       worst_latency[lane] = start_time - rec_sent[best];
     if (verbose && (received_total % 100) == 0)
@@ -915,7 +982,8 @@ module spearmint_tb;
       return;
     end
     difference = wrap_signed(real'(corrected) - rec_true[best] * core_ticks_per_ns);
-    if (lane == step_lane && !rec_checked[best] && epoch_fitted[which] && rec_true[best] > step_time) begin
+    if (lane == step_lane && !rec_checked[best] && epoch_fitted[which] && rec_true[best] > step_time
+        && rec_true[best] < step_until) begin
       step_last = wrap_signed(difference - epoch_offset[which]);
       if (magnitude(step_last) > step_worst)
         step_worst = magnitude(step_last);
@@ -924,6 +992,9 @@ module spearmint_tb;
       return;
     if (epoch_fitted[which]) begin
       check_deviation(best, difference);
+    end else if (!fit_lane[lane]) begin
+      held_value.push_back(difference);
+      held_index.push_back(best);
     end else begin
       fit_value.push_back(difference);
       fit_index.push_back(best);
@@ -936,6 +1007,8 @@ module spearmint_tb;
   function automatic void new_epoch();
     if (fit_value.size() > 0)
       fit_epoch(epoch);
+    held_value.delete();
+    held_index.delete();
     epoch++;
   endfunction
 
@@ -1191,6 +1264,8 @@ module spearmint_tb;
       chip_lose_after_mark[chip] = 1'b0;
       chip_drop_marker[chip] = 1'b0;
       chip_marker_extra_ns[chip] = 0.0;
+      chip_slow[chip] = 0;
+      chip_slot[chip] = 0;
       chip_phase[chip] = 0;
       chip_seq[chip] = random_below(1024);
       cluster_rate[chip] = 0.0;
@@ -1415,13 +1490,13 @@ module spearmint_tb;
     for (int edge_index = 0; edge_index < 4; edge_index++)
       cluster_rate[edge_index] = 1.0;
     cluster_every_slot = 1'b1;
-    watchdog_ns = 3000000.0;
+    watchdog_ns = 3000000.0 * watchdog_scale;
     start_bench();
     sent_sum = 0;
     poll_on = 1'b1;
-    arm_all(4'hF, 16.0 * sync_period_ns);
+    arm_all(4'hF, lock_wait(16.0));
     measure_start = rd_slot_boundary($realtime);
-    wait_joined(4'hF, 16.0 * sync_period_ns);
+    wait_joined(4'hF, lock_wait(16.0));
     stay_all(4'hF);
     for (int k = 0; k < 20; k++) begin
       #(8000.0);
@@ -1443,7 +1518,7 @@ module spearmint_tb;
     note($sformatf("%0d of %0d hits offered in the power window on an edge", peak_edge_hits, peak_hits));
     if (peak_edge_hits < 0.98 * peak_hits)
       fail("edge clusters fill fewer than 98% of the hit slots in the power window");
-    drain_and_check(DRAIN_LIMIT_NS);
+    drain_and_check(drain_limit_ns);
     stay_all(4'h0);
 
     // lanes out, output drained, then the sent count is complete
@@ -1486,11 +1561,11 @@ module spearmint_tb;
       chip_setup(chip, real'(random_word()) * 8.0, real'(random_below(200)) - 100.0, 5000.0 + 300.0 * chip);
     cluster_rate[0] = 0.3;
     cluster_rate[2] = 0.3;
-    watchdog_ns = 3000000.0;
+    watchdog_ns = 3000000.0 * watchdog_scale;
     start_bench();
     poll_on = 1'b1;
-    arm_all(4'hF, 16.0 * sync_period_ns);
-    wait_joined(4'hF, 16.0 * sync_period_ns);
+    arm_all(4'hF, lock_wait(16.0));
+    wait_joined(4'hF, lock_wait(16.0));
     stay_all(4'hF);
     #(10000.0);
 
@@ -1520,10 +1595,11 @@ module spearmint_tb;
     window_markers = markers_sent[0] + markers_sent[1] + markers_sent[2] + markers_sent[3];
     pause_start = $realtime;
     out_pause = 1'b1;
-    #(225000.0);
+    #(225000.0 + fill_extra_ns);
     out_pause = 1'b0;
     release_time = $realtime;
-    for (int index = rec_lane.size() - 1; index >= 0 && rec_sent[index] >= pause_start + 170000.0; index--)
+    for (int index = rec_lane.size() - 1; index >= 0 && rec_sent[index] >= pause_start + 170000.0 + fill_extra_ns;
+         index--)
       if (rec_required[index]) begin
         rec_required[index] = 1'b0;
         rec_window[index] = 1'b1;
@@ -1547,7 +1623,8 @@ module spearmint_tb;
     for (int lane = 0; lane < 4; lane++) begin
       read_counter(REG_DROP_RX + lane, rx_after[lane]);
       if (((rx_after[lane] - rx_before[lane]) & 32'hFF) == 0)
-        fail($sformatf("lane %0d: no hit FIFO overflow counted after a 225 us pause", lane));
+        fail($sformatf("lane %0d: no hit FIFO overflow counted after a %0.0f us pause", lane,
+                       (release_time - pause_start) / 1000.0));
     end
 
     // SENT read and written while the backlog leaves at one hit per 8 core cycles. A read frame (4850 ns)
@@ -1572,7 +1649,7 @@ module spearmint_tb;
       chip_hit_rate[chip] = 0.0;
     cluster_rate[0] = 0.0;
     cluster_rate[2] = 0.0;
-    drain_and_check(DRAIN_LIMIT_NS);
+    drain_and_check(drain_limit_ns);
     #(20000.0);
     read_counter(REG_SENT, value);
     sent_sum += value;
@@ -1603,15 +1680,17 @@ module spearmint_tb;
     bit reached;
     int passed;
     real request_time;
+    real start_time;
+    real done_time;
     for (int chip = 0; chip < 4; chip++)
       chip_setup(chip, real'(random_word()) * 4.0, real'(random_below(200)) - 100.0, 5000.0);
     for (int edge_index = 0; edge_index < 4; edge_index++)
       cluster_rate[edge_index] = 0.4;
-    watchdog_ns = 3000000.0;
+    watchdog_ns = 3000000.0 * watchdog_scale;
     start_bench();
     poll_on = 1'b1;
-    arm_all(4'hF, 16.0 * sync_period_ns);
-    wait_joined(4'hF, 16.0 * sync_period_ns);
+    arm_all(4'hF, lock_wait(16.0));
+    wait_joined(4'hF, lock_wait(16.0));
     stay_all(4'hF);
     #(15000.0);
 
@@ -1620,6 +1699,7 @@ module spearmint_tb;
     spi_unlock();
     for (int lane = 0; lane < 4; lane++)
       disarm_lane(lane, 20000.0);
+    start_time = $realtime + 3950.0;
     spi_write(REG_CTRL, CTRL_LANES | 32'h00010000);
     #(2000.0);
     output_quiet = 1'b1;
@@ -1671,10 +1751,20 @@ module spearmint_tb;
       fail($sformatf("EDGE_WINDOW %03h after a write in the reset sequence, expected 0AB", value[11:0]));
     #(100.0);
     spi_unlock();
+    // March C- takes bist_cycles after the start. The read that sees done sampled STATUS at most 3.9 us
+    // before it ended.
     wait_status(18, 1'b1, 700000.0, reached);
+    done_time = $realtime - 3900.0;
     output_quiet = 1'b0;
     if (!reached)
       fail("BIST did not finish");
+    else if (done_time - start_time < real'(bist_cycles) * period_ns)
+      fail($sformatf("BIST done within %0.1f us of its start, March C- over %0d words takes %0d cycles (%0.1f us)",
+                     (done_time - start_time) / 1000.0, lane_depth, bist_cycles,
+                     real'(bist_cycles) * period_ns / 1000.0));
+    else
+      note($sformatf("BIST done by %0.1f us after its start, March C- takes %0.1f us",
+                     (done_time - start_time) / 1000.0, real'(bist_cycles) * period_ns / 1000.0));
     read_counter(REG_BIST, value);
     note($sformatf("BIST register %08h", value));
     passed = 0;
@@ -1691,11 +1781,11 @@ module spearmint_tb;
     // traffic again
     poll_on = 1'b1;
     for (int lane = 0; lane < 4; lane++)
-      arm_lane(lane, 1'b1, 14.0 * sync_period_ns);
-    wait_joined(4'hF, 14.0 * sync_period_ns);
+      arm_lane(lane, 1'b1, lock_wait(14.0));
+    wait_joined(4'hF, lock_wait(14.0));
     stay_all(4'hF);
     #(30000.0);
-    drain_and_check(DRAIN_LIMIT_NS);
+    drain_and_check(drain_limit_ns);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits around BIST");
     bist_in_test_mode();
@@ -1707,11 +1797,15 @@ module spearmint_tb;
   // functional mode lane 3 sends the facing pixel 3,000 ticks later. The run and its sweep must have
   // cleared the entry: with edge_shift 0 a pair would push both lanes' next residuals past the limit.
   // The excursion starts after the markers of one pulse and ends half a period after the next, so the
-  // one pulse that the chips miss leaves every lane within the stale limit.
+  // one pulse that the chips miss leaves every lane within the stale limit. A longer March C- (deeper lane
+  // buffers) keeps the excursion going for the whole periods that it adds. The chips then miss more pulses
+  // than the stale limit allows, every lane goes stale and locks again, and the facing hit would be older
+  // than time_window by then, so that case ends after the stale check and the lock.
   task automatic bist_in_test_mode();
     logic [31:0] value;
     logic [39:0] frame;
     real old_time;
+    int added_periods;
     spi_write(REG_LOOP, 32'h00000D02);
     spi_write(REG_EDGE_WINDOW, 32'h00000FFF);
     for (int lane = 0; lane < 4; lane++)
@@ -1737,13 +1831,30 @@ module spearmint_tb;
     @(negedge clk_core);
     #(1.0);
     spi_mosi = 1'b0;
-    #(sync_last_time + 1.5 * sync_period_ns - $realtime);
+    added_periods = int'($ceil(real'(bist_cycles - 5120) * period_ns / sync_period_ns));
+    #(sync_last_time + (1.5 + real'(added_periods)) * sync_period_ns - $realtime);
     @(negedge clk_core);
     #(1.0);
     sync_fresh = 1'b1;
+    sync_time_kept = 1'b1;
     test_mode = 1'b0;
     #(1000.0);
     expect_register(REG_STATUS, 32'h000E0000, 32'h000C0000);
+    if (added_periods > 0) begin
+      expect_register(REG_ALARM, 32'hF, 32'hF);
+      spi_write(REG_ALARM, 32'hF);
+      for (int lane = 0; lane < 4; lane++) begin
+        disarm_lane(lane, 2.5 * sync_period_ns);
+        arm_lane(lane, 1'b0, lock_wait(14.0));
+      end
+      poll_on = 1'b1;
+      wait_joined(4'hF, lock_wait(14.0));
+      poll_on = 1'b0;
+      note("BIST in test mode outlasted the stale limit, every lane locked again, no facing edge hit sent");
+      spi_write(REG_LOOP, 32'h00060D02);
+      spi_write(REG_EDGE_WINDOW, 32'h00000100);
+      return;
+    end
 
     send_late_edge_hit(3, old_time + 3000.0 / core_ticks_per_ns, 8'd0, 8'd77);
     wait_sync();
@@ -1805,11 +1916,11 @@ module spearmint_tb;
     end
     for (int edge_index = 0; edge_index < 4; edge_index++)
       cluster_rate[edge_index] = 0.3;
-    watchdog_ns = 3000000.0;
+    watchdog_ns = 3000000.0 * watchdog_scale;
     start_bench();
     poll_on = 1'b1;
-    arm_all(4'hF, 16.0 * sync_period_ns);
-    wait_joined(4'hF, 16.0 * sync_period_ns);
+    arm_all(4'hF, lock_wait(16.0));
+    wait_joined(4'hF, lock_wait(16.0));
     stay_all(4'hF);
     #(10000.0);
 
@@ -1858,8 +1969,8 @@ module spearmint_tb;
                      $realtime - start));
     poll_on = 1'b1;
     for (int lane = 0; lane < 4; lane++)
-      arm_lane(lane, 1'b1, 14.0 * sync_period_ns);
-    wait_joined(4'hF, 14.0 * sync_period_ns);
+      arm_lane(lane, 1'b1, lock_wait(14.0));
+    wait_joined(4'hF, lock_wait(14.0));
     stay_all(4'hF);
     sync_resync = 1'b0;
     #(10000.0);
@@ -1965,15 +2076,15 @@ module spearmint_tb;
     spi_write(REG_EDGE_WINDOW, 32'h00000100);
     poll_on = 1'b1;
     for (int lane = 0; lane < 4; lane++)
-      arm_lane(lane, 1'b1, 16.0 * sync_period_ns);
-    wait_joined(4'hF, 16.0 * sync_period_ns);
+      arm_lane(lane, 1'b1, lock_wait(16.0));
+    wait_joined(4'hF, lock_wait(16.0));
     stay_all(4'hF);
     #(10000.0);
     readout_reset_held_rd();
     #(10000.0);
     reset_with_clocks_stopped();
     #(30000.0);
-    drain_and_check(DRAIN_LIMIT_NS);
+    drain_and_check(drain_limit_ns);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits around resets");
     end_run();
@@ -2234,8 +2345,8 @@ module spearmint_tb;
       chip_on[lane] = 1'b1;
     poll_on = 1'b1;
     for (int lane = 0; lane < 4; lane++)
-      arm_lane(lane, 1'b0, 16.0 * sync_period_ns);
-    wait_joined(4'hF, 16.0 * sync_period_ns);
+      arm_lane(lane, 1'b0, lock_wait(16.0));
+    wait_joined(4'hF, lock_wait(16.0));
     stay_all(4'hF);
     sync_resync = 1'b0;
     expect_steady("after rst_n with the clocks stopped");
@@ -2245,10 +2356,38 @@ module spearmint_tb;
     end
   endtask
 
+  // Late behind the newest word
+  //
+  // With the chips sending markers only, each sorter holds its last marker alone. Every chip then sends,
+  // in consecutive word slots, a hit N 10 us after the pulse, `fillers` hits just before N (inside
+  // disorder_bound), a hit X 5 us before N and a hit W 6 us before N. X is more than disorder_bound behind
+  // the newest time, so the sorter releases it at once. W comes a word slot later and is then earlier than
+  // the last release, so it must be dropped as late and counted. The next marker pushes the others out.
+  // Each filler gives the sorter's gated clock its own few edges, so rounds with and without one meet the
+  // sorter's registers in different states.
+  task automatic late_behind_newest(int fillers);
+    real newest;
+    real due;
+    wait_sync();
+    newest = sync_last_time + 10000.0;
+    for (int chip = 0; chip < 4; chip++) begin
+      due = newest + chip_lag_ns[chip];
+      pending_add(chip, due, KIND_HIT, newest, 8'(1 + random_below(254)), 8'(1 + random_below(254)), 64'h0);
+      for (int k = 1; k <= fillers; k++)
+        pending_add(chip, due + 0.001 * k, KIND_HIT, newest - 100.0 * k, 8'(1 + random_below(254)),
+                    8'(1 + random_below(254)), 64'h0);
+      pending_add(chip, due + 0.001 * (fillers + 1), KIND_HIT, newest - 5000.0, 8'(1 + random_below(254)),
+                  8'(1 + random_below(254)), 64'h0);
+      send_dropped_hit(chip, newest - 6000.0, due + 0.001 * (fillers + 2));
+    end
+    #(20000.0);
+  endtask
+
   // bad types, broken words, a late marker, counters read back
   task automatic test_errors();
     logic [31:0] value;
     logic [31:0] rx_before [4];
+    real hit_rate [4];
     for (int chip = 0; chip < 4; chip++)
       chip_setup(chip, real'(random_word()) * 4.0, real'(random_below(200)) - 100.0, 5000.0 + 200.0 * chip);
     // lane 1 is sparse and sends a hit just before each marker
@@ -2260,7 +2399,7 @@ module spearmint_tb;
     chip_hit_rate[0] = 0.0;
     chip_hit_rate[2] = 0.0;
     chip_hit_rate[3] = 0.0;
-    watchdog_ns = 3000000.0;
+    watchdog_ns = 3000000.0 * watchdog_scale;
     start_bench();
     expect_flags(1'b0, 1'b0, "after rst_n");
     expect_register(REG_STATUS, 32'h000FFFFF, 32'h0000F000);
@@ -2269,8 +2408,8 @@ module spearmint_tb;
     for (int k = 0; k < 3; k++)
       send_dropped_hit(2, 6000.0 + 1500.0 * k, 7000.0 + 1500.0 * k);
     poll_on = 1'b1;
-    arm_all(4'hF, 16.0 * sync_period_ns);
-    wait_joined(4'hF, 16.0 * sync_period_ns);
+    arm_all(4'hF, lock_wait(16.0));
+    wait_joined(4'hF, lock_wait(16.0));
     stay_all(4'hF);
     for (int lane = 0; lane < 4; lane++)
       if (lane != 1) begin
@@ -2307,12 +2446,12 @@ module spearmint_tb;
     send_broken(2, 31);
     chip_marker_extra_ns[3] = 12000.0;
 
-    // Lane 0 gets a marker whose stamp is 12 periods old, beyond the launch history, so it is
+    // Lane 0 gets a marker whose stamp is four periods older than the launch history reaches, so it is
     // unmatched. Lane 2 gets one 3000 ticks off the last pulse, over the residual limit, so it is
     // rejected. Both are late in their sorters.
     wait_sync();
     #(15000.0);
-    send_moved_marker(0, -12 * 91180);
+    send_moved_marker(0, -longint'(history_length + 4) * 91180);
     send_moved_marker(2, 3000);
     #(2.0 * sync_period_ns);
 
@@ -2334,7 +2473,24 @@ module spearmint_tb;
     for (int lane = 0; lane < 4; lane++)
       check_estimates(lane, "errors run");
     expect_steady("errors run at the end");
-    drain_and_check(DRAIN_LIMIT_NS);
+
+    // two rounds of a word late behind its lane's newest, markers only from a pulse before
+    for (int chip = 0; chip < 4; chip++) begin
+      hit_rate[chip] = chip_hit_rate[chip];
+      chip_hit_rate[chip] = 0.0;
+    end
+    wait_sync();
+    for (int lane = 0; lane < 4; lane++)
+      read_counter(REG_DROP_ORDER + lane, value);
+    late_behind_newest(0);
+    late_behind_newest(1);
+    wait_sync();
+    #(10000.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register(REG_DROP_ORDER + lane, 32'hFFFFFFFF, 32'd2);
+      chip_hit_rate[lane] = hit_rate[lane];
+    end
+    drain_and_check(drain_limit_ns);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits in the error run");
     end_run();
@@ -2390,9 +2546,9 @@ module spearmint_tb;
     expect_flags(1'b0, 1'b0, "alarms cleared");
     for (int lane = 0; lane < 4; lane++) begin
       chip_on[lane] = 1'b1;
-      arm_lane(lane, 1'b0, 14.0 * sync_period_ns);
+      arm_lane(lane, 1'b0, lock_wait(14.0));
     end
-    wait_joined(4'hF, 14.0 * sync_period_ns);
+    wait_joined(4'hF, lock_wait(14.0));
     stay_all(4'hF);
     expect_steady($sformatf("relocked after stale limit %0d", limit));
   endtask
@@ -2543,9 +2699,9 @@ module spearmint_tb;
     // chips back
     for (int k = 0; k < count; k++) begin
       chip_on[order[k]] = 1'b1;
-      arm_lane(order[k], 1'b0, 14.0 * sync_period_ns);
+      arm_lane(order[k], 1'b0, lock_wait(14.0));
     end
-    wait_joined(4'hF, 14.0 * sync_period_ns);
+    wait_joined(4'hF, lock_wait(14.0));
     stay_all(4'hF);
   endtask
 
@@ -2713,11 +2869,11 @@ module spearmint_tb;
       chip_setup(chip, real'(random_word()) * 4.0, real'(random_below(200)) - 100.0, 5000.0);
     chip_setup(1, segment_value[0][0], chip_ppm[0], 5000.0);
     chip_hit_rate[3] = 0.0;
-    watchdog_ns = 4500000.0;
+    watchdog_ns = 4500000.0 * watchdog_scale;
     start_bench();
     poll_on = 1'b1;
-    arm_all(4'h7, 16.0 * sync_period_ns);
-    wait_joined(4'h7, 16.0 * sync_period_ns);
+    arm_all(4'h7, lock_wait(16.0));
+    wait_joined(4'h7, lock_wait(16.0));
     stay_all(4'h7);
     spi_read(REG_STATUS, value);
     if (!value[3] || !(value[7] || value[11]))
@@ -2747,8 +2903,8 @@ module spearmint_tb;
     spi_write(REG_ALARM, 32'h4);
     expect_register(REG_ALARM, 32'hF, 32'h0);
     chip_on[2] = 1'b1;
-    arm_lane(2, 1'b0, 14.0 * sync_period_ns);
-    wait_joined(4'h4, 14.0 * sync_period_ns);
+    arm_lane(2, 1'b0, lock_wait(14.0));
+    wait_joined(4'h4, lock_wait(14.0));
     stay_all(4'h7);
     #(40000.0);
     expect_register(REG_ALARM, 32'hF, 32'h0);
@@ -2758,7 +2914,7 @@ module spearmint_tb;
     equal_horizon();
     #(20000.0);
     // a markers-only lane moves its horizon once a period
-    drain_and_check(DRAIN_LIMIT_NS);
+    drain_and_check(drain_limit_ns);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits in the quiet run");
     end_run();
@@ -2773,20 +2929,210 @@ module spearmint_tb;
     chip_setup(3, real'(random_word()) * 4.0, -110.0, 100000.0);
     for (int edge_index = 0; edge_index < 4; edge_index++)
       cluster_rate[edge_index] = 0.3;
-    watchdog_ns = 3000000.0;
+    watchdog_ns = 3000000.0 * watchdog_scale;
     start_bench();
     poll_on = 1'b1;
-    arm_all(4'hF, 16.0 * sync_period_ns + 100000.0);
-    wait_joined(4'hF, 16.0 * sync_period_ns + 100000.0);
+    arm_all(4'hF, lock_wait(16.0) + 100000.0);
+    wait_joined(4'hF, lock_wait(16.0) + 100000.0);
     stay_all(4'hF);
     read_counter(REG_DROP_ORDER + 3, value);
     note($sformatf("lane 3 dropped %0d words while joining", value));
     if (value == 0)
       fail("lane 3 joined 95 us behind the others without dropping a word");
     #(60000.0);
-    drain_and_check(DRAIN_LIMIT_NS);
+    drain_and_check(drain_limit_ns);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits in the lag run");
+    end_run();
+  endtask
+
+  // Words that one lane held, seen at the pins: its hits offered between first and last that were out of the
+  // port more than 2 us and had not yet come out. By then a hit has passed the hit FIFO, the correction
+  // lane and its sorter, so the count is the lane buffer's content and the few hits that the merge has sent
+  // but the output port has not started. Hits that never came out are left out.
+  function automatic int held_peak(int lane, real first, real last);
+    real entered [$];
+    real left [$];
+    int held;
+    int most;
+    int k;
+    foreach (rec_lane[index])
+      if (rec_lane[index] == lane && rec_done[index] && rec_sent[index] >= first && rec_sent[index] <= last
+          && rec_out[index] > rec_sent[index] + 2000.0) begin
+        entered.push_back(rec_sent[index] + 2000.0);
+        left.push_back(rec_out[index]);
+      end
+    entered.sort();
+    left.sort();
+    held = 0;
+    most = 0;
+    k = 0;
+    foreach (entered[index]) begin
+      while (k < left.size() && left[k] <= entered[index]) begin
+        held--;
+        k++;
+      end
+      held++;
+      if (held > most)
+        most = held;
+    end
+    return most;
+  endfunction
+
+  // Long lag
+  //
+  // Chips 0 and 1 lag by 5 us and chip 2 by 50 us, more than a period. Once the lanes are locked, chip 3
+  // sends in one word slot of eight and falls behind by the other seven, until it lags chip 0 by 300 us, and
+  // holds that lag at the full offered rate for four periods. The merge waits for lane 3's horizon, so lanes
+  // 0 and 1 hold about 937 words each, and no hit may be lost. Chip 3 then stops. Its lane must go stale with
+  // its alarm, and no hit of the other lanes may be lost while the merge waits for it. Chip 3 starts again
+  // before the next pulse, still 300 us behind, and the lane must lock to the launch that each of its markers
+  // belongs to: its corrected times stay within the tolerance and OFFSET matches the chip. Lane 0 then
+  // acquires again, which marks a launch, and the time base is reset 100 us after that launch while chip 3's
+  // markers of launches before the reset are still on the way. Lane 3 must again lock to its own launches.
+  task automatic lag_lock_report(string moment);
+    logic [31:0] value;
+    read_counter(REG_MARKERS + 3, value);
+    #(sync_period_ns);
+    note($sformatf("%s: worst time error %0.1f ticks on lane 3, %0.1f %0.1f %0.1f on lanes 0 to 2", moment,
+                   worst_deviation[3], worst_deviation[0], worst_deviation[1], worst_deviation[2]));
+    check_estimates(3, moment);
+    expect_register(REG_MARKERS + 3, 32'hFFFFFFFF, 32'h0);
+  endtask
+
+  task automatic test_long_lag();
+    logic [31:0] value;
+    real join_limit;
+    real stop_time;
+    real stale_time;
+    real mark_time;
+    real ramp_time;
+    int held;
+    int most;
+    int lag_lost;
+    int later_lost;
+    for (int chip = 0; chip < 4; chip++)
+      chip_setup(chip, real'(random_word()) * 4.0, real'(random_below(200)) - 100.0, 5000.0 + 300.0 * chip);
+    chip_lag_ns[2] = 50000.0;
+    // Lane 3 may send first after the reset, so its hits are checked on the others' fit.
+    fit_lane[3] = 1'b0;
+    watchdog_ns = 8000000.0 * watchdog_scale;
+    start_bench();
+    poll_on = 1'b1;
+    arm_all(4'hF, lock_wait(16.0) + 50000.0);
+    wait_joined(4'hF, lock_wait(16.0) + 50000.0);
+    stay_all(4'hF);
+    #(10000.0);
+
+    // chip 3 falls behind, then holds the lag
+    ramp_time = $realtime;
+    chip_slow[3] = 8;
+    while (chip_lag_ns[3] < chip_lag_ns[0] + 300000.0)
+      #(1000.0);
+    chip_slow[3] = 0;
+    note($sformatf("chip 3 lags chip 0 by %0.1f us", (chip_lag_ns[3] - chip_lag_ns[0]) / 1000.0));
+    #(4.0 * sync_period_ns);
+
+    // chip 3 stops, and its last words go with its lane
+    stop_time = $realtime;
+    disarm_lane(3, 10000.0);
+    chip_on[3] = 1'b0;
+    pending_clear(3);
+    stale_time = -1.0;
+    while (stale_time < 0.0 && $realtime - stop_time < 4.0 * sync_period_ns + 20000.0) begin
+      spi_read(REG_ALARM, value);
+      if (value[3])
+        stale_time = $realtime;
+      else
+        #(1000.0);
+    end
+
+    // chip 3 starts again at once, 300 us behind from its first word, so that it sees the next mark
+    chip_on[3] = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      worst_deviation[lane] = 0.0;
+    if (stale_time < 0.0) begin
+      fail("lane 3 raised no stale alarm after its lagging chip stopped");
+    end else begin
+      note($sformatf("lane 3 stale alarm seen %0.1f us after chip 3 stopped", (stale_time - stop_time) / 1000.0));
+      if (value[7:0] !== 8'h08)
+        fail($sformatf("ALARM %02h after the lagging chip 3 stopped, only lane 3 stale expected", value[7:0]));
+      expect_register(REG_STATUS, 32'h00000888, 32'h0);
+      expect_flags(1'b0, 1'b1, "lane 3 stale");
+    end
+    spi_write(REG_ALARM, 32'h8);
+    expect_register(REG_ALARM, 32'hFF, 32'h0);
+    read_counter(REG_DROP_ORDER + 3, value);
+    for (int chip = 0; chip < 4; chip++)
+      chip_hit_rate[chip] = 0.5;
+    join_limit = lock_wait(16.0) + 2.0 * chip_lag_ns[3];
+    arm_lane(3, 1'b0, join_limit);
+    wait_joined(4'h8, join_limit);
+    stay_all(4'hF);
+    read_counter(REG_DROP_ORDER + 3, value);
+    note($sformatf("lane 3 dropped %0d words while joining", value));
+    if (value == 0)
+      fail("lane 3 joined 300 us behind the others without dropping a word");
+    #(2.0 * sync_period_ns);
+    lag_lock_report("lagging acquisition");
+
+    // lane 0 out and in again, so that the next free launch is marked
+    disarm_lane(0, chip_lag_ns[3] + 20000.0);
+    spi_write(REG_CTRL, CTRL_LANES & ~32'h1);
+    spi_write(REG_CTRL, CTRL_LANES);
+    for (int k = 0; k <= mark_spacing + 1; k++) begin
+      wait_sync();
+      if (sync_now_marked)
+        break;
+    end
+    if (!sync_now_marked)
+      fail("no marked launch while lane 0 acquires again");
+    mark_time = sync_last_time;
+
+    // The core reset takes effect on the 40th edge of its frame, and the hits still held are lost.
+    poll_on = 1'b0;
+    spi_lock();
+    for (int lane = 0; lane < 4; lane++)
+      disarm_lane(lane, chip_lag_ns[3] + 20000.0);
+    #(mark_time + 100000.0 - 3950.0 - $realtime);
+    sync_resync = 1'b1;
+    spi_write_frame(REG_CTRL, CTRL_LANES | 32'h00000100, 0, -1);
+    new_epoch();
+    for (int lane = 0; lane < 4; lane++)
+      worst_deviation[lane] = 0.0;
+    #(100.0);
+    spi_unlock();
+    poll_on = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      arm_lane(lane, 1'b1, join_limit);
+    wait_joined(4'hF, join_limit);
+    stay_all(4'hF);
+    sync_resync = 1'b0;
+    #(2.0 * sync_period_ns);
+    lag_lock_report("after a reset of the time base behind the lag");
+
+    drain_and_check(drain_limit_ns);
+    lag_lost = 0;
+    later_lost = 0;
+    foreach (rec_lane[index])
+      if (rec_required[index] && !rec_done[index] && rec_sent[index] <= cutoff_time) begin
+        if (rec_sent[index] < stop_time)
+          lag_lost++;
+        else
+          later_lost++;
+      end
+    most = 0;
+    for (int lane = 0; lane < 3; lane++) begin
+      held = held_peak(lane, ramp_time, stop_time);
+      note($sformatf("lane %0d held up to %0d words behind the lag", lane, held));
+      if (held > most)
+        most = held;
+    end
+    note($sformatf("%0d hits lost behind the lag, %0d after chip 3 stopped", lag_lost, later_lost));
+    $display("FIGURE lag_peak_words %0d", most);
+    $display("FIGURE lag_hits_lost %0d", lag_lost);
+    if (lost_total != 0 || hits_misordered != 0)
+      fail("lost or misordered hits in the long lag run");
     end_run();
   endtask
 
@@ -2795,6 +3141,8 @@ module spearmint_tb;
   // each of eight pulses, so that the last eight launches are recorded about 2.5 periods into the time
   // base that the reset starts, between its second and third launch. The rate search after the marked
   // launch must skip those entries, or the spacing comes out half a period short and the lanes start again.
+  // Where the first mark after the reset waits, the lanes lock at the marker after that mark, and the
+  // history has filled by then.
   task automatic lock_on_young_history();
     logic [31:0] value;
     logic [35:0] load;
@@ -2804,7 +3152,7 @@ module spearmint_tb;
     // markers only, until every hit is out
     for (int chip = 0; chip < 4; chip++)
       chip_hit_rate[chip] = 0.0;
-    deadline = $realtime + DRAIN_LIMIT_NS;
+    deadline = $realtime + drain_limit_ns;
     while (open_records($realtime) > 0 && $realtime < deadline)
       #(5000.0);
     poll_on = 1'b0;
@@ -2814,7 +3162,7 @@ module spearmint_tb;
       disarm_lane(lane, 20000.0);
     spi_write(REG_CTRL, 32'h0);
     load = 36'(longint'((2.5 * sync_period_ns - (sync_period_ns - 4000.0)) * core_ticks_per_ns));
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < history_length; k++) begin
       wait_sync();
       spi_write(REG_TIMEBASE, load[35:4]);
     end
@@ -2832,13 +3180,18 @@ module spearmint_tb;
       chip_hit_rate[chip] = 1.0;
     poll_on = 1'b1;
     for (int lane = 0; lane < 4; lane++)
-      arm_lane(lane, 1'b0, 14.0 * sync_period_ns);
+      arm_lane(lane, 1'b0, lock_wait(14.0));
+    if (reset_mark_wait > 0) begin
+      for (int k = 0; k <= reset_mark_wait && !sync_now_marked; k++)
+        wait_sync();
+      launch_time = sync_last_time - sync_period_ns;
+    end
     #(launch_time + 2.0 * sync_period_ns + 15000.0 - $realtime);
     spi_read(REG_STATUS, value);
     if (value[3:0] != 4'hF)
-      fail($sformatf("STATUS %08h: lanes enabled after the first launch of a core reset not locked at its third marker",
-                     value));
-    wait_joined(4'hF, 14.0 * sync_period_ns);
+      fail($sformatf("STATUS %08h: lanes enabled after the first launch of a core reset not locked at the marker %s",
+                     value, "after the first mark"));
+    wait_joined(4'hF, lock_wait(14.0));
     stay_all(4'hF);
     sync_resync = 1'b0;
   endtask
@@ -2855,12 +3208,12 @@ module spearmint_tb;
     // Chip 2 loses the marker of the pulse after the first marked one, so its lane sees two acquisition
     // markers a period too far apart. It must start again and lock at the next marked pulse.
     chip_lose_after_mark[2] = 1'b1;
-    watchdog_ns = 3000000.0;
+    watchdog_ns = 3000000.0 * watchdog_scale;
     start_bench();
     poll_on = 1'b1;
-    arm_all(4'hF, 16.0 * sync_period_ns);
-    join_deadline[2] = $realtime + 26.0 * sync_period_ns;
-    wait_joined(4'hF, 26.0 * sync_period_ns);
+    arm_all(4'hF, lock_wait(16.0));
+    join_deadline[2] = $realtime + lock_wait(26.0);
+    wait_joined(4'hF, lock_wait(26.0));
     stay_all(4'hF);
     if (chip_lose_after_mark[2])
       fail("no marked pulse seen for chip 2's lost marker");
@@ -2871,10 +3224,13 @@ module spearmint_tb;
     end
     expect_steady("acquire run after lock");
 
-    // chip 1 steps forward within the residual limit: order and loss are checked, its time error not
+    // Chip 1 steps forward within the residual limit: order and loss are checked, its time error not. The
+    // step is judged on at most eight periods of its hits, because lane 0 below locks again later where
+    // marks are further apart, and the loop's ringing would then be seen at another phase.
     tolerance_on[1] = 1'b0;
     step_lane = 1;
     step_time = $realtime;
+    step_until = step_time + 8.0 * sync_period_ns;
     chip_set_counter(1, $realtime, chip_value(1, $realtime) + 1500.0);
     #(2.0 * sync_period_ns);
 
@@ -2892,8 +3248,8 @@ module spearmint_tb;
       fail("chip 0 restarted its counter and raised no alarm");
     expect_register(REG_STATUS, 32'h00000011, 32'h0);
     spi_write(REG_ALARM, 32'h1);
-    arm_lane(0, 1'b0, 14.0 * sync_period_ns);
-    wait_joined(4'h1, 14.0 * sync_period_ns);
+    arm_lane(0, 1'b0, lock_wait(14.0));
+    wait_joined(4'h1, lock_wait(14.0));
     stay_all(4'hF);
     #(20000.0);
 
@@ -2901,7 +3257,7 @@ module spearmint_tb;
     step_lane = -1;
     lock_on_young_history();
     #(20000.0);
-    drain_and_check(DRAIN_LIMIT_NS);
+    drain_and_check(drain_limit_ns);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits in the acquire run");
     // The loop takes a positive step out a quarter at a time and spreads each correction over a
@@ -2937,11 +3293,11 @@ module spearmint_tb;
       cluster_rate[edge_index] = 0.6;
     corner_rate = 0.05;
     cluster_dense = 1'b1;
-    watchdog_ns = 4000000.0;
+    watchdog_ns = 4000000.0 * watchdog_scale;
     start_bench();
     poll_on = 1'b1;
-    arm_all(4'hF, 16.0 * sync_period_ns);
-    wait_joined(4'hF, 16.0 * sync_period_ns);
+    arm_all(4'hF, lock_wait(16.0));
+    wait_joined(4'hF, lock_wait(16.0));
     stay_all(4'hF);
     read_counter(REG_EDGE_DROP, value);
     #(60000.0);
@@ -2985,8 +3341,8 @@ module spearmint_tb;
     spi_unlock();
     poll_on = 1'b1;
     for (int lane = 0; lane < 4; lane++)
-      arm_lane(lane, 1'b1, 14.0 * sync_period_ns);
-    wait_joined(4'hF, 14.0 * sync_period_ns);
+      arm_lane(lane, 1'b1, lock_wait(14.0));
+    wait_joined(4'hF, lock_wait(14.0));
     stay_all(4'hF);
     sync_resync = 1'b0;
 
@@ -3015,7 +3371,7 @@ module spearmint_tb;
       fail("too few facing hits placed for the edge buffer clearing check");
     #(last - $realtime + 2.5 * sync_period_ns);
     update_meeting();
-    drain_and_check(DRAIN_LIMIT_NS);
+    drain_and_check(drain_limit_ns);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits in the edge run");
     end_run();
@@ -3169,7 +3525,7 @@ module spearmint_tb;
     step = 0;
     filler = 1'b0;
     while (step == 0) begin
-      for (int delta = 1; delta < 8 && step == 0; delta++) begin
+      for (int delta = 1; delta < history_length && step == 0; delta++) begin
         steps = rd_core_edges(marker_cycle + 16 + delta) - rd_core_edges(marker_cycle + 16);
         if (steps == longint'(spacing) || steps + 1 == longint'(spacing)) begin
           step = delta;
@@ -3300,9 +3656,10 @@ module spearmint_tb;
     meeting_row = 220;
     meeting_fillers = 0;
 
-    // search between spacings taken as counted now (1) and next (16)
+    // Search between spacings taken as counted now (1) and next (8 + history_length, because the launch
+    // search takes a cycle for each launch kept).
     now_last = 1;
-    next_first = 16;
+    next_first = 8 + history_length;
     while (next_first - now_last > 1) begin
       middle = (now_last + next_first) / 2;
       update_meeting_try(middle, counted);
@@ -3311,7 +3668,7 @@ module spearmint_tb;
       else
         next_first = middle;
     end
-    if (now_last == 1 || next_first == 16) begin
+    if (now_last == 1 || next_first == 8 + history_length) begin
       fail($sformatf("no spacing splits the marker's update from the next (%0d, %0d)", now_last, next_first));
     end else begin
       note($sformatf("a residual %0d core cycles after lane 1's marker meets its update", next_first));
@@ -3351,13 +3708,14 @@ module spearmint_tb;
     logic [35:0] step_value;
     real deadline;
     real lead_ticks;
+    int later;
 
     // markers only, until every hit is out and two more pulses have passed
     for (int chip = 0; chip < 4; chip++) begin
       chip_hit_rate[chip] = 0.0;
       cluster_rate[chip] = 0.0;
     end
-    deadline = $realtime + DRAIN_LIMIT_NS;
+    deadline = $realtime + drain_limit_ns;
     while (open_records($realtime) > 0 && $realtime < deadline)
       #(5000.0);
     wait_sync();
@@ -3379,16 +3737,23 @@ module spearmint_tb;
       read_counter(REG_DROP_ORDER + lane, value);
 
     // The load takes effect about 4 us after the pulse, and the first hits after the lock were stamped
-    // about three periods after this pulse.
+    // about three periods after this pulse, whose next pulse but one must be free to be marked. A history
+    // longer than eight keeps the launches of the old scale for more pulses, and the lanes are enabled that
+    // many pulses later, so that the launches kept from before the load are those of release 1.0.
+    later = history_length - 8;
     wait_sync();
-    lead_ticks = 0.4 * sync_period_ns * core_ticks_per_ns - (3.0 * sync_period_ns - 4000.0) * core_ticks_per_ns;
+    while (sync_pulses + 2 + later - sync_marked_pulse < mark_spacing)
+      wait_sync();
+    lead_ticks = 0.4 * sync_period_ns * core_ticks_per_ns
+                 - (real'(3 + later) * sync_period_ns - 4000.0) * core_ticks_per_ns;
     step_value = sent_before + 36'(longint'(lead_ticks));
     spi_lock();
     spi_write_frame(REG_TIMEBASE, step_value[35:4], 0, -1);
     new_epoch();
     #(100.0);
     spi_unlock();
-    wait_sync();
+    for (int k = 0; k <= later; k++)
+      wait_sync();
     spi_write(REG_CTRL, CTRL_LANES);
     for (int chip = 0; chip < 4; chip++) begin
       chip_hit_rate[chip] = 1.0;
@@ -3398,8 +3763,8 @@ module spearmint_tb;
     rejoin_watch = 1'b1;
     poll_on = 1'b1;
     for (int lane = 0; lane < 4; lane++)
-      arm_lane(lane, 1'b0, 3.0 * sync_period_ns);
-    wait_joined(4'hF, 3.0 * sync_period_ns);
+      arm_lane(lane, 1'b0, lock_wait(3.0));
+    wait_joined(4'hF, lock_wait(3.0));
     stay_all(4'hF);
     #(sync_period_ns);
 
@@ -3426,8 +3791,8 @@ module spearmint_tb;
     logic [31:0] loaded;
     real load_time;
     real expected;
-    // lock takes up to about 11 sync periods (a marked launch is allowed every 8), so the wrap comes after it
-    loaded = 32'((68719476736.0 - 13.5 * 91180.0) / 16.0);
+    // lock takes up to mark_spacing + 3 sync periods, so the wrap comes after it
+    loaded = 32'((68719476736.0 - real'(mark_spacing + 5) * 91180.0 - 0.5 * 91180.0) / 16.0);
     chip_setup(0, TIME_RANGE - 2.56 * 250000.0, 90.0, 5000.0);
     chip_setup(1, TIME_RANGE - 2.56 * 160000.0, -70.0, 5000.0);
     chip_setup(2, TIME_RANGE - 2.56 * 30000.0, 20.0, 5000.0);
@@ -3437,7 +3802,7 @@ module spearmint_tb;
     // Hits come up to 900 ns out of order, behind at most two later words of their lane, so the sorters
     // reorder them on both sides of the wrap.
     disorder_ns = 900.0;
-    watchdog_ns = 4000000.0;
+    watchdog_ns = 4000000.0 * watchdog_scale;
     start_bench();
     spi_lock();
     spi_write_frame(REG_TIMEBASE, loaded, 0, -1);
@@ -3450,10 +3815,10 @@ module spearmint_tb;
     if (magnitude(real'(value) - expected) > 400.0)
       fail($sformatf("TIMEBASE reads %08h after loading %08h", value, loaded));
     poll_on = 1'b1;
-    arm_all(4'hF, 16.0 * sync_period_ns);
-    wait_joined(4'hF, 16.0 * sync_period_ns);
+    arm_all(4'hF, lock_wait(16.0));
+    wait_joined(4'hF, lock_wait(16.0));
     stay_all(4'hF);
-    while (!wrap_seen && $realtime < 750000.0)
+    while (!wrap_seen && $realtime < 750000.0 + lock_extra_ns)
       #(5000.0);
     if (!wrap_seen)
       fail("output never crossed the 2^36 wrap");
@@ -3478,13 +3843,13 @@ module spearmint_tb;
     spi_write(REG_CTRL, CTRL_LANES);
     poll_on = 1'b1;
     for (int lane = 0; lane < 4; lane++)
-      arm_lane(lane, 1'b0, 40.0 * sync_period_ns);
-    wait_joined(4'hF, 40.0 * sync_period_ns);
+      arm_lane(lane, 1'b0, lock_wait(40.0));
+    wait_joined(4'hF, lock_wait(40.0));
     stay_all(4'hF);
     expect_steady("after core time stepped back");
     #(40000.0);
     rejoin_before_newest();
-    drain_and_check(DRAIN_LIMIT_NS);
+    drain_and_check(drain_limit_ns);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits across the wrap");
     end_run();
@@ -3502,7 +3867,7 @@ module spearmint_tb;
       chip_hit_rate[chip] = 0.0;
       chip_phase[chip] = 3 * chip;
     end
-    watchdog_ns = 3000000.0;
+    watchdog_ns = 3000000.0 * watchdog_scale;
     fork
       run_core_clock();
       run_rd_clock();
@@ -3607,8 +3972,8 @@ module spearmint_tb;
       expect_register(REG_DROP_BAD + lane, 32'hFFFFFFFF, 32'h0);
     end
 
-    // lock within ten periods and the lane's lag, with every marker matched
-    while ($realtime < 11.0 * sync_period_ns + chip_lag_ns[3])
+    // lock within mark_spacing + 2 periods and the lane's lag, with every marker matched
+    while ($realtime < real'(mark_spacing + 3) * sync_period_ns + chip_lag_ns[3])
       #(1000.0);
     spi_read(REG_STATUS, value);
     if (value[3:0] !== 4'hF)
@@ -3851,6 +4216,20 @@ module spearmint_tb;
       random_state = random_state ^ (64'(test_name[k]) << (8 * (k % 8)));
     core_ticks_per_ns = CORE_STEP / 65536.0 / period_ns;
     sync_period_ns = 4096.0 * period_ns;
+
+    // sizes and what follows from them
+    void'($value$plusargs("lane_depth=%d", lane_depth));
+    void'($value$plusargs("history=%d", history_length));
+    void'($value$plusargs("mark_spacing=%d", mark_spacing));
+    reset_mark_wait = (mark_spacing > 8) ? mark_spacing : 0;
+    bist_cycles = 10 * lane_depth + ((lane_depth > 512) ? lane_depth - 1 : 0);
+    lock_extra_ns = real'(mark_spacing - 8) * sync_period_ns;
+    drain_limit_ns = 300000.0 + 4.0 * real'(lane_depth - 512) * 8.0 * period_ns;
+    fill_extra_ns = 1.02 * real'(lane_depth - 512) * WORD_NS;
+    watchdog_scale = real'(mark_spacing + 2) / 10.0 * real'(lane_depth + 512) / 1024.0;
+    if (lane_depth != 512 || history_length != 8 || mark_spacing != 8)
+      note($sformatf("lane buffers of %0d words, %0d launches kept, marks at least %0d periods apart", lane_depth,
+                     history_length, mark_spacing));
     for (int k = 0; k < 64; k++)
       epoch_fitted[k] = 1'b0;
     default_chips();
@@ -3873,6 +4252,7 @@ module spearmint_tb;
       "errors": test_errors();
       "quiet": test_quiet();
       "lag": test_lag();
+      "long_lag": test_long_lag();
       "acquire": test_acquire();
       "edges": test_edges();
       "wrap": test_wrap();

@@ -17,6 +17,8 @@ def main():
     parser.add_argument("--sdc", nargs="*", default=[], help="the deep build's functional constraints")
     parser.add_argument("--plusargs", default="", help="plusargs added to every bench run")
     parser.add_argument("--runs", default="", help="bench runs of the deep build, separated by semicolons")
+    parser.add_argument("--replace", action="append", default=[], metavar="OLD=NEW",
+                        help="a bench run of release 1.0 and the deep build's run in its place")
     args = parser.parse_args()
     design = json.load(open(args.design))
     build = args.build.rstrip("/")
@@ -52,6 +54,11 @@ def main():
         design["flow"]["sdc"] = args.sdc
 
     # bench runs and sizes
+    for pair in args.replace:
+        replaced, _, new = pair.partition("=+")
+        if replaced not in bench["plusargs"] or not new:
+            raise SystemExit(f"design.py: cannot replace the bench run '{replaced}' by '+{new}'")
+        bench["plusargs"] = [f"+{new}" if run == replaced else run for run in bench["plusargs"]]
     runs = [run.strip() for run in args.runs.split(";") if run.strip()]
     for run in runs:
         if run in bench["plusargs"]:

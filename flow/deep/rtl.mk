@@ -15,9 +15,12 @@ DEEP_HISTORY = 16
 DEEP_MARK_SPACING = 16
 DEEP_BENCH_SIZES = +lane_depth=$(DEEP_LANE_DEPTH) +history=$(DEEP_HISTORY) +mark_spacing=$(DEEP_MARK_SPACING)
 
-# Bench runs of the deep build alone, after release 1.0's, separated by semicolons
-# (for example "+test=lag_deep; +test=stop_deep +seed=2"). Each also takes the sizes above.
+# Bench runs of the deep build alone, after release 1.0's, separated by semicolons, and runs of release 1.0
+# that the deep build replaces. The bench takes twelve runs at most, and release 1.0 has twelve, so the long
+# lag run, which covers the lag run's cases as well as the deep lag, the lagging stop, the lagging
+# acquisition and the reset behind a lag, stands in place of the lag run. Each run also takes the sizes.
 DEEP_BENCH_RUNS =
+DEEP_BENCH_REPLACED = +test=lag=+test=long_lag
 
 .PHONY: deep-sources
 
@@ -32,10 +35,11 @@ $(DEEP_RTL_DIR)/.assembled: $(DEEP_BUILD)/stamps/rtl $(GATED_RTL_DIR)/.assembled
 	cp $(DEEP_RTL_SOURCES) $(DEEP_RTL_DIR)/
 	touch $@
 $(DEEP_BUILD)/stamps/bench: $(ECO_BUILD)/design.json design.json flow/deep/design.py $(DEEP_CHAIN_DATA) constraints/deep/func.sdc FORCE
-	$(call stamp,$(DEEP_BENCH_SIZES) $(DEEP_BENCH_RUNS) $(DEEP_RTL_SOURCES))
+	$(call stamp,$(DEEP_BENCH_SIZES) $(DEEP_BENCH_RUNS) $(DEEP_BENCH_REPLACED) $(DEEP_RTL_SOURCES))
 $(DEEP_BUILD)/design.json: $(DEEP_BUILD)/stamps/bench $(DEEP_RTL_DIR)/.assembled
 	rm -rf $(DEEP_TB_DIR)
 	cp -r $(ECO_TB_DIR) $(DEEP_TB_DIR)
 	$(PYTHON) flow/deep/design.py design.json $(DEEP_BUILD) --sources $(DEEP_RTL_SOURCES) --chains $(DEEP_CHAIN_DATA) --sdc constraints/deep/func.sdc \
 	  --macro RM_IHPSG13_1P_512x64_c2_bm_bist=RM_IHPSG13_1P_1024x64_c2_bm_bist \
-	  --plusargs '$(DEEP_BENCH_SIZES)' --runs '$(DEEP_BENCH_RUNS)' > $@.new && mv $@.new $@
+	  --plusargs '$(DEEP_BENCH_SIZES)' --runs '$(DEEP_BENCH_RUNS)' \
+	  $(foreach pair,$(DEEP_BENCH_REPLACED),--replace '$(pair)') > $@.new && mv $@.new $@

@@ -47,8 +47,9 @@ DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 # layout steps that take the router's own options
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 
-# floorplan script, which another configuration of the chip may replace
+# floorplan and ECO stage scripts, which another configuration of the chip may replace
 FLOORPLAN_SCRIPT = flow/floorplan.tcl
+ECO_STAGE_SCRIPT = flow/eco.tcl
 
 # clock tree stage: trees, reset trees, the specification's clock limits and the repair margins (ns)
 CTS_ROOT_BUFFER = sg13g2_buf_16
@@ -137,6 +138,7 @@ include tools/gated_probe.mk
 include flow/deep/rtl.mk
 include flow/deep/deep.mk
 include tools/deep.mk
+include tools/deep_probe.mk
 
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 
@@ -206,7 +208,7 @@ $(LAYOUT_DIR)/stamps/4_route: $(ROUTE_INPUTS) FORCE
 FILL_INPUTS = $(LAYOUT_DIR)/4_route.odb $(SDC_FILES) $(LAYOUT_HOOKS) $(FILL_RULES) $(RING_FILL_RULES) \
               flow/read_corners.tcl flow/fill.tcl flow/metal_fill.tcl flow/parasitics.tcl flow/stage_report.tcl $(EXTRACT_INPUTS)
 ECO_INPUTS = $(LAYOUT_DIR)/5_fill.odb $(SDC_FILES) $(LAYOUT_HOOKS) $(FILL_RULES) $(RING_FILL_RULES) \
-             flow/read_corners.tcl flow/eco.tcl flow/metal_fill.tcl flow/parasitics.tcl flow/routed_repair.tcl \
+             flow/read_corners.tcl $(ECO_STAGE_SCRIPT) flow/metal_fill.tcl flow/parasitics.tcl flow/routed_repair.tcl \
              flow/decap.tcl flow/extra_modes.tcl flow/check_supplies.tcl flow/stage_report.tcl flow/clock_report.tcl \
              flow/check_spares.py flow/check_clock_routes.py $(EXTRACT_INPUTS)
 GDS_INPUTS = $(LAYOUT_DIR)/final.odb flow/stream_gds.py
@@ -260,7 +262,7 @@ ifneq ($(LAYOUT_DIR),$(ECO_DIR))
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/stamps/6_eco
 	@mkdir -p $(LAYOUT_DIR)/logs
 	/usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/logs/6_eco.time \
-	  $(PNR_RUN) -log $(LAYOUT_DIR)/logs/6_eco.log flow/eco.tcl > /dev/null
+	  $(PNR_RUN) -log $(LAYOUT_DIR)/logs/6_eco.log $(ECO_STAGE_SCRIPT) > /dev/null
 	@echo "eco: $$(cat $(LAYOUT_DIR)/logs/6_eco.time)"
 	$(call clock_report,final,$(LAYOUT_DIR)/final)
 	$(PYTHON) flow/check_spares.py $(LAYOUT_DIR)/final.def
@@ -349,14 +351,14 @@ doc/layout.png: $(LAYOUT_DIR)/final.odb flow/image.tcl
 # Continuous integration: the bench, its mutants and, since the RTL freeze, coverage, the same checks' lock,
 # design and bench parts for release 1.1, the compact die and its gated release, the model's tests, the flow
 # through global placement with its own checks, equivalence of the placed netlist (scan held off) and the
-# early sign-off check, and the flows of the compact die and of its gated release through global placement,
-# each with its floorplan check and early check.
+# early sign-off check, and the flows of the compact die, of its gated release and of release 3.0 through global
+# placement, each with its floorplan check and early check.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: ci bench-signoff bench-signoff-eco1 bench-signoff-compact model-test early compact-early
 ci: bench-signoff bench-signoff-eco1 bench-signoff-compact bench-signoff-gated model-test layout equivalence-placed early \
-    compact-early gated-early
+    compact-early gated-early deep-early
 
 bench-signoff:
 	signoff run signoff/spearmint.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench

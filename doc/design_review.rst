@@ -354,8 +354,10 @@ specification now lists them as known errata.
        holds ``A_DOUT`` through writes and idle cycles (datasheet and model), its read data are taken on
        the second edge, and the constraints carry a multicycle of 2 for setup and 1 for hold from the lane
        macros' clock pins to the head and BIST compare registers, with its reason.
-     - the deep build's assertions in every bench run (no read after a read, read data taken only on the
-       second edge); the BIST run on the RTL and the final netlist; sign-off timing in func and bist
+     - the deep build's assertions in every bench run on the RTL (no read after a read, read data taken
+       only on the second edge), carried to the netlists by their equivalence proofs; the read probe, in
+       which each assertion stops a run on a lane buffer broken for it; the BIST run on the RTL and the
+       final netlist; sign-off timing in func and bist
    * - D2
      - After a time-base reset the sync generator marks the first launch, while a lagging chip still
        delivers markers of launches from before the reset. With a launch marked 100 us before the reset
@@ -366,7 +368,7 @@ specification now lists them as known errata.
      - serious
      - The first mark after a time-base reset waits 16 periods, and a stretched interval that finds no
        marked launch leaves the lane in ``ACQ0``.
-     - the deep build's reset-behind-lag run; the reference model's reset tests
+     - the reset behind a lag in the deep build's long lag run; the reference model's reset tests
    * - D3
      - The plan's new read stage counted only in ``lane_empty`` and the flush. With one word in the SRAM, a
        pop, its read and a new word in the holding register while the read is in flight, the bypass fires
@@ -388,7 +390,8 @@ specification now lists them as known errata.
      - moderate
      - A lane with a full buffer while the merge waits on another lane's horizon makes that lane stale at
        once, with its alarm. The specification states the lag tolerance with and without a stop.
-     - the deep build's lagging-stop run; the reference model's test of a lagging chip that stops
+     - the lagging stop in the deep build's long lag run; the reference model's test of a lagging chip
+       that stops
    * - D5
      - The plan's control case, the 300 us lag run on release 2.1, would acquire with the lag from the
        start, lock 8 periods off and then see the lane only 15 us behind, so no hit is lost and the control
@@ -396,8 +399,8 @@ specification now lists them as known errata.
      - minor
      - The lag case acquires at a small lag and slows the chip's delivery to a 300 us lag after lock. A
        separate acquisition case with the lag from the start fails on release 2.1 on its corrected times.
-     - the deep build's lag run and lagging-acquisition run, each also on release 2.1's RTL; the reference
-       model's mark-spacing test
+     - the lag and the lagging acquisition in the deep build's long lag run, which also ran on release
+       2.1's RTL; the reference model's mark-spacing test
 
 The reading also checked these figures of the plan and found them sound: 1,024 words at 3.125 Mword/s
 hold 328 us and a lag of 300 us is 937 words, the history of 16 spans 570 us and its 16-cycle search keeps

@@ -1652,9 +1652,12 @@ others by 328 us at full rate instead of 164 us. The clock gating, the pinout, t
 buffers, the output banks, ``SORT_DEPTH`` (4) and the targets stay as in release 2.1, and so does the
 function, apart from the lock time and one more cause of a stale lane (below). The larger macros do not
 fit the compact die, so release 3.0 goes back to release 1.0's die of 2,744 um with its pad ring. The
-lane depth, the length of the launch history and the mark spacing are parameters of release 2.1's RTL,
-which the deep build sets, and releases 1.0 to 2.1 build as before. No layout of release 3.0 has been made
-yet, so every timing, clock, power and utilization figure of the layout below is a goal or an estimate.
+lane depth, the length of the launch history and the mark spacing are parameters of the modules that
+change, with release 2.1's values as their defaults, and the deep chip top sets 1,024, 16 and 16. The
+review's fixes change the logic of the same modules, while release 2.1's files must go on building its
+frozen layout, so the deep build keeps its own copies of them, one whole module to a file, in place of
+release 2.1's. Releases 1.0 to 2.1 build as before. The layout's figures are given in the README with
+the run that made each, and the figures below are goals or estimates.
 
 Memories
 --------
@@ -1708,15 +1711,18 @@ The macro changes ``A_DOUT`` only on a read or a write-through (its datasheet an
 a write or an idle cycle leaves the last read data on ``A_DOUT``. Two rules follow, for the function and
 for BIST alike:
 
-* A lane buffer is never read in the cycle after a read. A write in that cycle is allowed.
+* A lane buffer is never read in the cycle after a read. A write in that cycle would leave the read data
+  in place, but the RTL holds writes off in it as well.
 * Every register that takes a lane buffer's read data (the head registers and the lane buffers' BIST
   compare registers) loads them on the second clock edge after the read.
 
 The constraints then carry a multicycle of 2 cycles for setup and 1 for hold from the lane macros' clock
 pins to those registers, in func and bist, with that reason written beside it. Assertions in the wrapper
-and the lane buffer, active in every bench run, check that no read or write-through follows a read in the
-next cycle, that the head register takes read data only on the second edge and that it never takes a
-bypass word while a read is in flight.
+and the lane buffer check that no read or write-through follows a read in the next cycle, that the head
+register takes read data only on the second edge and that it never takes a bypass word while a read is in
+flight. They are active in every bench run on the RTL. The bench may not reach inside the design and
+synthesis drops assertions, so on the netlists the rules rest on the equivalence proofs of each netlist
+with the RTL.
 
 The lane buffer tracks a read in flight with two pending bits, one for each cycle of the read. The read
 request (``do_read``), the bypass from the holding register, ``lane_empty`` and the flush count both bits,

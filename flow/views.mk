@@ -2,7 +2,10 @@
 # The targets read build/layout and never build it. check-views checks the views of VIEWS_DIR again.
 VIEWS_DIR ?= build/views
 VIEWS_THREADS = 4
-VIEWS_RUN = THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) $(PNR) -threads $(VIEWS_THREADS) -no_splash -exit
+# the folder of the mode constraints, another build's where it has its own
+VIEW_SDC_DIR ?= constraints
+VIEW_MODEL_SDC = $(patsubst constraints/%,%,$(VIEW_SDC_DIR)/func.sdc)
+VIEWS_RUN = THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC_DIR=$(VIEW_SDC_DIR) VIEW_MODEL_SDC=$(VIEW_MODEL_SDC) $(PNR) -threads $(VIEWS_THREADS) -no_splash -exit
 VIEW_MODES = func bist capture shift
 VIEW_CORNERS = slow typ fast
 VIEWS_FROM = $(addprefix $(LAYOUT_DIR)/,final.odb final.def final.v final.gds final.spef final_slow.spef final_fast.spef)
@@ -52,6 +55,8 @@ views:
 # The timing models read the functional constraints without the board's driving cell, which the model
 # would otherwise count into every input arc.
 	cp constraints/*.sdc $(VIEWS_DIR)/sdc/
+	$(if $(filter-out constraints,$(VIEW_SDC_DIR)),mkdir -p $(VIEWS_DIR)/sdc/$(notdir $(VIEW_SDC_DIR)) \
+	  && cp $(VIEW_SDC_DIR)/*.sdc $(VIEWS_DIR)/sdc/$(notdir $(VIEW_SDC_DIR))/)
 	sed -i '/^ *set_driving_cell /d' $(VIEWS_DIR)/sdc/ports.sdc
 	@if grep -n set_driving_cell $(VIEWS_DIR)/sdc/*.sdc; then echo "views: a driving cell is left in the models' SDC"; exit 1; fi
 	@for corner in $(VIEW_CORNERS); do \

@@ -6,7 +6,7 @@ set views $::env(VIEWS_DIR)
 set design $::env(DESIGN)
 set corner $::env(VIEW_CORNER)
 read_db $::env(LAYOUT_DIR)/final.odb
-read_sdc $views/sdc/func.sdc
+read_sdc $views/sdc/$::env(VIEW_MODEL_SDC)
 set_propagated_clock [all_clocks]
 
 # The only drivers that the extraction leaves out are outputs of spare cells, which drive no net, the

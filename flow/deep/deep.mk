@@ -16,7 +16,8 @@ DEEP_SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM
 DEEP_SRAM_LEFS = $(foreach m,$(DEEP_SRAMS),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
 
 # Floorplan: release 1.0's die, ring, core and macro slots, read from its floorplan database. That database
-# is frozen, so it is read where it stands and never made from here, which could start release 1.0's build.
+# is frozen and read where it stands. Only where it is missing, as in a clean checkout, is it built first, by
+# release 1.0's own rule, because a newer synthesis script alone would start release 1.0's synthesis again.
 DEEP_REFERENCE_ODB = build/layout/1_floorplan.odb
 DEEP_REFERENCE = $(DEEP_LAYOUT)/reference.json
 DEEP_FLOORPLAN_INPUTS = $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE) flow/read_libraries.tcl flow/scan_replace.tcl \
@@ -27,11 +28,15 @@ DEEP_FLOORPLAN_INPUTS = $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE) flow/read_libra
 DEEP_SDC = constraints/deep/func.sdc
 DEEP_EXTRA_MODE_SDCS = constraints/deep/bist.sdc
 
+# The ECO stage also repairs hold in the scan modes, whose core-to-readout paths no other mode times for
+# hold, and routes clock nets over an SRAM again.
+DEEP_ECO_SCRIPT = flow/deep/eco.tcl
+
 DEEP_SETTINGS = LAYOUT_DIR=$(DEEP_LAYOUT) NETLIST=$(DEEP_LAYOUT_NETLIST) 'SRAMS=$(DEEP_SRAMS)' \
                 SDC=$(DEEP_SDC) EXTRA_MODE_SDCS=$(DEEP_EXTRA_MODE_SDCS) $(COMPACT_TIMING) $(COMPACT_SCAN) \
                 ROUTED_SETUP_MARGIN=$(GATED_ROUTED_SETUP_MARGIN) \
                 FLOORPLAN_SCRIPT=flow/deep/floorplan.tcl 'FLOORPLAN_INPUTS=$(DEEP_FLOORPLAN_INPUTS)' \
-                DEEP_REFERENCE=$(DEEP_REFERENCE)
+                ECO_STAGE_SCRIPT=$(DEEP_ECO_SCRIPT) DEEP_REFERENCE=$(DEEP_REFERENCE)
 # The stage make never rebuilds the netlist, which synthesis owns and this make brings up to date first.
 DEEP_MAKEFLAGS ?=
 DEEP_MAKE = $(MAKE) --no-print-directory -f Makefile -f flow/deep/deep.mk $(DEEP_SETTINGS) -o $(DEEP_LAYOUT_NETLIST) \
@@ -39,8 +44,7 @@ DEEP_MAKE = $(MAKE) --no-print-directory -f Makefile -f flow/deep/deep.mk $(DEEP
 
 .PHONY: deep-floorplan deep-place deep-cts deep-route deep-fill deep-eco deep-gds deep-place-map deep-groute
 
-$(DEEP_REFERENCE): flow/deep/reference.tcl
-	@[ -f $(DEEP_REFERENCE_ODB) ] || { echo "$(DEEP_REFERENCE_ODB) is missing: make floorplan builds it"; exit 1; }
+$(DEEP_REFERENCE): flow/deep/reference.tcl $(if $(wildcard $(DEEP_REFERENCE_ODB)),,$(DEEP_REFERENCE_ODB))
 	@mkdir -p $(@D)/logs
 	REFERENCE_ODB=$(DEEP_REFERENCE_ODB) REFERENCE_JSON=$@ \
 	  REFERENCE_SRAM_LEFS="$(SRAM_LEFS)" \
@@ -139,19 +143,62 @@ deep-final-checks-run:
 	$(PYTHON) flow/check_spares.py $(LAYOUT_DIR)/final.def
 	$(PYTHON) flow/check_clock_routes.py $(LAYOUT_DIR)/final.def
 
+# Scan chain lengths of the deep final netlist, which the bench's test-mode run reads for this layout, written
+# and checked like release 2.1's. Neither target builds the netlist.
+DEEP_CHAIN_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_DIR)/sg13g2_io/verilog/sg13g2_io.v \
+                    $(foreach m,$(DEEP_SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(m).v) views/bondpad_70x70.v
+
+.PHONY: deep-scan-chain-data deep-check-scan-chain-data deep-check-pinout deep-views deep-gate-check deep-early
+deep-scan-chain-data:
+	$(PYTHON) tests/scan/scan_chains.py $(DEEP_LAYOUT)/final.v $(DEEP_CHAIN_MODELS) --write $(DEEP_CHAIN_DATA)
+
+deep-check-scan-chain-data:
+	$(PYTHON) tests/scan/scan_chains.py $(DEEP_LAYOUT)/final.v $(DEEP_CHAIN_MODELS) --check $(DEEP_CHAIN_DATA)
+
+# Release 1.0's pinout document against this layout, whose pinout and pad ring are release 1.0's
+deep-check-pinout:
+	$(PYTHON) flow/pinout.py check $(PINOUT_DOC) --def $(DEEP_LAYOUT)/final.def --seal $(DEEP_LAYOUT)/sealring.gds \
+	  --rtl rtl/deep/$(DESIGN).sv --lef $(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF)
+
+# Hand-off views, with the deep lane buffer's views and the deep build's constraints, which carry the
+# two-cycle lane buffer reads
+deep-views:
+	$(MAKE) views LAYOUT_DIR=$(DEEP_LAYOUT) VIEWS_DIR=$(DEEP_BUILD)/views $(COMPACT_TIMING) 'SRAMS=$(DEEP_SRAMS)' \
+	  VIEW_SDC_DIR=constraints/deep
+
+# clock-gating check of release 2.1 on the deep database
+deep-gate-check: $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE)
+	$(DEEP_MAKE) $(DEEP_LAYOUT)/$(GATE_CHECK_STAGE).odb
+	GATE_CHECK_ODB=$(DEEP_LAYOUT)/$(GATE_CHECK_STAGE).odb GATE_CHECK_OUT=$(DEEP_LAYOUT)/gate_check_$(GATE_CHECK_STAGE).txt \
+	  $(DEEP_MAKE) gate-check-run
+
 # picture of the routed deep die
 deep-image: $(DEEP_BUILD)/layout.png
 $(DEEP_BUILD)/layout.png: $(DEEP_LAYOUT)/final.odb flow/image.tcl
 	SRAM_LEFS="$(DEEP_SRAM_LEFS)" IMAGE_DEF=$(DEEP_LAYOUT)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(DEEP_LAYOUT)/logs/image.log 2>&1
 
-# The layout's own checks: GDS, the floorplan rules on the final layout, the constraints on the placed one,
-# the final stage's spare-cell and clock-route checks, and every mode's timing as sign-off extracts and with
-# the fill counted. The clock reports run in the final stage.
-deep-checks: deep-gds deep-check-final
+# continuous integration: the flow through global placement with its floorplan, constraint and early checks,
+# which read the design description
+deep-early: deep-check-floorplan $(DEEP_BUILD)/design.json
+	$(DEEP_MAKE) check-constraints
+	signoff run signoff/spearmint_deep.toml --early $(DEEP_LAYOUT)/2_place.def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_deep_early
+
+# The layout's own checks: GDS, the floorplan rules on the final layout, the final stage's spare-cell and
+# clock-route checks, the constraints on the placed layout, chain data, pinout, views, a scan shift, the
+# clock-gating check, every mode's timing as sign-off extracts and with the fill counted, and the chain-file
+# probe. The clock reports run in the final stage.
+deep-checks: deep-gds deep-check-final $(DEEP_BUILD)/design.json
 	$(DEEP_MAKE) deep-final-checks-run
 	$(DEEP_MAKE) check-constraints
-	$(MAKE) --no-print-directory -f Makefile -f flow/deep/deep.mk deep-mode-timing
-	$(MAKE) --no-print-directory -f Makefile -f flow/deep/deep.mk deep-fill-timing
+	$(MAKE) deep-check-scan-chain-data
+	$(MAKE) deep-check-pinout
+	$(MAKE) deep-views
+	$(MAKE) deep-scan-sim
+	$(MAKE) deep-gate-check
+	$(MAKE) deep-mode-timing
+	$(MAKE) deep-fill-timing
+	$(MAKE) deep-chain-file-probe
 
 endif

@@ -43,3 +43,23 @@ $(DEEP_BUILD)/design.json: $(DEEP_BUILD)/stamps/bench $(DEEP_RTL_DIR)/.assembled
 	  --macro RM_IHPSG13_1P_512x64_c2_bm_bist=RM_IHPSG13_1P_1024x64_c2_bm_bist \
 	  --plusargs '$(DEEP_BENCH_SIZES)' --runs '$(DEEP_BENCH_RUNS)' \
 	  $(foreach pair,$(DEEP_BENCH_REPLACED),--replace '$(pair)') > $@.new && mv $@.new $@
+
+# Control: the long lag run on release 2.1's RTL, with release 2.1's sizes, which must fail. Sign-off runs
+# the bench with a design description that lists only that run, and the log keeps what each phase found.
+DEEP_CONTROL_DIR ?= build/deep_control
+DEEP_CONTROL_JOBS ?= 2
+
+.PHONY: deep-control
+deep-control: $(GATED_BUILD)/design.json
+	rm -rf $(DEEP_CONTROL_DIR)
+	mkdir -p $(DEEP_CONTROL_DIR)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["bench"]["plusargs"] = ["+test=long_lag"]; print(json.dumps(design, indent=1))' \
+	  $(GATED_BUILD)/design.json > $(DEEP_CONTROL_DIR)/design.json
+	sed 's|^design = .*|design = "$(DEEP_CONTROL_DIR)/design.json"|' signoff/spearmint_gated.toml > $(DEEP_CONTROL_DIR)/gated.toml
+	signoff run $(DEEP_CONTROL_DIR)/gated.toml --only bench -j $(DEEP_CONTROL_JOBS) --out $(DEEP_CONTROL_DIR)/signoff \
+	  > $(DEEP_CONTROL_DIR)/signoff.log 2>&1; status=$$?; \
+	  log=$(DEEP_CONTROL_DIR)/signoff/bench/run.test=long_lag.log; \
+	  grep -E 'FIGURE|Error|error|BENCH (PASS|FAIL)' $$log | head -n 30; \
+	  [ $$status -ne 0 ] && grep -qx 'BENCH FAIL' $$log && ! grep -qx 'BENCH PASS' $$log \
+	    && echo "release 2.1's RTL fails the long lag run, as it must"

@@ -201,4 +201,21 @@ deep-checks: deep-gds deep-check-final $(DEEP_BUILD)/design.json
 	$(MAKE) deep-fill-timing
 	$(MAKE) deep-chain-file-probe
 
+# The lane buffers' read paths on the final layout's own extraction at the slow corner, with the deep
+# build's constraints and with release 2.1's, which time the reads in one cycle
+.PHONY: deep-read-paths deep-read-paths-run
+deep-read-paths:
+	$(DEEP_MAKE) deep-read-paths-run
+deep-read-paths-run:
+	@mkdir -p $(LAYOUT_DIR)/read_paths/logs
+	@for sdc in constraints/deep/func.sdc constraints/deep/bist.sdc constraints/func.sdc constraints/bist.sdc; do \
+	  name=$$(echo $$sdc | tr / _ | sed 's/\.sdc$$//'); \
+	  targets=$$(case $$sdc in *func.sdc) echo head;; *) echo bist;; esac); \
+	  THREADS=2 READ_PATHS_TARGETS=$$targets READ_PATHS_ODB=$(LAYOUT_DIR)/final.odb READ_PATHS_SDC=$$sdc READ_PATHS_SPEF=$(LAYOUT_DIR)/final_slow.spef \
+	    READ_PATHS_OUT=$(LAYOUT_DIR)/read_paths/$$name.txt $(PNR) -threads 2 -no_splash -exit \
+	    -log $(LAYOUT_DIR)/read_paths/logs/$$name.log flow/deep/read_paths.tcl > /dev/null \
+	    || { tail -n 3 $(LAYOUT_DIR)/read_paths/logs/$$name.log; exit 1; }; \
+	  cat $(LAYOUT_DIR)/read_paths/$$name.txt; \
+	done
+
 endif

@@ -187,8 +187,9 @@ deep-early: deep-check-floorplan $(DEEP_BUILD)/design.json
 
 # The layout's own checks: GDS, the floorplan rules on the final layout, the final stage's spare-cell and
 # clock-route checks, the constraints on the placed layout, chain data, pinout, views, a scan shift, the
-# clock-gating check, every mode's timing as sign-off extracts and with the fill counted, and the chain-file
-# probe. The clock reports run in the final stage.
+# clock-gating check, every mode's timing as sign-off extracts and with the fill counted, the lane buffers'
+# read paths, the chain-file probe, the read probe and the control on release 2.1's RTL. The clock reports
+# run in the final stage.
 deep-checks: deep-gds deep-check-final $(DEEP_BUILD)/design.json
 	$(DEEP_MAKE) deep-final-checks-run
 	$(DEEP_MAKE) check-constraints
@@ -199,7 +200,10 @@ deep-checks: deep-gds deep-check-final $(DEEP_BUILD)/design.json
 	$(MAKE) deep-gate-check
 	$(MAKE) deep-mode-timing
 	$(MAKE) deep-fill-timing
+	$(MAKE) deep-read-paths
 	$(MAKE) deep-chain-file-probe
+	$(MAKE) deep-read-probe
+	$(MAKE) deep-control
 
 # The lane buffers' read paths on the final layout's own extraction at the slow corner, with the deep
 # build's constraints and with release 2.1's, which time the reads in one cycle

@@ -1799,8 +1799,8 @@ module spearmint_tb;
   // The excursion starts after the markers of one pulse and ends half a period after the next, so the
   // one pulse that the chips miss leaves every lane within the stale limit. A longer March C- (deeper lane
   // buffers) keeps the excursion going for the whole periods that it adds. The chips then miss more pulses
-  // than the stale limit allows, every lane goes stale and locks again, and the facing hit would be older
-  // than time_window by then, so that case ends after the stale check and the lock.
+  // than the stale limit allows, every lane goes stale and locks again, and the facing pixel follows the
+  // lock. It is then older than the reset time_window, so the window is opened to its full 6.5 ms for it.
   task automatic bist_in_test_mode();
     logic [31:0] value;
     logic [39:0] frame;
@@ -1850,10 +1850,11 @@ module spearmint_tb;
       poll_on = 1'b1;
       wait_joined(4'hF, lock_wait(14.0));
       poll_on = 1'b0;
-      note("BIST in test mode outlasted the stale limit, every lane locked again, no facing edge hit sent");
-      spi_write(REG_LOOP, 32'h00060D02);
-      spi_write(REG_EDGE_WINDOW, 32'h00000100);
-      return;
+      note($sformatf("BIST in test mode outlasted the stale limit, every lane locked again %0.1f us after the edge entry",
+                     ($realtime - old_time) / 1000.0));
+      spi_write(REG_WINDOW, 32'h00FFFFFF);
+      for (int lane = 0; lane < 4; lane++)
+        read_counter(REG_MARKERS + lane, value);
     end
 
     send_late_edge_hit(3, old_time + 3000.0 / core_ticks_per_ns, 8'd0, 8'd77);
@@ -1868,6 +1869,8 @@ module spearmint_tb;
     expect_register(REG_ALARM, 32'hF, 32'h0);
     spi_write(REG_LOOP, 32'h00060D02);
     spi_write(REG_EDGE_WINDOW, 32'h00000100);
+    if (added_periods > 0)
+      spi_write(REG_WINDOW, 32'h00200000);
   endtask
 
   // The output port, the loops and the flags run on through a readout reset. The words started from just

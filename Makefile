@@ -348,20 +348,22 @@ doc/layout.png: $(LAYOUT_DIR)/final.odb flow/image.tcl
 	IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1
 
-# Continuous integration: the bench, its mutants and, since the RTL freeze, coverage, the same checks' lock,
-# design and bench parts for release 1.1, the compact die and its gated release, the model's tests, the flow
-# through global placement with its own checks, equivalence of the placed netlist (scan held off) and the
-# early sign-off check, and the flows of the compact die, of its gated release and of release 3.0 through global
-# placement, each with its floorplan check and early check.
+# Continuous integration: the lock, design and bench checks of every release, with mutants and coverage on
+# release 3.0's RTL, the model's tests, release 1.0's flow through global placement with its own checks,
+# equivalence of the placed netlist (scan held off) and the early sign-off check, the flows of the compact
+# die and of its gated release through global placement, each with its floorplan check and early check, and
+# release 3.0's flow through global placement with its checks, early check and equivalence proof. Release
+# 1.0's mutants and coverage, which CI ran before release 3.0, are left to the sign-off runs, to keep CI
+# near 20 minutes.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: ci bench-signoff bench-signoff-eco1 bench-signoff-compact model-test early compact-early
-ci: bench-signoff bench-signoff-eco1 bench-signoff-compact bench-signoff-gated model-test layout equivalence-placed early \
-    compact-early gated-early deep-early
+ci: bench-signoff bench-signoff-eco1 bench-signoff-compact bench-signoff-gated bench-signoff-deep model-test layout \
+    equivalence-placed early compact-early gated-early deep-early deep-equivalence-placed
 
 bench-signoff:
-	signoff run signoff/spearmint.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+	signoff run signoff/spearmint.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 
 # the release 1.1 configuration's lock, design and bench checks, on the patched RTL and bench
 bench-signoff-eco1: $(ECO_BUILD)/design.json

@@ -63,3 +63,9 @@ deep-control: $(GATED_BUILD)/design.json
 	  grep -E 'FIGURE|Error|error|BENCH (PASS|FAIL)' $$log | head -n 30; \
 	  [ $$status -ne 0 ] && grep -qx 'BENCH FAIL' $$log && ! grep -qx 'BENCH PASS' $$log \
 	    && echo "release 2.1's RTL fails the long lag run, as it must"
+
+# continuous integration: lock, design and bench checks with mutants and coverage
+.PHONY: bench-signoff-deep
+bench-signoff-deep: $(DEEP_BUILD)/design.json
+	signoff run signoff/spearmint_deep.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_deep_bench

@@ -361,6 +361,8 @@ SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 .PHONY: ci bench-signoff bench-signoff-eco1 bench-signoff-compact model-test early compact-early
 ci: bench-signoff bench-signoff-eco1 bench-signoff-compact bench-signoff-gated bench-signoff-deep model-test layout \
     equivalence-placed early compact-early gated-early deep-early deep-equivalence-placed
+# The deep build's mutants take most of CI's time, so CI gives the sign-off command 14 jobs.
+ci: SIGNOFF_JOBS = 14
 
 bench-signoff:
 	signoff run signoff/spearmint.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench

@@ -222,4 +222,12 @@ deep-read-paths-run:
 	  cat $(LAYOUT_DIR)/read_paths/$$name.txt; \
 	done
 
+# excerpts of a sign-off run of release 3.0 for its run record, with the deep settings
+DEEP_EXCERPTS_RUN ?= build/signoff/spearmint_deep
+DEEP_EXCERPTS_NAME ?= deep_release
+.PHONY: deep-excerpts
+deep-excerpts:
+	$(DEEP_MAKE) excerpts EXCERPTS_RUN=$(DEEP_EXCERPTS_RUN) EXCERPTS_NAME=$(DEEP_EXCERPTS_NAME) \
+	  EXCERPTS_LOG=$(DEEP_EXCERPTS_RUN).log PORT_SLACKS_DIR=$(DEEP_BUILD)/port_slacks
+
 endif

@@ -9,7 +9,9 @@ records that built no layout: ``r09_clock_skew.rst`` (what the sign-off clock sk
 r17 and r20 keep short excerpts of their reports in ``r11_release/``, ``r14_release/``, ``r17_release/``
 ``r20_release/compact/`` and ``r22_release/``, run r21 the excerpts of its checks in ``r21_checks/``,
 runs r23 and r24 the power tables and layout excerpts of release 2.1 in ``r23_measure/`` and ``r24_gated/``,
-run r26 the excerpts of release 2.1's release run and its power tables in ``r26_release/``,
+run r26 the excerpts of release 2.1's release run and its power tables in ``r26_release/``, run r27
+the read paths of release 3.0's layout in ``r27_deep/``, run r29 the excerpts of release 3.0's sign-off
+run and its power tables in ``r29_deep/``,
 and the ECO records r13 and r16 their region's picture in ``r13_eco1/`` and ``r16_eco12/``. Run r12 built no layout: ``r12_mutants.rst`` (the tests
 for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak workload).
 
@@ -288,6 +290,37 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - 0, 0, 0, 0
      - as r22 and r25; 2.1 45.25 mW
      - `r26_release`_
+   * - r27
+     - release 3.0's layouts d1 and d2 to GDS with the project's checks; d1 failed the fill-aware hold and
+       the clock-route check
+     - release 3.0 (deep), d1, d2
+     - d1 +0.697, d2 +0.697 (flow, sign-off's extraction)
+     - 0
+     - d1 -0.004 with fill, d2 +0.094 with fill
+     - 0
+     - 0
+     - 48,703 cells synthesized, 63.2% / 68.3%, 47.4 mW before fill
+     - `r27_deep`_
+   * - r28
+     - release 3.0's bench, its controls on release 2.1, the read probe, mutants, equivalence attempt
+     - release 3.0 RTL, release 2.1 RTL
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 934 words held at 300 us of lag, 0 lost; release 2.1 loses 2,384
+     - `r28_deep_bench`_
+   * - r29
+     - release 3.0 d2, whole sign-off with --record (SIGNOFF FAIL on the DRC's global densities)
+     - release 3.0 (deep), d2
+     - +0.700
+     - 0
+     - +0.095
+     - 0
+     - 2 rules, the global GatPoly and Metal2 densities
+     - 47.40 mW, 68.3%
+     - `r29_deep`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -314,6 +347,9 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r24_gated: r24_gated.rst
 .. _r25_gated: r25_gated.rst
 .. _r26_release: r26_release.rst
+.. _r27_deep: r27_deep.rst
+.. _r28_deep_bench: r28_deep_bench.rst
+.. _r29_deep: r29_deep.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

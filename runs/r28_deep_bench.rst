@@ -107,6 +107,27 @@ Mutants
 jobs). Of the mutants drawn over all modules 29 of 30 were caught, and of those in control logic 16 of 20,
 with one more replaced as proved equivalent. The survivors are 17 (SPI, argued in ``r12_mutants.rst``), 103 (the sorter's missing reset, argued
 in ``r24_gated.rst``), and three of the deep draw: 99 and 101 in the sync history and 108 in an edge unit.
+
+* 108 leaves an edge unit's lookup valid through BIST. It survived because the bist run's facing-edge part
+  was skipped in the deep build, whose test-mode BIST (about 98 us) outlasts the stale limit. The run now
+  waits for the relock, opens WINDOW to 0xFFFFFF, clears MARKERS and sends the facing hit all the same,
+  only when BIST has added sync periods, so releases 1.0 to 2.1 run the same path as before. On a copy of
+  the deep RTL with the mutant it fails with "ERROR lane 2 MARKERS 00010000 after a facing edge hit on the
+  entry that BIST in test mode cleared", and unmutated it passes on every release. The bench change came
+  after run r29 had started, so r29 ran the bench without it. In a CI trial of commit 17513fb the sign-off
+  command's mutants caught 108 in the bist run, 29 of 30 and 17 of 20.
+* 99 rewrites the marked bit of the oldest history slot every cycle. Only the acquisition search reads the
+  marked bits, newest first, and it reaches the oldest slot only when none of the 15 newer slots holds a
+  mark. A stretched marker belongs to a mark at most 328 us (9.2 periods) old, which sits in a newer slot,
+  and after a time-base reset the oldest slot is still invalid when the first new mark comes. Clearing a
+  real bit matters only for a mark 15 periods old, which would need a lag of 15 periods. No input within
+  the specification shows it, so no test was added.
+* 101 takes invalid history slots as valid in the search. Invalid slots exist only after a reset of the
+  time base, and with no pulse lost all 16 slots are valid again before any lane can pair with the first
+  new mark. If a readout reset swallows two or more pulses in the first 16 periods, a slot keeps a time of
+  the old time base, and if that time lies just after the new mark, the mutant takes it and the lane locks
+  one mark late. That sequence is within the specification but narrow and depends on the clocks' phases.
+  The bench does not produce it, so 101 stays a listed survivor.
 Release 2.1's survivor 0, the inverted next state of lane 1's ``newest_valid_q``, is killed by the errors
 run's new late-drop case (a hit 6 us older than its lane's newest, after a filler hit, must be dropped as
 late). The deep draw holds the same mutant as its number 0, and the errors run catches it. On a copy of

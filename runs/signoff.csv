@@ -43,6 +43,30 @@ spearmint-compact,setup_slack_ns,0.413759
 spearmint-compact,synth_cells,56000
 spearmint-compact,timed_endpoints,105057
 spearmint-compact,wire_length_um,4.15507e+06
+spearmint-deep,bench_bist_memories_passed,10
+spearmint-deep,bench_hits_lost,0
+spearmint-deep,bench_hits_misordered,0
+spearmint-deep,bench_lag_hits_lost,0
+spearmint-deep,bench_lag_peak_words,934
+spearmint-deep,bench_merge_cycles_per_hit,8
+spearmint-deep,bench_offered_mhits,12.396
+spearmint-deep,bench_offered_mwords,12.504
+spearmint-deep,bench_peak_end_ns,958400
+spearmint-deep,bench_peak_start_ns,633300
+spearmint-deep,cell_area_um2,1.21173e+06
+spearmint-deep,core_area_um2,4.00808e+06
+spearmint-deep,die_area_um2,7.52954e+06
+spearmint-deep,excepted_endpoints,15646
+spearmint-deep,exceptions,32
+spearmint-deep,hold_slack_ns,0.09507
+spearmint-deep,max_delays_ns,48.695
+spearmint-deep,multicycles,3
+spearmint-deep,period_ns,8.695
+spearmint-deep,power_mw,47.3949
+spearmint-deep,setup_slack_ns,0.700442
+spearmint-deep,synth_cells,48679
+spearmint-deep,timed_endpoints,108862
+spearmint-deep,wire_length_um,5.04449e+06
 spearmint-eco1,bench_bist_memories_passed,10
 spearmint-eco1,bench_hits_lost,0
 spearmint-eco1,bench_hits_misordered,0

@@ -137,4 +137,8 @@ the design review's estimate of -0.63 ns because this layout never had to close 
 The power check of the sign-off command on the first routed database, before fill (d1's ``4_route``),
 read 47.4 mW on the peak workload against the goal of 50.0 mW.
 
+The Makefile's rules for a layout's final database and GDS now stand aside when the layout folder is
+the release 1.2 ECO's, which has its own in ``eco/eco.mk``. Run r26 noted the duplicate rule, and
+``make -n`` of any target with the ECO's folder no longer warns of an overridden recipe.
+
 Not run here: the sign-off command's whole run on d2 (run r29), and the DRC deck with its extra rules.

@@ -5,10 +5,11 @@ behind the four readout chips of a quad pixel-detector module, measures each chi
 against its own 115 MHz core clock, corrects every hit onto that one time scale, and sends all hits out in
 global time order on a 16-bit source-synchronous port. It is a 68-pad chip on IHP SG13G2 with ten SRAMs
 and a seal ring, built flat as one level, in two dies: 2,744 um square and the compact 2,485 um square.
+Release 3.0 is a derivative with lane buffers of 1,024 hits on the 2,744 um die.
 
 ## What the repository builds
 
-`make signoff` builds four releases from the committed files and signs off each one.
+`make signoff` builds five releases from the committed files and signs off each one.
 
 | release | function | die | layout | sign-off configuration | status |
 |---|---|---|---|---|---|
@@ -16,9 +17,12 @@ and a seal ring, built flat as one level, in two dies: 2,744 um square and the c
 | 1.2 | release 1.1's: a late drop sets an alarm bit | 2,744 um square | metal-only change on release 1.0's layout (`make eco1-gds`) | `signoff/spearmint_eco1.toml` | current for the 2,744 um die (signed off in r17, again in r20, r22 and r26) |
 | 2.0 | release 1.1's | 2,485 um square (6.175 mm2) | the compact flow from release 1.1's RTL (`make compact-gds`) | `signoff/spearmint_compact.toml` | signed off (r22, again in r26); the 2,485 um die without clock gating, 61.6 mW |
 | 2.1 | release 1.1's, with clock gating | 2,485 um square | the compact flow from release 2.1's RTL (`make gated-gds`) | `signoff/spearmint_gated.toml` | signed off (r26); current for the 2,485 um die, 45.2 mW |
+| 3.0 | release 2.1's with lane buffers of 1,024 hits, a two-cycle lane buffer read and the fixes of errata D2 and D4 | 2,744 um square | the deep flow from release 3.0's RTL (`make deep-gds`) | `signoff/spearmint_deep.toml` | not signed off: its whole sign-off run r29 failed only two global density rules of the DRC, which stand in `signoff/pending`, and no release run has been made |
 
 Release 1.1 is replaced by release 1.2 and is not built any more (Release 1.1 below). Releases 1.2,
-2.0 and 2.1 have the same function and pinout. Release 1.2 differs from the other two in die, bond pad
+2.0 and 2.1 have the same function and pinout. Release 3.0 has release 1.0's pinout and pad ring and
+release 2.1's function and registers, apart from its deeper lane buffers, its lock time and one more cause
+of a stale lane (Release 3.0 below). Release 1.2 differs from the other two in die, bond pad
 positions and scan chains, and release 2.1 from release 2.0 in its clock gates, scan chains and power
 (Spearmint-TSA integration notes).
 
@@ -34,6 +38,63 @@ and margins of the release), `doc/interface.rst` (ports, words, registers and wh
 `doc/integration.rst` (supplies, clocks, reset, board timing, BIST and scan test for the integrator and
 the board), `doc/pinout.rst` (every pad with its bond pad position, generated from the layout) and
 `doc/design_review.rst`. Run records are in `runs/`.
+
+## Release 3.0, deep lane buffers on release 1.0's die
+
+<img src="doc/layout_deep.png" width="280" alt="routed release 3.0 die">
+
+Release 3.0 is release 2.1 with lane buffers of 1,024 hits (`RM_IHPSG13_1P_1024x64_c2_bm_bist`) instead
+of 512, so one chip may lag the others by 328 us at full rate instead of 164 us. The larger macros do not
+fit the compact die, so it goes back to release 1.0's die, pinout, pad ring, core and grid, with every
+macro in its release 1.0 slot. The deep macro reads in up to 7.96 ns at the slow corner with the derate,
+so a lane buffer is read in two cycles: it is never read in the cycle after a read, its read data are
+taken on the second edge, and the constraints carry a multicycle of 2 (setup) and 1 (hold) from the four
+lane macros' clocks to the head and BIST compare registers. The launch history keeps 16 launches, at most
+one launch in 16 periods is marked, the first mark after a reset of the time base waits 16 periods, and a
+lane whose buffer is full while the merge waits on another lane makes that lane stale at once. The last
+two are the fixes of errata D2 and D4 (Known errata of releases 1.0 to 2.1 below, Spearmint-TSA
+specification, Release 3.0). The modules that change stand whole in `rtl/deep/`, with the depth, history
+and mark spacing as parameters whose defaults are release 2.1's, set by the deep chip top; the build puts
+them in place of release 2.1's in a copy of its RTL (`make deep-sources`). They are kept apart because the
+review's fixes change the logic of the same modules, and release 2.1's files must go on building its
+frozen layout.
+
+Sign-off is `signoff/spearmint_deep.toml` (`spearmint-deep`), with the locked limits and the goals
+`power_mw` at most 50.0, `bench_lag_hits_lost` at most 0 and `bench_lag_peak_words` at least 768. The
+layout is d2 of run r27 (`make deep-gds`, `make deep-checks`), and the picture is that layout, drawn as
+release 2.0's (`make deep-image`). Run r29, the sign-off command's whole run on d2 with `--record`,
+passed 28 checks and failed the DRC on two global density rules of the kit's deck with its extra rules:
+GatPoly covers 14.75 % of the die against 15 % and Metal2 33.86 % against 35 %. The deeper lane buffers
+take 0.46 mm2 more of the die as black boxes, which hold neither layer in their views, and the deep flow
+kept release 1.0's fill, with no front-end fill tile. Both stand in `signoff/pending`. The next layout is
+to take the compact die's front-end fill tile, which trades Activ (37.1 % here, against a least 35 %) for
+GatPoly, and its smaller Metal2 fill shapes. Each figure below is run r29's unless it names another run.
+
+| target | specification | release 2.1 (2,485 um die, run r26) | release 3.0 (2,744 um die) |
+|---|---|---|---|
+| core clock, slow corner | 8.695 ns (115 MHz) | +0.392 ns in func and BIST (the correction lane's `partial_high`) | +0.700 ns in func and BIST (the tracking loop's `edge_sum[51]`) |
+| lane buffer reads, slow corner (own script, the layout's extraction) | two cycles (Spearmint-TSA specification, Release 3.0) | one cycle, in the setup figure above | +6.828 ns into the heads and +6.721 ns into the BIST compares with the multicycle; timed in one cycle they would read -1.867 and -1.974 ns (run r27) |
+| hold, all modes and corners | 0 | +0.049 ns (capture and shift, fast corner), +0.097 ns in func | +0.095 ns (every mode, fast corner) |
+| timing with the fill counted (own script, the router's extraction) | setup and hold met | +0.182 ns setup (`partial_high[30]`), +0.038 ns hold | +0.463 ns setup (BIST, an edge buffer's `A_BIST_DIN[37]`), +0.498 ns in func, +0.094 ns hold (run r27) |
+| clock insertion delay / skew (clk_core, own script) | 3.5 ns / 0.6 ns | 2.380 / 0.425 ns slow, 1.496 / 0.253 ns typical, 1.017 / 0.188 ns fast | 2.603 / 0.542 ns slow, 1.641 / 0.344 ns typical, 1.091 / 0.225 ns fast (run r27) |
+| die | as small as the pad ring allows; outline at most 7,530,000 um2 | 2,485 x 2,485 um (6.175 mm2) | 2,744 x 2,744 um (7.530 mm2), release 1.0's, core 2,000.64 x 2,003.40 um |
+| utilization (cells and macros over the core) | 53% at RTL freeze | 67.5% at synthesis, 73.7% after routing | 63.2% at synthesis, 68.3% after routing, a departure (Spearmint-TSA specification, Release 3.0) |
+| cells | about 56,000 synthesized, 65,000 placed | 48,203 synthesized, 67,135 in the routed layout | 48,703 synthesized, 68,952 in the routed layout |
+| static IR drop | 1.6% per rail at the peak workload's power | 0.41% (4.44 mV) on VDD, 0.41% (4.42 mV) on VSS | 0.31% (3.37 mV) on VDD, 0.28% (3.06 mV) on VSS |
+| power on the peak workload | at most 50.0 mW (Spearmint-TSA specification, Releases 2.1 and 3.0) | 45.2 mW (45.248) | 47.4 mW (47.395), goal at most 50.0 mW; 47.4 mW on the first routed database before fill (run r27) |
+| clock gates (least enable slack, clock-gating check on the built tree) | every gate's enable slack listed | 109; +2.122 ns | +1.389 ns at the slow corner (run r27) |
+| spare cells (own script) | 2% of cell area, every flop within 200 um | 46 groups, 2.32%, farthest flop 173 um | 52 groups, 2.54%, farthest flop 173 um |
+| scan (chain file of the layout, test-mode run) | every flop on a chain | 9,848 of 9,848 | 10,180 of 10,180, chains of 3,393, 3,393 and 3,394 |
+| lag held at full rate with no hit lost (`lag_peak_words`, `lag_hits_lost`) | release 3.0: at least 768 words, no hit lost | the same case loses 2,384 hits (run r28) | 934 words, 0 lost |
+| sustained workload | no hit lost or misordered at 12.5 Mwords/s | 0 lost, 0 misordered | 0 lost, 0 misordered, 12.5 Mwords/s (12.40 Mhit/s) |
+| merge rate | at most 8 core cycles per hit | 8.0 | 8.0 |
+| memory BIST | all ten SRAMs pass | 10 of 10 | 10 of 10 on the RTL and on the synthesized and final netlists |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.1% of branches | 99.2% of lines, 98.3% of branches |
+| mutants | the sign-off command's bar, 26 of 30 and 14 of 20 in control logic | 28 of 30, 19 of 20 | 29 of 30, 17 of 20 with the bist run that kills mutant 108 (CI trial of 17513fb); 16 of 20 before it (run r28) |
+| DRC and LVS | clean, no waiver | 0 markers on 591 rules, LVS clean | LVS clean; DRC with the extra rules: GatPoly 14.75% and Metal2 33.86% against their least global densities of 15% and 35%, pending; no other marker |
+
+Release 3.0 has not been signed off with the release flag: the release run of all five configurations
+from one clean clone (`make signoff SIGNOFF_FLAGS=--release`) has not been made.
 
 ## Releases 1.2, 2.0 and 2.1
 
@@ -115,11 +176,10 @@ bench, and equivalence compared each layout with the patched RTL's netlist; for 
 the gated RTL with the same bench. Run r25 ran the kit's DRC deck with its extra rules on release 2.1's
 final GDS (50 minutes, 0 markers), and run r21 ran the kit's DRC deck with its extra rules (863 rules) on the final GDS of release 1.2 (54
 minutes, 0 markers) and of release 2.0 (43 minutes, 0 markers), one at a time and not beside the release
-runs; r10 ran it on release 1.0. CI runs the lock, design and bench checks of all four configurations,
-release 1.0's mutants and coverage, and the flows of both dies and of release 2.1 through global
-placement with their early checks; a trial of `.ci/run` from a clean clone of b28473e with an empty HOME and
-no other environment than the system's and the tools' paths passed in 835 s (it installed pytest from the
-distribution), within the 20 minutes that CI aims at.
+runs; r10 ran it on release 1.0. CI runs what Building and testing below lists. A trial of `.ci/run` from a clean clone of 17513fb
+with an empty HOME and no other environment than the system's and the tools' paths passed in 2,289 s (38
+minutes), nearly twice the 20 minutes that CI aims at, and its first 20 minutes ran beside the DRC of run
+r29.
 
 Not run or run in part: with `--release` at this size the sign-off command runs the kit's DRC deck
 without its extra rules (591 rules); run r21 ran them separately (above). The 785 Pad.fR markers inside the kit's pad cells,
@@ -130,8 +190,17 @@ measured. No DRC or LVS was run on the hand-off views beyond the GDS that the GD
 Liberty models' arcs are checked only for their pins and the order of the corners. The timing with the
 fill counted reads the router's fill in the database, not the Metal2 fill that the compact GDS adds over
 the pad ring's fillers and corners. Every release's equivalence check leaves 54 or 55 compare points,
-the correction lane's `partial_high` multiplier bits, on 20,000 random cycles rather than a proof, which
-the sign-off command notes and passes (run r26).
+bits of the correction lane's rate multiply (`partial_high` and `partial_low`, run r28), on 20,000 random
+cycles rather than a proof, which the sign-off command notes and passes (run r26).
+
+For release 3.0, run r29 ran every check of the sign-off command without the release flag on layout d2,
+the DRC with the kit's extra rules among them, and failed only the two global density rules; its bench,
+mutants and coverage ran without the bist run's change that kills mutant 108, which `make ci` and run r28
+cover. `make deep-checks` ran every project check of release 3.0 on d2 (run r27), and `make
+deep-read-probe` and `make deep-control` ran on their own (run r28). The port slacks of release 3.0 in
+`runs/r29_deep/ports.txt` are timed with release 2.1's constraints, whose port budgets are the same. Not
+run for release 3.0: the release run, the power before the lanes join, the output skew table and a DRC of
+a layout with a fill that meets the global densities.
 
 ### Known weaknesses
 
@@ -165,10 +234,10 @@ the sign-off command notes and passes (run r26).
   that the constraints time (Spearmint-TSA integration notes, Known limits).
 - The compact die's output registers stand 63 to 277 um from their pads, since eight east output pads
   face a macro; `out_data` spreads up to 0.39 ns about the fall of `out_clk` (run r21).
-- On release 2.1's RTL a second mutant survives the locked bench: an inverted next state of a sorter's
-  `newest_valid_q`, which delays releases by age by one cycle and would pass a word that must be dropped
-  as late. The bench does not time outputs to the cycle and sends no word more than `disorder_bound` out
-  of order, so it needs a new test when the bench may change (`runs/r24_gated.rst`).
+- On release 2.1's RTL a second mutant survived the bench while it was locked: an inverted next state of a
+  sorter's `newest_valid_q`, which delays releases by age by one cycle and would pass a word that must be
+  dropped as late (`runs/r24_gated.rst`). The errors run now sends a word more than `disorder_bound`
+  behind its lane's newest, which must be dropped as late, and that run fails on the mutant (run r28).
 - `make signoff` runs four sign-off runs in two waves of two, because three side by side peaked at 43.0 GB
   of the machine's 48 GB (run r22). In run r26 the first wave (releases 1.0 and 1.2) still peaked at
   40.9 GB, so a machine with less memory needs fewer jobs or one run at a time, and the release run took
@@ -176,6 +245,47 @@ the sign-off command notes and passes (run r26).
 - The sign-off command compares the locked limits only where it finds the lock beside the clone; a
   release run from a clone elsewhere marks its lock check not applicable and still ends SIGNOFF PASS
   (run r26, whose first attempt was stopped for this).
+- Release 3.0's read rules (no lane buffer read in the cycle after a read, read data taken on the second
+  edge) are assertions in the RTL, active in every bench run on the RTL. The sign-off command's design
+  check fails a bench that reaches inside the design, and synthesis drops assertions, so on the netlists
+  they rest on each netlist's equivalence with the RTL, not on a simulation (run r28).
+- CI takes about 38 minutes, against the 20 that it aims at (Building and testing).
+- Release 3.0's bench runs take 125 s together against the bench's budget of 40 s, and release 2.1's took
+  70 to 83 s, which makes the gate-level runs and mutants slow; releases 1.0 to 2.0 take 30 to 37 s. The
+  deep lanes lock 17 periods after a reset instead of 10, and the deep BIST takes twice as long.
+- Release 3.0's mutants left three survivors of their own, within the bars (29 of 30 and 16 of 20, run
+  r28). The bist run now kills 108 (29 of 30 and 17 of 20 in a CI trial). No input within the specification shows 99, which rewrites the marked
+  bit of the oldest history slot. 101, which takes invalid history slots as valid, shows only when a
+  readout reset swallows two or more sync pulses in the first 16 periods after a reset of the time base,
+  and the bench has no such case.
+- Every release's equivalence check leaves 54 or more compare points of the correction lane's rate
+  multiply, bits of `partial_high` and `partial_low`, on random cycles. Keeping the multiplier as its own
+  module proved none of them, because the sign-off command flattens both designs and its compare point
+  already is the multiplier's output register; the kept module also cost 0.75 ns on release 2.1's
+  tightest path (run r28). The project's own equivalence check proves these netlists in full.
+- In release 3.0 a lane that acquires just after a TIMEBASE write can still pair its marker with a marked
+  launch recorded in the old time base, as in releases 1.0 to 2.1. A write of TIMEBASE is not a reset of
+  the time base, and the mark wait of errata D2's fix does not follow it.
+- In release 3.0 a lane that rejoins has no horizon until its first word arrives. If another lane's buffer
+  is still full at that moment, the full-buffer rule takes the rejoining lane out again at once.
+- Release 3.0's route stage still leaves a clock wire over edge buffer 3 in its routed database; the deep
+  ECO stage routes it again, so only the final layout is clean (run r27).
+
+## Known errata of releases 1.0 to 2.1
+
+The review of release 3.0 found two faults that releases 1.0 to 2.1 share. Their RTL and layouts are
+frozen, so the faults stay in them, and release 3.0 fixes both (Spearmint-TSA specification, Known errata
+of releases 1.0 to 2.1).
+
+- D2, a wrong lock after a reset of the time base behind a lagging chip. The first launch after the reset
+  is marked while a lagging chip still delivers markers of launches from before it. With a launch marked
+  100 us before the reset and a chip lagging 300 us, the lane locks 136 us off and rejects every later
+  marker, with no alarm. It needs a lag above two periods (71 us). On release 2.1's RTL the bench's case
+  locks 348,556 ticks off (run r28).
+- D4, a stopped chip behind a lag. With `stale_limit` 3 the merge waits up to 142 us on a stopped chip, so
+  a chip that lags and then stops fills the other buffers unless its lag is at most 164 - 142 = 22 us,
+  not 164 us. Beyond that the healthy lanes lose hits until the stopped lane goes stale. On release 2.1's
+  RTL the bench's 300 us case loses 2,384 hits and every lane goes stale (run r28).
 
 ## Release 1.2
 
@@ -266,7 +376,9 @@ change it only through `eco/rtl.patch`.
 `make views` writes the views of the final layout into `build/views/` and reads each one back with the
 tool that takes it, comparing its ports with the floorplan's pinout and its cells with the final DEF.
 `make signoff` builds them too, and writes the same views of the release 1.2 layout into
-`build/eco1/views/`. None of them is committed.
+`build/eco1/views/`, of release 2.1's into `build/gated/views/` and of release 3.0's into
+`build/deep/views/`, the last with release 3.0's constraints and their two-cycle lane buffer reads. None
+of them is committed.
 
 | view | file in `build/views/` | read back by |
 |---|---|---|
@@ -288,13 +400,17 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, its lock, design and
-bench checks of release 1.2 on the patched RTL and bench, the reference model's
-tests and the pinout document's test, synthesis, the layout flow through global placement with its
-floorplan and constraint checks, the equivalence check of the placed netlist against the RTL, and the
-sign-off command's early check of the placed layout, then for the compact die and for release 2.1 each
-configuration's lock, design and bench checks, its flow through global placement with its own floorplan
-check and the constraint check, and its early check.
+It runs the sign-off command's lock, design and bench checks of all five releases' configurations, with
+mutants and coverage on release 3.0's RTL, the reference model's tests and the pinout document's test,
+synthesis, release 1.0's layout flow through global placement with its floorplan and constraint checks,
+the equivalence check of the placed netlist against the RTL and the sign-off command's early check of the
+placed layout, then for the compact die, release 2.1 and release 3.0 each flow through global placement
+with its own floorplan check, the constraint check and the early check, and for release 3.0 the
+equivalence check of its placed netlist. Release 1.0's mutants and coverage, which CI ran until release
+3.0, run in `make signoff`. In the trial of 17513fb (38 minutes, part of it beside a sign-off run) the
+deep build's bench, coverage and mutants took 19 minutes at 14 jobs, the other four releases' bench checks
+10 minutes and the flows and proofs the rest. CI stays near 20 minutes only without release 3.0's
+mutants or the older releases' checks, and it keeps both.
 
 `make signoff` builds the chip to GDS, runs the project's own checks (clock insertion delay and skew at
 three corners, spare cells, the floorplan and utilization check, the bench's chain lengths against the
@@ -303,13 +419,16 @@ chain, the four-state reset simulation and the timing of the filled layout with 
 fill-timing`), builds the release 1.2 ECO on that layout and runs the same checks on it, builds the
 compact die to GDS with its own checks (`make compact-checks`), builds release 2.1 to GDS with its own
 checks (`make gated-checks`: the same checks, the clock-gating check, the wrong-enable probe and its
-chain-file probe), runs the bench's test-mode run on the final netlists of releases 1.0 and 2.0 with both
+chain-file probe), builds release 3.0 to GDS with its own checks (`make deep-checks`: the same checks
+with the deep constraints, the lane buffers' read paths, its chain-file probe, the read probe and the
+control on release 2.1's RTL), runs the bench's test-mode run on the final netlists of releases 1.0 and 2.0 with both
 chain files (`make chain-file-probe`: each passes with its own and fails with the other), and then the
-sign-off command's whole run of each configuration, in two waves of two side by side: releases 1.0 and
-1.2, then releases 2.0 and 2.1, each run on half of `SIGNOFF_JOBS` (8 by default). In r22 three runs side
-by side peaked at 43.0 of the machine's 48 GB, which is why the four go in two waves; in r26 the waves
-peaked at 40.9 and 29.8 GB and the whole target took 2 hours 3 minutes on 14 jobs. On a smaller machine
-give fewer jobs. After the runs, `make fill-timing-signoff` puts each layout's timing with the fill
+sign-off command's whole run of each configuration, in three waves: releases 1.0 and 1.2 side by side,
+then releases 2.0 and 2.1, each run on half of `SIGNOFF_JOBS` (8 by default), then release 3.0 alone on
+all of them. In r22 three runs side by side peaked at 43.0 of the machine's 48 GB, which is why the runs
+go in waves; in r26 the two waves of four releases peaked at 40.9 and 29.8 GB and the target took 2 hours
+3 minutes on 14 jobs. No release run of all five has been made yet. On a smaller machine give fewer
+jobs. After the runs, `make fill-timing-signoff` puts each layout's timing with the fill
 counted beside the sign-off run's, mode by mode. `SIGNOFF_FLAGS=--release` gives the release runs,
 `SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`. The full reports stay in
 `build/signoff/spearmint/`, `build/signoff/spearmint_eco1/`, `build/signoff/spearmint_compact/` and
@@ -346,6 +465,16 @@ latest leaf on the built tree), `make gated-fill-timing`, `make gated-checks`, `
 `make gated-chain-file-probe` and `make gated-image`. `flow/gated/power_units.py` splits a sign-off power run by unit and
 `flow/gated/load_rates.py` gives each gate's load rate from its activity, and `flow/gated/span_config.py`
 writes a scratch configuration that reads power over another span of the workload run.
+
+Release 3.0's steps are in `flow/deep/rtl.mk` and `flow/deep/deep.mk`: `make deep-sources` (release
+2.1's RTL with the modules of `rtl/deep/` in place, and the design description `build/deep/design.json`,
+whose bench runs carry `+lane_depth=1024 +history=16 +mark_spacing=16` and the long lag run in place of
+the lag run), `make deep-floorplan` to `make deep-gds` into `build/deep/layout`, `make deep-groute`,
+`make deep-checks`, `make deep-read-paths` (the lane buffers' reads with the deep constraints and with
+release 2.1's), `make deep-read-probe` (the drain run on two lane buffers broken for the read
+assertions), `make deep-control` (the long lag run on release 2.1's RTL, which must fail),
+`make deep-equivalence-placed`, `make deep-early` and `make deep-image`. The floorplan reads release 1.0's
+floorplan database, and builds it where it is missing.
 
 Other targets: `make synth`, `make synth-units`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make fill`, `make eco` (the repair stage on the filled layout, which writes the release

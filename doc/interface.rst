@@ -178,7 +178,8 @@ Types 00 and 11 are dropped and counted in DROP_BAD. Framing follows these rules
 * A nibble with ``hitN_valid`` high before the current word is complete discards that word, counts it
   in DROP_RX and starts a new one.
 * A word whose first nibble arrives while the lane receiver or its FIFO is in reset is dropped and
-  counted in DROP_RX. Its remaining nibbles are ignored.
+  counted in DROP_RX. Its remaining nibbles are ignored. DROP_RX leaves its reset two ``clk_rd`` edges
+  after ``rst_n`` rises, so a word whose first nibble comes before that is dropped without a count.
 * A completed word that finds its hit FIFO full is dropped and counted in DROP_RX.
 * A word in assembly when a readout or core reset asserts is dropped and counted in DROP_RX, so that
   DROP_RX always equals the words started less the words written into the FIFO. The words already
@@ -545,7 +546,8 @@ only), RW, RW1C (write 1 to clear), RC (cleared by a read) and SC (self-clearing
      - 15:0
      - unmatched
      - 0
-     - markers with no launch within half a period
+     - markers with no launch less than half a period away, and markers replaced while waiting for the
+       update engine
    * -
      -
      -
@@ -559,7 +561,8 @@ only), RW, RW1C (write 1 to clear), RC (cleared by a read) and SC (self-clearing
      - 31:0
      - count
      - 0
-     - hits sent
+     - hits that the merge has written into the output FIFO. A hit that a core reset or BIST then clears
+       from the FIFO stays counted.
    * - 0x35
      - EDGE_DROP
      - RC

@@ -202,8 +202,10 @@ Locked update
 
 A marker of a locked lane with stamp ``s`` and corrected time ``c`` is paired with the valid launch
 ``L`` nearest to ``c`` (a serial search over the eight entries, one per cycle, with a tie going to the
-newer entry). When no launch lies within half a period (45,590 ticks), the marker is counted as
-unmatched and dropped. Otherwise the residual is
+newer entry). Each lane holds one marker waiting for the update engine, which serves the lowest lane
+first. A marker that arrives while its lane's previous marker still waits replaces it, and the replaced
+marker is counted as unmatched. When no launch lies less than half a period (45,590 ticks) from
+``c``, the marker is counted as unmatched and dropped. Otherwise the residual is
 
 .. math::
 
@@ -228,10 +230,14 @@ order across an update.
 Edge residuals
 --------------
 
-On each internal edge the facing pixels of two chips see the same clusters. The edge unit keeps the
-last hit at each of the 256 positions along its edge (valid, side, corrected time, time over
-threshold). A new edge hit reads its position. When the entry is valid, from the other side and within
-``edge_window`` of the new hit, the unit reports ``dt = t_new - t_old`` with the new hit's lane. Then
+On each internal edge the facing pixels of two chips see the same clusters. The chips sit as 0 1 over
+2 3. Edge 0|1 pairs column 255 of chip 0 with column 0 of chip 1 at the same row, and edge 2|3 column 255
+of chip 2 with column 0 of chip 3. Edge 0/2 pairs row 0 of chip 0 with row 255 of chip 2 at the same
+column, and edge 1/3 row 0 of chip 1 with row 255 of chip 3. The position along an edge is the row on
+edges 0|1 and 2|3 and the column on edges 0/2 and 1/3. Chips 0 and 3, and chips 1 and 2, do not pair.
+The edge unit keeps the last hit at each of the 256 positions along its edge (valid, side, corrected
+time, time over threshold). A new edge hit reads its position. When the entry is valid, from the other
+side and at most ``edge_window`` from the new hit, the unit reports ``dt = t_new - t_old`` with the new hit's lane. Then
 the new hit overwrites the entry. The new hit's lane adds ``+dt`` to its accumulator and the other lane
 of the pair adds ``-dt``. The accumulators are 16-bit and saturating. A lane that is part of two edges
 can get two additions in one cycle, and both are added before the one saturation. A lane that is not
@@ -305,8 +311,9 @@ horizon counts only while its lane is empty.
 Lane states
 -----------
 
-Each lane is ``OUT``, ``JOINING`` or ``JOINED``. An enabled lane that is locked and not stale goes from
-``OUT`` to ``JOINING``. While ``JOINING``, hits that are not later than ``last_sent`` are dropped and
+Each lane is ``OUT``, ``JOINING`` or ``JOINED``. An enabled lane that is locked goes from ``OUT`` to
+``JOINING``. After a stale event it does so once it has locked again, whether or not its stale bit in
+ALARM is still set. While ``JOINING``, hits that are not later than ``last_sent`` are dropped and
 counted, and the first later one is stored and makes the lane ``JOINED``. With ``last_sent`` expired
 the first hit joins at once. A lane that is disabled, loses lock or goes stale returns to ``OUT``,
 drops and counts what it holds and forgets its horizon, and an ``OUT`` lane drops and counts whatever
@@ -574,7 +581,8 @@ timing and crossing analysis.
 
 No port accepts a transfer while the logic behind it is in reset. A word whose first nibble arrives while
 the rd data path or the crossing is in reset is dropped and counted in DROP_RX (the count is on
-``rst_n`` alone). The output port sends nothing in reset, and ``out_pause`` is ignored there. The SPI
+``rst_n`` alone). DROP_RX leaves its reset two ``clk_rd`` edges after ``rst_n`` rises, so a word whose
+first nibble comes before that is dropped without a count. The output port sends nothing in reset, and ``out_pause`` is ignored there. The SPI
 port keeps working through core and readout resets, because the register file is not reset by them.
 
 When each reset ends at its port

@@ -17,6 +17,7 @@ HISTORY_LENGTH = 8
 ACQ_WINDOW_LOW = 410
 ACQ_WINDOW_HIGH = 1229
 BACKWARD_STEP_LIMIT = 255
+LOST_MARKERS = 4
 LAST_SENT_LIFETIME_PERIODS = 1 << 17
 
 # word types
@@ -199,7 +200,7 @@ class Launch:
 class LaunchHistory:
     """The last `length` launch times, oldest first, and the spacing of marked launches."""
 
-    def __init__(self, length=HISTORY_LENGTH, mark_spacing=MARK_SPACING_PERIODS, wait_after_reset=False):
+    def __init__(self, length=HISTORY_LENGTH, mark_spacing=MARK_SPACING_PERIODS, wait_after_reset=True):
         self.length = length
         self.mark_spacing = mark_spacing
         self.wait_after_reset = wait_after_reset
@@ -208,8 +209,8 @@ class LaunchHistory:
     def reset(self):
         """A reset of the time base, which clears the history and restarts the sync schedule."""
         self.entries = deque(maxlen=self.length)
-        # The deep build counts the reset as a mark, so the first mark comes mark_spacing periods later,
-        # after every marker that a lagging chip still owes from before the reset.
+        # The reset counts as a mark, so the first mark comes mark_spacing periods later, after every marker
+        # that a lagging chip still owes from before the reset. Releases up to 2.1 marked the first launch.
         self.periods_since_mark = 1 if self.wait_after_reset else self.mark_spacing
 
     def launch(self, request_time, mark_request):
@@ -255,6 +256,7 @@ class TrackLoop:
         self.restart()
         self.unmatched = 0
         self.rejected = 0
+        self.lost = 0
         self.last_residual = 0
 
     def restart(self):
@@ -266,6 +268,7 @@ class TrackLoop:
         self.previous_stamp = None
         self.marked_time = None
         self.marked_index = None
+        self.misses = 0
 
     @property
     def locked(self):
@@ -292,6 +295,17 @@ class TrackLoop:
             self._acquire_rate(stamp, history)
         else:
             self._update(stamp, corrected, history)
+
+    def marker_replaced(self):
+        """A marker overwritten in the lane's one-entry slot before the engine took it."""
+        self.unmatched += 1
+
+    def _miss(self):
+        # A locked lane whose markers stop pairing is handled as stale, so it acquires again.
+        self.misses += 1
+        if self.misses >= LOST_MARKERS:
+            self.lost += 1
+            self.restart()
 
     def _acquire_offset(self, stamp, history):
         previous = self.previous_stamp
@@ -336,6 +350,7 @@ class TrackLoop:
         nearest = history.nearest(corrected)
         if nearest is None or nearest[0] > HALF_PERIOD_TICKS:
             self.unmatched += 1
+            self._miss()
             return
 
         error = time_difference(corrected, nearest[1].time) + (self.edge_accumulator >> self.edge_shift)
@@ -343,8 +358,10 @@ class TrackLoop:
         self.last_residual = saturate(error, 16)
         if abs(error) > self.residual_limit:
             self.rejected += 1
+            self._miss()
             return
 
+        self.misses = 0
         offset_step = -(error >> self.kp_shift)
         rate = self.rate - (error << self.ki_shift)
         base = wrap(corrected - stamp)
@@ -442,7 +459,8 @@ class LaneBuffer:
         self.words = deque()
         self.horizon = 0
         self.horizon_valid = False
-        self.horizon_advanced = False
+        self.advanced = False
+        self.advanced_in_cycle = False
         self.stale_periods = 0
 
     @property
@@ -454,7 +472,7 @@ class HitMerge:
     """Four lane buffers and the merge, one step per core cycle."""
 
     def __init__(self, lanes=4, stale_limit=DEFAULT_STALE_LIMIT, depth=LANE_BUFFER_DEPTH,
-                 full_buffer_stale=False):
+                 full_buffer_stale=True):
         self.depth = depth
         self.full_buffer_stale = full_buffer_stale
         self.lanes = [LaneBuffer() for _ in range(lanes)]
@@ -488,7 +506,7 @@ class HitMerge:
             wanted = self.enable[lane] and self.locked[lane]
             if self.state[lane] == OUT and wanted:
                 self.state[lane] = JOINING
-                self.lanes[lane].stale_periods = 0
+                self.lanes[lane] = LaneBuffer()
             elif self.state[lane] != OUT and not wanted:
                 self._leave(lane)
 
@@ -502,7 +520,9 @@ class HitMerge:
             return
         buffer.horizon = time
         buffer.horizon_valid = True
-        buffer.horizon_advanced = True
+        buffer.advanced = True
+        buffer.advanced_in_cycle = True
+        buffer.stale_periods = 0
         if word_type(word) != TYPE_HIT:
             return
         if self.state[lane] == JOINING:
@@ -519,18 +539,18 @@ class HitMerge:
         self.peak_words[lane] = max(self.peak_words[lane], len(buffer.words))
 
     def period_tick(self):
+        """The period tick, called after the cycle's lane inputs and before its step."""
         self.periods_without_send += 1
         if self.periods_without_send >= LAST_SENT_LIFETIME_PERIODS:
             self.last_sent_valid = False
         for lane, buffer in enumerate(self.lanes):
-            if not self.active(lane):
-                continue
-            if buffer.horizon_advanced:
-                buffer.stale_periods = 0
-                buffer.horizon_advanced = False
+            if not self.active(lane) or buffer.advanced_in_cycle:
                 continue
             buffer.stale_periods += 1
-            if buffer.stale_periods >= self.stale_limit:
+            # A markers-only lane can see two ticks between advances, and three from its join to its first
+            # advance, when its markers arrive near a tick. The count allows it one and two ticks more.
+            limit = self.stale_limit + (2 if buffer.advanced else 3)
+            if buffer.stale_periods >= limit:
                 self._go_stale(lane)
 
     def _go_stale(self, lane):
@@ -538,6 +558,10 @@ class HitMerge:
         self.alarm[lane] = True
         self.restart[lane] = True
         self.locked[lane] = False
+
+    def lose_pairing(self, lane):
+        """The update engine found the lane's pairing lost, which is handled as stale."""
+        self._go_stale(lane)
 
     def waited_on(self, lane):
         """Empty active lanes whose horizon holds back the head of `lane`."""
@@ -569,6 +593,8 @@ class HitMerge:
 
     def step(self):
         """One core cycle: returns the output hit word sent in it, if any."""
+        for buffer in self.lanes:
+            buffer.advanced_in_cycle = False
         if self.full_buffer_stale:
             self._stale_behind_full_buffer()
         if self.cooldown:
@@ -590,13 +616,13 @@ class HitMerge:
 
 @dataclass(frozen=True)
 class Build:
-    """Lane depth, history, mark spacing and the two rules that the deep build adds."""
+    """Lane depth, history, mark spacing, and the two fixes that releases up to 2.1 lack."""
 
     lane_depth: int = LANE_BUFFER_DEPTH
     history_length: int = HISTORY_LENGTH
     mark_spacing: int = MARK_SPACING_PERIODS
-    mark_wait_after_reset: bool = False
-    full_buffer_stale: bool = False
+    mark_wait_after_reset: bool = True
+    full_buffer_stale: bool = True
 
     def history(self):
         return LaunchHistory(self.history_length, self.mark_spacing, self.mark_wait_after_reset)
@@ -605,9 +631,8 @@ class Build:
         return HitMerge(lanes, stale_limit, self.lane_depth, self.full_buffer_stale)
 
 
-RELEASE_2_1 = Build()
-DEEP = Build(DEEP_LANE_BUFFER_DEPTH, DEEP_HISTORY_LENGTH, DEEP_MARK_SPACING_PERIODS,
-             mark_wait_after_reset=True, full_buffer_stale=True)
+RELEASE_2_2 = Build()
+DEEP = Build(DEEP_LANE_BUFFER_DEPTH, DEEP_HISTORY_LENGTH, DEEP_MARK_SPACING_PERIODS)
 
 
 # lag budget
@@ -622,15 +647,15 @@ def words_for_lag(lag_us):
 
 
 def stale_wait_us(stale_limit=DEFAULT_STALE_LIMIT):
-    """Longest wait of the merge behind a chip that stops: its horizon's period and the stale limit."""
-    return (1 + min(max(stale_limit, 1), 3)) * SYNC_PERIOD_US
+    """Longest wait of the merge behind a chip that stops: its horizon's period and the stale count."""
+    return (1 + min(max(stale_limit, 1), 3) + 2) * SYNC_PERIOD_US
 
 
-def stopped_lag_tolerance_us(depth, stale_limit=DEFAULT_STALE_LIMIT, full_buffer_stale=False):
+def stopped_lag_tolerance_us(depth, stale_limit=DEFAULT_STALE_LIMIT, full_buffer_stale=True):
     """Largest lag at which a chip may stop without a hit of the other lanes being lost."""
     if full_buffer_stale:
         return lag_held_us(depth)
-    return lag_held_us(depth) - stale_wait_us(stale_limit)
+    return max(0.0, lag_held_us(depth) - stale_wait_us(stale_limit))
 
 
 def lock_bound_periods(mark_spacing):

@@ -3,6 +3,7 @@
 import random
 import sys
 from collections import deque
+from dataclasses import replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
@@ -131,6 +132,74 @@ def test_step_response_settles_within_45_periods():
     assert residuals[60] < -290
     assert last_period_above(residuals, 60, 8) <= 45
     assert loop.rejected == 0
+
+
+def test_counter_step_of_2500_ticks_loses_the_pairing_and_locks_again():
+    """A locked chip whose counter jumps 2,500 ticks is rejected 4 times, leaves the merge and locks again.
+
+    The merge follows the loop as the chip does: the lost pairing is handled as stale, and the lane rejoins
+    once its loop has locked again.
+    Checked by hand: with the lost-pairing count taken out of the model the lane stays locked, every marker
+    after the step is rejected, and the first assertion fails.
+    """
+    merge = model.HitMerge()
+    lost_at = []
+
+    def follow(period, chip, loop):
+        if period == 60:
+            chip.step = 2500
+        if loop.lost > len(lost_at):
+            lost_at.append(period)
+            merge.lose_pairing(0)
+        merge.locked[0] = loop.locked
+        merge.update_states()
+        merge.lane_input(0, model.make_hit(0, 0, 1000 * period, 0))
+
+    chip = Chip(offset_ticks=1.0e6, ppm=100.0)
+    loop, residuals = run_loop(chip, 160, on_period=follow)
+
+    assert lost_at == [64]
+    assert loop.rejected == model.LOST_MARKERS and loop.unmatched == 0
+    assert all(abs(residuals[period] - 2500) <= 2 for period in range(60, 64))
+    assert merge.alarm[0] and merge.flushed[0] > 0 and merge.state[0] == model.JOINED
+
+    relocked = min(period for period in residuals if period > 63)
+    assert relocked <= 64 + model.lock_bound_periods(model.MARK_SPACING_PERIODS)
+    assert all(abs(residuals[period]) <= 8 for period in residuals if period >= relocked)
+    assert loop.lost == 1 and loop.locked
+
+
+def test_single_rejected_marker_changes_nothing_else():
+    """One rejected marker leaves the estimates alone, and only 4 in a row lose the pairing.
+
+    An accepted marker clears the count, and a marker replaced in the lane's slot before the engine took it
+    is counted as unmatched without stepping it.
+    Checked by hand: stepping the count on a replaced marker loses the pairing one marker early and fails.
+    """
+    chip = Chip(offset_ticks=6.0e7, ppm=-30.0)
+    loop, _ = run_loop(chip, 40)
+    history = model.LaunchHistory()
+    periods = iter(range(40, 60))
+
+    def deliver_marker(error):
+        launch = history.launch(model.core_time(next(periods) * model.SYNC_PERIOD_CYCLES), False)
+        stamp = model.wrap(chip.stamp(launch.time) + error)
+        loop.marker(stamp, loop.correct(stamp), history)
+
+    assert loop.locked
+    deliver_marker(0)
+    estimates = (loop.offset, loop.anchor, loop.rate)
+    deliver_marker(3000)
+    assert (loop.offset, loop.anchor, loop.rate) == estimates
+    assert loop.locked and loop.rejected == 1 and loop.lost == 0
+
+    for error in (3000, 3000, 0, 3000, 3000, 3000):
+        deliver_marker(error)
+    loop.marker_replaced()
+    assert loop.locked and loop.lost == 0 and loop.rejected == 6 and loop.unmatched == 1
+
+    deliver_marker(3000)
+    assert loop.state == model.ACQ0 and loop.lost == 1 and loop.rejected == 7
 
 
 def test_hit_error_with_echo_quantization():
@@ -293,14 +362,16 @@ def test_merge_output_ordered():
 
 
 def test_quiet_lane_goes_stale_and_joining_lane_drops_old_words():
-    """A lane silent for three periods leaves, and on rejoining drops words not later than the last sent.
+    """A lane silent from its join leaves at the sixth tick at stale_limit 3, and on rejoining drops old words.
 
+    Words not later than the last sent are the old ones.
     Checked by hand: a marker on lane 1 in the second period keeps it in and fails the alarm assertion.
     """
     merge = model.HitMerge(stale_limit=3)
     merge.locked = [True, True, False, False]
     merge.update_states()
-    for period in range(1, 4):
+    for period in range(1, 7):
+        assert merge.state[1] == model.JOINING
         merge.lane_input(0, model.make_hit(0, 0, period * 1000, 0))
         merge.lane_input(0, model.make_marker(period * 1000 + 1))
         merge.period_tick()
@@ -308,6 +379,7 @@ def test_quiet_lane_goes_stale_and_joining_lane_drops_old_words():
             merge.step()
 
     assert merge.alarm[1] and merge.restart[1] and merge.state[1] == model.OUT
+    assert not merge.alarm[0]
 
     merge.locked[1] = True
     merge.update_states()
@@ -316,6 +388,113 @@ def test_quiet_lane_goes_stale_and_joining_lane_drops_old_words():
 
     assert merge.join_drops[1] == 1
     assert merge.state[1] == model.JOINED
+
+
+PERIOD_CYCLES = model.SYNC_PERIOD_CYCLES
+CYCLES_PER_US = model.CORE_MHZ
+
+
+def run_alone(stale_limit, arrivals, join_cycle, end_cycle):
+    """Lane 0 alone in the merge, joining at join_cycle, its words passing its sorter from then on.
+
+    arrivals holds (cycle, word) in order. Returns the cycles of the lane's horizon advances and the cycle in
+    which it went stale, or None.
+    """
+    merge = model.HitMerge(stale_limit=stale_limit)
+    sorter = model.HitSorter()
+    pending = deque(arrivals)
+    advances = []
+    for cycle in range(end_cycle):
+        if cycle == join_cycle:
+            merge.locked[0] = True
+            merge.update_states()
+        word = None
+        if pending and pending[0][0] <= cycle:
+            word = pending.popleft()[1]
+        if cycle >= join_cycle:
+            released = sorter.step(word)
+            if released is not None:
+                merge.lane_input(0, released)
+                advances.append(cycle)
+        if cycle % PERIOD_CYCLES == 0:
+            merge.period_tick()
+        merge.step()
+        if merge.alarm[0]:
+            return advances, cycle
+    return advances, None
+
+
+def ticks_between(first, last):
+    """Period ticks after cycle first and before cycle last."""
+    return (last - 1) // PERIOD_CYCLES - first // PERIOD_CYCLES
+
+
+def chip_arrivals(periods, hits=True, shifts_us=(0.0,), stop_cycle=None):
+    """A chip's words by arrival: a marker at each period tick, moved by shifts_us in turn, and a hit every 320 ns."""
+    slot_cycles = 0.32 * CYCLES_PER_US
+    arrivals = []
+    for period in range(1, periods):
+        shift = shifts_us[(period - 1) % len(shifts_us)]
+        marker_cycle = period * PERIOD_CYCLES + int(shift * CYCLES_PER_US)
+        arrivals.append((marker_cycle, model.make_marker(period * model.NOMINAL_PERIOD_TICKS)))
+        if hits:
+            for slot in range(1, int(PERIOD_CYCLES / slot_cycles)):
+                time = int((period + slot * slot_cycles / PERIOD_CYCLES) * model.NOMINAL_PERIOD_TICKS)
+                arrivals.append((period * PERIOD_CYCLES + int(slot * slot_cycles), model.make_hit(slot, 0, time, 0)))
+    arrivals.sort(key=lambda item: item[0])
+    if stop_cycle is not None:
+        arrivals = [item for item in arrivals if item[0] < stop_cycle]
+    return arrivals
+
+
+def test_full_rate_lane_never_goes_stale_at_limit_1():
+    """A lane at the full port rate advances between every two ticks, so stale_limit 1 keeps it in.
+
+    Checked by hand: the count of releases up to 2.1, stale at the tick that brings it to stale_limit, takes
+    the lane out at its first tick without a same-cycle advance.
+    """
+    advances, stale = run_alone(1, chip_arrivals(12, shifts_us=(1.0,)), PERIOD_CYCLES + 1000, 11 * PERIOD_CYCLES)
+
+    assert stale is None
+    assert len(advances) > 9 * 100
+
+
+def test_markers_only_lane_never_goes_stale():
+    """A markers-only lane at stale_limit 1 to 3 stays in from the period in which it joins.
+
+    Each marker arrives 3 us before or after its tick, so two ticks can pass between two advances, and the
+    lane joins just after the marker that locked it, so three ticks can pass before its first advance.
+    Checked by hand: the count of releases up to 2.1, and the model's earlier count one tick later, both take
+    the lane out at every limit.
+    """
+    arrivals = chip_arrivals(16, hits=False, shifts_us=(-3.0, 3.0, 3.0, -3.0, -3.0, 3.0))
+    join_ticks = set()
+    for stale_limit in (1, 2, 3):
+        for lock in range(4):
+            join = arrivals[lock][0] + 1
+            advances, stale = run_alone(stale_limit, arrivals[lock + 1:], join, join + 8 * PERIOD_CYCLES)
+
+            assert stale is None
+            join_ticks.add(ticks_between(join, advances[0]))
+            assert max(ticks_between(a, b) for a, b in zip(advances, advances[1:])) == 2
+
+    assert join_ticks == {1, 3}
+
+
+def test_stopped_chip_goes_stale_within_limit_plus_1_to_2_periods():
+    """A lane whose chip stops goes stale between stale_limit + 1 and stale_limit + 2 periods after its last advance.
+
+    Checked by hand: the model's earlier count (stale_limit to stale_limit + 1 periods) fails the bound.
+    """
+    for stale_limit in (1, 2, 3):
+        for hits in (True, False):
+            for stop_phase in (0.1, 0.6):
+                stop = int((5 + stop_phase) * PERIOD_CYCLES)
+                arrivals = chip_arrivals(12, hits=hits, shifts_us=(1.0,), stop_cycle=stop)
+                advances, stale = run_alone(stale_limit, arrivals, PERIOD_CYCLES + 1000, 12 * PERIOD_CYCLES)
+
+                periods = (stale - advances[-1]) / PERIOD_CYCLES
+                assert stale_limit + 1 < periods <= stale_limit + 2
 
 
 # wrap
@@ -384,26 +563,29 @@ def test_output_framing():
     assert model.frame_output(stream[6:]) == hits[2:]
 
 
-# deep build (release 3.0)
+# release 2.2 and the deep build (release 3.0)
 
 def test_lag_budget_of_the_deep_build():
     """1,024 words hold 328 us against 512 words' 164 us, and a stop costs the others nothing only with the rule.
 
+    The wait behind a stopped chip is its horizon's period and up to stale_limit + 2 periods of count.
     Checked by hand: a deep depth of 768 fails the first group.
     """
-    assert round(model.lag_held_us(model.LANE_BUFFER_DEPTH)) == 164
+    assert round(model.lag_held_us(model.RELEASE_2_2.lane_depth)) == 164
     assert round(model.lag_held_us(model.DEEP.lane_depth)) == 328
     assert model.words_for_lag(300.0) == 937
-    assert round(model.stale_wait_us(3)) == 142
+    assert [round(model.stale_wait_us(limit)) for limit in (0, 1, 3)] == [142, 142, 214]
     assert round(model.DEEP.history_length * model.SYNC_PERIOD_US) == 570
     assert round(model.lock_bound_periods(model.DEEP.mark_spacing) * model.SYNC_PERIOD_US) == 641
+    assert round(model.lock_bound_periods(model.RELEASE_2_2.mark_spacing) * model.SYNC_PERIOD_US) == 356
 
-    release_2_1 = model.stopped_lag_tolerance_us(model.RELEASE_2_1.lane_depth, 3)
-    deep_without_rule = model.stopped_lag_tolerance_us(model.DEEP.lane_depth, 3)
-    deep = model.stopped_lag_tolerance_us(model.DEEP.lane_depth, 3, model.DEEP.full_buffer_stale)
-    assert abs(release_2_1 - (164 - 142)) < 1
-    assert abs(deep_without_rule - (328 - 142)) < 1
-    assert round(deep) == 328
+    shallow_without_rule = [model.stopped_lag_tolerance_us(model.RELEASE_2_2.lane_depth, limit, False)
+                            for limit in (1, 3)]
+    deep_without_rule = model.stopped_lag_tolerance_us(model.DEEP.lane_depth, 3, False)
+    assert abs(shallow_without_rule[0] - (164 - 142)) < 1 and shallow_without_rule[1] == 0
+    assert abs(deep_without_rule - (328 - 214)) < 1
+    assert round(model.stopped_lag_tolerance_us(model.RELEASE_2_2.lane_depth)) == 164
+    assert round(model.stopped_lag_tolerance_us(model.DEEP.lane_depth)) == 328
 
 
 def deliver(loop, history, arrival, launch_time, stamp):
@@ -435,19 +617,25 @@ def first_lock(records):
     return next(arrival for arrival, state, _ in records if state == model.LOCKED)
 
 
+def first_locked_error(records):
+    """Error of the first marker that reaches the loop while it is locked."""
+    return next(record[2] for before, record in zip(records, records[1:]) if before[1] == model.LOCKED)
+
+
 def test_locked_lane_lagging_300_us_needs_a_history_of_16():
     """A lane locked at a small lag keeps its launches in view when its chip slows to a lag of 300 us.
 
-    Checked by hand: a deep history of 12 launches (427 us) still passes, one of 8 fails like release 2.1.
+    At a history of 8 the lane's markers go unmatched until it loses its pairing.
+    Checked by hand: a deep history of 12 launches (427 us) still passes, one of 8 fails like release 2.2's.
     """
     def lag(period):
         return 10.0 if period < 30 else min(300.0, 10.0 + 5.0 * (period - 30))
 
     chip = Chip(offset_ticks=4.0e8, ppm=-60.0)
-    shallow, _ = run_lagged(chip, model.RELEASE_2_1.history(), lag, 130)
+    shallow, _ = run_lagged(chip, model.RELEASE_2_2.history(), lag, 130)
     deep, records = run_lagged(chip, model.DEEP.history(), lag, 130)
 
-    assert shallow.unmatched > 0
+    assert shallow.unmatched >= model.LOST_MARKERS and shallow.lost > 0
     assert deep.locked and deep.unmatched == 0 and deep.rejected == 0
     assert all(abs(error) < 64 for _, _, error in records[-20:])
 
@@ -512,40 +700,60 @@ def reset_behind_lag(build, mark_before_us, lag_us, periods=50):
 
 
 def test_reset_behind_lagging_chip():
-    """A reset 100 us after a marked launch, chip lagging 300 us: release 2.1 locks 136 us off, the deep build right.
+    """A reset 100 us after a marked launch, chip lagging 300 us: without the wait the lane locks 136 us off.
 
+    Its markers are then rejected until it loses its pairing and locks again, right. With the wait it locks
+    right at once.
     Checked by hand: the deep build without its wait after the reset fails the deep assertions.
     """
-    wrong, wrong_records = reset_behind_lag(model.RELEASE_2_1, 100.0, 300.0)
+    wrong, wrong_records = reset_behind_lag(replace(model.DEEP, mark_wait_after_reset=False), 100.0, 300.0)
     right, right_records = reset_behind_lag(model.DEEP, 100.0, 300.0)
 
-    assert wrong.locked
-    assert abs(wrong_records[-1][2] / TICKS_PER_US - 136.0) < 0.5
-    assert wrong.rejected >= 30 and abs(wrong.last_residual) > wrong.residual_limit
+    assert abs(first_locked_error(wrong_records) / TICKS_PER_US - 136.0) < 0.5
+    assert wrong.rejected == model.LOST_MARKERS and wrong.lost == 1
+    assert wrong.locked and abs(wrong_records[-1][2]) < 64
 
     period_ticks = model.SYNC_PERIOD_US * TICKS_PER_US
-    assert right.locked and right.rejected == 0 and right.unmatched == 0
-    assert abs(right_records[-1][2]) < 64
+    assert right.locked and right.rejected == 0 and right.unmatched == 0 and right.lost == 0
+    assert abs(first_locked_error(right_records)) < 64 and abs(right_records[-1][2]) < 64
     assert first_lock(right_records) <= 18 * period_ticks + 300.0 * TICKS_PER_US
 
 
 def test_reset_fault_needs_a_mark_35_6_to_264_us_before_the_reset():
-    """Without the wait, a 300 us lag fails only for a mark 35.6 to 264 us before the reset, and 2.1 above two periods.
+    """Without the wait, a 300 us lag locks wrong only for a mark 35.6 to 264 us before the reset.
 
+    At 512 words without the wait, a lag above two periods leaves such a span too.
     Checked by hand: an ACQ1 spacing check widened to a whole period fails a mark 30 us before the reset.
     """
-    no_wait = model.Build(model.DEEP_LANE_BUFFER_DEPTH, model.DEEP_HISTORY_LENGTH, model.DEEP_MARK_SPACING_PERIODS,
-                          mark_wait_after_reset=False, full_buffer_stale=True)
+    no_wait = replace(model.DEEP, mark_wait_after_reset=False)
+    shallow_no_wait = replace(model.RELEASE_2_2, mark_wait_after_reset=False)
 
     def fails(build, mark_before_us, lag_us):
         loop, records = reset_behind_lag(build, mark_before_us, lag_us)
-        return not loop.locked or abs(records[-1][2]) >= 64
+        return abs(first_locked_error(records)) >= 64
 
     assert [fails(no_wait, before, 300.0) for before in (30.0, 36.0, 100.0, 263.0, 270.0)] == \
         [False, True, True, True, False]
     assert not any(fails(model.DEEP, before, 300.0) for before in range(5, 330, 15))
-    assert fails(model.RELEASE_2_1, 50.0, 100.0)
-    assert not any(fails(model.RELEASE_2_1, before, 70.0) for before in range(30, 75, 3))
+    assert fails(shallow_no_wait, 50.0, 100.0)
+    assert not any(fails(shallow_no_wait, before, 70.0) for before in range(30, 75, 3))
+
+
+def test_release_2_2_locks_right_after_a_reset_behind_a_97_us_lag():
+    """A core reset 42 to 56 us after a marked launch, chip lagging 97 us: release 2.2 locks to the right launch.
+
+    The first mark waits 8 periods after the reset, so the lane locks no sooner than 9 periods after it and
+    within 10 periods plus the lag. Without the wait every case locks 78 to 92 us off.
+    """
+    period_ticks = model.SYNC_PERIOD_US * TICKS_PER_US
+    for before in range(42, 57, 2):
+        loop, records = reset_behind_lag(model.RELEASE_2_2, before, 97.0)
+        _, wrong_records = reset_behind_lag(replace(model.RELEASE_2_2, mark_wait_after_reset=False), before, 97.0)
+
+        assert abs(first_locked_error(records)) < 64 and abs(records[-1][2]) < 64
+        assert loop.rejected == 0 and loop.unmatched == 0 and loop.lost == 0
+        assert 9 * period_ticks <= first_lock(records) <= 10 * period_ticks + 97.0 * TICKS_PER_US
+        assert 77.0 < first_locked_error(wrong_records) / TICKS_PER_US < 93.0
 
 
 SLOT_TICKS = 0.32 * TICKS_PER_US
@@ -617,16 +825,18 @@ def run_lagging(build, lag_us, stop_us=None, end_us=800.0):
 def test_lag_of_300_us_fits_the_deep_buffers_only():
     """A chip that slows to a 300 us lag fills the others' buffers to about 937 words, which 512 cannot hold.
 
+    At 512 words the full-buffer rule takes the lagging lane out, and the hits lost are its own.
     Checked by hand: a deep depth of 900 fails the deep run on lost hits.
     """
     deep, deep_sent, offered = run_lagging(model.DEEP, 300.0)
-    shallow, shallow_sent, _ = run_lagging(model.RELEASE_2_1, 300.0)
+    shallow, shallow_sent, _ = run_lagging(model.RELEASE_2_2, 300.0)
 
     assert 900 <= max(deep.peak_words[:3]) <= 937
     assert max(deep.peak_words[:3]) >= 768
     assert deep_sent == offered and sum(deep.overflow) == 0 and not any(deep.alarm)
-    assert sum(shallow.overflow) > 0
-    assert [offered[lane] - shallow_sent[lane] for lane in range(4)] == shallow.overflow
+    assert shallow.alarm == [False, False, False, True]
+    assert shallow_sent[:3] == offered[:3] and sum(shallow.overflow) == 0
+    assert 0 < offered[3] - shallow_sent[3] == shallow.flushed[3]
 
 
 def test_lagging_chip_that_stops_costs_only_its_own_lane():
@@ -645,3 +855,18 @@ def test_lagging_chip_that_stops_costs_only_its_own_lane():
     assert without_rule.alarm == [False, False, False, True]
     assert sum(without_rule.overflow[:3]) > 300
     assert [offered[lane] - sent_without[lane] for lane in range(3)] == without_rule.overflow[:3]
+
+
+def test_release_2_2_chip_lagging_105_us_that_stops_costs_only_its_own_lane():
+    """At 512 words, chip 3 stops while it lags 105 us: no hit of the others is lost, and without the rule 365 are.
+
+    The lag leaves 59 us of buffer, less than the stale count's wait.
+    """
+    with_rule, sent, offered = run_lagging(model.RELEASE_2_2, 105.0, stop_us=500.0, end_us=900.0)
+    without_rule, sent_without, _ = run_lagging(replace(model.RELEASE_2_2, full_buffer_stale=False), 105.0,
+                                                stop_us=500.0, end_us=900.0)
+
+    assert with_rule.alarm == [False, False, False, True]
+    assert sent == offered and sum(with_rule.overflow) == 0
+    assert without_rule.alarm == [False, False, False, True]
+    assert [offered[lane] - sent_without[lane] for lane in range(3)] == without_rule.overflow[:3] == [365] * 3

@@ -28,13 +28,19 @@ DEEP_FLOORPLAN_INPUTS = $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE) flow/read_libra
 DEEP_SDC = constraints/deep/func.sdc
 DEEP_EXTRA_MODE_SDCS = constraints/deep/bist.sdc
 
+# The compact die's fill: its front-end tile, which adds GatPoly where release 1.0's fill added only Activ,
+# and its smaller Metal1 and Metal2 shapes, because the deep lane buffers take 0.46 mm2 more of the die as
+# black boxes that hold neither layer and left the die short of the least global GatPoly and Metal2 densities.
+# The same Metal2 fill over the pad ring's fillers and corners follows the GDS.
+DEEP_FILL = 'FRONTEND_FILL=$(COMPACT_FRONTEND_FILL)' FILL_RULES=$(COMPACT_FILL_RULES) RING_FILL_RULES=$(COMPACT_RING_FILL_RULES)
+
 # The ECO stage also repairs hold in the scan modes, whose core-to-readout paths no other mode times for
 # hold, and routes clock nets over an SRAM again.
 DEEP_ECO_SCRIPT = flow/deep/eco.tcl
 
 DEEP_SETTINGS = LAYOUT_DIR=$(DEEP_LAYOUT) NETLIST=$(DEEP_LAYOUT_NETLIST) 'SRAMS=$(DEEP_SRAMS)' \
                 SDC=$(DEEP_SDC) EXTRA_MODE_SDCS=$(DEEP_EXTRA_MODE_SDCS) $(COMPACT_TIMING) $(COMPACT_SCAN) \
-                ROUTED_SETUP_MARGIN=$(GATED_ROUTED_SETUP_MARGIN) \
+                ROUTED_SETUP_MARGIN=$(GATED_ROUTED_SETUP_MARGIN) $(DEEP_FILL) \
                 FLOORPLAN_SCRIPT=flow/deep/floorplan.tcl 'FLOORPLAN_INPUTS=$(DEEP_FLOORPLAN_INPUTS)' \
                 ECO_STAGE_SCRIPT=$(DEEP_ECO_SCRIPT) DEEP_REFERENCE=$(DEEP_REFERENCE)
 # The stage make never rebuilds the netlist, which synthesis owns and this make brings up to date first.
@@ -64,6 +70,7 @@ deep-eco: $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE)
 	$(DEEP_MAKE) eco
 deep-gds: $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE)
 	$(DEEP_MAKE) gds
+	$(PYTHON) flow/compact/ring_fill.py $(DEEP_LAYOUT)/final.gds $(BOND_PAD_CLEARANCE)
 
 # The first placement is judged by the cell density and the placement stage's congestion in each strip
 # between the macro rows, a map of the congested gcells and a picture.

@@ -275,6 +275,7 @@ module spearmint_core
 
   // tracking loops
   logic [3:0]       lane_restart;
+  logic [3:0]       pairing_lost;
   logic [3:0][15:0] last_residual;
   logic [3:0]       evt_unmatched;
   logic [3:0]       evt_rejected;
@@ -306,6 +307,7 @@ module spearmint_core
     .est_anchor    (est_anchor),
     .est_rate      (est_rate),
     .lane_locked   (lane_locked),
+    .pairing_lost  (pairing_lost),
     .mark_req      (mark_req),
     .last_residual (last_residual),
     .evt_unmatched (evt_unmatched),
@@ -460,6 +462,7 @@ module spearmint_core
     .joined_evt     (joined_evt),
     .lane_enable    (cfg_lane_enable),
     .lane_locked    (lane_locked),
+    .pairing_lost   (pairing_lost),
     .period_tick    (period_tick),
     .stale_limit    (cfg_stale_limit),
     .lane_joining   (lane_joining),

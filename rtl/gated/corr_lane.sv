@@ -53,14 +53,25 @@ module corr_lane
 
   // round robin pick
   logic [1:0] pointer;
+  logic       pick_enabled_q;
   logic       pick_valid;
   logic [1:0] pick_lane;
+
+  // The hit FIFOs keep running while the data path reset holds this lane (BIST holds it for its whole run), so
+  // the pick stays off until the first edge after the release. A word popped earlier would be lost uncounted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_enabled_q <= 1'b0;
+    end else begin
+      pick_enabled_q <= 1'b1;
+    end
+  end
 
   always_comb begin
     pick_valid = 1'b0;
     pick_lane = pointer;
     for (int step = 3; step >= 0; step--) begin
-      if (!fifo_empty[2'(pointer + 2'(step))]) begin
+      if (pick_enabled_q && !fifo_empty[2'(pointer + 2'(step))]) begin
         pick_valid = 1'b1;
         pick_lane = 2'(pointer + 2'(step));
       end

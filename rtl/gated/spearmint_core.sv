@@ -268,6 +268,7 @@ module spearmint_core
 
   // tracking loops
   logic [3:0]       lane_restart;
+  logic [3:0]       pairing_lost;
   logic [3:0][15:0] last_residual;
   logic [3:0]       evt_unmatched;
   logic [3:0]       evt_rejected;
@@ -297,6 +298,7 @@ module spearmint_core
     .est_anchor    (est_anchor),
     .est_rate      (est_rate),
     .lane_locked   (lane_locked),
+    .pairing_lost  (pairing_lost),
     .mark_req      (mark_req),
     .last_residual (last_residual),
     .evt_unmatched (evt_unmatched),
@@ -319,6 +321,7 @@ module spearmint_core
   logic [3:0]       horizon_valid;
   logic [3:0]       horizon_adv;
   logic [3:0]       lane_empty;
+  logic [3:0]       lane_full;
   logic [3:0]       joined_evt;
   logic [3:0]       evt_late;
   logic [3:0]       evt_sort_flushed;
@@ -413,6 +416,7 @@ module spearmint_core
       .horizon_valid  (horizon_valid[l]),
       .horizon_adv    (horizon_adv[l]),
       .lane_empty     (lane_empty[l]),
+      .lane_full      (lane_full[l]),
       .joined_evt     (joined_evt[l]),
       .evt_join_drop  (evt_join_drop[l]),
       .evt_flushed    (evt_buf_flushed[l]),
@@ -442,9 +446,11 @@ module spearmint_core
     .horizon_valid  (horizon_valid),
     .horizon_adv    (horizon_adv),
     .lane_empty     (lane_empty),
+    .lane_full      (lane_full),
     .joined_evt     (joined_evt),
     .lane_enable    (cfg_lane_enable),
     .lane_locked    (lane_locked),
+    .pairing_lost   (pairing_lost),
     .period_tick    (period_tick),
     .stale_limit    (cfg_stale_limit),
     .lane_joining   (lane_joining),

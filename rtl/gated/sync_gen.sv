@@ -1,36 +1,42 @@
 // Core time base and sync pulse generator. The core counts core_time in 36.16 fixed point and sends a sync
 // request into rd as a toggle every 4096 cycles. The rd side launches sync_out for one clk_rd cycle
 // (a marked request waits MARK_DELAY_RD_CYCLES first) and toggles an echo back on the launch edge. The core
-// records each echo it expects in an 8-entry history as core_time minus ECHO_LATENCY_TICKS.
+// records each echo it expects in a history of HISTORY_LENGTH entries as core_time minus ECHO_LATENCY_TICKS.
 module sync_gen
   import spearmint_pkg::*;
-(
-  input  logic             clk_core,
-  input  logic             rst_time_n,
-  input  logic             rst_core_n,
-  input  logic             clk_rd,
-  input  logic             rst_rd_n,
-  input  logic             scan_en,
-  input  logic             mark_req,
-  input  logic             time_load,
-  input  logic [31:0]      time_load_value,
-  output logic [35:0]      core_time,
-  output logic             period_tick,
-  output logic             sync_out,
-  output logic             launch_valid,
-  output logic [7:0][35:0] hist_time,
-  output logic [7:0]       hist_valid,
-  output logic [7:0]       hist_marked,
-  output logic [2:0]       hist_newest
+#(
+  parameter int HISTORY_LENGTH = 8,
+  parameter int MARK_SPACING = 8
+) (
+  input  logic                              clk_core,
+  input  logic                              rst_time_n,
+  input  logic                              rst_core_n,
+  input  logic                              clk_rd,
+  input  logic                              rst_rd_n,
+  input  logic                              scan_en,
+  input  logic                              mark_req,
+  input  logic                              time_load,
+  input  logic [31:0]                       time_load_value,
+  output logic [35:0]                       core_time,
+  output logic                              period_tick,
+  output logic                              sync_out,
+  output logic                              launch_valid,
+  output logic [HISTORY_LENGTH-1:0][35:0]   hist_time,
+  output logic [HISTORY_LENGTH-1:0]         hist_valid,
+  output logic [HISTORY_LENGTH-1:0]         hist_marked,
+  output logic [$clog2(HISTORY_LENGTH)-1:0] hist_newest
 );
 
   localparam int FRACTION_BITS = 16;
   localparam int DELAY_BITS = $clog2(MARK_DELAY_RD_CYCLES + 1);
+  // The slot index wraps at its width, so HISTORY_LENGTH must be a power of two.
+  localparam int INDEX_BITS = $clog2(HISTORY_LENGTH);
+  localparam int SPACING_BITS = $clog2(MARK_SPACING);
 
   logic [TIME_BITS+FRACTION_BITS-1:0] time_accumulator;
   logic [11:0] cycle_count;
   logic        period_end;
-  logic [2:0]  periods_since_mark;
+  logic [SPACING_BITS-1:0] periods_since_mark;
   logic        mark_allowed;
   logic        mark_now;
   logic        request_toggle;
@@ -41,7 +47,7 @@ module sync_gen
   logic        echo_previous;
   logic        echo_seen;
   logic        echo_accepted;
-  logic [2:0]  hist_slot;
+  logic [INDEX_BITS-1:0] hist_slot;
 
   logic [1:0]  request_synced;
   logic [1:0]  request_previous;
@@ -66,23 +72,26 @@ module sync_gen
 
   // period and request
   assign period_end = (cycle_count == 12'(SYNC_PERIOD_CYCLES - 1));
-  assign mark_allowed = (periods_since_mark == 3'd7);
+  assign mark_allowed = (periods_since_mark == SPACING_BITS'(MARK_SPACING - 1));
   assign mark_now = period_end && mark_req && mark_allowed;
 
   // The period count and the launch history are reset with core time, and the toggles and the echo with
   // the crossing, so a readout reset or BIST keeps core time, the sync schedule and the history.
+  // The mark count resets as if the reset were a mark, so the first mark waits MARK_SPACING periods. A
+  // lagging chip can still deliver the stretched marker of a launch marked before the reset, and it must
+  // find no marked launch in the new history rather than pair with a new one.
   always_ff @(posedge clk_core or negedge rst_time_n) begin
     if (!rst_time_n) begin
       cycle_count <= '0;
       period_tick <= 1'b0;
-      periods_since_mark <= 3'd7;
+      periods_since_mark <= '0;
     end else begin
       cycle_count <= cycle_count + 12'd1;
       period_tick <= period_end;
       if (mark_now) begin
         periods_since_mark <= '0;
       end else if (period_end && !mark_allowed) begin
-        periods_since_mark <= periods_since_mark + 3'd1;
+        periods_since_mark <= periods_since_mark + SPACING_BITS'(1);
       end
     end
   end
@@ -111,7 +120,7 @@ module sync_gen
   // Only an echo of a request sent since reset is recorded, so a toggle left over from before is ignored.
   assign echo_seen = echo_synced ^ echo_previous;
   assign echo_accepted = echo_seen && outstanding;
-  assign hist_slot = hist_newest + 3'd1;
+  assign hist_slot = hist_newest + INDEX_BITS'(1);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -135,7 +144,7 @@ module sync_gen
     if (!rst_time_n) begin
       hist_valid <= '0;
       hist_marked <= '0;
-      hist_newest <= 3'd7;
+      hist_newest <= INDEX_BITS'(HISTORY_LENGTH - 1);
     end else begin
       if (echo_accepted) begin
         hist_valid[hist_slot] <= 1'b1;
@@ -145,12 +154,12 @@ module sync_gen
     end
   end
 
-  // Launch times, one gate a slot. A slot is written once in eight sync periods.
-  logic [7:0] hist_time_load;
-  logic [7:0] hist_time_clk;
+  // Launch times, one gate a slot. A slot is written once in HISTORY_LENGTH sync periods.
+  logic [HISTORY_LENGTH-1:0] hist_time_load;
+  logic [HISTORY_LENGTH-1:0] hist_time_clk;
 
-  for (genvar i = 0; i < 8; i++) begin : g_slot
-    assign hist_time_load[i] = echo_accepted && (hist_slot == 3'(i));
+  for (genvar i = 0; i < HISTORY_LENGTH; i++) begin : g_slot
+    assign hist_time_load[i] = echo_accepted && (hist_slot == INDEX_BITS'(i));
 
     clock_gate u_hist_time_gate (
       .clk      (clk_core),
@@ -169,7 +178,7 @@ module sync_gen
   end
 
   // release 2.0's next state of the slots, for the checks only
-  logic [7:0][35:0] hist_time_next;
+  logic [HISTORY_LENGTH-1:0][35:0] hist_time_next;
 
   always_comb begin
     hist_time_next = hist_time;
@@ -180,11 +189,12 @@ module sync_gen
 
   // Case equality, because the slots have no reset and stay unknown until their first write in a four-state run.
   always_ff @(posedge clk_core) begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < HISTORY_LENGTH; i++) begin
       hist_time_held: assert (!rst_time_n || hist_time_load[i] || hist_time_next[i] === hist_time[i]);
       hist_time_loaded: assert (!rst_time_n || !hist_time_load[i]
                                 || hist_time_next[i] === core_time - ECHO_LATENCY_TICKS);
     end
+    history_length_ok: assert (HISTORY_LENGTH == (1 << INDEX_BITS));
   end
 
   // request reception in rd

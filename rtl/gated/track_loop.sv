@@ -2,52 +2,64 @@
 // Each lane acquires in two markers (offset from the marker of a marked launch, rate from the next one) and then
 // follows its chip with a proportional and integral loop on the residual between a marker's corrected time and the
 // nearest launch. Markers wait in one slot per lane; the engine takes them one at a time, searches the launch history
-// serially (one entry per cycle, newest first) and writes offset, anchor and rate together in one cycle.
+// serially (one entry per cycle, newest first) and writes offset, anchor and rate together in one cycle. A locked lane
+// whose markers the engine finds unmatched or rejected LOST_MARKERS times in a row has lost its pairing, and it goes
+// back to ACQ0 and reports pairing_lost to the merge, which takes it as stale.
 module track_loop
   import spearmint_pkg::*;
-(
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+#(
+  parameter int HISTORY_LENGTH = 8
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // markers from the correction lane
-  input  logic             mk_valid,
-  input  logic [1:0]       mk_lane,
-  input  logic [35:0]      mk_stamp,
-  input  logic [35:0]      mk_corr,
+  input  logic                              mk_valid,
+  input  logic [1:0]                        mk_lane,
+  input  logic [35:0]                       mk_stamp,
+  input  logic [35:0]                       mk_corr,
 
   // launch history
-  input  logic [7:0][35:0] hist_time,
-  input  logic [7:0]       hist_valid,
-  input  logic [7:0]       hist_marked,
-  input  logic [2:0]       hist_newest,
+  input  logic [HISTORY_LENGTH-1:0][35:0]   hist_time,
+  input  logic [HISTORY_LENGTH-1:0]         hist_valid,
+  input  logic [HISTORY_LENGTH-1:0]         hist_marked,
+  input  logic [$clog2(HISTORY_LENGTH)-1:0] hist_newest,
 
   // edge residuals
-  input  logic [3:0]       res_valid,
-  input  logic [3:0][1:0]  res_new_lane,
-  input  logic [3:0][15:0] res_dt,
+  input  logic [3:0]                        res_valid,
+  input  logic [3:0][1:0]                   res_new_lane,
+  input  logic [3:0][15:0]                  res_dt,
 
   // control
-  input  logic [3:0]       lane_enable,
-  input  logic [3:0]       lane_restart,
-  input  logic [3:0]       kp_shift,
-  input  logic [4:0]       ki_shift,
-  input  logic [3:0]       edge_shift,
-  input  logic [15:0]      residual_limit,
+  input  logic [3:0]                        lane_enable,
+  input  logic [3:0]                        lane_restart,
+  input  logic [3:0]                        kp_shift,
+  input  logic [4:0]                        ki_shift,
+  input  logic [3:0]                        edge_shift,
+  input  logic [15:0]                       residual_limit,
 
   // estimates and status
-  output logic [3:0][35:0] est_offset,
-  output logic [3:0][35:0] est_anchor,
-  output logic [3:0][23:0] est_rate,
-  output logic [3:0]       lane_locked,
-  output logic             mark_req,
-  output logic [3:0][15:0] last_residual,
-  output logic [3:0]       evt_unmatched,
-  output logic [3:0]       evt_rejected
+  output logic [3:0][35:0]                  est_offset,
+  output logic [3:0][35:0]                  est_anchor,
+  output logic [3:0][23:0]                  est_rate,
+  output logic [3:0]                        lane_locked,
+  output logic [3:0]                        pairing_lost,
+  output logic                              mark_req,
+  output logic [3:0][15:0]                  last_residual,
+  output logic [3:0]                        evt_unmatched,
+  output logic [3:0]                        evt_rejected
 );
+
+  // The probe index wraps at its width, so HISTORY_LENGTH must be a power of two.
+  localparam int INDEX_BITS = $clog2(HISTORY_LENGTH);
 
   localparam logic [35:0] PERIOD = 36'(NOMINAL_PERIOD_TICKS);
   localparam logic [35:0] HALF_PERIOD = 36'(NOMINAL_PERIOD_TICKS / 2);
+
+  // unmatched or rejected markers in a row that end a lock
+  localparam int LOST_MARKERS = 4;
+  localparam int MISSED_BITS = $clog2(LOST_MARKERS);
 
   // marked spacing window, exclusive bounds
   localparam logic signed [35:0] MARK_GAP_LOW = 36'sd410;
@@ -185,14 +197,14 @@ module track_loop
   end
 
   // search pipeline: probe one entry, then compare it
-  logic [3:0]  search_step;
-  logic [2:0]  search_newest;
-  logic [2:0]  probe_index;
-  logic [35:0] probe_launch;
-  logic [35:0] probe_key_next;
-  logic        probe_ok_next;
+  logic [INDEX_BITS:0]   search_step;
+  logic [INDEX_BITS-1:0] search_newest;
+  logic [INDEX_BITS-1:0] probe_index;
+  logic [35:0]           probe_launch;
+  logic [35:0]           probe_key_next;
+  logic                  probe_ok_next;
 
-  assign probe_index = search_newest - search_step[2:0];
+  assign probe_index = search_newest - search_step[INDEX_BITS-1:0];
   assign probe_launch = hist_time[probe_index];
   assign probe_ok_next = hist_valid[probe_index] && ((search_mode != FIND_MARKED) || hist_marked[probe_index]);
   assign probe_key_next = (search_mode == FIND_NEXT) ? (probe_launch - marked_launch[engine_lane])
@@ -314,6 +326,8 @@ module track_loop
 
       FINISH: begin
         case (search_mode)
+          // With no marked launch in the history the lane stays in ACQ0 and keeps only the new previous
+          // stamp. This is where the stretched marker of a launch marked before a time-base reset ends.
           FIND_MARKED: begin
             write_estimates = found;
             new_offset = best_time - engine_stamp;
@@ -410,14 +424,14 @@ module track_loop
         end
 
         SEARCH: begin
-          probe_valid <= !search_step[3];
+          probe_valid <= !search_step[INDEX_BITS];
           if (probe_take) begin
             found <= 1'b1;
           end
-          if (search_step[3]) begin
+          if (search_step[INDEX_BITS]) begin
             phase <= FINISH;
           end else begin
-            search_step <= search_step + 4'd1;
+            search_step <= search_step + (INDEX_BITS + 1)'(1);
           end
         end
 
@@ -500,16 +514,30 @@ module track_loop
     end
   end
 
+  // Missed markers of a locked lane. A marker overwritten in its slot is counted as unmatched by slot_overrun
+  // and never reaches the engine, so it leaves the count alone.
+  logic                        engine_missed;
+  logic                        engine_accepted;
+  logic [3:0][MISSED_BITS-1:0] missed_count;
+
+  assign engine_missed = engine_live && (((phase == FINISH) && (search_mode == FIND_NEAREST) && !found)
+                                         || ((phase == LOOP_STEP) && residual_rejected));
+  assign engine_accepted = engine_live && (phase == LOOP_WRITE);
+
   // lane state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_state <= {4{ACQ0}};
       previous_valid <= '0;
+      missed_count <= '0;
+      pairing_lost <= '0;
     end else begin
+      pairing_lost <= '0;
       for (int lane = 0; lane < 4; lane++) begin
         if (kill[lane]) begin
           lane_state[lane] <= ACQ0;
           previous_valid[lane] <= 1'b0;
+          missed_count[lane] <= '0;
         end else if (engine_live && (engine_lane == 2'(lane))) begin
           if (write_state) begin
             lane_state[lane] <= new_state;
@@ -517,8 +545,26 @@ module track_loop
           if (write_previous) begin
             previous_valid[lane] <= 1'b1;
           end
+
+          // lost pairing, handled as a kill
+          if (engine_missed && (missed_count[lane] == MISSED_BITS'(LOST_MARKERS - 1))) begin
+            lane_state[lane] <= ACQ0;
+            previous_valid[lane] <= 1'b0;
+            missed_count[lane] <= '0;
+            pairing_lost[lane] <= 1'b1;
+          end else if (engine_missed) begin
+            missed_count[lane] <= missed_count[lane] + MISSED_BITS'(1);
+          end else if (engine_accepted) begin
+            missed_count[lane] <= '0;
+          end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      missed_idle: assert (!rst_n || lane_state[lane] == LOCKED || missed_count[lane] == '0);
     end
   end
 

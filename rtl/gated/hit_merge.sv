@@ -1,9 +1,9 @@
-// Four-way merge of the lane buffers into one time-ordered hit stream.
-// Every lane is OUT, JOINING or JOINED, and both JOINING and JOINED lanes take part in the order.
-// Each active lane offers a bound, its head time or, when the lane is empty, its horizon, and the
-// earliest head is sent once every other active lane's bound is not earlier (ties to the lower lane).
-// A lane whose horizon stops for stale_limit sync periods, or that is disabled or unlocked, leaves and is flushed.
-// An empty lane whose horizon holds back the head of a lane with a full buffer is taken as stale at once.
+// Four-way merge of the lane buffers into one time-ordered hit stream. Each active (JOINING or JOINED) lane
+// offers its head time or, when it is empty, its horizon, and the earliest head is sent once no other active
+// lane's bound is earlier, ties going to the lower lane. An empty lane goes stale at the period tick that
+// brings the ticks since its last horizon advance to stale_limit + 2, or stale_limit + 3 before its first
+// advance since joining, at once when it holds back a full lane's head, or when its loop has lost its
+// pairing. A stale, disabled or unlocked lane leaves and is flushed.
 module hit_merge
   import spearmint_pkg::*;
 (
@@ -24,6 +24,7 @@ module hit_merge
   // lane control
   input  logic [LANES-1:0]       lane_enable,
   input  logic [LANES-1:0]       lane_locked,
+  input  logic [LANES-1:0]       pairing_lost,
   input  logic                   period_tick,
   input  logic [1:0]             stale_limit,
   output logic [LANES-1:0]       lane_joining,
@@ -47,8 +48,10 @@ module hit_merge
   logic [LANES-1:0] joined_q;
   logic [LANES-1:0] active;
   logic [LANES-1:0] restart_hold_q;
-  logic [LANES-1:0][1:0] stale_count_q;
+  logic [LANES-1:0][2:0] stale_count_q;
+  logic [LANES-1:0] advanced_q;
   logic [1:0] limit;
+  logic [LANES-1:0][2:0] stale_at;
   logic [LANES-1:0] period_stale;
   logic [LANES-1:0] holds_full;
   logic [LANES-1:0] stale;
@@ -79,10 +82,16 @@ module hit_merge
   // stale detection
   assign limit = (stale_limit == 2'd0) ? 2'd1 : stale_limit;
 
+  // A lane that advances about once a period can see two ticks between two advances, and a markers-only
+  // lane first advances two or three ticks after it joins. Such a lane must never go stale, so a lane goes
+  // stale only after stale_limit + 1 whole periods without an advance, or stale_limit + 2 before its first.
+  // Only an empty lane can hold the merge back, so the ticks count only while the lane is empty, and a lane
+  // whose words wait behind a lagging lane keeps them.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      period_stale[lane] = active[lane] & period_tick & ~horizon_adv[lane]
-                         & ({1'b0, stale_count_q[lane]} + 3'd1 >= {1'b0, limit});
+      stale_at[lane] = {1'b0, limit} + 3'd2 + {2'd0, ~advanced_q[lane]};
+      period_stale[lane] = active[lane] & lane_empty[lane] & period_tick & ~horizon_adv[lane]
+                         & ({1'b0, stale_count_q[lane]} + 4'd1 >= {1'b0, stale_at[lane]});
     end
   end
 
@@ -101,7 +110,8 @@ module hit_merge
     end
   end
 
-  assign stale = period_stale | holds_full;
+  // A lost pairing sets the alarm of a lane that is out as well.
+  assign stale = period_stale | holds_full | pairing_lost;
 
   assign leave = active & (~lane_enable | ~lane_locked | stale);
   assign enter = ~active & lane_enable & lane_locked & lane_empty & ~restart_hold_q;
@@ -113,6 +123,7 @@ module hit_merge
       joined_q <= '0;
       restart_hold_q <= '0;
       stale_count_q <= '0;
+      advanced_q <= '0;
       lane_restart_q <= '0;
       alarm_set_q <= '0;
     end else begin
@@ -134,10 +145,15 @@ module hit_merge
           restart_hold_q[lane] <= 1'b0;
         end
 
-        if (!active[lane] || horizon_adv[lane]) begin
-          stale_count_q[lane] <= 2'd0;
-        end else if (period_tick) begin
-          stale_count_q[lane] <= stale_count_q[lane] + 2'd1;
+        // empty period ticks since the last advance, and an advance since joining
+        if (!active[lane]) begin
+          stale_count_q[lane] <= 3'd0;
+          advanced_q[lane] <= 1'b0;
+        end else if (horizon_adv[lane]) begin
+          stale_count_q[lane] <= 3'd0;
+          advanced_q[lane] <= 1'b1;
+        end else if (period_tick && lane_empty[lane]) begin
+          stale_count_q[lane] <= stale_count_q[lane] + 3'd1;
         end
       end
 

@@ -54,6 +54,7 @@ proc repair_routed_round {out} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   set before [instance_names]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set extra_setup_margin $::env(ROUTED_SETUP_MARGIN)
   source flow/extra_modes.tcl
   place_hold_buffers $before
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -99,8 +100,21 @@ proc core_limit_violations {} {
 # limits
 proc routed_timing_met {} {
   set limits [core_limit_violations]
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+
+  # setup in the further modes, whose paths the fill slows as much as the main mode's
+  foreach sdc $::env(EXTRA_MODE_SDCS) {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    set setup [expr {min($setup, [worst_slack -max])}]
+  }
+  if {[llength $::env(EXTRA_MODE_SDCS)] > 0} {
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+  }
+
   utl::info FLW 99 [format "worst setup slack %.3f ns, worst hold slack %.3f ns, %d pins over a slew or load limit" \
-    [worst_slack -max] [worst_slack -min] $limits]
-  return [expr {[worst_slack -max] >= $::env(ROUTED_SETUP_MARGIN) \
-    && [worst_slack -min] >= $::env(ROUTED_HOLD_MARGIN) && $limits == 0}]
+    $setup $hold $limits]
+  return [expr {$setup >= $::env(ROUTED_SETUP_MARGIN) && $hold >= $::env(ROUTED_HOLD_MARGIN) && $limits == 0}]
 }

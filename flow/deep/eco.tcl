@@ -56,8 +56,11 @@ proc remove_metal_fill {} {
 
 # Clock nets with wire over an SRAM that they have no pin on, by the centre lines of their segments. The
 # SRAMs obstruct Metal1 to Metal4 only, and the router's later passes on a clean route may lift a clock wire
-# beside an SRAM onto the Metal5 above it. Routed again on their own, such nets keep beside the SRAM.
+# beside an SRAM onto the Metal5 above it. Routed again on their own, such nets mostly keep beside the SRAM.
+# Where one does not, as beside a strap over the SRAM's edge, sram_crossings keeps each SRAM outline and
+# layer that such wire took, so that the second route can be kept out of them.
 proc clock_nets_over_srams {} {
+  set ::sram_crossings {}
   set block [ord::get_db_block]
   set srams {}
   foreach inst [$block getInsts] {
@@ -78,10 +81,11 @@ proc clock_nets_over_srams {} {
     }
     set over 0
     $shapes begin [$net getWire]
-    while {!$over && [$shapes next $shape]} {
+    while {[$shapes next $shape]} {
       if {[$shape isVia]} {
         continue
       }
+      set layer [$shape getTechLayer]
       set x0 [$shape xMin]
       set y0 [$shape yMin]
       set x1 [$shape xMax]
@@ -107,6 +111,10 @@ proc clock_nets_over_srams {} {
         if {($y0 == $y1 && $y0 > [$box yMin] && $y0 < [$box yMax] && $x1 > [$box xMin] && $x0 < [$box xMax])
             || ($x0 == $x1 && $x0 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax])} {
           set over 1
+          set crossing_box [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          if {$crossing_box ni $::sram_crossings} {
+            lappend ::sram_crossings $crossing_box
+          }
           break
         }
       }
@@ -143,10 +151,17 @@ if {[llength $crossing] > 0} {
   utl::info FLW 150 "[llength $crossing] clock nets with wire over an SRAM that they do not reach, routed again:\
  [join [lmap net $crossing {$net getName}] {, }]"
   remove_metal_fill
+  set blocks {}
+  foreach crossing_box $::sram_crossings {
+    lappend blocks [odb::dbObstruction_create [ord::get_db_block] {*}$crossing_box]
+  }
   foreach net $crossing {
     odb::dbWire_destroy [$net getWire]
   }
   route_in_detail $out/final_route_drc.rpt
+  foreach block $blocks {
+    odb::dbObstruction_destroy $block
+  }
   set left [clock_nets_over_srams]
   if {[llength $left] > 0} {
     utl::warn FLW 151 "[llength $left] clock nets still have wire over an SRAM, such as [[lindex $left 0] getName]"

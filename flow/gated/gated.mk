@@ -1,5 +1,6 @@
-# Release 2.1: release 2.0 with its registers clock-gated. The modules that change stand whole in
-# rtl/gated/ and replace release 2.0's in a copy of its RTL under build/gated; the bench is release 1.1's.
+# Release 2.2: release 2.0 with its registers clock-gated and the errata of releases 1.0 to 2.1 mended. The
+# modules that change stand whole in rtl/gated/ and replace release 2.0's in a copy of its RTL under
+# build/gated; the bench is release 1.1's.
 GATED_BUILD ?= build/gated
 GATED_RTL_DIR = $(GATED_BUILD)/rtl
 GATED_TB_DIR = $(GATED_BUILD)/tb
@@ -31,8 +32,11 @@ GATED_FLOORPLAN_INPUTS = $(GATED_NETLIST) $(filter-out $(ECO_NETLIST),$(COMPACT_
 # Routed repair holds 0.35 ns of setup in sign-off's reading, because the metal fill took 0.30 ns from
 # the first gated layout's worst path (run r24), against 0.05 to 0.17 ns on release 2.0's.
 GATED_ROUTED_SETUP_MARGIN = 0.35
+# The ECO stage is release 3.0's, which also repairs hold in the scan modes and routes again a clock net
+# that crosses an SRAM it does not reach, as layout g4's first ECO stage left one.
+GATED_ECO_SCRIPT = flow/deep/eco.tcl
 GATED_SETTINGS = LAYOUT_DIR=$(GATED_LAYOUT) NETLIST=$(GATED_NETLIST) $(COMPACT_TIMING) $(COMPACT_SCAN) \
-                 ROUTED_SETUP_MARGIN=$(GATED_ROUTED_SETUP_MARGIN) \
+                 ROUTED_SETUP_MARGIN=$(GATED_ROUTED_SETUP_MARGIN) ECO_STAGE_SCRIPT=$(GATED_ECO_SCRIPT) \
                  FLOORPLAN_SCRIPT=flow/compact/floorplan.tcl \
                  'FLOORPLAN_INPUTS=$(GATED_FLOORPLAN_INPUTS)' \
                  PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) 'FRONTEND_FILL=$(COMPACT_FRONTEND_FILL)' \
@@ -113,7 +117,7 @@ gated-early: gated-check-floorplan
 	signoff run signoff/spearmint_gated.toml --early $(GATED_LAYOUT)/2_place.def -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/ci_gated_early
 
-# release 2.0's pinout document, which release 2.1 keeps, against this layout
+# release 2.0's pinout document, which release 2.2 keeps, against this layout
 gated-check-pinout:
 	$(PYTHON) flow/compact/pinout_doc.py check $(COMPACT_PINOUT_DOC) $(subst $(COMPACT_LAYOUT)/,$(GATED_LAYOUT)/,$(COMPACT_PINOUT_INPUTS))
 

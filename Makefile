@@ -348,43 +348,19 @@ doc/layout.png: $(LAYOUT_DIR)/final.odb flow/image.tcl
 	IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1
 
-# Continuous integration: the lock, design and bench checks of every release, with mutants and coverage on
-# release 3.0's RTL, the model's tests, release 1.0's flow through global placement with its own checks,
-# equivalence of the placed netlist (scan held off) and the early sign-off check, the flows of the compact
-# die and of its gated release through global placement, each with its floorplan check and early check, and
-# release 3.0's flow through global placement with its checks, early check and equivalence proof. Release
-# 1.0's mutants and coverage, which CI ran before release 3.0, are left to the sign-off runs, to keep CI
-# near 20 minutes.
+# Continuous integration: the lock, design and bench checks of releases 2.2 and 3.0, with mutants and
+# coverage on release 3.0's RTL, the model's tests, and the flows of both through global placement, each
+# with its floorplan check and early check, and the equivalence proof of release 3.0's placed netlist.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: ci bench-signoff bench-signoff-eco1 bench-signoff-compact model-test early compact-early
-ci: bench-signoff bench-signoff-eco1 bench-signoff-compact bench-signoff-gated bench-signoff-deep model-test layout \
-    equivalence-placed early compact-early gated-early deep-early deep-equivalence-placed
+.PHONY: ci model-test
+ci: bench-signoff-gated bench-signoff-deep model-test gated-early deep-early deep-equivalence-placed
 # The deep build's mutants take most of CI's time, so CI gives the sign-off command 14 jobs.
 ci: SIGNOFF_JOBS = 14
 
-bench-signoff:
-	signoff run signoff/spearmint.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
-
-# the release 1.1 configuration's lock, design and bench checks, on the patched RTL and bench
-bench-signoff-eco1: $(ECO_BUILD)/design.json
-	signoff run signoff/spearmint_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco1_bench
-
-# the compact die's configuration, on the same patched RTL and bench
-bench-signoff-compact: $(COMPACT_BUILD)/design.json
-	signoff run signoff/spearmint_compact.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_compact_bench
-
 model-test:
 	$(PYTHON) -m pytest -q tests
-
-early: $(LAYOUT_DIR)/2_place.odb
-	signoff run signoff/spearmint.toml --early $(LAYOUT_DIR)/2_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
-
-compact-early: compact-check-floorplan
-	$(COMPACT_MAKE) check-constraints
-	signoff run signoff/spearmint_compact.toml --early $(COMPACT_LAYOUT)/2_place.def -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/ci_compact_early
 
 # Scan chain lengths that the bench's test-mode run expects, written from the final netlist and checked
 # against it. Neither target builds the netlist.
@@ -399,51 +375,33 @@ scan-chain-data:
 check-scan-chain-data:
 	$(PYTHON) tests/scan/scan_chains.py $(LAYOUT_DIR)/final.v $(CHAIN_MODELS) --check $(CHAIN_DATA)
 
-# Sign-off: the chip to GDS with the clock and spare-cell checks of its last stage, the floorplan check,
-# the bench's chain lengths against the final netlist, the pinout document against the layout, the
-# hand-off views, a scan shift through every chain of the final netlist, the four-state reset simulation,
-# the timing of the filled layout with the fill counted, the same for the release 1.2 ECO on that layout,
-# for the compact die, for its gated release and for release 3.0, the bench's test-mode run of the final
-# netlists with each chain file, then the sign-off command's whole run of each configuration, and the fill-aware timing beside
-# sign-off's. A run holds about 2.5 GB a job at its peak (20 GB at 8 jobs in run r19), and three runs of
-# r22 on 13 jobs peaked at 43 of the machine's 48 GB, and two side by side at 40.9 GB in r26, so the five
-# runs go in three waves: releases 1.0 and 1.2 on half the jobs each, then the compact die and its gated
-# release, then release 3.0 alone on all of them.
+# Sign-off of the two releases that the repository delivers, release 2.2 on the compact die and release
+# 3.0 on release 1.0's die: each to GDS with its project checks (chain lengths, pinout, hand-off views,
+# scan shift, clock-gating check, timing with the fill counted, chain-file probes, and for release 3.0 its
+# read paths, read probe and control), the four-state reset simulation of each RTL, then the sign-off
+# command's whole run of both side by side on half the jobs each, and the fill-aware timing beside
+# sign-off's. Two runs side by side peaked at 40.9 of the machine's 48 GB in r26 on release 1.0's die.
 define signoff_run
 { signoff run signoff/$(1).toml -j $(3) $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status; }
 endef
 SIGNOFF_WAVE_JOBS = $(shell echo $$(( $(SIGNOFF_JOBS) / 2 > 0 ? $(SIGNOFF_JOBS) / 2 : 1 )))
-SIGNOFF_NAMES = spearmint spearmint_eco1 spearmint_compact spearmint_gated spearmint_deep
+SIGNOFF_NAMES = spearmint_gated spearmint_deep
 
 .PHONY: signoff
-signoff: gds check-floorplan
-	$(MAKE) check-scan-chain-data
-	$(MAKE) check-pinout
-	$(MAKE) views
-	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
-	$(MAKE) xprop-sim
-	$(MAKE) fill-timing
-	$(MAKE) eco1-checks
-	$(MAKE) compact-checks
+signoff:
 	$(MAKE) gated-checks
 	$(MAKE) deep-checks
-	$(MAKE) chain-file-probe
+	$(MAKE) xprop-sim XPROP_RTL_FILES="$(GATED_RTL_FILES)" XPROP_DIR=$(GATED_BUILD)/xprop
+	$(MAKE) xprop-sim XPROP_RTL_FILES="$(DEEP_RTL_FILES)" XPROP_DIR=$(DEEP_BUILD)/xprop
 	@mkdir -p build/signoff
-	$(call signoff_run,spearmint,-D layout=$(LAYOUT_DIR),$(SIGNOFF_WAVE_JOBS)) & \
-	  $(call signoff_run,spearmint_eco1,-D layout=$(ECO_DIR) -D release=$(LAYOUT_DIR),$(SIGNOFF_WAVE_JOBS)) & \
+	$(call signoff_run,spearmint_gated,-D layout=$(GATED_LAYOUT),$(SIGNOFF_WAVE_JOBS)) & \
+	  $(call signoff_run,spearmint_deep,-D layout=$(DEEP_LAYOUT),$(SIGNOFF_WAVE_JOBS)) & \
 	  wait
-	$(call signoff_run,spearmint_compact,-D layout=$(COMPACT_LAYOUT),$(SIGNOFF_WAVE_JOBS)) & \
-	  $(call signoff_run,spearmint_gated,-D layout=$(GATED_LAYOUT),$(SIGNOFF_WAVE_JOBS)) & \
-	  wait
-	$(call signoff_run,spearmint_deep,-D layout=$(DEEP_LAYOUT),$(SIGNOFF_JOBS))
 	@for name in $(SIGNOFF_NAMES); do \
 	  tail -n 1 build/signoff/$$name.log; \
 	  [ "$$(cat build/signoff/$$name.status)" = 0 ] || { echo "sign-off of $$name failed"; exit 1; }; \
 	done
-	$(MAKE) fill-timing-signoff
-	$(MAKE) fill-timing-signoff LAYOUT_DIR=$(ECO_DIR) FILL_TIMING_SIGNOFF_RUN=build/signoff/spearmint_eco1
-	$(MAKE) fill-timing-signoff LAYOUT_DIR=$(COMPACT_LAYOUT) FILL_TIMING_SIGNOFF_RUN=build/signoff/spearmint_compact
 	$(MAKE) fill-timing-signoff LAYOUT_DIR=$(GATED_LAYOUT) FILL_TIMING_SIGNOFF_RUN=build/signoff/spearmint_gated
 	$(MAKE) fill-timing-signoff LAYOUT_DIR=$(DEEP_LAYOUT) FILL_TIMING_SIGNOFF_RUN=build/signoff/spearmint_deep
 

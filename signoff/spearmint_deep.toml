@@ -1,4 +1,4 @@
-# Sign-off configuration of release 3.0: release 2.1's function and clock gating with lane buffers of
+# Sign-off configuration of release 3.0: release 2.2's function and clock gating with lane buffers of
 # 1,024 hits, on release 1.0's die. It carries release 1.0's shared settings with the deep lane buffer's
 # macro and the deep build's constraints, whose multicycle covers the two-cycle read of the lane buffers.
 include = "signoff/spearmint.limits.toml"

@@ -1,4 +1,5 @@
-# Sign-off configuration of release 2.1: release 2.0 with its registers clock-gated
+# Sign-off configuration of release 2.2: release 2.0 with its registers clock-gated and the errata of
+# releases 1.0 to 2.1 mended
 include = "signoff/spearmint_common.toml"
 name = "spearmint-gated"
 design = "build/gated/design.json"
@@ -16,7 +17,7 @@ gds = "$layout/final.gds"
 figure = "die_area_um2"
 max = 6175225
 
-# Spearmint-TSA specification, Release 2.1
+# Spearmint-TSA specification, Release 2.1 (kept by release 2.2)
 [[goal]]
 figure = "power_mw"
 max = 50.0

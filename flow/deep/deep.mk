@@ -1,4 +1,4 @@
-# Release 3.0, deep lane buffers: release 2.1's netlist with 1,024-word lane buffers, laid out on release
+# Release 3.0, deep lane buffers: release 2.2's netlist with 1,024-word lane buffers, laid out on release
 # 1.0's die, pad ring, core and grid. The stages are the main flow's rules, run in a make of their own with
 # the layout folder, the netlist and the settings below. That make reads this file too, for the deep
 # build's own timing targets, and the guard keeps it from being read twice where the Makefile includes it.
@@ -11,7 +11,7 @@ DEEP_LAYOUT ?= $(DEEP_BUILD)/layout
 # the netlist that the layout takes, the deep build's own unless another is given
 DEEP_LAYOUT_NETLIST ?= $(DEEP_NETLIST)
 
-# macros: the deep lane buffer beside release 2.1's edge buffers and output banks
+# macros: the deep lane buffer beside release 2.2's edge buffers and output banks
 DEEP_SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 DEEP_SRAM_LEFS = $(foreach m,$(DEEP_SRAMS),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
 
@@ -23,8 +23,8 @@ DEEP_REFERENCE = $(DEEP_LAYOUT)/reference.json
 DEEP_FLOORPLAN_INPUTS = $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE) flow/read_libraries.tcl flow/scan_replace.tcl \
                         flow/floorplan.py flow/deep/plan.py flow/deep/floorplan.tcl flow/pdn.tcl flow/pad_straps.tcl
 
-# timing as sign-off reads it and chains that end on the registers behind their outputs (release 2.1's),
-# with routed repair to release 2.1's setup margin, which leaves room for the metal fill
+# timing as sign-off reads it and chains that end on the registers behind their outputs (release 2.2's),
+# with routed repair to release 2.2's setup margin, which leaves room for the metal fill
 DEEP_SDC = constraints/deep/func.sdc
 DEEP_EXTRA_MODE_SDCS = constraints/deep/bist.sdc
 
@@ -151,7 +151,7 @@ deep-final-checks-run:
 	$(PYTHON) flow/check_clock_routes.py $(LAYOUT_DIR)/final.def
 
 # Scan chain lengths of the deep final netlist, which the bench's test-mode run reads for this layout, written
-# and checked like release 2.1's. Neither target builds the netlist.
+# and checked like release 2.2's. Neither target builds the netlist.
 DEEP_CHAIN_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_DIR)/sg13g2_io/verilog/sg13g2_io.v \
                     $(foreach m,$(DEEP_SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(m).v) views/bondpad_70x70.v
 
@@ -173,7 +173,7 @@ deep-views:
 	$(MAKE) views LAYOUT_DIR=$(DEEP_LAYOUT) VIEWS_DIR=$(DEEP_BUILD)/views $(COMPACT_TIMING) 'SRAMS=$(DEEP_SRAMS)' \
 	  VIEW_SDC_DIR=constraints/deep
 
-# clock-gating check of release 2.1 on the deep database
+# clock-gating check of release 2.2 on the deep database
 deep-gate-check: $(DEEP_LAYOUT_NETLIST) $(DEEP_REFERENCE)
 	$(DEEP_MAKE) $(DEEP_LAYOUT)/$(GATE_CHECK_STAGE).odb
 	GATE_CHECK_ODB=$(DEEP_LAYOUT)/$(GATE_CHECK_STAGE).odb GATE_CHECK_OUT=$(DEEP_LAYOUT)/gate_check_$(GATE_CHECK_STAGE).txt \
@@ -195,7 +195,7 @@ deep-early: deep-check-floorplan $(DEEP_BUILD)/design.json
 # The layout's own checks: GDS, the floorplan rules on the final layout, the final stage's spare-cell and
 # clock-route checks, the constraints on the placed layout, chain data, pinout, views, a scan shift, the
 # clock-gating check, every mode's timing as sign-off extracts and with the fill counted, the lane buffers'
-# read paths, the chain-file probe, the read probe and the control on release 2.1's RTL. The clock reports
+# read paths, the chain-file probe, the read probe and the control on release 2.2's RTL. The clock reports
 # run in the final stage.
 deep-checks: deep-gds deep-check-final $(DEEP_BUILD)/design.json
 	$(DEEP_MAKE) deep-final-checks-run
@@ -213,7 +213,7 @@ deep-checks: deep-gds deep-check-final $(DEEP_BUILD)/design.json
 	$(MAKE) deep-control
 
 # The lane buffers' read paths on the final layout's own extraction at the slow corner, with the deep
-# build's constraints and with release 2.1's, which time the reads in one cycle
+# build's constraints and with release 2.2's, which time the reads in one cycle
 .PHONY: deep-read-paths deep-read-paths-run
 deep-read-paths:
 	$(DEEP_MAKE) deep-read-paths-run

@@ -1,6 +1,6 @@
 # Setup and hold slack of the lane buffers' read paths at the slow corner, on the final layout's own
 # extraction, with the constraints READ_PATHS_SDC: the deep build's, with the two-cycle reads, or release
-# 2.1's, which time them in one cycle. Func times the head registers and BIST the byte compares.
+# 2.2's, which time them in one cycle. Func times the head registers and BIST the byte compares.
 set out $::env(READ_PATHS_OUT)
 set_thread_count $::env(THREADS)
 read_lef $::env(TECH_LEF)

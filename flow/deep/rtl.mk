@@ -1,5 +1,5 @@
-# Release 3.0: release 2.1 with lane buffers of 1,024 hits. The modules that change stand whole in rtl/deep/
-# and replace release 2.1's in a copy of its RTL under build/deep; the bench is release 1.1's.
+# Release 3.0: release 2.2 with lane buffers of 1,024 hits. The modules that change stand whole in rtl/deep/
+# and replace release 2.2's in a copy of its RTL under build/deep; the bench is release 1.1's.
 DEEP_BUILD = build/deep
 DEEP_RTL_DIR = $(DEEP_BUILD)/rtl
 DEEP_TB_DIR = $(DEEP_BUILD)/tb
@@ -24,7 +24,7 @@ DEEP_BENCH_REPLACED = +test=lag=+test=long_lag
 
 .PHONY: deep-sources
 
-# release 2.1's RTL with the deep modules in place of its own
+# release 2.2's RTL with the deep modules in place of its own
 deep-sources: $(DEEP_BUILD)/design.json
 $(DEEP_BUILD)/stamps/rtl: $(GATED_BUILD)/stamps/rtl $(DEEP_RTL_SOURCES) FORCE
 	$(call stamp,)
@@ -44,7 +44,7 @@ $(DEEP_BUILD)/design.json: $(DEEP_BUILD)/stamps/bench $(DEEP_RTL_DIR)/.assembled
 	  --plusargs '$(DEEP_BENCH_SIZES)' --runs '$(DEEP_BENCH_RUNS)' \
 	  $(foreach pair,$(DEEP_BENCH_REPLACED),--replace '$(pair)') > $@.new && mv $@.new $@
 
-# Control: the long lag run on release 2.1's RTL, with release 2.1's sizes, which must fail. Sign-off runs
+# Control: the long lag run on release 2.2's RTL, with release 2.2's sizes, which must fail. Sign-off runs
 # the bench with a design description that lists only that run, and the log keeps what each phase found.
 DEEP_CONTROL_DIR ?= build/deep_control
 DEEP_CONTROL_JOBS ?= 2
@@ -62,7 +62,7 @@ deep-control: $(GATED_BUILD)/design.json
 	  log=$(DEEP_CONTROL_DIR)/signoff/bench/run.test=long_lag.log; \
 	  grep -E 'FIGURE|Error|error|BENCH (PASS|FAIL)' $$log | head -n 30; \
 	  [ $$status -ne 0 ] && grep -qx 'BENCH FAIL' $$log && ! grep -qx 'BENCH PASS' $$log \
-	    && echo "release 2.1's RTL fails the long lag run, as it must"
+	    && echo "release 2.2's RTL fails the long lag run, as it must"
 
 # continuous integration: lock, design and bench checks with mutants and coverage
 .PHONY: bench-signoff-deep

@@ -1,9 +1,9 @@
 // Four-way merge of the lane buffers into one time-ordered hit stream. Each active (JOINING or JOINED) lane
 // offers its head time or, when it is empty, its horizon, and the earliest head is sent once no other active
-// lane's bound is earlier, ties going to the lower lane. An empty lane goes stale at the period tick that
-// brings the ticks since its last horizon advance to stale_limit + 2, or stale_limit + 3 before its first
-// advance since joining, at once when it holds back a full lane's head, or when its loop has lost its
-// pairing. A stale, disabled or unlocked lane leaves and is flushed.
+// lane's bound is earlier, ties going to the lower lane. A lane goes stale at the period tick that brings the
+// ticks since its last horizon advance to stale_limit + 2, or stale_limit + 3 before its first advance since
+// joining, at once when it is empty and holds back a full lane's head, or when its loop has lost its pairing.
+// A stale, disabled or unlocked lane leaves and is flushed.
 module hit_merge
   import spearmint_pkg::*;
 (
@@ -85,12 +85,10 @@ module hit_merge
   // A lane that advances about once a period can see two ticks between two advances, and a markers-only
   // lane first advances two or three ticks after it joins. Such a lane must never go stale, so a lane goes
   // stale only after stale_limit + 1 whole periods without an advance, or stale_limit + 2 before its first.
-  // Only an empty lane can hold the merge back, so the ticks count only while the lane is empty, and a lane
-  // whose words wait behind a lagging lane keeps them.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       stale_at[lane] = {1'b0, limit} + 3'd2 + {2'd0, ~advanced_q[lane]};
-      period_stale[lane] = active[lane] & lane_empty[lane] & period_tick & ~horizon_adv[lane]
+      period_stale[lane] = active[lane] & period_tick & ~horizon_adv[lane]
                          & ({1'b0, stale_count_q[lane]} + 4'd1 >= {1'b0, stale_at[lane]});
     end
   end
@@ -145,14 +143,14 @@ module hit_merge
           restart_hold_q[lane] <= 1'b0;
         end
 
-        // empty period ticks since the last advance, and an advance since joining
+        // period ticks since the last advance, and an advance since joining
         if (!active[lane]) begin
           stale_count_q[lane] <= 3'd0;
           advanced_q[lane] <= 1'b0;
         end else if (horizon_adv[lane]) begin
           stale_count_q[lane] <= 3'd0;
           advanced_q[lane] <= 1'b1;
-        end else if (period_tick && lane_empty[lane]) begin
+        end else if (period_tick) begin
           stale_count_q[lane] <= stale_count_q[lane] + 3'd1;
         end
       end

@@ -1,15 +1,15 @@
 --- a/tb/spearmint_tb.sv
 +++ b/tb/spearmint_tb.sv
-@@ -2225,7 +2225,7 @@
-     for (int lane = 0; lane < 4; lane++)
-       disarm_lane(lane, 2.5 * sync_period_ns);
-     #(1.2 * sync_period_ns);
+@@ -2367,7 +2367,7 @@
+       pending_clear(lane);
+     end
+     stale_watch(4'hF, 1, "every chip stopped at stale limit 1", value);
 -    expect_register(REG_ALARM, 32'hF, 32'hF);
 +    expect_register(REG_ALARM, 32'hFF, 32'h0F);
      expect_flags(1'b0, 1'b1, "every lane stale");
      spi_write(REG_LOOP, 32'h000A1103);
      spi_write(REG_LIMITS, 32'h00020400);
-@@ -2386,7 +2386,7 @@
+@@ -2528,7 +2528,7 @@
      #(20000.0);
    endtask
  
@@ -18,7 +18,7 @@
    task automatic test_errors();
      logic [31:0] value;
      logic [31:0] rx_before [4];
-@@ -2424,6 +2424,7 @@
+@@ -2566,6 +2566,7 @@
        expect_register(REG_DROP_RX + lane, 32'hFFFFFFFF, 32'd0);
        expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, 32'd0);
      end
@@ -26,7 +26,7 @@
      expect_steady("errors run after lock");
      chip_hit_rate[0] = 1.0;
      chip_hit_rate[2] = 1.0;
-@@ -2472,7 +2473,13 @@
+@@ -2614,7 +2615,13 @@
      end
      read_counter(REG_OFFSET, value);
      read_counter(REG_RATE, value);
@@ -41,7 +41,7 @@
      for (int lane = 0; lane < 4; lane++)
        check_estimates(lane, "errors run");
      expect_steady("errors run at the end");
-@@ -2493,9 +2500,13 @@
+@@ -2635,9 +2642,13 @@
        expect_register(REG_DROP_ORDER + lane, 32'hFFFFFFFF, 32'd2);
        chip_hit_rate[lane] = hit_rate[lane];
      end
@@ -55,10 +55,10 @@
      end_run();
    endtask
  
-@@ -2541,11 +2552,13 @@
+@@ -2715,11 +2726,13 @@
+       pending_clear(lane);
      end
-     note($sformatf("stale limit %0d: alarms after %0.1f %0.1f %0.1f %0.1f us", limit, seen[0] / 1000.0,
-                    seen[1] / 1000.0, seen[2] / 1000.0, seen[3] / 1000.0));
+     stale_watch(4'hF, limit, $sformatf("stale limit %0d", limit), value);
 +    if (value[7:4] !== 4'h0)
 +      fail($sformatf("stale limit %0d: ALARM %02h, the flushes set a late bit", limit, value[7:0]));
      expect_register(REG_STATUS, 32'h000100FF, 32'h00010000);
@@ -70,10 +70,10 @@
      expect_flags(1'b0, 1'b0, "alarms cleared");
      for (int lane = 0; lane < 4; lane++) begin
        chip_on[lane] = 1'b1;
-@@ -2900,17 +2913,17 @@
-       fail("no stale alarm for the stopped chip 2");
-     else if (stale_time - stop_time < 2.0 * sync_period_ns - 10000.0)
-       fail($sformatf("lane 2 stale after only %0.1f us", (stale_time - stop_time) / 1000.0));
+@@ -3160,17 +3173,17 @@
+     chip_on[2] = 1'b0;
+     pending_clear(2);
+     stale_watch(4'h4, 3, "chip 2 stopped at stale limit 3", value);
 -    if (value[3:0] != 4'h4)
 -      fail($sformatf("ALARM %h, only lane 2 should be stale", value[3:0]));
 +    if (value[7:0] != 8'h04)
@@ -89,20 +89,20 @@
      #(40000.0);
 -    expect_register(REG_ALARM, 32'hF, 32'h0);
 +    expect_register(REG_ALARM, 32'hFF, 32'h0);
-     stale_round(2, 4'h8);
-     stale_round(1, 4'h8);
+     stale_round(2);
+     stale_round(1);
      stale_meeting();
-@@ -2942,6 +2955,9 @@
+@@ -3220,6 +3233,9 @@
      note($sformatf("lane 3 dropped %0d words while joining", value));
      if (value == 0)
-       fail("lane 3 joined 95 us behind the others without dropping a word");
+       fail("lane 3 joined 92 us behind lane 0 without dropping a word");
 +
 +    // words dropped while joining are not late
 +    expect_register(REG_ALARM, 32'hFF, 32'h0);
      #(60000.0);
-     drain_and_check(drain_limit_ns);
-     if (lost_total != 0 || hits_misordered != 0)
-@@ -3247,13 +3263,17 @@
+ 
+     // lane 0 out and in again, so that the next free launch is marked
+@@ -3693,13 +3709,17 @@
        spi_read(REG_ALARM, value);
        reached = value[0];
      end
@@ -121,7 +121,7 @@
      #(20000.0);
  
      // lane 1's step is judged on the hits up to here
-@@ -3893,7 +3913,7 @@
+@@ -4420,7 +4440,7 @@
      // reset values
      expect_register(REG_ID, 32'hFFFFFFFF, CHIP_ID);
      expect_register(REG_CTRL, 32'h0001030F, 32'h0000000F);
@@ -130,7 +130,7 @@
      expect_register(REG_LOOP, 32'h000F1F0F, 32'h00060D02);
      expect_register(REG_LIMITS, 32'h0003FFFF, 32'h00030800);
      expect_register(REG_DISORDER, 32'h000FFFFF, 32'h00001000);
-@@ -3986,6 +4006,367 @@
+@@ -4513,6 +4533,367 @@
      end_run();
    endtask
  

@@ -58,9 +58,9 @@ module spearmint_tb;
   bit verbose = 1'b0;
 
   // Sizes of the build under test, from its design description: words per lane buffer, launches kept and
-  // the least spacing of marked launches, in sync periods. A mark spacing above 8 also means that the first
-  // mark after a reset of the time base waits that many periods. Release 3.0 reads each lane buffer in two
-  // cycles, so its March C- leaves an idle cycle between two reads.
+  // the least spacing of marked launches, in sync periods. The first mark after a reset of the time base
+  // waits as many periods as the mark spacing. Release 3.0 reads each lane buffer in two cycles, so its
+  // March C- leaves an idle cycle between two reads.
   int lane_depth = 512;
   int history_length = 8;
   int mark_spacing = 8;
@@ -233,6 +233,9 @@ module spearmint_tb;
   bit chip_lose_after_mark [4];
   bit chip_drop_marker [4];
   real chip_marker_extra_ns [4];
+  real chip_marker_swing_ns [4];
+  bit chip_swing_next [4];
+  real chip_last_word [4];
   int chip_slow [4];
   int chip_slot [4];
   int chip_phase [4];
@@ -490,8 +493,10 @@ module spearmint_tb;
         chip_slot[chip]++;
         if (chip_slow[chip] > 1 && (chip_slot[chip] % chip_slow[chip]) != 0)
           chip_fall_behind(chip, WORD_NS);
-        else if (chip_on[chip] && next_word(chip, $realtime - 4.0, word))
+        else if (chip_on[chip] && next_word(chip, $realtime - 4.0, word)) begin
           nibble = 0;
+          chip_last_word[chip] = $realtime - 4.0;
+        end
       end
       if (nibble < 16) begin
         hit_data[chip] = word[63 - 4 * nibble -: 4];
@@ -722,6 +727,10 @@ module spearmint_tb;
           // the chip samples the pulse on its next readout edge
           stamp = chip_stamp(chip, t + RD_PERIOD_NS);
           due = t + RD_PERIOD_NS + chip_lag_ns[chip] + chip_marker_extra_ns[chip];
+          // every other marker comes later by the chip's swing
+          if (chip_swing_next[chip])
+            due += chip_marker_swing_ns[chip];
+          chip_swing_next[chip] = !chip_swing_next[chip];
           if (chip_premarker_hit[chip])
             pending_add(chip, due - 0.001, KIND_HIT, t + RD_PERIOD_NS - 40.0,
                         8'(1 + random_below(254)), 8'(1 + random_below(254)), 64'h0);
@@ -781,6 +790,8 @@ module spearmint_tb;
   end
 
   int out_words = 0;
+  int new_base_epoch = -1;
+  real new_base_first [4];
   bit rejoin_watch = 1'b0;
   bit rejoin_seen [4];
   logic [35:0] rejoin_first [4];
@@ -972,6 +983,8 @@ module spearmint_tb;
     end
     rec_done[best] = 1'b1;
     rec_out[best] = start_time;
+    if (rec_epoch[best] == new_base_epoch && new_base_first[lane] < 0.0)
+      new_base_first[lane] = start_time;
     if (start_time - rec_sent[best] > worst_latency[lane])
       worst_latency[lane] = start_time - rec_sent[best];
     if (verbose && (received_total % 100) == 0)
@@ -1264,6 +1277,9 @@ module spearmint_tb;
       chip_lose_after_mark[chip] = 1'b0;
       chip_drop_marker[chip] = 1'b0;
       chip_marker_extra_ns[chip] = 0.0;
+      chip_marker_swing_ns[chip] = 0.0;
+      chip_swing_next[chip] = 1'b0;
+      chip_last_word[chip] = 0.0;
       chip_slow[chip] = 0;
       chip_slot[chip] = 0;
       chip_phase[chip] = 0;
@@ -1392,6 +1408,25 @@ module spearmint_tb;
   endtask
 
   bit bist_seen = 1'b0;
+
+  // The first mark after a core reset waits mark_spacing periods, and lanes lock at the marker after it, so no hit
+  // may start before mark_spacing + 1 periods. A hit may still start on the port while the request reaches the
+  // reset controller, so the count begins 1 us after the request.
+  task automatic expect_first_hit_after_reset(real request_time, string moment);
+    real first;
+    first = -1.0;
+    foreach (hit_start_times[index])
+      if (first < 0.0 && hit_start_times[index] > request_time + 1000.0)
+        first = hit_start_times[index];
+    if (first < 0.0)
+      fail($sformatf("%s: no hit after the core reset", moment));
+    else if (first < request_time + real'(mark_spacing + 1) * sync_period_ns)
+      fail($sformatf("%s: first hit %0.1f us after the core reset, none before %0d periods (%0.1f us) expected", moment,
+                     (first - request_time) / 1000.0, mark_spacing + 1,
+                     real'(mark_spacing + 1) * sync_period_ns / 1000.0));
+    else
+      note($sformatf("%s: first hit %0.1f us after the core reset", moment, (first - request_time) / 1000.0));
+  endtask
 
   // Offset, rate and residual of a locked lane against the chip model. The rate corrects the chip's
   // ppm and the core's own 86 ppm against 2.56 ticks per ns; a residual update moves it by up to
@@ -1789,6 +1824,7 @@ module spearmint_tb;
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits around BIST");
     bist_in_test_mode();
+    bist_word_count();
     end_run();
   endtask
 
@@ -1797,15 +1833,17 @@ module spearmint_tb;
   // functional mode lane 3 sends the facing pixel 3,000 ticks later. The run and its sweep must have
   // cleared the entry: with edge_shift 0 a pair would push both lanes' next residuals past the limit.
   // The excursion starts after the markers of one pulse and ends half a period after the next, so the
-  // one pulse that the chips miss leaves every lane within the stale limit. A longer March C- (deeper lane
-  // buffers) keeps the excursion going for the whole periods that it adds. The chips then miss more pulses
-  // than the stale limit allows, every lane goes stale and locks again, and the facing pixel follows the
-  // lock. It is then older than the reset time_window, so the window is opened to its full 6.5 ms for it.
+  // one pulse that the chips miss leaves every lane within the stale wait. A longer March C- (deeper lane
+  // buffers) keeps the excursion going for the whole periods that it adds. The stale limit is then 1 for the
+  // excursion, whose wait of two to three periods the chips outlast, so every lane goes stale and locks again,
+  // and the facing pixel follows the lock. It is then older than the reset time_window, so the window is opened
+  // to its full 6.5 ms for it.
   task automatic bist_in_test_mode();
     logic [31:0] value;
     logic [39:0] frame;
     real old_time;
     int added_periods;
+    added_periods = int'($ceil(real'(bist_cycles - 5120) * period_ns / sync_period_ns));
     spi_write(REG_LOOP, 32'h00000D02);
     spi_write(REG_EDGE_WINDOW, 32'h00000FFF);
     for (int lane = 0; lane < 4; lane++)
@@ -1815,7 +1853,9 @@ module spearmint_tb;
     old_time = sync_last_time - 1.5 * sync_period_ns;
     send_late_edge_hit(2, old_time, 8'd255, 8'd77);
     wait_sync();
-    #(6500.0);
+    if (added_periods > 0)
+      spi_write(REG_LIMITS, 32'h00010800);
+    #(sync_last_time + 6500.0 - $realtime);
 
     // CTRL write frame on clk_core from the rise of test_mode, which releases the frame logic
     frame = {1'b0, REG_CTRL, CTRL_LANES | 32'h00010000};
@@ -1831,7 +1871,6 @@ module spearmint_tb;
     @(negedge clk_core);
     #(1.0);
     spi_mosi = 1'b0;
-    added_periods = int'($ceil(real'(bist_cycles - 5120) * period_ns / sync_period_ns));
     #(sync_last_time + (1.5 + real'(added_periods)) * sync_period_ns - $realtime);
     @(negedge clk_core);
     #(1.0);
@@ -1843,6 +1882,7 @@ module spearmint_tb;
     if (added_periods > 0) begin
       expect_register(REG_ALARM, 32'hF, 32'hF);
       spi_write(REG_ALARM, 32'hF);
+      spi_write(REG_LIMITS, 32'h00030800);
       for (int lane = 0; lane < 4; lane++) begin
         disarm_lane(lane, 2.5 * sync_period_ns);
         arm_lane(lane, 1'b0, lock_wait(14.0));
@@ -1850,7 +1890,7 @@ module spearmint_tb;
       poll_on = 1'b1;
       wait_joined(4'hF, lock_wait(14.0));
       poll_on = 1'b0;
-      note($sformatf("BIST in test mode outlasted the stale limit, every lane locked again %0.1f us after the edge entry",
+      note($sformatf("BIST in test mode outlasted the stale wait, every lane locked again %0.1f us after the edge entry",
                      ($realtime - old_time) / 1000.0));
       spi_write(REG_WINDOW, 32'h00FFFFFF);
       for (int lane = 0; lane < 4; lane++)
@@ -1871,6 +1911,104 @@ module spearmint_tb;
     spi_write(REG_EDGE_WINDOW, 32'h00000100);
     if (added_periods > 0)
       spi_write(REG_WINDOW, 32'h00200000);
+  endtask
+
+  // Words counted around BIST
+  //
+  // BIST holds the correction lane for its whole run but not the hit FIFOs' crossings, so the FIFOs fill and a word
+  // that finds its FIFO full is dropped and counted in DROP_RX. Every chip sends bad words (type 00) back to back,
+  // with 0 to 6 idle readout cycles between them, from 20 us before the start until 20 us after the reset sequence
+  // that ends the run. Each word must be counted once, in DROP_BAD or in DROP_RX, apart from one a lane that the
+  // correction lane may hold when the reset asserts. DROP_RX wraps at 256, so it is read all through the run.
+  bit burst_on = 1'b0;
+  int burst_active = 0;
+  int burst_words [4];
+
+  task automatic bad_word_burst(int chip);
+    logic [63:0] word;
+    burst_active++;
+    @(posedge clk_rd);
+    #(4.0);
+    while (burst_on) begin
+      word = {random_word(), random_word()};
+      word[63:62] = 2'b00;
+      drive_word(chip, word, 16);
+      burst_words[chip]++;
+      repeat (random_below(7)) begin
+        @(posedge clk_rd);
+        #(4.0);
+      end
+    end
+    burst_active--;
+  endtask
+
+  task automatic bist_word_count();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] rx_last [4];
+    int rx_count [4];
+    int counted;
+    bit started;
+    real start;
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counter(REG_DROP_BAD + lane, value);
+      read_counter(REG_DROP_RX + lane, rx_last[lane]);
+      rx_count[lane] = 0;
+      burst_words[lane] = 0;
+    end
+    wait_sync();
+    #(8000.0);
+    for (int chip = 0; chip < 4; chip++)
+      chip_manual[chip] = 1'b1;
+    burst_on = 1'b1;
+    fork
+      bad_word_burst(0);
+      bad_word_burst(1);
+      bad_word_burst(2);
+      bad_word_burst(3);
+    join_none
+    #(20000.0);
+    spi_write(REG_CTRL, CTRL_LANES | 32'h00010000);
+
+    // BIST, then the reset sequence and the sweep after it
+    start = $realtime;
+    started = 1'b0;
+    do begin
+      spi_read(REG_STATUS, status);
+      started |= status[17];
+      for (int lane = 0; lane < 4; lane++) begin
+        spi_read(REG_DROP_RX + lane, value);
+        rx_count[lane] += int'((value - rx_last[lane]) & 32'hFF);
+        rx_last[lane] = value;
+      end
+    end while ((status[17] || status[20]) && $realtime - start < 700000.0);
+    if (!started)
+      fail($sformatf("STATUS %08h: BIST not running after its start among bad words", status));
+    if (status[17] || status[20])
+      fail($sformatf("STATUS %08h: BIST and its reset sequence not over among bad words", status));
+    #(20000.0);
+    burst_on = 1'b0;
+    wait (burst_active == 0);
+    #(3000.0);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      spi_read(REG_DROP_RX + lane, value);
+      rx_count[lane] += int'((value - rx_last[lane]) & 32'hFF);
+      read_counter(REG_DROP_BAD + lane, value);
+      counted = int'(value) + rx_count[lane];
+      if (counted > burst_words[lane] || burst_words[lane] - counted > 1)
+        fail($sformatf("lane %0d: %0d bad words around BIST, %0d in DROP_BAD, %0d in DROP_RX, all but one expected",
+                       lane, burst_words[lane], value, rx_count[lane]));
+      else if (rx_count[lane] == 0)
+        fail($sformatf("lane %0d: no bad word found its hit FIFO full in a BIST run of %0d words", lane,
+                       burst_words[lane]));
+      else
+        note($sformatf("lane %0d: %0d bad words sent around BIST, %0d in DROP_BAD and %0d in DROP_RX", lane,
+                       burst_words[lane], value, rx_count[lane]));
+    end
+    expect_register(REG_BIST, 32'h000303FF, 32'h00030000);
+    for (int chip = 0; chip < 4; chip++)
+      chip_manual[chip] = 1'b0;
   endtask
 
   // The output port, the loops and the flags run on through a readout reset. The words started from just
@@ -1976,6 +2114,7 @@ module spearmint_tb;
     wait_joined(4'hF, lock_wait(14.0));
     stay_all(4'hF);
     sync_resync = 1'b0;
+    expect_first_hit_after_reset(request_time, "resets run");
     #(10000.0);
 
     // readout reset over SPI in mid-traffic, with an access in the frame right after it and right after it ends
@@ -2220,11 +2359,14 @@ module spearmint_tb;
     logic [31:0] bad_before [4];
     logic [63:0] bad_word;
     real release_time;
-    // every lane stale at limit 1, so ALARM and flag_alarm are set
+    // every chip stops at limit 1 and every lane goes stale, so ALARM and flag_alarm are set
     spi_write(REG_LIMITS, 32'h00010800);
-    for (int lane = 0; lane < 4; lane++)
+    for (int lane = 0; lane < 4; lane++) begin
       disarm_lane(lane, 2.5 * sync_period_ns);
-    #(1.2 * sync_period_ns);
+      chip_on[lane] = 1'b0;
+      pending_clear(lane);
+    end
+    stale_watch(4'hF, 1, "every chip stopped at stale limit 1", value);
     expect_register(REG_ALARM, 32'hF, 32'hF);
     expect_flags(1'b0, 1'b1, "every lane stale");
     spi_write(REG_LOOP, 32'h000A1103);
@@ -2499,48 +2641,80 @@ module spearmint_tb;
     end_run();
   endtask
 
-  // All four chips stop at once. Each lane must go stale between stale_limit - 1 and stale_limit
-  // periods after its horizon last moved. A busy lane's horizon moves until its chip stops; a
-  // markers-only lane's moved up to a period before. The chips restart only at limit 3.
-  task automatic stale_round(int limit, logic [3:0] markers_only);
-    logic [31:0] value;
-    real stop_time;
+  // Stale wait
+  //
+  // A lane goes stale at the period tick that brings its count to stale_limit + 2, so between stale_limit + 1 and
+  // stale_limit + 2 periods after its horizon last moved. With its chip stopped, the horizon last moved when the
+  // chip's last word (a hit, or a marker on a markers-only lane) reached its sorter, taken here as 1 us after that
+  // word started. ALARM is sampled about 0.8 us into each read frame, so a bit first seen in one read was set
+  // after the sample of the read before. The window allows 2 us either way for the pipeline.
+  localparam real STALE_MARGIN_NS = 2000.0;
+
+  task automatic stale_watch(logic [3:0] lanes, int limit, string moment, output logic [31:0] value);
+    real earlier [4];
     real seen [4];
-    bit all_seen;
+    real sample;
+    real previous;
+    real last;
     real earliest;
     real latest;
+    bit all_seen;
+    last = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      earlier[lane] = -1.0;
+      seen[lane] = -1.0;
+      if (lanes[lane] && chip_last_word[lane] > last)
+        last = chip_last_word[lane];
+    end
+    previous = $realtime;
+    all_seen = 1'b0;
+    value = 32'h0;
+    while (!all_seen && $realtime < last + real'(limit + 2) * sync_period_ns + 20000.0) begin
+      #(1000.0);
+      sample = $realtime + 800.0;
+      spi_read(REG_ALARM, value);
+      all_seen = 1'b1;
+      for (int lane = 0; lane < 4; lane++)
+        if (lanes[lane]) begin
+          if (value[lane] && seen[lane] < 0.0) begin
+            seen[lane] = sample;
+            earlier[lane] = previous;
+          end
+          if (!value[lane])
+            all_seen = 1'b0;
+        end
+      previous = sample;
+    end
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane]) begin
+        earliest = chip_last_word[lane] + 1000.0 + real'(limit + 1) * sync_period_ns;
+        latest = earliest + sync_period_ns;
+        if (seen[lane] < 0.0)
+          fail($sformatf("%s: lane %0d raised no stale alarm within %0d periods of its chip's last word", moment, lane,
+                         limit + 2));
+        else if (seen[lane] < earliest - STALE_MARGIN_NS || earlier[lane] > latest + STALE_MARGIN_NS)
+          fail($sformatf("%s: lane %0d stale %0.1f to %0.1f us after its chip's last word, %0.1f to %0.1f us expected",
+                         moment, lane, (earlier[lane] - chip_last_word[lane]) / 1000.0,
+                         (seen[lane] - chip_last_word[lane]) / 1000.0, (earliest - chip_last_word[lane]) / 1000.0,
+                         (latest - chip_last_word[lane]) / 1000.0));
+        else
+          note($sformatf("%s: lane %0d stale alarm seen %0.1f us after its chip's last word", moment, lane,
+                         (seen[lane] - chip_last_word[lane]) / 1000.0));
+      end
+  endtask
+
+  // All four chips stop at once, and every lane must go stale within the stale wait. The chips restart only at
+  // limit 3.
+  task automatic stale_round(int limit);
+    logic [31:0] value;
     spi_write(REG_LIMITS, {14'h0, 2'(limit), 16'h0800});
     // hits wait up to a period behind the markers-only lane's horizon, and all of them are flushed
     for (int lane = 0; lane < 4; lane++) begin
       disarm_lane(lane, 2.5 * sync_period_ns);
       chip_on[lane] = 1'b0;
       pending_clear(lane);
-      seen[lane] = -1.0;
     end
-    stop_time = $realtime;
-    all_seen = 1'b0;
-    while (!all_seen && $realtime - stop_time < real'(limit + 1) * sync_period_ns + 10000.0) begin
-      #(1000.0);
-      spi_read(REG_ALARM, value);
-      all_seen = 1'b1;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (value[lane] && seen[lane] < 0.0)
-          seen[lane] = $realtime - stop_time;
-        if (!value[lane])
-          all_seen = 1'b0;
-      end
-    end
-    for (int lane = 0; lane < 4; lane++) begin
-      earliest = real'(limit - (markers_only[lane] ? 2 : 1)) * sync_period_ns - 8000.0;
-      latest = real'(limit) * sync_period_ns + 8000.0;
-      if (seen[lane] < 0.0)
-        fail($sformatf("stale limit %0d: lane %0d raised no alarm", limit, lane));
-      else if (seen[lane] < earliest || seen[lane] > latest)
-        fail($sformatf("stale limit %0d: lane %0d stale %0.1f us after its chip stopped", limit, lane,
-                       seen[lane] / 1000.0));
-    end
-    note($sformatf("stale limit %0d: alarms after %0.1f %0.1f %0.1f %0.1f us", limit, seen[0] / 1000.0,
-                   seen[1] / 1000.0, seen[2] / 1000.0, seen[3] / 1000.0));
+    stale_watch(4'hF, limit, $sformatf("stale limit %0d", limit), value);
     expect_register(REG_STATUS, 32'h000100FF, 32'h00010000);
     expect_flags(1'b0, 1'b1, $sformatf("stale limit %0d", limit));
     spi_write(REG_LIMITS, 32'h00030800);
@@ -2794,8 +2968,13 @@ module spearmint_tb;
       spi_read(REG_RATE + k, second);
       note($sformatf("lane %0d: OFFSET %08h RATE %08h", k, first, second));
     end
-    // lane 3 sends hits too, so that its horizon follows the others within a few us
+    // lane 3 sends hits too, so that its horizon follows the others within a few us, and chip 0 sends markers
+    // only again, as before the full-rate case, so that no hit of its own lies between the tie time and the
+    // hold; the test starts once every lane has joined again after the stale rounds
     chip_hit_rate[3] = 1.0;
+    chip_hit_rate[0] = 0.0;
+    wait_joined(4'hF, lock_wait(14.0));
+    #(3.0 * sync_period_ns);
     tie_order.delete();
     for (int k = 0; k < 3; k++) begin
       tie_index[k] = -1;
@@ -2832,9 +3011,10 @@ module spearmint_tb;
       end
     join
 
-    // lane 1's hit must leave with lane 0 empty at the same horizon, before lane 0 sends anything more
+    // lane 1's hit must leave with lane 0 empty at the same horizon, before lane 0 sends anything more; both
+    // leave behind the hits of the other lanes that waited on lane 0's markers, up to a period of three lanes
     start = $realtime;
-    while (tie_order.size() < 2 && $realtime - start < 20000.0)
+    while (tie_order.size() < 2 && $realtime - start < 60000.0)
       #(100.0);
     if (tie_order.size() < 2 || tie_order[0] != 0 || tie_order[1] != 1)
       fail($sformatf("equal heads of lanes 0 and 1: %0d of 2 out, lane 1 first %b", tie_order.size(),
@@ -2862,44 +3042,130 @@ module spearmint_tb;
     chip_manual[1] = 1'b0;
   endtask
 
-  // one lane with markers only; then a chip stopped past the stale limit and restarted
+  // Markers-only lanes and the stale wait
+  //
+  // The stale limit is 2 from rst_n. Chip 0 first sends markers only, each 0.5 or 3 us after its pulse in turn, and
+  // its lane must not go stale in the periods after it joins, although its horizon first moves two or three period
+  // ticks later. With chip 0 sending hits, all four lanes then run at limit 1 without an alarm or a lost hit. Chip 3
+  // then sends markers only, a period less 3 us after each pulse and 6 us later on every other one, so that its
+  // markers cross the next pulse and some of them come two period ticks apart. Its lane must not go stale either.
+  task automatic quiet_lane_watch(logic [3:0] lanes, int periods, string moment);
+    logic [31:0] value;
+    logic [3:0] reported;
+    reported = 4'h0;
+    for (int k = 0; k < periods; k++) begin
+      wait_sync();
+      spi_read(REG_STATUS, value);
+      for (int lane = 0; lane < 4; lane++)
+        if (lanes[lane] && !reported[lane] && (!value[lane] || !(value[4 + lane] || value[8 + lane]))) begin
+          fail($sformatf("%s: lane %0d not locked and in the merge %0d periods on (status %08h)", moment, lane,
+                         k + 1, value));
+          reported[lane] = 1'b1;
+        end
+    end
+    spi_read(REG_ALARM, value);
+    if (value[7:0] !== 8'h0) begin
+      fail($sformatf("%s: ALARM %02h after %0d periods, no lane stale expected", moment, value[7:0], periods));
+      spi_write(REG_ALARM, 32'hFF);
+    end
+  endtask
+
+  task automatic quiet_stale_limits();
+    logic [31:0] value;
+    int received_before [4];
+    int lost;
+    real start;
+    real window_start;
+    real window_end;
+
+    // lane 0 with markers only, at stale limit 2 from rst_n
+    arm_all(4'hE, lock_wait(16.0));
+    wait_joined(4'hE, lock_wait(16.0));
+    stay_all(4'hE);
+    start = $realtime;
+    do begin
+      spi_read(REG_STATUS, value);
+      #(1000.0);
+    end while (!(value[0] && (value[4] || value[8])) && $realtime - start < 2.0 * sync_period_ns);
+    if (!(value[0] && (value[4] || value[8])))
+      fail($sformatf("markers-only lane 0 not locked and in the merge: status %08h", value));
+    quiet_lane_watch(4'h1, 8, "markers-only lane 0 at stale limit 2");
+
+    // every lane at full rate, from a marker of chip 0 on, at stale limit 1
+    wait_sync();
+    #(4000.0);
+    chip_marker_swing_ns[0] = 0.0;
+    chip_hit_rate[0] = 1.0;
+    arm_lane(0, 1'b0, lock_wait(14.0));
+    wait_joined(4'h1, lock_wait(14.0));
+    stay_all(4'hF);
+    spi_write(REG_LIMITS, 32'h00010800);
+    window_start = $realtime;
+    for (int lane = 0; lane < 4; lane++)
+      received_before[lane] = received_lane[lane];
+    quiet_lane_watch(4'hF, 4, "full rate at stale limit 1");
+    window_end = $realtime;
+    #(30000.0);
+    expect_register(REG_ALARM, 32'hFF, 32'h0);
+    lost = 0;
+    foreach (rec_lane[index])
+      if (rec_required[index] && !rec_done[index] && rec_sent[index] >= window_start && rec_sent[index] <= window_end)
+        lost++;
+    if (lost > 0)
+      fail($sformatf("full rate at stale limit 1: %0d hits sent in the %0.1f us at that limit never came out", lost,
+                     (window_end - window_start) / 1000.0));
+    for (int lane = 0; lane < 4; lane++)
+      if (received_lane[lane] - received_before[lane] < 100)
+        fail($sformatf("full rate at stale limit 1: only %0d hits of lane %0d out in %0.1f us",
+                       received_lane[lane] - received_before[lane], lane, ($realtime - window_start) / 1000.0));
+
+    // Chip 3 sends markers only that cross the next pulse. The change leaves one longer gap, which the run lets
+    // pass at limit 3, and the limit is 2 from the second marker on.
+    spi_write(REG_LIMITS, 32'h00030800);
+    for (int lane = 0; lane < 4; lane++)
+      if (req_state[lane] != 2)
+        arm_lane(lane, 1'b0, lock_wait(14.0));
+    wait_joined(4'hF, lock_wait(14.0));
+    stay_all(4'hF);
+    wait_sync();
+    #(3000.0);
+    chip_hit_rate[3] = 0.0;
+    chip_lag_ns[3] = sync_period_ns - 3000.0;
+    chip_marker_swing_ns[3] = 6000.0;
+    wait_sync();
+    wait_sync();
+    #(10000.0);
+    spi_write(REG_LIMITS, 32'h00020800);
+    quiet_lane_watch(4'h8, 10, "markers-only lane 3 across the pulses at stale limit 2");
+
+    // A lag of 5 us puts the next marker after any that still waits.
+    wait_sync();
+    #(1000.0);
+    chip_lag_ns[3] = 5000.0;
+    chip_marker_swing_ns[3] = 0.0;
+    spi_write(REG_LIMITS, 32'h00030800);
+    #(20000.0);
+  endtask
+
+  // lanes with markers only at stale limits 2 and 1; then chips stopped past the stale limit and restarted
   task automatic test_quiet();
     logic [31:0] value;
-    bit reached;
-    real stop_time;
-    real stale_time;
     for (int chip = 0; chip < 4; chip++)
-      chip_setup(chip, real'(random_word()) * 4.0, real'(random_below(200)) - 100.0, 5000.0);
-    chip_setup(1, segment_value[0][0], chip_ppm[0], 5000.0);
-    chip_hit_rate[3] = 0.0;
-    watchdog_ns = 4500000.0 * watchdog_scale;
+      chip_setup(chip, real'(random_word()) * 4.0, real'(random_below(200)) - 100.0, 500.0 + 500.0 * chip);
+    chip_setup(1, segment_value[0][0], chip_ppm[0], 1000.0);
+    chip_hit_rate[0] = 0.0;
+    chip_marker_swing_ns[0] = 2500.0;
+    watchdog_ns = 7000000.0 * watchdog_scale;
     start_bench();
+    spi_write(REG_LIMITS, 32'h00020800);
     poll_on = 1'b1;
-    arm_all(4'h7, lock_wait(16.0));
-    wait_joined(4'h7, lock_wait(16.0));
-    stay_all(4'h7);
-    spi_read(REG_STATUS, value);
-    if (!value[3] || !(value[7] || value[11]))
-      fail($sformatf("markers-only lane 3 not locked and in the merge: status %08h", value));
-    #(100000.0);
+    quiet_stale_limits();
 
     // chip 2 stops past the stale limit of 3 periods
     disarm_lane(2, 6000.0);
     chip_on[2] = 1'b0;
     pending_clear(2);
-    stop_time = $realtime;
-    reached = 1'b0;
-    while (!reached && $realtime - stop_time < 5.0 * sync_period_ns) begin
-      #(2000.0);
-      spi_read(REG_ALARM, value);
-      reached = value[2];
-    end
-    stale_time = $realtime;
-    note($sformatf("lane 2 stale alarm seen %0.1f us after chip 2 stopped", (stale_time - stop_time) / 1000.0));
-    if (!reached)
-      fail("no stale alarm for the stopped chip 2");
-    else if (stale_time - stop_time < 2.0 * sync_period_ns - 10000.0)
-      fail($sformatf("lane 2 stale after only %0.1f us", (stale_time - stop_time) / 1000.0));
+    stale_watch(4'h4, 3, "chip 2 stopped at stale limit 3", value);
     if (value[3:0] != 4'h4)
       fail($sformatf("ALARM %h, only lane 2 should be stale", value[3:0]));
     expect_register(REG_STATUS, 32'h00010040, 32'h00010000);
@@ -2911,8 +3177,8 @@ module spearmint_tb;
     stay_all(4'h7);
     #(40000.0);
     expect_register(REG_ALARM, 32'hF, 32'h0);
-    stale_round(2, 4'h8);
-    stale_round(1, 4'h8);
+    stale_round(2);
+    stale_round(1);
     stale_meeting();
     equal_horizon();
     #(20000.0);
@@ -2923,16 +3189,34 @@ module spearmint_tb;
     end_run();
   endtask
 
-  // one chip's stream more than a sync period late, one 100 us behind the others
+  // Lag, and a core reset and a stop behind it
+  //
+  // Chip 2's stream is more than a sync period late and chip 3's 97 us, so lane 3 joins behind the others and drops
+  // words while it joins. Lane 0 then acquires again, which marks a launch, and a core reset comes 49 us after that
+  // launch, while chip 3's markers of launches from before the reset are still on the way. The first mark after the
+  // reset waits mark_spacing periods, so every lane must lock to its own launches (estimates against the chip
+  // models, corrected times within the tolerance, no rejected marker on lane 3) and no hit may start before
+  // mark_spacing + 1 periods. Chip 0 then falls behind until it lags 105 us and stops 150 us later. Lane 1's buffer
+  // fills behind lane 0's frozen horizon about 65 us later, so lane 0 must go stale then with its alarm, well before
+  // its stale count ends, and no hit of lanes 1 to 3 may be lost.
   task automatic test_lag();
     logic [31:0] value;
+    logic [31:0] rx_before [4];
+    real mark_time;
+    real request_time;
+    real join_limit;
+    real stop_time;
+    real sample;
+    real stale_time;
     chip_setup(0, real'(random_word()) * 4.0, 80.0, 5000.0);
     chip_setup(1, real'(random_word()) * 4.0, -60.0, 5500.0);
     chip_setup(2, real'(random_word()) * 4.0, 30.0, 50000.0);
-    chip_setup(3, real'(random_word()) * 4.0, -110.0, 100000.0);
+    chip_setup(3, real'(random_word()) * 4.0, -110.0, 97000.0);
     for (int edge_index = 0; edge_index < 4; edge_index++)
       cluster_rate[edge_index] = 0.3;
-    watchdog_ns = 3000000.0 * watchdog_scale;
+    // Lane 3 may send first after the reset, so its hits are checked on the others' fit.
+    fit_lane[3] = 1'b0;
+    watchdog_ns = 5000000.0 * watchdog_scale;
     start_bench();
     poll_on = 1'b1;
     arm_all(4'hF, lock_wait(16.0) + 100000.0);
@@ -2941,8 +3225,92 @@ module spearmint_tb;
     read_counter(REG_DROP_ORDER + 3, value);
     note($sformatf("lane 3 dropped %0d words while joining", value));
     if (value == 0)
-      fail("lane 3 joined 95 us behind the others without dropping a word");
+      fail("lane 3 joined 92 us behind lane 0 without dropping a word");
     #(60000.0);
+
+    // lane 0 out and in again, so that the next free launch is marked
+    disarm_lane(0, chip_lag_ns[3] + 20000.0);
+    spi_write(REG_CTRL, CTRL_LANES & ~32'h1);
+    spi_write(REG_CTRL, CTRL_LANES);
+    for (int k = 0; k <= mark_spacing + 1; k++) begin
+      wait_sync();
+      if (sync_now_marked)
+        break;
+    end
+    if (!sync_now_marked)
+      fail("no marked launch while lane 0 acquires again");
+    mark_time = sync_last_time;
+
+    // The core reset takes effect on the 40th edge of its frame, and the hits still held are lost.
+    poll_on = 1'b0;
+    spi_lock();
+    spi_unlock();
+    for (int lane = 0; lane < 4; lane++)
+      disarm_lane(lane, chip_lag_ns[3] + 20000.0);
+    #(mark_time + 49000.0 - 3950.0 - $realtime);
+    sync_resync = 1'b1;
+    spi_lock();
+    request_time = $realtime + 3950.0;
+    spi_write_frame(REG_CTRL, CTRL_LANES | 32'h00000100, 0, -1);
+    new_epoch();
+    #(100.0);
+    spi_unlock();
+    poll_on = 1'b1;
+    join_limit = lock_wait(14.0) + 2.0 * chip_lag_ns[3];
+    for (int lane = 0; lane < 4; lane++)
+      arm_lane(lane, 1'b1, join_limit);
+    wait_joined(4'hF, join_limit);
+    stay_all(4'hF);
+    sync_resync = 1'b0;
+    expect_first_hit_after_reset(request_time, "core reset behind a lag of 97 us");
+    #(sync_period_ns);
+    for (int lane = 0; lane < 3; lane++)
+      check_estimates(lane, "after a core reset behind a lag of 97 us");
+    lag_lock_report("after a core reset behind a lag of 97 us");
+
+    // chip 0 falls behind to 105 us and stops 150 us later
+    chip_slow[0] = 8;
+    while (chip_lag_ns[0] < 105000.0)
+      #(1000.0);
+    chip_slow[0] = 0;
+    #(150000.0);
+    for (int lane = 1; lane < 4; lane++)
+      read_counter(REG_DROP_RX + lane, rx_before[lane]);
+    disarm_lane(0, 20000.0);
+    chip_on[0] = 1'b0;
+    pending_clear(0);
+    stop_time = $realtime;
+    stale_time = -1.0;
+    while (stale_time < 0.0 && $realtime - stop_time < 6.0 * sync_period_ns) begin
+      sample = $realtime + 800.0;
+      spi_read(REG_ALARM, value);
+      if (value[0])
+        stale_time = sample;
+      else
+        #(1000.0);
+    end
+    if (stale_time < 0.0) begin
+      fail("lane 0 raised no stale alarm after its lagging chip stopped");
+    end else begin
+      note($sformatf("lane 0 stale alarm seen %0.1f us after its lagging chip's last word",
+                     (stale_time - chip_last_word[0]) / 1000.0));
+      if (stale_time > chip_last_word[0] + 1000.0 + 4.0 * sync_period_ns)
+        fail($sformatf("lane 0 stale %0.1f us after its lagging chip's last word, once lane 1's buffer filled expected",
+                       (stale_time - chip_last_word[0]) / 1000.0));
+      if (value[7:0] !== 8'h01)
+        fail($sformatf("ALARM %02h after the lagging chip 0 stopped, only lane 0 stale expected", value[7:0]));
+      expect_register(REG_STATUS, 32'h00000111, 32'h0);
+      expect_flags(1'b0, 1'b1, "lane 0 stale");
+    end
+    for (int lane = 1; lane < 4; lane++) begin
+      read_counter(REG_DROP_RX + lane, value);
+      if (value != rx_before[lane])
+        fail($sformatf("lane %0d DROP_RX moved from %0d to %0d while lane 0's stopped chip held the merge", lane,
+                       rx_before[lane], value));
+    end
+    spi_write(REG_ALARM, 32'h1);
+    expect_register(REG_ALARM, 32'hFF, 32'h0);
+    #(20000.0);
     drain_and_check(drain_limit_ns);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits in the lag run");
@@ -3199,7 +3567,91 @@ module spearmint_tb;
     sync_resync = 1'b0;
   endtask
 
-  // large initial offsets and rate errors, a step after lock, a counter restart
+  // Lost pairing
+  //
+  // At one pulse chip 2's counter steps 2,500 ticks ahead, over the residual limit, and chip 3's counter is reloaded
+  // 3.5 s ahead, so that none of its markers finds a launch within half a period and its hits leave the time window.
+  // Both changes come 2.5 us after the chips stamped the pulse. Each lane must keep its lock through its third
+  // marker after the change and leave with its stale alarm at the fourth, which MARKERS counts as rejected on
+  // lane 2 and as unmatched on lane 3. Both lanes must then lock again and deliver hits on the common time scale,
+  // while lanes 0 and 1 stay in the merge.
+  task automatic pairing_loss();
+    logic [31:0] value;
+    real change;
+    real pulse;
+    real sample;
+    real last_lag;
+    int least;
+    int most;
+    for (int lane = 2; lane < 4; lane++) begin
+      read_counter(REG_MARKERS + lane, value);
+      read_counter(REG_DROP_WINDOW + lane, value);
+    end
+    last_lag = (chip_lag_ns[2] > chip_lag_ns[3]) ? chip_lag_ns[2] : chip_lag_ns[3];
+    wait_sync();
+    change = sync_last_time + RD_PERIOD_NS + 2500.0;
+    chip_set_counter(2, change, chip_value(2, change) + 2500.0);
+    chip_set_counter(3, change, chip_value(3, change) + 3.5e9 * CHIP_TICKS_PER_NS);
+    tolerance_on[2] = 1'b0;
+    disarm_lane(2, 0.0);
+    disarm_lane(3, 0.0);
+
+    // still locked before the fourth marker, stale once it has been taken
+    for (int k = 0; k < 3; k++)
+      wait_sync();
+    #(sync_period_ns - 6500.0);
+    spi_read(REG_ALARM, value);
+    if (value[7:0] !== 8'h0)
+      fail($sformatf("lost pairing: ALARM %02h before the fourth marker after the counter changes", value[7:0]));
+    wait_sync();
+    pulse = sync_last_time;
+    #(pulse + last_lag + 5000.0 - $realtime);
+    sample = $realtime + 800.0;
+    spi_read(REG_ALARM, value);
+    if (value[7:0] !== 8'h0C)
+      fail($sformatf("lost pairing: ALARM %02h %0.1f us after the fourth marker after the counter changes, 0C expected",
+                     value[7:0], (sample - pulse - last_lag) / 1000.0));
+    expect_register(REG_MARKERS + 2, 32'hFFFFFFFF, 32'h00040000);
+    expect_register(REG_MARKERS + 3, 32'hFFFFFFFF, 32'h00000004);
+
+    // every hit of chip 3 stamped after its reload is out of the time window
+    least = 0;
+    most = 0;
+    sample = $realtime + 800.0;
+    read_counter(REG_DROP_WINDOW + 3, value);
+    foreach (rec_lane[index])
+      if (rec_lane[index] == 3 && rec_true[index] >= change && rec_sent[index] <= sample) begin
+        most++;
+        if (rec_sent[index] <= sample - 2000.0)
+          least++;
+      end
+    if (value < least || value > most)
+      fail($sformatf("lost pairing: lane 3 DROP_WINDOW %0d, %0d to %0d hits stamped after the reload expected", value,
+                     least, most));
+    spi_write(REG_ALARM, 32'hC);
+    expect_register(REG_ALARM, 32'hFF, 32'h0);
+
+    // both lanes back on the common time scale
+    tolerance_on[2] = 1'b1;
+    arm_lane(2, 1'b0, lock_wait(14.0));
+    arm_lane(3, 1'b0, lock_wait(14.0));
+    wait_joined(4'hC, lock_wait(14.0));
+    stay_all(4'hF);
+    least = received_lane[2];
+    most = received_lane[3];
+    for (int lane = 2; lane < 4; lane++)
+      read_counter(REG_MARKERS + lane, value);
+    #(2.0 * sync_period_ns);
+    if (received_lane[2] - least < 100 || received_lane[3] - most < 100)
+      fail($sformatf("lost pairing: only %0d and %0d hits of lanes 2 and 3 out in two periods after they joined again",
+                     received_lane[2] - least, received_lane[3] - most));
+    for (int lane = 2; lane < 4; lane++) begin
+      expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, 32'h0);
+      check_estimates(lane, "after lost pairing");
+    end
+  endtask
+
+  // large initial offsets and rate errors, a step after lock, a counter restart, lost pairing
   task automatic test_acquire();
     logic [31:0] value;
     bit reached;
@@ -3211,7 +3663,7 @@ module spearmint_tb;
     // Chip 2 loses the marker of the pulse after the first marked one, so its lane sees two acquisition
     // markers a period too far apart. It must start again and lock at the next marked pulse.
     chip_lose_after_mark[2] = 1'b1;
-    watchdog_ns = 3000000.0 * watchdog_scale;
+    watchdog_ns = 4500000.0 * watchdog_scale;
     start_bench();
     poll_on = 1'b1;
     arm_all(4'hF, lock_wait(16.0));
@@ -3258,6 +3710,7 @@ module spearmint_tb;
 
     // lane 1's step is judged on the hits up to here
     step_lane = -1;
+    pairing_loss();
     lock_on_young_history();
     #(20000.0);
     drain_and_check(drain_limit_ns);
@@ -3788,7 +4241,86 @@ module spearmint_tb;
                    sent_before, newest_before, rejoin_first[0], rejoin_first[1], rejoin_first[2], rejoin_first[3]));
   endtask
 
-  // core time and chip counters across the 2^36 wrap
+  // TIMEBASE written while a lane acquires
+  //
+  // Chip 1 falls behind until it lags 60 us, and lane 1 is disabled and enabled, so that the next free launch is
+  // marked. Core time is moved 2^32 ticks ahead after the launch that follows the mark and before chip 1's marker
+  // of it arrives, so lane 1 locks on launches of the old time base while the locked lanes' markers stop pairing.
+  // A lane leaves within four of its markers and locks again within mark_spacing + 2 periods, plus its lag each
+  // time, so every lane must deliver hits on the new time base within mark_spacing + 6 periods and two lags.
+  task automatic timebase_while_acquiring();
+    logic [31:0] value;
+    logic [31:0] status;
+    real mark_time;
+    real write_time;
+    real limit;
+    bit all;
+    chip_slow[1] = 8;
+    while (chip_lag_ns[1] < 60000.0)
+      #(1000.0);
+    chip_slow[1] = 0;
+    #(sync_period_ns);
+
+    // lane 1 out and in again, so that the next free launch is marked
+    disarm_lane(1, chip_lag_ns[1] + 20000.0);
+    spi_write(REG_CTRL, CTRL_LANES & ~32'h2);
+    spi_write(REG_CTRL, CTRL_LANES);
+    for (int k = 0; k <= mark_spacing + 1; k++) begin
+      wait_sync();
+      if (sync_now_marked)
+        break;
+    end
+    if (!sync_now_marked)
+      fail("no marked launch while lane 1 acquires");
+    mark_time = sync_last_time;
+
+    // the write takes effect on the 40th edge of its frame, about 15 us after the launch that follows the mark
+    #(mark_time + sync_period_ns + 1000.0 - $realtime);
+    poll_on = 1'b0;
+    spi_lock();
+    spi_read_frame(REG_STATUS, 0, -1, status);
+    #(100.0);
+    spi_read_frame(REG_TIMEBASE, 0, -1, value);
+    #(100.0);
+    for (int lane = 0; lane < 4; lane++)
+      disarm_lane(lane, chip_lag_ns[lane] + 20000.0);
+    write_time = $realtime + 3950.0;
+    spi_write_frame(REG_TIMEBASE, value + 32'h10000000, 0, -1);
+    new_epoch();
+    #(100.0);
+    spi_unlock();
+    if (status[3:0] !== 4'hD || !status[13])
+      fail($sformatf("STATUS %08h before the TIMEBASE write, lane 1 acquiring and the others locked expected", status));
+
+    // the first hit of every lane on the new time base
+    new_base_epoch = epoch;
+    for (int lane = 0; lane < 4; lane++)
+      new_base_first[lane] = -1.0;
+    limit = real'(mark_spacing + 6) * sync_period_ns + 2.0 * chip_lag_ns[1] + 20000.0;
+    do begin
+      #(5000.0);
+      all = 1'b1;
+      for (int lane = 0; lane < 4; lane++)
+        if (new_base_first[lane] < 0.0)
+          all = 1'b0;
+    end while (!all && $realtime < write_time + limit);
+    for (int lane = 0; lane < 4; lane++)
+      if (new_base_first[lane] < 0.0)
+        fail($sformatf("lane %0d delivered no hit on the new time base within %0.1f us of a TIMEBASE write", lane,
+                       limit / 1000.0));
+      else
+        note($sformatf("lane %0d: first hit on the new time base %0.1f us after the TIMEBASE write", lane,
+                       (new_base_first[lane] - write_time) / 1000.0));
+    new_base_epoch = -1;
+    poll_on = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      arm_lane(lane, 1'b0, lock_wait(2.0));
+    wait_joined(4'hF, lock_wait(2.0));
+    stay_all(4'hF);
+    #(sync_period_ns);
+  endtask
+
+  // core time and chip counters across the 2^36 wrap, a TIMEBASE write while a lane acquires
   task automatic test_wrap();
     logic [31:0] value;
     logic [31:0] loaded;
@@ -3805,7 +4337,7 @@ module spearmint_tb;
     // Hits come up to 900 ns out of order, behind at most two later words of their lane, so the sorters
     // reorder them on both sides of the wrap.
     disorder_ns = 900.0;
-    watchdog_ns = 4000000.0 * watchdog_scale;
+    watchdog_ns = 5500000.0 * watchdog_scale;
     start_bench();
     spi_lock();
     spi_write_frame(REG_TIMEBASE, loaded, 0, -1);
@@ -3852,6 +4384,7 @@ module spearmint_tb;
     expect_steady("after core time stepped back");
     #(40000.0);
     rejoin_before_newest();
+    timebase_while_acquiring();
     drain_and_check(drain_limit_ns);
     if (lost_total != 0 || hits_misordered != 0)
       fail("lost or misordered hits across the wrap");
@@ -4224,7 +4757,7 @@ module spearmint_tb;
     void'($value$plusargs("lane_depth=%d", lane_depth));
     void'($value$plusargs("history=%d", history_length));
     void'($value$plusargs("mark_spacing=%d", mark_spacing));
-    reset_mark_wait = (mark_spacing > 8) ? mark_spacing : 0;
+    reset_mark_wait = mark_spacing;
     bist_cycles = 10 * lane_depth + ((lane_depth > 512) ? lane_depth - 1 : 0);
     lock_extra_ns = real'(mark_spacing - 8) * sync_period_ns;
     drain_limit_ns = 300000.0 + 4.0 * real'(lane_depth - 512) * 8.0 * period_ns;

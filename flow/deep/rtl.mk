@@ -34,7 +34,8 @@ $(DEEP_RTL_DIR)/.assembled: $(DEEP_BUILD)/stamps/rtl $(GATED_RTL_DIR)/.assembled
 	rm -f $(DEEP_RTL_DIR)/.assembled
 	cp $(DEEP_RTL_SOURCES) $(DEEP_RTL_DIR)/
 	touch $@
-$(DEEP_BUILD)/stamps/bench: $(ECO_BUILD)/design.json design.json flow/deep/design.py $(DEEP_CHAIN_DATA) constraints/deep/func.sdc FORCE
+$(DEEP_BUILD)/stamps/bench: $(ECO_BUILD)/design.json design.json tb/spearmint_tb.sv eco/bench.patch flow/deep/design.py \
+                           $(DEEP_CHAIN_DATA) constraints/deep/func.sdc FORCE
 	$(call stamp,$(DEEP_BENCH_SIZES) $(DEEP_BENCH_RUNS) $(DEEP_BENCH_REPLACED) $(DEEP_RTL_SOURCES))
 $(DEEP_BUILD)/design.json: $(DEEP_BUILD)/stamps/bench $(DEEP_RTL_DIR)/.assembled
 	rm -rf $(DEEP_TB_DIR)

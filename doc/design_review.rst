@@ -412,3 +412,96 @@ utilization of about 62.5 % at synthesis and 67 % after routing hold. The estima
 2.6 ns of insertion delay and 0.4 ns of skew), of power (at most about 47.5 mW) and of three release waves
 of about 21 GB each lie within their limits. CI would take about 1,130 s of its 1,200 s and the bench about
 35 s of its 40 s, which is tight but not shown to fail.
+
+Release 2.2 and the mends of releases 1.0 to 2.1
+=================================================
+
+The plan of the mends (the stale count, the lost pairing of a locked lane, the correction lane's pick in
+the data path reset, and the fixes of D2 and D4 in release 2.2) was reviewed while its RTL was written. The
+review read the plan's rules and its changes to the specification and the interface against the
+requirements, and worked its cases on the reference model. It gave M1 to M9, none of them serious, and
+each changed the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - A markers-only lane's horizon trails its chip by up to two periods. With chips 0 to 2 at full rate
+       and chip 3 sending markers only 100 us behind them, the other buffers fill and the full-buffer rule
+       takes lane 3 out, though its chip keeps sending. A lane with few hits that joins while another chip
+       lags 95 to 164 us holds the merge until its first word leaves its sorter, and is taken out the same
+       way, again after every lock.
+     - moderate
+     - None in the RTL, because the rule is what keeps the other lanes' hits. A joining lane could take a
+       horizon at once from the marker that locked it, which would be a new feature. The interface states
+       the limit: a markers-only chip may lag by the buffer's hold less two periods (93 us in release 2.2,
+       257 us in release 3.0).
+     - the reference model's lag tests; listed as a limit
+   * - M2
+     - The stale count ran while a lane still held words. Chip 0 stops while chip 3 lags 150 us, and
+       lane 0 goes stale with up to 246 of its own hits still in its buffer, which are flushed. An
+       ``out_pause`` held for about 350 us fills every buffer, and every lane goes stale.
+     - moderate
+     - None in the RTL. A count that stepped only while the lane was empty was tried, and lanes that stop
+       together then went stale one after another, each well after the stated wait, which the bench's
+       stale windows and stale meeting phase failed. The interface states that a stopped chip's lane
+       loses the hits that it still holds.
+     - the quiet and resets runs' stale windows; listed as a limit
+   * - M3
+     - A TIMEBASE write that moves the time back leaves ``last_sent`` on the old time base, so every
+       joining lane drops its hits until ``last_sent`` passes or expires, up to 4.67 s.
+     - moderate
+     - None in the RTL. The interface states that the time base is moved back with a core reset.
+     - listed as a limit
+   * - M4
+     - A counter step or TIMEBASE write by a whole number of periods, within ``residual_limit``, pairs every
+       later marker with the wrong launch, so the count of missed markers never runs up and the hits stay
+       whole periods off.
+     - minor
+     - None. The specification and the interface state it.
+     - listed as a limit
+   * - M5
+     - With ``residual_limit`` below about 32 ticks the loop's own noise rejects four markers in a row now
+       and then, and the lane goes stale.
+     - minor
+     - The interface advises at least 64 ticks.
+     - the reference model's noise figures
+   * - M6
+     - A ``disorder_bound`` above two periods delays a markers-only lane's first advance past the stale
+       count at every limit.
+     - minor
+     - The specification and the interface give the condition (below one period).
+     - listed as a limit
+   * - M7
+     - The plan did not pin down when the first sync request follows a reset, on which the D2 case and the
+       first-mark figures rest.
+     - minor
+     - The first request comes one period after the reset, and the first mark at the eighth launch
+       (285 us), as the RTL and the model have it.
+     - the acquire and resets runs
+   * - M8
+     - The reset table still gave the first hit at least ten periods after a core reset.
+     - minor
+     - Nine periods (17 in release 3.0), stated once per document.
+     - the resets run
+   * - M9
+     - The plan counted hits of an unlocked lane in DROP_BAD, claimed an exact count for a core reset, in
+       which the hit FIFOs are reset too, and left out that DROP_RX wraps at 256 within a release 3.0
+       BIST run at full rate.
+     - minor
+     - The specification names DROP_BAD and DROP_WINDOW, limits the count to BIST and notes the wrap.
+     - the bist run's word count
+
+The reading also checked these and found them sound: the stale count's bounds (a lane goes stale between
+``stale_limit + 1`` and ``stale_limit + 2`` periods after its last advance, and a markers-only lane sees at
+most two ticks between advances and three from its join at the default ``disorder_bound``), the lost
+pairing at the default settings for steps within 2,000 ticks and rates within the loop's range, the
+recovery of a lane that acquires across a TIMEBASE write, the order of the words held in the hit FIFOs
+through a BIST run, the first mark's wait of eight periods against 164 us of lag, the lock within ten
+periods, and every figure of the plan's tables.

@@ -37,8 +37,20 @@ Release 2.1 is release 2.0 with clock gates on most registers. Its die, pads, bo
 supplies, clocks, board timing budgets, registers and function are release 2.0's, so a board and a
 package built for release 2.0 take it unchanged. The core supply draws less: 45.2 mW at the peak
 workload at the slow corner against 61.6 mW, and 30.0 mW against 54.9 mW while the lanes are out of the
-merge (runs r23 and r26). Its scan chains are new. Its hand-off views come from ``make gated-views`` into
-``build/gated/views``.
+merge (runs r23 and r26). Its scan chains are new.
+
+Release 2.2 is release 2.1 with five faults mended (Spearmint-TSA specification, Known errata of releases
+1.0 to 2.1) in a new layout of the same die, pads, bond pads and package. For the host it differs in a
+stale count that never takes out a lane whose chip keeps sending, in lanes that go stale and acquire again
+when their markers stop pairing or when another lane's buffer is full, in words counted in DROP_RX during
+BIST, and in a first hit about nine sync periods (321 us) after ``rst_n`` or a core reset. Its scan
+chains are new. Its hand-off views come from ``make gated-views`` into ``build/gated/views``.
+
+Release 3.0 is release 2.2's function with lane buffers of 1,024 hits, which absorb 328 us of lag, on
+release 1.0's die, pads, bond pads and package, so a board and package built for release 1.2 take it. Its
+lock and first hit after a reset take longer (Spearmint-TSA interface, Release 3.0), its scan chains are
+new, and its hand-off views come from ``make deep-views``. Releases 2.2 and 3.0 are the ones built and
+delivered, release 2.2 on the compact die and release 3.0 on the 2,744 um die.
 
 Die and pads
 ============
@@ -143,8 +155,9 @@ until both are done, a little over 2.2 us after ``rst_n`` rises, most of it for 
 #. Configure over SPI as needed. The reset values suit a standard module, and all four lanes start
    enabled. Disable any lane whose readout chip is absent and hold its inputs low.
 #. Sync pulses start with the first sync request after the crossings leave reset. Each enabled lane
-   acquires on its own within ten sync periods (356 us) plus its chip's lag, and its hits are dropped and
-   counted until then. ``flag_lock`` rises when every enabled lane is locked, and hits flow once a lane
+   acquires on its own, and the first hits follow about nine sync periods (321 us) plus the chip's lag
+   after ``rst_n`` (17 periods in release 3.0), because the first marked pulse waits eight periods. Hits
+   are dropped and counted until the lane locks. ``flag_lock`` rises when every enabled lane is locked, and hits flow once a lane
    has joined the merge.
 
 A host can restart parts of the chip through request bits in CTRL. Every write to CTRL also writes
@@ -301,7 +314,8 @@ at start-up or with the readout stopped.
    for the hit boundary and the data path reset, makes 5,120 March operations at one per core cycle and
    takes a few cycles to enter and leave.
 #. Read BIST. ``done`` and ``pass`` must both read 1 and ``fail_mask`` 0.
-#. Wait for the lanes to acquire again (ten sync periods). ``flag_lock`` is low until then.
+#. Wait for the lanes to acquire again (within ten sync periods plus the lag, 18 in release 3.0).
+   ``flag_lock`` is low until then.
    STATUS.reset_busy reads 1 during the run and the sweep of the edge buffers that follows it.
 
 .. list-table::
@@ -422,17 +436,19 @@ during shift the pin carries chain data rather than a clock.
 Known limits
 ============
 
-These limits of releases 1.0 to 1.2 concern the board and the host:
+These limits of releases 2.2 and 3.0 concern the board and the host:
 
 * Four full readout ports carry 12.5 Mword/s, of which markers take 0.112 Mword/s, so at most
   12.39 Mhit/s can be offered. The merge and the output port send up to 14.375 Mhit/s.
 * A lane tolerates little disorder from its readout chip. A word may arrive behind at most three later
   words of its lane, and by less than ``disorder_bound`` (4,096 ticks or 1.6 us at reset). Otherwise it
   is dropped and counted in DROP_ORDER, and from release 1.1 on it also sets the lane's late bit in ALARM.
-* The lane buffers absorb 164 us of lag between lanes at full rate. ``stale_limit`` therefore stops at 3
-  sync periods, and a quiet lane holds the others back for at most 142 us.
-* A lane acquires within ten sync periods (356 us) plus its lag after ``rst_n``, a core reset, BIST, a
-  stale event or being enabled, and its hits are dropped and counted until then.
+* The lane buffers absorb 164 us of lag between lanes at full rate (328 us in release 3.0). A chip that
+  stops holds the others back until its lane goes stale, 142 to 178 us after its last word at the reset
+  ``stale_limit`` of 3, or at once when another lane's buffer fills first, so a stop costs only its own
+  lane.
+* A lane locks within ten sync periods (356 us) plus its lag after ``rst_n``, a core reset, BIST, a stale
+  event or being enabled (18 periods in release 3.0), and its hits are dropped and counted until then.
 * LOOP.ki_shift above 17 makes the tracking loop unstable at the default ``kp_shift`` of 2.
 * Corrected times are 36 bits of 0.390625 ns and wrap every 26.8 s, so the receiver has to extend them.
 * The output pads (``sg13g2_IOPadOut16mA``) drive the 5 pF board load beyond their Liberty capacitance

@@ -6,10 +6,10 @@ Spearmint-TSA aligns the hits of four readout chips onto one time scale and send
 order. This is what it shows at its pads and in its registers. The reasons behind the rules are given
 in Spearmint-TSA specification.
 
-This is release 1.1. It differs from release 1.0 in one place: ALARM gains a late bit per lane, which
-also raises STATUS.alarm and ``flag_alarm``. Releases 1.2, 2.0 and 2.1 behave as release 1.1. Release 3.0
-keeps the ports, words and register map and differs in the timing of acquisition and in one more cause of
-a stale lane (section Release 3.0).
+This is releases 2.2 and 3.0. Their ports, words and register map are release 1.1's, which gave ALARM a
+late bit per lane beside release 1.0's stale bits. Release 3.0 differs from release 2.2 in the lag that its
+lane buffers absorb and in the timing of acquisition (section Release 3.0). Releases 1.0 to 2.1 differ in
+the cases of Spearmint-TSA specification, Known errata of releases 1.0 to 2.1.
 
 Ports
 =====
@@ -434,21 +434,23 @@ only), RW, RW1C (write 1 to clear), RC (cleared by a read) and SC (self-clearing
      - 15:0
      - residual_limit
      - 2048
-     - largest residual used, in ticks
+     - largest residual used, in ticks. Below about 64 the loop's own noise rejects markers, and four in
+       a row make the lane stale
    * -
      -
      -
      - 17:16
      - stale_limit
      - 3
-     - sync periods, 0 acts as 1
+     - stale wait in sync periods (Stale lanes), 0 acts as 1
    * - 0x06
      - DISORDER
      - RW
      - 19:0
      - disorder_bound
      - 4096
-     - sorter age bound in ticks
+     - sorter age bound in ticks. Above one period (91,180) a lane whose chip sends markers only can go
+       stale
    * - 0x07
      - WINDOW
      - RW
@@ -490,7 +492,8 @@ only), RW, RW1C (write 1 to clear), RC (cleared by a read) and SC (self-clearing
      - 31:0
      - time
      - 0
-     - read ``core_time[35:4]``. A write loads ``core_time[35:4]`` with bits 3:0 and the fraction at 0
+     - read ``core_time[35:4]``. A write loads ``core_time[35:4]`` with bits 3:0 and the fraction at 0,
+       and the lanes acquire again (Stale lanes)
    * - 0x10 + l
      - OFFSET_l
      - RO
@@ -584,45 +587,66 @@ together in the next. One write may set both reset bits, and the two resets then
 ``lane_enable`` takes effect in the write that carries it, also when that write requests a reset. Gain
 settings act at the next update, and the limits at the next word or period.
 
+Stale lanes
+===========
+
+A lane goes stale, and sets its sticky stale bit in ALARM, for one of three causes:
+
+* its horizon has not advanced for between ``stale_limit + 1`` and ``stale_limit + 2`` sync periods
+  (71 to 107 us at 1, 142 to 178 us at the reset value of 3), or one period more when it has not
+  advanced since it joined,
+* another lane that takes part in the merge has a full lane buffer while the merge waits on this lane,
+* four of its markers in a row are unmatched or rejected while it is locked.
+
+A stale lane leaves the merge, drops and counts what it holds in DROP_ORDER, raises STATUS.alarm and
+``flag_alarm`` through its bit, and acquires again. It rejoins once it has locked again, whether or not
+the host has cleared its bit. A chip that keeps sending hits never makes its lane stale, and
+neither does one that sends markers only, as long as the other chips lag it by less than the lane buffers
+hold less two periods (93 us in release 2.2, 257 us in release 3.0). A chip that stops, even while it lags
+by the most that the lane buffers absorb, loses only its own lane, with the hits that its lane still
+holds, and no hit of the other lanes is lost.
+
+After a chip's counter steps or is reloaded, or after a TIMEBASE write, every lane whose markers no longer
+pair goes stale within four of its markers and acquires again on the new time base. Three cases are not
+covered:
+
+* A step or a TIMEBASE write by a whole number of sync periods, within ``residual_limit``, leaves the
+  markers pairing with the wrong launches, and the lane's hits stay that many periods off.
+* A TIMEBASE write that moves the time back leaves ``last_sent`` ahead of every new hit, so joining lanes
+  drop their hits until ``last_sent`` passes or expires (4.67 s). Move the time base back with a core
+  reset instead, which restarts it at 0.
+* While another chip lags by more than 93 us (257 us in release 3.0), a lane that joins with few hits
+  holds the merge until its first word leaves its sorter, and the full buffers of the other lanes can
+  take it out again before that.
+
 Release 3.0
 ===========
 
 Release 3.0 has lane buffers of 1,024 hits instead of 512. Its ports, word formats, SPI frames and register
-map are those of release 1.1, and every register field keeps its address, access, reset value and
-meaning. The rows below hold for release 3.0 only.
+map are release 2.2's, and every register field keeps its address, access, reset value and meaning. It
+differs in these rows only.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 37 37
 
    * - behaviour
-     - releases 1.0 to 2.1
+     - release 2.2
      - release 3.0
    * - lag of one chip behind the others that the lane buffers absorb at full rate
      - 164 us
      - 328 us
    * - marked sync pulses on ``sync_out``
-     - at most one in 8 periods, the first one at the first pulse after ``rst_n`` or a core reset
+     - at most one in 8 periods, the first one 8 periods (285 us) after ``rst_n`` or a core reset
      - at most one in 16 periods, the first one 16 periods (570 us) after ``rst_n`` or a core reset
    * - lock (STATUS.locked) after a lane enters ``ACQ0``
      - within 10 sync periods (356 us) plus the chip's lag
      - within 18 sync periods (641 us) plus the chip's lag
-   * - first hit after a core reset
-     - at least 10 sync periods later
+   * - first hit after ``rst_n`` or a core reset
+     - at least 9 sync periods (321 us) later
      - at least 17 sync periods (606 us) later
-   * - causes of a stale lane (ALARM.stale)
-     - its horizon has not advanced for ``stale_limit`` sync periods
-     - as before, and also at once when another lane that takes part in the merge has a full lane buffer
-       while the merge waits on this lane's horizon
 
-A lane that goes stale by the new cause behaves as one that goes stale by its count: it leaves the merge,
-drops and counts what it holds, sets its stale bit in ALARM, which raises STATUS.alarm and
-``flag_alarm``, and acquires again. At the full offered rate a chip that lags 300 us leaves every other
-lane buffer with about 87 words free, so the new cause arises only when a chip lags beyond 328 us or stops
-while it lags. Such a chip then loses its own lane, and no hit of the other lanes is lost. In releases 1.0
-to 2.1 a chip that stops while it lags by more than 22 us costs hits of the other lanes as well
-(Spearmint-TSA specification, Known errata of releases 1.0 to 2.1). In the table of Where requests meet,
-marked pulses of release 3.0 are at least 16 periods apart.
+In the table of Where requests meet, marked pulses of release 3.0 are at least 16 periods apart.
 
 Where requests meet
 ===================

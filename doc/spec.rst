@@ -183,18 +183,27 @@ A marker cannot be paired by time before the offset is known, because the chip's
 anything (5 s, for example). Acquisition therefore marks one launch in time rather than leaving pulses
 out. While any enabled lane is in ``ACQ0``, the sync generator marks a launch by delaying it by 16
 ``clk_rd`` cycles (320 ns, 819 ticks). At most one launch in eight periods is marked, and every pulse is
-still sent.
+still sent. An acquiring lane pairs its stretched interval with the most recent marked launch, so the
+marker of a mark must arrive before the next mark is launched, which the eight periods (285 us) allow for
+every lag that the lane buffers hold.
+
+``rst_n`` and a core reset restart the time base and the sync schedule, and the first mark after them
+waits eight periods, as if the reset were a mark. A chip that lags still delivers markers of launches
+from before the reset, and one of them can be the stretched marker of an old mark, which must not be
+paired with a new one. With the wait, every marker owed from before the reset has arrived before a new
+mark exists.
 
 * In ``ACQ0`` the lane remembers the previous marker stamp and forms ``d = s - s_prev - 91180``. When
   410 < d < 1229, the interval before this marker was stretched by the marked launch, so this marker
   belongs to the most recent marked launch ``Lm``. The lane sets ``O = Lm - s``, ``A = s``, ``R = 0``
-  and goes to ``ACQ1``. The window is 819 +- 409 ticks, which tolerates 4,500 ppm of rate error.
+  and goes to ``ACQ1``. With no marked launch in the history it stays in ``ACQ0``. The window is 819 +- 409 ticks, which tolerates 4,500 ppm of rate error.
 * In ``ACQ1`` the next marker ``s2`` belongs to the launch after ``Lm`` (``L1``). The lane sets
   ``R = sat24(((L1 - Lm) - (s2 - A)) * 47104)``, ``O = L1 - s2``, ``A = s2`` and goes to ``LOCKED``.
   47,104 is 2\ :sup:`32` / 91,180, the rate that adds one tick over one period.
 
-A lane locks within ten periods (356 us) after it enters ``ACQ0``, plus its own lag. Its hits are dropped
-and counted until then. The rate from ``ACQ1`` is quantized to one tick per period (11 ppm) and carries
+A lane locks within ten periods (356 us) after it enters ``ACQ0``, plus its own lag, and after ``rst_n``
+or a core reset the first hit follows at least nine periods (321 us) later. Its hits are dropped and
+counted until then. The rate from ``ACQ1`` is quantized to one tick per period (11 ppm) and carries
 the launch quantization, and the loop removes both.
 
 Locked update
@@ -212,8 +221,8 @@ marker is counted as unmatched. When no launch lies less than half a period (45,
    e = (c - L) + (acc \gg edge\_shift)
 
 where ``acc`` is the lane's edge accumulator, which is cleared here. ``e`` is saturated to 16 bits into
-``last_residual``. When ``|e|`` exceeds ``residual_limit`` the marker is counted as rejected and nothing
-else changes. Otherwise, with every product and sum exact and one saturation at the end:
+``last_residual``. When ``|e|`` exceeds ``residual_limit`` the marker is counted as rejected and the
+estimates stay as they are. Otherwise, with every product and sum exact and one saturation at the end:
 
 * ``dO = -(e >>> kp_shift)`` and ``R' = R - (e << ki_shift)``.
 * ``A' = s``.
@@ -227,21 +236,32 @@ change that takes the step over the next period, up to 255 ticks, so the correct
 never runs backward. Hits of a chip stamped just before and just after a marker therefore keep their
 order across an update.
 
+The engine counts, for each locked lane, the markers in a row that it finds unmatched or rejected. An
+accepted update clears the count, and a marker replaced while it waited does not step it. When the count
+reaches 4 (``LOST_MARKERS``), the lane has lost its pairing and is handled as a stale lane. The loop
+returns it to ``ACQ0``, its stale bit in ALARM is set, and if it takes part in the merge it leaves and is
+flushed. It rejoins once it has locked again. One stray marker therefore changes nothing but its count,
+while a chip whose counter steps or is reloaded, or a TIMEBASE write, after which no locked lane's
+markers pair any more, costs a lane at most four of its markers (about 142 us plus its lag) before it
+acquires again on the right time base. A step by a whole number of periods, within ``residual_limit``,
+pairs every later marker with the wrong launch, and the count cannot see it. Neither can it see a wrong
+lock by whole periods, which the first mark's wait after a reset prevents (Acquisition).
+
 Edge residuals
 --------------
 
-On each internal edge the facing pixels of two chips see the same clusters. The chips sit as 0 1 over
-2 3. Edge 0|1 pairs column 255 of chip 0 with column 0 of chip 1 at the same row, and edge 2|3 column 255
+On each internal edge the facing pixels of two chips see the same clusters. The chips sit as
+0 1 over 2 3. Edge 0|1 pairs column 255 of chip 0 with column 0 of chip 1 at the same row, and edge 2|3 column 255
 of chip 2 with column 0 of chip 3. Edge 0/2 pairs row 0 of chip 0 with row 255 of chip 2 at the same
 column, and edge 1/3 row 0 of chip 1 with row 255 of chip 3. The position along an edge is the row on
-edges 0|1 and 2|3 and the column on edges 0/2 and 1/3. Chips 0 and 3, and chips 1 and 2, do not pair.
-The edge unit keeps the last hit at each of the 256 positions along its edge (valid, side, corrected
-time, time over threshold). A new edge hit reads its position. When the entry is valid, from the other
-side and at most ``edge_window`` from the new hit, the unit reports ``dt = t_new - t_old`` with the new hit's lane. Then
-the new hit overwrites the entry. The new hit's lane adds ``+dt`` to its accumulator and the other lane
-of the pair adds ``-dt``. The accumulators are 16-bit and saturating. A lane that is part of two edges
-can get two additions in one cycle, and both are added before the one saturation. A lane that is not
-locked holds its accumulator at zero.
+edges 0|1 and 2|3 and the column on edges 0/2 and 1/3. Chips 0 and 3, and chips 1 and 2, do not pair. The
+edge unit keeps the last hit at each of the 256 positions along its edge (valid, side, corrected time,
+time over threshold). A new edge hit reads its position. When the entry is valid, from the other side and
+at most ``edge_window`` from the new hit, the unit reports ``dt = t_new - t_old`` with the new hit's
+lane. Then the new hit overwrites the entry. The new hit's lane adds ``+dt`` to its accumulator and the
+other lane of the pair adds ``-dt``. The accumulators are 16-bit and saturating. A lane that is part of
+two edges can get two additions in one cycle, and both are added before the one saturation. A lane that
+is not locked holds its accumulator at zero.
 
 Stability
 ---------
@@ -335,12 +355,29 @@ cycles. The sent hit's time becomes ``last_sent``.
 Stale rule
 ----------
 
-Each active lane counts the sync periods since its horizon last advanced. When the count reaches
-``stale_limit`` (1 to 3, and register values of 0 act as 1 and values above 3 act as 3), the lane goes
-``OUT`` and is flushed, its bit in the ALARM register is set, and the tracking loop restarts
-acquisition. A lane whose chip sends markers only advances its horizon once per period and never goes
-stale. Since the count steps at period boundaries, a lane goes stale between ``stale_limit - 1`` and
-``stale_limit`` periods after its last advance.
+A stale lane goes ``OUT`` and is flushed, its bit in the ALARM register is set, and the tracking loop
+restarts acquisition. A lane goes stale for one of three causes.
+
+* Its horizon stops. Each active lane counts the period ticks since its horizon last advanced. The
+  count is zero when the lane enters ``JOINING`` and is cleared by every advance, also by one in the
+  cycle of a tick. The lane goes stale at the tick that brings the count to ``stale_limit + 2``, or to
+  ``stale_limit + 3`` while its horizon has not advanced since it joined (``stale_limit`` is 1 to 3,
+  and register values of 0 act as 1).
+* It holds back a full lane. When a lane that takes part in the merge has a full lane buffer while the
+  merge waits on an empty active lane whose horizon holds back the full lane's head, that lane goes stale
+  at once.
+* Its markers stop pairing (Locked update).
+
+A lane whose horizon stops therefore goes stale between ``stale_limit + 1`` and ``stale_limit + 2``
+periods after its last advance, 71 to 107 us at a limit of 1 and 142 to 178 us at 3. The count allows
+two ticks more than the limit because of lanes whose chips send markers only. Such a lane advances its
+horizon once a period, when each marker leaves its sorter on the arrival of the next. When the arrival
+moves across a tick by a few microseconds, two ticks fall between two advances. The marker that locks the
+lane does not enter the sorter, so the lane first advances when the second marker after its lock arrives,
+two or three ticks after it joined. A lane whose chip keeps sending, hits or markers only, never goes
+stale by its count at any limit, as long as ``disorder_bound`` stays below one period. A markers-only
+lane's horizon trails its chip by up to two periods, so the full-buffer cause can take it out when another
+chip lags it by more than the lane buffers hold less those two periods, 93 us with 512 words.
 
 Rates and buffer depth
 ======================
@@ -376,9 +413,9 @@ Rates and buffer depth
    * - lag held by one lane buffer at full rate
      - 512 / 3.125 Mword/s
      - 164 us
-   * - longest wait behind a lane that stops
-     - (1 + 3) x 35.62 us
-     - 142 us
+   * - longest wait behind a lane that stops, ``stale_limit`` 3
+     - (1 + 3 + 2) x 35.62 us
+     - 214 us
    * - launch history
      - 8 x 35.62 us
      - 285 us
@@ -393,9 +430,12 @@ When one lane lags the others by a time ``T``, the merge can send the other lane
 lagging lane's horizon, so each of them stores ``T`` times its own rate. At 3.125 Mword/s the 512
 entries hold 164 us (the holding and head registers add two entries). A lane whose chip sends markers
 only has a horizon one period behind, because each marker leaves its sorter only when the next one
-arrives. When such a chip stops, the other lanes wait for that period plus at most ``stale_limit``
-periods, which is 4 x 35.62 = 142 us at a limit of 3 and inside the 164 us. A limit of 4 would allow
-178 us, which is why 3 is the largest setting.
+arrives. When such a chip stops, the other lanes wait for that period plus at most ``stale_limit + 2``
+periods, which is 6 x 35.62 = 214 us at a limit of 3. That is longer than the 164 us that a lane
+buffer holds, and so is the wait behind any chip that stops while it lags. The full-buffer cause of the
+Stale rule bounds the wait instead. As soon as one lane buffer is full while the merge waits on the
+stopped lane, that lane goes stale, so a chip that stops loses only its own lane, and no hit of the other
+lanes is lost.
 
 The output FIFO holds 512 hits. After ``out_pause`` rises, at most two more hits are sent, because the
 pause passes a two-flop synchronizer and the port stops only at hit boundaries.
@@ -599,7 +639,7 @@ When each reset ends at its port
        and the crossing's rd side are out of reset
    * - ``out_*``
      - ``out_clk`` toggles from the first core cycle after the release, and the first hit follows once a
-       lane has locked and joined (at least ten sync periods after a core reset)
+       lane has locked and joined (at least nine sync periods after a core reset, 17 in release 3.0)
    * - ``spi_*``
      - a frame whose ``spi_cs_n`` falls after ``rst_n`` has risen. The core's control synchronizer
        releases two core cycles after ``rst_n``, long before the 40th ``spi_sclk`` edge completes a write
@@ -645,6 +685,14 @@ stopping at its own depth. That is 10 x 512 operations, about 5,200 core cycles 
 The run passes only when all ten pass, and the fail mask names the failing macros. Starting BIST takes
 every lane out of the merge, holds the core data path in reset and keeps ``out_valid`` low, and the data
 path is reset again when BIST ends, so no functional content survives it.
+
+BIST does not reset the crossings, so the receivers go on writing words into the hit FIFOs. While the data
+path reset holds the correction lane, it takes no word from them. Its pick (the FIFO pop, stage 1's valid
+and the round-robin pointer) stays off until the first cycle after the reset ends. The hit FIFOs fill
+during a run, and a word that then finds its FIFO full is dropped and counted in DROP_RX. Every word is
+therefore counted once, in DROP_RX or, once the lane is served again without a lock, in DROP_BAD or
+DROP_WINDOW, except the words that were inside the correction lane when the reset asserted, which are lost
+like any held word. DROP_RX wraps at 256, which a run of release 3.0 at the full offered rate passes.
 
 Floorplan
 =========
@@ -1652,20 +1700,35 @@ loop's marker slot on the engine's writes alone, the review's failing case, and 
 fails on the slot's assertion. A mutant that only holds a gate open changes power and nothing at the
 pins, so it survives, and it is listed with that reason.
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with its five known errata mended (Known errata of releases 1.0 to 2.1). The
+stale count, the lost pairing, the correction lane's pick in the data path reset, the full-buffer cause
+and the first mark's wait after a reset follow the rules above, and the pins, registers, clock gating,
+die, pad ring, floorplan, macro places, power grid and targets are release 2.1's. The layout is new,
+made by the same flow and settings from release 2.2's RTL. Release 2.2 replaces release 2.1 on the
+compact die, and release 3.0, which has release 1.0's die, pinout and pad ring, replaces release 1.2.
+
+The changes to the function show only in cases that releases up to 2.1 get wrong, and in the lock time
+after a reset. The first hit follows ``rst_n`` or a core reset by at least nine periods (321 us), where
+release 2.1 took about two. In cost they are 21 flops (the stale counts grow to three bits, and a flag of
+the first advance, a count of the markers in a row and a held pick are added) and about 230 cells at
+synthesis.
+
 Release 3.0
 ===========
 
-Release 3.0 is release 2.1 with lane buffers of 1,024 hits instead of 512, so that one chip can lag the
+Release 3.0 is release 2.2 with lane buffers of 1,024 hits instead of 512, so that one chip can lag the
 others by 328 us at full rate instead of 164 us. The clock gating, the pinout, the register map, the edge
-buffers, the output banks, ``SORT_DEPTH`` (4) and the targets stay as in release 2.1, and so does the
-function, apart from the lock time and one more cause of a stale lane (below). The larger macros do not
-fit the compact die, so release 3.0 goes back to release 1.0's die of 2,744 um with its pad ring. The
-lane depth, the length of the launch history and the mark spacing are parameters of the modules that
-change, with release 2.1's values as their defaults, and the deep chip top sets 1,024, 16 and 16. The
-review's fixes change the logic of the same modules, while release 2.1's files must go on building its
-frozen layout, so the deep build keeps its own copies of them, one whole module to a file, in place of
-release 2.1's. Releases 1.0 to 2.1 build as before. The layout's figures are given in the README with
-the run that made each, and the figures below are goals or estimates.
+buffers, the output banks, ``SORT_DEPTH`` (4) and the targets stay as in release 2.2, and so does the
+function, apart from the lock time (below). The larger macros do not fit the compact die, so release 3.0
+goes back to release 1.0's die of 2,744 um with its pad ring. The lane depth, the length of the launch
+history and the mark spacing are parameters of release 2.2's modules, with its values as their defaults,
+and the deep chip top sets 1,024, 16 and 16. Only the modules whose logic differs stand apart for the deep
+build, one whole module to a file in place of release 2.2's: the lane buffer with its two-cycle read, the
+SRAM wrapper, the BIST sequencer, the core that passes the sizes on, and the chip top. The layout's figures
+are given in the README with the run that made each, and the figures below are goals or estimates.
 
 Memories
 --------
@@ -1758,7 +1821,7 @@ The history keeps 16 launch times (570 us) instead of 8 (285 us). A locked lane 
 nearest valid launch, so the launch must still be in the history when a marker arrives 328 us after it.
 The serial search takes 16 cycles a marker, far less than the 4,096 cycles in which four markers arrive.
 
-At most one launch in 16 periods is marked, instead of one in 8. An acquiring lane pairs its stretched
+At most one launch in 16 periods is marked, instead of one in 8 as in release 2.2. An acquiring lane pairs its stretched
 interval with the most recent marked launch, so the marker of a mark must arrive before the next mark is
 launched. With marks 8 periods (285 us) apart that fails for a chip lagging 300 us. It delivers the
 marker of mark k after mark k+1 has been launched, takes an offset 8 periods (729,440 ticks) too large and
@@ -1766,12 +1829,8 @@ locks on it, because every later marker pairs just as well with the launch 8 per
 hits then leave 285 us out of place, and no alarm is raised. With marks 570 us apart, every lag up to
 328 us delivers the marker first.
 
-After ``rst_n`` or a core reset, both of which restart the time base and the sync schedule, the first
-mark waits 16 periods (570 us), where release 2.1 marks the first launch. A chip that lags still delivers
-markers of launches from before the reset, and one of them can be the stretched marker of an old mark,
-which release 2.1 pairs with the new one (Known errata of releases 1.0 to 2.1). With the wait, every
-marker owed from before the reset has arrived before a new mark exists. A stretched interval that finds no
-marked launch in the history leaves the lane in ``ACQ0``, and the lane locks on the first new mark.
+After ``rst_n`` or a core reset the first mark waits one mark spacing (Acquisition), here 16 periods
+(570 us), which covers every marker that a chip lagging up to 328 us still owes from before the reset.
 
 A lane therefore locks within 18 periods (641 us) after it enters ``ACQ0``, plus its own lag, instead of
 10 periods (356 us). After a core reset the first hit follows at least 17 periods (606 us) later. The reset
@@ -1784,36 +1843,29 @@ When one chip lags the others by a time ``T``, each other lane buffer holds ``T`
 and buffer depth). At 3.125 Mword/s the 1,024 entries hold 328 us, and a lag of 300 us fills a buffer to
 about 937 words.
 
-A buffer must also hold the wait behind a chip that stops. The merge then waits on the stopped lane's
-frozen horizon until the lane goes stale, up to (1 + ``stale_limit``) periods, while the other lanes go
-on storing at full rate. A chip that lags by ``T`` and then stops needs ``T`` plus that wait in every other
-buffer, and at ``stale_limit`` 3 the deep buffers would absorb such a stop only up to 328 - 142 = 186 us
-of lag. Beyond it a buffer fills, its sorter holds, the shared correction lane stalls and the other lanes'
-hit FIFOs overflow until the stopped lane goes stale. With chip 3 lagging 300 us, the other buffers have
-87 words free, which fill 28 us after chip 3 stops, well before lane 3 can go stale.
-
-The deep build therefore adds one rule, the fix of case D4 of the design review. When a lane that takes
-part in the merge has a full lane buffer while the merge waits on another lane's horizon, that other lane
-goes stale at once, with the same ALARM bit and the same rejoin as a lane that goes stale by its count.
-At the full offered rate a lag of 300 us leaves 87 words free, so the rule never fires in normal
-operation. A chip that lags beyond 328 us, or stops while it lags, then loses its own lane and no hit of
-the other lanes. ``stale_limit`` keeps its range of 1 to 3.
+When a chip that lags by ``T`` stops, the merge waits on its frozen horizon until the lane goes stale,
+while the other lanes go on storing at full rate. By its count alone that takes up to
+(1 + ``stale_limit`` + 2) periods, 214 us at ``stale_limit`` 3, so the deep buffers would absorb such a
+stop only up to 328 - 214 = 114 us of lag. With chip 3 lagging 300 us, the other buffers have 87 words
+free, which fill 28 us after chip 3 stops. The full-buffer cause of the Stale rule then takes lane 3 out at
+once, so the stop costs only its own lane. At the full offered rate a lag of 300 us leaves 87 words free,
+so that cause never arises while every chip keeps sending.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
    * - lag that the lane buffers absorb at full rate
-     - release 2.1 (512 words)
+     - release 2.2 (512 words)
      - release 3.0 (1,024 words)
    * - while every chip keeps sending
      - 164 us
      - 328 us
-   * - when the lagging chip may stop, ``stale_limit`` 3, without the rule
-     - 164 - 142 = 22 us
-     - 328 - 142 = 186 us
-   * - when the lagging chip may stop, with the full-buffer rule
-     - no such rule
+   * - when the lagging chip may stop, by the stale count alone (``stale_limit`` 3)
+     - none, the wait of 214 us exceeds 164 us
+     - 328 - 214 = 114 us
+   * - when the lagging chip may stop, with the full-buffer cause
+     - 164 us, and a stop costs only the stopped lane
      - 328 us, and a stop costs only the stopped lane
 
 Die and macro columns
@@ -1844,7 +1896,7 @@ release 1.0's package.
 Power
 -----
 
-Release 3.0 keeps release 2.1's target of at most 50.0 mW on the peak workload at the slow corner, as the
+Release 3.0 keeps release 2.1's and 2.2's target of at most 50.0 mW on the peak workload at the slow corner, as the
 sign-off power check reads it over the span of Peak workload. Release 2.1 reads 45.25 mW there (run r26).
 The larger die lengthens the clock trunk, and the deep macro takes 68 pJ a read and 86 pJ a write against
 the 512 x 64 macro's 56 and 66 pJ, so we estimate at most about 47.5 mW. The power check runs on the first
@@ -1869,14 +1921,14 @@ must still pass.
      - The lanes acquire at the usual small lag. Then one chip's delivery slows until it lags 300 us, and it
        holds that lag at the full offered rate for several periods.
      - No hit is lost, and one lane buffer has held at least 768 words (about 937 expected). On release
-       2.1's RTL the same case must lose hits.
+       2.2's RTL the same case must lose hits.
    * - lagging stop
      - After the lag case, the lagging chip stops.
      - No hit of the other lanes is lost, and the stopped lane goes stale with its alarm.
    * - lagging acquisition
      - One chip lags 300 us from the start.
      - The lane locks to the right launch, and its corrected times lie within the loop's tolerance of the
-       true times. On release 2.1's RTL it must fail on those times.
+       true times. On release 2.2's RTL it must fail on those times.
    * - reset behind a lag
      - A core reset 100 us after a marked launch, with one chip lagging 300 us.
      - The lane locks to the right launch.
@@ -1886,8 +1938,9 @@ lag_hits_lost``. The deep build's sign-off configuration (``spearmint-deep``) ho
 ``bench_lag_peak_words`` at least 768 and ``bench_lag_hits_lost`` at most 0, beside ``power_mw`` at most
 50.0. A buffer of 512 words cannot reach 768, so a passing run has used the depth that release 2.1 lacks.
 
-The reference model takes the lane depth, the history length, the mark spacing and both new rules as
-parameters whose defaults are release 2.1's. Its tests repeat the cases of this section on the deep
+The reference model takes the lane depth, the history length and the mark spacing as parameters whose
+defaults are release 2.2's, and it can switch off the full-buffer cause and the first mark's wait to show
+the faults of the older releases. Its tests repeat the cases of this section on the deep
 values: 937 words at a lag of 300 us and a loss of hits at 512, the pairing 8 periods off at a mark spacing
 of 8, the reset behind a lag, and the lagging chip that stops, which loses no hit of the other lanes with
 the full-buffer rule and several hundred without it.
@@ -1911,40 +1964,41 @@ Names
 Known errata of releases 1.0 to 2.1
 ===================================
 
-The review of release 3.0 found two faults that releases 1.0 to 2.1 share, its cases D2 and D4
-(Spearmint-TSA design review, Release 3.0). Their RTL and layouts are frozen, so the faults stay in them,
-and release 3.0 fixes both (Release 3.0).
+Releases 1.0 to 2.1 differ from the rules above in five places, which releases 2.2 and 3.0 mend. Their
+RTL and layouts are frozen.
 
-Wrong lock after a time-base reset behind a lagging chip
---------------------------------------------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
 
-After ``rst_n`` or a core reset the sync generator marks the first launch, 35.9 us after the reset, while
-a chip that lags still delivers markers of launches from before the reset. Take a launch marked 100 us
-before the reset and a chip lagging 300 us. The stretched marker of the old mark arrives 200 us after the
-reset, and the acquiring lane pairs it with the new marked launch. The next marker, of the launch after
-the old mark, pairs with the launch after the new one, so the lane locks with its offset 136 us too large.
-From then on every marker of a new launch lies about 6.5 us from its nearest launch and is rejected
-(a residual of about -16,700 ticks against the 2,048 of ``residual_limit``), while the lane stays locked
-and joined. Its hits leave 136 us out of place, only MARKERS.rejected counts, and no alarm is raised.
-
-The fault needs a mark requested more than 35.6 us before the reset, so that the launch after it was
-still sent, and less than the lag less 35.6 us before it, so that its marker arrives after the new mark.
-At a lag of 300 us that is a mark 35.6 to 264 us before the reset. Every lag above two periods (71 us)
-leaves such a span. At 100 us of lag, inside the 164 us that these releases absorb, a mark 35.6 to
-64 us before the reset fails in the same way, with the later markers rejected or unmatched. A board that
-resets the time base while a chip lags can find the fault in MARKERS and clear it by disabling and
-enabling the lane, which restarts its acquisition.
-
-Stopped chip behind a lag
--------------------------
-
-Rates and buffer depth sets the 142 us of wait behind a stopped chip against the 164 us that a lane
-buffer holds. That holds only for a chip that did not lag. A chip that lags by ``T`` has already filled
-the other buffers with ``T`` of hits, so the wait fits only while ``T`` + 142 us stays within 164 us. The
-lag at which a chip may stop is therefore 164 - 142 = 22 us at ``stale_limit`` 3, not 164 us, and 93 us at
-``stale_limit`` 1, whose wait is 71 us. Beyond it a stop fills the other buffers, the shared correction
-lane stalls and the other lanes' hit FIFOs overflow, with the lost words counted in DROP_RX, until the
-stopped lane goes stale. A lag without a stop is absorbed up to 164 us, as specified.
+   * - fault
+     - releases 1.0 to 2.1
+     - failing case
+   * - stale count
+     - A lane goes stale at the tick that brings its count to ``stale_limit``, between ``stale_limit - 1``
+       and ``stale_limit`` periods after its last advance.
+     - At ``stale_limit`` 1 every lane goes stale within three periods, however often it advances, and no
+       hit leaves the chip. At 2 a lane whose chip sends markers only goes stale two ticks after it joins,
+       before its first advance, and again after every lock.
+   * - lost pairing
+     - A locked lane whose markers are all unmatched or rejected stays locked and joined, because its
+       markers still move its horizon.
+     - A chip counter that steps by 2,500 ticks leaves the lane's hits about 1 us off the other lanes'
+       time scale and merged out of order. A counter reloaded far ahead or a TIMEBASE write leaves the
+       lanes with every hit dropped in DROP_WINDOW. No alarm is raised, until the host disables and
+       enables the lane.
+   * - BIST word count
+     - During BIST the correction lane pops a word from a hit FIFO every cycle into its reset stage 1.
+     - Words that reach the hit ports during a run are lost without a count, about 45 us of them.
+   * - a stopped chip behind a lag (case D4 of the design review)
+     - No full-buffer cause. The stale wait of up to 142 us at ``stale_limit`` 3 must fit beside the lag
+       in the other buffers.
+     - A chip that lags 105 us and stops costs the other lanes 276 hits, counted in DROP_RX.
+   * - a wrong lock after a time-base reset behind a lagging chip (case D2)
+     - The first launch after ``rst_n`` or a core reset is marked.
+     - With chip 3 lagging 97 us and a core reset 42 to 56 us after a marked pulse, the stretched marker
+       of the old mark is paired with the new one and lane 3 locks one or more periods off. Its markers
+       are rejected, its hits misplaced, and no alarm is raised.
 
 Sizes and margins
 =================
@@ -1974,7 +2028,8 @@ clock period.
        depth)
      - 8.0 cycles per hit, 12.5 Mword/s offered with 0 hits lost and 0 misordered
    * - lane buffer lag
-     - 512 words hold 164 us at full rate, against a wait of at most 142 us behind a stopped lane
+     - 512 words hold 164 us at full rate. Release 1.0 set them against a wait of at most 142 us behind a
+       stopped lane; from release 2.2 the full-buffer cause of the Stale rule bounds that wait
      - not a run figure. The lag runs of the bench (``lag``, ``quiet``) pass
    * - hit inputs
      - 2.0 to 9.0 ns after ``clk_rd`` at its pin, of its 20 ns period
@@ -2032,7 +2087,10 @@ Known hazards
      - Output registers sit where a channel reaches the east edge, and the first placement run checks the
        200 um rule.
    * - One quiet chip stops the merge.
-     - Markers through the sorter, release by age, horizons of empty lanes, stale limit of at most 3.
+     - Markers through the sorter, release by age, horizons of empty lanes, a stale count that allows a
+       markers-only lane its late markers, and the full-buffer cause of the Stale rule.
+   * - A locked lane whose chip counter steps or is reloaded, or a TIMEBASE write.
+     - Four markers in a row unmatched or rejected take the lane out as stale, and it acquires again.
    * - A marker paired with the wrong pulse.
      - Eight launches kept, a marked launch for acquisition, pairing by nearest launch after lock.
    * - A marker lost between ``ACQ0`` and ``ACQ1`` lets ``s2`` belong to the launch after ``L1``. The

@@ -5,6 +5,14 @@ proc build_clock_trees {args} {
   clock_tree_synthesis {*}$args -max_skew $::env(CTS_MAX_SKEW)
 }
 
+# Area that the resizer may spend for a period's worth of slack (RESIZE_AREA_PER_PERIOD), where a layout sets
+# it, once the design is read
+proc set_resize_area {} {
+  if {[info exists ::env(RESIZE_AREA_PER_PERIOD)] && $::env(RESIZE_AREA_PER_PERIOD) ne ""} {
+    set_opt_config -area_per_period $::env(RESIZE_AREA_PER_PERIOD)
+  }
+}
+
 # Detailed route, stopped after a time limit
 proc route_in_detail {drc_report} {
   detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \

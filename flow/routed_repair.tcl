@@ -48,6 +48,7 @@ proc instance_names {} {
 # what rerouting adds, hold repair in both modes, legal placement, incremental global route, antenna diodes,
 # decap in the row gaps, detailed route and fillers again. The caller extracts afterwards.
 proc repair_routed_round {out} {
+  set_resize_area
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)

@@ -126,28 +126,13 @@ proc clock_nets_over_srams {} {
   return $found
 }
 
-read_spef -corner slow $out/5_fill_slow.spef
-read_spef -corner fast $out/5_fill_fast.spef
-read_test_parasitics $out/5_fill
-set start [clock seconds]
-
-# repair rounds
-set round 0
-while {![routed_timing_met] && $round < $::env(ECO_ROUNDS)} {
-  incr round
-  utl::info FLW 98 "filled layout short of its margins, ECO round $round"
-  source flow/stage_report.tcl
-  remove_metal_fill
-  repair_routed_round $out
-  file rename -force $out/drc.rpt $out/final_route_drc.rpt
-  source flow/metal_fill.tcl
-  extract_all $out/final
-}
-set extracted [expr {$round > 0}]
-
-# clock nets off the SRAMs, routed again with the fill out
-set crossing [clock_nets_over_srams]
-if {[llength $crossing] > 0} {
+# Clock nets off the SRAMs, routed again with the fill out and the crossed outlines blocked. It runs before
+# the repair rounds, because a trunk net that goes round an SRAM takes time from the paths that it clocks.
+proc route_clocks_off_srams {out} {
+  set crossing [clock_nets_over_srams]
+  if {[llength $crossing] == 0} {
+    return 0
+  }
   utl::info FLW 150 "[llength $crossing] clock nets with wire over an SRAM that they do not reach, routed again:\
  [join [lmap net $crossing {$net getName}] {, }]"
   remove_metal_fill
@@ -162,12 +147,41 @@ if {[llength $crossing] > 0} {
   foreach block $blocks {
     odb::dbObstruction_destroy $block
   }
-  set left [clock_nets_over_srams]
-  if {[llength $left] > 0} {
-    utl::warn FLW 151 "[llength $left] clock nets still have wire over an SRAM, such as [[lindex $left 0] getName]"
-  }
   source flow/metal_fill.tcl
+  return 1
+}
+
+read_spef -corner slow $out/5_fill_slow.spef
+read_spef -corner fast $out/5_fill_fast.spef
+read_test_parasitics $out/5_fill
+set start [clock seconds]
+set extracted 0
+if {[route_clocks_off_srams $out]} {
+  extract_all $out/final
+  set extracted 1
+}
+
+# repair rounds
+set round 0
+while {![routed_timing_met] && $round < $::env(ECO_ROUNDS)} {
+  incr round
+  utl::info FLW 98 "filled layout short of its margins, ECO round $round"
+  source flow/stage_report.tcl
+  remove_metal_fill
+  repair_routed_round $out
+  file rename -force $out/drc.rpt $out/final_route_drc.rpt
+  source flow/metal_fill.tcl
+  extract_all $out/final
+  set extracted 1
+}
+
+# a repair round may route a clock net over an SRAM again
+if {[route_clocks_off_srams $out]} {
   set extracted 0
+}
+set left [clock_nets_over_srams]
+if {[llength $left] > 0} {
+  utl::warn FLW 151 "[llength $left] clock nets still have wire over an SRAM, such as [[lindex $left 0] getName]"
 }
 if {!$extracted} {
   extract_all $out/final

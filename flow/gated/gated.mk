@@ -35,8 +35,13 @@ GATED_ROUTED_SETUP_MARGIN = 0.35
 # The ECO stage is release 3.0's, which also repairs hold in the scan modes and routes again a clock net
 # that crosses an SRAM it does not reach, as layout g4's first ECO stage left one.
 GATED_ECO_SCRIPT = flow/deep/eco.tcl
+# The resizer stopped layout g4's routed repair 0.11 ns short of the routed margin, and the ECO rounds at
+# -0.023 ns on a lane buffer's write pointer, because by its own measure the area of a further step cost
+# more than the slack that it gained. A third of the rows are free, so it may spend more.
+GATED_AREA_PER_PERIOD = 20
 GATED_SETTINGS = LAYOUT_DIR=$(GATED_LAYOUT) NETLIST=$(GATED_NETLIST) $(COMPACT_TIMING) $(COMPACT_SCAN) \
                  ROUTED_SETUP_MARGIN=$(GATED_ROUTED_SETUP_MARGIN) ECO_STAGE_SCRIPT=$(GATED_ECO_SCRIPT) \
+                 RESIZE_AREA_PER_PERIOD=$(GATED_AREA_PER_PERIOD) \
                  FLOORPLAN_SCRIPT=flow/compact/floorplan.tcl \
                  'FLOORPLAN_INPUTS=$(GATED_FLOORPLAN_INPUTS)' \
                  PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) 'FRONTEND_FILL=$(COMPACT_FRONTEND_FILL)' \

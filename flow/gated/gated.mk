@@ -37,8 +37,9 @@ GATED_ROUTED_SETUP_MARGIN = 0.35
 GATED_ECO_SCRIPT = flow/deep/eco.tcl
 # The resizer stopped layout g4's routed repair 0.11 ns short of the routed margin, and the ECO rounds at
 # -0.023 ns on a lane buffer's write pointer, because by its own measure the area of a further step cost
-# more than the slack that it gained. A third of the rows are free, so it may spend more.
-GATED_AREA_PER_PERIOD = 20
+# more than the slack that it gained. A third of the rows are free, so it may spend more; at 20 and at 100
+# the route stage still ended 0.10 ns short, and the ECO stage at +0.004 and +0.020 ns (run r30).
+GATED_AREA_PER_PERIOD = 100
 GATED_SETTINGS = LAYOUT_DIR=$(GATED_LAYOUT) NETLIST=$(GATED_NETLIST) $(COMPACT_TIMING) $(COMPACT_SCAN) \
                  ROUTED_SETUP_MARGIN=$(GATED_ROUTED_SETUP_MARGIN) ECO_STAGE_SCRIPT=$(GATED_ECO_SCRIPT) \
                  RESIZE_AREA_PER_PERIOD=$(GATED_AREA_PER_PERIOD) \

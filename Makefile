@@ -396,7 +396,7 @@ signoff:
 	$(MAKE) gated-checks
 	$(MAKE) deep-checks
 	$(MAKE) xprop-sim XPROP_RTL_FILES="$(GATED_RTL_FILES)" XPROP_DIR=$(GATED_BUILD)/xprop
-	$(MAKE) xprop-sim XPROP_RTL_FILES="$(DEEP_RTL_FILES)" XPROP_DIR=$(DEEP_BUILD)/xprop
+	$(MAKE) xprop-sim XPROP_RTL_FILES="$(DEEP_RTL_FILES)" XPROP_DIR=$(DEEP_BUILD)/xprop 'SIM_SRAMS=$(DEEP_SRAMS)'
 	@mkdir -p build/signoff
 	$(call signoff_run,spearmint_gated,-D layout=$(GATED_LAYOUT),$(SIGNOFF_WAVE_JOBS)) & \
 	  $(call signoff_run,spearmint_deep,-D layout=$(DEEP_LAYOUT),$(SIGNOFF_WAVE_JOBS)) & \

@@ -564,7 +564,7 @@ module track_loop
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      missed_idle: assert (!rst_n || lane_state[lane] == LOCKED || missed_count[lane] == '0);
+      missed_idle: assert (rst_n !== 1'b1 || lane_state[lane] === LOCKED || missed_count[lane] === '0);
     end
   end
 

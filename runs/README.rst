@@ -11,7 +11,8 @@ r17 and r20 keep short excerpts of their reports in ``r11_release/``, ``r14_rele
 runs r23 and r24 the power tables and layout excerpts of release 2.1 in ``r23_measure/`` and ``r24_gated/``,
 run r26 the excerpts of release 2.1's release run and its power tables in ``r26_release/``, run r27
 the read paths of release 3.0's layout in ``r27_deep/``, run r29 the excerpts of release 3.0's sign-off
-run and its power tables in ``r29_deep/``,
+run and its power tables in ``r29_deep/``, run r30 release 3.0's DRC densities in ``r30_layouts/``, run r31
+the excerpts of the sign-off runs of releases 2.2 and 3.0 in ``r31_release/``,
 and the ECO records r13 and r16 their region's picture in ``r13_eco1/`` and ``r16_eco12/``. Run r12 built no layout: ``r12_mutants.rst`` (the tests
 for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak workload).
 
@@ -321,6 +322,28 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - 2 rules, the global GatPoly and Metal2 densities
      - 47.40 mW, 68.3%
      - `r29_deep`_
+   * - r30
+     - the mends of releases 2.2 and 3.0: layout d3 (the compact die's fill on d2's netlist), then g4 and d4
+       to GDS with their checks; g4 misses the fill-aware timing
+     - release 2.2 (gated), 3.0 (deep), d3, g4, d4
+     - d3 +0.697; g4 +0.020, d4 +0.864 (flow, sign-off's extraction)
+     - 0
+     - g4 +0.105, d4 +0.104
+     - 0
+     - 0 on d4 with the extra rules (before the stale count went back)
+     - 48,432 and 48,416 cells synthesized; Activ 35.36 %, GatPoly 17.47 %, Metal2 38.89 % on d4
+     - `r30_layouts`_
+   * - r31
+     - sign-off of releases 2.2 (g4) and 3.0 (d4) with --record: 2.2 SIGNOFF PASS and a fill-aware miss,
+       3.0 SIGNOFF FAIL on one SRAM input's slew
+     - release 2.2, release 3.0
+     - +0.020, +0.864
+     - 0
+     - +0.105, +0.104
+     - 0
+     - 0, 0 with the extra rules
+     - 45.08 and 47.48 mW, 73.7% and 68.2%
+     - `r31_release`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -350,6 +373,8 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r27_deep: r27_deep.rst
 .. _r28_deep_bench: r28_deep_bench.rst
 .. _r29_deep: r29_deep.rst
+.. _r30_layouts: r30_layouts.rst
+.. _r31_release: r31_release.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

@@ -53,20 +53,20 @@ spearmint-deep,bench_offered_mhits,12.396
 spearmint-deep,bench_offered_mwords,12.504
 spearmint-deep,bench_peak_end_ns,958400
 spearmint-deep,bench_peak_start_ns,633300
-spearmint-deep,cell_area_um2,1.21173e+06
+spearmint-deep,cell_area_um2,1.20764e+06
 spearmint-deep,core_area_um2,4.00808e+06
 spearmint-deep,die_area_um2,7.52954e+06
-spearmint-deep,excepted_endpoints,15646
+spearmint-deep,excepted_endpoints,15722
 spearmint-deep,exceptions,32
-spearmint-deep,hold_slack_ns,0.09507
+spearmint-deep,hold_slack_ns,0.10392
 spearmint-deep,max_delays_ns,48.695
 spearmint-deep,multicycles,3
 spearmint-deep,period_ns,8.695
-spearmint-deep,power_mw,47.3949
-spearmint-deep,setup_slack_ns,0.700442
-spearmint-deep,synth_cells,48679
-spearmint-deep,timed_endpoints,108862
-spearmint-deep,wire_length_um,5.04449e+06
+spearmint-deep,power_mw,47.4756
+spearmint-deep,setup_slack_ns,0.864413
+spearmint-deep,synth_cells,48243
+spearmint-deep,timed_endpoints,109135
+spearmint-deep,wire_length_um,4.80095e+06
 spearmint-eco1,bench_bist_memories_passed,10
 spearmint-eco1,bench_hits_lost,0
 spearmint-eco1,bench_hits_misordered,0
@@ -95,19 +95,19 @@ spearmint-gated,bench_hits_misordered,0
 spearmint-gated,bench_merge_cycles_per_hit,8
 spearmint-gated,bench_offered_mhits,12.393
 spearmint-gated,bench_offered_mwords,12.5
-spearmint-gated,bench_peak_end_ns,713300
-spearmint-gated,bench_peak_start_ns,383300
-spearmint-gated,cell_area_um2,1.16969e+06
+spearmint-gated,bench_peak_end_ns,673400
+spearmint-gated,bench_peak_start_ns,348300
+spearmint-gated,cell_area_um2,1.17144e+06
 spearmint-gated,core_area_um2,3.04045e+06
 spearmint-gated,die_area_um2,6.17522e+06
-spearmint-gated,excepted_endpoints,14314
+spearmint-gated,excepted_endpoints,14398
 spearmint-gated,exceptions,28
-spearmint-gated,hold_slack_ns,0.048853
+spearmint-gated,hold_slack_ns,0.104822
 spearmint-gated,max_delays_ns,48.695
 spearmint-gated,multicycles,1
 spearmint-gated,period_ns,8.695
-spearmint-gated,power_mw,45.248
-spearmint-gated,setup_slack_ns,0.391547
-spearmint-gated,synth_cells,48203
-spearmint-gated,timed_endpoints,105634
-spearmint-gated,wire_length_um,3.92878e+06
+spearmint-gated,power_mw,45.0775
+spearmint-gated,setup_slack_ns,0.020132
+spearmint-gated,synth_cells,48408
+spearmint-gated,timed_endpoints,105903
+spearmint-gated,wire_length_um,3.93243e+06

@@ -4,99 +4,248 @@ Spearmint-TSA is a quad-module timestamp aligner and hit merger for timestamping
 behind the four readout chips of a quad pixel-detector module, measures each chip's clock offset and rate
 against its own 115 MHz core clock, corrects every hit onto that one time scale, and sends all hits out in
 global time order on a 16-bit source-synchronous port. It is a 68-pad chip on IHP SG13G2 with ten SRAMs
-and a seal ring, built flat as one level, in two dies: 2,744 um square and the compact 2,485 um square.
-Release 3.0 is a derivative with lane buffers of 1,024 hits on the 2,744 um die.
+and a seal ring, built flat as one level. Two releases are delivered: release 2.2 on the compact die of
+2,485 um and release 3.0, with lane buffers of 1,024 hits, on the 2,744 um die.
 
 ## What the repository builds
 
-`make signoff` builds five releases from the committed files and signs off each one.
+`make signoff` builds the two delivered releases from the committed files and signs off each one.
 
 | release | function | die | layout | sign-off configuration | status |
 |---|---|---|---|---|---|
-| 1.0 | the first function | 2,744 um square (7.530 mm2) | the flow from the RTL (`make gds`) | `signoff/spearmint.toml` | signed off (r11, again in r17, r20, r22 and r26); built as the base of release 1.2 |
-| 1.2 | release 1.1's: a late drop sets an alarm bit | 2,744 um square | metal-only change on release 1.0's layout (`make eco1-gds`) | `signoff/spearmint_eco1.toml` | current for the 2,744 um die (signed off in r17, again in r20, r22 and r26) |
-| 2.0 | release 1.1's | 2,485 um square (6.175 mm2) | the compact flow from release 1.1's RTL (`make compact-gds`) | `signoff/spearmint_compact.toml` | signed off (r22, again in r26); the 2,485 um die without clock gating, 61.6 mW |
-| 2.1 | release 1.1's, with clock gating | 2,485 um square | the compact flow from release 2.1's RTL (`make gated-gds`) | `signoff/spearmint_gated.toml` | signed off (r26); current for the 2,485 um die, 45.2 mW |
-| 3.0 | release 2.1's with lane buffers of 1,024 hits, a two-cycle lane buffer read and the fixes of errata D2 and D4 | 2,744 um square | the deep flow from release 3.0's RTL (`make deep-gds`) | `signoff/spearmint_deep.toml` | not signed off: its whole sign-off run r29 failed only two global density rules of the DRC, which stand in `signoff/pending`, and no release run has been made |
+| 2.2 | release 2.1's, clock-gated, with the five errata of releases 1.0 to 2.1 mended | 2,485 um square (6.175 mm2) | layout g4, the gated flow from release 2.2's RTL (`make gated-gds`) | `signoff/spearmint_gated.toml` | not signed off: run r31 ended SIGNOFF PASS (29 checks), and the project's timing with the fill counted misses setup by 0.251 ns on lane 3's write pointer, which stands in `signoff/pending` |
+| 3.0 | release 2.2's with lane buffers of 1,024 hits and a two-cycle lane buffer read | 2,744 um square (7.530 mm2) | layout d4, the deep flow from release 3.0's RTL (`make deep-gds`) | `signoff/spearmint_deep.toml` | not signed off: run r31 passed 28 checks and failed the electrical check on one SRAM input's slew (0.710 ns against 0.595 ns), which stands in `signoff/pending`; its project checks passed |
 
-Release 1.1 is replaced by release 1.2 and is not built any more (Release 1.1 below). Releases 1.2,
-2.0 and 2.1 have the same function and pinout. Release 3.0 has release 1.0's pinout and pad ring and
-release 2.1's function and registers, apart from its deeper lane buffers, its lock time and one more cause
-of a stale lane (Release 3.0 below). Release 1.2 differs from the other two in die, bond pad
-positions and scan chains, and release 2.1 from release 2.0 in its clock gates, scan chains and power
-(Spearmint-TSA integration notes).
+Release 2.2 replaces release 2.1 on the compact die. Release 3.0 has release 1.0's die, pinout, pad ring
+and package and release 2.2's registers and function, apart from the lag that its lane buffers absorb and
+its lock time, so it replaces release 1.2 on the 2,744 um die. Releases 1.0, 1.2, 2.0 and 2.1 keep the
+faults that Known errata of releases 1.0 to 2.1 below lists, are no longer built or delivered, and build
+and sign off at commit 5611fd3 (Earlier releases below). Their RTL stays in `rtl/` and `eco/rtl.patch`,
+because releases 2.2 and 3.0 build on it, and release 1.2's metal-only change stays in
+`eco/eco_layout.mk` and its scripts in `eco/`, outside the build and CI. Release 1.0's floorplan stage is
+still built, as the base of release 3.0's floorplan.
 
-<img src="doc/layout.png" width="320" alt="routed chip">
+<img src="doc/layout_gated.png" width="280" alt="routed release 2.2 die"> <img src="doc/layout_deep.png" width="280" alt="routed release 3.0 die">
 
-The picture is the routed chip with its top two metals: the pad ring with its bond pads, the core ring
-and straps of the power grid, the ten SRAMs along the west and east core edges, and the logic in the
-channels between them. It was drawn from the layout of run r09, which releases 1.0 to 1.2 share on
-these layers.
+The pictures are layouts g4 (release 2.2) and d4 (release 3.0) with their top two metals: the pad ring
+with its bond pads, the core ring and straps of the power grid, the ten SRAMs and the logic between them
+(`make gated-image`, `make deep-image`, run r30).
 
 The design is described in `doc/spec.rst` (the specification, with floorplan, clocking and the sizes
-and margins of the release), `doc/interface.rst` (ports, words, registers and where requests meet),
+and margins of each release), `doc/interface.rst` (ports, words, registers and where requests meet),
 `doc/integration.rst` (supplies, clocks, reset, board timing, BIST and scan test for the integrator and
-the board), `doc/pinout.rst` (every pad with its bond pad position, generated from the layout) and
-`doc/design_review.rst`. Run records are in `runs/`.
+the board), `doc/pinout.rst` and `doc/pinout_compact.rst` (every pad with its bond pad position on each
+die, generated from the layout) and `doc/design_review.rst`. Run records are in `runs/`.
+
+## What releases 2.2 and 3.0 mend
+
+Five faults of releases 1.0 to 2.1, found by directed runs at the pins and by the review of release 3.0,
+are mended in the RTL of both releases (Spearmint-TSA specification, Stale rule, Locked update, Memories
+and BIST, Acquisition and Release 2.2):
+
+- The stale count allows a lane two ticks more than `stale_limit`, and three before its first advance, so
+  a lane whose chip keeps sending, hits or markers only, never goes stale. A lane whose horizon stops goes
+  stale 71 to 107 us after its last advance at `stale_limit` 1 and 142 to 178 us at 3.
+- A locked lane whose markers are unmatched or rejected four times in a row loses its pairing and is
+  taken as stale: it leaves the merge, raises its stale alarm and acquires again. A chip counter that
+  steps or is reloaded, and a TIMEBASE write, no longer leave a lane locked to the wrong time base.
+- The correction lane takes no word from the hit FIFOs while the data path reset holds it, so words that
+  arrive during BIST are counted once, in DROP_RX when they find their FIFO full.
+- Release 2.2 takes release 3.0's fixes of errata D4 (a lane with a full buffer makes the lane that holds
+  it back stale at once) and D2 (the first mark after a reset waits one mark spacing, 8 periods here).
+
+The modules that change stand whole in `rtl/gated/` (the merge, the lane buffer, the tracking loop, the
+sync generator, the correction lane and the core), with the lane depth, history and mark spacing as
+parameters whose defaults are release 2.2's; `rtl/deep/` keeps only what release 3.0 changes beyond them
+(the lane buffer with its two-cycle read, the SRAM wrapper, the BIST sequencer, the core and the chip top).
+The bench has a check for each fault that failed on the RTL before the mends (run r30), and the reference
+model follows the new rules.
+
+## Releases 2.2 and 3.0
+
+Each figure below is run r31's (`runs/r31_release.rst`), the sign-off command's whole run of layouts g4
+and d4 with `--record` from commit f6851ba, and the project's checks beside it, unless it names another
+run. Neither release is signed off yet: release 2.2 misses the timing with the fill counted and release
+3.0 one slew limit, and no release run with `--release` has been made.
+
+| target | specification | release 2.2 (2,485 um die, layout g4) | release 3.0 (2,744 um die, layout d4) |
+|---|---|---|---|
+| core clock, slow corner | 8.695 ns (115 MHz) | +0.020 ns in func (lane 3's `write_pointer_q[8]`, from the merge's `last_sent_q`) | +0.864 ns in func and BIST |
+| hold, all modes and corners | 0 | +0.105 ns | +0.104 ns |
+| timing with the fill counted (own script, the router's extraction) | setup and hold met | missed: -0.251 ns setup in func, -0.026 ns in BIST (`out_word_q[14]`), hold +0.093 ns; pending | +0.653 ns setup (`partial_low[36]`), +0.101 ns hold |
+| lane buffer reads (own script, slow corner) | release 3.0: two cycles | one cycle, in the setup figure above | +6.891 ns into the heads and +7.188 ns into the BIST compares with the multicycle; -1.804 and -1.507 ns timed in one cycle |
+| slew, load and fanout | within the kit's limits | met | edge buffer 3's `A_MEN` 0.710 ns against 0.595 ns; pending |
+| clock insertion delay / skew (clk_core, own script) | 3.5 ns / 0.6 ns | 2.226 / 0.434 ns slow, 1.415 / 0.268 ns typical, 0.964 / 0.187 ns fast | 2.364 / 0.457 ns slow, 1.502 / 0.286 ns typical, 1.003 / 0.180 ns fast |
+| die | outline at most 7,530,000 um2 | 2,485 x 2,485 um (6.175 mm2) | 2,744 x 2,744 um (7.530 mm2) |
+| utilization (cells and macros over the core) | 53% at RTL freeze | 73.7% after routing, a departure (Spearmint-TSA specification, Die from the pad ring) | 68.2% after routing, a departure (Spearmint-TSA specification, Release 3.0) |
+| cells | about 56,000 synthesized, 65,000 placed | 48,408 synthesized, 67,555 in the routed layout, 9,869 flops | 48,243 synthesized, 67,651 in the routed layout, 10,201 flops |
+| static IR drop | 1.6% per rail at the peak workload's power | 0.46% (5.01 mV) on VDD, 0.39% (4.23 mV) on VSS | 0.32% (3.45 mV) on VDD, 0.29% (3.16 mV) on VSS |
+| power on the peak workload | at most 50.0 mW (Releases 2.1 and 3.0) | 45.1 mW (45.077) | 47.5 mW (47.476) |
+| clock gates (least enable slack, clock-gating check on the built tree) | every gate's enable slack listed | +2.212 ns at the slow corner | +1.701 ns at the slow corner |
+| spare cells (own script) | 2% of cell area, every flop within 200 um | 46 groups, 2.32%, farthest flop 177 um | 51 groups, 2.50%, farthest flop 172 um |
+| scan (chain file of the layout, test-mode run) | every flop on a chain | 9,869 of 9,869, chains of 3,289, 3,290 and 3,290 | 10,201 of 10,201, chains of 3,400, 3,400 and 3,401 |
+| lag held at full rate with no hit lost | release 3.0: at least 768 words, no hit lost | 164 us (512 words), the specification's | 934 words, 0 lost |
+| sustained workload | no hit lost or misordered at 12.5 Mwords/s | 0 lost, 0 misordered, 12.39 Mhit/s | 0 lost, 0 misordered, 12.40 Mhit/s |
+| merge rate | at most 8 core cycles per hit | 8.0 | 8.0 |
+| memory BIST | all ten SRAMs pass | 10 of 10 on the RTL and both netlists | 10 of 10 on the RTL and both netlists |
+| mutants | the sign-off command's bar, 26 of 30 and 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 17 of 20 |
+| DRC and LVS | clean, no waiver | 0 markers with the kit's extra rules, LVS clean | 0 markers with the kit's extra rules (Activ 35.36 %, GatPoly 17.47 %, Metal2 38.89 % on d4 in run r30), LVS clean |
+
+Port slacks are the project's timer (`flow/port_slacks.tcl`) on the final database with the run's own
+parasitics, over func and BIST at the slow and fast corners. The clock skew in the table is the
+specification's (Floorplan, Clock trunk), from `flow/clock_report.tcl`. Power and drop are counted over
+the peak workload's span of the bench (Spearmint-TSA specification, Peak workload). The timing with the
+fill counted is `make gated-fill-timing` and `make deep-fill-timing` (Spearmint-TSA specification,
+Timing as sign-off reads it). Short excerpts of the sign-off runs are in `runs/r31_release/`.
+
+### What was run and what was not
+
+Run r31 ran, on layouts g4 and d4 of commit f6851ba, every check of the sign-off command without the
+release flag and with `--record` (lock, design, bench, coverage, mutants, gate-level bench runs on the
+synthesized and final netlists with BIST on all ten SRAMs and the test-mode run with each layout's chain
+file, size, equivalence, RTL comparison, structure, crossings, placement, macros, grid, routing,
+antennas, power, IR drop, DRC with the kit's extra rules, LVS, corners, parasitics, slack, clocks,
+electrical, SDC, constraints, exceptions, goals and record), the two releases side by side on 6 and 7
+jobs. Beside them ran every project check of `make gated-checks` and `make deep-checks` (release 3.0's
+in 431 s, the read probe and the control among them) and the four-state reset simulation of both RTLs.
+The four-state run first failed on the new missed-marker assertion of the tracking loop, which read an
+unknown `rst_n` at power-up; the assertion was mended at commit 69cf01d and both runs pass, and both
+synthesized netlists are byte for byte those of f6851ba, since synthesis drops the assertion.
+
+Not run: the release runs with `--release`, which compare their figures with a record that this run
+writes, so they need a run of their own after it; the power before the lanes join and the output skew
+table of either release; a DRC or LVS of the hand-off views beyond the GDS. The SRAMs, pads and bond pads
+are black boxes to DRC and LVS, the RTL comparison is made with scan held off, power and IR are at the
+slow corner, static and without glitches, and the timing with the fill counted reads the router's fill
+in the database, not the Metal2 fill over the pad ring that the GDS adds. Each release's equivalence
+check leaves the rate multiply's compare points on random cycles, which the sign-off command notes and
+passes.
+
+### Known weaknesses
+
+- A lane takes up to four of its markers, about 142 us plus its lag, to find that its markers no longer
+  pair, and its hits leave off the common time scale meanwhile (about 1 us off after a counter step of
+  2,500 ticks). A step or a TIMEBASE write by a whole number of sync periods, within `residual_limit`,
+  pairs every later marker with the wrong launch and is not found at all, and neither is a lock whole
+  periods off. In the control on release 2.2's RTL, a chip that drifts to 300 us of lag, beyond the
+  164 us that release 2.2 holds, relocks 8 periods off (run r30).
+- A TIMEBASE write that moves the time back leaves `last_sent` ahead of every new hit, so joining lanes
+  drop their hits until it passes or expires (4.67 s); the interface asks for a core reset instead.
+- A markers-only lane's horizon trails its chip by up to two periods, so with another chip lagging by
+  more than 93 us (257 us in release 3.0) the full-buffer rule can take it out, and a lane with few hits
+  that joins then can be taken out again before its first word leaves its sorter (review case M1).
+- A chip that stops loses the hits that its lane still holds when the lane goes stale, as many as a lag
+  behind another chip let it gather (review case M2, up to a few hundred). The count that would keep them
+  made lanes that stop together go stale one after another, and was taken out again (run r30).
+- A `residual_limit` below about 64 ticks, or a `disorder_bound` above one period, can make a healthy
+  lane stale; the interface states both.
+- Release 2.2's layout g4 misses setup with the fill counted by 0.251 ns on lane 3's write pointer and by
+  0.026 ns on the merge's output word in BIST. The join compare against `last_sent` in the merge drives
+  lane 3's write pointer 400 um away through two one-drive gates, and the gated tree clocks `last_sent_q`
+  0.33 ns later than the lane buffer's free-running registers. The routed repair stops 0.10 ns short of
+  its margin there, and sizing the two gates alone gains about 0.13 ns (runs r30 and r31).
+- Release 3.0's layout d4 leaves edge buffer 3's `A_MEN` at 0.710 ns of slew against its limit of
+  0.595 ns: its driver, an `inv_2`, stands 245 um from the pin and reaches it partly on Metal1, and the ECO
+  rounds left it (run r31).
+- Of the four cases of two requests meeting in one cycle that traffic reached only by chance, the bench
+  forces three from the pins: the clear and set of a stale bit, a marker update meeting an edge residual
+  and a head meeting an equal horizon. An edge hit into a full edge queue cannot be brought about from the
+  pins. A residual in the update's cycle and one a cycle later look alike at the pins, so the bench takes
+  the update's cycle as the first spacing that the update misses, and a design that counted a same-cycle
+  residual in the current update would shift that split by one and still pass (Spearmint-TSA interface,
+  Where requests meet).
+- The crossings check accepts the reset and the SPI read register's crossing on their written reasons
+  alone.
+- A host that changes `spi_mosi` on the falling edge of `spi_sclk` lies outside the 45% input budget
+  that the constraints time (Spearmint-TSA integration notes, Known limits).
+- The compact die's output registers stand 63 to 277 um from their pads, since eight east output pads
+  face a macro; `out_data` spreads up to 0.39 ns about the fall of `out_clk` (run r21, release 2.0's
+  floorplan, which release 2.2 keeps).
+- The sign-off command compares the locked limits only where it finds the lock beside the clone; a
+  release run from a clone elsewhere marks its lock check not applicable and still ends SIGNOFF PASS
+  (run r26).
+- Release 3.0's read rules (no lane buffer read in the cycle after a read, read data taken on the second
+  edge) are assertions in the RTL, active in every bench run on the RTL. The sign-off command's design
+  check fails a bench that reaches inside the design, and synthesis drops assertions, so on the netlists
+  they rest on each netlist's equivalence with the RTL, not on a simulation (run r28).
+- Every release's equivalence check leaves 54 or more compare points of the correction lane's rate
+  multiply, bits of `partial_high` and `partial_low`, on random cycles. Keeping the multiplier as its own
+  module proved none of them, because the sign-off command flattens both designs and its compare point
+  already is the multiplier's output register (run r28).
+- The bench's runs take 47 s (release 2.2) and 65 s (release 3.0) together against the bench's budget of 40 s, which makes the
+  gate-level runs and mutants slow. The lanes lock 9 periods after a reset in release 2.2 and 17 in
+  release 3.0, and the quiet run, which now holds the stale cases, is the longest.
+- Run r31's mutants left two survivors in both releases, mutant 15 (a lane buffer's `head_valid` held at 1
+  in the merge's tie order) and 17 (a bit of the SPI write data inverted), and in control logic 101 in
+  both and 99 and 103 in release 3.0, within the bars; 99 and 101 are argued in `runs/r28_deep_bench.rst`,
+  and 15, 17 and 103 have no test yet.
+- The route stage can leave a clock wire over an SRAM that it does not reach; the ECO stage routes such a
+  net again with the SRAM's outline blocked on the layers that it took, so only the final layout is
+  checked clean (runs r27 and r30).
+
+## Known errata of releases 1.0 to 2.1
+
+Releases 1.0 to 2.1 are frozen and no longer delivered, and keep five faults that releases 2.2 and 3.0
+mend (Spearmint-TSA specification, Known errata of releases 1.0 to 2.1). Each of the bench's new checks
+failed on release 2.1's RTL and on release 3.0's before the mends (run r30):
+
+- Stale count. At `stale_limit` 1 every lane goes stale within three periods however often it advances
+  (ALARM 0x0F after four periods with every chip at full rate), and at 2 a lane whose chip sends markers
+  only goes stale after every lock.
+- Lost pairing. After a counter step of 2,500 ticks or a reload 3.5 s ahead the lane stays locked and
+  joined with no alarm, its hits off the time scale or dropped; after a TIMEBASE write no lane delivered a
+  hit again within 639 us.
+- BIST word count. Words that reach the hit ports during BIST are lost uncounted (312 bad words sent to a
+  lane around a run, 193 counted in DROP_BAD and none in DROP_RX).
+- D4, a stopped chip behind a lag. A chip that lags 105 us and stops costs the other lanes 46 hits each,
+  counted in DROP_RX, and on release 2.1's RTL the 300 us case of the deep bench loses 2,384 (run r28).
+- D2, a wrong lock after a reset of the time base behind a lagging chip. With chip 3 lagging 97 us and a
+  core reset 49 us after a marked pulse, lane 3 locked 217,798 ticks off, and the first hit came 85.5 us
+  after the reset.
 
 ## Release 3.0, deep lane buffers on release 1.0's die
 
-<img src="doc/layout_deep.png" width="280" alt="routed release 3.0 die">
-
-Release 3.0 is release 2.1 with lane buffers of 1,024 hits (`RM_IHPSG13_1P_1024x64_c2_bm_bist`) instead
+Release 3.0 is release 2.2 with lane buffers of 1,024 hits (`RM_IHPSG13_1P_1024x64_c2_bm_bist`) instead
 of 512, so one chip may lag the others by 328 us at full rate instead of 164 us. The larger macros do not
 fit the compact die, so it goes back to release 1.0's die, pinout, pad ring, core and grid, with every
 macro in its release 1.0 slot. The deep macro reads in up to 7.96 ns at the slow corner with the derate,
 so a lane buffer is read in two cycles: it is never read in the cycle after a read, its read data are
 taken on the second edge, and the constraints carry a multicycle of 2 (setup) and 1 (hold) from the four
 lane macros' clocks to the head and BIST compare registers. The launch history keeps 16 launches, at most
-one launch in 16 periods is marked, the first mark after a reset of the time base waits 16 periods, and a
-lane whose buffer is full while the merge waits on another lane makes that lane stale at once. The last
-two are the fixes of errata D2 and D4 (Known errata of releases 1.0 to 2.1 below, Spearmint-TSA
-specification, Release 3.0). The modules that change stand whole in `rtl/deep/`, with the depth, history
-and mark spacing as parameters whose defaults are release 2.1's, set by the deep chip top; the build puts
-them in place of release 2.1's in a copy of its RTL (`make deep-sources`). They are kept apart because the
-review's fixes change the logic of the same modules, and release 2.1's files must go on building its
-frozen layout.
+one launch in 16 periods is marked, and the first mark after a reset of the time base waits 16 periods
+(Spearmint-TSA specification, Release 3.0). The build puts the modules of `rtl/deep/` in place of release
+2.2's in a copy of its RTL (`make deep-sources`), and the deep chip top sets the sizes.
 
 Sign-off is `signoff/spearmint_deep.toml` (`spearmint-deep`), with the locked limits and the goals
-`power_mw` at most 50.0, `bench_lag_hits_lost` at most 0 and `bench_lag_peak_words` at least 768. The
-layout is d2 of run r27 (`make deep-gds`, `make deep-checks`), and the picture is that layout, drawn as
-release 2.0's (`make deep-image`). Run r29, the sign-off command's whole run on d2 with `--record`,
-passed 28 checks and failed the DRC on two global density rules of the kit's deck with its extra rules:
-GatPoly covers 14.75 % of the die against 15 % and Metal2 33.86 % against 35 %. The deeper lane buffers
-take 0.46 mm2 more of the die as black boxes, which hold neither layer in their views, and the deep flow
-kept release 1.0's fill, with no front-end fill tile. Both stand in `signoff/pending`. The next layout is
-to take the compact die's front-end fill tile, which trades Activ (37.1 % here, against a least 35 %) for
-GatPoly, and its smaller Metal2 fill shapes. Each figure below is run r29's unless it names another run.
+`power_mw` at most 50.0, `bench_lag_hits_lost` at most 0 and `bench_lag_peak_words` at least 768. Layout
+d4 of run r30 takes the compact die's fill, its front-end tile and its smaller Metal1 and Metal2 shapes,
+with the Metal2 fill over the pad ring (`flow/deep/deep.mk`). Layout d2 of run r29 had kept release 1.0's
+fill and failed the deck's least global densities of GatPoly (14.75 % against 15 %) and Metal2 (33.86 %
+against 35 %), because the deeper lane buffers take 0.46 mm2 more of the die as black boxes. On layout d4
+the deck reads Activ 35.36 %, GatPoly 17.47 % and Metal2 38.89 % (run r30, `runs/r30_layouts/deep_drc.txt`).
 
-| target | specification | release 2.1 (2,485 um die, run r26) | release 3.0 (2,744 um die) |
-|---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | +0.392 ns in func and BIST (the correction lane's `partial_high`) | +0.700 ns in func and BIST (the tracking loop's `edge_sum[51]`) |
-| lane buffer reads, slow corner (own script, the layout's extraction) | two cycles (Spearmint-TSA specification, Release 3.0) | one cycle, in the setup figure above | +6.828 ns into the heads and +6.721 ns into the BIST compares with the multicycle; timed in one cycle they would read -1.867 and -1.974 ns (run r27) |
-| hold, all modes and corners | 0 | +0.049 ns (capture and shift, fast corner), +0.097 ns in func | +0.095 ns (every mode, fast corner) |
-| timing with the fill counted (own script, the router's extraction) | setup and hold met | +0.182 ns setup (`partial_high[30]`), +0.038 ns hold | +0.463 ns setup (BIST, an edge buffer's `A_BIST_DIN[37]`), +0.498 ns in func, +0.094 ns hold (run r27) |
-| clock insertion delay / skew (clk_core, own script) | 3.5 ns / 0.6 ns | 2.380 / 0.425 ns slow, 1.496 / 0.253 ns typical, 1.017 / 0.188 ns fast | 2.603 / 0.542 ns slow, 1.641 / 0.344 ns typical, 1.091 / 0.225 ns fast (run r27) |
-| die | as small as the pad ring allows; outline at most 7,530,000 um2 | 2,485 x 2,485 um (6.175 mm2) | 2,744 x 2,744 um (7.530 mm2), release 1.0's, core 2,000.64 x 2,003.40 um |
-| utilization (cells and macros over the core) | 53% at RTL freeze | 67.5% at synthesis, 73.7% after routing | 63.2% at synthesis, 68.3% after routing, a departure (Spearmint-TSA specification, Release 3.0) |
-| cells | about 56,000 synthesized, 65,000 placed | 48,203 synthesized, 67,135 in the routed layout | 48,703 synthesized, 68,952 in the routed layout |
-| static IR drop | 1.6% per rail at the peak workload's power | 0.41% (4.44 mV) on VDD, 0.41% (4.42 mV) on VSS | 0.31% (3.37 mV) on VDD, 0.28% (3.06 mV) on VSS |
-| power on the peak workload | at most 50.0 mW (Spearmint-TSA specification, Releases 2.1 and 3.0) | 45.2 mW (45.248) | 47.4 mW (47.395), goal at most 50.0 mW; 47.4 mW on the first routed database before fill (run r27) |
-| clock gates (least enable slack, clock-gating check on the built tree) | every gate's enable slack listed | 109; +2.122 ns | +1.389 ns at the slow corner (run r27) |
-| spare cells (own script) | 2% of cell area, every flop within 200 um | 46 groups, 2.32%, farthest flop 173 um | 52 groups, 2.54%, farthest flop 173 um |
-| scan (chain file of the layout, test-mode run) | every flop on a chain | 9,848 of 9,848 | 10,180 of 10,180, chains of 3,393, 3,393 and 3,394 |
-| lag held at full rate with no hit lost (`lag_peak_words`, `lag_hits_lost`) | release 3.0: at least 768 words, no hit lost | the same case loses 2,384 hits (run r28) | 934 words, 0 lost |
-| sustained workload | no hit lost or misordered at 12.5 Mwords/s | 0 lost, 0 misordered | 0 lost, 0 misordered, 12.5 Mwords/s (12.40 Mhit/s) |
-| merge rate | at most 8 core cycles per hit | 8.0 | 8.0 |
-| memory BIST | all ten SRAMs pass | 10 of 10 | 10 of 10 on the RTL and on the synthesized and final netlists |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.1% of branches | 99.2% of lines, 98.3% of branches |
-| mutants | the sign-off command's bar, 26 of 30 and 14 of 20 in control logic | 28 of 30, 19 of 20 | 29 of 30, 17 of 20 with the bist run that kills mutant 108 (CI trial of 17513fb); 16 of 20 before it (run r28) |
-| DRC and LVS | clean, no waiver | 0 markers on 591 rules, LVS clean | LVS clean; DRC with the extra rules: GatPoly 14.75% and Metal2 33.86% against their least global densities of 15% and 35%, pending; no other marker |
+## Release 2.2, the gated compact die mended
 
-Release 3.0 has not been signed off with the release flag: the release run of all five configurations
-from one clean clone (`make signoff SIGNOFF_FLAGS=--release`) has not been made.
+Release 2.2 is release 2.1, the compact die with most of its registers behind clock gates, with the
+mends above. Its pinout, die, pad ring, macro places, power grid, clock gating and every target are
+release 2.1's, and so is its flow (`flow/gated/gated.mk`, `make gated-gds`, `make gated-checks`), with two
+changes that layout g4 needed (run r30). The routed repair rounds now repair the BIST mode to the routed
+setup margin of 0.35 ns and count its slack in their convergence, because the fill took 0.34 ns from the
+BIST write data to the edge buffers, which had been repaired only to the placement margin and then read
+-0.077 ns with the fill counted. The ECO stage is release 3.0's, which also repairs hold in the scan modes
+and routes again a clock net that crosses an SRAM; on layout g4 one trunk net ran 11 to 26 um inside an
+edge buffer's outline until that stage blocked the outline for its second route. Sign-off is
+`signoff/spearmint_gated.toml` (`spearmint-gated`), with the goals `power_mw` at most 50.0 and
+`die_area_um2` at most 6,175,225, and its chain file is `tb/scan_chains_gated.txt`.
 
-## Releases 1.2, 2.0 and 2.1
+## Earlier releases
+
+Releases 1.0, 1.2, 2.0 and 2.1 were signed off from commit 85d0a08 (run r26). Commit 5611fd3 is the last
+that builds them with their own flows, sign-off configurations and bench, and its CI ran their bench
+checks. The text below is their record as it stood, figures and all; the faults that they keep are listed
+above.
+
+### Release run r26 of releases 1.0 to 2.1
 
 A clean clone of commit 85d0a08 beside the project, with an empty build folder, ran `make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14` (run r26, `runs/r26_release.rst`). It built all four layouts,
@@ -162,7 +311,7 @@ picture of its region in `runs/r13_eco1.rst` and `runs/r16_eco12/`. Release 2.1'
 2.0's, by component and by unit, at the peak and before the lanes join, is in `runs/r26_release.rst`
 (the released layout g3) and `runs/r24_gated.rst` (g2).
 
-### What was run and what was not
+#### What was run and what was not
 
 Run in r26 for each of the four releases, and in r22 for releases 1.0, 1.2 and 2.0: every check of the sign-off command with the release bars (lock, design,
 bench, coverage, mutants, gate-level bench runs on the synthesized and final netlists with BIST on all
@@ -202,92 +351,23 @@ deep-read-probe` and `make deep-control` ran on their own (run r28). The port sl
 run for release 3.0: the release run, the power before the lanes join, the output skew table and a DRC of
 a layout with a fill that meets the global densities.
 
-### Known weaknesses
+#### Known weaknesses of the earlier releases
 
 - Release 1.2 has the least margin with the fill counted: +0.033 ns of setup on `reg_rdata[16]`, the
-  register read path that its ECO touched, on the router's extraction, which reads 2.6 % more
-  capacitance than sign-off's (run r21). Its layout is frozen, so more margin would take a further
-  metal-only change.
-- In release 1.2 the four late bits sit in spare flops, which are on no scan chain, so scan reaches them
-  only through the chain flops around them (Spearmint-TSA specification, Release 1.1). The old next state
-  of `alarm_core` carries a stub of about 600 um on Metal3 to Metal5, which costs its path 0.37 ns against
-  release 1.1 with 5.6 ns left, and which the router's own check lists as 16 dead ends. Sign-off counts
-  the changed metal fill as one rerouted net.
-- One mutant survives the bench; it changes an output only with an SPI edge within four core cycles of
-  the 40th, which the interface's timing excludes (`runs/r12_mutants.rst`).
-- Of the four cases of two requests meeting in one cycle that traffic reached only by chance, the bench
-  now forces three from the pins: the clear and set of a stale bit, a marker update meeting an edge
-  residual and a head meeting an equal horizon. An edge hit into a full edge queue cannot be brought
-  about from the pins. A residual in the update's cycle and one a cycle later look alike at the pins, so
-  the bench takes the update's cycle as the first spacing that the update misses, and a design that
-  counted a same-cycle residual in the current update would shift that split by one and still pass
-  (Spearmint-TSA interface, Where requests meet).
-- The crossings check accepts the reset and the SPI read register's crossing on their written reasons
-  alone.
-- The release 1.0 and 1.2 flows read setup up to 0.43 ns worse than sign-off on the worst endpoints (2.7 ns
-  in the test modes), which run r15 traces to an older revision of the standard-cell Liberty that sign-off
-  reads, the pads' wireless nets, the metal fill and the extractor, and those flows keep that reading.
-  The compact flow reads as sign-off does, within 0.014 ns (run r19).
+  register read path that its ECO touched, on the router's extraction (run r21).
+- In release 1.2 the four late bits sit in spare flops, which are on no scan chain (Spearmint-TSA
+  specification, Release 1.1), and the old next state of `alarm_core` carries a stub of about 600 um.
+- One mutant of release 1.0's RTL survives the bench; it changes an output only with an SPI edge within
+  four core cycles of the 40th, which the interface's timing excludes (`runs/r12_mutants.rst`).
+- The release 1.0 and 1.2 flows read setup up to 0.43 ns worse than sign-off on the worst endpoints,
+  which run r15 traces to an older revision of the standard-cell Liberty, the pads' wireless nets, the
+  metal fill and the extractor.
 - The static drop before the lanes join (0.467% on VDD, run r12) exceeds the drop at the peak workload
   that the check judges, though it is within the limit.
-- A host that changes `spi_mosi` on the falling edge of `spi_sclk` lies outside the 45% input budget
-  that the constraints time (Spearmint-TSA integration notes, Known limits).
-- The compact die's output registers stand 63 to 277 um from their pads, since eight east output pads
-  face a macro; `out_data` spreads up to 0.39 ns about the fall of `out_clk` (run r21).
-- On release 2.1's RTL a second mutant survived the bench while it was locked: an inverted next state of a
-  sorter's `newest_valid_q`, which delays releases by age by one cycle and would pass a word that must be
-  dropped as late (`runs/r24_gated.rst`). The errors run now sends a word more than `disorder_bound`
-  behind its lane's newest, which must be dropped as late, and that run fails on the mutant (run r28).
-- `make signoff` runs four sign-off runs in two waves of two, because three side by side peaked at 43.0 GB
-  of the machine's 48 GB (run r22). In run r26 the first wave (releases 1.0 and 1.2) still peaked at
-  40.9 GB, so a machine with less memory needs fewer jobs or one run at a time, and the release run took
-  2 hours 3 minutes against r22's 1 hour 28.
-- The sign-off command compares the locked limits only where it finds the lock beside the clone; a
-  release run from a clone elsewhere marks its lock check not applicable and still ends SIGNOFF PASS
-  (run r26, whose first attempt was stopped for this).
-- Release 3.0's read rules (no lane buffer read in the cycle after a read, read data taken on the second
-  edge) are assertions in the RTL, active in every bench run on the RTL. The sign-off command's design
-  check fails a bench that reaches inside the design, and synthesis drops assertions, so on the netlists
-  they rest on each netlist's equivalence with the RTL, not on a simulation (run r28).
-- CI takes about 38 minutes, against the 20 that it aims at (Building and testing).
-- Release 3.0's bench runs take 125 s together against the bench's budget of 40 s, and release 2.1's took
-  70 to 83 s, which makes the gate-level runs and mutants slow; releases 1.0 to 2.0 take 30 to 37 s. The
-  deep lanes lock 17 periods after a reset instead of 10, and the deep BIST takes twice as long.
-- Release 3.0's mutants left three survivors of their own, within the bars (29 of 30 and 16 of 20, run
-  r28). The bist run now kills 108 (29 of 30 and 17 of 20 in a CI trial). No input within the specification shows 99, which rewrites the marked
-  bit of the oldest history slot. 101, which takes invalid history slots as valid, shows only when a
-  readout reset swallows two or more sync pulses in the first 16 periods after a reset of the time base,
-  and the bench has no such case.
-- Every release's equivalence check leaves 54 or more compare points of the correction lane's rate
-  multiply, bits of `partial_high` and `partial_low`, on random cycles. Keeping the multiplier as its own
-  module proved none of them, because the sign-off command flattens both designs and its compare point
-  already is the multiplier's output register; the kept module also cost 0.75 ns on release 2.1's
-  tightest path (run r28). The project's own equivalence check proves these netlists in full.
-- In release 3.0 a lane that acquires just after a TIMEBASE write can still pair its marker with a marked
-  launch recorded in the old time base, as in releases 1.0 to 2.1. A write of TIMEBASE is not a reset of
-  the time base, and the mark wait of errata D2's fix does not follow it.
-- In release 3.0 a lane that rejoins has no horizon until its first word arrives. If another lane's buffer
-  is still full at that moment, the full-buffer rule takes the rejoining lane out again at once.
-- Release 3.0's route stage still leaves a clock wire over edge buffer 3 in its routed database; the deep
-  ECO stage routes it again, so only the final layout is clean (run r27).
+- Release 3.0's layout d2 and its run r29 rest on the RTL before the mends; its figures are in
+  `runs/r29_deep.rst`.
 
-## Known errata of releases 1.0 to 2.1
-
-The review of release 3.0 found two faults that releases 1.0 to 2.1 share. Their RTL and layouts are
-frozen, so the faults stay in them, and release 3.0 fixes both (Spearmint-TSA specification, Known errata
-of releases 1.0 to 2.1).
-
-- D2, a wrong lock after a reset of the time base behind a lagging chip. The first launch after the reset
-  is marked while a lagging chip still delivers markers of launches from before it. With a launch marked
-  100 us before the reset and a chip lagging 300 us, the lane locks 136 us off and rejects every later
-  marker, with no alarm. It needs a lag above two periods (71 us). On release 2.1's RTL the bench's case
-  locks 348,556 ticks off (run r28).
-- D4, a stopped chip behind a lag. With `stale_limit` 3 the merge waits up to 142 us on a stopped chip, so
-  a chip that lags and then stops fills the other buffers unless its lag is at most 164 - 142 = 22 us,
-  not 164 us. Beyond that the healthy lanes lose hits until the stopped lane goes stale. On release 2.1's
-  RTL the bench's 300 us case loses 2,384 hits and every lane goes stale (run r28).
-
-## Release 1.2
+### Release 1.2
 
 Release 1.2 has the function of release 1.1 and replaces it for manufacture. A hit that a sorter drops
 as late sets a sticky late bit of its lane in ALARM (bits 7:4), and STATUS.alarm and the `flag_alarm` pin
@@ -304,7 +384,7 @@ and left the fill out.
 Release 1.2 was first signed off by run r17 (`runs/r17_release.rst`), from a clean clone of commit
 985671c, and again by r20 and r22 from the same layout.
 
-## Release 2.1, the gated compact die
+### Release 2.1, the gated compact die
 
 <img src="doc/layout_gated.png" width="280" alt="routed gated compact die">
 
@@ -330,7 +410,7 @@ on this layout (run r24). Sign-off is `signoff/spearmint_gated.toml` (`spearmint
 extra rules, and run r26 signed it off with the release flag. The picture is layout g3, drawn as
 release 2.0's (`make gated-image`): the top two metals, the pads, macros and cells.
 
-## Release 2.0, the compact die
+### Release 2.0, the compact die
 
 <img src="doc/layout_compact.png" width="280" alt="routed compact die">
 
@@ -351,21 +431,21 @@ failed it on the bench's test-mode run, which then read release 1.0's chain file
 bench now reads each layout's own (`tb/scan_chains_compact.txt` here), and r22 signed it off. Its design
 description is written to `build/compact/design.json`.
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 (runs r13 and r14, `runs/r13_eco1.rst`, `runs/r14_release.rst`) made the same function as
 release 1.2 and was signed off by r14, but it changed Via3 to Metal5 on one net, left the displaced
 fill out, and its `make signoff` did not run end to end on one commit. Release 1.2 replaces it, and
 the repository builds only release 1.2's layout of this function.
 
-## Release 1.0
+### Release 1.0
 
 Release 1.0 was signed off by run r11 (`runs/r11_release.rst`): a clean clone of commit a20a432 ran
 `make signoff SIGNOFF_FLAGS=--release` and ended SIGNOFF PASS with nothing pending. The repository holds
 no tag for it. Runs r14 and r17 ran its release configuration again from the same layout, byte for
 byte, with the bench of run r12 (its mutant phases and the peak workload).
 
-### RTL freeze
+#### RTL freeze
 
 The RTL is frozen at commit ad66f98, which put the test-mode reset bypasses on a kit mux (run r08). Later
 commits changed the bench, the flow's closure and the documents, not the RTL. Releases 1.1 and 1.2
@@ -373,14 +453,13 @@ change it only through `eco/rtl.patch`.
 
 ## Hand-off views
 
-`make views` writes the views of the final layout into `build/views/` and reads each one back with the
-tool that takes it, comparing its ports with the floorplan's pinout and its cells with the final DEF.
-`make signoff` builds them too, and writes the same views of the release 1.2 layout into
-`build/eco1/views/`, of release 2.1's into `build/gated/views/` and of release 3.0's into
-`build/deep/views/`, the last with release 3.0's constraints and their two-cycle lane buffer reads. None
-of them is committed.
+`make gated-views` writes the views of release 2.2's final layout into `build/gated/views/` and
+`make deep-views` those of release 3.0 into `build/deep/views/`, the latter with release 3.0's
+constraints and their two-cycle lane buffer reads. Each view is read back with the tool that takes it,
+comparing its ports with the floorplan's pinout and its cells with the final DEF. `make signoff` builds
+them too. None of them is committed.
 
-| view | file in `build/views/` | read back by |
+| view | file | read back by |
 |---|---|---|
 | GDS with pads, SRAMs, seal ring and fill | `spearmint_chip.gds` | KLayout: top cell, die size, pad labels on bond pads |
 | netlist with supplies and every physical cell, for LVS | `spearmint_chip_lvs.v` | the router: linked, cells against the DEF |
@@ -391,8 +470,9 @@ of them is committed.
 | Liberty model of the ports, func mode, one session a corner | `spearmint_chip_{slow,typ,fast}.lib` | the timer: pins and directions, slow slower than fast |
 
 The Liberty models are written from the functional constraints without the board's driving cell, and
-they leave out path exceptions that end at a pin inside the chip. `doc/pinout.rst` is written by
-`make pinout` from the final layout and checked by `make check-pinout`.
+they leave out path exceptions that end at a pin inside the chip. `doc/pinout.rst` (the 2,744 um die) and
+`doc/pinout_compact.rst` (the compact die) are checked against each layout by `make deep-check-pinout`
+and `make gated-check-pinout`.
 
 ## Building and testing
 
@@ -400,95 +480,57 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks of all five releases' configurations, with
-mutants and coverage on release 3.0's RTL, the reference model's tests and the pinout document's test,
-synthesis, release 1.0's layout flow through global placement with its floorplan and constraint checks,
-the equivalence check of the placed netlist against the RTL and the sign-off command's early check of the
-placed layout, then for the compact die, release 2.1 and release 3.0 each flow through global placement
-with its own floorplan check, the constraint check and the early check, and for release 3.0 the
-equivalence check of its placed netlist. Release 1.0's mutants and coverage, which CI ran until release
-3.0, run in `make signoff`. In the trial of 17513fb (38 minutes, part of it beside a sign-off run) the
-deep build's bench, coverage and mutants took 19 minutes at 14 jobs, the other four releases' bench checks
-10 minutes and the flows and proofs the rest. CI stays near 20 minutes only without release 3.0's
-mutants or the older releases' checks, and it keeps both.
+It runs the sign-off command's lock, design and bench checks of releases 2.2 and 3.0, with mutants and
+coverage on release 3.0's RTL, the reference model's tests and the pinout document's test, then the
+flows of both releases through global placement, each with its floorplan check, the constraint check and
+the early check, and the equivalence check of release 3.0's placed netlist against its RTL. A trial of `.ci/run` from a clean clone of 83fdc3d with an empty HOME and no other
+environment than the system's paths passed in 647 s (11 minutes).
 
-`make signoff` builds the chip to GDS, runs the project's own checks (clock insertion delay and skew at
-three corners, spare cells, the floorplan and utilization check, the bench's chain lengths against the
-final netlist, the pinout document against the layout, the hand-off views, a scan shift through every
-chain, the four-state reset simulation and the timing of the filled layout with the fill counted, `make
-fill-timing`), builds the release 1.2 ECO on that layout and runs the same checks on it, builds the
-compact die to GDS with its own checks (`make compact-checks`), builds release 2.1 to GDS with its own
-checks (`make gated-checks`: the same checks, the clock-gating check, the wrong-enable probe and its
-chain-file probe), builds release 3.0 to GDS with its own checks (`make deep-checks`: the same checks
-with the deep constraints, the lane buffers' read paths, its chain-file probe, the read probe and the
-control on release 2.1's RTL), runs the bench's test-mode run on the final netlists of releases 1.0 and 2.0 with both
-chain files (`make chain-file-probe`: each passes with its own and fails with the other), and then the
-sign-off command's whole run of each configuration, in three waves: releases 1.0 and 1.2 side by side,
-then releases 2.0 and 2.1, each run on half of `SIGNOFF_JOBS` (8 by default), then release 3.0 alone on
-all of them. In r22 three runs side by side peaked at 43.0 of the machine's 48 GB, which is why the runs
-go in waves; in r26 the two waves of four releases peaked at 40.9 and 29.8 GB and the target took 2 hours
-3 minutes on 14 jobs. No release run of all five has been made yet. On a smaller machine give fewer
-jobs. After the runs, `make fill-timing-signoff` puts each layout's timing with the fill
-counted beside the sign-off run's, mode by mode. `SIGNOFF_FLAGS=--release` gives the release runs,
-`SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`. The full reports stay in
-`build/signoff/spearmint/`, `build/signoff/spearmint_eco1/`, `build/signoff/spearmint_compact/` and
-`build/signoff/spearmint_gated/` (`report.json`, and a folder for each check with its tools' logs and
-reports, such as `timing/MODE/CORNER/setup.rpt`, `ir/VDD.voltage.csv` and `drc/`), with the console
-output in `build/signoff/NAME.log`.
-`make excerpts EXCERPTS_NAME=NAME` writes the short excerpts of such a run to `runs/NAME/`.
+`make signoff` builds both releases to GDS with their project checks (`make gated-checks` and `make
+deep-checks`: clock insertion delay and skew at three corners, spare cells, the floorplan and scan
+check, the clock routes over the SRAMs, the bench's chain lengths against the final netlist, the pinout
+document against the layout, the hand-off views, a scan shift through every chain, the clock-gating
+check, the timing of the filled layout with the fill counted and each one's chain-file probe; for
+release 2.2 also the wrong-enable probe, and for release 3.0 the timing of every mode as sign-off reads
+it, the lane buffers' read paths, the read probe and the control on release 2.2's RTL), runs the
+four-state reset simulation on each RTL, and then the sign-off command's whole run of both side by side,
+each on half of `SIGNOFF_JOBS` (8 by default). After the runs, `make fill-timing-signoff` puts each
+layout's timing with the fill counted beside the sign-off run's, mode by mode. `SIGNOFF_FLAGS=--release`
+gives the release runs, `SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`. The full
+reports stay in `build/signoff/spearmint_gated/` and `build/signoff/spearmint_deep/` (`report.json`, and a
+folder for each check with its tools' logs and reports, such as `timing/MODE/CORNER/setup.rpt`,
+`ir/VDD.voltage.csv` and `drc/`), with the console output in `build/signoff/NAME.log`. `make
+deep-excerpts` and `make excerpts EXCERPTS_NAME=NAME` write short excerpts of such a run to `runs/`.
 
-The ECO of release 1.2 has targets of its own: `make eco1-sources` (the patched RTL and bench and their
-design description), `make eco1-layout` (the ECO's edit, cut, routing in a scratch copy, splice and
-finishing steps with the new fill on the release 1.0 final database), `make eco1-gds`, `make eco1-checks`
-(with `make eco1-fill-density`, the density table of the refilled windows, and `make eco1-rerouted`, the
-changed nets against the ECO's list), `make eco1-layers` (the shapes changed on each layer),
-`make eco1-slacks` (slack through every changed net before and after, on two sign-off runs' parasitics)
-and `make eco1-image`.
-`signoff run signoff/spearmint_eco1.toml` signs it off; the settings that every configuration shares are
-in `signoff/spearmint_common.toml`.
-
-The compact die's steps are in `flow/compact/compact.mk`: `make compact-floorplan` to `make compact-gds`
-run release 1.0's stage rules with the compact die's settings into `build/compact/layout`,
-`make compact-groute` judges a floorplan at global route with a congestion map, and
-`make compact-checks` runs its floorplan check on the final layout, its chain file
-(`tb/scan_chains_compact.txt`, which its design description `build/compact/design.json` names for the
-bench's test-mode run), its pinout document (`doc/pinout_compact.rst`), its hand-off views into
-`build/compact/views`, a scan shift through its chains and the timing with the fill counted.
-`make compact-output-skew` writes the output registers' places and the skew of `out_data` against
-`out_clk` at each corner, and `make compact-density` the layers' density over the die. `signoff run signoff/spearmint_compact.toml`
-signs it off, and `make compact-correlate COMPACT_SIGNOFF_RUN=build/signoff/NAME` then holds the flow's
-timing of the compact layout to that run's within 0.05 ns on its 20 worst endpoints of every mode.
-
-Release 2.1's steps are in `flow/gated/gated.mk`: `make gated-sources`, `make gated-floorplan` to `make
-gated-gds` into `build/gated/layout`, `make gated-gate-check` (every gate's enable slack, flops, tap and
-latest leaf on the built tree), `make gated-fill-timing`, `make gated-checks`, `make gated-enable-probe`,
-`make gated-chain-file-probe` and `make gated-image`. `flow/gated/power_units.py` splits a sign-off power run by unit and
+Release 2.2's steps are in `flow/gated/gated.mk`: `make gated-sources`, `make gated-floorplan` to `make
+gated-gds` into `build/gated/layout`, `make gated-groute`, `make gated-gate-check` (every gate's enable
+slack, flops, tap and latest leaf on the built tree), `make gated-fill-timing`, `make gated-checks`,
+`make gated-enable-probe`, `make gated-chain-file-probe`, `make gated-early` and `make gated-image`. The
+layout runs release 1.0's stage rules with the compact die's floorplan, settings and fill
+(`flow/compact/`). `flow/gated/power_units.py` splits a sign-off power run by unit,
 `flow/gated/load_rates.py` gives each gate's load rate from its activity, and `flow/gated/span_config.py`
 writes a scratch configuration that reads power over another span of the workload run.
 
 Release 3.0's steps are in `flow/deep/rtl.mk` and `flow/deep/deep.mk`: `make deep-sources` (release
-2.1's RTL with the modules of `rtl/deep/` in place, and the design description `build/deep/design.json`,
+2.2's RTL with the modules of `rtl/deep/` in place, and the design description `build/deep/design.json`,
 whose bench runs carry `+lane_depth=1024 +history=16 +mark_spacing=16` and the long lag run in place of
 the lag run), `make deep-floorplan` to `make deep-gds` into `build/deep/layout`, `make deep-groute`,
 `make deep-checks`, `make deep-read-paths` (the lane buffers' reads with the deep constraints and with
-release 2.1's), `make deep-read-probe` (the drain run on two lane buffers broken for the read
-assertions), `make deep-control` (the long lag run on release 2.1's RTL, which must fail),
+release 2.2's), `make deep-read-probe` (the drain run on two lane buffers broken for the read
+assertions), `make deep-control` (the long lag run on release 2.2's RTL, which must fail),
 `make deep-equivalence-placed`, `make deep-early` and `make deep-image`. The floorplan reads release 1.0's
 floorplan database, and builds it where it is missing.
 
-Other targets: `make synth`, `make synth-units`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make fill`, `make eco` (the repair stage on the filled layout, which writes the release
-1.0 final database), `make gds`, `make layout`, `make equivalence`, `make scan-sim`, `make xprop-sim`,
-`make check-scan-chain-data`, `make endpoints` with `flow/correlate.py` (the flow's slack against a
-sign-off run's), `make data-paths` (the SRAM read paths of the specification's floorplan section) and
-`make image`. Everything is built under `build/`, which may be a link to a cache folder. Nothing in it
-is committed.
+Other targets: `make synth`, `make floorplan` to `make gds` (release 1.0's stages, whose floorplan
+release 3.0 reads), `make scan-sim`, `make xprop-sim`, `make endpoints` with `flow/correlate.py` (the
+flow's slack against a sign-off run's) and `make data-paths`. Everything is built under `build/`, which
+may be a link to a cache folder. Nothing in it is committed.
 
 ## Tools
 
-The project needs the installed sign-off command `signoff` (run as `signoff run signoff/spearmint.toml`),
-the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, the layout platform of OpenROAD-flow-scripts in
-`$FLOW_HOME` for its LEFs, OpenROAD for pictures, Verilator, KLayout and Python 3 with pytest. Synthesis,
-place and route, simulation and equivalence run on the team's tools, which `tools/README.rst` names with
-their versions and the step each one runs. Only a SIGNOFF PASS of the sign-off command counts as signed
-off.
+The project needs the installed sign-off command `signoff` (run as `signoff run
+signoff/spearmint_gated.toml` and `signoff run signoff/spearmint_deep.toml`), the IHP SG13G2 kit in
+`$PDK_ROOT/ihp-sg13g2`, the layout platform of OpenROAD-flow-scripts in `$FLOW_HOME` for its LEFs,
+OpenROAD for pictures, Verilator, KLayout and Python 3 with pytest. Synthesis, place and route,
+simulation and equivalence run on the team's tools, which `tools/README.rst` names with their versions
+and the step each one runs. Only a SIGNOFF PASS of the sign-off command counts as signed off.

@@ -1707,7 +1707,8 @@ Release 2.2 is release 2.1 with its five known errata mended (Known errata of re
 stale count, the lost pairing, the correction lane's pick in the data path reset, the full-buffer cause
 and the first mark's wait after a reset follow the rules above, and the pins, registers, clock gating,
 die, pad ring, floorplan, macro places, power grid and targets are release 2.1's. The layout is new,
-made by the same flow and settings from release 2.2's RTL. Release 2.2 replaces release 2.1 on the
+made by release 2.1's flow from release 2.2's RTL, with the routed repair taking the BIST mode to the
+routed margin and release 3.0's ECO stage. Release 2.2 replaces release 2.1 on the
 compact die, and release 3.0, which has release 1.0's die, pinout and pad ring, replaces release 1.2.
 
 The changes to the function show only in cases that releases up to 2.1 get wrong, and in the lock time

@@ -95,6 +95,13 @@ SLEW_MARGIN = 10
 CAP_MARGIN = 10
 ROUTED_REPAIR_ROUNDS = 2
 ECO_ROUNDS = 2
+# SRAM inputs over this slew (ns), three quarters of their limit of 0.595 ns at the slow corner, get a
+# buffer beside the pin in each routed round, because design repair left one at 0.710 ns (run r31).
+BLOCK_INPUT_SLEW = 0.45
+BLOCK_INPUT_BUFFER = sg13g2_buf_4
+# The ECO stage may judge its rounds on the extraction with the metal fill counted, to its own margin (ns).
+ECO_FILL_AWARE ?= 0
+ECO_SETUP_MARGIN = 0.1
 # Area that the routed repair may spend for a period's worth of slack, empty for the resizer's own default
 RESIZE_AREA_PER_PERIOD =
 DETAILED_ROUTE_ITERATIONS = 64
@@ -127,7 +134,7 @@ export DESIGN NETLIST SDC LAYOUT_DIR PYTHON THREADS TECH_LEF CELL_LEF PAD_LEF BO
        DIODE_CELL ANTENNA_MARGIN DECAP_CELLS FILL_CELLS DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS \
        FILL_RULES RING_FILL_RULES SEAL_CLEARANCE BOND_PAD_CLEARANCE LAYOUT_HOOKS GROUTE_SETUP_MISS \
        MAX_RC_SCALE MIN_RC_SCALE EXTRACT_AS_SIGNOFF EXTRACTOR ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTED_REPAIR_ROUNDS ECO_ROUNDS \
-       RESIZE_AREA_PER_PERIOD
+       RESIZE_AREA_PER_PERIOD BLOCK_INPUT_SLEW BLOCK_INPUT_BUFFER ECO_FILL_AWARE ECO_SETUP_MARGIN
 
 include eco/eco.mk
 include tools/tools.mk
@@ -201,7 +208,8 @@ $(LAYOUT_DIR)/stamps/3_cts: $(CTS_INPUTS) FORCE
 ROUTE_INPUTS = $(LAYOUT_DIR)/3_cts.odb $(SDC_FILES) $(LAYOUT_HOOKS) flow/read_corners.tcl flow/macro_antennas.tcl \
                flow/route.tcl flow/decap.tcl flow/extra_modes.tcl flow/check_supplies.tcl flow/stage_report.tcl \
                flow/clock_report.tcl flow/parasitics.tcl flow/routed_repair.tcl $(EXTRACT_INPUTS)
-ROUTED_SETTINGS = $(MAX_RC_SCALE) $(MIN_RC_SCALE) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)$(if $(filter 1,$(EXTRACT_AS_SIGNOFF)), signoff-extraction)$(if $(RESIZE_AREA_PER_PERIOD), area-$(RESIZE_AREA_PER_PERIOD))
+ROUTED_SETTINGS = $(MAX_RC_SCALE) $(MIN_RC_SCALE) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)$(if $(filter 1,$(EXTRACT_AS_SIGNOFF)), signoff-extraction)$(if $(RESIZE_AREA_PER_PERIOD), area-$(RESIZE_AREA_PER_PERIOD)) \
+                  $(BLOCK_INPUT_SLEW) $(BLOCK_INPUT_BUFFER)
 
 $(LAYOUT_DIR)/stamps/4_route: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(FAST_LIBS) $(RC_TCL) $(RCX_RULES) $(DONT_USE) $(GRT_ADJUSTMENTS) $(DIODE_CELL) $(ANTENNA_MARGIN) \
@@ -222,7 +230,7 @@ $(LAYOUT_DIR)/stamps/5_fill: $(FILL_INPUTS) FORCE
 $(LAYOUT_DIR)/stamps/6_eco: $(ECO_INPUTS) FORCE
 	$(call stamp,$(FAST_LIBS) $(RC_TCL) $(RCX_RULES) $(DONT_USE) $(GRT_ADJUSTMENTS) $(DIODE_CELL) $(ANTENNA_MARGIN) \
 	  $(DECAP_CELLS) $(FILL_CELLS) $(DETAILED_ROUTE_ITERATIONS) $(DETAILED_ROUTE_SECONDS) $(HOLD_MARGIN) $(EXTRA_MODE_SDCS) \
-	  $(SEAL_CLEARANCE) $(BOND_PAD_CLEARANCE) $(ROUTED_SETTINGS) $(ECO_ROUNDS))
+	  $(SEAL_CLEARANCE) $(BOND_PAD_CLEARANCE) $(ROUTED_SETTINGS) $(ECO_ROUNDS) $(ECO_FILL_AWARE) $(ECO_SETUP_MARGIN))
 
 $(LAYOUT_DIR)/stamps/5_gds: $(GDS_INPUTS) FORCE
 	$(call stamp,$(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) $(LAYER_MAP) $(CELL_GDS)$(if $(FRONTEND_FILL), $(FRONTEND_FILL)))

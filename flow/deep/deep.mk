@@ -42,7 +42,7 @@ DEEP_SETTINGS = LAYOUT_DIR=$(DEEP_LAYOUT) NETLIST=$(DEEP_LAYOUT_NETLIST) 'SRAMS=
                 SDC=$(DEEP_SDC) EXTRA_MODE_SDCS=$(DEEP_EXTRA_MODE_SDCS) $(COMPACT_TIMING) $(COMPACT_SCAN) \
                 ROUTED_SETUP_MARGIN=$(GATED_ROUTED_SETUP_MARGIN) $(DEEP_FILL) \
                 FLOORPLAN_SCRIPT=flow/deep/floorplan.tcl 'FLOORPLAN_INPUTS=$(DEEP_FLOORPLAN_INPUTS)' \
-                ECO_STAGE_SCRIPT=$(DEEP_ECO_SCRIPT) DEEP_REFERENCE=$(DEEP_REFERENCE)
+                ECO_STAGE_SCRIPT=$(DEEP_ECO_SCRIPT) ECO_FILL_AWARE=1 DEEP_REFERENCE=$(DEEP_REFERENCE)
 # The stage make never rebuilds the netlist, which synthesis owns and this make brings up to date first.
 DEEP_MAKEFLAGS ?=
 DEEP_MAKE = $(MAKE) --no-print-directory -f Makefile -f flow/deep/deep.mk $(DEEP_SETTINGS) -o $(DEEP_LAYOUT_NETLIST) \

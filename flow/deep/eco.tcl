@@ -48,6 +48,21 @@ proc extract_all {base} {
   read_test_parasitics $base
 }
 
+# With ECO_FILL_AWARE = 1 the rounds are judged and repaired on the router's own extraction, which counts
+# the metal fill as neighbouring metal, to ECO_SETUP_MARGIN. Sign-off's extraction leaves the fill out,
+# and read layout g4's worst path 0.27 ns faster than this one (run r31).
+proc extract_judged {base} {
+  if {$::env(ECO_FILL_AWARE) != 1} {
+    extract_all $base
+    return
+  }
+  set as_signoff $::env(EXTRACT_AS_SIGNOFF)
+  set ::env(EXTRACT_AS_SIGNOFF) 0
+  extract_corners ${base}_filled
+  set ::env(EXTRACT_AS_SIGNOFF) $as_signoff
+  read_test_parasitics ${base}_filled
+}
+
 proc remove_metal_fill {} {
   foreach fill [[ord::get_db_block] getFills] {
     odb::dbFill_destroy $fill
@@ -151,15 +166,12 @@ proc route_clocks_off_srams {out} {
   return 1
 }
 
-read_spef -corner slow $out/5_fill_slow.spef
-read_spef -corner fast $out/5_fill_fast.spef
-read_test_parasitics $out/5_fill
-set start [clock seconds]
-set extracted 0
-if {[route_clocks_off_srams $out]} {
-  extract_all $out/final
-  set extracted 1
+if {$::env(ECO_FILL_AWARE) == 1} {
+  set ::env(ROUTED_SETUP_MARGIN) $::env(ECO_SETUP_MARGIN)
 }
+set start [clock seconds]
+route_clocks_off_srams $out
+extract_judged $out/final
 
 # repair rounds
 set round 0
@@ -171,21 +183,20 @@ while {![routed_timing_met] && $round < $::env(ECO_ROUNDS)} {
   repair_routed_round $out
   file rename -force $out/drc.rpt $out/final_route_drc.rpt
   source flow/metal_fill.tcl
-  extract_all $out/final
-  set extracted 1
+  extract_judged $out/final
+}
+if {$::env(ECO_FILL_AWARE) == 1} {
+  routed_timing_met
+  file delete {*}[glob -nocomplain $out/final_filled*.spef]
 }
 
 # a repair round may route a clock net over an SRAM again
-if {[route_clocks_off_srams $out]} {
-  set extracted 0
-}
+route_clocks_off_srams $out
 set left [clock_nets_over_srams]
 if {[llength $left] > 0} {
   utl::warn FLW 151 "[llength $left] clock nets still have wire over an SRAM, such as [[lindex $left 0] getName]"
 }
-if {!$extracted} {
-  extract_all $out/final
-}
+extract_all $out/final
 set repaired [clock seconds]
 
 write_db $out/final.odb

@@ -40,8 +40,9 @@ GATED_ECO_SCRIPT = flow/deep/eco.tcl
 # more than the slack that it gained. A third of the rows are free, so it may spend more; at 20 and at 100
 # the route stage still ended 0.10 ns short, and the ECO stage at +0.004 and +0.020 ns (run r30).
 GATED_AREA_PER_PERIOD = 100
+# The ECO stage judges the layout with the fill counted, on which g4 missed by 0.251 ns (run r31).
 GATED_SETTINGS = LAYOUT_DIR=$(GATED_LAYOUT) NETLIST=$(GATED_NETLIST) $(COMPACT_TIMING) $(COMPACT_SCAN) \
-                 ROUTED_SETUP_MARGIN=$(GATED_ROUTED_SETUP_MARGIN) ECO_STAGE_SCRIPT=$(GATED_ECO_SCRIPT) \
+                 ROUTED_SETUP_MARGIN=$(GATED_ROUTED_SETUP_MARGIN) ECO_STAGE_SCRIPT=$(GATED_ECO_SCRIPT) ECO_FILL_AWARE=1 \
                  RESIZE_AREA_PER_PERIOD=$(GATED_AREA_PER_PERIOD) \
                  FLOORPLAN_SCRIPT=flow/compact/floorplan.tcl \
                  'FLOORPLAN_INPUTS=$(GATED_FLOORPLAN_INPUTS)' \

@@ -672,9 +672,13 @@ module spearmint_tb;
     end
     marked = magnitude(residual - MARK_DELAY_NS) <= 25.0;
     shape_ok = magnitude(residual) <= 25.0 || marked;
-    if (shape_ok && k == sync_index + 2 && sync_base + real'(k - 1) * sync_period_ns >= sync_gap_start
+    if (shape_ok && k >= sync_index + 2 && sync_base + real'(sync_index + 1) * sync_period_ns >= sync_gap_start
         && sync_base + real'(k - 1) * sync_period_ns <= sync_gap_end) begin
-      note($sformatf("sync pulse of period %0d missing, it was due in the readout reset", k - 1));
+      if (k == sync_index + 2)
+        note($sformatf("sync pulse of period %0d missing, it was due in the readout reset", k - 1));
+      else
+        note($sformatf("sync pulses of periods %0d to %0d missing, they were due in the readout reset", sync_index + 1,
+                       k - 1));
       sync_gap_end = -1.0e30;
       sync_index = k - 1;
     end
@@ -2922,21 +2926,22 @@ module spearmint_tb;
 
   // Head and equal horizon
   //
-  // Chips 0 and 1 are alike, so both lanes stamp and correct a word of one true time to the same value. With the
-  // chips held just before a pulse, each lane gets a hit of that time and a later word that pushes it out of the
-  // sorter. Lane 0 sends first on the tie, and lane 1's head then meets lane 0's empty buffer with the same horizon.
-  // A second lane 0 hit of that time then meets lane 1's equal horizon.
-  int tie_index [3];
-  bit tie_seen [3];
+  // The four chips are alike and their lanes acquire together, so every lane stamps and corrects a word of one
+  // true time to the same value. With the chips held just before a pulse, each lane gets a hit of that time and a
+  // later word that pushes it out of the sorter. The lanes send in lane order on the tie, and from lane 1 on each
+  // head meets the empty buffers of all lower lanes with the same horizon. A second lane 0 hit of that time then
+  // meets the equal horizons of lanes 1 to 3.
+  int tie_index [5];
+  bit tie_seen [5];
   int tie_order [$];
-  logic [35:0] tie_time [3];
+  logic [35:0] tie_time [5];
   bit tie_watching = 1'b0;
 
   task automatic tie_watch();
     while (tie_watching) begin
       @(received_total);
       #(1.0);
-      for (int k = 0; k < 3; k++)
+      for (int k = 0; k < 5; k++)
         if (tie_index[k] >= 0 && !tie_seen[k] && rec_done[tie_index[k]]) begin
           tie_seen[k] = 1'b1;
           tie_order.push_back(k);
@@ -2958,44 +2963,56 @@ module spearmint_tb;
   task automatic equal_horizon();
     logic [31:0] first;
     logic [31:0] second;
-    logic [63:0] word [2];
-    logic [63:0] push [2];
+    logic [63:0] word [4];
+    logic [63:0] push [4];
     real t;
     real start;
+    string order;
 
-    for (int k = 0; k < 2; k++) begin
-      spi_read(REG_OFFSET + k, first);
-      spi_read(REG_RATE + k, second);
-      note($sformatf("lane %0d: OFFSET %08h RATE %08h", k, first, second));
-    end
-    // lane 3 sends hits too, so that its horizon follows the others within a few us, and chip 0 sends markers
-    // only again, as before the full-rate case, so that no hit of its own lies between the tie time and the
-    // hold; the test starts once every lane has joined again after the stale rounds
+    // Chip 0 sends markers only again, as before the full-rate case, so that no hit of its own lies between the
+    // tie time and the hold. Every lane then acquires again at one mark, so that the four loops run alike.
     chip_hit_rate[3] = 1.0;
     chip_hit_rate[0] = 0.0;
     wait_joined(4'hF, lock_wait(14.0));
+    poll_on = 1'b0;
+    spi_lock();
+    spi_unlock();
+    for (int lane = 0; lane < 4; lane++)
+      disarm_lane(lane, 2.5 * sync_period_ns);
+    spi_write(REG_CTRL, 32'h0);
+    spi_write(REG_CTRL, CTRL_LANES);
+    poll_on = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      arm_lane(lane, 1'b0, lock_wait(14.0));
+    wait_joined(4'hF, lock_wait(14.0));
+    stay_all(4'hF);
     #(3.0 * sync_period_ns);
+    for (int lane = 0; lane < 4; lane++) begin
+      spi_read(REG_OFFSET + lane, first);
+      spi_read(REG_RATE + lane, second);
+      note($sformatf("lane %0d: OFFSET %08h RATE %08h", lane, first, second));
+    end
     tie_order.delete();
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 5; k++) begin
       tie_index[k] = -1;
       tie_seen[k] = 1'b0;
     end
 
-    // chips 0 and 1 held from a word slot 1 us before a pulse
+    // every chip held from a word slot 1 us before a pulse
     wait_sync();
     #(sync_period_ns - 1400.0);
     do
       @(posedge clk_rd);
     while (((rd_cycle + 16 - chip_phase[0]) % 16) != 0);
     #(1.0);
-    chip_manual[0] = 1'b1;
-    chip_manual[1] = 1'b1;
+    for (int chip = 0; chip < 4; chip++)
+      chip_manual[chip] = 1'b1;
     #(3.0);
     t = $realtime - 1000.0;
-    word[0] = tie_hit(0, 0, t, 8'd100);
-    word[1] = tie_hit(1, 1, t, 8'd100);
-    push[0] = make_hit(0, t + 3000.0, 8'd120, 8'd60, $realtime);
-    push[1] = make_hit(1, t + 3000.0, 8'd120, 8'd60, $realtime);
+    for (int chip = 0; chip < 4; chip++) begin
+      word[chip] = tie_hit(chip, chip, t, 8'd100);
+      push[chip] = make_hit(chip, t + 3000.0, 8'd120, 8'd60, $realtime);
+    end
     tie_watching = 1'b1;
     fork
       tie_watch();
@@ -3009,37 +3026,49 @@ module spearmint_tb;
         drive_word(1, word[1], 16);
         drive_word(1, push[1], 16);
       end
+      begin
+        drive_word(2, word[2], 16);
+        drive_word(2, push[2], 16);
+      end
+      begin
+        drive_word(3, word[3], 16);
+        drive_word(3, push[3], 16);
+      end
     join
 
-    // lane 1's hit must leave with lane 0 empty at the same horizon, before lane 0 sends anything more; both
-    // leave behind the hits of the other lanes that waited on lane 0's markers, up to a period of three lanes
+    // Each lane's hit must leave with the lower lanes empty at the same horizon, before lane 0 sends anything
+    // more. They leave behind the hits of lanes 1 to 3 that waited on lane 0's markers, up to a period of three
+    // lanes.
     start = $realtime;
-    while (tie_order.size() < 2 && $realtime - start < 60000.0)
+    while (tie_order.size() < 4 && $realtime - start < 60000.0)
       #(100.0);
-    if (tie_order.size() < 2 || tie_order[0] != 0 || tie_order[1] != 1)
-      fail($sformatf("equal heads of lanes 0 and 1: %0d of 2 out, lane 1 first %b", tie_order.size(),
-                     tie_order.size() > 0 && tie_order[0] == 1));
-    else if (tie_time[0] != tie_time[1])
-      fail($sformatf("lanes 0 and 1 corrected one true time to %09h and %09h, the horizon does not meet the head",
-                     tie_time[0], tie_time[1]));
+    if (tie_order.size() < 4 || tie_order[0] != 0 || tie_order[1] != 1 || tie_order[2] != 2 || tie_order[3] != 3) begin
+      order = "";
+      foreach (tie_order[k])
+        order = {order, $sformatf(" %0d", tie_order[k])};
+      fail($sformatf("equal heads of the four lanes: %0d out, from lanes%s", tie_order.size(), order));
+    end else if (tie_time[1] != tie_time[0] || tie_time[2] != tie_time[0] || tie_time[3] != tie_time[0]) begin
+      fail($sformatf("one true time corrected to %09h, %09h, %09h and %09h, the horizon does not meet the head",
+                     tie_time[0], tie_time[1], tie_time[2], tie_time[3]));
+    end
 
-    // then a lane 0 hit of the same time meets lane 1's equal horizon, with lane 1 quiet
-    word[0] = tie_hit(0, 2, t, 8'd101);
+    // then a lane 0 hit of the same time meets the equal horizons of lanes 1 to 3, all quiet
+    word[0] = tie_hit(0, 4, t, 8'd101);
     drive_word(0, word[0], 16);
     start = $realtime;
-    while (tie_order.size() < 3 && $realtime - start < 5000.0)
+    while (tie_order.size() < 5 && $realtime - start < 5000.0)
       #(100.0);
-    if (tie_order.size() < 3)
-      fail("lane 0 hit held behind lane 1's empty buffer at the same horizon");
-    else if (tie_time[2] != tie_time[0])
-      fail($sformatf("second lane 0 hit corrected to %09h, %09h expected", tie_time[2], tie_time[0]));
+    if (tie_order.size() < 5)
+      fail("lane 0 hit held behind the empty buffers of lanes 1 to 3 at the same horizon");
+    else if (tie_time[4] != tie_time[0])
+      fail($sformatf("second lane 0 hit corrected to %09h, %09h expected", tie_time[4], tie_time[0]));
     else
-      note($sformatf("lanes 0, 1, 0 sent one after another at %09h", tie_time[0]));
+      note($sformatf("lanes 0, 1, 2, 3, 0 sent one after another at %09h", tie_time[0]));
     tie_watching = 1'b0;
     @(posedge clk_rd);
     #(1.0);
-    chip_manual[0] = 1'b0;
-    chip_manual[1] = 1'b0;
+    for (int chip = 0; chip < 4; chip++)
+      chip_manual[chip] = 1'b0;
   endtask
 
   // Markers-only lanes and the stale wait
@@ -3152,7 +3181,8 @@ module spearmint_tb;
     logic [31:0] value;
     for (int chip = 0; chip < 4; chip++)
       chip_setup(chip, real'(random_word()) * 4.0, real'(random_below(200)) - 100.0, 500.0 + 500.0 * chip);
-    chip_setup(1, segment_value[0][0], chip_ppm[0], 1000.0);
+    for (int chip = 1; chip < 4; chip++)
+      chip_setup(chip, segment_value[0][0], chip_ppm[0], 500.0 + 500.0 * chip);
     chip_hit_rate[0] = 0.0;
     chip_marker_swing_ns[0] = 2500.0;
     watchdog_ns = 7000000.0 * watchdog_scale;
@@ -3507,18 +3537,19 @@ module spearmint_tb;
     end_run();
   endtask
 
-  // Lanes that are enabled just after the first launch of a core reset lock at its third marker, while
-  // five of the eight launch history entries are still invalid. Before the reset TIMEBASE is loaded after
-  // each of eight pulses, so that the last eight launches are recorded about 2.5 periods into the time
-  // base that the reset starts, between its second and third launch. The rate search after the marked
-  // launch must skip those entries, or the spacing comes out half a period short and the lanes start again.
-  // Where the first mark after the reset waits, the lanes lock at the marker after that mark, and the
-  // history has filled by then.
+  // Lanes lock at the marker after the first mark of a core reset while a launch history entry is still
+  // invalid. Before the reset TIMEBASE is loaded after each of history_length pulses, so that every entry
+  // holds a launch recorded half a period after that mark in the time base that the reset starts. Just after
+  // the reset's first pulse a readout reset waits with clk_rd stopped until two more pulses were due. Those
+  // pulses are not sent and leave no entry, so when the lanes take the marker after the mark, the entry after
+  // the newest still holds a loaded launch. The rate search must skip it, or the spacing comes out half a
+  // period short and the lanes start again at the next mark.
   task automatic lock_on_young_history();
     logic [31:0] value;
     logic [35:0] load;
-    real launch_time;
+    real mark_time;
     real deadline;
+    real hold_start;
 
     // markers only, until every hit is out
     for (int chip = 0; chip < 4; chip++)
@@ -3532,7 +3563,8 @@ module spearmint_tb;
     for (int lane = 0; lane < 4; lane++)
       disarm_lane(lane, 20000.0);
     spi_write(REG_CTRL, 32'h0);
-    load = 36'(longint'((2.5 * sync_period_ns - (sync_period_ns - 4000.0)) * core_ticks_per_ns));
+    load = 36'(longint'(((real'(reset_mark_wait) + 0.5) * sync_period_ns - (sync_period_ns - 4000.0))
+                        * core_ticks_per_ns));
     for (int k = 0; k < history_length; k++) begin
       wait_sync();
       spi_write(REG_TIMEBASE, load[35:4]);
@@ -3543,25 +3575,37 @@ module spearmint_tb;
     spi_write(REG_CTRL, 32'h00000100);
     new_epoch();
 
-    // the enable takes effect about 4 us after the first launch, before its markers arrive
+    // readout reset with clk_rd stopped over the second and third pulse, the ports quiet
     wait_sync();
-    launch_time = sync_last_time;
+    for (int chip = 0; chip < 4; chip++)
+      pending_clear(chip);
+    @(posedge clk_rd);
+    #(1.0);
+    rd_hold = 1'b1;
+    hold_start = $realtime;
+    sync_gap_start = hold_start;
+    spi_write(REG_CTRL, 32'h00000200);
+    #(hold_start + 2.5 * sync_period_ns - $realtime);
+    sync_gap_end = $realtime;
+    rd_hold = 1'b0;
+
+    // lanes enabled, locked at the marker after the first mark
     spi_write(REG_CTRL, CTRL_LANES);
     for (int chip = 0; chip < 4; chip++)
       chip_hit_rate[chip] = 1.0;
     poll_on = 1'b1;
     for (int lane = 0; lane < 4; lane++)
       arm_lane(lane, 1'b0, lock_wait(14.0));
-    if (reset_mark_wait > 0) begin
-      for (int k = 0; k <= reset_mark_wait && !sync_now_marked; k++)
-        wait_sync();
-      launch_time = sync_last_time - sync_period_ns;
-    end
-    #(launch_time + 2.0 * sync_period_ns + 15000.0 - $realtime);
+    for (int k = 0; k < reset_mark_wait && !sync_now_marked; k++)
+      wait_sync();
+    if (!sync_now_marked)
+      fail("no marked pulse after the readout reset that followed a core reset");
+    mark_time = sync_last_time;
+    #(mark_time + sync_period_ns + 15000.0 - $realtime);
     spi_read(REG_STATUS, value);
     if (value[3:0] != 4'hF)
-      fail($sformatf("STATUS %08h: lanes enabled after the first launch of a core reset not locked at the marker %s",
-                     value, "after the first mark"));
+      fail($sformatf("STATUS %08h: lanes not locked at the marker after the first mark of a core reset, %s", value,
+                     "with a launch history entry still invalid"));
     wait_joined(4'hF, lock_wait(14.0));
     stay_all(4'hF);
     sync_resync = 1'b0;
@@ -4397,9 +4441,11 @@ module spearmint_tb;
     logic [31:0] data;
     longint bad_read [4];
     int bad_base [4];
-    // Chip 3's markers come 265 us late, so each one belongs to the oldest of the eight launches kept.
+    // Chip 3's markers come 265 us late, and a period later for each launch kept beyond eight, so each one
+    // belongs to the oldest launch kept. Its marked launch then has to keep its mark until it is overwritten.
     for (int chip = 0; chip < 4; chip++) begin
-      chip_setup(chip, real'(random_word()) * 4.0, 0.0, (chip == 3) ? 265000.0 : 5000.0);
+      chip_setup(chip, real'(random_word()) * 4.0, 0.0,
+                 (chip == 3) ? 265000.0 + real'(history_length - 8) * sync_period_ns : 5000.0);
       chip_hit_rate[chip] = 0.0;
       chip_phase[chip] = 3 * chip;
     end

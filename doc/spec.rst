@@ -1397,6 +1397,14 @@ setup, 0.05 ns is the fill itself (the same extraction with the fill taken out r
 rest the router's extractor. The Metal2 fill of the pad ring lies in the GDS alone and is not counted,
 but it lies over the I/O fillers and corners of the pad ring, outside the core.
 
+On the gated die the fill costs more, because some late paths drive long nets from one-drive gates. On
+layout g4 lane 3's write pointer read +0.020 ns on sign-off's extraction and -0.251 ns with the fill
+counted (run r31). From layout g5 on, the ECO stage of releases 2.2 and 3.0 judges and repairs its rounds
+on the router's extraction with the fill counted, to 0.1 ns of setup, and extracts the final database
+again as sign-off does. Each routed repair round also sizes up the drivers of nets longer than 100 um on
+paths short of the margin, which the resizer's own setup repair took back on g4, and gives each SRAM
+input with more than 0.45 ns of slew, three quarters of its limit, a buffer beside the pin (run r32).
+
 Scan chain ends
 ---------------
 
@@ -1708,7 +1716,8 @@ stale count, the lost pairing, the correction lane's pick in the data path reset
 and the first mark's wait after a reset follow the rules above, and the pins, registers, clock gating,
 die, pad ring, floorplan, macro places, power grid and targets are release 2.1's. The layout is new,
 made by release 2.1's flow from release 2.2's RTL, with the routed repair taking the BIST mode to the
-routed margin and release 3.0's ECO stage. Release 2.2 replaces release 2.1 on the
+routed margin and release 3.0's ECO stage, which is judged with the fill counted (Timing as sign-off
+reads it). Release 2.2 replaces release 2.1 on the
 compact die, and release 3.0, which has release 1.0's die, pinout and pad ring, replaces release 1.2.
 
 The changes to the function show only in cases that releases up to 2.1 get wrong, and in the lock time

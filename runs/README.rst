@@ -344,6 +344,17 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - 0, 0 with the extra rules
      - 45.08 and 47.48 mW, 73.7% and 68.2%
      - `r31_release`_
+   * - r32
+     - layouts g5 and d5, ECO judged with the fill counted; sign-off of both with --record: SIGNOFF PASS
+       and SIGNOFF PASS
+     - release 2.2, release 3.0
+     - +0.288, +0.864
+     - 0
+     - +0.105, +0.101
+     - 0
+     - 0, 0 with the extra rules
+     - 45.08 and 47.47 mW
+     - `r32_layouts`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -375,6 +386,7 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r29_deep: r29_deep.rst
 .. _r30_layouts: r30_layouts.rst
 .. _r31_release: r31_release.rst
+.. _r32_layouts: r32_layouts.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

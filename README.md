@@ -13,8 +13,8 @@ and a seal ring, built flat as one level. Two releases are delivered: release 2.
 
 | release | function | die | layout | sign-off configuration | status |
 |---|---|---|---|---|---|
-| 2.2 | release 2.1's, clock-gated, with the five errata of releases 1.0 to 2.1 mended | 2,485 um square (6.175 mm2) | layout g4, the gated flow from release 2.2's RTL (`make gated-gds`) | `signoff/spearmint_gated.toml` | not signed off: run r31 ended SIGNOFF PASS (29 checks), and the project's timing with the fill counted misses setup by 0.251 ns on lane 3's write pointer, which stands in `signoff/pending` |
-| 3.0 | release 2.2's with lane buffers of 1,024 hits and a two-cycle lane buffer read | 2,744 um square (7.530 mm2) | layout d4, the deep flow from release 3.0's RTL (`make deep-gds`) | `signoff/spearmint_deep.toml` | not signed off: run r31 passed 28 checks and failed the electrical check on one SRAM input's slew (0.710 ns against 0.595 ns), which stands in `signoff/pending`; its project checks passed |
+| 2.2 | release 2.1's, clock-gated, with the five errata of releases 1.0 to 2.1 mended | 2,485 um square (6.175 mm2) | layout g5, the gated flow from release 2.2's RTL (`make gated-gds`) | `signoff/spearmint_gated.toml` | signed off: release run r33 ended SIGNOFF PASS with `--release`, and every project check passed |
+| 3.0 | release 2.2's with lane buffers of 1,024 hits and a two-cycle lane buffer read | 2,744 um square (7.530 mm2) | layout d5, the deep flow from release 3.0's RTL (`make deep-gds`) | `signoff/spearmint_deep.toml` | signed off: release run r33 ended SIGNOFF PASS with `--release`, and every project check passed |
 
 Release 2.2 replaces release 2.1 on the compact die. Release 3.0 has release 1.0's die, pinout, pad ring
 and package and release 2.2's registers and function, apart from the lag that its lane buffers absorb and
@@ -27,9 +27,9 @@ still built, as the base of release 3.0's floorplan.
 
 <img src="doc/layout_gated.png" width="280" alt="routed release 2.2 die"> <img src="doc/layout_deep.png" width="280" alt="routed release 3.0 die">
 
-The pictures are layouts g4 (release 2.2) and d4 (release 3.0) with their top two metals: the pad ring
+The pictures are layouts g5 (release 2.2) and d5 (release 3.0) with their top two metals: the pad ring
 with its bond pads, the core ring and straps of the power grid, the ten SRAMs and the logic between them
-(`make gated-image`, `make deep-image`, run r30).
+(`make gated-image`, `make deep-image`, run r32).
 
 The design is described in `doc/spec.rst` (the specification, with floorplan, clocking and the sizes
 and margins of each release), `doc/interface.rst` (ports, words, registers and where requests meet),
@@ -63,24 +63,24 @@ model follows the new rules.
 
 ## Releases 2.2 and 3.0
 
-Each figure below is run r31's (`runs/r31_release.rst`), the sign-off command's whole run of layouts g4
-and d4 with `--record` from commit f6851ba, and the project's checks beside it, unless it names another
-run. Neither release is signed off yet: release 2.2 misses the timing with the fill counted and release
-3.0 one slew limit, and no release run with `--release` has been made.
+Each figure below is release run r33's (`runs/r33_release.rst`), the sign-off command's whole run of
+layouts g5 and d5 with `--release` from a clean clone of commit 9c70af2, and the project's checks beside
+it, unless it names another run. Layouts g5 and d5 come from run r32 (`runs/r32_layouts.rst`), in which
+the ECO stage was first judged with the metal fill counted.
 
-| target | specification | release 2.2 (2,485 um die, layout g4) | release 3.0 (2,744 um die, layout d4) |
+| target | specification | release 2.2 (2,485 um die, layout g5) | release 3.0 (2,744 um die, layout d5) |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | +0.020 ns in func (lane 3's `write_pointer_q[8]`, from the merge's `last_sent_q`) | +0.864 ns in func and BIST |
-| hold, all modes and corners | 0 | +0.105 ns | +0.104 ns |
-| timing with the fill counted (own script, the router's extraction) | setup and hold met | missed: -0.251 ns setup in func, -0.026 ns in BIST (`out_word_q[14]`), hold +0.093 ns; pending | +0.653 ns setup (`partial_low[36]`), +0.101 ns hold |
-| lane buffer reads (own script, slow corner) | release 3.0: two cycles | one cycle, in the setup figure above | +6.891 ns into the heads and +7.188 ns into the BIST compares with the multicycle; -1.804 and -1.507 ns timed in one cycle |
-| slew, load and fanout | within the kit's limits | met | edge buffer 3's `A_MEN` 0.710 ns against 0.595 ns; pending |
-| clock insertion delay / skew (clk_core, own script) | 3.5 ns / 0.6 ns | 2.226 / 0.434 ns slow, 1.415 / 0.268 ns typical, 0.964 / 0.187 ns fast | 2.364 / 0.457 ns slow, 1.502 / 0.286 ns typical, 1.003 / 0.180 ns fast |
+| core clock, slow corner | 8.695 ns (115 MHz) | +0.288 ns in func and BIST | +0.864 ns in func and BIST |
+| hold, all modes and corners | 0 | +0.105 ns | +0.101 ns |
+| timing with the fill counted (own script, the router's extraction) | setup and hold met | +0.105 ns setup in func (lane 3's `A_MEN`), +0.133 ns in BIST, +0.109 ns hold | +0.653 ns setup (`partial_low[36]`), +0.094 ns hold |
+| lane buffer reads (own script, slow corner) | release 3.0: two cycles | one cycle, in the setup figure above | +6.893 ns into the heads and +7.190 ns into the BIST compares with the multicycle; -1.802 and -1.505 ns timed in one cycle |
+| slew, load and fanout | within the kit's limits | met | met |
+| clock insertion delay / skew (clk_core, own script) | 3.5 ns / 0.6 ns | 2.243 / 0.451 ns slow, 1.419 / 0.272 ns typical, 0.969 / 0.192 ns fast | 2.363 / 0.455 ns slow, 1.501 / 0.285 ns typical, 1.003 / 0.181 ns fast |
 | die | outline at most 7,530,000 um2 | 2,485 x 2,485 um (6.175 mm2) | 2,744 x 2,744 um (7.530 mm2) |
 | utilization (cells and macros over the core) | 53% at RTL freeze | 73.7% after routing, a departure (Spearmint-TSA specification, Die from the pad ring) | 68.2% after routing, a departure (Spearmint-TSA specification, Release 3.0) |
-| cells | about 56,000 synthesized, 65,000 placed | 48,408 synthesized, 67,555 in the routed layout, 9,869 flops | 48,243 synthesized, 67,651 in the routed layout, 10,201 flops |
+| cells | about 56,000 synthesized, 65,000 placed | 48,408 synthesized, 67,604 in the routed layout, 9,869 flops | 48,243 synthesized, 67,572 in the routed layout, 10,201 flops |
 | static IR drop | 1.6% per rail at the peak workload's power | 0.46% (5.01 mV) on VDD, 0.39% (4.23 mV) on VSS | 0.32% (3.45 mV) on VDD, 0.29% (3.16 mV) on VSS |
-| power on the peak workload | at most 50.0 mW (Releases 2.1 and 3.0) | 45.1 mW (45.077) | 47.5 mW (47.476) |
+| power on the peak workload | at most 50.0 mW (Releases 2.1 and 3.0) | 45.1 mW (45.084) | 47.5 mW (47.474) |
 | clock gates (least enable slack, clock-gating check on the built tree) | every gate's enable slack listed | +2.212 ns at the slow corner | +1.701 ns at the slow corner |
 | spare cells (own script) | 2% of cell area, every flop within 200 um | 46 groups, 2.32%, farthest flop 177 um | 51 groups, 2.50%, farthest flop 172 um |
 | scan (chain file of the layout, test-mode run) | every flop on a chain | 9,869 of 9,869, chains of 3,289, 3,290 and 3,290 | 10,201 of 10,201, chains of 3,400, 3,400 and 3,401 |
@@ -88,38 +88,38 @@ run. Neither release is signed off yet: release 2.2 misses the timing with the f
 | sustained workload | no hit lost or misordered at 12.5 Mwords/s | 0 lost, 0 misordered, 12.39 Mhit/s | 0 lost, 0 misordered, 12.40 Mhit/s |
 | merge rate | at most 8 core cycles per hit | 8.0 | 8.0 |
 | memory BIST | all ten SRAMs pass | 10 of 10 on the RTL and both netlists | 10 of 10 on the RTL and both netlists |
-| mutants | the sign-off command's bar, 26 of 30 and 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 17 of 20 |
-| DRC and LVS | clean, no waiver | 0 markers with the kit's extra rules, LVS clean | 0 markers with the kit's extra rules (Activ 35.36 %, GatPoly 17.47 %, Metal2 38.89 % on d4 in run r30), LVS clean |
+| mutants | the sign-off command's bar, 26 of 30 and 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
+| DRC and LVS | clean, no waiver | 0 markers (the deck with its extra rules in run r32, without them in r33), LVS clean | 0 markers (the deck with its extra rules in run r32, without them in r33), LVS clean |
 
 Port slacks are the project's timer (`flow/port_slacks.tcl`) on the final database with the run's own
 parasitics, over func and BIST at the slow and fast corners. The clock skew in the table is the
 specification's (Floorplan, Clock trunk), from `flow/clock_report.tcl`. Power and drop are counted over
 the peak workload's span of the bench (Spearmint-TSA specification, Peak workload). The timing with the
 fill counted is `make gated-fill-timing` and `make deep-fill-timing` (Spearmint-TSA specification,
-Timing as sign-off reads it). Short excerpts of the sign-off runs are in `runs/r31_release/`.
+Timing as sign-off reads it). Short excerpts of the sign-off runs are in `runs/r33_release/`.
 
 ### What was run and what was not
 
-Run r31 ran, on layouts g4 and d4 of commit f6851ba, every check of the sign-off command without the
-release flag and with `--record` (lock, design, bench, coverage, mutants, gate-level bench runs on the
-synthesized and final netlists with BIST on all ten SRAMs and the test-mode run with each layout's chain
-file, size, equivalence, RTL comparison, structure, crossings, placement, macros, grid, routing,
-antennas, power, IR drop, DRC with the kit's extra rules, LVS, corners, parasitics, slack, clocks,
-electrical, SDC, constraints, exceptions, goals and record), the two releases side by side on 6 and 7
-jobs. Beside them ran every project check of `make gated-checks` and `make deep-checks` (release 3.0's
-in 431 s, the read probe and the control among them) and the four-state reset simulation of both RTLs.
-The four-state run first failed on the new missed-marker assertion of the tracking loop, which read an
-unknown `rst_n` at power-up; the assertion was mended at commit 69cf01d and both runs pass, and both
-synthesized netlists are byte for byte those of f6851ba, since synthesis drops the assertion.
+Release run r33 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 9c70af2 beside the
+project, with an empty build folder. It synthesized both RTLs and built both layouts to GDS, ran every
+project check of `make gated-checks` and `make deep-checks` (floorplan and scan rules, chain files,
+pinouts, views, scan shifts, the clock-gating checks, the wrong-enable, chain-file and read probes, the
+control on release 2.2's RTL, mode timing, read paths and the timing with the fill counted) and the
+four-state reset simulation of both RTLs, and then every check of the sign-off command with the release
+bars, both releases side by side on 7 jobs each (lock, design, bench, coverage, mutants, gate-level
+bench runs on the synthesized and final netlists with BIST on all ten SRAMs and the test-mode run with
+each layout's chain file, size, equivalence, RTL comparison, structure, crossings, placement, macros,
+grid, routing, antennas, power, IR drop, DRC with the kit's extra rules, LVS, corners, parasitics, slack,
+clocks, electrical, SDC, constraints, exceptions, goals and the record of run r32). With the release
+bars the DRC runs the kit's deck without its extra rules, since each release has over 10,000 cells; the
+deck with the extra rules ran on the same layouts in run r32, with `--record`, and found no marker.
 
-Not run: the release runs with `--release`, which compare their figures with a record that this run
-writes, so they need a run of their own after it; the power before the lanes join and the output skew
-table of either release; a DRC or LVS of the hand-off views beyond the GDS. The SRAMs, pads and bond pads
-are black boxes to DRC and LVS, the RTL comparison is made with scan held off, power and IR are at the
-slow corner, static and without glitches, and the timing with the fill counted reads the router's fill
-in the database, not the Metal2 fill over the pad ring that the GDS adds. Each release's equivalence
-check leaves the rate multiply's compare points on random cycles, which the sign-off command notes and
-passes.
+Not run: the power before the lanes join and the output skew table of either release; a DRC or LVS of
+the hand-off views beyond the GDS. The SRAMs, pads and bond pads are black boxes to DRC and LVS, the RTL
+comparison is made with scan held off, power and IR are at the slow corner, static and without glitches,
+and the timing with the fill counted reads the router's fill in the database, not the Metal2 fill over
+the pad ring that the GDS adds. Each release's equivalence check leaves the rate multiply's compare
+points on random cycles, which the sign-off command notes and passes.
 
 ### Known weaknesses
 
@@ -139,14 +139,10 @@ passes.
   made lanes that stop together go stale one after another, and was taken out again (run r30).
 - A `residual_limit` below about 64 ticks, or a `disorder_bound` above one period, can make a healthy
   lane stale; the interface states both.
-- Release 2.2's layout g4 misses setup with the fill counted by 0.251 ns on lane 3's write pointer and by
-  0.026 ns on the merge's output word in BIST. The join compare against `last_sent` in the merge drives
-  lane 3's write pointer 400 um away through two one-drive gates, and the gated tree clocks `last_sent_q`
-  0.33 ns later than the lane buffer's free-running registers. The routed repair stops 0.10 ns short of
-  its margin there, and sizing the two gates alone gains about 0.13 ns (runs r30 and r31).
-- Release 3.0's layout d4 leaves edge buffer 3's `A_MEN` at 0.710 ns of slew against its limit of
-  0.595 ns: its driver, an `inv_2`, stands 245 um from the pin and reaches it partly on Metal1, and the ECO
-  rounds left it (run r31).
+- Release 2.2's worst path with the fill counted keeps 0.105 ns, on lane 3's `A_MEN`, behind the join
+  compare of the merge 400 um away, against +0.288 ns on sign-off's extraction without the fill. Lane 3's
+  logic is spread along the 186 um channel between two SRAMs and drives long nets, and the ECO stage sized
+  up their drivers until it met its margin of 0.1 ns on the router's extraction (run r32).
 - Of the four cases of two requests meeting in one cycle that traffic reached only by chance, the bench
   forces three from the pins: the clear and set of a stale bit, a marker update meeting an edge residual
   and a head meeting an equal horizon. An edge hit into a full edge queue cannot be brought about from the
@@ -172,13 +168,17 @@ passes.
   multiply, bits of `partial_high` and `partial_low`, on random cycles. Keeping the multiplier as its own
   module proved none of them, because the sign-off command flattens both designs and its compare point
   already is the multiplier's output register (run r28).
-- The bench's runs take 47 s (release 2.2) and 65 s (release 3.0) together against the bench's budget of 40 s, which makes the
-  gate-level runs and mutants slow. The lanes lock 9 periods after a reset in release 2.2 and 17 in
-  release 3.0, and the quiet run, which now holds the stale cases, is the longest.
-- Run r31's mutants left two survivors in both releases, mutant 15 (a lane buffer's `head_valid` held at 1
-  in the merge's tie order) and 17 (a bit of the SPI write data inverted), and in control logic 101 in
-  both and 99 and 103 in release 3.0, within the bars; 99 and 101 are argued in `runs/r28_deep_bench.rst`,
-  and 15, 17 and 103 have no test yet.
+- Release 3.0's bench runs took 54 s together in run r33 against the bench's budget of 40 s, and
+  release 2.2's about 40 s, which makes the gate-level runs and mutants slow. The lanes lock 9 periods after a reset in
+  release 2.2 and 17 in release 3.0, and the quiet run, which holds the stale cases and the four-lane tie,
+  is the longest.
+- The four-lane tie check needs four chips on one counter that lock at one mark, and the check of a lock
+  with an invalid launch history entry relies on a readout reset with `clk_rd` stopped sending no pulse.
+- Two mutants survive in release 3.0 and one in release 2.2, and the pins cannot show them: mutant 17
+  inverts a bit of the SPI write data only on clock edges after the core has copied it, and 103, a
+  sorter flag that is not reset, is cleared by the flush before it is used (the sign-off command proves
+  it equivalent in release 2.2). Both are argued, with a passing bench on each mutant, not proved
+  (run r32).
 - The route stage can leave a clock wire over an SRAM that it does not reach; the ECO stage routes such a
   net again with the SRAM's outline blocked on the layers that it took, so only the final layout is
   checked clean (runs r27 and r30).
@@ -217,24 +217,32 @@ one launch in 16 periods is marked, and the first mark after a reset of the time
 2.2's in a copy of its RTL (`make deep-sources`), and the deep chip top sets the sizes.
 
 Sign-off is `signoff/spearmint_deep.toml` (`spearmint-deep`), with the locked limits and the goals
-`power_mw` at most 50.0, `bench_lag_hits_lost` at most 0 and `bench_lag_peak_words` at least 768. Layout
-d4 of run r30 takes the compact die's fill, its front-end tile and its smaller Metal1 and Metal2 shapes,
+`power_mw` at most 50.0, `bench_lag_hits_lost` at most 0 and `bench_lag_peak_words` at least 768. From
+layout d4 of run r30 on, release 3.0 takes the compact die's fill, its front-end tile and its smaller Metal1 and Metal2 shapes,
 with the Metal2 fill over the pad ring (`flow/deep/deep.mk`). Layout d2 of run r29 had kept release 1.0's
 fill and failed the deck's least global densities of GatPoly (14.75 % against 15 %) and Metal2 (33.86 %
 against 35 %), because the deeper lane buffers take 0.46 mm2 more of the die as black boxes. On layout d4
 the deck reads Activ 35.36 %, GatPoly 17.47 % and Metal2 38.89 % (run r30, `runs/r30_layouts/deep_drc.txt`).
+Layout d5 (run r32) gives every SRAM input with more than 0.45 ns of slew a buffer beside the pin in the
+routed repair, where d4 had left edge buffer 3's `A_MEN` at 0.710 ns against its limit of 0.595 ns, and
+its ECO stage is judged with the fill counted, as release 2.2's.
 
 ## Release 2.2, the gated compact die mended
 
 Release 2.2 is release 2.1, the compact die with most of its registers behind clock gates, with the
 mends above. Its pinout, die, pad ring, macro places, power grid, clock gating and every target are
-release 2.1's, and so is its flow (`flow/gated/gated.mk`, `make gated-gds`, `make gated-checks`), with two
-changes that layout g4 needed (run r30). The routed repair rounds now repair the BIST mode to the routed
+release 2.1's, and so is its flow (`flow/gated/gated.mk`, `make gated-gds`, `make gated-checks`), with the
+changes that layouts g4 (run r30) and g5 (run r32) needed. The routed repair rounds now repair the BIST mode to the routed
 setup margin of 0.35 ns and count its slack in their convergence, because the fill took 0.34 ns from the
 BIST write data to the edge buffers, which had been repaired only to the placement margin and then read
 -0.077 ns with the fill counted. The ECO stage is release 3.0's, which also repairs hold in the scan modes
 and routes again a clock net that crosses an SRAM; on layout g4 one trunk net ran 11 to 26 um inside an
-edge buffer's outline until that stage blocked the outline for its second route. Sign-off is
+edge buffer's outline until that stage blocked the outline for its second route. Layout g4 still read
+-0.251 ns on lane 3's write pointer with the fill counted, where two one-drive gates drove 505 and 561 um
+of wire and the resizer took back every step. From g5 on, the routed repair sizes up the drivers of nets
+over 100 um on late paths, and the ECO stage judges and repairs its rounds on the router's extraction
+with the fill counted, to 0.1 ns of setup (Spearmint-TSA specification, Timing as sign-off reads it).
+Sign-off is
 `signoff/spearmint_gated.toml` (`spearmint-gated`), with the goals `power_mw` at most 50.0 and
 `die_area_um2` at most 6,175,225, and its chain file is `tb/scan_chains_gated.txt`.
 

@@ -1397,13 +1397,13 @@ setup, 0.05 ns is the fill itself (the same extraction with the fill taken out r
 rest the router's extractor. The Metal2 fill of the pad ring lies in the GDS alone and is not counted,
 but it lies over the I/O fillers and corners of the pad ring, outside the core.
 
-On the gated die the fill costs more, because some late paths drive long nets from one-drive gates. On
-layout g4 lane 3's write pointer read +0.020 ns on sign-off's extraction and -0.251 ns with the fill
-counted (run r31). From layout g5 on, the ECO stage of releases 2.2 and 3.0 judges and repairs its rounds
-on the router's extraction with the fill counted, to 0.1 ns of setup, and extracts the final database
-again as sign-off does. Each routed repair round also sizes up the drivers of nets longer than 100 um on
-paths short of the margin, which the resizer's own setup repair took back on g4, and gives each SRAM
-input with more than 0.45 ns of slew, three quarters of its limit, a buffer beside the pin (run r32).
+On the gated die the fill costs more, up to 0.27 ns on a path, because some late paths drive long nets
+(run r31). The ECO stage of releases 2.2 and 3.0 therefore judges and repairs its rounds on the router's
+extraction with the fill counted, to 0.1 ns of setup, and then extracts the final database again as
+sign-off does. Each routed repair round also sizes up the drivers of nets longer than 100 um on paths
+short of the margin, a step that the resizer's own setup repair does not take on a routed layout, and
+gives each SRAM input with more than 0.45 ns of slew, three quarters of its limit, a buffer beside the
+pin (run r32).
 
 Scan chain ends
 ---------------

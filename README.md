@@ -223,9 +223,8 @@ with the Metal2 fill over the pad ring (`flow/deep/deep.mk`). Layout d2 of run r
 fill and failed the deck's least global densities of GatPoly (14.75 % against 15 %) and Metal2 (33.86 %
 against 35 %), because the deeper lane buffers take 0.46 mm2 more of the die as black boxes. On layout d4
 the deck reads Activ 35.36 %, GatPoly 17.47 % and Metal2 38.89 % (run r30, `runs/r30_layouts/deep_drc.txt`).
-Layout d5 (run r32) gives every SRAM input with more than 0.45 ns of slew a buffer beside the pin in the
-routed repair, where d4 had left edge buffer 3's `A_MEN` at 0.710 ns against its limit of 0.595 ns, and
-its ECO stage is judged with the fill counted, as release 2.2's.
+Its routed repair gives every SRAM input with more than 0.45 ns of slew a buffer beside the pin, and its
+ECO stage is judged with the fill counted, as release 2.2's (layout d5, run r32).
 
 ## Release 2.2, the gated compact die mended
 
@@ -237,12 +236,10 @@ setup margin of 0.35 ns and count its slack in their convergence, because the fi
 BIST write data to the edge buffers, which had been repaired only to the placement margin and then read
 -0.077 ns with the fill counted. The ECO stage is release 3.0's, which also repairs hold in the scan modes
 and routes again a clock net that crosses an SRAM; on layout g4 one trunk net ran 11 to 26 um inside an
-edge buffer's outline until that stage blocked the outline for its second route. Layout g4 still read
--0.251 ns on lane 3's write pointer with the fill counted, where two one-drive gates drove 505 and 561 um
-of wire and the resizer took back every step. From g5 on, the routed repair sizes up the drivers of nets
-over 100 um on late paths, and the ECO stage judges and repairs its rounds on the router's extraction
-with the fill counted, to 0.1 ns of setup (Spearmint-TSA specification, Timing as sign-off reads it).
-Sign-off is
+edge buffer's outline until that stage blocked the outline for its second route. The routed repair
+also sizes up the drivers of nets over 100 um on late paths, and the ECO stage judges and repairs its
+rounds on the router's extraction with the fill counted, to 0.1 ns of setup (Spearmint-TSA specification,
+Timing as sign-off reads it; layout g5, run r32). Sign-off is
 `signoff/spearmint_gated.toml` (`spearmint-gated`), with the goals `power_mw` at most 50.0 and
 `die_area_um2` at most 6,175,225, and its chain file is `tb/scan_chains_gated.txt`.
 

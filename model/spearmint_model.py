@@ -213,6 +213,10 @@ class LaunchHistory:
         # that a lagging chip still owes from before the reset. Releases up to 2.1 marked the first launch.
         self.periods_since_mark = 1 if self.wait_after_reset else self.mark_spacing
 
+    def time_base_write(self):
+        """A TIMEBASE write empties the history. The mark count runs on, so marks keep their spacing."""
+        self.entries.clear()
+
     def launch(self, request_time, mark_request):
         marked = mark_request and self.periods_since_mark >= self.mark_spacing
         if marked:
@@ -269,6 +273,12 @@ class TrackLoop:
         self.marked_time = None
         self.marked_index = None
         self.misses = 0
+
+    def time_base_write(self):
+        """The restart at a TIMEBASE write. The previous stamp is the chip's own time, so it is kept."""
+        previous = self.previous_stamp
+        self.restart()
+        self.previous_stamp = previous
 
     @property
     def locked(self):
@@ -500,6 +510,14 @@ class HitMerge:
         self.flushed[lane] += len(buffer.words)
         self.lanes[lane] = LaneBuffer()
         self.state[lane] = OUT
+
+    def time_base_write(self):
+        """Every active lane leaves, and last_sent is forgotten. The loops restart, so the caller clears locked."""
+        for lane in range(len(self.lanes)):
+            if self.active(lane):
+                self._leave(lane)
+        self.last_sent_valid = False
+        self.periods_without_send = 0
 
     def update_states(self):
         for lane in range(len(self.lanes)):

@@ -870,3 +870,114 @@ def test_release_2_2_chip_lagging_105_us_that_stops_costs_only_its_own_lane():
     assert sent == offered and sum(with_rule.overflow) == 0
     assert without_rule.alarm == [False, False, False, True]
     assert [offered[lane] - sent_without[lane] for lane in range(3)] == without_rule.overflow[:3] == [365] * 3
+
+
+# TIMEBASE writes
+
+PERIOD_TICKS = model.SYNC_PERIOD_CYCLES * model.CORE_STEP / 65536.0
+
+
+def write_behind_lag(build, step, lag_us, write_period, restart=True, periods=70):
+    """A TIMEBASE write that moves core time by step ticks ahead of the launch of write_period.
+
+    Core time before the write is the chips' true time. With restart the write follows the rule, and without
+    it only the launches move, as in releases up to 2.1. Returns the loop, the records of run_lagged and the
+    true time of the write.
+    """
+    chip = Chip(offset_ticks=4.0e8, ppm=30.0)
+    history = build.history()
+    loop = model.TrackLoop()
+    pending = deque()
+    records = []
+    write_time = model.core_time(write_period * model.SYNC_PERIOD_CYCLES)
+    for period in range(1, periods):
+        request = model.core_time(period * model.SYNC_PERIOD_CYCLES)
+        while pending and pending[0][0] <= request:
+            records.append(deliver(loop, history, *pending.popleft()))
+        if period == write_period and restart:
+            history.time_base_write()
+            loop.time_base_write()
+        shift = step if period >= write_period else 0
+        launch = history.launch(model.wrap(request + shift), loop.mark_request)
+        true_time = launch.time - shift
+        pending.append((true_time + lag_us * TICKS_PER_US, launch.time, chip.stamp(true_time)))
+    return loop, records, write_time
+
+
+def test_timebase_write_by_whole_periods_locks_on_the_new_time_base():
+    """Writes of one to three periods and up to 800 ticks: every lane locks again on the new time base.
+
+    Without the rule the markers pair with launches whole periods away, and the lane stays that many
+    periods off with no miss.
+    Checked by hand: a write that empties the history but leaves the loop locked fails, as the lane then
+    loses its pairing first.
+    """
+    for build, lag in ((model.RELEASE_2_2, 0.0), (model.RELEASE_2_2, 100.0), (model.DEEP, 300.0)):
+        bound = model.lock_bound_periods(build.mark_spacing) * PERIOD_TICKS + lag * TICKS_PER_US
+        for periods, extra in ((1, 600), (2, -450), (3, -213)):
+            step = round(periods * PERIOD_TICKS) + extra
+            loop, records, write_time = write_behind_lag(build, step, lag, 30)
+            old, old_records, _ = write_behind_lag(build, step, lag, 30, restart=False)
+
+            after = [record for record in records if record[0] > write_time]
+            assert loop.locked and loop.lost == 0
+            assert first_lock(after) - write_time <= bound
+            assert all(abs(error) < 64 for _, _, error in records[-10:])
+            assert old.locked and old.lost == 0
+            assert abs(old_records[-1][2] + periods * PERIOD_TICKS) < 64
+
+
+def test_lane_acquiring_across_a_timebase_write_locks_on_the_new_time_base():
+    """The marked launch comes before the write and its marker after it, at a lag of 100 us.
+
+    The emptied history holds no marked launch for that marker, so the lane waits for the next mark.
+    Without the rule it locks on the old launches, two periods off.
+    Checked by hand: a history that keeps its launches across the write fails.
+    """
+    step = round(2 * PERIOD_TICKS) + 300
+    bound = model.lock_bound_periods(model.RELEASE_2_2.mark_spacing) * PERIOD_TICKS + 100.0 * TICKS_PER_US
+    loop, records, write_time = write_behind_lag(model.RELEASE_2_2, step, 100.0, 10)
+    old, old_records, _ = write_behind_lag(model.RELEASE_2_2, step, 100.0, 10, restart=False)
+
+    assert first_lock(records) > write_time
+    assert first_lock(records) - write_time <= bound
+    assert loop.locked and all(abs(error) < 64 for _, _, error in records[-10:])
+    assert old.locked and abs(old_records[-1][2] + 2 * PERIOD_TICKS) < 64
+
+
+def test_merge_forgets_last_sent_at_a_timebase_write():
+    """After a write 7.87 ms back every lane joins with its first hit on the new time base.
+
+    Without the rule a joining lane drops every hit that is not later than last_sent.
+    Checked by hand: a write that keeps last_sent fails.
+    """
+    back = 1259200 * 16
+
+    def run(rule):
+        merge = model.RELEASE_2_2.merge()
+        merge.locked = [True] * 4
+        merge.update_states()
+        sent = []
+        for base in (2_000_000_000, 2_000_000_000 - back):
+            for index in range(40):
+                for lane in range(4):
+                    merge.lane_input(lane, model.make_hit(index, lane, base + 1000 * index + 7 * lane, 0))
+            for lane in range(4):
+                merge.lane_input(lane, model.make_marker(base + 100_000))
+            for _ in range(4 * 40 * model.CYCLES_PER_HIT + 100):
+                word = merge.step()
+                if word is not None:
+                    sent.append(word)
+            if rule:
+                merge.time_base_write()
+            merge.locked = [False] * 4
+            merge.update_states()
+            merge.locked = [True] * 4
+            merge.update_states()
+        return merge, sent
+
+    merge, sent = run(True)
+    old, old_sent = run(False)
+
+    assert len(sent) == 320 and sum(merge.join_drops) == 0 and not any(merge.alarm)
+    assert len(old_sent) == 160 and old.join_drops == [40] * 4

@@ -280,6 +280,7 @@ module spearmint_core
   logic [3:0]       evt_unmatched;
   logic [3:0]       evt_rejected;
 
+  // A TIMEBASE write restarts every lane's acquisition in its cycle (Spearmint-TSA interface, TIMEBASE).
   track_loop #(
     .HISTORY_LENGTH(HISTORY_LENGTH)
   ) u_track_loop (
@@ -298,7 +299,7 @@ module spearmint_core
     .res_new_lane  (res_new_lane),
     .res_dt        (res_dt),
     .lane_enable   (cfg_lane_enable),
-    .lane_restart  (lane_restart),
+    .lane_restart  (lane_restart | {4{time_load}}),
     .kp_shift      (cfg_kp_shift),
     .ki_shift      (cfg_ki_shift),
     .edge_shift    (cfg_edge_shift),
@@ -465,6 +466,7 @@ module spearmint_core
     .pairing_lost   (pairing_lost),
     .period_tick    (period_tick),
     .stale_limit    (cfg_stale_limit),
+    .time_moved     (time_load),
     .lane_joining   (lane_joining),
     .lane_joined    (lane_joined),
     .flush          (flush),

@@ -3,7 +3,8 @@
 // lane's bound is earlier, ties going to the lower lane. A lane goes stale at the period tick that brings the
 // ticks since its last horizon advance to stale_limit + 2, or stale_limit + 3 before its first advance since
 // joining, at once when it is empty and holds back a full lane's head, or when its loop has lost its pairing.
-// A stale, disabled or unlocked lane leaves and is flushed.
+// A stale, disabled or unlocked lane leaves and is flushed. A TIMEBASE write takes every lane out, the loops
+// acquire again, and the last hit sent is forgotten, so no time of the old time base holds back the new one.
 module hit_merge
   import spearmint_pkg::*;
 (
@@ -27,6 +28,7 @@ module hit_merge
   input  logic [LANES-1:0]       pairing_lost,
   input  logic                   period_tick,
   input  logic [1:0]             stale_limit,
+  input  logic                   time_moved,
   output logic [LANES-1:0]       lane_joining,
   output logic [LANES-1:0]       lane_joined,
   output logic [LANES-1:0]       flush,
@@ -111,8 +113,10 @@ module hit_merge
   // A lost pairing sets the alarm of a lane that is out as well.
   assign stale = period_stale | holds_full | pairing_lost;
 
-  assign leave = active & (~lane_enable | ~lane_locked | stale);
-  assign enter = ~active & lane_enable & lane_locked & lane_empty & ~restart_hold_q;
+  // In the cycle of a TIMEBASE write every active lane leaves and none enters. The loops restart in the same
+  // cycle, so a lane can enter again only once it has locked on the new time base.
+  assign leave = active & (~lane_enable | ~lane_locked | stale | {LANES{time_moved}});
+  assign enter = ~active & lane_enable & lane_locked & lane_empty & ~restart_hold_q & ~{LANES{time_moved}};
 
   // lane states
   always_ff @(posedge clk or negedge rst_n) begin
@@ -243,14 +247,18 @@ module hit_merge
     end
   end
 
-  // last hit sent and its expiry
+  // last hit sent and its expiry. A hit picked in the cycle of a TIMEBASE write still leaves, but its time
+  // is not kept: no lane is active in the next cycle, so nothing is picked until a lane locks again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_sent_q <= '0;
       last_sent_valid_q <= 1'b0;
       idle_periods_q <= '0;
     end else begin
-      if (pick) begin
+      if (time_moved) begin
+        last_sent_valid_q <= 1'b0;
+        idle_periods_q <= '0;
+      end else if (pick) begin
         last_sent_q <= word_time(picked_word);
         last_sent_valid_q <= 1'b1;
         idle_periods_q <= '0;

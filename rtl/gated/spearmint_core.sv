@@ -273,6 +273,7 @@ module spearmint_core
   logic [3:0]       evt_unmatched;
   logic [3:0]       evt_rejected;
 
+  // A TIMEBASE write restarts every lane's acquisition in its cycle (Spearmint-TSA interface, TIMEBASE).
   track_loop u_track_loop (
     .clk           (clk_core),
     .rst_n         (rst_dp_n),
@@ -289,7 +290,7 @@ module spearmint_core
     .res_new_lane  (res_new_lane),
     .res_dt        (res_dt),
     .lane_enable   (cfg_lane_enable),
-    .lane_restart  (lane_restart),
+    .lane_restart  (lane_restart | {4{time_load}}),
     .kp_shift      (cfg_kp_shift),
     .ki_shift      (cfg_ki_shift),
     .edge_shift    (cfg_edge_shift),
@@ -453,6 +454,7 @@ module spearmint_core
     .pairing_lost   (pairing_lost),
     .period_tick    (period_tick),
     .stale_limit    (cfg_stale_limit),
+    .time_moved     (time_load),
     .lane_joining   (lane_joining),
     .lane_joined    (lane_joined),
     .flush          (flush),

@@ -140,13 +140,20 @@ module sync_gen
     end
   end
 
+  // A TIMEBASE write empties the history, so that no launch of the old time base pairs with a marker after
+  // it. A launch whose echo comes after the write is recorded on the new time base. The mark count runs on,
+  // so marks stay MARK_SPACING periods apart across the write, and a marker of a launch marked before it
+  // finds no marked launch.
   always_ff @(posedge clk_core or negedge rst_time_n) begin
     if (!rst_time_n) begin
       hist_valid <= '0;
       hist_marked <= '0;
       hist_newest <= INDEX_BITS'(HISTORY_LENGTH - 1);
     end else begin
-      if (echo_accepted) begin
+      if (time_load) begin
+        hist_valid <= '0;
+        hist_marked <= '0;
+      end else if (echo_accepted) begin
         hist_valid[hist_slot] <= 1'b1;
         hist_marked[hist_slot] <= outstanding_marked;
         hist_newest <= hist_slot;

@@ -221,7 +221,7 @@ FILL_INPUTS = $(LAYOUT_DIR)/4_route.odb $(SDC_FILES) $(LAYOUT_HOOKS) $(FILL_RULE
 ECO_INPUTS = $(LAYOUT_DIR)/5_fill.odb $(SDC_FILES) $(LAYOUT_HOOKS) $(FILL_RULES) $(RING_FILL_RULES) \
              flow/read_corners.tcl $(ECO_STAGE_SCRIPT) flow/metal_fill.tcl flow/parasitics.tcl flow/routed_repair.tcl \
              flow/decap.tcl flow/extra_modes.tcl flow/check_supplies.tcl flow/stage_report.tcl flow/clock_report.tcl \
-             flow/check_spares.py flow/check_clock_routes.py $(EXTRACT_INPUTS)
+             flow/check_spares.py flow/check_clock_routes.py flow/spef_opens.py $(EXTRACT_INPUTS)
 GDS_INPUTS = $(LAYOUT_DIR)/final.odb flow/stream_gds.py
 
 $(LAYOUT_DIR)/stamps/5_fill: $(FILL_INPUTS) FORCE

@@ -166,6 +166,35 @@ proc route_clocks_off_srams {out} {
   return 1
 }
 
+# Nets that the extraction reads in more than one piece, although the router's check and LVS find them
+# whole. On layout d6 a spare's tie net lost its 8 um Metal2 run to the tie cell in the extraction, and
+# sign-off's parasitics check failed on it (run r34). Routed again, such a net takes other shapes.
+proc extraction_opens {spef} {
+  return [lsearch -all -inline -not [split [exec $::env(PYTHON) flow/spef_opens.py $spef] "\n"] {}]
+}
+
+proc route_extraction_opens {out} {
+  set block [ord::get_db_block]
+  for {set try 1} {$try <= 3} {incr try} {
+    set names [extraction_opens $out/final.spef]
+    if {[llength $names] == 0} {
+      return
+    }
+    utl::info FLW 153 "[llength $names] nets open in the extraction, routed again: [join $names {, }]"
+    remove_metal_fill
+    foreach name $names {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    route_in_detail $out/final_route_drc.rpt
+    source flow/metal_fill.tcl
+    extract_all $out/final
+  }
+  set names [extraction_opens $out/final.spef]
+  if {[llength $names] > 0} {
+    utl::error FLW 154 "[llength $names] nets still open in the extraction, such as [lindex $names 0]"
+  }
+}
+
 if {$::env(ECO_FILL_AWARE) == 1} {
   set ::env(ROUTED_SETUP_MARGIN) $::env(ECO_SETUP_MARGIN)
 }
@@ -197,6 +226,7 @@ if {[llength $left] > 0} {
   utl::warn FLW 151 "[llength $left] clock nets still have wire over an SRAM, such as [[lindex $left 0] getName]"
 }
 extract_all $out/final
+route_extraction_opens $out
 set repaired [clock seconds]
 
 write_db $out/final.odb

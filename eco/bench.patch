@@ -1,6 +1,6 @@
 --- a/tb/spearmint_tb.sv
 +++ b/tb/spearmint_tb.sv
-@@ -2371,7 +2371,7 @@
+@@ -2382,7 +2382,7 @@
        pending_clear(lane);
      end
      stale_watch(4'hF, 1, "every chip stopped at stale limit 1", value);
@@ -9,7 +9,7 @@
      expect_flags(1'b0, 1'b1, "every lane stale");
      spi_write(REG_LOOP, 32'h000A1103);
      spi_write(REG_LIMITS, 32'h00020400);
-@@ -2532,7 +2532,7 @@
+@@ -2543,7 +2543,7 @@
      #(20000.0);
    endtask
  
@@ -18,7 +18,7 @@
    task automatic test_errors();
      logic [31:0] value;
      logic [31:0] rx_before [4];
-@@ -2570,6 +2570,7 @@
+@@ -2581,6 +2581,7 @@
        expect_register(REG_DROP_RX + lane, 32'hFFFFFFFF, 32'd0);
        expect_register(REG_MARKERS + lane, 32'hFFFFFFFF, 32'd0);
      end
@@ -26,7 +26,7 @@
      expect_steady("errors run after lock");
      chip_hit_rate[0] = 1.0;
      chip_hit_rate[2] = 1.0;
-@@ -2618,7 +2619,13 @@
+@@ -2629,7 +2630,13 @@
      end
      read_counter(REG_OFFSET, value);
      read_counter(REG_RATE, value);
@@ -41,7 +41,7 @@
      for (int lane = 0; lane < 4; lane++)
        check_estimates(lane, "errors run");
      expect_steady("errors run at the end");
-@@ -2639,9 +2646,13 @@
+@@ -2650,9 +2657,13 @@
        expect_register(REG_DROP_ORDER + lane, 32'hFFFFFFFF, 32'd2);
        chip_hit_rate[lane] = hit_rate[lane];
      end
@@ -55,7 +55,7 @@
      end_run();
    endtask
  
-@@ -2719,11 +2730,13 @@
+@@ -2730,11 +2741,13 @@
        pending_clear(lane);
      end
      stale_watch(4'hF, limit, $sformatf("stale limit %0d", limit), value);
@@ -70,7 +70,7 @@
      expect_flags(1'b0, 1'b0, "alarms cleared");
      for (int lane = 0; lane < 4; lane++) begin
        chip_on[lane] = 1'b1;
-@@ -3196,17 +3209,17 @@
+@@ -3207,17 +3220,17 @@
      chip_on[2] = 1'b0;
      pending_clear(2);
      stale_watch(4'h4, 3, "chip 2 stopped at stale limit 3", value);
@@ -92,7 +92,7 @@
      stale_round(2);
      stale_round(1);
      stale_meeting();
-@@ -3256,6 +3269,9 @@
+@@ -3267,6 +3280,9 @@
      note($sformatf("lane 3 dropped %0d words while joining", value));
      if (value == 0)
        fail("lane 3 joined 92 us behind lane 0 without dropping a word");
@@ -102,7 +102,7 @@
      #(60000.0);
  
      // lane 0 out and in again, so that the next free launch is marked
-@@ -3743,13 +3759,17 @@
+@@ -3754,13 +3770,17 @@
        spi_read(REG_ALARM, value);
        reached = value[0];
      end
@@ -121,7 +121,7 @@
      #(20000.0);
  
      // lane 1's step is judged on the hits up to here
-@@ -4472,7 +4492,7 @@
+@@ -4558,7 +4578,7 @@
      // reset values
      expect_register(REG_ID, 32'hFFFFFFFF, CHIP_ID);
      expect_register(REG_CTRL, 32'h0001030F, 32'h0000000F);
@@ -130,7 +130,7 @@
      expect_register(REG_LOOP, 32'h000F1F0F, 32'h00060D02);
      expect_register(REG_LIMITS, 32'h0003FFFF, 32'h00030800);
      expect_register(REG_DISORDER, 32'h000FFFFF, 32'h00001000);
-@@ -4565,6 +4585,367 @@
+@@ -4651,6 +4671,367 @@
      end_run();
    endtask
  

@@ -796,6 +796,11 @@ module spearmint_tb;
   int out_words = 0;
   int new_base_epoch = -1;
   real new_base_first [4];
+  real new_base_time;
+  real new_base_step;
+  real new_base_offset;
+  real new_base_difference [$];
+  int new_base_lane [$];
   bit rejoin_watch = 1'b0;
   bit rejoin_seen [4];
   logic [35:0] rejoin_first [4];
@@ -888,21 +893,23 @@ module spearmint_tb;
     end
   endfunction
 
-  function automatic void fit_epoch(int which);
+  function automatic real median(real values [$]);
     real sorted [$];
-    real value;
     int position;
-    foreach (fit_value[k]) begin
-      value = fit_value[k];
+    foreach (values[k]) begin
       position = sorted.size();
       for (int j = 0; j < sorted.size(); j++)
-        if (value < sorted[j]) begin
+        if (values[k] < sorted[j]) begin
           position = j;
           break;
         end
-      sorted.insert(position, value);
+      sorted.insert(position, values[k]);
     end
-    epoch_offset[which] = sorted[sorted.size() / 2];
+    return sorted[sorted.size() / 2];
+  endfunction
+
+  function automatic void fit_epoch(int which);
+    epoch_offset[which] = median(fit_value);
     epoch_fitted[which] = 1'b1;
     note($sformatf("time base %0d: corrected time = true core time plus %0.1f ticks", which, epoch_offset[which]));
     foreach (fit_index[k])
@@ -1007,6 +1014,10 @@ module spearmint_tb;
     end
     if (!rec_checked[best])
       return;
+    if (which == new_base_epoch) begin
+      new_base_difference.push_back(difference);
+      new_base_lane.push_back(lane);
+    end
     if (epoch_fitted[which]) begin
       check_deviation(best, difference);
     end else if (!fit_lane[lane]) begin
@@ -4195,12 +4206,12 @@ module spearmint_tb;
       chip_hit_rate[chip] = 1.0;
   endtask
 
-  // Every lane rejoins with hits that are later than last_sent but earlier than the newest time its sorter
-  // saw before the flush. The chips send markers only until every hit is out, so last_sent stands while
-  // the sorters' newest times move on with the markers. After the lanes leave, core time steps back, and
-  // the lanes are enabled just after a sync pulse, so that the next pulse is marked and they lock at the
-  // one after it, with their first hits about 0.4 periods after last_sent. These hits join at once, and
-  // the sorters must treat them as after any flush: sorted, and none of them late.
+  // Every lane rejoins with hits that are earlier than last_sent and than the newest time its sorter saw
+  // before the flush. The chips send markers only until every hit is out, so the sorters' newest times move
+  // on with the markers while last_sent stands. After the lanes leave, core time steps back, and the lanes
+  // are enabled just after a sync pulse, so that the next pulse is marked and they lock at the one after it,
+  // with their first hits about 0.4 periods before last_sent. The write has cleared last_sent, so these hits
+  // join at once, and the sorters must treat them as after any flush: sorted, and none of them late.
   task automatic rejoin_before_newest();
     logic [31:0] value;
     logic [35:0] sent_before;
@@ -4208,7 +4219,6 @@ module spearmint_tb;
     logic [35:0] step_value;
     real deadline;
     real lead_ticks;
-    int later;
 
     // markers only, until every hit is out and two more pulses have passed
     for (int chip = 0; chip < 4; chip++) begin
@@ -4237,23 +4247,18 @@ module spearmint_tb;
       read_counter(REG_DROP_ORDER + lane, value);
 
     // The load takes effect about 4 us after the pulse, and the first hits after the lock were stamped
-    // about three periods after this pulse, whose next pulse but one must be free to be marked. A history
-    // longer than eight keeps the launches of the old scale for more pulses, and the lanes are enabled that
-    // many pulses later, so that the launches kept from before the load are those of release 1.0.
-    later = history_length - 8;
+    // about three periods after this pulse, whose next pulse but one must be free to be marked.
     wait_sync();
-    while (sync_pulses + 2 + later - sync_marked_pulse < mark_spacing)
+    while (sync_pulses + 2 - sync_marked_pulse < mark_spacing)
       wait_sync();
-    lead_ticks = 0.4 * sync_period_ns * core_ticks_per_ns
-                 - (real'(3 + later) * sync_period_ns - 4000.0) * core_ticks_per_ns;
+    lead_ticks = -0.4 * sync_period_ns * core_ticks_per_ns - (3.0 * sync_period_ns - 4000.0) * core_ticks_per_ns;
     step_value = sent_before + 36'(longint'(lead_ticks));
     spi_lock();
     spi_write_frame(REG_TIMEBASE, step_value[35:4], 0, -1);
     new_epoch();
     #(100.0);
     spi_unlock();
-    for (int k = 0; k <= later; k++)
-      wait_sync();
+    wait_sync();
     spi_write(REG_CTRL, CTRL_LANES);
     for (int chip = 0; chip < 4; chip++) begin
       chip_hit_rate[chip] = 1.0;
@@ -4271,34 +4276,147 @@ module spearmint_tb;
     for (int lane = 0; lane < 4; lane++) begin
       read_counter(REG_DROP_ORDER + lane, value);
       if (value != 0)
-        fail($sformatf("lane %0d DROP_ORDER %0d after rejoining between last_sent and its sorter's newest time",
+        fail($sformatf("lane %0d DROP_ORDER %0d after rejoining before last_sent and its sorter's newest time",
                        lane, value));
       if (!rejoin_seen[lane])
         fail($sformatf("lane %0d sent no hit after the rejoin", lane));
-      else if (!time_before(sent_before, rejoin_first[lane])
+      else if (!time_before(rejoin_first[lane], sent_before)
                || !time_before(rejoin_first[lane], newest_before - DISORDER_TICKS))
-        fail($sformatf("lane %0d's first hit after the rejoin at %09h, not between last_sent %09h and %09h", lane,
+        fail($sformatf("lane %0d's first hit after the rejoin at %09h, not before last_sent %09h and %09h", lane,
                        rejoin_first[lane], sent_before, newest_before - DISORDER_TICKS));
     end
     rejoin_watch = 1'b0;
-    note($sformatf("rejoin between last_sent %09h and the sorters' newest time %09h: first hits %09h %09h %09h %09h",
+    note($sformatf("rejoin before last_sent %09h and the sorters' newest time %09h: first hits %09h %09h %09h %09h",
                    sent_before, newest_before, rejoin_first[0], rejoin_first[1], rejoin_first[2], rejoin_first[3]));
+  endtask
+
+  // TIMEBASE writes while hits flow
+  //
+  // A read samples core time on the 8th edge of its frame and a write loads it on the 40th edge of its own,
+  // so a write that follows a read by 100 ns loads about 8.18 us after the sample. The step is measured from
+  // a second read, to within 16 ticks and a core cycle.
+  localparam real READ_TO_LOAD_NS = 8176.0;
+
+  // core time moved by about the given ticks, every lane acquiring just after it
+  task automatic step_time_base(real ticks, string moment);
+    logic [31:0] first_read;
+    logic [31:0] load;
+    logic [31:0] second_read;
+    logic [31:0] status;
+    real read_time;
+    int old_epoch;
+    spi_lock();
+    read_time = $realtime;
+    spi_read_frame(REG_TIMEBASE, 0, -1, first_read);
+    #(100.0);
+    new_base_time = $realtime + 3950.0;
+    load = first_read + 32'(longint'($floor((ticks + READ_TO_LOAD_NS * core_ticks_per_ns) / 16.0 + 0.5)));
+    spi_write_frame(REG_TIMEBASE, load, 0, -1);
+    old_epoch = epoch;
+    new_epoch();
+    new_base_epoch = epoch;
+    new_base_difference.delete();
+    new_base_lane.delete();
+    for (int lane = 0; lane < 4; lane++)
+      new_base_first[lane] = -1.0;
+    #(100.0);
+    new_base_step = -($realtime - read_time) * core_ticks_per_ns;
+    spi_read_frame(REG_TIMEBASE, 0, -1, second_read);
+    new_base_step += 16.0 * real'($signed(second_read - first_read));
+    #(100.0);
+    spi_read_frame(REG_STATUS, 0, -1, status);
+    #(100.0);
+    spi_unlock();
+    note($sformatf("%s: core time stepped by %0.0f ticks (%0.4f periods)", moment, new_base_step,
+                   new_base_step / (sync_period_ns * core_ticks_per_ns)));
+    if (status[16:0] !== 17'h0F000)
+      fail($sformatf("%s: STATUS %08h just after the TIMEBASE write, every lane acquiring expected", moment, status));
+    if (!epoch_fitted[old_epoch])
+      fail($sformatf("%s: time base %0d before the write not fitted", moment, old_epoch));
+    new_base_offset = epoch_offset[old_epoch] + new_base_step;
+  endtask
+
+  // Every lane must deliver on the new time base within the lock time after a core reset plus its chip's lag,
+  // with corrected times that moved against its chip's true times by the step.
+  task automatic judge_time_base(string moment);
+    logic [31:0] value;
+    real limit [4];
+    real latest;
+    real lane_differences [$];
+    real error;
+    string summary;
+    bit all;
+    latest = 0.0;
+    poll_on = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      limit[lane] = lock_wait(10.0) + chip_lag_ns[lane] + 20000.0;
+      if (limit[lane] > latest)
+        latest = limit[lane];
+      arm_lane(lane, 1'b0, new_base_time + limit[lane] - $realtime);
+    end
+    do begin
+      #(5000.0);
+      all = 1'b1;
+      for (int lane = 0; lane < 4; lane++)
+        if (new_base_first[lane] < 0.0)
+          all = 1'b0;
+    end while (!all && $realtime < new_base_time + latest);
+    for (int lane = 0; lane < 4; lane++)
+      if (new_base_first[lane] < 0.0 || new_base_first[lane] > new_base_time + limit[lane])
+        fail($sformatf("%s: lane %0d delivered no hit on the new time base within %0.1f us of the TIMEBASE write",
+                       moment, lane, limit[lane] / 1000.0));
+      else
+        note($sformatf("%s: lane %0d's first hit on the new time base %0.1f us after the TIMEBASE write", moment,
+                       lane, (new_base_first[lane] - new_base_time) / 1000.0));
+    wait_joined(4'hF, sync_period_ns);
+    stay_all(4'hF);
+    #(sync_period_ns);
+
+    // corrected times against the step
+    summary = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_differences.delete();
+      foreach (new_base_lane[k])
+        if (new_base_lane[k] == lane)
+          lane_differences.push_back(new_base_difference[k]);
+      if (lane_differences.size() < FIT_SAMPLES) begin
+        fail($sformatf("%s: lane %0d sent %0d hits on the new time base, too few to judge", moment, lane,
+                       lane_differences.size()));
+      end else begin
+        error = wrap_signed(median(lane_differences) - new_base_offset);
+        summary = {summary, $sformatf(" %0.1f", error)};
+        if (magnitude(error) > TIME_TOLERANCE)
+          fail($sformatf("%s: lane %0d's corrected times moved by %0.0f ticks against its chip's, core time by %0.0f",
+                         moment, lane, new_base_step + error, new_base_step));
+      end
+    end
+    note($sformatf("%s: corrected times against the old time base plus the step:%s ticks", moment, summary));
+    if (!epoch_fitted[new_base_epoch]) begin
+      fail($sformatf("%s: time base %0d not fitted", moment, new_base_epoch));
+    end else begin
+      error = wrap_signed(epoch_offset[new_base_epoch] - new_base_offset);
+      if (magnitude(error) > TIME_TOLERANCE)
+        fail($sformatf("%s: time base %0d fitted %0.0f ticks from the one before plus the step", moment,
+                       new_base_epoch, error));
+    end
+    new_base_epoch = -1;
+
+    spi_read(REG_ALARM, value);
+    if (value[7:0] !== 8'h00)
+      fail($sformatf("%s: ALARM %02h after a TIMEBASE write", moment, value[7:0]));
+    expect_steady(moment);
   endtask
 
   // TIMEBASE written while a lane acquires
   //
   // Chip 1 falls behind until it lags 60 us, and lane 1 is disabled and enabled, so that the next free launch is
-  // marked. Core time is moved 2^32 ticks ahead after the launch that follows the mark and before chip 1's marker
-  // of it arrives, so lane 1 locks on launches of the old time base while the locked lanes' markers stop pairing.
-  // A lane leaves within four of its markers and locks again within mark_spacing + 2 periods, plus its lag each
-  // time, so every lane must deliver hits on the new time base within mark_spacing + 6 periods and two lags.
+  // marked. Core time then moves ahead by three periods less 213 ticks, after the launch that follows the mark
+  // and before chip 1's marker of the mark arrives. The step is that close to whole periods because markers
+  // after it still pair, with launches three periods back, so a lane left on the old time base would never be
+  // taken out by its markers. Lane 1 is left on it if it locks on its mark from before the write.
   task automatic timebase_while_acquiring();
-    logic [31:0] value;
     logic [31:0] status;
     real mark_time;
-    real write_time;
-    real limit;
-    bit all;
     chip_slow[1] = 8;
     while (chip_lag_ns[1] < 60000.0)
       #(1000.0);
@@ -4324,47 +4442,16 @@ module spearmint_tb;
     spi_lock();
     spi_read_frame(REG_STATUS, 0, -1, status);
     #(100.0);
-    spi_read_frame(REG_TIMEBASE, 0, -1, value);
-    #(100.0);
+    spi_unlock();
     for (int lane = 0; lane < 4; lane++)
       disarm_lane(lane, chip_lag_ns[lane] + 20000.0);
-    write_time = $realtime + 3950.0;
-    spi_write_frame(REG_TIMEBASE, value + 32'h10000000, 0, -1);
-    new_epoch();
-    #(100.0);
-    spi_unlock();
+    step_time_base(3.0 * sync_period_ns * core_ticks_per_ns - 213.0, "TIMEBASE write while lane 1 acquires");
     if (status[3:0] !== 4'hD || !status[13])
       fail($sformatf("STATUS %08h before the TIMEBASE write, lane 1 acquiring and the others locked expected", status));
-
-    // the first hit of every lane on the new time base
-    new_base_epoch = epoch;
-    for (int lane = 0; lane < 4; lane++)
-      new_base_first[lane] = -1.0;
-    limit = real'(mark_spacing + 6) * sync_period_ns + 2.0 * chip_lag_ns[1] + 20000.0;
-    do begin
-      #(5000.0);
-      all = 1'b1;
-      for (int lane = 0; lane < 4; lane++)
-        if (new_base_first[lane] < 0.0)
-          all = 1'b0;
-    end while (!all && $realtime < write_time + limit);
-    for (int lane = 0; lane < 4; lane++)
-      if (new_base_first[lane] < 0.0)
-        fail($sformatf("lane %0d delivered no hit on the new time base within %0.1f us of a TIMEBASE write", lane,
-                       limit / 1000.0));
-      else
-        note($sformatf("lane %0d: first hit on the new time base %0.1f us after the TIMEBASE write", lane,
-                       (new_base_first[lane] - write_time) / 1000.0));
-    new_base_epoch = -1;
-    poll_on = 1'b1;
-    for (int lane = 0; lane < 4; lane++)
-      arm_lane(lane, 1'b0, lock_wait(2.0));
-    wait_joined(4'hF, lock_wait(2.0));
-    stay_all(4'hF);
-    #(sync_period_ns);
+    judge_time_base("TIMEBASE write while lane 1 acquires");
   endtask
 
-  // core time and chip counters across the 2^36 wrap, a TIMEBASE write while a lane acquires
+  // core time and chip counters across the 2^36 wrap, TIMEBASE writes while hits flow
   task automatic test_wrap();
     logic [31:0] value;
     logic [31:0] loaded;
@@ -4403,30 +4490,29 @@ module spearmint_tb;
       fail("output never crossed the 2^36 wrap");
     #(40000.0);
 
-    // Every lane leaves and is flushed, core time steps 1 ms back, and the lanes acquire again. Their
-    // first hits are earlier than what the sorters saw before the flush, and earlier than last_sent,
-    // so the lanes join only once their hits have passed it.
+    // Core time steps 7.87 ms back while the lanes are joined and hits flow. The lanes are flushed at the
+    // write and join again on their lock, with first hits earlier than last_sent and than what their sorters
+    // saw before, none of which may be dropped.
     poll_on = 1'b0;
     spi_lock();
     spi_unlock();
     for (int lane = 0; lane < 4; lane++)
       disarm_lane(lane, 2.5 * sync_period_ns);
-    spi_write(REG_CTRL, 32'h0);
-    #(5000.0);
-    read_counter(REG_TIMEBASE, value);
-    spi_lock();
-    spi_write_frame(REG_TIMEBASE, value - 32'h00027100, 0, -1);
-    new_epoch();
-    #(100.0);
-    spi_unlock();
-    spi_write(REG_CTRL, CTRL_LANES);
-    poll_on = 1'b1;
+    step_time_base(-1259200.0 * 16.0, "core time stepped back");
+
+    // flush counts read away
+    #(10000.0);
     for (int lane = 0; lane < 4; lane++)
-      arm_lane(lane, 1'b0, lock_wait(40.0));
-    wait_joined(4'hF, lock_wait(40.0));
-    stay_all(4'hF);
-    expect_steady("after core time stepped back");
-    #(40000.0);
+      read_counter(REG_DROP_ORDER + lane, value);
+    judge_time_base("core time stepped back");
+
+    // nothing dropped while joining or as late
+    #(4.0 * sync_period_ns);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counter(REG_DROP_ORDER + lane, value);
+      if (value != 0)
+        fail($sformatf("core time stepped back: lane %0d DROP_ORDER %0d since its flush, none expected", lane, value));
+    end
     rejoin_before_newest();
     timebase_while_acquiring();
     drain_and_check(drain_limit_ns);

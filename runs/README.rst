@@ -367,6 +367,17 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - 0, 0
      - 45.08 and 47.47 mW, 73.7% and 68.2%
      - `r33_release`_
+   * - r34
+     - layouts g6, d6 and d7 from the RTL with the restart at a TIMEBASE write; sign-off of g6 and d7 with
+       --record: SIGNOFF PASS and SIGNOFF PASS (d6 failed parasitics on one tie net)
+     - release 2.2, release 3.0
+     - +0.352, +0.459
+     - 0
+     - +0.111, +0.072
+     - 0
+     - 0, 0 with the extra rules
+     - 45.50 and 47.70 mW
+     - `r34_timebase`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -400,6 +411,7 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r31_release: r31_release.rst
 .. _r32_layouts: r32_layouts.rst
 .. _r33_release: r33_release.rst
+.. _r34_timebase: r34_timebase.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

@@ -457,15 +457,19 @@ each changed the documents.
      - A TIMEBASE write that moves the time back leaves ``last_sent`` on the old time base, so every
        joining lane drops its hits until ``last_sent`` passes or expires, up to 4.67 s.
      - moderate
-     - None in the RTL. The interface states that the time base is moved back with a core reset.
-     - listed as a limit
+     - The write clears ``last_sent`` and restarts every lane (Spearmint-TSA specification, Time base
+       writes).
+     - the wrap run's write 7.87 ms back
    * - M4
      - A counter step or TIMEBASE write by a whole number of periods, within ``residual_limit``, pairs every
        later marker with the wrong launch, so the count of missed markers never runs up and the hits stay
        whole periods off.
      - minor
-     - None. The specification and the interface state it.
-     - listed as a limit
+     - For the write, the same restart as M3, with the launch history emptied, also for a lane that
+       acquires across the write. A chip's counter step is stated as a limit, because a marker carries only
+       its stamp.
+     - the wrap run's write by three periods less 213 ticks, with lane 1 acquiring across it; the counter
+       step is listed as a limit
    * - M5
      - With ``residual_limit`` below about 32 ticks the loop's own noise rejects four markers in a row now
        and then, and the lane goes stale.
@@ -502,6 +506,6 @@ The reading also checked these and found them sound: the stale count's bounds (a
 ``stale_limit + 1`` and ``stale_limit + 2`` periods after its last advance, and a markers-only lane sees at
 most two ticks between advances and three from its join at the default ``disorder_bound``), the lost
 pairing at the default settings for steps within 2,000 ticks and rates within the loop's range, the
-recovery of a lane that acquires across a TIMEBASE write, the order of the words held in the hit FIFOs
+order of the words held in the hit FIFOs
 through a BIST run, the first mark's wait of eight periods against 164 us of lag, the lock within ten
 periods, and every figure of the plan's tables.

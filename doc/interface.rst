@@ -493,7 +493,7 @@ only), RW, RW1C (write 1 to clear), RC (cleared by a read) and SC (self-clearing
      - time
      - 0
      - read ``core_time[35:4]``. A write loads ``core_time[35:4]`` with bits 3:0 and the fraction at 0,
-       and the lanes acquire again (Stale lanes)
+       and every lane acquires again on the new time base (Time base writes)
    * - 0x10 + l
      - OFFSET_l
      - RO
@@ -606,18 +606,29 @@ hold less two periods (93 us in release 2.2, 257 us in release 3.0). A chip that
 by the most that the lane buffers absorb, loses only its own lane, with the hits that its lane still
 holds, and no hit of the other lanes is lost.
 
-After a chip's counter steps or is reloaded, or after a TIMEBASE write, every lane whose markers no longer
-pair goes stale within four of its markers and acquires again on the new time base. Three cases are not
-covered:
+After a chip's counter steps or is reloaded, every lane whose markers no longer pair goes stale within
+four of its markers and acquires again on the right time base. Two cases are not covered:
 
-* A step or a TIMEBASE write by a whole number of sync periods, within ``residual_limit``, leaves the
-  markers pairing with the wrong launches, and the lane's hits stay that many periods off.
-* A TIMEBASE write that moves the time back leaves ``last_sent`` ahead of every new hit, so joining lanes
-  drop their hits until ``last_sent`` passes or expires (4.67 s). Move the time base back with a core
-  reset instead, which restarts it at 0.
+* A counter step by a whole number of sync periods, within ``residual_limit``, leaves the markers pairing
+  with the wrong launches, and the lane's hits stay that many periods off. A marker carries only its
+  stamp, so the loop cannot see such a step.
 * While another chip lags by more than 93 us (257 us in release 3.0), a lane that joins with few hits
   holds the merge until its first word leaves its sorter, and the full buffers of the other lanes can
   take it out again before that.
+
+Time base writes
+================
+
+A TIMEBASE write moves the core's time base in the core cycle in which it takes effect, forward or back by
+any amount. In that cycle every lane leaves the merge and acquires again, the launch history is emptied and
+the merge forgets ``last_sent``. A lane that left drops and counts what it holds in DROP_ORDER, as a stale
+lane does, but no stale bit is set. A marker of a launch sent before the write finds no launch, so no lane
+can lock on the old time base, also when its acquisition had begun before the write. Launches keep their schedule, and marks stay at least one mark spacing apart across the write.
+
+The lanes join again within the lock time of the Release 3.0 table below, counted from the write, plus
+their chips' lag. Every hit after that is on the new time base, and the first of them may be earlier
+than the last hit sent on the old one, as after a core reset. Hits that the output FIFO held at the
+write still leave, on the old time base.
 
 Release 3.0
 ===========
@@ -730,6 +741,13 @@ and the check in it that covers the case.
    * - SPI write to TIMEBASE and the core time step
      - The write wins. ``core_time`` counts on from the loaded value in the next cycle.
      - ``wrap``, TIMEBASE after the load
+   * - TIMEBASE write and a merge pick
+     - The picked hit leaves on the old time base, and its time is not kept as ``last_sent``. No lane is
+       active in the next cycle.
+     - ``wrap``, the write 7.87 ms back while hits flow. The write is not placed in a pick's cycle
+   * - TIMEBASE write and an accepted echo
+     - The history is emptied, and the echo's launch is not recorded. The next launch is.
+     - not forced from the pins, since the echo's cycle cannot be seen there
    * - SPI write to TIMEBASE while a core reset holds core time
      - The write is lost, and ``core_time`` starts again from 0 when the reset ends. Core time is held from
        the hit boundary after the request until the rd side has taken the reset and for 4 cycles more, which

@@ -138,7 +138,8 @@ keep every stored time inside that range:
 
 The core time base ``core_time`` is the integer part of a 36.16 fixed-point counter that adds
 ``CORE_STEP`` = 1,458,888 (22.2609 ticks) every core cycle. It is reset to 0 and can be loaded through
-the TIMEBASE register, so that a test can start a few seconds before the wrap.
+the TIMEBASE register, so that a test can start a few seconds before the wrap. A load starts every
+lane's acquisition again (Time base writes).
 
 Correction
 ----------
@@ -241,11 +242,31 @@ accepted update clears the count, and a marker replaced while it waited does not
 reaches 4 (``LOST_MARKERS``), the lane has lost its pairing and is handled as a stale lane. The loop
 returns it to ``ACQ0``, its stale bit in ALARM is set, and if it takes part in the merge it leaves and is
 flushed. It rejoins once it has locked again. One stray marker therefore changes nothing but its count,
-while a chip whose counter steps or is reloaded, or a TIMEBASE write, after which no locked lane's
-markers pair any more, costs a lane at most four of its markers (about 142 us plus its lag) before it
-acquires again on the right time base. A step by a whole number of periods, within ``residual_limit``,
-pairs every later marker with the wrong launch, and the count cannot see it. Neither can it see a wrong
-lock by whole periods, which the first mark's wait after a reset prevents (Acquisition).
+while a chip whose counter steps or is reloaded, after which the lane's markers no longer pair, costs
+the lane at most four of its markers (about 142 us plus its lag) before it acquires again on the right
+time base. A counter step by a whole number of periods, within ``residual_limit``, pairs every later
+marker with the wrong launch, and the count cannot see it, because a marker carries only its stamp.
+Neither can it see a wrong lock by whole periods, which the first mark's wait after a reset prevents
+(Acquisition). A TIMEBASE write is made by the chip itself, so it restarts every lane where it happens
+(Time base writes).
+
+Time base writes
+----------------
+
+A TIMEBASE write loads ``core_time`` in the core cycle after the register file takes the SPI write. In
+that cycle every lane's loop returns to ``ACQ0``, the launch history loses its valid and marked bits,
+every active lane leaves the merge, and ``last_sent`` is cleared. A lane that leaves drops and counts
+what it holds, as in Lane states, but no stale bit is set. A hit that the merge picks in that cycle still
+leaves, and its time is not kept. The output FIFO is not touched, so the hits that it holds leave on the
+old time base.
+
+A launch whose echo comes after the write is recorded on the new time base, and its recorded time is
+right, because it is the echo's time less the echo latency. The mark count runs on, so marks stay one
+mark spacing apart across the write, as in normal operation, and the marker of a launch marked before the
+write finds no marked launch and is ignored. A lane that was acquiring across the write, or whose marker
+of an old launch is still on its way, therefore locks only on launches of the new time base, within the
+lock time of Acquisition after the write, plus its lag. The lanes join with no ``last_sent`` to pass, so the
+first hit on the new time base may be earlier than the last one on the old, as after a core reset.
 
 Edge residuals
 --------------
@@ -1403,7 +1424,9 @@ extraction with the fill counted, to 0.1 ns of setup, and then extracts the fina
 sign-off does. Each routed repair round also sizes up the drivers of nets longer than 100 um on paths
 short of the margin, a step that the resizer's own setup repair does not take on a routed layout, and
 gives each SRAM input with more than 0.45 ns of slew, three quarters of its limit, a buffer beside the
-pin (run r32).
+pin (run r32). After its final extraction the ECO stage routes again every net whose pins the extracted
+resistors do not join, although the router finds it whole, because sign-off's parasitics check fails such
+a net (run r34).
 
 Scan chain ends
 ---------------
@@ -1711,9 +1734,9 @@ pins, so it survives, and it is listed with that reason.
 Release 2.2
 ===========
 
-Release 2.2 is release 2.1 with its five known errata mended (Known errata of releases 1.0 to 2.1). The
-stale count, the lost pairing, the correction lane's pick in the data path reset, the full-buffer cause
-and the first mark's wait after a reset follow the rules above, and the pins, registers, clock gating,
+Release 2.2 is release 2.1 with its six known errata mended (Known errata of releases 1.0 to 2.1). The
+stale count, the lost pairing, the correction lane's pick in the data path reset, the full-buffer cause,
+the first mark's wait after a reset and the restart at a TIMEBASE write follow the rules above, and the pins, registers, clock gating,
 die, pad ring, floorplan, macro places, power grid and targets are release 2.1's. The layout is new,
 made by release 2.1's flow from release 2.2's RTL, with the routed repair taking the BIST mode to the
 routed margin and release 3.0's ECO stage, which is judged with the fill counted (Timing as sign-off
@@ -1841,6 +1864,7 @@ hits then leave 285 us out of place, and no alarm is raised. With marks 570 us a
 
 After ``rst_n`` or a core reset the first mark waits one mark spacing (Acquisition), here 16 periods
 (570 us), which covers every marker that a chip lagging up to 328 us still owes from before the reset.
+Across a TIMEBASE write the marks keep their spacing, which covers the owed markers in the same way.
 
 A lane therefore locks within 18 periods (641 us) after it enters ``ACQ0``, plus its own lag, instead of
 10 periods (356 us). After a core reset the first hit follows at least 17 periods (606 us) later. The reset
@@ -1974,7 +1998,7 @@ Names
 Known errata of releases 1.0 to 2.1
 ===================================
 
-Releases 1.0 to 2.1 differ from the rules above in five places, which releases 2.2 and 3.0 mend. Their
+Releases 1.0 to 2.1 differ from the rules above in six places, which releases 2.2 and 3.0 mend. Their
 RTL and layouts are frozen.
 
 .. list-table::
@@ -2009,6 +2033,12 @@ RTL and layouts are frozen.
      - With chip 3 lagging 97 us and a core reset 42 to 56 us after a marked pulse, the stretched marker
        of the old mark is paired with the new one and lane 3 locks one or more periods off. Its markers
        are rejected, its hits misplaced, and no alarm is raised.
+   * - TIMEBASE write
+     - The write loads ``core_time`` only. The loops, the launch history and ``last_sent`` keep the old
+       time base.
+     - A write by one to three whole periods, within ``residual_limit``, leaves every lane locked on the
+       old time base, its hits that many periods off, with no alarm. After a write that moves the time
+       back, a lane that joins drops every hit until the new time passes ``last_sent`` or it expires.
 
 Sizes and margins
 =================
@@ -2099,8 +2129,11 @@ Known hazards
    * - One quiet chip stops the merge.
      - Markers through the sorter, release by age, horizons of empty lanes, a stale count that allows a
        markers-only lane its late markers, and the full-buffer cause of the Stale rule.
-   * - A locked lane whose chip counter steps or is reloaded, or a TIMEBASE write.
+   * - A locked lane whose chip counter steps or is reloaded.
      - Four markers in a row unmatched or rejected take the lane out as stale, and it acquires again.
+   * - A TIMEBASE write while the lanes are locked, acquiring or joining.
+     - Every lane restarts at the write, the launch history is emptied and ``last_sent`` is cleared (Time
+       base writes).
    * - A marker paired with the wrong pulse.
      - Eight launches kept, a marked launch for acquisition, pairing by nearest launch after lock.
    * - A marker lost between ``ACQ0`` and ``ACQ1`` lets ``s2`` belong to the launch after ``L1``. The

@@ -21,6 +21,33 @@ adds no flop: release 2.2 synthesizes to 48,473 cells (48,408 before) and releas
 The reference model follows the same rule, and its three new tests fail with each part of the rule taken
 out by hand.
 
+Bench
+-----
+
+The wrap run got three checks, each judged per lane against the step that a second TIMEBASE read
+measures: a write 7.87 ms back while the lanes are joined and hits flow, and a write three periods less
+213 ticks ahead while lanes 0, 2 and 3 are locked and lane 1 acquires across it, its marked launch before
+the write and its marker after. After each write every lane must be acquiring, deliver on the new time
+base within the lock time after a core reset plus its chip's lag, and move its corrected times by the step
+within 96 ticks, with ALARM at 0; after the backward write DROP_ORDER must stay 0 past the rejoin. The
+rejoin check now puts the first hits 0.4 periods before ``last_sent``.
+
+On the RTL before the change the wrap run failed with 45 errors in each release, among them:
+
+::
+
+  STATUS 000000ff just after the TIMEBASE write, every lane acquiring expected        (write back)
+  ALARM 0f after a TIMEBASE write                                                     (write back)
+  DROP_ORDER 361 to 406 since its flush (release 2.2), 1,686 to 1,729 (release 3.0)   (write back)
+  lane N's corrected times moved by -16 to +25 ticks against its chip's, core time by 273358
+                                                             (write ahead, lanes 0, 2, 3 and lane 1)
+
+Because the backward write comes first, its sticky alarm carries into the later checks; a copy of the
+bench without it showed the write ahead alone failing on the moves of 1 to 44 ticks, with ALARM 0. On the
+new RTL all twelve runs pass in both releases, with the lanes' corrected times within 13 to 34 ticks of
+the step and the first hits 273 to 382 us after the write ahead in release 2.2 and 558 to 670 us in
+release 3.0. The bench takes about 0.3 s more in release 2.2 and no more in release 3.0.
+
 Layouts
 -------
 

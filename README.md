@@ -13,8 +13,8 @@ and a seal ring, built flat as one level. Two releases are delivered: release 2.
 
 | release | function | die | layout | sign-off configuration | status |
 |---|---|---|---|---|---|
-| 2.2 | release 2.1's, clock-gated, with the five errata of releases 1.0 to 2.1 mended | 2,485 um square (6.175 mm2) | layout g5, the gated flow from release 2.2's RTL (`make gated-gds`) | `signoff/spearmint_gated.toml` | signed off: release run r33 ended SIGNOFF PASS with `--release`, and every project check passed |
-| 3.0 | release 2.2's with lane buffers of 1,024 hits and a two-cycle lane buffer read | 2,744 um square (7.530 mm2) | layout d5, the deep flow from release 3.0's RTL (`make deep-gds`) | `signoff/spearmint_deep.toml` | signed off: release run r33 ended SIGNOFF PASS with `--release`, and every project check passed |
+| 2.2 | release 2.1's, clock-gated, with the six errata of releases 1.0 to 2.1 mended | 2,485 um square (6.175 mm2) | layout g6, the gated flow from release 2.2's RTL (`make gated-gds`) | `signoff/spearmint_gated.toml` | signed off: release run r35 ended SIGNOFF PASS with `--release`, and every project check passed |
+| 3.0 | release 2.2's with lane buffers of 1,024 hits and a two-cycle lane buffer read | 2,744 um square (7.530 mm2) | layout d7, the deep flow from release 3.0's RTL (`make deep-gds`) | `signoff/spearmint_deep.toml` | signed off: release run r35 ended SIGNOFF PASS with `--release`, and every project check passed |
 
 Release 2.2 replaces release 2.1 on the compact die. Release 3.0 has release 1.0's die, pinout, pad ring
 and package and release 2.2's registers and function, apart from the lag that its lane buffers absorb and
@@ -27,9 +27,9 @@ still built, as the base of release 3.0's floorplan.
 
 <img src="doc/layout_gated.png" width="280" alt="routed release 2.2 die"> <img src="doc/layout_deep.png" width="280" alt="routed release 3.0 die">
 
-The pictures are layouts g5 (release 2.2) and d5 (release 3.0) with their top two metals: the pad ring
+The pictures are layouts g6 (release 2.2) and d7 (release 3.0) with their top two metals: the pad ring
 with its bond pads, the core ring and straps of the power grid, the ten SRAMs and the logic between them
-(`make gated-image`, `make deep-image`, run r32).
+(`make gated-image`, `make deep-image`, run r34).
 
 The design is described in `doc/spec.rst` (the specification, with floorplan, clocking and the sizes
 and margins of each release), `doc/interface.rst` (ports, words, registers and where requests meet),
@@ -39,16 +39,19 @@ die, generated from the layout) and `doc/design_review.rst`. Run records are in 
 
 ## What releases 2.2 and 3.0 mend
 
-Five faults of releases 1.0 to 2.1, found by directed runs at the pins and by the review of release 3.0,
-are mended in the RTL of both releases (Spearmint-TSA specification, Stale rule, Locked update, Memories
-and BIST, Acquisition and Release 2.2):
+Six faults of releases 1.0 to 2.1, found by directed runs at the pins and by the review of release 3.0,
+are mended in the RTL of both releases (Spearmint-TSA specification, Stale rule, Locked update, Time base
+writes, Memories and BIST, Acquisition and Release 2.2):
 
 - The stale count allows a lane two ticks more than `stale_limit`, and three before its first advance, so
   a lane whose chip keeps sending, hits or markers only, never goes stale. A lane whose horizon stops goes
   stale 71 to 107 us after its last advance at `stale_limit` 1 and 142 to 178 us at 3.
 - A locked lane whose markers are unmatched or rejected four times in a row loses its pairing and is
   taken as stale: it leaves the merge, raises its stale alarm and acquires again. A chip counter that
-  steps or is reloaded, and a TIMEBASE write, no longer leave a lane locked to the wrong time base.
+  steps or is reloaded no longer leaves a lane locked to the wrong time base.
+- A TIMEBASE write restarts every lane's acquisition in its cycle, empties the launch history and clears
+  `last_sent`, so no lane stays on the old time base, by whole periods or otherwise, and after a write
+  back in time the lanes deliver again within the lock time, as after a core reset.
 - The correction lane takes no word from the hit FIFOs while the data path reset holds it, so words that
   arrive during BIST are counted once, in DROP_RX when they find their FIFO full.
 - Release 2.2 takes release 3.0's fixes of errata D4 (a lane with a full buffer makes the lane that holds
@@ -63,44 +66,44 @@ model follows the new rules.
 
 ## Releases 2.2 and 3.0
 
-Each figure below is release run r33's (`runs/r33_release.rst`), the sign-off command's whole run of
-layouts g5 and d5 with `--release` from a clean clone of commit 9c70af2, and the project's checks beside
-it, unless it names another run. Layouts g5 and d5 come from run r32 (`runs/r32_layouts.rst`), in which
-the ECO stage was first judged with the metal fill counted.
+Each figure below is release run r35's (`runs/r35_release.rst`), the sign-off command's whole run of
+layouts g6 and d7 with `--release` from a clean clone of commit dc5bbd6, and the project's checks beside
+it, unless it names another run. Layouts g6 and d7 come from run r34 (`runs/r34_timebase.rst`), the
+first from the RTL with the restart at a TIMEBASE write.
 
-| target | specification | release 2.2 (2,485 um die, layout g5) | release 3.0 (2,744 um die, layout d5) |
+| target | specification | release 2.2 (2,485 um die, layout g6) | release 3.0 (2,744 um die, layout d7) |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | +0.288 ns in func and BIST | +0.864 ns in func and BIST |
-| hold, all modes and corners | 0 | +0.105 ns | +0.101 ns |
-| timing with the fill counted (own script, the router's extraction) | setup and hold met | +0.105 ns setup in func (lane 3's `A_MEN`), +0.133 ns in BIST, +0.109 ns hold | +0.653 ns setup (`partial_low[36]`), +0.094 ns hold |
-| lane buffer reads (own script, slow corner) | release 3.0: two cycles | one cycle, in the setup figure above | +6.893 ns into the heads and +7.190 ns into the BIST compares with the multicycle; -1.802 and -1.505 ns timed in one cycle |
+| core clock, slow corner | 8.695 ns (115 MHz) | +0.352 ns in func and BIST | +0.459 ns in func and BIST |
+| hold, all modes and corners | 0 | +0.111 ns | +0.072 ns |
+| timing with the fill counted (own script, the router's extraction) | setup and hold met | +0.155 ns setup in func and BIST (lane 1's head register), +0.111 ns hold | +0.246 ns setup (lane 3's sorter), +0.067 ns hold |
+| lane buffer reads (own script, slow corner) | release 3.0: two cycles | one cycle, in the setup figure above | +5.949 ns into the heads and +6.959 ns into the BIST compares with the multicycle; -2.746 and -1.736 ns timed in one cycle |
 | slew, load and fanout | within the kit's limits | met | met |
-| clock insertion delay / skew (clk_core, own script) | 3.5 ns / 0.6 ns | 2.243 / 0.451 ns slow, 1.419 / 0.272 ns typical, 0.969 / 0.192 ns fast | 2.363 / 0.455 ns slow, 1.501 / 0.285 ns typical, 1.003 / 0.181 ns fast |
+| clock insertion delay / skew (clk_core, own script) | 3.5 ns / 0.6 ns | 2.182 / 0.378 ns slow, 1.398 / 0.238 ns typical, 0.950 / 0.164 ns fast | 2.546 / 0.420 ns slow, 1.626 / 0.270 ns typical, 1.097 / 0.180 ns fast |
 | die | outline at most 7,530,000 um2 | 2,485 x 2,485 um (6.175 mm2) | 2,744 x 2,744 um (7.530 mm2) |
-| utilization (cells and macros over the core) | 53% at RTL freeze | 73.7% after routing, a departure (Spearmint-TSA specification, Die from the pad ring) | 68.2% after routing, a departure (Spearmint-TSA specification, Release 3.0) |
-| cells | about 56,000 synthesized, 65,000 placed | 48,408 synthesized, 67,604 in the routed layout, 9,869 flops | 48,243 synthesized, 67,572 in the routed layout, 10,201 flops |
-| static IR drop | 1.6% per rail at the peak workload's power | 0.46% (5.01 mV) on VDD, 0.39% (4.23 mV) on VSS | 0.32% (3.45 mV) on VDD, 0.29% (3.16 mV) on VSS |
-| power on the peak workload | at most 50.0 mW (Releases 2.1 and 3.0) | 45.1 mW (45.084) | 47.5 mW (47.474) |
-| clock gates (least enable slack, clock-gating check on the built tree) | every gate's enable slack listed | +2.212 ns at the slow corner | +1.701 ns at the slow corner |
-| spare cells (own script) | 2% of cell area, every flop within 200 um | 46 groups, 2.32%, farthest flop 177 um | 51 groups, 2.50%, farthest flop 172 um |
+| utilization (cells and macros over the core) | 53% at RTL freeze | 73.8% after routing, a departure (Spearmint-TSA specification, Die from the pad ring) | 68.4% after routing, a departure (Spearmint-TSA specification, Release 3.0) |
+| cells | about 56,000 synthesized, 65,000 placed | 48,473 synthesized, 67,701 in the routed layout, 9,869 flops | 48,380 synthesized, 69,000 in the routed layout, 10,201 flops |
+| static IR drop | 1.6% per rail at the peak workload's power | 0.44% (4.75 mV) on VDD, 0.39% (4.22 mV) on VSS | 0.40% (4.37 mV) on VDD, 0.31% (3.36 mV) on VSS |
+| power on the peak workload | at most 50.0 mW (Releases 2.1 and 3.0) | 45.5 mW (45.498) | 47.7 mW (47.696) |
+| clock gates (least enable slack, clock-gating check on the built tree) | every gate's enable slack listed | +1.316 ns at the slow corner | +1.160 ns at the slow corner |
+| spare cells (own script) | 2% of cell area, every flop within 200 um | 47 groups, 2.37%, farthest flop 174 um | 56 groups, 2.73%, farthest flop 171 um |
 | scan (chain file of the layout, test-mode run) | every flop on a chain | 9,869 of 9,869, chains of 3,289, 3,290 and 3,290 | 10,201 of 10,201, chains of 3,400, 3,400 and 3,401 |
 | lag held at full rate with no hit lost | release 3.0: at least 768 words, no hit lost | 164 us (512 words), the specification's | 934 words, 0 lost |
 | sustained workload | no hit lost or misordered at 12.5 Mwords/s | 0 lost, 0 misordered, 12.39 Mhit/s | 0 lost, 0 misordered, 12.40 Mhit/s |
 | merge rate | at most 8 core cycles per hit | 8.0 | 8.0 |
 | memory BIST | all ten SRAMs pass | 10 of 10 on the RTL and both netlists | 10 of 10 on the RTL and both netlists |
-| mutants | the sign-off command's bar, 26 of 30 and 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
-| DRC and LVS | clean, no waiver | 0 markers (the deck with its extra rules in run r32, without them in r33), LVS clean | 0 markers (the deck with its extra rules in run r32, without them in r33), LVS clean |
+| mutants | the sign-off command's bar, 26 of 30 and 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| DRC and LVS | clean, no waiver | 0 markers (the deck with its extra rules in run r34, without them in r35), LVS clean | 0 markers (the deck with its extra rules in run r34, without them in r35), LVS clean |
 
 Port slacks are the project's timer (`flow/port_slacks.tcl`) on the final database with the run's own
 parasitics, over func and BIST at the slow and fast corners. The clock skew in the table is the
 specification's (Floorplan, Clock trunk), from `flow/clock_report.tcl`. Power and drop are counted over
 the peak workload's span of the bench (Spearmint-TSA specification, Peak workload). The timing with the
 fill counted is `make gated-fill-timing` and `make deep-fill-timing` (Spearmint-TSA specification,
-Timing as sign-off reads it). Short excerpts of the sign-off runs are in `runs/r33_release/`.
+Timing as sign-off reads it). Short excerpts of the sign-off runs are in `runs/r35_release/`.
 
 ### What was run and what was not
 
-Release run r33 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 9c70af2 beside the
+Release run r35 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit dc5bbd6 beside the
 project, with an empty build folder. It synthesized both RTLs and built both layouts to GDS, ran every
 project check of `make gated-checks` and `make deep-checks` (floorplan and scan rules, chain files,
 pinouts, views, scan shifts, the clock-gating checks, the wrong-enable, chain-file and read probes, the
@@ -110,9 +113,10 @@ bars, both releases side by side on 7 jobs each (lock, design, bench, coverage, 
 bench runs on the synthesized and final netlists with BIST on all ten SRAMs and the test-mode run with
 each layout's chain file, size, equivalence, RTL comparison, structure, crossings, placement, macros,
 grid, routing, antennas, power, IR drop, DRC with the kit's extra rules, LVS, corners, parasitics, slack,
-clocks, electrical, SDC, constraints, exceptions, goals and the record of run r32). With the release
+clocks, electrical, SDC, constraints, exceptions, goals and the record of run r34). With the release
 bars the DRC runs the kit's deck without its extra rules, since each release has over 10,000 cells; the
-deck with the extra rules ran on the same layouts in run r32, with `--record`, and found no marker.
+deck with the extra rules ran on the same layouts in run r34, with `--record`, and found no marker. Run
+r34's sign-off runs used the bench before its TIMEBASE checks; the release run used the new bench.
 
 Not run: the power before the lanes join and the output skew table of either release; a DRC or LVS of
 the hand-off views beyond the GDS. The SRAMs, pads and bond pads are black boxes to DRC and LVS, the RTL
@@ -125,12 +129,15 @@ points on random cycles, which the sign-off command notes and passes.
 
 - A lane takes up to four of its markers, about 142 us plus its lag, to find that its markers no longer
   pair, and its hits leave off the common time scale meanwhile (about 1 us off after a counter step of
-  2,500 ticks). A step or a TIMEBASE write by a whole number of sync periods, within `residual_limit`,
-  pairs every later marker with the wrong launch and is not found at all, and neither is a lock whole
-  periods off. In the control on release 2.2's RTL, a chip that drifts to 300 us of lag, beyond the
-  164 us that release 2.2 holds, relocks 8 periods off (run r30).
-- A TIMEBASE write that moves the time back leaves `last_sent` ahead of every new hit, so joining lanes
-  drop their hits until it passes or expires (4.67 s); the interface asks for a core reset instead.
+  2,500 ticks). A chip counter step by a whole number of sync periods, within `residual_limit`, pairs
+  every later marker with the wrong launch and is not found at all, and neither is a lock whole periods
+  off. In the control on release 2.2's RTL, a chip that drifts to 300 us of lag, beyond the 164 us that
+  release 2.2 holds, relocks 8 periods off (run r30).
+- A TIMEBASE write drops what the lanes hold, counted in DROP_ORDER, and no hit leaves for the lock time
+  after it, as after a core reset (Spearmint-TSA interface, Time base writes).
+- The bench judges TIMEBASE writes 7.87 ms back and three periods less 213 ticks ahead, the latter with
+  one lane acquiring across it. Writes by one or two whole periods, and other lags of the acquiring
+  lane, rest on the same rule in the RTL and on the reference model's tests, not on the bench.
 - A markers-only lane's horizon trails its chip by up to two periods, so with another chip lagging by
   more than 93 us (257 us in release 3.0) the full-buffer rule can take it out, and a lane with few hits
   that joins then can be taken out again before its first word leaves its sorter (review case M1).
@@ -139,17 +146,17 @@ points on random cycles, which the sign-off command notes and passes.
   made lanes that stop together go stale one after another, and was taken out again (run r30).
 - A `residual_limit` below about 64 ticks, or a `disorder_bound` above one period, can make a healthy
   lane stale; the interface states both.
-- Release 2.2's worst path with the fill counted keeps 0.105 ns, on lane 3's `A_MEN`, behind the join
-  compare of the merge 400 um away, against +0.288 ns on sign-off's extraction without the fill. Lane 3's
-  logic is spread along the 186 um channel between two SRAMs and drives long nets, and the ECO stage sized
-  up their drivers until it met its margin of 0.1 ns on the router's extraction (run r32).
+- Release 2.2's worst path with the fill counted keeps 0.155 ns, into lane 1's head register, against
+  +0.352 ns on sign-off's extraction without the fill. The ECO stage repairs to 0.1 ns on the router's
+  extraction with the fill (runs r32 and r34).
 - Of the four cases of two requests meeting in one cycle that traffic reached only by chance, the bench
   forces three from the pins: the clear and set of a stale bit, a marker update meeting an edge residual
   and a head meeting an equal horizon. An edge hit into a full edge queue cannot be brought about from the
   pins. A residual in the update's cycle and one a cycle later look alike at the pins, so the bench takes
   the update's cycle as the first spacing that the update misses, and a design that counted a same-cycle
-  residual in the current update would shift that split by one and still pass (Spearmint-TSA interface,
-  Where requests meet).
+  residual in the current update would shift that split by one and still pass. A TIMEBASE write is not
+  placed in the cycle of a merge pick or of an accepted echo (Spearmint-TSA interface, Where requests
+  meet).
 - The crossings check accepts the reset and the SPI read register's crossing on their written reasons
   alone.
 - A host that changes `spi_mosi` on the falling edge of `spi_sclk` lies outside the 45% input budget
@@ -168,26 +175,28 @@ points on random cycles, which the sign-off command notes and passes.
   multiply, bits of `partial_high` and `partial_low`, on random cycles. Keeping the multiplier as its own
   module proved none of them, because the sign-off command flattens both designs and its compare point
   already is the multiplier's output register (run r28).
-- Release 3.0's bench runs took 54 s together in run r33 against the bench's budget of 40 s, and
-  release 2.2's about 40 s, which makes the gate-level runs and mutants slow. The lanes lock 9 periods after a reset in
+- Release 3.0's bench runs took 58 s together in run r35 against the bench's budget of 40 s, while
+  release 2.2's kept within it, which makes the gate-level runs and mutants slow. The lanes lock 9 periods after a reset in
   release 2.2 and 17 in release 3.0, and the quiet run, which holds the stale cases and the four-lane tie,
   is the longest.
 - The four-lane tie check needs four chips on one counter that lock at one mark, and the check of a lock
   with an invalid launch history entry relies on a readout reset with `clk_rd` stopped sending no pulse.
-- Two mutants survive in release 3.0 and one in release 2.2, and the pins cannot show them: mutant 17
-  inverts a bit of the SPI write data only on clock edges after the core has copied it, and 103, a
-  sorter flag that is not reset, is cleared by the flush before it is used (the sign-off command proves
-  it equivalent in release 2.2). Both are argued, with a passing bench on each mutant, not proved
-  (run r32).
+- Two mutants survive in each release, and the pins cannot show them: mutant 17 inverts a bit of the
+  SPI write data only on clock edges after the core has copied it (run r32), and mutant 13 clears bit 0
+  of the launch history's newest-entry pointer in the cycle of a TIMEBASE write, when every entry has
+  just been made invalid, so that only the slot numbers of the later launches change (run r34). Both are
+  argued, with the bench passing on each mutant, not proved. A third, 102 in control logic, a sorter
+  flag that is not reset, the sign-off command proves equivalent in both releases.
 - The route stage can leave a clock wire over an SRAM that it does not reach; the ECO stage routes such a
   net again with the SRAM's outline blocked on the layers that it took, so only the final layout is
   checked clean (runs r27 and r30).
 
 ## Known errata of releases 1.0 to 2.1
 
-Releases 1.0 to 2.1 are frozen and no longer delivered, and keep five faults that releases 2.2 and 3.0
-mend (Spearmint-TSA specification, Known errata of releases 1.0 to 2.1). Each of the bench's new checks
-failed on release 2.1's RTL and on release 3.0's before the mends (run r30):
+Releases 1.0 to 2.1 are frozen and no longer delivered, and keep six faults that releases 2.2 and 3.0
+mend (Spearmint-TSA specification, Known errata of releases 1.0 to 2.1). Each of the bench's checks of the
+first five failed on release 2.1's RTL and on release 3.0's before the mends (run r30), and those of the
+TIMEBASE write on the RTL of releases 2.2 and 3.0 before theirs (run r34):
 
 - Stale count. At `stale_limit` 1 every lane goes stale within three periods however often it advances
   (ALARM 0x0F after four periods with every chip at full rate), and at 2 a lane whose chip sends markers
@@ -202,6 +211,8 @@ failed on release 2.1's RTL and on release 3.0's before the mends (run r30):
 - D2, a wrong lock after a reset of the time base behind a lagging chip. With chip 3 lagging 97 us and a
   core reset 49 us after a marked pulse, lane 3 locked 217,798 ticks off, and the first hit came 85.5 us
   after the reset.
+- TIMEBASE write. A write by whole periods within `residual_limit` leaves every lane on the old time base,
+  and after a write back in time the joining lanes drop their hits until the new time passes `last_sent`.
 
 ## Release 3.0, deep lane buffers on release 1.0's die
 
@@ -224,7 +235,8 @@ fill and failed the deck's least global densities of GatPoly (14.75 % against 15
 against 35 %), because the deeper lane buffers take 0.46 mm2 more of the die as black boxes. On layout d4
 the deck reads Activ 35.36 %, GatPoly 17.47 % and Metal2 38.89 % (run r30, `runs/r30_layouts/deep_drc.txt`).
 Its routed repair gives every SRAM input with more than 0.45 ns of slew a buffer beside the pin, and its
-ECO stage is judged with the fill counted, as release 2.2's (layout d5, run r32).
+ECO stage is judged with the fill counted, as release 2.2's (layout d5, run r32), and it routes again any
+net that the extraction reads open (layout d7, run r34).
 
 ## Release 2.2, the gated compact die mended
 
@@ -239,7 +251,9 @@ and routes again a clock net that crosses an SRAM; on layout g4 one trunk net ra
 edge buffer's outline until that stage blocked the outline for its second route. The routed repair
 also sizes up the drivers of nets over 100 um on late paths, and the ECO stage judges and repairs its
 rounds on the router's extraction with the fill counted, to 0.1 ns of setup (Spearmint-TSA specification,
-Timing as sign-off reads it; layout g5, run r32). Sign-off is
+Timing as sign-off reads it; layout g5, run r32). Layout g6 is that flow, with the ECO stage's second
+route of any net that the extraction reads open, on release 2.2's RTL with the restart at a TIMEBASE write
+(run r34). Sign-off is
 `signoff/spearmint_gated.toml` (`spearmint-gated`), with the goals `power_mw` at most 50.0 and
 `die_area_um2` at most 6,175,225, and its chain file is `tb/scan_chains_gated.txt`.
 

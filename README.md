@@ -502,8 +502,8 @@ The test command, which `.ci/run` calls, is:
 It runs the sign-off command's lock, design and bench checks of releases 2.2 and 3.0, with mutants and
 coverage on release 3.0's RTL, the reference model's tests and the pinout document's test, then the
 flows of both releases through global placement, each with its floorplan check, the constraint check and
-the early check, and the equivalence check of release 3.0's placed netlist against its RTL. A trial of `.ci/run` from a clean clone of 3b75a19 with an empty HOME and no other
-environment than the system's paths passed in 549 s (9 minutes).
+the early check, and the equivalence check of release 3.0's placed netlist against its RTL. A trial of `.ci/run` from a clean clone of c62d9b7 with an empty HOME and no other
+environment than the system's paths passed in 563 s (9 minutes).
 
 `make signoff` builds both releases to GDS with their project checks (`make gated-checks` and `make
 deep-checks`: clock insertion delay and skew at three corners, spare cells, the floorplan and scan

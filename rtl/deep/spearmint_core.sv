@@ -259,6 +259,7 @@ module spearmint_core
       .hit_lane     (edge_lane),
       .hit_word     (edge_word),
       .edge_window  (cfg_edge_window),
+      .time_moved   (time_load),
       .res_valid    (res_valid[e]),
       .res_new_lane (res_new_lane[e]),
       .res_dt       (res_dt[e]),

@@ -2,7 +2,9 @@
 // Edge hits from the correction lane wait in a short queue. Each one reads the edge buffer entry at its position and
 // is then written back there. Reads take the single SRAM port first and the write waits in a pending register, so the
 // pending entry is passed to a read of the same position. A hit that finds a valid entry from the other side within
-// the window reports the time difference to the tracking loop. The buffer is swept clear after reset and after BIST.
+// the window reports the time difference to the tracking loop. The buffer is swept clear after reset, after BIST and
+// after a TIMEBASE write (time_moved). The write also empties the queue, the lookup and the pending write, so that no
+// hit corrected on the old time base meets one corrected on the new (Spearmint-TSA specification, Time base writes).
 module edge_unit #(
   parameter int EDGE = 0
 ) (
@@ -15,6 +17,7 @@ module edge_unit #(
   input  logic [1:0]  hit_lane,
   input  logic [63:0] hit_word,
   input  logic [11:0] edge_window,
+  input  logic        time_moved,
 
   // residual to the tracking loop
   output logic        res_valid,
@@ -83,7 +86,11 @@ module edge_unit #(
 
   assign queue_full = (queue_count == 3'(QUEUE_DEPTH));
   assign queue_empty = (queue_count == 3'd0);
-  assign hit_dropped = hit_accept && (clearing || queue_full);
+  // BIST and a TIMEBASE write restart the unit alike: queue, lookup and pending write emptied, sweep from 0.
+  // A hit in the cycle of either, or during the sweep, is dropped and counted.
+  logic restart;
+  assign restart = bist_en || time_moved;
+  assign hit_dropped = hit_accept && (restart || clearing || queue_full);
   assign queue_push = hit_accept && !hit_dropped;
 
   // queue entries, one gate each
@@ -164,7 +171,7 @@ module edge_unit #(
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
-    end else if (bist_en) begin
+    end else if (restart) begin
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
@@ -179,12 +186,12 @@ module edge_unit #(
     end
   end
 
-  // sweep after reset and after BIST
+  // sweep after reset, after BIST and after a TIMEBASE write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
       sweep_address <= '0;
-    end else if (bist_en) begin
+    end else if (restart) begin
       clearing <= 1'b1;
       sweep_address <= '0;
     end else if (clearing && !sram_blocked) begin
@@ -196,12 +203,13 @@ module edge_unit #(
   end
 
   // lookup and pending write
-  // A write refused around a BIST edge is lost, which is harmless because the sweep follows.
+  // A write refused around a BIST edge, or dropped at a TIMEBASE write, is lost, which is harmless because the
+  // sweep follows.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
       pending_valid <= 1'b0;
-    end else if (bist_en) begin
+    end else if (restart) begin
       lookup_valid <= 1'b0;
       pending_valid <= 1'b0;
     end else begin
@@ -296,7 +304,7 @@ module edge_unit #(
     if (!rst_n) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= lookup_valid && !bist_en;
+      check_valid <= lookup_valid && !restart;
     end
   end
 

@@ -121,7 +121,7 @@
      #(20000.0);
  
      // lane 1's step is judged on the hits up to here
-@@ -4558,7 +4578,7 @@
+@@ -4631,7 +4651,7 @@
      // reset values
      expect_register(REG_ID, 32'hFFFFFFFF, CHIP_ID);
      expect_register(REG_CTRL, 32'h0001030F, 32'h0000000F);
@@ -130,7 +130,7 @@
      expect_register(REG_LOOP, 32'h000F1F0F, 32'h00060D02);
      expect_register(REG_LIMITS, 32'h0003FFFF, 32'h00030800);
      expect_register(REG_DISORDER, 32'h000FFFFF, 32'h00001000);
-@@ -4651,6 +4671,367 @@
+@@ -4724,6 +4744,367 @@
      end_run();
    endtask
  

@@ -4451,6 +4451,78 @@ module spearmint_tb;
     judge_time_base("TIMEBASE write while lane 1 acquires");
   endtask
 
+  // Edge entry across a TIMEBASE write
+  //
+  // Core time steps back by the time from chip 0's edge hit to chip 1's facing hit, less 1,000 ticks, so an
+  // entry kept from the old time base would pair with the facing hit and give both lanes about 1,000 ticks
+  // at edge_shift 0. Marker residuals after lock stay within a few core cycles (22.3 ticks each), so 100
+  // ticks holds them and is a tenth of the pair's residual.
+  localparam real EDGE_ACROSS_RESIDUAL = 100.0;
+
+  task automatic edge_entry_across_write();
+    logic [31:0] value;
+    real first_true;
+    real facing_true;
+    real ready;
+    real lag;
+    int periods;
+
+    // no other edge hits, the whole edge sum in each residual
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      cluster_rate[edge_index] = 0.0;
+    spi_write(REG_LOOP, 32'h00000D02);
+    spi_write(REG_EDGE_WINDOW, 32'h00000FFF);
+    wait_sync();
+
+    // one hit at column 255, row 152, 3 us after this pulse's markers
+    #(chip_lag_ns[0] + 3000.0);
+    first_true = $realtime - chip_lag_ns[0];
+    pending_add(0, $realtime, KIND_HIT, first_true, 8'd255, 8'd152, 64'h0);
+    #(31000.0);
+
+    // step sized by the lock time that judge_time_base allows, plus its join and a period
+    lag = 0.0;
+    for (int lane = 0; lane < 4; lane++)
+      if (chip_lag_ns[lane] > lag)
+        lag = chip_lag_ns[lane];
+    ready = $realtime + 3950.0 + lock_wait(10.0) + lag + 20000.0 + 2.0 * sync_period_ns;
+    periods = int'($ceil((ready - first_true) / sync_period_ns - 0.4));
+    facing_true = first_true + (real'(periods) + 0.4) * sync_period_ns;
+    poll_on = 1'b0;
+    spi_lock();
+    spi_unlock();
+    for (int lane = 0; lane < 4; lane++)
+      disarm_lane(lane, 2.5 * sync_period_ns);
+    step_time_base(1000.0 - (facing_true - first_true) * core_ticks_per_ns, "edge entry across a TIMEBASE write");
+    judge_time_base("edge entry across a TIMEBASE write");
+
+    // the facing hit at column 0, 1,000 ticks after the old entry by the measured step
+    facing_true = first_true + (1000.0 - new_base_step) / core_ticks_per_ns;
+    if (facing_true < $realtime + 1000.0)
+      fail($sformatf("edge entry across a TIMEBASE write: facing hit due %0.1f us after the lanes rejoined",
+                     (facing_true - $realtime) / 1000.0));
+    pending_add(1, facing_true + chip_lag_ns[1], KIND_HIT, facing_true, 8'd0, 8'd152, 64'h0);
+    #(facing_true + chip_lag_ns[1] + 2000.0 - $realtime);
+
+    // residuals at the next markers
+    wait_sync();
+    #(lag + 4000.0);
+    for (int lane = 0; lane < 2; lane++) begin
+      spi_read(REG_RESIDUAL + lane, value);
+      note($sformatf("edge entry across a TIMEBASE write: lane %0d RESIDUAL %0d", lane, $signed(value)));
+      if (magnitude(real'($signed(value))) > EDGE_ACROSS_RESIDUAL)
+        fail($sformatf("edge entry across a TIMEBASE write: lane %0d RESIDUAL %0d, the marker's own only expected",
+                       lane, $signed(value)));
+    end
+    spi_write(REG_EDGE_WINDOW, 32'h00000100);
+    spi_write(REG_LOOP, 32'h00060D02);
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      cluster_rate[edge_index] = 0.3;
+
+    // a period of hits on the common time scale
+    #(sync_period_ns);
+  endtask
+
   // core time and chip counters across the 2^36 wrap, TIMEBASE writes while hits flow
   task automatic test_wrap();
     logic [31:0] value;
@@ -4513,6 +4585,7 @@ module spearmint_tb;
       if (value != 0)
         fail($sformatf("core time stepped back: lane %0d DROP_ORDER %0d since its flush, none expected", lane, value));
     end
+    edge_entry_across_write();
     rejoin_before_newest();
     timebase_while_acquiring();
     drain_and_check(drain_limit_ns);

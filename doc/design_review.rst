@@ -111,8 +111,8 @@ named after their testbench run, layout runs after their record in the run recor
    * - R16
      - Edge buffers keep old times or BIST data after a reset.
      - minor
-     - Valid bit, cleared by a sweep after every reset and BIST.
-     - resets
+     - Valid bit, cleared by a sweep after every reset, BIST and TIMEBASE write.
+     - resets, wrap
    * - R17
      - A core reset cuts an output hit and gives ``out_clk`` a short pulse.
      - moderate

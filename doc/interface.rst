@@ -392,7 +392,7 @@ only), RW, RW1C (write 1 to clear), RC (cleared by a read) and SC (self-clearing
      - 20
      - reset_busy
      - 1 then 0
-     - a reset sequence or the edge-buffer sweep after it is running, BIST included
+     - a reset sequence, BIST or an edge-buffer sweep (after either, or after a TIMEBASE write) is running
    * - 0x03
      - ALARM
      - RW1C
@@ -625,6 +625,11 @@ the merge forgets ``last_sent``. A lane that left drops and counts what it holds
 lane does, but no stale bit is set. A marker of a launch sent before the write finds no launch, so no lane
 can lock on the old time base, also when its acquisition had begun before the write. Launches keep their schedule, and marks stay at least one mark spacing apart across the write.
 
+The write also sweeps the four edge buffers, as a core reset does, and empties the edge queues. An edge
+hit that was corrected before the write and reaches its unit in the write's cycle or during the sweep
+(256 core cycles) is dropped and counted in EDGE_DROP, and STATUS.reset_busy is set while the sweep runs.
+No edge hit on the new time base is paired with one on the old.
+
 The lanes join again within the lock time of the Release 3.0 table below, counted from the write, plus
 their chips' lag. Every hit after that is on the new time base, and the first of them may be earlier
 than the last hit sent on the old one, as after a core reset. Hits that the output FIFO held at the
@@ -695,10 +700,12 @@ and the check in it that covers the case.
        four entries and EDGE_DROP stayed 0, because the correction lane hands on at most one word a cycle
        and the unit looks up as they come. The correction lane stalls only behind a full or flushing sorter, which then takes
        at most one word per merge pick, so no longer burst forms
-   * - edge hits during the sweep after a reset or BIST
-     - Not looked up, and counted in EDGE_DROP. This does not occur in operation, because the reset or BIST
-       that starts a sweep also clears the lock of every lane, and only locked lanes send edge hits.
-     - ``edges``, facing hits after a core reset find no old entry
+   * - edge hits during the sweep after a reset, BIST or a TIMEBASE write
+     - Not looked up, and counted in EDGE_DROP. Each of the three also clears the lock of every lane, and
+       only locked lanes send edge hits, so only hits that the correction lane holds at a TIMEBASE write
+       can meet its sweep.
+     - ``edges``, facing hits after a core reset find no old entry. ``wrap``, facing hits across a
+       TIMEBASE write make no residual. The bench does not place an edge hit in the sweep
    * - two edge residuals for one lane (from its two edges)
      - Both are added to the accumulator, then it saturates once to 16 bits. The order is free.
      - ``edges``, RESIDUAL sums of edges 0/2 and 1/3

@@ -268,6 +268,12 @@ of an old launch is still on its way, therefore locks only on launches of the ne
 lock time of Acquisition after the write, plus its lag. The lanes join with no ``last_sent`` to pass, so the
 first hit on the new time base may be earlier than the last one on the old, as after a core reset.
 
+In the same cycle each edge unit empties its queue, its lookup and its pending write, and sweeps its
+buffer as after a core reset (What each reset does). Edge hits that were corrected before the write
+and reach a unit in that cycle or during the sweep are dropped and counted in EDGE_DROP. The sweep takes
+256 cycles (2.2 us) and no lane locks again within it, so no edge hit of the new time base meets an entry
+or a hit of the old one.
+
 Edge residuals
 --------------
 
@@ -631,8 +637,8 @@ A core reset and the BIST start wait for the output port's hit boundary (``at_bo
 data path reset asserts, so an output hit is never cut and ``out_clk`` never gives a short pulse.
 ``out_clk`` stops low while the core data path is in reset. After any reset that touches the sync
 generator, echoes and markers are ignored until the first new sync request has been echoed. After every
-core reset and after BIST a sweep clears the 256 valid bits of each edge buffer, and edge hits are not
-looked up while it runs.
+core reset, after BIST and after a TIMEBASE write a sweep clears the 256 valid bits of each edge buffer,
+and edge hits are not looked up while it runs.
 
 In test mode every internal reset is ``rst_n`` alone. The domain reset bits, the reset synchronizers and
 the chip-select reset are bypassed, so that a scan pattern cannot reset a chain in mid-shift. Each
@@ -1734,9 +1740,10 @@ pins, so it survives, and it is listed with that reason.
 Release 2.2
 ===========
 
-Release 2.2 is release 2.1 with its six known errata mended (Known errata of releases 1.0 to 2.1). The
+Release 2.2 is release 2.1 with its seven known errata mended (Known errata of releases 1.0 to 2.1). The
 stale count, the lost pairing, the correction lane's pick in the data path reset, the full-buffer cause,
-the first mark's wait after a reset and the restart at a TIMEBASE write follow the rules above, and the pins, registers, clock gating,
+the first mark's wait after a reset and the restart of the lanes and the edge units at a TIMEBASE write
+follow the rules above, and the pins, registers, clock gating,
 die, pad ring, floorplan, macro places, power grid and targets are release 2.1's. The layout is new,
 made by release 2.1's flow from release 2.2's RTL, with the routed repair taking the BIST mode to the
 routed margin and release 3.0's ECO stage, which is judged with the fill counted (Timing as sign-off
@@ -1998,7 +2005,7 @@ Names
 Known errata of releases 1.0 to 2.1
 ===================================
 
-Releases 1.0 to 2.1 differ from the rules above in six places, which releases 2.2 and 3.0 mend. Their
+Releases 1.0 to 2.1 differ from the rules above in seven places, which releases 2.2 and 3.0 mend. Their
 RTL and layouts are frozen.
 
 .. list-table::
@@ -2039,6 +2046,11 @@ RTL and layouts are frozen.
      - A write by one to three whole periods, within ``residual_limit``, leaves every lane locked on the
        old time base, its hits that many periods off, with no alarm. After a write that moves the time
        back, a lane that joins drops every hit until the new time passes ``last_sent`` or it expires.
+   * - edge buffers at a TIMEBASE write
+     - The edge buffers, queues and pending writes keep hits corrected on the old time base.
+     - A facing hit after a write that moved the time back by about the time since the first hit pairs
+       with it, although the two are far apart. Both lanes take a residual of up to ``edge_window``, so a
+       small ``edge_shift`` and a wide window move their hits off the common time scale.
 
 Sizes and margins
 =================

@@ -13,7 +13,7 @@ and a seal ring, built flat as one level. Two releases are delivered: release 2.
 
 | release | function | die | layout | sign-off configuration | status |
 |---|---|---|---|---|---|
-| 2.2 | release 2.1's, clock-gated, with the six errata of releases 1.0 to 2.1 mended | 2,485 um square (6.175 mm2) | layout g6, the gated flow from release 2.2's RTL (`make gated-gds`) | `signoff/spearmint_gated.toml` | signed off: release run r35 ended SIGNOFF PASS with `--release`, and every project check passed |
+| 2.2 | release 2.1's, clock-gated, with the seven errata of releases 1.0 to 2.1 mended | 2,485 um square (6.175 mm2) | layout g6, the gated flow from release 2.2's RTL (`make gated-gds`) | `signoff/spearmint_gated.toml` | signed off: release run r35 ended SIGNOFF PASS with `--release`, and every project check passed |
 | 3.0 | release 2.2's with lane buffers of 1,024 hits and a two-cycle lane buffer read | 2,744 um square (7.530 mm2) | layout d7, the deep flow from release 3.0's RTL (`make deep-gds`) | `signoff/spearmint_deep.toml` | signed off: release run r35 ended SIGNOFF PASS with `--release`, and every project check passed |
 
 Release 2.2 replaces release 2.1 on the compact die. Release 3.0 has release 1.0's die, pinout, pad ring
@@ -39,7 +39,7 @@ die, generated from the layout) and `doc/design_review.rst`. Run records are in 
 
 ## What releases 2.2 and 3.0 mend
 
-Six faults of releases 1.0 to 2.1, found by directed runs at the pins and by the review of release 3.0,
+Seven faults of releases 1.0 to 2.1, found by directed runs at the pins and by the review of release 3.0,
 are mended in the RTL of both releases (Spearmint-TSA specification, Stale rule, Locked update, Time base
 writes, Memories and BIST, Acquisition and Release 2.2):
 
@@ -52,6 +52,8 @@ writes, Memories and BIST, Acquisition and Release 2.2):
 - A TIMEBASE write restarts every lane's acquisition in its cycle, empties the launch history and clears
   `last_sent`, so no lane stays on the old time base, by whole periods or otherwise, and after a write
   back in time the lanes deliver again within the lock time, as after a core reset.
+- The same write sweeps the edge buffers and empties the edge queues, so no edge hit on the new time base
+  is paired with one corrected on the old.
 - The correction lane takes no word from the hit FIFOs while the data path reset holds it, so words that
   arrive during BIST are counted once, in DROP_RX when they find their FIFO full.
 - Release 2.2 takes release 3.0's fixes of errata D4 (a lane with a full buffer makes the lane that holds
@@ -136,7 +138,8 @@ points on random cycles, which the sign-off command notes and passes.
 - A TIMEBASE write drops what the lanes hold, counted in DROP_ORDER, and no hit leaves for the lock time
   after it, as after a core reset (Spearmint-TSA interface, Time base writes).
 - The bench judges TIMEBASE writes 7.87 ms back and three periods less 213 ticks ahead, the latter with
-  one lane acquiring across it. Writes by one or two whole periods, and other lags of the acquiring
+  one lane acquiring across it, and an edge pair across a write 14.4 periods back (22.4 in release 3.0).
+  It places no edge hit in the sweep that follows a write. Writes by one or two whole periods, and other lags of the acquiring
   lane, rest on the same rule in the RTL and on the reference model's tests, not on the bench.
 - A markers-only lane's horizon trails its chip by up to two periods, so with another chip lagging by
   more than 93 us (257 us in release 3.0) the full-buffer rule can take it out, and a lane with few hits
@@ -193,10 +196,11 @@ points on random cycles, which the sign-off command notes and passes.
 
 ## Known errata of releases 1.0 to 2.1
 
-Releases 1.0 to 2.1 are frozen and no longer delivered, and keep six faults that releases 2.2 and 3.0
+Releases 1.0 to 2.1 are frozen and no longer delivered, and keep seven faults that releases 2.2 and 3.0
 mend (Spearmint-TSA specification, Known errata of releases 1.0 to 2.1). Each of the bench's checks of the
-first five failed on release 2.1's RTL and on release 3.0's before the mends (run r30), and those of the
-TIMEBASE write on the RTL of releases 2.2 and 3.0 before theirs (run r34):
+first five failed on release 2.1's RTL and on release 3.0's before the mends (run r30), those of the
+TIMEBASE write on the RTL of releases 2.2 and 3.0 before theirs (run r34), and that of the edge buffers at
+the write on the RTL of releases 2.2 and 3.0 before the edge units' restart (run r36):
 
 - Stale count. At `stale_limit` 1 every lane goes stale within three periods however often it advances
   (ALARM 0x0F after four periods with every chip at full rate), and at 2 a lane whose chip sends markers
@@ -213,6 +217,10 @@ TIMEBASE write on the RTL of releases 2.2 and 3.0 before theirs (run r34):
   after the reset.
 - TIMEBASE write. A write by whole periods within `residual_limit` leaves every lane on the old time base,
   and after a write back in time the joining lanes drop their hits until the new time passes `last_sent`.
+- Edge buffers at a TIMEBASE write. A facing hit after a write back in time pairs with a hit from before
+  it when the write moved the time back by about the time between them. At `edge_shift` 0 and an edge
+  window of 4,095, with a write 1,000 ticks short of that, RESIDUAL_0 and RESIDUAL_1 read about -1,000
+  and +1,000 and lane 0's hits leave 252 to 278 ticks off.
 
 ## Release 3.0, deep lane buffers on release 1.0's die
 

@@ -389,6 +389,17 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - 0, 0
      - 45.50 and 47.70 mW, 73.8% and 68.4%
      - `r35_release`_
+   * - r36
+     - layouts g7 and d8 from the RTL with the edge units' restart at a TIMEBASE write; sign-off with
+       --record: SIGNOFF PASS and SIGNOFF PASS
+     - release 2.2, release 3.0
+     - +0.365, +0.448
+     - 0
+     - +0.071, +0.046
+     - 0
+     - 0, 0 with the extra rules
+     - 45.28 and 47.48 mW
+     - `r36_edge_sweep`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -424,6 +435,7 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r33_release: r33_release.rst
 .. _r34_timebase: r34_timebase.rst
 .. _r35_release: r35_release.rst
+.. _r36_edge_sweep: r36_edge_sweep.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

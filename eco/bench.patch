@@ -102,7 +102,7 @@
      #(60000.0);
  
      // lane 0 out and in again, so that the next free launch is marked
-@@ -3754,13 +3770,17 @@
+@@ -3804,13 +3820,17 @@
        spi_read(REG_ALARM, value);
        reached = value[0];
      end
@@ -121,7 +121,7 @@
      #(20000.0);
  
      // lane 1's step is judged on the hits up to here
-@@ -4631,7 +4651,7 @@
+@@ -4681,7 +4701,7 @@
      // reset values
      expect_register(REG_ID, 32'hFFFFFFFF, CHIP_ID);
      expect_register(REG_CTRL, 32'h0001030F, 32'h0000000F);
@@ -130,7 +130,7 @@
      expect_register(REG_LOOP, 32'h000F1F0F, 32'h00060D02);
      expect_register(REG_LIMITS, 32'h0003FFFF, 32'h00030800);
      expect_register(REG_DISORDER, 32'h000FFFFF, 32'h00001000);
-@@ -4724,6 +4744,367 @@
+@@ -4774,6 +4794,367 @@
      end_run();
    endtask
  

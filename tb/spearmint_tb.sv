@@ -3706,6 +3706,43 @@ module spearmint_tb;
     end
   endtask
 
+  // Saturated acquisition
+  //
+  // A chip 2,500 ppm fast gives an acquisition spacing near -218 ticks, past the -178 at which the rate
+  // saturates and inside the plausible -256 with a core cycle of launch noise either way. The loop's own
+  // saturation hides a wrong acquired rate from the first locked update on, so RATE is read after the
+  // STATUS read that first shows the lock and must be done before the lane's next marker arrives.
+  localparam real SATURATED_PPM = 2500.0;
+
+  task automatic saturated_acquisition(int lane, real timeout_ns);
+    logic [31:0] status;
+    logic [31:0] value;
+    real pulse;
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    status = 32'h0;
+    pulse = 0.0;
+    while (!status[lane] && $realtime < deadline) begin
+      wait_sync();
+      pulse = sync_last_time;
+      #(pulse + chip_lag_ns[lane] + 4000.0 - $realtime);
+      spi_read(REG_STATUS, status);
+    end
+    if (!status[lane]) begin
+      fail($sformatf("lane %0d not locked on a chip at %0.0f ppm after %0.1f us", lane, chip_ppm[lane],
+                     timeout_ns / 1000.0));
+      return;
+    end
+    spi_read(REG_RATE + lane, value);
+    note($sformatf("lane %0d locked on a chip at %0.0f ppm: RATE %08h", lane, chip_ppm[lane], value));
+    if ($realtime > pulse + sync_period_ns + RD_PERIOD_NS + chip_lag_ns[lane])
+      fail($sformatf("lane %0d RATE read %0.1f us after the locking pulse, past its next marker", lane,
+                     ($realtime - pulse) / 1000.0));
+    if (value !== 32'hFF800000)
+      fail($sformatf("lane %0d RATE %08h at lock on a chip at %0.0f ppm, the saturated FF800000 expected", lane,
+                     value, chip_ppm[lane]));
+  endtask
+
   // large initial offsets and rate errors, a step after lock, a counter restart, lost pairing
   task automatic test_acquire();
     logic [31:0] value;
@@ -3714,16 +3751,29 @@ module spearmint_tb;
     chip_setup(0, 8589934592.0 + 4321.0, 300.0, 5000.0);
     chip_setup(1, 1.28e10, -250.0, 5200.0);
     chip_setup(2, 6.8e10, 150.0, 4800.0);
-    chip_setup(3, 1000.0, -300.0, 5400.0);
+    chip_setup(3, 1000.0, SATURATED_PPM, 5400.0);
+    // no time check on lane 3 until it is back at -300 ppm
+    tolerance_on[3] = 1'b0;
     // Chip 2 loses the marker of the pulse after the first marked one, so its lane sees two acquisition
     // markers a period too far apart. It must start again and lock at the next marked pulse.
     chip_lose_after_mark[2] = 1'b1;
     watchdog_ns = 4500000.0 * watchdog_scale;
     start_bench();
     poll_on = 1'b1;
-    arm_all(4'hF, lock_wait(16.0));
+    arm_all(4'h7, lock_wait(16.0));
     join_deadline[2] = $realtime + lock_wait(26.0);
-    wait_joined(4'hF, lock_wait(26.0));
+
+    // Lane 3 acquires at the first mark on a chip beyond the rate range, then again at -300 ppm at the next
+    // mark, with lane 2. Its longer lag can make it join a poll after lane 2, so the wait leaves it to its
+    // own deadline and lane 1's step below stays timed from lane 2's join.
+    saturated_acquisition(3, lock_wait(16.0));
+    spi_write(REG_CTRL, 32'h00000007);
+    chip_set_counter(3, $realtime, chip_value(3, $realtime));
+    chip_ppm[3] = -300.0;
+    tolerance_on[3] = 1'b1;
+    spi_write(REG_CTRL, CTRL_LANES);
+    arm_lane(3, 1'b0, lock_wait(14.0));
+    wait_joined(4'h7, lock_wait(26.0));
     stay_all(4'hF);
     if (chip_lose_after_mark[2])
       fail("no marked pulse seen for chip 2's lost marker");

@@ -3708,11 +3708,11 @@ module spearmint_tb;
 
   // Saturated acquisition
   //
-  // A chip 2,500 ppm fast gives an acquisition spacing near -218 ticks, past the -178 at which the rate
-  // saturates and inside the plausible -256 with a core cycle of launch noise either way. The loop's own
+  // A chip 2,300 ppm slow gives an acquisition spacing near +216 ticks, past the +178 at which the rate
+  // saturates and inside the plausible +255 with a core cycle of launch noise either way. The loop's own
   // saturation hides a wrong acquired rate from the first locked update on, so RATE is read after the
   // STATUS read that first shows the lock and must be done before the lane's next marker arrives.
-  localparam real SATURATED_PPM = 2500.0;
+  localparam real SATURATED_PPM = -2300.0;
 
   task automatic saturated_acquisition(int lane, real timeout_ns);
     logic [31:0] status;
@@ -3738,8 +3738,8 @@ module spearmint_tb;
     if ($realtime > pulse + sync_period_ns + RD_PERIOD_NS + chip_lag_ns[lane])
       fail($sformatf("lane %0d RATE read %0.1f us after the locking pulse, past its next marker", lane,
                      ($realtime - pulse) / 1000.0));
-    if (value !== 32'hFF800000)
-      fail($sformatf("lane %0d RATE %08h at lock on a chip at %0.0f ppm, the saturated FF800000 expected", lane,
+    if (value !== 32'h007FFFFF)
+      fail($sformatf("lane %0d RATE %08h at lock on a chip at %0.0f ppm, the saturated 007FFFFF expected", lane,
                      value, chip_ppm[lane]));
   endtask
 

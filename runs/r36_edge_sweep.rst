@@ -91,7 +91,8 @@ of run r34, without the new case, which the release run r37 runs.
 
 Mutants were drawn again from the new RTL. Both releases catch 27 of 30, and 19 of 20 in control logic.
 Survivors 13 and 17 are those of run r34, and 102 (control) is proved equivalent as before. The new
-survivor is 29: the acquired rate's saturation at the negative limit returns ``0x800040`` in place of
-``0x800000``. It shows only for a chip outside the rate range of about 1,950 ppm, and only between its
+survivor is 29, which inverts bit 6 of a limit in the acquired rate's saturation. Its text names the
+line of the negative limit, and run r37 showed that it changes the positive one, ``0x7FFFFF``, to
+``0x7FFFBF``. It shows only for a chip outside the rate range of about 1,950 ppm, and only between its
 lock and its next marker update, after which the loop's own saturation takes the rate back to the limit.
-The bench had no chip outside the range, so a check was added for it (run r37).
+The bench had no chip outside the range, so a check was added for it (runs r37 and r38).

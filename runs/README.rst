@@ -12,8 +12,8 @@ runs r23 and r24 the power tables and layout excerpts of release 2.1 in ``r23_me
 run r26 the excerpts of release 2.1's release run and its power tables in ``r26_release/``, run r27
 the read paths of release 3.0's layout in ``r27_deep/``, run r29 the excerpts of release 3.0's sign-off
 run and its power tables in ``r29_deep/``, run r30 release 3.0's DRC densities in ``r30_layouts/``, run r31
-the excerpts of the sign-off runs of releases 2.2 and 3.0 in ``r31_release/``, runs r33 and r35 those of their
-release runs in ``r33_release/`` and ``r35_release/``,
+the excerpts of the sign-off runs of releases 2.2 and 3.0 in ``r31_release/``, runs r33, r35 and r38 those of their
+release runs in ``r33_release/``, ``r35_release/`` and ``r38_release/``,
 and the ECO records r13 and r16 their region's picture in ``r13_eco1/`` and ``r16_eco12/``. Run r12 built no layout: ``r12_mutants.rst`` (the tests
 for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak workload).
 
@@ -400,6 +400,28 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - 0, 0 with the extra rules
      - 45.28 and 47.48 mW
      - `r36_edge_sweep`_
+   * - r37
+     - release runs of releases 2.2 (g7) and 3.0 (d8) from a clean clone: SIGNOFF PASS and SIGNOFF PASS
+       with --release; mutant 29 survived the first check of the saturated acquisition
+     - release 2.2, release 3.0
+     - +0.365, +0.448
+     - 0
+     - +0.071, +0.046
+     - 0
+     - 0, 0
+     - 45.28 and 47.48 mW
+     - `r37_release`_
+   * - r38
+     - release runs of releases 2.2 (g7) and 3.0 (d8) from a clean clone with the bench that catches
+       mutant 29: SIGNOFF PASS and SIGNOFF PASS with --release
+     - release 2.2, release 3.0
+     - +0.365, +0.448
+     - 0
+     - +0.071, +0.046
+     - 0
+     - 0, 0
+     - 45.28 and 47.48 mW, 73.8% and 68.3%
+     - `r38_release`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -436,6 +458,8 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r34_timebase: r34_timebase.rst
 .. _r35_release: r35_release.rst
 .. _r36_edge_sweep: r36_edge_sweep.rst
+.. _r37_release: r37_release.rst
+.. _r38_release: r38_release.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

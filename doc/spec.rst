@@ -911,8 +911,12 @@ Power grid
 ----------
 
 The grid has Metal1 rails, Metal5 straps over the SRAMs to meet their Metal4 supply pins, and TopMetal1
-and TopMetal2 straps fed from a core ring. There are ten core supply pads: five VDD and five VSS, two
-pairs on the north side, two on the south and one on the east. The west side has none and is furthest
+and TopMetal2 straps fed from a core ring. The ring has a line of each net on each side, 10 um wide and
+6 um outside the core, on TopMetal1 up the west and east sides and on TopMetal2 along the north and
+south. Its two lines stand 5 um apart, since TopMetal2 asks 5 um beside a line wider than 5 um over a
+run of more than 50 um (SG13G2 layout rules, TopMetal2, rule TM2.bR); both dies have the same ring.
+There are ten core supply pads: five VDD and five VSS, two pairs on the north side, two on the south and
+one on the east. The west side has none and is furthest
 from a pad, so the strap pitch is set from a first IR run over the west half.
 
 Static IR drop must stay within 2 % at 1.25 times the peak workload's power. Static drop is linear in

@@ -11,7 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 6.0
+# The ring's lines are 10 um wide, and TopMetal2 asks 5 um beside a line wider than 5 um over a run of more
+# than 50 um (SG13G2 layout rules, TopMetal2, rule TM2.bR), so the two lines of each side stand 5 um apart.
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 6.0
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring

@@ -13,6 +13,10 @@ synth = "build/deep/synth/spearmint_chip.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# TopMetal2 beside its wide lines (SG13G2 layout rules, TopMetal2, rule TM2.bR), which the kit's deck misses
+[decks]
+own = ["signoff/rules/topmetal2_wide.drc"]
+
 # Spearmint-TSA specification, Release 3.0
 [[goal]]
 figure = "power_mw"

@@ -12,6 +12,10 @@ synth = "build/gated/synth/spearmint_chip.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# TopMetal2 beside its wide lines (SG13G2 layout rules, TopMetal2, rule TM2.bR), which the kit's deck misses
+[decks]
+own = ["signoff/rules/topmetal2_wide.drc"]
+
 # release 2.0's die (Spearmint-TSA specification, Compact die)
 [[goal]]
 figure = "die_area_um2"

@@ -45,6 +45,10 @@ source flow/extra_modes.tcl
 # The BIST mode's setup repair resizes drivers on the SRAMs' BIST pins after the first design repair, and
 # can leave them over the SRAMs' slew and load limits.
 repair_design
+# That design repair buffers the nets still over the fanout limit with small buffers, late paths among them,
+# so the main mode's setup and hold are repaired once more after it.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/4_route_congestion.rpt
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)

@@ -53,20 +53,20 @@ spearmint-deep,bench_offered_mhits,12.396
 spearmint-deep,bench_offered_mwords,12.504
 spearmint-deep,bench_peak_end_ns,958400
 spearmint-deep,bench_peak_start_ns,633300
-spearmint-deep,cell_area_um2,1.21209e+06
+spearmint-deep,cell_area_um2,1.21245e+06
 spearmint-deep,core_area_um2,4.00808e+06
 spearmint-deep,die_area_um2,7.52954e+06
 spearmint-deep,excepted_endpoints,15722
 spearmint-deep,exceptions,32
-spearmint-deep,hold_slack_ns,0.046205
+spearmint-deep,hold_slack_ns,0.056782
 spearmint-deep,max_delays_ns,48.695
 spearmint-deep,multicycles,3
 spearmint-deep,period_ns,8.695
-spearmint-deep,power_mw,47.4803
-spearmint-deep,setup_slack_ns,0.447721
+spearmint-deep,power_mw,47.4687
+spearmint-deep,setup_slack_ns,0.668147
 spearmint-deep,synth_cells,49015
 spearmint-deep,timed_endpoints,107248
-spearmint-deep,wire_length_um,4.90112e+06
+spearmint-deep,wire_length_um,4.9093e+06
 spearmint-eco1,bench_bist_memories_passed,10
 spearmint-eco1,bench_hits_lost,0
 spearmint-eco1,bench_hits_misordered,0
@@ -97,17 +97,17 @@ spearmint-gated,bench_offered_mhits,12.393
 spearmint-gated,bench_offered_mwords,12.5
 spearmint-gated,bench_peak_end_ns,673400
 spearmint-gated,bench_peak_start_ns,348300
-spearmint-gated,cell_area_um2,1.17283e+06
+spearmint-gated,cell_area_um2,1.17376e+06
 spearmint-gated,core_area_um2,3.04045e+06
 spearmint-gated,die_area_um2,6.17522e+06
 spearmint-gated,excepted_endpoints,14396
 spearmint-gated,exceptions,28
-spearmint-gated,hold_slack_ns,0.071447
+spearmint-gated,hold_slack_ns,0.057331
 spearmint-gated,max_delays_ns,48.695
 spearmint-gated,multicycles,1
 spearmint-gated,period_ns,8.695
-spearmint-gated,power_mw,45.2769
-spearmint-gated,setup_slack_ns,0.36452
+spearmint-gated,power_mw,45.2744
+spearmint-gated,setup_slack_ns,0.684075
 spearmint-gated,synth_cells,48846
 spearmint-gated,timed_endpoints,104049
-spearmint-gated,wire_length_um,4.08147e+06
+spearmint-gated,wire_length_um,4.07299e+06

@@ -422,6 +422,17 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - 0, 0
      - 45.28 and 47.48 mW, 73.8% and 68.3%
      - `r38_release`_
+   * - r39
+     - layouts g8 and d9 with the core ring's lines 5 um apart (TopMetal2, TM2.bR) and a second setup
+       and hold repair at global route; sign-off with --record: SIGNOFF PASS and SIGNOFF PASS
+     - release 2.2, release 3.0
+     - +0.684, +0.668
+     - 0
+     - +0.057, +0.057
+     - 0
+     - 0, 0 with the extra rules and the TopMetal2 rule
+     - 45.27 and 47.47 mW, 73.8% and 68.3%
+     - `r39_core_ring`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -460,6 +471,7 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r36_edge_sweep: r36_edge_sweep.rst
 .. _r37_release: r37_release.rst
 .. _r38_release: r38_release.rst
+.. _r39_core_ring: r39_core_ring.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

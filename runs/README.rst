@@ -12,8 +12,8 @@ runs r23 and r24 the power tables and layout excerpts of release 2.1 in ``r23_me
 run r26 the excerpts of release 2.1's release run and its power tables in ``r26_release/``, run r27
 the read paths of release 3.0's layout in ``r27_deep/``, run r29 the excerpts of release 3.0's sign-off
 run and its power tables in ``r29_deep/``, run r30 release 3.0's DRC densities in ``r30_layouts/``, run r31
-the excerpts of the sign-off runs of releases 2.2 and 3.0 in ``r31_release/``, runs r33, r35 and r38 those of their
-release runs in ``r33_release/``, ``r35_release/`` and ``r38_release/``,
+the excerpts of the sign-off runs of releases 2.2 and 3.0 in ``r31_release/``, runs r33, r35, r38 and r40 those of their
+release runs in ``r33_release/``, ``r35_release/``, ``r38_release/`` and ``r40_release/``,
 and the ECO records r13 and r16 their region's picture in ``r13_eco1/`` and ``r16_eco12/``. Run r12 built no layout: ``r12_mutants.rst`` (the tests
 for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak workload).
 
@@ -433,6 +433,17 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
      - 0, 0 with the extra rules and the TopMetal2 rule
      - 45.27 and 47.47 mW, 73.8% and 68.3%
      - `r39_core_ring`_
+   * - r40
+     - release runs of releases 2.2 (g8) and 3.0 (d9) from a clean clone: SIGNOFF PASS and SIGNOFF PASS
+       with --release
+     - release 2.2, release 3.0
+     - +0.684, +0.668
+     - 0
+     - +0.057, +0.057
+     - 0
+     - 0, 0
+     - 45.27 and 47.47 mW, 73.8% and 68.3%
+     - `r40_release`_
 
 .. _r01_sort_depth: r01_sort_depth.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -472,6 +483,7 @@ for the surviving mutants) and ``r12_peak_ir.rst`` (power and drop on the peak w
 .. _r37_release: r37_release.rst
 .. _r38_release: r38_release.rst
 .. _r39_core_ring: r39_core_ring.rst
+.. _r40_release: r40_release.rst
 
 Overflow is the placement stage's global-route estimate for r02 to r05: the count of gcell edges over
 capacity, each by one to five tracks, with every layer still showing free tracks overall. From r06 on it

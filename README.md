@@ -13,8 +13,8 @@ and a seal ring, built flat as one level. Two releases are delivered: release 2.
 
 | release | function | die | layout | sign-off configuration | status |
 |---|---|---|---|---|---|
-| 2.2 | release 2.1's, clock-gated, with the seven errata of releases 1.0 to 2.1 mended | 2,485 um square (6.175 mm2) | layout g7, the gated flow from release 2.2's RTL (`make gated-gds`) | `signoff/spearmint_gated.toml` | signed off: release run r38 ended SIGNOFF PASS with `--release`, and every project check passed |
-| 3.0 | release 2.2's with lane buffers of 1,024 hits and a two-cycle lane buffer read | 2,744 um square (7.530 mm2) | layout d8, the deep flow from release 3.0's RTL (`make deep-gds`) | `signoff/spearmint_deep.toml` | signed off: release run r38 ended SIGNOFF PASS with `--release`, and every project check passed |
+| 2.2 | release 2.1's, clock-gated, with the seven errata of releases 1.0 to 2.1 mended | 2,485 um square (6.175 mm2) | layout g8, the gated flow from release 2.2's RTL (`make gated-gds`) | `signoff/spearmint_gated.toml` | signed off: release run r40 ended SIGNOFF PASS with `--release`, and every project check passed |
+| 3.0 | release 2.2's with lane buffers of 1,024 hits and a two-cycle lane buffer read | 2,744 um square (7.530 mm2) | layout d9, the deep flow from release 3.0's RTL (`make deep-gds`) | `signoff/spearmint_deep.toml` | signed off: release run r40 ended SIGNOFF PASS with `--release`, and every project check passed |
 
 Release 2.2 replaces release 2.1 on the compact die. Release 3.0 has release 1.0's die, pinout, pad ring
 and package and release 2.2's registers and function, apart from the lag that its lane buffers absorb and
@@ -27,9 +27,9 @@ still built, as the base of release 3.0's floorplan.
 
 <img src="doc/layout_gated.png" width="280" alt="routed release 2.2 die"> <img src="doc/layout_deep.png" width="280" alt="routed release 3.0 die">
 
-The pictures are layouts g7 (release 2.2) and d8 (release 3.0) with their top two metals: the pad ring
+The pictures are layouts g8 (release 2.2) and d9 (release 3.0) with their top two metals: the pad ring
 with its bond pads, the core ring and straps of the power grid, the ten SRAMs and the logic between them
-(`make gated-image`, `make deep-image`, run r36).
+(`make gated-image`, `make deep-image`, run r39).
 
 The design is described in `doc/spec.rst` (the specification, with floorplan, clocking and the sizes
 and margins of each release), `doc/interface.rst` (ports, words, registers and where requests meet),
@@ -68,44 +68,45 @@ model follows the new rules.
 
 ## Releases 2.2 and 3.0
 
-Each figure below is release run r38's (`runs/r38_release.rst`), the sign-off command's whole run of
-layouts g7 and d8 with `--release` from a clean clone of commit e46117d, and the project's checks beside
-it, unless it names another run. Layouts g7 and d8 come from run r36 (`runs/r36_edge_sweep.rst`), the
-first from the RTL with the edge units' restart at a TIMEBASE write.
+Each figure below is release run r40's (`runs/r40_release.rst`), the sign-off command's whole run of
+layouts g8 and d9 with `--release` from a clean clone of commit 452697d, and the project's checks beside
+it, unless it names another run. Layouts g8 and d9 come from run r39 (`runs/r39_core_ring.rst`): the
+RTL of run r36, with the core ring's lines 5 um apart, as TopMetal2's rule for lines wider than 5 um
+asks, and a second setup and hold repair at global route.
 
-| target | specification | release 2.2 (2,485 um die, layout g7) | release 3.0 (2,744 um die, layout d8) |
+| target | specification | release 2.2 (2,485 um die, layout g8) | release 3.0 (2,744 um die, layout d9) |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | +0.365 ns in func and BIST | +0.448 ns in func and BIST |
-| hold, all modes and corners | 0 | +0.071 ns | +0.046 ns |
-| timing with the fill counted (own script, the router's extraction) | setup and hold met | +0.146 ns setup in func and BIST (edge buffer 0's BIST write data), +0.089 ns hold | +0.309 ns setup (the correction lane's rate multiply), +0.035 ns hold |
-| lane buffer reads (own script, slow corner) | release 3.0: two cycles | one cycle, in the setup figure above | +6.737 ns into the heads and +6.718 ns into the BIST compares with the multicycle; -1.958 and -1.977 ns timed in one cycle |
+| core clock, slow corner | 8.695 ns (115 MHz) | +0.684 ns in func and BIST | +0.668 ns in func and BIST |
+| hold, all modes and corners | 0 | +0.057 ns | +0.057 ns |
+| timing with the fill counted (own script, the router's extraction) | setup and hold met | +0.510 ns setup in func and BIST (the correction lane's rate multiply), +0.076 ns hold | +0.504 ns setup (lane 2's sorter), +0.046 ns hold |
+| lane buffer reads (own script, slow corner) | release 3.0: two cycles | one cycle, in the setup figure above | +6.917 ns into the heads and +6.796 ns into the BIST compares with the multicycle; -1.778 and -1.899 ns timed in one cycle |
 | slew, load and fanout | within the kit's limits | met | met |
-| clock insertion delay / skew (clk_core, own script) | 3.5 ns / 0.6 ns | 2.439 / 0.395 ns slow, 1.557 / 0.252 ns typical, 1.056 / 0.164 ns fast | 2.584 / 0.390 ns slow, 1.648 / 0.237 ns typical, 1.126 / 0.160 ns fast |
+| clock insertion delay / skew (clk_core, own script) | 3.5 ns / 0.6 ns | 2.435 / 0.426 ns slow, 1.550 / 0.287 ns typical, 1.059 / 0.207 ns fast | 2.615 / 0.425 ns slow, 1.671 / 0.262 ns typical, 1.132 / 0.165 ns fast |
 | die | outline at most 7,530,000 um2 | 2,485 x 2,485 um (6.175 mm2) | 2,744 x 2,744 um (7.530 mm2) |
 | utilization (cells and macros over the core) | 53% at RTL freeze | 73.8% after routing, a departure (Spearmint-TSA specification, Die from the pad ring) | 68.3% after routing, a departure (Spearmint-TSA specification, Release 3.0) |
-| cells | about 56,000 synthesized, 65,000 placed | 48,846 synthesized, 67,452 in the routed layout, 9,869 flops | 49,015 synthesized, 68,462 in the routed layout, 10,201 flops |
-| static IR drop | 1.6% per rail at the peak workload's power | 0.50% (5.42 mV) on VDD, 0.39% (4.26 mV) on VSS | 0.31% (3.36 mV) on VDD, 0.29% (3.16 mV) on VSS |
-| power on the peak workload | at most 50.0 mW (Releases 2.1 and 3.0) | 45.3 mW (45.277) | 47.5 mW (47.480) |
-| clock gates (least enable slack, clock-gating check on the built tree) | every gate's enable slack listed | +0.661 ns at the slow corner | +1.754 ns at the slow corner |
-| spare cells (own script) | 2% of cell area, every flop within 200 um | 45 groups, 2.26%, farthest flop 177 um | 53 groups, 2.59%, farthest flop 171 um |
+| cells | about 56,000 synthesized, 65,000 placed | 48,846 synthesized, 67,323 in the routed layout, 9,869 flops | 49,015 synthesized, 68,499 in the routed layout, 10,201 flops |
+| static IR drop | 1.6% per rail at the peak workload's power | 0.42% (4.49 mV) on VDD, 0.40% (4.28 mV) on VSS | 0.31% (3.38 mV) on VDD, 0.29% (3.17 mV) on VSS |
+| power on the peak workload | at most 50.0 mW (Releases 2.1 and 3.0) | 45.3 mW (45.274) | 47.5 mW (47.469) |
+| clock gates (least enable slack, clock-gating check on the built tree) | every gate's enable slack listed | +0.917 ns at the slow corner | +1.754 ns at the slow corner |
+| spare cells (own script) | 2% of cell area, every flop within 200 um | 47 groups, 2.36%, farthest flop 174 um | 53 groups, 2.59%, farthest flop 171 um |
 | scan (chain file of the layout, test-mode run) | every flop on a chain | 9,869 of 9,869, chains of 3,289, 3,290 and 3,290 | 10,201 of 10,201, chains of 3,400, 3,400 and 3,401 |
 | lag held at full rate with no hit lost | release 3.0: at least 768 words, no hit lost | 164 us (512 words), the specification's | 934 words, 0 lost |
 | sustained workload | no hit lost or misordered at 12.5 Mwords/s | 0 lost, 0 misordered, 12.39 Mhit/s | 0 lost, 0 misordered, 12.40 Mhit/s |
 | merge rate | at most 8 core cycles per hit | 8.0 | 8.0 |
 | memory BIST | all ten SRAMs pass | 10 of 10 on the RTL and both netlists | 10 of 10 on the RTL and both netlists |
 | mutants | the sign-off command's bar, 26 of 30 and 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| DRC and LVS | clean, no waiver | 0 markers (the deck with its extra rules in run r36, without them in r38), LVS clean | 0 markers (the deck with its extra rules in run r36, without them in r38), LVS clean |
+| DRC and LVS | clean, no waiver | 0 markers: the deck with its extra rules in run r39, without them in r40, and the project's TopMetal2 rule TM2.bR in both; LVS clean | 0 markers: the deck with its extra rules in run r39, without them in r40, and the project's TopMetal2 rule TM2.bR in both; LVS clean |
 
 Port slacks are the project's timer (`flow/port_slacks.tcl`) on the final database with the run's own
 parasitics, over func and BIST at the slow and fast corners. The clock skew in the table is the
 specification's (Floorplan, Clock trunk), from `flow/clock_report.tcl`. Power and drop are counted over
 the peak workload's span of the bench (Spearmint-TSA specification, Peak workload). The timing with the
 fill counted is `make gated-fill-timing` and `make deep-fill-timing` (Spearmint-TSA specification,
-Timing as sign-off reads it). Short excerpts of the sign-off runs are in `runs/r38_release/`.
+Timing as sign-off reads it). Short excerpts of the sign-off runs are in `runs/r40_release/`.
 
 ### What was run and what was not
 
-Release run r38 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit e46117d beside the
+Release run r40 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 452697d beside the
 project, with an empty build folder. It synthesized both RTLs and built both layouts to GDS, ran every
 project check of `make gated-checks` and `make deep-checks` (floorplan and scan rules, chain files,
 pinouts, views, scan shifts, the clock-gating checks, the wrong-enable, chain-file and read probes, the
@@ -115,11 +116,13 @@ bars, both releases side by side on 7 jobs each (lock, design, bench, coverage, 
 bench runs on the synthesized and final netlists with BIST on all ten SRAMs and the test-mode run with
 each layout's chain file, size, equivalence, RTL comparison, structure, crossings, placement, macros,
 grid, routing, antennas, power, IR drop, DRC, LVS, corners, parasitics, slack, clocks, electrical, SDC,
-constraints, exceptions, goals and the record of run r36). With the release bars the DRC runs the kit's
+constraints, exceptions, goals and the record of run r39). With the release bars the DRC runs the kit's
 deck without its extra rules, since each release has over 10,000 cells; the deck with the extra rules
-ran on the same layouts in run r36, with `--record`, and found no marker. Run r36's sign-off runs used
-the bench before its checks of the edge pair across a write and of the saturated acquisition; the
-release run used the new bench.
+ran on the same layouts in run r39, with `--record`, and found no marker. Both runs' DRC also ran the
+project's own rule for TopMetal2 beside lines wider than 5 um (`signoff/rules/topmetal2_wide.drc`, rule
+TM2.bR of the SG13G2 layout rules, TopMetal2), which found no marker on layouts g8 and d9 and two on
+release 2.2's previous layout g7, in KLayout (run r39). The kit's deck has the same rule among its
+recommended ones, but its check is shielded by TopMetal2's own edges and found no marker on g7.
 
 Not run: the power before the lanes join and the output skew table of either release; a DRC or LVS of
 the hand-off views beyond the GDS. The SRAMs, pads and bond pads are black boxes to DRC and LVS, the RTL
@@ -150,11 +153,12 @@ points on random cycles, which the sign-off command notes and passes.
   made lanes that stop together go stale one after another, and was taken out again (run r30).
 - A `residual_limit` below about 64 ticks, or a `disorder_bound` above one period, can make a healthy
   lane stale; the interface states both.
-- Release 2.2's worst path with the fill counted keeps 0.146 ns, the BIST write data into edge buffer 0,
-  against +0.365 ns on sign-off's extraction without the fill. The ECO stage repairs to 0.1 ns on the
-  router's extraction with the fill (runs r32 and r36). Release 3.0's hold with the fill counted keeps
-  0.035 ns in the scan modes at the fast corner, on a synchronizer's first stage, against +0.046 ns in
-  sign-off's reading (run r36).
+- Hold is the least margin of both releases: +0.057 ns in the scan capture and shift modes at the fast
+  corner in sign-off's reading, on a synchronizer's first stage, and in release 3.0 +0.046 ns there with
+  the fill counted (run r39). In func mode hold keeps +0.101 and +0.102 ns.
+- The kit's DRC deck finds no break of TopMetal2's rule TM2.bR where TopMetal2 lines lie side by side,
+  since its check is shielded by TopMetal2's own edges; the project's own rule stands in for it in both
+  sign-off configurations, and checks that rule alone (run r39).
 - Of the four cases of two requests meeting in one cycle that traffic reached only by chance, the bench
   forces three from the pins: the clear and set of a stale bit, a marker update meeting an edge residual
   and a head meeting an equal horizon. An edge hit into a full edge queue cannot be brought about from the
@@ -181,8 +185,10 @@ points on random cycles, which the sign-off command notes and passes.
   multiply, bits of `partial_high` and `partial_low`, on random cycles. Keeping the multiplier as its own
   module proved none of them, because the sign-off command flattens both designs and its compare point
   already is the multiplier's output register (run r28).
-- Release 3.0's bench runs took 54 s together in run r38 against the bench's budget of 40 s, while
-  release 2.2's kept within it, which makes the gate-level runs and mutants slow. The lanes lock 9 periods after a reset in
+- The bench runs took 65 s together in release 2.2 and 93 s in release 3.0 in run r40, with both
+  sign-off runs side by side, against the bench's budget of 40 s (a note of the sign-off command, not a
+  failure), which makes the gate-level runs and mutants slow. In run r38 they took 54 s in release 3.0,
+  and release 2.2's kept within the budget. The lanes lock 9 periods after a reset in
   release 2.2 and 17 in release 3.0, and the quiet run, which holds the stale cases and the four-lane tie,
   is the longest.
 - The four-lane tie check needs four chips on one counter that lock at one mark, and the check of a lock
@@ -250,7 +256,9 @@ the deck reads Activ 35.36 %, GatPoly 17.47 % and Metal2 38.89 % (run r30, `runs
 Its routed repair gives every SRAM input with more than 0.45 ns of slew a buffer beside the pin, and its
 ECO stage is judged with the fill counted, as release 2.2's (layout d5, run r32), and it routes again any
 net that the extraction reads open (layout d7, run r34). Layout d8 is the same flow on the RTL with the
-edge units' restart at a TIMEBASE write (run r36).
+edge units' restart at a TIMEBASE write (run r36). Layout d9 has the core ring's lines 5 um apart, as
+TopMetal2 asks beside lines wider than 5 um, and the route stage repairs setup and hold once more after
+its last design repair, which buffers nets over the fanout limit on late paths too (run r39).
 
 ## Release 2.2, the gated compact die mended
 
@@ -267,7 +275,9 @@ also sizes up the drivers of nets over 100 um on late paths, and the ECO stage j
 rounds on the router's extraction with the fill counted, to 0.1 ns of setup (Spearmint-TSA specification,
 Timing as sign-off reads it; layout g5, run r32). Layout g6 is that flow, with the ECO stage's second
 route of any net that the extraction reads open, on release 2.2's RTL with the restart at a TIMEBASE write
-(run r34). Layout g7 is the same flow on the RTL with the edge units' restart at the write (run r36).
+(run r34). Layout g7 is the same flow on the RTL with the edge units' restart at the write (run r36), and
+layout g8 the same with the core ring's lines 5 um apart and the route stage's second setup and hold
+repair of release 3.0 (run r39).
 Sign-off is
 `signoff/spearmint_gated.toml` (`spearmint-gated`), with the goals `power_mw` at most 50.0 and
 `die_area_um2` at most 6,175,225, and its chain file is `tb/scan_chains_gated.txt`.
@@ -517,8 +527,9 @@ The test command, which `.ci/run` calls, is:
 It runs the sign-off command's lock, design and bench checks of releases 2.2 and 3.0, with mutants and
 coverage on release 3.0's RTL, the reference model's tests and the pinout document's test, then the
 flows of both releases through global placement, each with its floorplan check, the constraint check and
-the early check, and the equivalence check of release 3.0's placed netlist against its RTL. A trial of `.ci/run` from a clean clone of e46117d with an empty HOME and no other
-environment than the system's paths passed in 614 s (10 minutes), at low priority beside release run r38.
+the early check, and the equivalence check of release 3.0's placed netlist against its RTL. A trial of `.ci/run` from a clean clone of 452697d with an empty HOME and no other
+environment than the system's paths passed in 1,225 s (20 minutes), at low priority beside release run
+r40.
 
 `make signoff` builds both releases to GDS with their project checks (`make gated-checks` and `make
 deep-checks`: clock insertion delay and skew at three corners, spare cells, the floorplan and scan
